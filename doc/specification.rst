@@ -1,0 +1,670 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  Chiloe-MDS design specification
+.. ----------------------------------------------------------------------------
+
+=====================================
+Chiloe-MDS Media Defect Scanner
+=====================================
+
+1. Design
+=========
+
+Chiloe-MDS is the media defect scanner of an archive tape drive controller.
+It receives 16 equalized read channel tracks in four clock groups, detects
+each track with a soft-output Viterbi detector, finds runs of low reliability,
+joins runs on adjacent tracks into defect regions, classifies each closed
+region as a dropout, a scratch or another defect, and hands 64-bit defect
+records to the buffer manager. Every record is also kept in a 256-entry
+defect log that the register ring can read.
+
+The block is built in IHP SG13G2 as two levels. The group partition
+``mds_group`` serves four tracks. It is hardened once and placed four times
+(``u_group0`` to ``u_group3``). The top ``mds_top`` holds the four partitions,
+the event intake and correlator, the region merger, the record output, the
+defect log, the register ring node and the clock and reset controller.
+
+The main figures are given in the following table.
+
+=================================  ===================================
+Figure                             Value
+=================================  ===================================
+Tracks                             16, in 4 groups of 4
+Sample rate                        143 Msample/s per track, 2.29 Gsample/s in all
+Core clock                         143 MHz (7.0 ns)
+Ring and scan clocks               25 MHz (40 ns)
+Record burst rate                  1 record per 4 ``core_clk`` cycles
+Position width                     24 bits, modulo 2\ :sup:`24`
+SRAMs                              10 x 256x64 single port, 2 x 256x32 two port
+Planned size                       15,000 placed cells a partition, 12,000 top
+=================================  ===================================
+
+2. Clocks and modes
+===================
+
+All clocks are asynchronous to each other. Setup uncertainty is 0.21 ns and
+hold uncertainty 0.05 ns on every clock. The clocks are listed in the
+following table.
+
+============  ==========  =======  ==================================================
+Clock         Period      Mode     Use
+============  ==========  =======  ==================================================
+grp_clk0..3   7.0 ns min  func     one group each, from the read channel, stops and restarts
+core_clk      7.0 ns      func     FIFO read side, intake, merger, records, log write
+ring_clk      40 ns       func     register ring, log read
+scan_clk      40 ns       shift    every flop during scan shift
+============  ==========  =======  ==================================================
+
+The timing mode ``func`` covers any subset of groups stopped. In mode
+``shift`` (``scan_mode`` = 1, ``scan_en`` = 1) every flop of the block is
+clocked by ``scan_clk`` through the scan clock mux of its domain.
+
+2.1 Group clock path
+--------------------
+
+Each group's clock passes, in order, the scan clock mux (``scan_mode``
+selects ``scan_clk``), a delay line of fixed delay cells, the ungated branch,
+the group stop gate and the gated tree. The ungated branch clocks the
+synchronizers, the position counter, the regional reset registers, the stop
+controller, the processed-sample counter and the event FIFO write side. The
+stop gate is the latch-based ``sg13g2_slgcp_1``, enabled synchronously to the
+ungated clock, with its test enable on ``scan_en``. Below it, each unit has
+its own gate of the same cell, also with its test enable on ``scan_en``: the
+detectors, run detector and summarizer are enabled on a taken sample.
+
+The delay line brings the insertion delay from the ``grp_clk`` pin to the
+partition's flops into 3.5 to 4.6 ns at the slow corner (plan 4.0 ns), to
+match the read channel's launch latency of 4.3 ns. The number of delay cells
+is a parameter of ``mds_group_clocking`` and is set from the clock tree
+report of the partition.
+
+2.2 Other clock paths
+---------------------
+
+``core_clk`` enters at the north centre and is carried along the strip by a
+hand-built trunk to each partition's ``core_clk`` pin and to the top's
+registers, 4.6 ns or less at the slow corner. ``ring_clk`` enters at the west
+edge and is padded to about 4.0 ns, so that scan shift skew across all trees
+stays within 0.6 ns. ``scan_clk`` enters at the north centre and reaches
+every scan clock mux through a balanced distribution.
+
+Every domain has clock gates. Clock gates, clock muxes, delay cells,
+synchronizers and SRAMs are instantiated through wrapper modules only
+(section 9).
+
+3. Data formats
+===============
+
+3.1 Samples
+-----------
+
+Each group bus ``samp<g>_data[23:0]`` carries four tracks, track t of the
+group in bits 6t+5 to 6t. A sample is a signed 6-bit value (-32 to 31). The
+nominal levels of the partial-response target are -16, 0 and +16. Samples are
+taken on every ``grp_clk`` cycle in which ``samp<g>_valid`` is high. The
+global track number is 4g + t.
+
+3.2 Positions
+-------------
+
+The group position is the count of valid samples on the group's bus since
+``rst_n``, 24 bits wide, wrapping modulo 2\ :sup:`24`. It is counted on the
+ungated branch, so it keeps counting while the group is stopped, and all four
+groups stay aligned as long as the read channel delivers every tape sample on
+every group. The first valid sample after ``rst_n`` has position 0.
+
+Positions are compared modulo 2\ :sup:`24`: a is before b when (b - a) mod
+2\ :sup:`24` lies in 1 to 2\ :sup:`23` - 1. Every comparison in the design
+and the reference model uses this rule. It is exact while the positions
+compared lie within 2\ :sup:`23` samples (58 ms at full rate) of each other.
+The region length saturates (section 5.5), so an open region never compares
+positions further apart than that.
+
+3.3 Events and markers
+----------------------
+
+The event FIFO carries 43-bit words of two kinds. Both formats are given in
+the following table.
+
+============  ========  ==================================================
+Bits          Field     Meaning
+============  ========  ==================================================
+42            kind      0 event, 1 marker
+**Event**
+41:40         track     track within the group
+39:16         start     position of the first sample of the piece
+15:7          length    piece length minus 1 (0 to 511)
+6:2           minimum   lowest reliability in the piece
+1             cont      the run goes on in the next piece
+0             trunc     the run was cut by a group stop
+**Marker**
+41:40         type      0 periodic, 1 idle, 2 start, 3 stop
+39:16         key       no later event of the group ends before this position
+15:0          offset    key + 1 - watermark, 0 to 65,535
+============  ========  ==================================================
+
+The end of an event is start + length. The key of an event is its end. The
+watermark of a marker is key + 1 - offset: no later event of that group
+starts before the watermark.
+
+3.4 Records
+-----------
+
+A record describes one closed region. Its 64 bits are given in the
+following table.
+
+=======  ==========  ==========================================================
+Bits     Field       Meaning
+=======  ==========  ==========================================================
+63:62    class       0 other, 1 dropout, 2 scratch
+61       early       closed before its time (table full)
+60       trunc       holds a piece cut by a group stop
+59:44    tracks      one bit per global track
+43:39    minimum     lowest reliability in the region
+38:24    length      end - start + 1, saturated at 32,767
+23:0     start       position of the region's first sample
+=======  ==========  ==========================================================
+
+4. Partition ``mds_group``
+==========================
+
+Data flows from the south edge to the north edge through the units in the
+following table, at one sample per track per ``grp_clk`` cycle, with no
+back-pressure toward the read channel.
+
+======================  ============================  =================================
+Module                  Function                      Clock and reset
+======================  ============================  =================================
+mds_group_clocking      clock path, synchronizers,    ungated, ``rst_n``
+                        regional resets, stop control
+mds_sample_input        pin registers, position and   ungated, ``rst_n``
+                        processed-sample counters
+mds_sova (x4)           detector, one track each      gated, datapath reset
+mds_run_detector        runs, pieces, flush           gated, datapath reset
+mds_segment_summarizer  per-segment history, 2 SRAMs  gated, datapath reset
+mds_event_fifo          event slots, markers,         write ungated, read ``core_clk``,
+                        asynchronous FIFO             ``rst_n`` only
+mds_group_regs          read port for the top         gated, ``rst_n`` only
+======================  ============================  =================================
+
+4.1 Sample input
+----------------
+
+The pin registers take ``samp_data`` and ``samp_valid`` on every ungated
+``grp_clk`` edge. The position counter counts every registered valid sample.
+A sample is taken (passed to the detectors) when it is valid and the group is
+running, that is after ``group_ready`` and before a stop. The processed-sample
+counter (32 bits, ``rst_n`` only) counts the samples taken. Each taken sample
+is tagged with its position, and the detector pipeline advances by one step
+for each taken sample and never otherwise.
+
+4.2 Detector ``mds_sova``
+-------------------------
+
+Each track has a 4-state soft-output Viterbi detector on the PR4 target
+1 - D\ :sup:`2`. With the written bit b\ :sub:`k` in {0, 1}, the noiseless
+sample is y\ :sub:`k` = 16 (b\ :sub:`k` - b\ :sub:`k-2`). The state after
+step k is s = 2 b\ :sub:`k` + b\ :sub:`k-1`. State s has the predecessors
+p(x) = 2 b\ :sub:`k-1` + x for x in {0, 1}, where b\ :sub:`k-1` is bit 0 of s,
+and the branch from p(x) has the ideal output d = 16 (b\ :sub:`k` - x).
+
+Branch metrics are the squared error with the sample's own square removed
+and scaled by 1/32, for the sample y (signed):
+
+==========  ===============
+Ideal d     Branch metric
+==========  ===============
+0           0
++16         8 - y
+-16         8 + y
+==========  ===============
+
+Path metrics are 9-bit two's complement values that wrap. For each state s
+the two candidates are c(x) = pm[p(x)] + bm(d(x)) mod 512. The difference
+D = c(1) - c(0) is read as a signed 9-bit number. The survivor is x = 1 when
+D is negative and x = 0 otherwise (ties take x = 0). The new metric is
+c(x) of the survivor, the decision of state s is x, and the metric difference
+is delta = min(\|D\|, 31). The path metric spread is at most 128 and \|D\| at
+most 168, so 9 bits never alias (section 4.2.1).
+
+The survivor memory is a register exchange of ``SURVIVOR_DEPTH`` (N)
+positions per state, each holding a bit u and a 5-bit reliability r.
+Position 0 holds b\ :sub:`k-2`, position j holds b\ :sub:`k-2-j`. With p the
+surviving and q the other predecessor of s, one step updates every state at
+once:
+
+* u[s][0] = x, r[s][0] = delta
+* for j = 1 to N-1: u[s][j] = u[p][j-1], and r[s][j] = min(r[p][j-1], delta)
+  when u[p][j-1] differs from u[q][j-1], else r[p][j-1]
+
+The detector's output is position N-1 of state 0: bit u[0][N-1] and
+reliability r[0][N-1]. After reset all path metrics are 0, all bits 0 and all
+reliabilities 31.
+
+The pipeline has five stages, each advancing only on a detector step: the
+sample register, the branch metric register, the add-compare-select loop
+(path metrics with decisions and deltas), the register exchange, and the
+output register. The add-compare-select loop holds one add, one compare and
+one select per state. The delta reaches the reliability update one stage
+later, outside the loop. The output after step n belongs to the sample taken
+at step n - L, where L = N + 5 is the detector latency in steps (21 for
+N = 16).
+
+4.2.1 Metric range
+^^^^^^^^^^^^^^^^^^
+
+For one sample the branch metrics differ by at most 64 (y = -32 gives 40
+and -24). Every state is reached from every state in two steps, so after two
+steps no path metric exceeds the lowest one by more than 2 x 64 = 128. Two
+candidates into one state differ by their predecessors' spread (128 at most)
+plus their branch metrics' difference (at most 40, between d = 0 and one
+of d = +16 or -16), so \|D\| is at most 168, below 256. The reference
+model asserts both bounds on every vector.
+
+4.3 Run detector
+----------------
+
+The run detector works on the detector outputs, one step per taken sample.
+The position q of the output sample is the position of the sample taken at
+the same step minus L. A sample is flagged when its reliability is below
+``cfg_threshold``. For the first F = 2N + 5 steps after the datapath reset
+(37 for N = 16) no sample is flagged, because the detector outputs its reset
+contents and then reliabilities of metrics that started equal.
+
+A run is a sequence of flagged samples of one track at consecutive
+positions. Each track keeps the start of its open piece, the lowest
+reliability in the piece, the run's length so far and whether the run has
+already written a piece. The run detector writes events into the track's
+event slot (section 4.5) as follows.
+
+* End. When sample q is not flagged and the track has an open run, the run
+  ends at q - 1. The piece from its piece start to q - 1 is written with
+  cont = 0, if the run's length is at least ``cfg_min_len`` or the run has
+  written a piece before. Otherwise the run is dropped silently.
+* Segment end. When sample q is flagged and q mod 256 = 255, the open piece
+  from its piece start to q is written with cont = 1 if the run's length is at
+  least ``cfg_min_len``. The next piece then starts at q + 1. A shorter run is
+  not written and keeps its piece start.
+* Stop. When the group stops, each open run is written as a piece with
+  trunc = 1, under the same length rule as an end.
+
+``cfg_min_len`` of 0 acts as 1. A piece is at most 255 + 15 samples long, so
+the 9-bit length field never overflows.
+
+4.4 Segment summarizer
+----------------------
+
+For each track and each 256-sample segment (positions 256 s to 256 s + 255),
+the summarizer counts the flagged samples, keeps the lowest reliability and
+the offset within the segment of the first run start. It writes the four
+summaries of a segment when the segment's last sample has been processed,
+into address s mod 256 of both SRAMs, tracks 0 and 1 into SRAM 0 and tracks
+2 and 3 into SRAM 1, so that the history holds the last 256 segments
+(65,536 samples). A segment entry of one track is 32 bits:
+
+=======  =========  ===================================================
+Bits     Field      Meaning
+=======  =========  ===================================================
+31:24    tag        segment number bits 15 to 8
+23:15    count      flagged samples in the segment, 0 to 256
+14:10    minimum    lowest reliability in the segment
+9        run        a run started in the segment
+8:1      first      offset of the first run start in the segment
+0        partial    the segment was not processed whole (stop or reset)
+=======  =========  ===================================================
+
+Track t of the group is in bits 32(t mod 2) + 31 to 32(t mod 2) of SRAM
+t / 2. A segment that is only partly processed, because the group stopped or
+restarted within it, is written with partial = 1 at the group's next
+segment end or stop.
+
+4.5 Event slots, markers and FIFO
+---------------------------------
+
+Each track has one event slot. An event written into a full slot is dropped
+and counted in the group's dropped-event counter. On every ungated cycle, the
+FIFO writer puts at most one word into the asynchronous FIFO, when it is not
+full. A due marker goes first. Otherwise the writer takes the slots round
+robin, starting after the track it wrote last.
+
+A periodic marker is due after each step whose output position q satisfies
+q mod 32 = 31, once the first F steps after the datapath reset have passed.
+An idle marker is due after 32 consecutive running cycles without a taken
+sample. A later due marker replaces one not yet written. A marker's key and
+watermark are computed in the cycle it is written:
+
+* key = the lower of the last processed position q and the ends of the
+  events held in slots
+* watermark = the lowest of q + 1, the piece starts of the open runs and the
+  starts of the events held in slots
+
+The start marker is written when the group becomes ready after a restart,
+with key and watermark both equal to the bus position at that moment. The
+stop marker is written after the stop flush, once every slot is empty, with
+key q and watermark q + 1.
+
+The FIFO holds 16 words in flops, with Gray-coded pointers crossing each way
+through two-stage synchronizers. The read side presents its head on
+``evt_data`` with ``evt_valid`` and advances when ``evt_ready`` is high. The
+depth follows from the marker rate: the intake waits on a group for at most
+one marker interval, 32 steps plus about 10 cycles of crossing, in which the
+group can write at most one word a cycle, and the intake takes one word in
+every 4 ``core_clk`` cycles at worst, so 16 words hold the longest wait with
+room for a four-track dropout.
+
+4.6 Read port
+-------------
+
+The top reads counters and history through a toggle handshake. The top
+changes ``rd_addr`` and then toggles ``rd_req``. The group synchronizes
+``rd_req``, reads the addressed item, places it on ``rd_data`` and toggles
+``rd_ack``. ``rd_addr`` and ``rd_data`` are held stable between the
+toggles. The handshake flops are reset by ``rst_n`` only, so a soft reset
+never puts them out of step. A history read and a segment write that meet on
+the SRAM are served in that order: the write first, the read one cycle
+later. The group address space is in the interface description.
+
+4.7 Group stop and restart
+--------------------------
+
+The group controller runs on the ungated branch. After ``rst_n`` the group is
+stopped and held in soft reset. It acts on the synchronized levels
+``stop_req`` and ``grp_reset_req`` as follows.
+
+1. Running, ``stop_req`` rises. From the next cycle no sample is taken. The
+   run detector flushes its open runs into their slots with trunc = 1 (one
+   cycle), the stop gate is disabled, and ``stop_ack`` rises two cycles
+   later, once the gated clock has stopped. The FIFO writer, on the ungated
+   clock, then empties the slots and writes the stop marker.
+2. ``grp_reset_req`` rises. The datapath regional reset registers clear the
+   datapath. Samples in the detector pipeline are discarded.
+3. ``stop_req`` and ``grp_reset_req`` fall together. The group enables the
+   stop gate, holds the datapath regional resets for 4 more gated cycles by a
+   counter on the ungated branch, captures ``cfg_threshold`` and
+   ``cfg_min_len``, writes the start marker and raises ``group_ready``.
+   ``stop_ack`` falls. Samples are taken from the next cycle.
+
+``group_ready`` falls when ``stop_req`` rises again.
+
+5. Top ``mds_top``
+==================
+
+5.1 Clock and reset controller
+------------------------------
+
+``mds_clock_reset`` holds the scan clock muxes of ``core_clk`` and
+``ring_clk``, a reset synchronizer for each, and the stop and restart
+sequencer of each group on ``core_clk``. The sequencer states are given in
+the following table.
+
+==========  ============  ================  ========================================
+State       stop_req      grp_reset_req     Leaves on
+==========  ============  ================  ========================================
+stopped     1             1                 start command: both fall, to starting
+starting    0             0                 ``group_ready`` seen: to running
+running     0             0                 stop command: ``stop_req`` rises, to stopping
+stopping    1             0                 ``stop_ack`` seen: ``grp_reset_req`` rises, to stopped
+==========  ============  ================  ========================================
+
+A command that does not fit the state (a start while running, a stop while
+stopped) is ignored. A stop command received while starting, or a start
+command received while stopping, is held and carried out when the state is
+reached. The group's core copy of ``cfg_threshold`` and ``cfg_min_len`` is
+frozen from the start command until ``group_ready`` is seen.
+
+5.2 Ring node
+-------------
+
+The ring node registers the ring bytes on ``ring_clk`` with one cycle of
+latency and holds the configuration registers, the command register and the
+indirect read registers (interface description). A write to any register
+toggles a write strobe, and ``core_clk`` takes a copy of the configuration
+and the command on the synchronized strobe. Two writes are at least 7
+ring cycles apart (six bytes and an idle cycle), so the registers are stable
+while the copy is taken.
+
+Group reads are issued by the ring node on the read port of the addressed
+group. A group that is not running is not accessed: the read is answered at
+once with the data 0 and the status bit ``stopped``. A stop command for a
+group with a read outstanding is passed on only when the read completes.
+
+5.3 Event intake
+----------------
+
+The intake takes the event FIFO heads of the four groups through a pipeline
+of registers near each partition's east half, at least one stage per 1.5 mm
+of wire, with credit flow control, into a head buffer of each group at the
+centre. It merges the four streams into one, in the order of their keys.
+
+A group is a member of the merge from its start marker until its stop
+marker. For each member the intake keeps the key and watermark of the last
+marker taken. In each cycle in which the merger can take an event, the intake
+takes the head with the lowest (key, group) among the heads present, when
+every member whose head buffer is empty has a last key after that key, or
+the same key and a higher group number. A start marker of a non-member is
+taken at once. Taking a marker updates the member's key and watermark.
+Taking an event passes it to the correlator.
+
+The merge never waits on a group that can send nothing: a member's next
+marker follows within 32 steps, and a stopped group leaves the merge with its
+stop marker. The merged order depends only on the contents of the four
+FIFOs, so the records and their order are fixed by the samples.
+
+5.4 Correlator
+--------------
+
+The correlator keeps, for each global track t, the slot of the open region
+that the track last joined, a valid bit, the end of the last event on the
+track, and whether that event was flagged cont. An event on track t with
+start s joins the region of track t' (t - 1, t or t + 1) when the entry of t'
+is valid and either t' = t and the last event of t was cont, or s is not
+after end(t') + ``close_gap``. The events joined in this way can reach one,
+two or three distinct regions. With none, the event opens a new region. With
+one, it extends it. With more, they are merged into the oldest (the one
+closest to the close pointer) and the others are retired. In every case the
+event's track then points to the surviving region with the event's end, and
+every track entry that pointed to a retired region points to the survivor.
+
+5.5 Region merger and classifier
+--------------------------------
+
+Open regions are held in a circular table of 256 slots, in the order of
+their opening, spread over the two 256x64 SRAMs at the same address, with a
+live bit per slot in flops. Each slot holds the fields in the following
+table.
+
+=========  =======  ======================================================
+SRAM       Bits     Field
+=========  =======  ======================================================
+region A   63:40    start
+region A   39:16    end
+region A   15:0     tracks
+region B   63:59    minimum
+region B   58       trunc
+region B   57       length saturated
+region B   56:41    flagged samples, saturated at 65,535
+region B   40:33    events, saturated at 255
+=========  =======  ======================================================
+
+An event uses at most four SRAM cycles: one write to open a region, a read
+and a write to extend one, and two or three reads and one write to merge.
+A region's length is saturated at 32,767 when an event would make end -
+start + 1 larger, and it then stays saturated.
+
+The region at the close pointer is closed when no group is a member of the
+merge, or when every member's watermark is after its end + ``close_gap``.
+Retired slots at the close pointer are skipped. Closes wait while the record
+output cannot take a record. When the table holds 256 regions and an event
+must open another, the region at the close pointer is closed first with
+early = 1.
+
+A closed region of n tracks and length l is classified as follows:
+
+* dropout (1) when n is at least ``dropout_tracks`` and l at most
+  ``dropout_length``
+* scratch (2) when n is at most ``scratch_tracks`` and l at least
+  ``scratch_length``
+* other (0) otherwise
+
+5.6 Record output
+-----------------
+
+The record output is a two-entry skid buffer at the north pins, with
+``rec_valid`` and ``rec_data`` from registers and ``rec_ready`` registered
+on entry. A record is emitted in the cycle it enters the skid buffer, and it
+is written into the defect log in the same cycle, so the log and the record
+stream hold the same records in the same order. A record on ``rec_data`` is
+held until ``rec_ready`` is seen high at a rising ``core_clk`` edge.
+
+5.7 Defect log
+--------------
+
+The log keeps every emitted record in a 256-entry circular buffer, bits 31:0
+in one two-port SRAM and bits 63:32 in the other. Port A writes on
+``core_clk`` at address W mod 256, where W is the write count. W increments in
+the cycle after the write, so the count never runs ahead of the SRAM. W
+crosses to ``ring_clk`` in Gray code through a two-stage synchronizer, and
+the ring side sees it as Ws.
+
+The ring reads the log in order through a read count R on ``ring_clk``. The
+entries from Ws - 248 to Ws - 1 are readable. When Ws - R exceeds 248, R
+moves to Ws - 248 and the entries passed over are counted as overrun. The
+entry at R is prefetched on port B into the data registers. Reading the high
+word of the entry consumes it.
+
+The two-port macro has no collision handling. The 8-entry guard keeps port
+B off the address that port A writes: W runs ahead of Ws by the crossing
+time, at most three ``ring_clk`` cycles and two ``core_clk`` cycles (134 ns),
+in which at most 5 records can be written at the burst rate.
+
+6. Resets
+=========
+
+``rst_n`` is asynchronous and active low. Each clock domain has a two-stage
+synchronizer with asynchronous assert. Each synchronizer drives regional
+reset registers (D tied high, or the soft reset condition, and cleared by the
+synchronizer), one per unit and track, so that no reset net carries more than
+about 600 flops. In scan mode the synchronizer output and every regional
+register output are replaced by ``rst_n``, so shifted data never pulses a
+clear and the tester controls the reset.
+
+Each group has two reset regions. The datapath (sample taking, detectors,
+run detector, summarizer) takes ``rst_n`` and the soft reset. The position and
+processed-sample counters, the stop controller, both sides of the event FIFO
+and the read port take ``rst_n`` only.
+
+A reset of one domain alone exists only for a group datapath: the soft
+reset of section 4.7. It clears that group's detectors, run detector and
+summarizer state and nothing else. No other domain can be reset alone.
+
+``rst_n`` must be held low for at least 80 ns, two periods of the slowest
+clock (``ring_clk``). Every flop is cleared asynchronously when ``rst_n``
+falls. The length lets each running clock reach its synchronizer while the
+reset is low, so that every domain releases its reset through its own two
+stages, even when ``rst_n`` falls in the middle of a transfer between clocks.
+After ``rst_n`` rises, the last domain to leave reset is the ring domain, two
+``ring_clk`` edges later. While a unit is in reset, no port behind it accepts
+a transfer: ``rec_valid`` is low, ``ring_out_frame`` is low, and samples are
+not taken.
+
+7. Stop and restart budgets
+===========================
+
+Latencies count from the ``ring_clk`` edge that registers the last byte of
+the command frame, with the group clock period T\ :sub:`g` and the core
+clock period T\ :sub:`c`.
+
+Stop, to the gated clock, is given in the following table.
+
+==========================================  ========================
+Step                                        Worst case
+==========================================  ========================
+Ring node command register                  at the same edge
+Write strobe to ``core_clk`` (2 stages)     3 T\ :sub:`c`
+Sequencer raises ``stop_req``               1 T\ :sub:`c`
+``stop_req`` to the group (2 stages)        3 T\ :sub:`g`
+Flush and gate enable                       2 T\ :sub:`g`
+Gate latch closes                           1 T\ :sub:`g`
+**Total**                                   4 T\ :sub:`c` + 6 T\ :sub:`g`
+==========================================  ========================
+
+The bound of 24 ``core_clk`` cycles holds while 6 T\ :sub:`g` is at most
+20 T\ :sub:`c`, 140 ns, so for ``grp_clk`` of 43 MHz and more.
+
+Restart, to the first sample taken, is given in the following table.
+
+==========================================  ========================
+Step                                        Worst case
+==========================================  ========================
+Write strobe to ``core_clk`` and sequencer  4 T\ :sub:`c`
+Levels to the group (2 stages)              3 T\ :sub:`g`
+Gate enable                                 1 T\ :sub:`g`
+Regional resets held                        4 T\ :sub:`g`
+Configuration capture, ``group_ready``      2 T\ :sub:`g`
+First sample taken                          1 T\ :sub:`g`
+**Total**                                   4 T\ :sub:`c` + 11 T\ :sub:`g`
+==========================================  ========================
+
+The bound of 32 ``grp_clk`` cycles holds while 4 T\ :sub:`c` is at most
+21 T\ :sub:`g`, which is true for every ``grp_clk`` up to 143 MHz. The
+lowest ``grp_clk`` at which both bounds hold is therefore 43 MHz; the
+testbench runs at 143 MHz and at 50 MHz.
+
+8. Floorplan
+============
+
+The block is a strip between the read channel (south) and the buffer
+manager (north), with the four partitions in a row, all R0, 40 um channels
+between them. Sample buses and ``grp_clk`` enter on the south edge under
+their own partition. Records, ``core_clk``, ``rst_n`` and the test ports are
+at the north centre. The ring enters on the west edge and leaves on the east
+edge.
+
+Inside the partition, the four detectors stand side by side over their
+sample pins. The two summarizer SRAMs are a back-to-back pair against the
+north-west edge, the upper one R0 and the lower one MX, with an 80 um channel
+between them for their interface registers. The FIFO, read port and
+north-edge pins lie east of the pair.
+
+In the top band, each top SRAM stands over the west half of a partition,
+mirrored (MX) so that its pins face north into a logic strip along the north
+edge. The region SRAMs are over partitions 1 and 2 and the log SRAMs over
+partitions 0 and 3. The band over each partition's east half holds the
+intake registers of that partition.
+
+The first-cut outline, from the plan, is 5,360 x 975 um with 1,300 x 760 um
+partitions. Both are recomputed from the measured cell area at RTL freeze for
+52 % utilization in the partition and 50 % at the top, and then fixed.
+Utilization is the standard-cell area (fill and decap excluded) over the
+core area less macro area (at the top also less the partitions and
+channels).
+
+9. Wrappers
+===========
+
+Cells with a physical role are reached through the wrappers in the
+following table.
+
+=================  ===============================  ====================================
+Wrapper            Cell                             Use
+=================  ===============================  ====================================
+mds_clock_mux      sg13g2_mux2_2                    scan clock mux of each domain
+mds_clock_gate     sg13g2_slgcp_1                   stop gate and unit gates, test enable
+mds_delay_cell     sg13g2_dlygate4sd3_1             group insertion delay line
+mds_sync           two sg13g2_dfrbpq_1              two-stage synchronizer
+mds_reset_sync     two sg13g2_dfrbpq_1              reset synchronizer, asynchronous assert
+mds_sram_1p        RM_IHPSG13_1P_256x64_c2_bm_bist  summarizer and region SRAMs
+mds_sram_2p        RM_IHPSG13_2P_256x32_c2_bm_bist  defect log SRAMs
+=================  ===============================  ====================================
+
+The SRAM wrappers tie ``A_DLY`` and ``B_DLY`` to 1, the bit masks to all
+ones and the BIST inputs to 0. Every SRAM read lands in a register within
+50 um of the macro's pins, because the read path leaves about 1 ns of the
+7.0 ns cycle at the slow corner.
+
+10. Scan
+========
+
+Full scan uses ``sg13g2_sdfrbpq_1``. The partition has 4 chains, and the top
+brings every chain of the four partitions and its own to ``scan_in`` and
+``scan_out``. A chain crosses between clock trees only at a lockup latch, and
+no chain ends on a synchronizer's first stage.
