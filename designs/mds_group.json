@@ -1,0 +1,108 @@
+{
+ "top": "mds_group",
+ "files": [
+  "rtl/mds_clock_mux.sv",
+  "rtl/mds_clock_gate.sv",
+  "rtl/mds_delay_cell.sv",
+  "rtl/mds_sync.sv",
+  "rtl/mds_reset_sync.sv",
+  "rtl/mds_sram_1p.sv",
+  "rtl/mds_group_clocking.sv",
+  "rtl/mds_sample_input.sv",
+  "rtl/mds_sova.sv",
+  "rtl/mds_run_detector.sv",
+  "rtl/mds_segment_summarizer.sv",
+  "rtl/mds_event_fifo.sv",
+  "rtl/mds_group_regs.sv",
+  "rtl/mds_group.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "grp_clk",
+   "period_ns": 7.0,
+   "target_ns": 7.0
+  },
+  {
+   "port": "core_clk",
+   "period_ns": 7.0,
+   "target_ns": 7.0
+  },
+  {
+   "port": "scan_clk",
+   "period_ns": 40.0,
+   "target_ns": 40.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "bench": {
+  "top": "mds_top_tb",
+  "files": [
+   "rtl/mds_clock_mux.sv",
+   "rtl/mds_clock_gate.sv",
+   "rtl/mds_delay_cell.sv",
+   "rtl/mds_sync.sv",
+   "rtl/mds_reset_sync.sv",
+   "rtl/mds_sram_1p.sv",
+   "rtl/mds_group_clocking.sv",
+   "rtl/mds_sample_input.sv",
+   "rtl/mds_sova.sv",
+   "rtl/mds_run_detector.sv",
+   "rtl/mds_segment_summarizer.sv",
+   "rtl/mds_event_fifo.sv",
+   "rtl/mds_group_regs.sv",
+   "rtl/mds_group.sv",
+   "rtl/mds_sram_2p.sv",
+   "rtl/mds_clock_reset.sv",
+   "rtl/mds_ring_node.sv",
+   "rtl/mds_correlator.sv",
+   "rtl/mds_region_merger.sv",
+   "rtl/mds_record_output.sv",
+   "rtl/mds_defect_log.sv",
+   "rtl/mds_top.sv",
+   "tb/mds_top_tb.sv"
+  ],
+  "inc": [
+   "tb"
+  ],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=slow_clock",
+   "+test=resets",
+   "+test=reset_min",
+   "+test=backpressure",
+   "+test=log_race",
+   "+test=review",
+   "+test=stop_order"
+  ],
+  "instance": "dut.u_group0"
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/mds_model.py",
+ "macros": [
+  "RM_IHPSG13_1P_256x64_c2_bm_bist"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "flow/mds_group/config.mk",
+  "sdc": [
+   "constraints/mds_group.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_group_samples_per_cycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

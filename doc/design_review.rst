@@ -1,0 +1,185 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Review findings and their cover
+.. ----------------------------------------------------------------------------
+
+===========================
+Chiloe-MDS Design Review
+===========================
+
+1. Findings on the plan
+=======================
+
+The plan was reviewed before design work against the requirements alone.
+Each finding below has a failing case, a severity, the fix that the plan or
+the specification took, and the test or run that covers it. The state column
+says whether that test or run exists and passes today.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A short run on track 4 and a longer overlapping run on track 5 across a
+       segment end: a region closed at the segment marker splits one dropout
+       into two records.
+     - high
+     - Open runs are written as cont pieces at every segment end, and the
+       marker watermark is the lower of the position and the earliest open
+       piece start (specification 4.3, 4.5).
+     - Bench run ``review`` with case ``review_r1`` (one record expected);
+       model test of the same case.
+   * - R2
+     - Restart waited for the stopped group's FIFO to drain behind the other
+       groups' markers, about 245 cycles against 32, and without bound while
+       ``rec_ready`` is low.
+     - high
+     - FIFO and read handshake on ``rst_n`` only, ``grp_reset_req`` raised on
+       ``stop_ack``, the stopped group drains through the merge until its stop
+       marker (specification 4.7, 5.3).
+     - ``restart_cycles`` in run ``workload``; restart with ``rec_ready`` low
+       in run ``review``.
+   * - R3
+     - Ring reads of the log met core writes on the same entry of the
+       two-port macro, which has no collision handling.
+     - high
+     - Readable window of the newest 248 entries behind the synchronized
+       count, count advanced after the write, overrun counted (specification
+       5.7).
+     - Bench run ``log_race``; four-state simulation of the log with the
+       macro model (not yet written).
+   * - R4
+     - Markers every 256 samples overflowed a 16-word FIFO under dense events
+       and left regions open after valid stopped.
+     - medium
+     - Markers every 32 steps and after 32 idle cycles; FIFO depth derived
+       from that rate (specification 4.5).
+     - Bench run ``review`` with case ``dense``.
+   * - R5
+     - The read handshake lost step across a soft reset after an odd number
+       of reads.
+     - medium
+     - Handshake flops on ``rst_n`` only (specification 4.6).
+     - Bench run ``resets``: group read in the first cycle after
+       ``group_ready``.
+   * - R6
+     - Shifted data through a regional reset register cleared its 600 loads
+       mid-shift.
+     - high
+     - Each regional register output is replaced by ``rst_n`` in scan mode
+       (specification 6).
+     - Scan shift simulation through every chain on the final netlist (not
+       yet written).
+   * - R7
+     - Group configuration was captured across an unqualified crossing and
+       could load a mix of old and new bits.
+     - high
+     - ``core_clk`` copy written by a synchronized strobe, frozen from the
+       start command to ``group_ready``, captured by the group at restart
+       (specification 5.1, 5.2).
+     - Sign-off crossings check (qualified scheme); bench run ``review``
+       (threshold write in each ring cycle around a restart).
+   * - R8
+     - A stop bound in core cycles with no lowest ``grp_clk``: at 25 MHz the
+       stop takes 26 core cycles.
+     - medium
+     - The specification states the lowest ``grp_clk`` (43 MHz) from a
+       step-by-step budget; reset hold counted on the ungated branch
+       (specification 7).
+     - Bench run ``slow_clock`` at 50 MHz; ``stop_cycles`` figure.
+   * - R9
+     - Shift skew across trees of about 3.7 ns against 0.6 ns.
+     - high
+     - Every tree built to about 4.0 ns, the ring tree padded, ``scan_clk``
+       balanced to every mux (specification 2.2).
+     - Project flat skew script in ``shift`` at both corners and sign-off's
+       clocks check (after clock tree synthesis; not yet run).
+   * - R10
+     - A 210 um top band gives 37 % utilization; a 165 um band leaves too
+       little room under the log SRAMs.
+     - medium
+     - Band sized by the 50 % rule, top SRAMs over the partitions' west
+       halves, MX, pins north (specification 8).
+     - Top placement and global route before RTL freeze; utilization in
+       ``scripts/check_floorplan.py``.
+   * - R11
+     - The sizing parameter aimed at synthesized cells, about 5 depth steps
+       too deep.
+     - medium
+     - Depth set for 15,000 placed cells a partition.
+     - Cell counts at first synthesis and placement in ``runs/``.
+   * - R12
+     - Reset contents of the register exchange read as a four-track dropout
+       after every reset.
+     - medium
+     - The run detector flags nothing for F = 2N + 5 steps after a datapath
+       reset (specification 4.3).
+     - Bench run ``review``: no record after a restart on clean samples.
+   * - R13
+     - The top grid was named on TopMetal2 only.
+     - low
+     - Top grid on Metal1, Metal5 and TopMetal1 as well, joined by TopMetal2.
+     - Sign-off grid and IR checks at the top (not yet run).
+
+2. Later findings
+=================
+
+A second reading of the plan found the cases below. Each is entered with
+the state of the design that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The intake merge waited on watermarks. Two groups, each with an event
+       queued ahead of its next marker, waited on each other until every FIFO
+       filled.
+     - high
+     - The merge orders by key (event end, marker key) and waits on an empty
+       member only while its last key is lower; watermarks serve only to
+       close regions (specification 5.3).
+     - Model test of the crossed-queue case; bench runs ``workload`` and
+       ``review``.
+   * - S2
+     - The log guard hid the newest 8 records and left the oldest ones open to
+       collision.
+     - high
+     - The newest 248 entries are readable, and the count advances after the
+       write (specification 5.7).
+     - Bench run ``log_race``.
+   * - S3
+     - Watermarks from the bus count ignored the detector latency, so a
+       region could close before an event that started earlier.
+     - high
+     - Keys and watermarks use the position of the sample leaving the run
+       detector and the starts of open pieces and held events
+       (specification 4.3, 4.5).
+     - Bench run ``workload`` (records against the model); model test of
+       marker keys.
+   * - S4
+     - The position wraps every 117 ms (24 bits) and plain compares fail at
+       the wrap.
+     - high
+     - One position width, compares modulo 2\ :sup:`24` within half the
+       range, length saturation, stopped groups leave the merge
+       (specification 3.2, 5.3, 5.5).
+     - Model test ``wrap_model``; unit bench of the core data path near the
+       wrap. A bench run across the wrap needs 2\ :sup:`24` samples and is
+       not made.
+   * - S5
+     - Shifted data in the reset synchronizers cleared the regional reset
+       registers during scan.
+     - high
+     - ``rst_n`` replaces each synchronizer output in scan mode, ahead of the
+       regional registers' clear pins (specification 6).
+     - Scan shift simulation with alternating data (not yet written).

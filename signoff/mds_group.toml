@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------------
+# mds_group.toml  Sign-off configuration of the group partition
+# ----------------------------------------------------------------------------
+include = "signoff/mds_group.limits.toml"
+design  = "designs/mds_group.json"
+
+[files]
+synth = "build/mds_group/results/ihp-sg13g2/mds_group/base/1_2_yosys.v"
+odb   = "build/mds_group/results/ihp-sg13g2/mds_group/base/6_final.odb"
+gds   = "build/mds_group/results/ihp-sg13g2/mds_group/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -1,0 +1,16 @@
+# ----------------------------------------------------------------------------
+# mds_top.toml  Sign-off configuration of the scanner top
+# ----------------------------------------------------------------------------
+include = "signoff/mds_top.limits.toml"
+design  = "designs/mds_top.json"
+
+[files]
+synth = "build/mds_top/results/ihp-sg13g2/mds_top/base/1_2_yosys.v"
+odb   = "build/mds_top/results/ihp-sg13g2/mds_top/base/6_final.odb"
+gds   = "build/mds_top/results/ihp-sg13g2/mds_top/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
