@@ -1,0 +1,19 @@
+// ----------------------------------------------------------------------------
+// mds_clock_gate.sv  Latch-based clock gate with test enable
+// ----------------------------------------------------------------------------
+
+module mds_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
