@@ -57,3 +57,42 @@ $(SOVA_BUILD):
 
 $(SOVA_BUILD)/mds_clock_gate.sv: $(UNIT)/Makefile | $(SOVA_BUILD)
 	$(file > $@,$(SOVA_CLOCK_GATE))
+
+# ----------------------------------------------------------------------------
+# Top control: ring node, clock and reset controller, defect log
+# ----------------------------------------------------------------------------
+
+.PHONY: topctl ring_node clock_reset defect_log
+
+TOPCTL_BUILD := $(BUILD)/topctl
+KIT_CELLS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_SRAMS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+# These benches run the kit's own cell and SRAM models, whose warnings are
+# switched off here so that -Wall applies to the design and the bench alone.
+define TOPCTL_KIT_WAIVER
+`verilator_config
+lint_off -file "$(PDK_ROOT)/*"
+endef
+
+TOPCTL_KIT := $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v \
+  $(KIT_SRAMS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(KIT_SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+ring_node:   TOPCTL_RTL := $(RTL)/mds_ring_node.sv $(RTL)/mds_clock_gate.sv $(RTL)/mds_sync.sv
+clock_reset: TOPCTL_RTL := $(RTL)/mds_clock_reset.sv $(RTL)/mds_clock_mux.sv $(RTL)/mds_reset_sync.sv $(RTL)/mds_sync.sv
+defect_log:  TOPCTL_RTL := $(RTL)/mds_defect_log.sv $(RTL)/mds_sram_2p.sv $(RTL)/mds_clock_gate.sv $(RTL)/mds_sync.sv
+
+topctl: ring_node clock_reset defect_log
+
+ring_node clock_reset defect_log: %: $(TOPCTL_BUILD)/kit.vlt
+	$(VERILATOR) -Wno-SPECIFYIGN -DFUNCTIONAL --top-module mds_$*_tb -Mdir $(TOPCTL_BUILD)/$* \
+	  $< $(UNIT)/mds_$*_tb.sv $(TOPCTL_RTL) $(TOPCTL_KIT) > $(TOPCTL_BUILD)/$*.log
+	$(TOPCTL_BUILD)/$*/Vmds_$*_tb | tee $(TOPCTL_BUILD)/$*_run.log
+	grep -q "^[1-9][0-9]* passed, 0 failed" $(TOPCTL_BUILD)/$*_run.log
+
+$(TOPCTL_BUILD):
+	mkdir -p $@
+
+$(TOPCTL_BUILD)/kit.vlt: $(UNIT)/Makefile | $(TOPCTL_BUILD)
+	$(file > $@,$(TOPCTL_KIT_WAIVER))
