@@ -470,6 +470,11 @@ module mds_ring_node (
   // ----------------------------------------------------------------------------
 
   logic [31:0] read_value;
+  logic [31:0] log_low;
+  logic [31:0] log_high;
+
+  assign log_low  = log_loaded ? log_data[31:0] : 32'd0;
+  assign log_high = log_loaded ? log_data[63:32] : 32'd0;
 
   always_comb begin
     case (access_address_q)
@@ -482,8 +487,8 @@ module mds_ring_node (
       ADDR_GROUP_DATA:   read_value = group_data_q;
       ADDR_GROUP_STATUS: read_value = {30'd0, stopped_answer_q, busy_q};
       ADDR_LOG_STATUS:   read_value = {log_overrun_count, 7'd0, log_unread};
-      ADDR_LOG_DATA_LO:  read_value = log_loaded ? log_data[31:0] : 32'd0;
-      ADDR_LOG_DATA_HI:  read_value = log_loaded ? log_data[63:32] : 32'd0;
+      ADDR_LOG_DATA_LO:  read_value = log_low;
+      ADDR_LOG_DATA_HI:  read_value = log_high;
       ADDR_RECORD_COUNT: read_value = status_records_q;
       ADDR_EARLY_COUNT:  read_value = status_early_q;
       default:           read_value = 32'd0;

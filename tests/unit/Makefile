@@ -59,10 +59,10 @@ $(SOVA_BUILD)/mds_clock_gate.sv: $(UNIT)/Makefile | $(SOVA_BUILD)
 	$(file > $@,$(SOVA_CLOCK_GATE))
 
 # ----------------------------------------------------------------------------
-# Top control: ring node, clock and reset controller, defect log
+# Top control units and the top
 # ----------------------------------------------------------------------------
 
-.PHONY: topctl ring_node clock_reset defect_log
+.PHONY: topctl ring_node clock_reset defect_log top_ring
 
 TOPCTL_BUILD := $(BUILD)/topctl
 KIT_CELLS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -77,15 +77,18 @@ endef
 
 TOPCTL_KIT := $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v \
   $(KIT_SRAMS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-  $(KIT_SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+  $(KIT_SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT_SRAMS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(KIT_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 ring_node:   TOPCTL_RTL := $(RTL)/mds_ring_node.sv $(RTL)/mds_clock_gate.sv $(RTL)/mds_sync.sv
 clock_reset: TOPCTL_RTL := $(RTL)/mds_clock_reset.sv $(RTL)/mds_clock_mux.sv $(RTL)/mds_reset_sync.sv $(RTL)/mds_sync.sv
 defect_log:  TOPCTL_RTL := $(RTL)/mds_defect_log.sv $(RTL)/mds_sram_2p.sv $(RTL)/mds_clock_gate.sv $(RTL)/mds_sync.sv
+top_ring:    TOPCTL_RTL := $(addprefix $(ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/designs/mds_top.json'))['files']))"))
 
-topctl: ring_node clock_reset defect_log
+topctl: ring_node clock_reset defect_log top_ring
 
-ring_node clock_reset defect_log: %: $(TOPCTL_BUILD)/kit.vlt
+ring_node clock_reset defect_log top_ring: %: $(TOPCTL_BUILD)/kit.vlt
 	$(VERILATOR) -Wno-SPECIFYIGN -DFUNCTIONAL --top-module mds_$*_tb -Mdir $(TOPCTL_BUILD)/$* \
 	  $< $(UNIT)/mds_$*_tb.sv $(TOPCTL_RTL) $(TOPCTL_KIT) > $(TOPCTL_BUILD)/$*.log
 	$(TOPCTL_BUILD)/$*/Vmds_$*_tb | tee $(TOPCTL_BUILD)/$*_run.log
