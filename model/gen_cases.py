@@ -1,0 +1,653 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# gen_cases.py  Writes the testbench vectors of tests/cases
+# ----------------------------------------------------------------------------
+
+import random
+import shutil
+import sys
+from dataclasses import dataclass, replace
+from pathlib import Path
+
+import numpy as np
+
+from detector import detect
+from formats import (CLASS_DROPOUT, CLASS_OTHER, CLASS_SCRATCH, GROUPS,
+                     TRACKS_PER_GROUP, Config, detector_fill, detector_latency,
+                     history_check_word)
+from positions import POSITION_MODULUS, wrap
+from scenario import Case, GroupStop
+from tape import Tape, bus_word
+
+CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
+NO_POSITION = 0xFFFFFFFF
+CONFIG = Config()
+
+# Stop and restart latencies in grp_clk cycles. The first pair is written,
+# the others must give the same records, history and events.
+NOMINAL_TIMING = (8, 20)
+OTHER_TIMING = ((3, 1), (24, 31))
+RESTART_WINDOW = 32
+STOP_MARGIN = 64
+RESTART_MARGIN = 2 * CONFIG.depth + 5 + 200
+
+# Flags may reach this far outside a defect, through the survivor window.
+DEFECT_MARGIN = 24
+ATTEMPTS = 40
+
+
+# ----------------------------------------------------------------------------
+# Defects
+# ----------------------------------------------------------------------------
+
+@dataclass(frozen=True)
+class Defect:
+    tracks:   tuple
+    start:    int
+    length:   int
+    expected: int
+    kind:     str = "noise"
+    scale:    float = 0.0
+    noise:    float = 3.0
+    seed:     int = 0
+
+    @property
+    def last(self):
+        return self.start + self.length - 1
+
+    @property
+    def mask(self):
+        return sum(1 << track for track in self.tracks)
+
+
+def apply_defects(base, defects):
+    tape = base.copy()
+    for defect in defects:
+        if defect.kind == "weak":
+            tape.add_weak_run(defect.tracks, defect.start, defect.last, defect.seed)
+        else:
+            tape.add_defect(defect.tracks, defect.start, defect.length,
+                            defect.scale, defect.noise, defect.seed)
+    return tape
+
+
+def overlaps(first, last, other_first, other_last):
+    return first <= other_last and other_first <= last
+
+
+def near_tracks(first, second):
+    return any(abs(a - b) <= 1 for a in first for b in second)
+
+
+def groups_of(tracks):
+    return {track // TRACKS_PER_GROUP for track in tracks}
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+def stray_flags(outcome, defects):
+    stray = []
+    for group, result in enumerate(outcome.groups):
+        for position, track, _ in result.flagged:
+            global_track = TRACKS_PER_GROUP * group + track
+            inside = any(global_track in defect.tracks
+                         and defect.start - DEFECT_MARGIN <= position <= defect.last + DEFECT_MARGIN
+                         for defect in defects)
+            if not inside:
+                stray.append((global_track, position))
+    return stray
+
+
+def unmatched_defects(records, defects):
+    """Defects that do not give exactly one record of their tracks and class."""
+    hits = [[] for _ in defects]
+    extra = 0
+    for number, record in enumerate(records):
+        last = record.start + record.length - 1
+        nearest = None
+        for index, defect in enumerate(defects):
+            if not record.tracks & defect.mask:
+                continue
+            if not overlaps(record.start, last, defect.start - DEFECT_MARGIN,
+                            defect.last + DEFECT_MARGIN):
+                continue
+            common = min(last, defect.last) - max(record.start, defect.start)
+            if nearest is None or common > nearest[0]:
+                nearest = (common, index)
+        if nearest is None:
+            extra += 1
+        else:
+            hits[nearest[1]].append(number)
+    failing = [index for index, defect in enumerate(defects)
+               if len(hits[index]) != 1
+               or records[hits[index][0]].tracks != defect.mask
+               or records[hits[index][0]].kind != defect.expected]
+    return failing, extra
+
+
+def hazard_defects(case, outcome, defects):
+    latency = detector_latency(CONFIG.depth)
+    failing = set()
+    for group, cycle, _ in outcome.hazards:
+        position = cycle - latency
+        for index, defect in enumerate(defects):
+            if (group in groups_of(defect.tracks)
+                    and defect.start - 48 <= position <= defect.last + 48):
+                failing.add(index)
+    return failing
+
+
+def check_clean(case, outcome):
+    problems = []
+    if outcome.hazards:
+        problems.append(f"hazards {outcome.hazards[:4]}")
+    if outcome.top.open_at_end:
+        problems.append(f"{outcome.top.open_at_end} regions still open at the end")
+    if any(result.dropped for result in outcome.groups):
+        problems.append("events dropped")
+    return problems
+
+
+def check_stop_windows(case):
+    """No flagged sample around a stop, for every restart the bench can see."""
+    depth = CONFIG.depth
+    threshold = CONFIG.threshold
+    problems = []
+    for group, stop in case.stops.items():
+        columns = case.tape.samples[:, TRACKS_PER_GROUP * group:TRACKS_PER_GROUP * (group + 1)]
+        first = stop.stop_position - STOP_MARGIN
+        last = stop.restart_position + RESTART_MARGIN
+        before_end = stop.stop_position + STOP_MARGIN + detector_latency(depth)
+        _, reliabilities, _ = detect(columns[:before_end], depth)
+        window = reliabilities[first:stop.stop_position + STOP_MARGIN]
+        if (window[window >= 0] < threshold).any():
+            problems.append(f"group {group} flagged before its stop")
+        for restart in range(stop.restart_position, stop.restart_position + RESTART_WINDOW + 1):
+            _, reliabilities, _ = detect(columns[restart:last + depth + 8], depth)
+            window = reliabilities[depth:last - restart + 1]
+            if (window[window >= 0] < threshold).any():
+                problems.append(f"group {group} flagged after a restart at {restart}")
+                break
+    return problems
+
+
+# ----------------------------------------------------------------------------
+# Outputs
+# ----------------------------------------------------------------------------
+
+def history_checks(case, outcome):
+    """Whole segments away from stops, written before the last line. Every
+    eighth segment and the first two with flagged samples of each group are
+    checked, to keep the ring reads short."""
+    latency = detector_latency(CONFIG.depth)
+    fill = detector_fill(CONFIG.depth)
+    words = []
+    for group, result in enumerate(outcome.groups):
+        stop = case.stops.get(group)
+        segments = sorted({entry.segment for entry, _ in result.history.values()})
+        flagged_segments = 0
+        for segment in segments:
+            if segment == 0:
+                continue
+            first = 256 * segment
+            last = first + 255
+            if stop is not None and overlaps(
+                    first, last, stop.stop_position - latency - STOP_MARGIN,
+                    stop.restart_position + RESTART_WINDOW + fill + STOP_MARGIN):
+                continue
+            entries = [result.history.get((segment % 256, track))
+                       for track in range(TRACKS_PER_GROUP)]
+            if any(item is None or item[0].segment != segment or item[0].partial
+                   or item[1] >= case.cycles for item in entries):
+                continue
+            flagged = any(entry.count for entry, _ in entries)
+            if flagged:
+                flagged_segments += 1
+            if segment % 8 != 1 and not (flagged and flagged_segments <= 2):
+                continue
+            for track, (entry, _) in enumerate(entries):
+                words.append(history_check_word(group, segment % 256, track, entry.word()))
+    return words
+
+
+def event_words(case, outcome, group):
+    stop = case.stops.get(group)
+    cut = case.cycle_of(group, stop.stop_position) if stop else case.cycles - 1
+    return [word.word() for cycle, word in outcome.groups[group].words if 0 <= cycle <= cut]
+
+
+def expected(case, outcome):
+    return {
+        "records": [record.word() for record in outcome.records],
+        "history": history_checks(case, outcome),
+        "events": [event_words(case, outcome, group) for group in range(GROUPS)],
+    }
+
+
+def check_timing(case, nominal):
+    """The vectors must not depend on the stop and restart latency."""
+    problems = []
+    if not case.stops:
+        return problems
+    reference = expected(case, nominal)
+    for timing in OTHER_TIMING:
+        outcome = case.run(*timing)
+        problems += [f"timing {timing}: {text}" for text in check_clean(case, outcome)]
+        other = expected(case, outcome)
+        for name in reference:
+            if other[name] != reference[name]:
+                problems.append(f"timing {timing} changes the {name}")
+    return problems
+
+
+def write_lines(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write(f"{value:0{digits}x}\n")
+
+
+def write_case(case, outcome):
+    vectors = expected(case, outcome)
+    directory = CASES_DIRECTORY / case.name
+    if directory.exists():
+        shutil.rmtree(directory)
+    directory.mkdir(parents=True)
+
+    meta = [0] * 20
+    meta[0] = case.cycles
+    meta[1] = len(vectors["records"])
+    meta[2] = case.config.detect_cfg()
+    meta[3] = case.config.close_cfg()
+    meta[4] = case.config.dropout_cfg()
+    meta[5] = case.config.scratch_cfg()
+    for group in range(GROUPS):
+        stop = case.stops.get(group)
+        meta[6 + group] = stop.stop_position if stop else NO_POSITION
+        meta[10 + group] = stop.restart_position if stop else NO_POSITION
+        meta[15 + group] = len(vectors["events"][group])
+    meta[14] = len(vectors["history"])
+    meta[19] = case.config.depth
+    write_lines(directory / "meta.hex", meta, 8)
+
+    for group in range(GROUPS):
+        valid, data = case.group_inputs(group)
+        words = [bus_word(valid[cycle], data[cycle]) for cycle in range(case.cycles)]
+        write_lines(directory / f"samples_g{group}.hex", words, 7)
+        write_lines(directory / f"events_g{group}.hex", vectors["events"][group], 11)
+    write_lines(directory / "records.hex", vectors["records"], 16)
+    write_lines(directory / "history.hex", vectors["history"], 11)
+    return vectors
+
+
+# ----------------------------------------------------------------------------
+# Generation with retries
+# ----------------------------------------------------------------------------
+
+def settle(name, base, defects, make_case, check_intent=True):
+    """Run the model and reseed failing defects until every defect gives its
+    one record and nothing is ambiguous."""
+    defects = list(defects)
+    for attempt in range(ATTEMPTS):
+        case = make_case(apply_defects(base, defects))
+        outcome = case.run(*NOMINAL_TIMING)
+        failing = hazard_defects(case, outcome, defects)
+        extra = 0
+        if check_intent:
+            unmatched, extra = unmatched_defects(outcome.records, defects)
+            failing.update(unmatched)
+        problems = check_clean(case, outcome)
+        stray = stray_flags(outcome, defects)
+        if not failing and not extra and not problems and not stray:
+            return case, outcome, defects
+        if not failing:
+            raise SystemExit(f"{name}: {problems} {stray[:4]} extra records {extra}")
+        for index in failing:
+            defects[index] = replace(defects[index], seed=defects[index].seed + 7919)
+    raise SystemExit(f"{name}: no clean vectors after {ATTEMPTS} attempts")
+
+
+def all_valid(cycles):
+    return [np.ones(cycles, dtype=bool) for _ in range(GROUPS)]
+
+
+# ----------------------------------------------------------------------------
+# Case: workload
+# ----------------------------------------------------------------------------
+
+WORKLOAD_CYCLES = 12000
+WORKLOAD_STOPS = {
+    0: GroupStop(1600, 2000),
+    1: GroupStop(4000, 4400),
+    2: GroupStop(6800, 7200),
+    3: GroupStop(9400, 9800),
+}
+DROPOUT_TRACKS = [
+    (2, 3, 4), (3, 4, 5, 6), (6, 7, 8), (7, 8, 9, 10), (10, 11, 12), (11, 12, 13),
+    (0, 1, 2), (4, 5, 6, 7), (12, 13, 14, 15), (8, 9, 10), (1, 2, 3, 4), (5, 6, 7, 8),
+]
+
+
+def workload_defects():
+    rng = random.Random(2024)
+    defects = [
+        Defect((14,), 2400, 1900, CLASS_SCRATCH, scale=0.2, noise=2.0, seed=11),
+        Defect((1, 2), 5000, 1400, CLASS_SCRATCH, scale=0.25, noise=2.0, seed=12),
+        Defect((9,), 7700, 1300, CLASS_SCRATCH, scale=0.2, noise=2.0, seed=13),
+        Defect((5, 6), 10000, 1500, CLASS_SCRATCH, scale=0.25, noise=2.0, seed=14),
+        Defect((0,), 900, 40, CLASS_OTHER, scale=0.1, seed=21),
+        Defect((7,), 3000, 100, CLASS_OTHER, scale=0.2, seed=22),
+        Defect((12, 13), 5600, 300, CLASS_OTHER, scale=0.15, seed=23),
+        Defect((8, 9, 10, 11), 3300, 650, CLASS_OTHER, scale=0.1, seed=24),
+        Defect((3, 4), 8200, 150, CLASS_OTHER, scale=0.2, seed=25),
+    ]
+    blocked = {group: (stop.stop_position - STOP_MARGIN - 300,
+                       stop.restart_position + RESTART_MARGIN + 100)
+               for group, stop in WORKLOAD_STOPS.items()}
+
+    def fits(candidate):
+        for group in groups_of(candidate.tracks):
+            if overlaps(candidate.start, candidate.last, *blocked[group]):
+                return False
+        for defect in defects:
+            if near_tracks(candidate.tracks, defect.tracks) and overlaps(
+                    candidate.start - 100, candidate.last + 100, defect.start, defect.last):
+                return False
+        return True
+
+    for index in range(36):
+        tracks = DROPOUT_TRACKS[index % len(DROPOUT_TRACKS)]
+        length = rng.randint(20, 200)
+        while True:
+            start = rng.randint(300, WORKLOAD_CYCLES - 400 - length)
+            candidate = Defect(tracks, start, length, CLASS_DROPOUT,
+                               scale=round(rng.uniform(0.0, 0.25), 3), seed=100 + index)
+            if fits(candidate):
+                defects.append(candidate)
+                break
+    return defects
+
+
+def build_workload():
+    base = Tape(WORKLOAD_CYCLES, seed=1)
+    return settle("workload", base, workload_defects(),
+                  lambda tape: Case("workload", tape, CONFIG,
+                                    all_valid(WORKLOAD_CYCLES), WORKLOAD_STOPS))
+
+
+# ----------------------------------------------------------------------------
+# Case: review_r1
+# ----------------------------------------------------------------------------
+
+def gapped_valid(rng, samples, gap_chance, longest_gap):
+    pattern = [True]
+    while sum(pattern) < samples:
+        if rng.random() < gap_chance:
+            pattern += [False] * rng.randint(1, longest_gap)
+        pattern.append(True)
+    return pattern
+
+
+def pad_patterns(patterns):
+    cycles = max(len(pattern) for pattern in patterns)
+    return [np.array(pattern + [False] * (cycles - len(pattern)), dtype=bool)
+            for pattern in patterns]
+
+
+def build_review_r1():
+    # Track 5 runs over the segment end at 2,559 and through the whole next
+    # segment, track 4 starts at the segment end, track 3 joins across the
+    # group boundary. Short valid gaps keep positions and cycles apart.
+    length = 3200
+    defects = [
+        Defect((4,), 2560, 32, CLASS_DROPOUT, kind="weak", seed=41),
+        Defect((5,), 2550, 311, CLASS_DROPOUT, kind="weak", seed=42),
+        Defect((3,), 2570, 31, CLASS_DROPOUT, kind="weak", seed=43),
+    ]
+    rng = random.Random(7)
+    valid = pad_patterns([gapped_valid(rng, length, 0.02, 12) for _ in range(GROUPS)])
+    case = Case("review_r1", apply_defects(Tape(length, seed=2), defects), CONFIG, valid)
+    return case, case.run(*NOMINAL_TIMING), defects
+
+
+# ----------------------------------------------------------------------------
+# Case: dense
+# ----------------------------------------------------------------------------
+
+def build_dense():
+    length = 3600
+    idle_first = 3100
+    idle_cycles = 200
+    rng = random.Random(48)
+    defects = []
+    # Runs end 11 past a multiple of 16 give or take 4, so that no run ends
+    # within 4 samples after a segment end, where its last piece would meet
+    # the slot still holding its continued piece.
+    for index, start in enumerate(range(296, 3000, 48)):
+        defects.append(Defect((0, 1, 2, 3), start, 20, CLASS_DROPOUT,
+                              scale=round(rng.uniform(0.0, 0.25), 3), noise=5.0,
+                              seed=300 + index))
+    pattern = np.ones(length + idle_cycles, dtype=bool)
+    pattern[idle_first:idle_first + idle_cycles] = False
+    valid = [pattern.copy() for _ in range(GROUPS)]
+    return settle("dense", Tape(length, seed=3), defects,
+                  lambda tape: Case("dense", tape, CONFIG, valid))
+
+
+# ----------------------------------------------------------------------------
+# Case: burst
+# ----------------------------------------------------------------------------
+
+# Regions on tracks 0 to 13 cannot close while the long run on track 15 holds
+# the watermark of group 3 at its start. Its first piece moves the watermark
+# past all of them at once, so they close back to back.
+LANES = ((0, 1, 2), (4, 5, 6), (8, 9, 10), (12, 13))
+
+
+def lane_class(tracks):
+    return CLASS_DROPOUT if len(tracks) >= CONFIG.dropout_tracks else CLASS_OTHER
+
+
+def build_burst():
+    length = 2600
+    defects = []
+    for segment in (4, 7):
+        first = 256 * segment
+        defects.append(Defect((15,), first + 10, 391, CLASS_OTHER, kind="weak", seed=segment))
+        for lane, tracks in enumerate(LANES):
+            start = first + 20 + 11 * lane
+            while start + 13 <= first + 225:
+                defects.append(Defect(tracks, start, 14, lane_class(tracks),
+                                      kind="weak", seed=start))
+                start += 44
+    case = Case("burst", apply_defects(Tape(length, seed=4), defects), CONFIG)
+    return case, case.run(*NOMINAL_TIMING), defects
+
+
+# ----------------------------------------------------------------------------
+# Case: overflow
+# ----------------------------------------------------------------------------
+
+# A run on track 15 from 300 opens the oldest region and holds the close
+# pointer. Short regions on the four lanes open behind it, four every 40
+# samples. The 256th of them finds the table full and closes the track 15
+# region early (record 0). That opening is placed just after a segment end,
+# so the next opening, the next piece of track 15, comes 243 samples later,
+# and the lanes stay quiet for more than 1,200 samples while the table
+# drains. The new track 15 region then holds the pointer through a second
+# round, which ends in the second early close (record 257).
+#
+# Exact: every field of every record and the order of all 515 records,
+# including the early bit of records 0 and 257, since nothing can close while
+# a track 15 region holds the pointer. By property: the early bit of records
+# 1 and 258, the first of the 230 records that drain after each early close.
+# It is 0 provided that the merger closes at least one closable region in the
+# 243 samples before the next opening. A merger that closed none by then
+# would close that region early instead.
+OVERFLOW_PITCH = 40
+OVERFLOW_LENGTH = 12
+OVERFLOW_QUIET = 1200
+
+
+def crosses_segment_end(start, last):
+    """A run of two or more samples up to a segment end writes a continued
+    piece there, and its last piece must not follow within a few samples."""
+    end_of_segment = (start // 256) * 256 + 255
+    return start < end_of_segment <= last + 4
+
+
+def overflow_round(segment, count):
+    """count lane regions in time order, the last just after a segment end."""
+    last_slot_start = 256 * segment + 1 - 10 * (len(LANES) - 1)
+    defects = []
+    slot = 0
+    while len(defects) < count:
+        for lane in reversed(range(len(LANES))):
+            start = last_slot_start - OVERFLOW_PITCH * slot + 10 * lane
+            if len(defects) < count and not crosses_segment_end(start, start + OVERFLOW_LENGTH - 1):
+                tracks = LANES[lane]
+                defects.append(Defect(tracks, start, OVERFLOW_LENGTH, lane_class(tracks),
+                                      kind="weak", seed=start))
+        slot += 1
+    return sorted(defects, key=lambda defect: defect.start)
+
+
+def build_overflow():
+    first_round = overflow_round(13, 256)
+    second_round = overflow_round(29, 256)
+    assert second_round[0].start - first_round[-1].last >= OVERFLOW_QUIET
+    scratch_last = second_round[-1].last + 600
+    length = scratch_last + 500
+    defects = [Defect((15,), 300, scratch_last - 300 + 1, CLASS_SCRATCH, kind="weak", seed=5)]
+    defects += first_round + second_round
+    case = Case("overflow", apply_defects(Tape(length, seed=5), defects), CONFIG)
+    return case, case.run(*NOMINAL_TIMING), defects
+
+
+def overflow_drains(outcome):
+    """For each early close: its record, the records that drain with it, and
+    the samples until the next opening with the regions then held."""
+    top = outcome.top
+    keys = [word.key for _, word in top.merged]
+    drains = []
+    for number, (index, early) in enumerate(top.closes):
+        if not early:
+            continue
+        drained = sum(1 for other, other_early in top.closes
+                      if other == index and not other_early)
+        next_index, held = next(opening for opening in top.openings if opening[0] > index)
+        samples = wrap(keys[next_index - 1] - keys[index - 1])
+        drains.append((number, drained, samples, held - 1))
+    return drains
+
+
+# ----------------------------------------------------------------------------
+# Model-only case: wrap_model
+# ----------------------------------------------------------------------------
+
+def check_wrap_model():
+    """Positions starting 3,072 below 2^24 must give the records of a start at
+    0, moved by the same amount. The three runs of review_r1 make one record,
+    the dropout and the scratch one each."""
+    offset = POSITION_MODULUS - 12 * 256
+    length = 4600
+    defects = [
+        Defect((4,), 2560, 32, CLASS_DROPOUT, kind="weak", seed=41),
+        Defect((5,), 2550, 311, CLASS_DROPOUT, kind="weak", seed=42),
+        Defect((3,), 2570, 31, CLASS_DROPOUT, kind="weak", seed=43),
+        Defect((8, 9, 10), 3050, 60, CLASS_DROPOUT, kind="weak", seed=44),
+        Defect((12,), 1500, 1700, CLASS_SCRATCH, kind="weak", seed=45),
+    ]
+    tape = apply_defects(Tape(length, seed=6), defects)
+    plain = Case("wrap_model", tape, CONFIG).run(*NOMINAL_TIMING)
+    wrapped = Case("wrap_model", tape, CONFIG, start_position=offset).run(*NOMINAL_TIMING)
+    moved = [replace(record, start=wrap(record.start + offset)) for record in plain.records]
+    problems = []
+    if wrapped.records != moved:
+        problems.append("records change across 2^24")
+    if len(plain.records) != 3:
+        problems.append(f"{len(plain.records)} records instead of 3")
+    if plain.hazards or wrapped.hazards:
+        problems.append("hazards")
+    return problems, len(plain.records)
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def summary_line(name, case, outcome, vectors):
+    records = outcome.records
+    kinds = [sum(1 for record in records if record.kind == kind) for kind in range(3)]
+    early = sum(record.early for record in records)
+    events = "/".join(str(len(words)) for words in vectors["events"])
+    stats = [stat for result in outcome.groups for stat in result.detector_stats]
+    spread = max(stat[0] for stat in stats)
+    difference = max(stat[1] for stat in stats)
+    return (f"{name:<10} cycles {case.cycles:>6}  records {len(records):>4} "
+            f"(other {kinds[0]}, dropout {kinds[1]}, scratch {kinds[2]}, early {early})  "
+            f"history {len(vectors['history']):>4}  events {events}  "
+            f"metric spread {spread}, difference {difference}")
+
+
+def longest_burst(outcome):
+    sizes = {}
+    for index, _ in outcome.top.closes:
+        sizes[index] = sizes.get(index, 0) + 1
+    return max(sizes.values())
+
+
+def main():
+    problems = []
+    summaries = []
+    lines = []
+    results = {
+        "workload": build_workload(),
+        "review_r1": build_review_r1(),
+        "dense": build_dense(),
+        "burst": build_burst(),
+        "overflow": build_overflow(),
+    }
+
+    for name, (case, outcome, defects) in results.items():
+        found = check_clean(case, outcome)
+        found += check_stop_windows(case)
+        found += check_timing(case, outcome)
+        stray = stray_flags(outcome, defects)
+        if stray:
+            found.append(f"flags outside the defects {stray[:4]}")
+        if name == "burst":
+            failing, extra = unmatched_defects(outcome.records, defects)
+            if failing or extra:
+                found.append(f"defects {failing} unmatched, {extra} extra records")
+        if name == "review_r1" and len(outcome.records) != 1:
+            found.append(f"{len(outcome.records)} records instead of one")
+        if name == "overflow":
+            for number, drained, samples, held in overflow_drains(outcome):
+                lines.append(f"overflow: early close at record {number}, {drained} records "
+                             f"drain, next opening {samples} samples later with {held} "
+                             f"regions held")
+                if number not in (0, 257) or samples < 200:
+                    found.append("early closes moved, revise the exactness notes")
+        if name == "burst":
+            lines.append(f"burst: longest run of records closed together "
+                         f"{longest_burst(outcome)}")
+        problems += [f"{name}: {text}" for text in found]
+        if not found:
+            vectors = write_case(case, outcome)
+            summaries.append(summary_line(name, case, outcome, vectors))
+
+    wrap_problems, wrap_records = check_wrap_model()
+    problems += [f"wrap_model: {text}" for text in wrap_problems]
+    lines.append(f"wrap_model: {wrap_records} records match across 2^24 (no vectors)")
+
+    print("\n".join(summaries + lines))
+    if problems:
+        print("\n".join(problems), file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
