@@ -35,7 +35,7 @@ first, because the group can only answer a stop with its clock running.
 ``rst_n`` is asynchronous, active low, and must stay low for at least 80 ns.
 After ``rst_n`` every group is stopped and held in soft reset; the firmware
 writes the configuration and then starts the groups through the COMMAND
-register. The ring node answers from two ``ring_clk`` cycles after the
+register. The ring node answers from the third ``ring_clk`` edge after the
 release.
 
 4. Power

@@ -238,7 +238,9 @@ once:
 
 The detector's output is position N-1 of state 0: bit u[0][N-1] and
 reliability r[0][N-1]. After reset all path metrics are 0, all bits 0 and all
-reliabilities 31.
+reliabilities 31. The sample and branch metric registers and the decisions
+reset to 0 and the deltas to 31, and the output register to bit 0 with
+reliability 31.
 
 The pipeline has five stages, each advancing only on a detector step: the
 sample register, the branch metric register, the add-compare-select loop
@@ -320,16 +322,20 @@ segment end or stop.
 4.5 Event slots, markers and FIFO
 ---------------------------------
 
-Each track has one event slot. An event written into a full slot is dropped
-and counted in the group's dropped-event counter. On every ungated cycle, the
+Each track has an event slot of two entries, taken in the order they were
+written. An event written into a full slot is dropped and counted in the
+group's dropped-event counter. An entry taken by the writer frees its place
+in the same cycle, so an event written into that slot in that cycle is
+kept. Two entries carry the segment end, where the writer needs up to five
+cycles for a marker and four cont pieces while further runs can end. On every ungated cycle, the
 FIFO writer puts at most one word into the asynchronous FIFO, when it is not
 full. A due marker goes first. Otherwise the writer takes the slots round
 robin, starting after the track it wrote last.
 
 A periodic marker is due after each step whose output position q satisfies
 q mod 32 = 31, once the first F steps after the datapath reset have passed.
-An idle marker is due after 32 consecutive running cycles without a taken
-sample. A later due marker replaces one not yet written. A marker's key and
+An idle marker is due once in each stretch of 32 or more consecutive
+running cycles without a taken sample, after its 32nd cycle. A later due marker replaces one not yet written. A marker's key and
 watermark are computed in the cycle it is written:
 
 * key = the lower of the last processed position q and the ends of the
@@ -338,7 +344,9 @@ watermark are computed in the cycle it is written:
   starts of the events held in slots
 
 The start marker is written when the group becomes ready after a restart,
-with key and watermark both equal to the bus position at that moment. The
+with key and watermark both equal to the bus position P0 at that moment.
+Until the run detector has processed its first sample after the fill, the
+last processed position q is taken as P0 - 1. The
 stop marker is written after the stop flush, once every slot is empty, with
 key q and watermark q + 1.
 
@@ -440,7 +448,10 @@ marker. For each member the intake keeps the key and watermark of the last
 marker taken. In each cycle in which the merger can take an event, the intake
 takes the head with the lowest (key, group) among the heads present, when
 every member whose head buffer is empty has a last key after that key, or
-the same key and a higher group number. A start marker of a non-member is
+the same key and a higher group number. A marker head needs only that no
+empty member's last key is before its key, because the order of a marker
+and an event with equal keys changes nothing; otherwise members that go
+idle with equal keys would wait on each other. A start marker of a non-member is
 taken at once. Taking a marker updates the member's key and watermark.
 Taking an event passes it to the correlator.
 
@@ -456,8 +467,10 @@ The correlator keeps, for each global track t, the slot of the open region
 that the track last joined, a valid bit, the end of the last event on the
 track, and whether that event was flagged cont. An event on track t with
 start s joins the region of track t' (t - 1, t or t + 1) when the entry of t'
-is valid and either t' = t and the last event of t was cont, or s is not
-after end(t') + ``close_gap``. The events joined in this way can reach one,
+is valid and either t' = t, the last event of t was cont and s = end(t) + 1,
+or s is not after end(t') + ``close_gap``. A run that ends exactly at a
+segment end leaves its cont piece without a successor, so the condition
+s = end(t) + 1 keeps that link from joining a later run. The events joined in this way can reach one,
 two or three distinct regions. With none, the event opens a new region. With
 one, it extends it. With more, they are merged into the oldest (the one
 closest to the close pointer) and the others are retired. In every case the
@@ -561,8 +574,9 @@ clock (``ring_clk``). Every flop is cleared asynchronously when ``rst_n``
 falls. The length lets each running clock reach its synchronizer while the
 reset is low, so that every domain releases its reset through its own two
 stages, even when ``rst_n`` falls in the middle of a transfer between clocks.
-After ``rst_n`` rises, the last domain to leave reset is the ring domain, two
-``ring_clk`` edges later. While a unit is in reset, no port behind it accepts
+After ``rst_n`` rises, the last domain to leave reset is the ring domain,
+three ``ring_clk`` edges later (two synchronizer stages and the regional
+reset register). While a unit is in reset, no port behind it accepts
 a transfer: ``rec_valid`` is low, ``ring_out_frame`` is low, and samples are
 not taken.
 
