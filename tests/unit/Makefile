@@ -99,3 +99,35 @@ $(TOPCTL_BUILD):
 
 $(TOPCTL_BUILD)/kit.vlt: $(UNIT)/Makefile | $(TOPCTL_BUILD)
 	$(file > $@,$(TOPCTL_KIT_WAIVER))
+
+# ----------------------------------------------------------------------------
+# Group partition
+# ----------------------------------------------------------------------------
+
+.PHONY: group
+
+GROUP_BUILD := $(BUILD)/group
+GROUP_RTL   := $(addprefix $(RTL)/,mds_clock_mux.sv mds_clock_gate.sv mds_delay_cell.sv mds_sync.sv \
+  mds_reset_sync.sv mds_sram_1p.sv mds_group_clocking.sv mds_sample_input.sv mds_sova.sv \
+  mds_run_detector.sv mds_segment_summarizer.sv mds_event_fifo.sv mds_group_regs.sv mds_group.sv)
+GROUP_KIT   := $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v \
+  $(KIT_SRAMS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(KIT_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Icarus prints a "sorry" for each specify path of the kit cells, so its
+# compile messages go to a log.
+group: $(GROUP_BUILD)/kit.vlt
+	$(VERILATOR) -Wno-SPECIFYIGN -DFUNCTIONAL --top-module mds_group_tb -Mdir $(GROUP_BUILD)/verilator \
+	  $< $(UNIT)/mds_group_tb.sv $(GROUP_RTL) $(GROUP_KIT) > $(GROUP_BUILD)/verilator.log
+	$(GROUP_BUILD)/verilator/Vmds_group_tb | tee $(GROUP_BUILD)/verilator_run.log
+	grep -q "^[1-9][0-9]* passed, 0 failed" $(GROUP_BUILD)/verilator_run.log
+	$(IVERILOG) -DFUNCTIONAL -s mds_group_tb -o $(GROUP_BUILD)/icarus.vvp \
+	  $(UNIT)/mds_group_tb.sv $(GROUP_RTL) $(GROUP_KIT) 2> $(GROUP_BUILD)/icarus.log
+	vvp -n $(GROUP_BUILD)/icarus.vvp | tee $(GROUP_BUILD)/icarus_run.log
+	grep -q "^[1-9][0-9]* passed, 0 failed" $(GROUP_BUILD)/icarus_run.log
+
+$(GROUP_BUILD):
+	mkdir -p $@
+
+$(GROUP_BUILD)/kit.vlt: $(UNIT)/Makefile | $(GROUP_BUILD)
+	$(file > $@,$(TOPCTL_KIT_WAIVER))

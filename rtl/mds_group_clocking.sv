@@ -1,0 +1,299 @@
+// ----------------------------------------------------------------------------
+// mds_group_clocking.sv  Group clock path, resets and stop control
+// ----------------------------------------------------------------------------
+
+module mds_group_clocking #(
+  parameter int DELAY_CELLS = 6
+) (
+  input  logic       grp_clk,
+  input  logic       core_clk,
+  input  logic       scan_clk,
+  input  logic       rst_n,
+  input  logic       scan_mode,
+  input  logic       scan_en,
+
+  input  logic       stop_req,
+  input  logic       grp_reset_req,
+  input  logic       rd_req,
+  input  logic [4:0] cfg_threshold,
+  input  logic [3:0] cfg_min_len,
+
+  output logic       ungated_clk,
+  output logic       gated_clk,
+  output logic       read_clk,
+
+  output logic       control_rst_n,
+  output logic       write_rst_n,
+  output logic       port_rst_n,
+  output logic       read_rst_n,
+  output logic       sample_rst_n,
+  output logic [3:0] detector_rst_n,
+  output logic       run_rst_n,
+  output logic       summary_rst_n,
+
+  output logic       read_toggle,
+  output logic       group_ready,
+  output logic       stop_ack,
+  output logic       soft_reset,
+  output logic       flush,
+  output logic       start,
+  output logic [4:0] threshold,
+  output logic [3:0] min_length
+);
+
+  // ----------------------------------------------------------------------------
+  // Clock path
+  // ----------------------------------------------------------------------------
+
+  logic [DELAY_CELLS:0] delay_tap;
+
+  mds_clock_mux u_group_clock_mux (
+    .clk0    (grp_clk),
+    .clk1    (scan_clk),
+    .select  (scan_mode),
+    .clk_out (delay_tap[0])
+  );
+
+  for (genvar i = 0; i < DELAY_CELLS; i++) begin : g_delay
+    mds_delay_cell u_delay_cell (
+      .a (delay_tap[i]),
+      .y (delay_tap[i+1])
+    );
+  end
+
+  assign ungated_clk = delay_tap[DELAY_CELLS];
+
+  logic gate_enable_q;
+
+  mds_clock_gate u_stop_gate (
+    .clk         (ungated_clk),
+    .enable      (gate_enable_q),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  mds_clock_mux u_core_clock_mux (
+    .clk0    (core_clk),
+    .clk1    (scan_clk),
+    .select  (scan_mode),
+    .clk_out (read_clk)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Reset synchronizers
+  // ----------------------------------------------------------------------------
+
+  logic group_rst_sync_n;
+  logic core_rst_sync_n;
+
+  mds_reset_sync u_group_reset_sync (
+    .clk        (ungated_clk),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (group_rst_sync_n)
+  );
+
+  mds_reset_sync u_core_reset_sync (
+    .clk        (read_clk),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (core_rst_sync_n)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Regional reset registers
+  // ----------------------------------------------------------------------------
+
+  // The soft reset reaches the datapath registers only through their D input,
+  // so it can never glitch an asynchronous clear.
+  logic       control_reset_q;
+  logic       write_reset_q;
+  logic       port_reset_q;
+  logic       sample_reset_q;
+  logic [3:0] detector_reset_q;
+  logic       run_reset_q;
+  logic       summary_reset_q;
+  logic       read_reset_q;
+
+  always_ff @(posedge ungated_clk or negedge group_rst_sync_n) begin
+    if (!group_rst_sync_n) begin
+      control_reset_q  <= 1'b0;
+      write_reset_q    <= 1'b0;
+      port_reset_q     <= 1'b0;
+      sample_reset_q   <= 1'b0;
+      detector_reset_q <= '0;
+      run_reset_q      <= 1'b0;
+      summary_reset_q  <= 1'b0;
+    end else begin
+      control_reset_q  <= 1'b1;
+      write_reset_q    <= 1'b1;
+      port_reset_q     <= 1'b1;
+      sample_reset_q   <= !soft_reset;
+      detector_reset_q <= {4{!soft_reset}};
+      run_reset_q      <= !soft_reset;
+      summary_reset_q  <= !soft_reset;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      read_reset_q <= 1'b0;
+    end else begin
+      read_reset_q <= 1'b1;
+    end
+  end
+
+  // Shifted data must never pulse a clear, so scan mode hands every region
+  // the reset pin itself.
+  assign control_rst_n  = scan_mode ? rst_n : control_reset_q;
+  assign write_rst_n    = scan_mode ? rst_n : write_reset_q;
+  assign port_rst_n     = scan_mode ? rst_n : port_reset_q;
+  assign sample_rst_n   = scan_mode ? rst_n : sample_reset_q;
+  assign detector_rst_n = scan_mode ? {4{rst_n}} : detector_reset_q;
+  assign run_rst_n      = scan_mode ? rst_n : run_reset_q;
+  assign summary_rst_n  = scan_mode ? rst_n : summary_reset_q;
+  assign read_rst_n     = scan_mode ? rst_n : read_reset_q;
+
+  // ----------------------------------------------------------------------------
+  // Request synchronizers
+  // ----------------------------------------------------------------------------
+
+  logic stop_sync;
+  logic reset_sync;
+
+  mds_sync #(
+    .WIDTH (3)
+  ) u_request_sync (
+    .clk   (ungated_clk),
+    .rst_n (control_rst_n),
+    .d     ({rd_req, grp_reset_req, stop_req}),
+    .q     ({read_toggle, reset_sync, stop_sync})
+  );
+
+  // ----------------------------------------------------------------------------
+  // Stop and restart controller
+  // ----------------------------------------------------------------------------
+
+  localparam logic [2:0] HALTED   = 3'd0;
+  localparam logic [2:0] RESTART  = 3'd1;
+  localparam logic [2:0] RUNNING  = 3'd2;
+  localparam logic [2:0] STOPPING = 3'd3;
+  localparam logic [2:0] STOPPED  = 3'd4;
+
+  // The soft reset stays on for the first three restart counts. The regional
+  // registers add one cycle, so the datapath sees 4 gated edges in reset and
+  // one clean edge before the group becomes ready.
+  localparam logic [2:0] HOLD_COUNT  = 3'd3;
+  localparam logic [2:0] READY_COUNT = 3'd4;
+
+  // Stop count of the flush cycle and of the cycle that raises stop_ack
+  localparam logic [2:0] FLUSH_COUNT = 3'd1;
+  localparam logic [2:0] ACK_COUNT   = 3'd2;
+
+  logic [2:0] state_q;
+  logic [2:0] state_next;
+  logic [2:0] count_q;
+  logic [2:0] count_next;
+  logic       stop_previous_q;
+  logic       group_ready_q;
+  logic       stop_ack_q;
+  logic [4:0] threshold_q;
+  logic [3:0] min_length_q;
+  logic       restart;
+  logic       leave_stop;
+
+  // A restart is the fall of the synchronized stop request, so the low levels
+  // seen right after rst_n never start a group.
+  assign restart    = stop_previous_q && !stop_sync;
+  assign leave_stop = (state_q == HALTED || state_q == STOPPED) && restart;
+
+  // Next state
+  always_comb begin
+    state_next = state_q;
+    count_next = count_q;
+    case (state_q)
+      HALTED: begin
+        if (restart) begin
+          state_next = RESTART;
+          count_next = '0;
+        end
+      end
+      STOPPED: begin
+        if (restart) begin
+          state_next = RESTART;
+          count_next = '0;
+        end else if (reset_sync) begin
+          state_next = HALTED;
+        end
+      end
+      RESTART: begin
+        if (count_q == READY_COUNT) begin
+          state_next = RUNNING;
+        end else begin
+          count_next = count_q + 3'd1;
+        end
+      end
+      RUNNING: begin
+        if (stop_sync) begin
+          state_next = STOPPING;
+          count_next = '0;
+        end
+      end
+      STOPPING: begin
+        if (count_q == ACK_COUNT) begin
+          state_next = STOPPED;
+        end else begin
+          count_next = count_q + 3'd1;
+        end
+      end
+      default: begin
+        state_next = HALTED;
+      end
+    endcase
+  end
+
+  // State registers
+  always_ff @(posedge ungated_clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      state_q         <= HALTED;
+      count_q         <= '0;
+      stop_previous_q <= 1'b0;
+      gate_enable_q   <= 1'b0;
+      group_ready_q   <= 1'b0;
+      stop_ack_q      <= 1'b1;
+    end else begin
+      state_q         <= state_next;
+      count_q         <= count_next;
+      stop_previous_q <= stop_sync;
+      gate_enable_q   <= (state_next == RESTART) ||
+                         (state_next == RUNNING) ||
+                         (state_next == STOPPING && count_next <= FLUSH_COUNT);
+      group_ready_q   <= state_next == RUNNING;
+      stop_ack_q      <= (state_next == STOPPED) || (state_next == HALTED);
+    end
+  end
+
+  // Configuration capture
+  always_ff @(posedge ungated_clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      threshold_q  <= '0;
+      min_length_q <= '0;
+    end else if (leave_stop) begin
+      threshold_q  <= cfg_threshold;
+      min_length_q <= cfg_min_len;
+    end
+  end
+
+  // Controls
+  assign soft_reset = (state_q == HALTED) ||
+                      (state_q == RESTART && count_q < HOLD_COUNT) ||
+                      (state_q == STOPPED && restart);
+  assign flush      = state_q == STOPPING && count_q == FLUSH_COUNT;
+  assign start      = state_q == RESTART && count_q == READY_COUNT;
+
+  assign group_ready = group_ready_q;
+  assign stop_ack    = stop_ack_q;
+  assign threshold   = threshold_q;
+  assign min_length  = min_length_q;
+
+endmodule
