@@ -143,6 +143,8 @@ def check_clean(case, outcome):
     problems = []
     if outcome.hazards:
         problems.append(f"hazards {outcome.hazards[:4]}")
+    if outcome.top.stuck:
+        problems.append("the merge waits on a group with no word left")
     if outcome.top.open_at_end:
         problems.append(f"{outcome.top.open_at_end} regions still open at the end")
     if any(result.dropped for result in outcome.groups):
@@ -415,19 +417,41 @@ def build_review_r1():
 # Case: dense
 # ----------------------------------------------------------------------------
 
+DENSE_LENGTH = 20
+DENSE_SPACING = 28
+DENSE_SECOND_ENTRIES = 10
+
+
+def dense_defects(first, last):
+    """Four-track dropouts DENSE_SPACING clean samples apart. Near each
+    segment end the next one runs across it and ends 0 to 3 samples later,
+    so that its last pieces meet slots that still hold the continued pieces."""
+    tracks = (0, 1, 2, 3)
+    rng = random.Random(48)
+    defects = []
+    segment_end = (first // 256) * 256 + 255
+    crossings = 0
+    start = first
+    while start < last:
+        if start + DENSE_LENGTH + DENSE_SPACING > segment_end - 15:
+            run_last = segment_end + crossings % 4
+            defects.append(Defect(tracks, segment_end - 15, run_last - segment_end + 16,
+                                  CLASS_DROPOUT, kind="weak", seed=400 + crossings))
+            crossings += 1
+            segment_end += 256
+        else:
+            defects.append(Defect(tracks, start, DENSE_LENGTH, CLASS_DROPOUT,
+                                  scale=round(rng.uniform(0.0, 0.25), 3), noise=5.0,
+                                  seed=300 + len(defects)))
+        start = defects[-1].last + 1 + DENSE_SPACING
+    return defects
+
+
 def build_dense():
     length = 3600
     idle_first = 3100
     idle_cycles = 200
-    rng = random.Random(48)
-    defects = []
-    # Runs end 11 past a multiple of 16 give or take 4, so that no run ends
-    # within 4 samples after a segment end, where its last piece would meet
-    # the slot still holding its continued piece.
-    for index, start in enumerate(range(296, 3000, 48)):
-        defects.append(Defect((0, 1, 2, 3), start, 20, CLASS_DROPOUT,
-                              scale=round(rng.uniform(0.0, 0.25), 3), noise=5.0,
-                              seed=300 + index))
+    defects = dense_defects(296, 3000)
     pattern = np.ones(length + idle_cycles, dtype=bool)
     pattern[idle_first:idle_first + idle_cycles] = False
     valid = [pattern.copy() for _ in range(GROUPS)]
@@ -481,20 +505,13 @@ def build_burst():
 # Exact: every field of every record and the order of all 515 records,
 # including the early bit of records 0 and 257, since nothing can close while
 # a track 15 region holds the pointer. By property: the early bit of records
-# 1 and 258, the first of the 230 records that drain after each early close.
+# 1 and 258, the first of the 227 records that drain after each early close.
 # It is 0 provided that the merger closes at least one closable region in the
 # 243 samples before the next opening. A merger that closed none by then
 # would close that region early instead.
 OVERFLOW_PITCH = 40
 OVERFLOW_LENGTH = 12
 OVERFLOW_QUIET = 1200
-
-
-def crosses_segment_end(start, last):
-    """A run of two or more samples up to a segment end writes a continued
-    piece there, and its last piece must not follow within a few samples."""
-    end_of_segment = (start // 256) * 256 + 255
-    return start < end_of_segment <= last + 4
 
 
 def overflow_round(segment, count):
@@ -505,7 +522,7 @@ def overflow_round(segment, count):
     while len(defects) < count:
         for lane in reversed(range(len(LANES))):
             start = last_slot_start - OVERFLOW_PITCH * slot + 10 * lane
-            if len(defects) < count and not crosses_segment_end(start, start + OVERFLOW_LENGTH - 1):
+            if len(defects) < count:
                 tracks = LANES[lane]
                 defects.append(Defect(tracks, start, OVERFLOW_LENGTH, lane_class(tracks),
                                       kind="weak", seed=start))
@@ -630,6 +647,11 @@ def main():
                              f"regions held")
                 if number not in (0, 257) or samples < 200:
                     found.append("early closes moved, revise the exactness notes")
+        if name == "dense":
+            second = outcome.groups[0].second_entries
+            lines.append(f"dense: {second} events written into a slot holding one")
+            if second < DENSE_SECOND_ENTRIES:
+                found.append("too few slots hold two entries")
         if name == "burst":
             lines.append(f"burst: longest run of records closed together "
                          f"{longest_burst(outcome)}")

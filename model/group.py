@@ -9,7 +9,7 @@ import numpy as np
 from detector import detect
 from formats import (Event, HistoryEntry, Marker, MARKER_IDLE, MARKER_INTERVAL,
                      MARKER_PERIODIC, MARKER_START, MARKER_STOP, IDLE_CYCLES,
-                     RELIABILITY_MAX, SEGMENT_LENGTH, TRACKS_PER_GROUP,
+                     RELIABILITY_MAX, SEGMENT_LENGTH, SLOT_ENTRIES, TRACKS_PER_GROUP,
                      detector_fill, detector_latency)
 from positions import earlier, wrap
 
@@ -41,6 +41,7 @@ class GroupResult:
     processed:      list = field(default_factory=list)
     hazards:        list = field(default_factory=list)
     dropped:        int = 0
+    second_entries: int = 0
     taken:          int = 0
     detector_stats: list = field(default_factory=list)
 
@@ -88,9 +89,18 @@ class Group:
         self.min_length = max(config.min_length, 1)
         self.check_bounds = check_bounds
         self.start_position = wrap(start_position)
+        self.clear()
+
+    def clear(self):
+        self.result = GroupResult()
+        self.tracks = [TrackState() for _ in range(TRACKS_PER_GROUP)]
+        self.slots = [[] for _ in range(TRACKS_PER_GROUP)]
+        self.last_written = TRACKS_PER_GROUP - 1
+        self.last_position = wrap(self.start_position - 1)
 
     # Inputs for which the specification leaves the outcome open are reported
-    # as hazards. The model takes one outcome, and the generator keeps the
+    # as hazards, and so are dropped events, because a drop hides a run from
+    # the records. The model takes one outcome, and the generator keeps the
     # vectors free of them.
     def hazard(self, cycle, text):
         self.result.hazards.append((cycle, text))
@@ -99,23 +109,34 @@ class Group:
     # Event slots
     # ------------------------------------------------------------------------
 
+    # The writer runs first in each model cycle, so an entry that it takes has
+    # already left the slot when the run detector writes in the same cycle.
     def write_slot(self, cycle, event):
-        track = event.track
-        if self.slots[track] is not None:
+        slot = self.slots[event.track]
+        if len(slot) == SLOT_ENTRIES:
             self.result.dropped += 1
-            self.hazard(cycle, f"event dropped at the full slot of track {track}")
+            self.hazard(cycle, f"event dropped at the full slot of track {event.track}")
             return
-        # Kept when the writer empties the slot in the same cycle
-        if self.taken_slot == track:
-            self.hazard(cycle, f"slot of track {track} written in the cycle it is read")
-        self.slots[track] = event
+        if slot:
+            self.result.second_entries += 1
+        slot.append(event)
+
+    def take_slot(self):
+        for index in range(1, TRACKS_PER_GROUP + 1):
+            track = (self.last_written + index) % TRACKS_PER_GROUP
+            if self.slots[track]:
+                self.last_written = track
+                return self.slots[track].pop(0)
+        return None
 
     def write_piece(self, cycle, track, state, end, cont, trunc):
-        # A run that ends just after its continued piece leaves an empty last
-        # piece, which the length field cannot carry. Nothing is written.
+        # A run that ends right at a segment end has an empty last piece.
+        # Nothing is written, and its continued piece has no successor. At a
+        # stop the trunc flag would be lost with it.
         length = wrap(end - state.piece_start)
         if length >= 0x800000:
-            self.hazard(cycle, f"empty piece on track {track} at {wrap(end + 1)}")
+            if trunc:
+                self.hazard(cycle, f"stop right after the continued piece of track {track}")
             return
         assert length <= 511
         self.write_slot(cycle, Event(track, state.piece_start, length,
@@ -197,7 +218,7 @@ class Group:
     # ------------------------------------------------------------------------
 
     def marker(self, kind):
-        held = [event for event in self.slots if event is not None]
+        held = [event for slot in self.slots for event in slot]
         key = self.last_position
         for event in held:
             key = earlier(key, event.end)
@@ -238,7 +259,7 @@ class Group:
     def run(self, valid, data, stops=()):
         config = self.config
         stops = sorted(stops, key=lambda stop: stop.last_cycle)
-        self.result = GroupResult()
+        self.clear()
         taken, period_samples = self.periods(valid, data, stops)
         reliabilities = []
         for samples in period_samples:
@@ -251,10 +272,6 @@ class Group:
         stop_cycles = {stop.last_cycle for stop in stops}
         ready_cycles = {stop.ready_cycle for stop in stops if stop.ready_cycle is not None}
 
-        self.tracks = [TrackState() for _ in range(TRACKS_PER_GROUP)]
-        self.slots = [None] * TRACKS_PER_GROUP
-        self.last_written = TRACKS_PER_GROUP - 1
-        self.last_position = wrap(self.start_position - 1)
         position = self.start_position
         state = "running"
         step = 0
@@ -264,8 +281,6 @@ class Group:
         self.result.words.append((-1, Marker(MARKER_START, position, position)))
 
         for cycle in range(len(valid)):
-            self.taken_slot = None
-
             # FIFO writer. It sees the slot writes and due markers of a step
             # from the next cycle on.
             if due is not None:
@@ -273,20 +288,14 @@ class Group:
                 self.result.words.append((cycle, word))
                 due = None
             else:
-                for index in range(1, TRACKS_PER_GROUP + 1):
-                    track = (self.last_written + index) % TRACKS_PER_GROUP
-                    if self.slots[track] is not None:
-                        self.result.words.append((cycle, self.slots[track]))
-                        self.slots[track] = None
-                        self.last_written = track
-                        self.taken_slot = track
-                        break
-                else:
-                    if state == "draining":
-                        stop_marker = Marker(MARKER_STOP, self.last_position,
-                                             wrap(self.last_position + 1))
-                        self.result.words.append((cycle, stop_marker))
-                        state = "stopped"
+                event = self.take_slot()
+                if event is not None:
+                    self.result.words.append((cycle, event))
+                elif state == "draining":
+                    stop_marker = Marker(MARKER_STOP, self.last_position,
+                                         wrap(self.last_position + 1))
+                    self.result.words.append((cycle, stop_marker))
+                    state = "stopped"
 
             # Sample bus
             sample_position = position
@@ -312,8 +321,6 @@ class Group:
             if state == "running":
                 idle = 0 if taken[cycle] else idle + 1
                 if idle == IDLE_CYCLES:
-                    if step < self.fill:
-                        self.hazard(cycle, "idle marker before the detector has filled")
                     due = MARKER_IDLE
 
             # Stop and restart
@@ -325,7 +332,7 @@ class Group:
                 state = "flushing"
             if cycle in ready_cycles:
                 assert state == "stopped", "restart before the stop marker was written"
-                assert all(slot is None for slot in self.slots)
+                assert not any(self.slots)
                 self.tracks = [TrackState() for _ in range(TRACKS_PER_GROUP)]
                 self.last_position = wrap(position - 1)
                 due = Marker(MARKER_START, position, position)

@@ -8,11 +8,11 @@ from pathlib import Path
 import numpy as np
 
 from detector import DIFFERENCE_BOUND, SPREAD_BOUND, Detector, detect
-from formats import (CLASS_DROPOUT, CLASS_OTHER, CLASS_SCRATCH, MARKER_PERIODIC,
-                     MARKER_START, MARKER_STOP, Config, Event, HistoryEntry,
-                     Marker, Record, decode_record, decode_word, detector_fill,
-                     detector_latency)
-from group import Group, Stop, TrackState
+from formats import (CLASS_DROPOUT, CLASS_OTHER, CLASS_SCRATCH, MARKER_IDLE,
+                     MARKER_PERIODIC, MARKER_START, MARKER_STOP, Config, Event,
+                     HistoryEntry, Marker, Record, decode_record, decode_word,
+                     detector_fill, detector_latency)
+from group import Group, Stop
 from positions import POSITION_MODULUS, distance, earlier, is_after, is_before, later, wrap
 from scenario import Case
 from tape import Tape, ideal_levels, written_bits
@@ -32,6 +32,10 @@ def start_marker(position=0):
 
 def periodic(key, watermark=None):
     return Marker(MARKER_PERIODIC, key, wrap(key + 1) if watermark is None else watermark)
+
+
+def idle(key):
+    return Marker(MARKER_IDLE, key, wrap(key + 1))
 
 
 def piece(track, first, last, cont=0, minimum=3, trunc=0):
@@ -144,6 +148,53 @@ def test_run_across_segment_end_gives_cont_piece():
     assert events == [Event(1, 240, 15, 6, 1, 0), Event(1, 256, 44, 6, 0, 0)]
 
 
+def test_run_ending_at_segment_end_has_no_last_piece():
+    events, outcome = group_events(weak_case([((1,), 240, 255)]), 0)
+    assert events == [Event(1, 240, 15, 6, 1, 0)]
+    assert not outcome.hazards
+
+
+def test_last_pieces_after_segment_end_take_second_entries():
+    events, outcome = group_events(weak_case([((0, 1, 2, 3), 240, 256)]), 0)
+    assert sorted(events, key=lambda event: (event.start, event.track)) == (
+        [Event(track, 240, 15, 6, 1, 0) for track in range(4)]
+        + [Event(track, 256, 0, 6, 0, 0) for track in range(4)])
+    assert outcome.groups[0].second_entries == 3
+    assert outcome.groups[0].dropped == 0
+    assert len(outcome.records) == 1
+
+
+def test_entry_taken_by_writer_frees_its_place():
+    group = Group(CONFIG)
+    first, second, third = piece(0, 10, 12), piece(0, 20, 22), piece(0, 30, 32)
+    group.slots[0] = [first, second]
+    assert group.take_slot() == first
+    group.write_slot(0, third)
+    assert group.slots[0] == [second, third]
+    assert group.result.dropped == 0
+    group.write_slot(1, piece(0, 40, 42))
+    assert group.slots[0] == [second, third]
+    assert group.result.dropped == 1
+
+
+def test_writer_takes_slots_round_robin_oldest_first():
+    group = Group(CONFIG)
+    group.slots = [[piece(0, 1, 2), piece(0, 5, 6)], [], [piece(2, 3, 4)], []]
+    group.last_written = 0
+    taken = [group.take_slot() for _ in range(4)]
+    assert taken == [piece(2, 3, 4), piece(0, 1, 2), piece(0, 5, 6), None]
+
+
+def test_stop_right_after_continued_piece_is_a_hazard():
+    stop = Stop(last_cycle=255 + detector_latency(16))
+    case = weak_case([((1,), 240, 300)])
+    valid, data = case.group_inputs(0)
+    result = Group(CONFIG).run(valid, data, [stop])
+    events = [word for _, word in result.words if isinstance(word, Event)]
+    assert events == [Event(1, 240, 15, 6, 1, 0)]
+    assert len(result.hazards) == 1
+
+
 def test_short_run_is_dropped_and_keeps_its_start():
     events, outcome = group_events(weak_case([((2,), 400, 400), ((2,), 255, 256)]), 0)
     assert events == [Event(2, 255, 1, 6, 0, 0)]
@@ -159,16 +210,43 @@ def test_marker_watermark_holds_open_run():
     assert markers[127].offset == 28
 
 
-def test_marker_key_from_held_event():
+def test_marker_key_from_held_events():
     group = Group(CONFIG)
-    group.tracks = [TrackState() for _ in range(4)]
     group.tracks[3].run_open = True
     group.tracks[3].piece_start = 97
-    group.slots = [None, piece(1, 90, 95), None, None]
+    group.slots = [[], [piece(1, 92, 99), piece(1, 90, 95)], [], []]
     group.last_position = 100
     marker = group.marker(MARKER_PERIODIC)
     assert (marker.key, marker.watermark) == (95, 90)
     assert decode_word(marker.word()) == marker
+
+
+def idle_markers(valid):
+    result = Group(CONFIG).run(valid, Tape(len(valid), seed=2).samples[:, :4])
+    return [(cycle, word) for cycle, word in result.words
+            if cycle >= 0 and isinstance(word, Marker) and word.kind == MARKER_IDLE]
+
+
+def test_idle_marker_once_per_stretch():
+    valid = np.ones(600, dtype=bool)
+    valid[100:131] = False
+    valid[200:300] = False
+    valid[400:432] = False
+    markers = idle_markers(valid)
+    assert [cycle for cycle, _ in markers] == [232, 432]
+    last = 199 - 31 - detector_latency(16)
+    assert markers[0][1] == Marker(MARKER_IDLE, last, last + 1)
+
+
+def test_idle_marker_before_fill_uses_start_position():
+    valid = np.ones(1200, dtype=bool)
+    valid[710:760] = False
+    stop = Stop(last_cycle=500, ready_cycle=700)
+    result = Group(CONFIG).run(valid, Tape(1200, seed=2).samples[:, :4], [stop])
+    markers = [word for cycle, word in result.words
+               if cycle > 700 and isinstance(word, Marker) and word.kind == MARKER_IDLE]
+    assert markers == [Marker(MARKER_IDLE, 700, 701)]
+    assert Marker(MARKER_START, 701, 701) in [word for _, word in result.words]
 
 
 def test_stop_and_start_markers():
@@ -234,6 +312,15 @@ def test_close_waits_for_watermark_past_gap():
     assert len(Top(CONFIG).run(single_group(words)).records) == 1
 
 
+def test_cont_piece_without_successor_does_not_join_far_run():
+    words = [piece(1, 240, 255, cont=1), piece(1, 275, 285), periodic(400)]
+    records = Top(CONFIG).run(single_group(words)).records
+    assert [(record.start, record.length) for record in records] == [(240, 16), (275, 11)]
+    words = [piece(1, 240, 255, cont=1), piece(1, 271, 285), periodic(400)]
+    records = Top(CONFIG).run(single_group(words)).records
+    assert [(record.start, record.length) for record in records] == [(240, 46)]
+
+
 def test_far_event_opens_new_region():
     words = [piece(0, 100, 110), piece(0, 127, 130), periodic(300)]
     assert len(Top(CONFIG).run(single_group(words)).records) == 2
@@ -259,7 +346,26 @@ def test_crossed_queues_do_not_wait():
     top = Top(CONFIG)
     top.run(streams)
     keys = [(group, word.key) for group, word in top.result.merged[2:]]
-    assert keys == [(1, 40), (0, 50), (0, 63)]
+    assert keys == [(1, 40), (0, 50), (0, 63), (1, 63)]
+
+
+def test_idle_groups_with_equal_keys_do_not_wait():
+    streams = [[start_marker(), periodic(95), idle(100)] for _ in range(4)]
+    top = Top(CONFIG)
+    top.run(streams)
+    assert not top.result.stuck
+    assert len(top.result.merged) == 12
+    assert [group for group, word in top.result.merged if word.kind == MARKER_IDLE] == [0, 1, 2, 3]
+
+
+def test_event_with_equal_key_waits_on_lower_group():
+    streams = [[start_marker(), periodic(50)],
+               [start_marker(), piece(0, 40, 50), periodic(63)],
+               [], []]
+    top = Top(CONFIG)
+    top.run(streams)
+    assert top.result.stuck
+    assert not any(isinstance(word, Event) for _, word in top.result.merged)
 
 
 def test_member_without_head_blocks_merge():
@@ -323,6 +429,22 @@ def test_three_way_merge_from_samples():
     case = weak_case([((5,), 200, 300), ((4,), 280, 290), ((6,), 280, 290)])
     records = case.run().records
     assert records == [Record(CLASS_DROPOUT, 0, 0, 0x70, 6, 101, 200)]
+
+
+def test_run_ending_at_segment_end_and_far_run_give_two_records():
+    outcome = weak_case([((1,), 240, 255), ((1,), 275, 285)]).run()
+    assert outcome.records == [Record(CLASS_OTHER, 0, 0, 0x2, 6, 16, 240),
+                               Record(CLASS_OTHER, 0, 0, 0x2, 6, 11, 275)]
+    assert not outcome.hazards
+
+
+def test_merge_takes_every_word_after_valid_stops():
+    outcome = weak_case([((5,), 200, 300)]).run()
+    assert not outcome.top.stuck
+    assert len(outcome.top.merged) == sum(len(result.words) for result in outcome.groups)
+    idle_keys = [word.key for _, word in outcome.top.merged[-4:]]
+    assert all(word.kind == MARKER_IDLE for _, word in outcome.top.merged[-4:])
+    assert len(set(idle_keys)) == 1
 
 
 def test_wrap_model():

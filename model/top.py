@@ -149,7 +149,7 @@ class Top:
             entry = self.entries[neighbour]
             if not entry.valid:
                 continue
-            linked = neighbour == track and entry.cont
+            linked = neighbour == track and entry.cont and start == wrap(entry.end + 1)
             near = not is_after(start, wrap(entry.end + gap))
             if (linked or near) and entry.slot not in joined:
                 joined.append(entry.slot)
@@ -206,8 +206,10 @@ class Top:
 
         The model holds every word in advance, so only an exhausted list
         stands for an empty head buffer. No word has a key below its group's
-        last marker key, so this gives the order that the intake reaches with
-        any timing."""
+        last marker key, so this gives the order of events that the intake
+        reaches with any timing. A marker may pass an event of equal key from
+        a lower group whose word has not yet arrived. With a close gap of at
+        least 1 this moves no record."""
         pointers = [0] * GROUPS
 
         def head(group):
@@ -235,11 +237,16 @@ class Top:
                 break
 
             key = head(best).key
+            marker = isinstance(head(best), Marker)
             waiting = False
             for group in range(GROUPS):
                 if self.member[group] and head(group) is None:
                     last = self.keys[group]
-                    if not (is_after(last, key) or (last == key and group > best)):
+                    if marker:
+                        passed = not is_before(last, key)
+                    else:
+                        passed = is_after(last, key) or (last == key and group > best)
+                    if not passed:
                         waiting = True
             if waiting:
                 self.result.stuck = True
