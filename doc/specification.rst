@@ -289,7 +289,10 @@ event slot (section 4.5) as follows.
 * Stop. When the group stops, each open run is written as a piece with
   trunc = 1, under the same length rule as an end.
 
-``cfg_min_len`` of 0 acts as 1. A piece is at most 255 + 15 samples long, so
+An empty piece is never written: a run that ends, or is flushed by a stop,
+right after it wrote a cont piece at a segment end writes nothing more, and
+its last piece keeps cont = 1 and trunc = 0. ``cfg_min_len`` of 0 acts as
+1. A piece is at most 255 + 15 samples long, so
 the 9-bit length field never overflows.
 
 4.4 Segment summarizer
@@ -503,8 +506,10 @@ and a write to extend one, and two or three reads and one write to merge.
 A region's length is saturated at 32,767 when an event would make end -
 start + 1 larger, and it then stays saturated.
 
-The region at the close pointer is closed when no group is a member of the
-merge, or when every member's watermark is after its end + ``close_gap``.
+A ``close_gap`` of 0 acts as 1, because the successor of a cont piece
+starts right after its end, where a gap of 0 would already close the
+region. The region at the close pointer is closed when no group is a member
+of the merge, or when every member's watermark is after its end + ``close_gap``.
 Retired slots at the close pointer are skipped. Closes wait while the record
 output cannot take a record. When the table holds 256 regions and an event
 must open another, the region at the close pointer is closed first with
