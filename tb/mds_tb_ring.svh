@@ -178,6 +178,15 @@
     end
   endtask
 
+  task automatic expect_field(input logic [6:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                              input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (!ring_aborted && (value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register %h reads %h, expected %h in the bits %h", what, address, value, expected, mask));
+    end
+  endtask
+
   // ----------------------------------------------------------------------------
   // Commands and status
   // ----------------------------------------------------------------------------

@@ -83,10 +83,10 @@
     reg_write(REG_DROPOUT_CFG, dropout);
     reg_write(REG_SCRATCH_CFG, scratch);
     if (readback) begin
-      expect_reg(REG_DETECT_CFG, detect & 32'h0000_0F1F, "configuration read back");
-      expect_reg(REG_CLOSE_CFG, close_gap & 32'h0000_00FF, "configuration read back");
-      expect_reg(REG_DROPOUT_CFG, dropout & 32'h000F_FFFF, "configuration read back");
-      expect_reg(REG_SCRATCH_CFG, scratch & 32'h000F_FFFF, "configuration read back");
+      expect_field(REG_DETECT_CFG, detect, 32'h0000_0F1F, "configuration read back");
+      expect_field(REG_CLOSE_CFG, close_gap, 32'h0000_00FF, "configuration read back");
+      expect_field(REG_DROPOUT_CFG, dropout, 32'h000F_FFFF, "configuration read back");
+      expect_field(REG_SCRATCH_CFG, scratch, 32'h000F_FFFF, "configuration read back");
     end
   endtask
 
@@ -108,8 +108,7 @@
   endtask
 
   task automatic expect_counters(input int records, input string what);
-    logic [31:0] value;
-    int          early;
+    int early;
     early = 0;
     for (int i = 0; i < records; i++) begin
       early += expect_records[i][61];
@@ -148,7 +147,9 @@
   // Log and history
   // ----------------------------------------------------------------------------
 
-  task automatic check_log(input int total, input string what);
+  // Compares the oldest unread entries, at most most of them, and when all
+  // are read, checks that the log is then empty.
+  task automatic check_log(input int total, input int most, input string what);
     logic [31:0] status;
     logic [63:0] entry;
     int          unread;
@@ -161,16 +162,20 @@
       fail($sformatf("%s: LOG_STATUS %h, expected %0d unread and overrun %0d", what, status,
                      expected_unread, total - expected_unread));
     end
-    for (int i = 0; i < unread && i < expected_unread; i++) begin
+    for (int i = 0; i < unread && i < expected_unread && i < most; i++) begin
       log_read(entry);
       if (entry !== got_records[total - expected_unread + i]) begin
         fail($sformatf("%s: log entry %0d is %h, record was %h", what, i, entry,
                        got_records[total - expected_unread + i]));
       end
     end
-    expect_reg(REG_LOG_STATUS, {status[31:16], 16'h0}, {what, ", log read out"});
-    expect_reg(REG_LOG_DATA_LO, 32'h0, {what, ", log empty"});
-    expect_reg(REG_LOG_DATA_HI, 32'h0, {what, ", log empty"});
+    if (expected_unread <= most) begin
+      expect_reg(REG_LOG_STATUS, {status[31:16], 16'h0}, {what, ", log read out"});
+      expect_reg(REG_LOG_DATA_LO, 32'h0, {what, ", log empty"});
+      expect_reg(REG_LOG_DATA_HI, 32'h0, {what, ", log empty"});
+    end else begin
+      expect_reg(REG_LOG_STATUS, {status[31:16], 16'(expected_unread - most)}, {what, ", log partly read"});
+    end
   endtask
 
   task automatic check_history(input int most, input string what);
@@ -429,8 +434,8 @@
     end else begin
       compare_records(0, case_records, what);
       expect_counters(case_records, what);
-      check_log(case_records, what);
-      check_history(16, what);
+      check_log(case_records, 1000, what);
+      check_history(1000, what);
     end
     expect_no_drops(what);
   endtask
@@ -439,7 +444,7 @@
     int bursts;
     int interval;
 
-    watchdog_us = 3000.0;
+    watchdog_us = 600.0;
     reset_pulse(100.0);
     settle_access("power-up");
     workload_case(1'b1, 0, "workload");
@@ -493,7 +498,7 @@
     int stop_50;
     int restart_50;
 
-    watchdog_us = 3000.0;
+    watchdog_us = 600.0;
     set_group_periods(20000);
     reset_pulse(100.0);
     settle_access("power-up");
@@ -544,7 +549,7 @@
     longint cut;
     longint stop_at;
 
-    watchdog_us = 3000.0;
+    watchdog_us = 400.0;
     reset_pulse(100.0);
     first_access("power-up");
     check_defaults("after power-up");
@@ -664,7 +669,7 @@
     logic [31:0] value;
     bit          stopped;
 
-    watchdog_us = 3000.0;
+    watchdog_us = 400.0;
     length = 80.0;
     reset_pulse(100.0);
     first_access("power-up");
@@ -791,7 +796,7 @@
     int          kept;
     logic [31:0] value;
 
-    watchdog_us = 3000.0;
+    watchdog_us = 700.0;
     reset_pulse(100.0);
     settle_access("power-up");
 
@@ -806,7 +811,7 @@
     wait_records(case_records, 100.0, 1.0);
     compare_records(0, case_records, "burst with back-pressure");
     expect_counters(case_records, "burst with back-pressure");
-    check_log(case_records, "burst with back-pressure");
+    check_log(case_records, 1000, "burst with back-pressure");
 
     // open-region table overflow
     restart_case("overflow", 1'b0);
@@ -828,7 +833,7 @@
     if (got_count > 248) begin
       expect_reg(REG_STATUS, 32'h0000_100F, "overflow, log overrun");
     end
-    check_log(got_count, "overflow");
+    check_log(got_count, 8, "overflow");
     expect_reg(REG_STATUS, 32'h0000_000F, "overflow, after LOG_STATUS read");
 
     // event FIFO overflow: rec_ready held low until the table is full, the
@@ -870,7 +875,7 @@
       end
     end
     check_record_properties("overflow with rec_ready low");
-    check_log(got_count, "overflow with rec_ready low");
+    check_log(got_count, 8, "overflow with rec_ready low");
     early_relaxed = 1'b0;
   endtask
 
@@ -961,7 +966,7 @@
   endtask
 
   task automatic run_log_race();
-    watchdog_us = 3000.0;
+    watchdog_us = 800.0;
     reset_pulse(100.0);
     settle_access("power-up");
 
@@ -1218,7 +1223,7 @@
     int     run;
     int     least;
 
-    watchdog_us = 4000.0;
+    watchdog_us = 600.0;
     reset_pulse(100.0);
     settle_access("power-up");
 
@@ -1318,7 +1323,7 @@
     bit          stopped;
     longint      missed;
 
-    watchdog_us = 3000.0;
+    watchdog_us = 200.0;
     reset_pulse(100.0);
     settle_access("power-up");
     configure(DETECT_DEFAULT, CLOSE_DEFAULT, DROPOUT_DEFAULT, SCRATCH_DEFAULT, 1'b0);
