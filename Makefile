@@ -1,0 +1,146 @@
+# ----------------------------------------------------------------------------
+# Makefile  Physical flow of both levels
+# ----------------------------------------------------------------------------
+
+# Each stage runs again only when the content of its inputs changes. A stage
+# keeps a hash of its own inputs and of the stage before it, and the hash
+# file is rewritten only when it differs.
+
+THREADS ?= 8
+LEVEL   ?= mds_group
+BUILD   := $(CURDIR)/build
+PYTHON  ?= python3
+SHELL   := /bin/bash
+
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+GROUP := mds_group
+TOP   := mds_top
+
+orfs    = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+            NUM_CORES=$(THREADS)
+results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
+stamps  = $(BUILD)/$(1)/stamps
+sources = $(addprefix $(CURDIR)/,$(shell $(PYTHON) -c \
+            "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))"))
+
+# ============================================================================
+# Stage inputs
+# ============================================================================
+
+SETTINGS   = flow/common.mk flow/$(1)/config.mk designs/$(1).json constraints/$(1).sdc
+SYNTH_IN   = $(call SETTINGS,$(1)) $(call sources,$(1)) $(VIEWS_OF_$(1))
+FLOORPLAN_IN = $(call stamps,$(1))/synth.hash $(call SETTINGS,$(1)) \
+             $(wildcard flow/scripts/*.tcl)
+PLACE_IN   = $(call stamps,$(1))/floorplan.hash $(wildcard flow/scripts/*.tcl)
+VIEWS_IN   = $(call stamps,$(1))/place.hash
+
+# $(call content,files): hash of the files, written only when it changes
+define content
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Stages of one level
+# ============================================================================
+
+# $(call level_rules,LEVEL)
+define level_rules
+
+$(call stamps,$(1))/synth.hash: FORCE
+	$$(call content,$(call SYNTH_IN,$(1)))
+
+$(call stamps,$(1))/floorplan.hash: FORCE
+	$$(call content,$(call FLOORPLAN_IN,$(1)))
+
+$(call stamps,$(1))/place.hash: FORCE
+	$$(call content,$(call PLACE_IN,$(1)))
+
+$(call stamps,$(1))/views.hash: FORCE
+	$$(call content,$(call VIEWS_IN,$(1)))
+
+$(call stamps,$(1))/synth.done: $(call stamps,$(1))/synth.hash
+	$(call orfs,$(1)) clean_synth synth
+	$(call figures,$(1),1_synth.odb,1_synth.sdc,1_synth)
+	cp $$< $$@
+
+$(call stamps,$(1))/floorplan.done: $(call stamps,$(1))/floorplan.hash | $(call stamps,$(1))/synth.done
+	$(call orfs,$(1)) clean_floorplan floorplan
+	cp $$< $$@
+
+$(call stamps,$(1))/gp.done: $(call stamps,$(1))/place.hash | $(call stamps,$(1))/floorplan.done
+	$(call orfs,$(1)) clean_place 3_3_place_gp
+	$(call figures,$(1),3_3_place_gp.odb,2_floorplan.sdc,3_3)
+	cp $$< $$@
+
+$(call stamps,$(1))/place.done: $(call stamps,$(1))/gp.done
+	$(call orfs,$(1)) place place_repair_timing
+	$(call figures,$(1),3_4_place_resized.odb,2_floorplan.sdc,3_4)
+	$(call figures,$(1),3_5_place_dp.odb,3_place.sdc,3_5)
+	$(call figures,$(1),3_6_place_repair_timing.odb,3_place.sdc,3_6)
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=3_picture
+	cp $$< $$@
+
+$(call stamps,$(1))/views.done: $(call stamps,$(1))/views.hash | $(call stamps,$(1))/place.done
+	$(call orfs,$(1)) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=3_place
+	$(call orfs,$(1)) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=3_place
+	cp $$< $$@
+
+$(call stamps,$(1))/check.done: $(call stamps,$(1))/place.done FORCE
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py \
+	  RUN_LOG_NAME_STEM=3_check_floorplan CHECK_DB=3_place.odb
+
+endef
+
+# $(call figures,LEVEL,DATABASE,SDC,STEM): timing, cells and area of a stage
+figures = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_figures.tcl \
+            RUN_LOG_NAME_STEM=$(4)_figures STAGE_DB=$(2) STAGE_SDC=$(3) \
+            STAGE_FIGURES=$(call reports,$(1))/$(4)_figures.txt \
+            STAGE_PATHS=$(call reports,$(1))/$(4)_paths.txt
+
+# The top synthesizes against the partition's views
+VIEWS_OF_$(TOP) = $(call stamps,$(GROUP))/views.hash
+
+$(eval $(call level_rules,$(GROUP)))
+$(eval $(call level_rules,$(TOP)))
+
+# The top reads the partition's abstract and its views of both corners
+$(call stamps,$(TOP))/synth.hash: $(call stamps,$(GROUP))/views.done
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+.PHONY: synth-group floorplan-group gp-group place-group views-group check-group
+synth-group:     $(call stamps,$(GROUP))/synth.done
+floorplan-group: $(call stamps,$(GROUP))/floorplan.done
+gp-group:        $(call stamps,$(GROUP))/gp.done
+place-group:     $(call stamps,$(GROUP))/place.done
+views-group:     $(call stamps,$(GROUP))/views.done
+check-group:     $(call stamps,$(GROUP))/check.done
+
+.PHONY: synth-top floorplan-top place-top check-top
+synth-top:       $(call stamps,$(TOP))/synth.done
+floorplan-top:   $(call stamps,$(TOP))/floorplan.done
+place-top:       $(call stamps,$(TOP))/place.done
+check-top:       $(call stamps,$(TOP))/check.done
+
+.PHONY: synth floorplan place check
+synth:     $(call stamps,$(LEVEL))/synth.done
+floorplan: $(call stamps,$(LEVEL))/floorplan.done
+place:     $(call stamps,$(LEVEL))/place.done
+check:     $(call stamps,$(LEVEL))/check.done
+
+.PHONY: clean-group clean-top
+clean-group:
+	rm -rf $(BUILD)/$(GROUP)
+clean-top:
+	rm -rf $(BUILD)/$(TOP)

@@ -1,0 +1,180 @@
+# ----------------------------------------------------------------------------
+# mds_group.sdc  Timing constraints of the group partition
+# ----------------------------------------------------------------------------
+
+# Mode selection
+set mode func
+set in_flow 1
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+  set in_flow 0
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+  set in_flow 0
+}
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+set fast_period   7.0
+set scan_period  40.0
+
+if {$mode eq "func"} {
+  create_clock -name grp_clk  -period $fast_period [get_ports grp_clk]
+  create_clock -name core_clk -period $fast_period [get_ports core_clk]
+}
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+
+set_clock_uncertainty -setup 0.21 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# Planned delay line ahead of the tree
+if {$mode eq "func" && !$tree_built} {
+  set_clock_latency 4.0 [get_clocks grp_clk]
+}
+
+# ============================================================================
+# Test mode
+# ============================================================================
+
+if {$mode eq "func"} {
+  # Functional mode selects the functional clock and reset at every mux
+  set_case_analysis 0 [get_ports scan_mode]
+  # The timer passes both clocks through a mux whatever its select, so the
+  # scan clock input of each clock mux is cut in functional mode.
+  set_disable_timing -from A1 -to X [get_cells *clock_mux*]
+  if {!$in_flow} {
+    # Sign-off holds the shift enable off, while the flow leaves it free so
+    # that hold on the chains is repaired at the functional clocks
+    set_case_analysis 0 [get_ports scan_en]
+  }
+} else {
+  # Shift puts every flop on scan_clk and holds every gate open
+  set_case_analysis 1 [get_ports scan_mode]
+  # Shift enable is held for the whole shift phase
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# ============================================================================
+# Drive and load
+# ============================================================================
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# Functional mode ports
+# ============================================================================
+
+if {$mode eq "func"} {
+
+  # Sample bus, grp_clk
+  set sample_ports [get_ports {samp_data* samp_valid}]
+  if {$tree_built} {
+    set_input_delay -clock grp_clk -max 7.45 $sample_ports
+    set_input_delay -clock grp_clk -min 5.20 $sample_ports
+  } else {
+    set_input_delay -clock grp_clk -network_latency_included -max 7.45 $sample_ports
+    set_input_delay -clock grp_clk -network_latency_included -min 5.20 $sample_ports
+  }
+
+  # Event and control ports, core_clk
+  set core_outside [at_mean_arrival core_clk]
+  set core_inputs  [get_ports {evt_ready stop_req grp_reset_req cfg_threshold* cfg_min_len*}]
+  set core_outputs [get_ports {evt_data* evt_valid}]
+  set_input_delay  {*}$core_outside -max 4.2 $core_inputs
+  set_input_delay  {*}$core_outside -min 0.0 $core_inputs
+  set_output_delay {*}$core_outside -max 4.2 $core_outputs
+  set_output_delay {*}$core_outside -min 0.0 $core_outputs
+
+  # Status and read port, grp_clk
+  set group_outside [at_mean_arrival grp_clk]
+  set group_inputs  [get_ports {rd_req rd_addr*}]
+  set group_outputs [get_ports {stop_ack group_ready rd_ack rd_data*}]
+  set_input_delay  {*}$group_outside -max 4.2 $group_inputs
+  set_input_delay  {*}$group_outside -min 0.0 $group_inputs
+  set_output_delay {*}$group_outside -max 4.2 $group_outputs
+  set_output_delay {*}$group_outside -min 0.0 $group_outputs
+
+  # Raw reset
+  set_input_delay -clock grp_clk 0.0 [get_ports rst_n]
+
+  # Test ports
+  set scan_outside [at_mean_arrival scan_clk]
+  set scan_inputs  [get_ports {scan_in* scan_en}]
+  set_input_delay  {*}$scan_outside -max 20.0 $scan_inputs
+  set_input_delay  {*}$scan_outside -min  0.0 $scan_inputs
+  set_input_delay  {*}$scan_outside -max 20.0 [get_ports scan_mode]
+  set_input_delay  {*}$scan_outside -min  0.0 [get_ports scan_mode]
+  set_output_delay {*}$scan_outside -max 20.0 [get_ports scan_out*]
+  set_output_delay {*}$scan_outside -min  0.0 [get_ports scan_out*]
+
+  # ==========================================================================
+  # Functional mode exceptions
+  # ==========================================================================
+
+  # The event FIFO and the stop handshake cross between grp_clk and core_clk
+  # through Gray pointers and two-stage synchronizers, so the bound is one
+  # destination period without the trees and hold does not apply.
+  set_max_delay $fast_period -ignore_clock_latency -from [get_clocks grp_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks grp_clk] -to [get_clocks core_clk]
+  # Control levels, configuration and the read pointer cross the other way
+  # under the same scheme.
+  set_max_delay $fast_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks grp_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks grp_clk]
+
+  # The read request toggles on ring_clk at the top and is synchronized
+  # here, and the address is held from the toggle to the acknowledge, so
+  # both are bounded by one grp_clk period.
+  set_max_delay $fast_period -ignore_clock_latency -from [get_ports {rd_req rd_addr*}]
+  set_false_path -hold -from [get_ports {rd_req rd_addr*}]
+
+  # rst_n is asynchronous and released through a synchronizer per domain.
+  set_max_delay $fast_period -ignore_clock_latency -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+
+  # Chain inputs reach only scan data pins, which the functional clocks
+  # sample without relation to the tester. The tester changes them once a
+  # scan period, which bounds them together with their 20 ns outside.
+  set_max_delay $scan_period -ignore_clock_latency -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*]
+
+  # Chain ends are launched by the functional clocks and sampled only in
+  # shift, so they keep one scan period without hold.
+  set_max_delay $scan_period -ignore_clock_latency -to [get_ports scan_out*]
+  set_false_path -hold -to [get_ports scan_out*]
+
+  if {$in_flow} {
+    # The free shift enable in the flow reaches every flop and gate from
+    # the tester's clock, so it is bounded like the chain inputs.
+    set_max_delay $scan_period -ignore_clock_latency -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+  }
+}
+
+# ============================================================================
+# Shift mode ports
+# ============================================================================
+
+if {$mode eq "shift"} {
+  set scan_outside [at_mean_arrival scan_clk]
+  set shift_inputs [lmap port [all_inputs -no_clocks] {
+    if {[get_full_name $port] in {grp_clk core_clk}} continue
+    set port
+  }]
+  set_input_delay  {*}$scan_outside -max 20.0 $shift_inputs
+  set_input_delay  {*}$scan_outside -min  0.0 $shift_inputs
+  set_output_delay {*}$scan_outside -max 20.0 [all_outputs]
+  set_output_delay {*}$scan_outside -min  0.0 [all_outputs]
+}

@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------------
+# config.mk  Flow settings of the group partition mds_group
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = mds_group
+export DESIGN_NICKNAME = mds_group
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+SRAM_1P = RM_IHPSG13_1P_256x64_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_1P).lef
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM_1P).gds
+MACRO_SLOW_LIBS        = $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
+MACRO_FAST_LIBS        = $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# First-cut outline, recomputed at RTL freeze
+export OUTLINE_WIDTH  = 1300
+export OUTLINE_HEIGHT = 760
+export CORE_INSET     = 5
+export DIE_AREA  = 0 0 $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT)
+export CORE_AREA = $(CORE_INSET) $(CORE_INSET) \
+                   $(shell $(PYTHON_EXE) -c 'print($(OUTLINE_WIDTH) - $(CORE_INSET))') \
+                   $(shell $(PYTHON_EXE) -c 'print($(OUTLINE_HEIGHT) - $(CORE_INSET))')
+
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/group_macros.tcl
+export SRAM_CHANNEL        = 80
+export PDN_TCL             = $(FLOW_SCRIPTS)/group_pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/group_pins.tcl
+export SUPPLY_PIN_LAYER    = TopMetal1
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+export SCAN_CHAINS = 0 1 2 3
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY        = 0.60
+export PICTURE_UM_PER_PIXEL = 2

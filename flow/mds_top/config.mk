@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# config.mk  Flow settings of the scanner top mds_top
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = mds_top
+export DESIGN_NICKNAME = mds_top
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+SRAM_1P = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_2P = RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# The partition enters as its abstract and its views of each corner
+GROUP_VIEWS = $(PROJECT_ROOT)/build/mds_group/results/ihp-sg13g2/mds_group/base
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_1P).lef $(SRAM_DIR)/lef/$(SRAM_2P).lef \
+                         $(GROUP_VIEWS)/mds_group.lef
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM_1P).gds $(SRAM_DIR)/gds/$(SRAM_2P).gds
+MACRO_SLOW_LIBS        = $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib \
+                         $(GROUP_VIEWS)/mds_group_slow.lib
+MACRO_FAST_LIBS        = $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib \
+                         $(GROUP_VIEWS)/mds_group_fast.lib
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# First-cut outline, recomputed at RTL freeze
+export OUTLINE_WIDTH  = 5360
+export OUTLINE_HEIGHT = 975
+export CORE_INSET     = 4
+export DIE_AREA  = 0 0 $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT)
+export CORE_AREA = $(CORE_INSET) $(CORE_INSET) \
+                   $(shell $(PYTHON_EXE) -c 'print($(OUTLINE_WIDTH) - $(CORE_INSET))') \
+                   $(shell $(PYTHON_EXE) -c 'print($(OUTLINE_HEIGHT) - $(CORE_INSET))')
+
+export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/top_macros.tcl
+export PARTITION_X          = 20 1360 2700 4040
+export PARTITION_Y          = 20
+export MACRO_KEEPOUT        = 4
+export PDN_TCL              = $(FLOW_SCRIPTS)/top_pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export SUPPLY_PIN_LAYER     = TopMetal2
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+export SCAN_CHAINS = 16 17 18 19
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY        = 0.60
+export PICTURE_UM_PER_PIXEL = 6
