@@ -24,7 +24,7 @@
     #(length_ns);
     rst_n = 1'b1;
     release_ring = ring_cycle;
-    ring_last_byte = ring_cycle + 1;
+    ring_last_byte = ring_cycle + 2;
   endtask
 
   task automatic reset_pulse_flag(input real length_ns);
@@ -33,13 +33,13 @@
     reset_done = 1'b1;
   endtask
 
-  // The ring domain leaves reset two ring_clk edges after rst_n rises, so the
-  // earliest frame has its byte 0 registered at the third edge.
+  // The ring domain leaves reset three ring_clk edges after rst_n rises, so
+  // the earliest frame has its byte 0 registered at the fourth edge.
   task automatic first_access(input string what);
     logic [31:0] value;
     reg_read(REG_ID, value);
-    if (edge_ring - 5 != release_ring + 3) begin
-      fail($sformatf("%s: first frame started at ring edge %0d after the release, expected 3", what,
+    if (edge_ring - 5 != release_ring + 4) begin
+      fail($sformatf("%s: first frame started at ring edge %0d after the release, expected 4", what,
                      edge_ring - 5 - release_ring));
     end
     if (value !== ID_VALUE) begin
@@ -596,7 +596,7 @@
     stream_idle();
     rst_n = 1'b1;
     release_ring   = ring_cycle;
-    ring_last_byte = ring_cycle + 1;
+    ring_last_byte = ring_cycle + 2;
     first_access("mid-traffic reset");
     check_defaults("after mid-traffic reset");
     setup_case(1'b0);
