@@ -86,7 +86,7 @@
   "instance": "dut.u_group0"
  },
  "spec": "doc/specification.rst",
- "model": "model/mds_model.py",
+ "model": "model/top.py",
  "macros": [
   "RM_IHPSG13_1P_256x64_c2_bm_bist"
  ],

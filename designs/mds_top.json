@@ -91,7 +91,7 @@
   ]
  },
  "spec": "doc/specification.rst",
- "model": "model/mds_model.py",
+ "model": "model/top.py",
  "macros": [
   "RM_IHPSG13_1P_256x64_c2_bm_bist",
   "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -105,15 +105,16 @@ module mds_group_clocking #(
   // ----------------------------------------------------------------------------
 
   // The soft reset reaches the datapath registers only through their D input,
-  // so it can never glitch an asynchronous clear.
-  logic       control_reset_q;
-  logic       write_reset_q;
-  logic       port_reset_q;
-  logic       sample_reset_q;
-  logic [3:0] detector_reset_q;
-  logic       run_reset_q;
-  logic       summary_reset_q;
-  logic       read_reset_q;
+  // so it can never glitch an asynchronous clear. The registers of a domain
+  // are alike, and keep stops synthesis from merging them into one net.
+  (* keep *) logic       control_reset_q;
+  (* keep *) logic       write_reset_q;
+  (* keep *) logic       port_reset_q;
+  (* keep *) logic       sample_reset_q;
+  (* keep *) logic [3:0] detector_reset_q;
+  (* keep *) logic       run_reset_q;
+  (* keep *) logic       summary_reset_q;
+  logic                  read_reset_q;
 
   always_ff @(posedge ungated_clk or negedge group_rst_sync_n) begin
     if (!group_rst_sync_n) begin

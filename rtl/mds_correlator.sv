@@ -1,0 +1,803 @@
+// ----------------------------------------------------------------------------
+// mds_correlator.sv  Event intake, merge and cross-track join
+// ----------------------------------------------------------------------------
+
+module mds_correlator #(
+  parameter int INTAKE_STAGES = 2
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [171:0] group_evt_data,
+  input  logic [3:0]   group_evt_valid,
+  output logic [3:0]   group_evt_ready,
+  input  logic [7:0]   close_gap,
+
+  // merged items to the region merger
+  output logic         item_valid,
+  input  logic         item_ready,
+  output logic         item_marker,
+  output logic [1:0]   item_group,
+  output logic [1:0]   item_marker_type,
+  output logic [23:0]  item_key,
+  output logic [15:0]  item_offset,
+  output logic [1:0]   item_regions,
+  output logic [7:0]   item_survivor,
+  output logic [7:0]   item_retire_first,
+  output logic [7:0]   item_retire_second,
+  output logic [3:0]   item_track,
+  output logic [23:0]  item_start,
+  output logic [23:0]  item_end,
+  output logic [8:0]   item_length,
+  output logic [4:0]   item_minimum,
+  output logic         item_trunc,
+
+  // table state from the region merger
+  input  logic [7:0]   open_slot,
+  input  logic [7:0]   close_slot,
+  input  logic         close_strobe
+);
+
+  // The head buffer holds every word in flight around the credit loop, so a
+  // single group can send one word a cycle.
+  localparam int BUFFER_DEPTH = 2 * INTAKE_STAGES + 1;
+  localparam int CREDITS      = BUFFER_DEPTH + 1;
+  localparam int CREDIT_BITS  = $clog2(CREDITS + 1);
+  localparam int INDEX_BITS   = $clog2(BUFFER_DEPTH);
+
+  localparam logic [1:0] MARKER_START = 2'd2;
+  localparam logic [1:0] MARKER_STOP  = 2'd3;
+
+  function automatic logic precedes(input logic [23:0] a, input logic [23:0] b);
+    logic [23:0] difference;
+    difference = b - a;
+    return (difference != 24'd0) && !difference[23];
+  endfunction
+
+  // ==========================================================================
+  // Declarations
+  // ==========================================================================
+
+  logic [3:0]        head_valid;
+  logic [42:0]       head_word [4];
+  logic [23:0]       frontier [4];
+  logic [3:0]        take;
+  logic [3:0]        member;
+
+  logic              queue_room;
+  logic              push;
+  logic [42:0]       push_word;
+  logic [1:0]        push_group;
+  logic [23:0]       push_key;
+
+  // ==========================================================================
+  // Intake, one pipeline per group
+  // ==========================================================================
+
+  for (genvar g = 0; g < 4; g++) begin : intake
+    logic [CREDIT_BITS-1:0]       credits_used;
+    logic                         ready;
+    logic                         source_take;
+    logic [INTAKE_STAGES-1:0]     stage_valid;
+    logic [INTAKE_STAGES-1:0]     return_valid;
+    logic [42:0]                  stage_word [INTAKE_STAGES];
+    logic                         arrive;
+    logic [42:0]                  arrive_word;
+
+    logic [42:0]                  buffer_word [BUFFER_DEPTH];
+    logic [INDEX_BITS-1:0]        read_index;
+    logic [INDEX_BITS-1:0]        write_index;
+    logic [INDEX_BITS:0]          buffer_count;
+    logic                         buffer_empty;
+    logic                         head_open;
+    logic                         head_load;
+    logic                         buffer_write;
+    logic [42:0]                  load_word;
+    logic [23:0]                  load_key;
+
+    // Credits, next to the partition
+    assign source_take        = group_evt_valid[g] && ready;
+    assign group_evt_ready[g] = ready;
+
+    logic [CREDIT_BITS-1:0] credits_next;
+
+    assign credits_next = credits_used + CREDIT_BITS'(source_take) - CREDIT_BITS'(return_valid[INTAKE_STAGES-1]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        credits_used <= '0;
+        ready        <= 1'b0;
+      end else begin
+        credits_used <= credits_next;
+        ready        <= (credits_next != CREDIT_BITS'(CREDITS));
+      end
+    end
+
+    // Forward and return stages
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_valid  <= '0;
+        return_valid <= '0;
+      end else begin
+        stage_valid[0]  <= source_take;
+        return_valid[0] <= take[g];
+        for (int s = 1; s < INTAKE_STAGES; s++) begin
+          stage_valid[s]  <= stage_valid[s-1];
+          return_valid[s] <= return_valid[s-1];
+        end
+      end
+    end
+
+    for (genvar s = 0; s < INTAKE_STAGES; s++) begin : stage
+      logic        stage_clk;
+      logic        stage_load;
+      logic [42:0] stage_input;
+      logic [42:0] word;
+
+      if (s == 0) begin : first
+        assign stage_load  = source_take;
+        assign stage_input = group_evt_data[43*g +: 43];
+      end else begin : later
+        assign stage_load  = stage_valid[s-1];
+        assign stage_input = stage_word[s-1];
+      end
+
+      mds_clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (stage_load),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+      );
+
+      always_ff @(posedge stage_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          word <= 43'd0;
+        end else begin
+          word <= stage_input;
+        end
+      end
+
+      assign stage_word[s] = word;
+    end
+
+    assign arrive      = stage_valid[INTAKE_STAGES-1];
+    assign arrive_word = stage_word[INTAKE_STAGES-1];
+
+    // Head buffer at the centre
+    assign buffer_empty = (buffer_count == '0);
+    assign head_open    = !head_valid[g] || take[g];
+    assign head_load    = head_open && (!buffer_empty || arrive);
+    assign buffer_write = arrive && !(head_open && buffer_empty);
+    assign load_word    = buffer_empty ? arrive_word : buffer_word[read_index];
+    assign load_key     = load_word[42] ? load_word[39:16] : load_word[39:16] + {15'd0, load_word[15:7]};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_index   <= '0;
+        write_index  <= '0;
+        buffer_count <= '0;
+      end else begin
+        if (head_load && !buffer_empty) begin
+          read_index <= (read_index == INDEX_BITS'(BUFFER_DEPTH - 1)) ? '0 : read_index + 1'b1;
+        end
+        if (buffer_write) begin
+          write_index <= (write_index == INDEX_BITS'(BUFFER_DEPTH - 1)) ? '0 : write_index + 1'b1;
+        end
+        buffer_count <= buffer_count + (INDEX_BITS+1)'(buffer_write) - (INDEX_BITS+1)'(head_load && !buffer_empty);
+      end
+    end
+
+    for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : entry
+      logic        entry_clk;
+      logic [42:0] word;
+
+      mds_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (buffer_write && (write_index == INDEX_BITS'(e))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          word <= 43'd0;
+        end else begin
+          word <= arrive_word;
+        end
+      end
+
+      assign buffer_word[e] = word;
+    end
+
+    // Head register
+    logic        head_clk;
+    logic [42:0] head;
+    logic        head_present;
+    logic [23:0] head_frontier;
+    logic [23:0] marker_key;
+
+    mds_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_load),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head <= 43'd0;
+      end else begin
+        head <= load_word;
+      end
+    end
+
+    // The frontier is the head's key, or the last marker key once the head
+    // buffer has run empty.
+    logic frontier_clk;
+    logic marker_clk;
+    logic marker_take;
+
+    assign marker_take = take[g] && head[42];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_present <= 1'b0;
+      end else begin
+        head_present <= head_load || (head_present && !take[g]);
+      end
+    end
+
+    mds_clock_gate u_frontier_gate (
+      .clk         (clk),
+      .enable      (head_load || take[g]),
+      .test_enable (scan_en),
+      .gated_clk   (frontier_clk)
+    );
+
+    always_ff @(posedge frontier_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_frontier <= 24'd0;
+      end else if (head_load) begin
+        head_frontier <= load_key;
+      end else if (marker_take) begin
+        head_frontier <= head_frontier;
+      end else begin
+        head_frontier <= marker_key;
+      end
+    end
+
+    mds_clock_gate u_marker_gate (
+      .clk         (clk),
+      .enable      (marker_take),
+      .test_enable (scan_en),
+      .gated_clk   (marker_clk)
+    );
+
+    always_ff @(posedge marker_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        marker_key <= 24'd0;
+      end else begin
+        marker_key <= head_frontier;
+      end
+    end
+
+    assign head_valid[g] = head_present;
+    assign head_word[g]  = head;
+    assign frontier[g]   = head_frontier;
+  end
+
+  // ==========================================================================
+  // Merge order
+  // ==========================================================================
+  // Group i beats group j (i < j) unless j's frontier is strictly before i's.
+  // A member with an empty head buffer still competes with its last marker
+  // key, so nothing is taken past a group that may yet send a lower key.
+
+  logic [3:0]      beats [4];
+  logic [3:0]      head_marker;
+  logic [3:0]      head_start_marker;
+  logic [3:0]      outsider;
+  logic [3:0]      candidate;
+  logic [3:0]      merge_take;
+  logic [3:0]      outsider_take;
+  logic            take_any;
+  logic [1:0]      taken_group;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      beats[i] = 4'd0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (j > i) begin
+          beats[j][i] = precedes(frontier[j], frontier[i]);
+          beats[i][j] = !beats[j][i];
+        end
+      end
+    end
+
+    for (int g = 0; g < 4; g++) begin
+      head_marker[g]       = head_word[g][42];
+      head_start_marker[g] = head_word[g][42] && (head_word[g][41:40] == MARKER_START);
+      outsider[g]          = head_valid[g] && !member[g];
+      candidate[g]         = head_valid[g] && member[g];
+      merge_take[g]        = candidate[g];
+      for (int j = 0; j < 4; j++) begin
+        if ((j != g) && member[j] && !beats[g][j]) begin
+          merge_take[g] = 1'b0;
+        end
+      end
+    end
+
+    // A group outside the merge is served first, lowest group first
+    outsider_take = outsider & ~(outsider - 4'd1);
+
+    if (!queue_room) begin
+      take = 4'd0;
+    end else if (outsider != 4'd0) begin
+      take = outsider_take;
+    end else begin
+      take = merge_take;
+    end
+
+    take_any    = (take != 4'd0);
+    taken_group = take[3] ? 2'd3 : take[2] ? 2'd2 : take[1] ? 2'd1 : 2'd0;
+  end
+
+  // Words of a group outside the merge other than its start marker are dropped
+  assign push       = take_any && (member[taken_group] || head_start_marker[taken_group]);
+  assign push_word  = head_word[taken_group];
+  assign push_group = taken_group;
+  assign push_key   = frontier[taken_group];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      member <= 4'd0;
+    end else begin
+      for (int g = 0; g < 4; g++) begin
+        if (take[g] && head_marker[g]) begin
+          if (head_word[g][41:40] == MARKER_START) begin
+            member[g] <= 1'b1;
+          end else if (head_word[g][41:40] == MARKER_STOP) begin
+            member[g] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Merged queue
+  // ==========================================================================
+
+  logic [1:0]       queue_valid;
+  logic [42:0]      queue_word [2];
+  logic [1:0]       queue_group [2];
+  logic [23:0]      queue_key [2];
+  logic             pop;
+  logic [1:0]       queue_load;
+  logic [1:0]       queue_valid_next;
+
+  assign queue_room = !queue_valid[1];
+
+  always_comb begin
+    queue_valid_next = queue_valid;
+    queue_load       = 2'b00;
+    if (pop) begin
+      queue_valid_next = {1'b0, queue_valid[1]};
+      queue_load[0]    = queue_valid[1];
+    end
+    if (push) begin
+      if (!queue_valid_next[0]) begin
+        queue_valid_next[0] = 1'b1;
+        queue_load[0]       = 1'b1;
+      end else begin
+        queue_valid_next[1] = 1'b1;
+        queue_load[1]       = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_valid <= 2'b00;
+    end else begin
+      queue_valid <= queue_valid_next;
+    end
+  end
+
+  for (genvar q = 0; q < 2; q++) begin : queue
+    logic        queue_clk;
+    logic        shift;
+    logic [42:0] word;
+    logic [1:0]  group;
+    logic [23:0] key;
+
+    if (q == 0) begin : front
+      assign shift = pop && queue_valid[1];
+    end else begin : back
+      assign shift = 1'b0;
+    end
+
+    mds_clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (queue_load[q]),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word  <= 43'd0;
+        group <= 2'd0;
+        key   <= 24'd0;
+      end else if (shift) begin
+        word  <= queue_word[1];
+        group <= queue_group[1];
+        key   <= queue_key[1];
+      end else begin
+        word  <= push_word;
+        group <= push_group;
+        key   <= push_key;
+      end
+    end
+
+    assign queue_word[q]  = word;
+    assign queue_group[q] = group;
+    assign queue_key[q]   = key;
+  end
+
+  // ==========================================================================
+  // Join lookup
+  // ==========================================================================
+  // The first event in the queue is looked up while the merger works on
+  // earlier items. A close changes the track index and the region ages, so
+  // it restarts the lookup from the row selection.
+
+  logic [15:0]       index_valid;
+  logic [7:0]        index_slot [16];
+  logic [23:0]       index_end [16];
+  logic [15:0]       index_cont;
+
+  logic              lookup_valid;
+  logic [1:0]        lookup_step;
+  logic              lookup_begin;
+  logic              lookup_source;
+  logic              lookup_done;
+  logic              accept;
+  logic              accept_event;
+
+  logic [3:0]        lookup_track;
+  logic [23:0]       lookup_start;
+  logic [23:0]       lookup_end;
+  logic [8:0]        lookup_length;
+  logic [4:0]        lookup_minimum;
+  logic              lookup_cont;
+  logic              lookup_trunc;
+
+  assign lookup_source = queue_word[0][42];
+  assign lookup_begin  = !lookup_valid
+                         && ((queue_valid[0] && !queue_word[0][42])
+                          || (queue_valid[0] && queue_valid[1] && !queue_word[1][42]));
+  assign lookup_done   = lookup_valid && (lookup_step == 2'd3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+      lookup_step  <= 2'd0;
+    end else begin
+      if (lookup_begin) begin
+        lookup_valid <= 1'b1;
+        lookup_step  <= close_strobe ? 2'd0 : 2'd1;
+      end else if (accept_event) begin
+        lookup_valid <= 1'b0;
+      end else if (lookup_valid) begin
+        if (close_strobe) begin
+          lookup_step <= 2'd0;
+        end else if (lookup_step != 2'd3) begin
+          lookup_step <= lookup_step + 2'd1;
+        end
+      end
+    end
+  end
+
+  // Event fields
+  logic [41:0] source_word;
+  logic [1:0]  source_group;
+  logic [23:0] source_key;
+  logic        fields_clk;
+
+  assign source_word  = lookup_source ? queue_word[1][41:0] : queue_word[0][41:0];
+  assign source_group = lookup_source ? queue_group[1] : queue_group[0];
+  assign source_key   = lookup_source ? queue_key[1] : queue_key[0];
+
+  mds_clock_gate u_fields_gate (
+    .clk         (clk),
+    .enable      (lookup_begin),
+    .test_enable (scan_en),
+    .gated_clk   (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_track   <= 4'd0;
+      lookup_start   <= 24'd0;
+      lookup_end     <= 24'd0;
+      lookup_length  <= 9'd0;
+      lookup_minimum <= 5'd0;
+      lookup_cont    <= 1'b0;
+      lookup_trunc   <= 1'b0;
+    end else begin
+      lookup_track   <= {source_group, source_word[41:40]};
+      lookup_start   <= source_word[39:16];
+      lookup_end     <= source_key;
+      lookup_length  <= source_word[15:7];
+      lookup_minimum <= source_word[6:2];
+      lookup_cont    <= source_word[1];
+      lookup_trunc   <= source_word[0];
+    end
+  end
+
+  // Row selection
+  logic [3:0]  row_track;
+  logic        rows_load;
+  logic        rows_clk;
+
+  logic        lower_valid;
+  logic [7:0]  lower_slot;
+  logic [23:0] lower_end;
+  logic        middle_valid;
+  logic [7:0]  middle_slot;
+  logic [23:0] middle_end;
+  logic        middle_cont;
+  logic        upper_valid;
+  logic [7:0]  upper_slot;
+  logic [23:0] upper_end;
+
+  logic [2:0] row_position;
+
+  assign row_track    = lookup_begin ? {source_group, source_word[41:40]} : lookup_track;
+  assign row_position = {1'b0, row_track[1:0]};
+  assign rows_load = lookup_begin || (lookup_valid && (lookup_step == 2'd0));
+
+  // The six rows around the event's group, from the last track of the group
+  // below to the first track of the group above
+  logic [5:0]       window_valid;
+  logic [7:0]       window_slot [6];
+  logic [23:0]      window_end [6];
+  logic [5:0]       window_cont;
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      window_valid[k] = 1'b0;
+      window_slot[k]  = 8'd0;
+      window_end[k]   = 24'd0;
+      window_cont[k]  = 1'b0;
+      for (int g = 0; g < 4; g++) begin
+        if ((row_track[3:2] == 2'(g)) && (4 * g + k >= 1) && (4 * g + k <= 16)) begin
+          window_valid[k] = index_valid[4 * g + k - 1];
+          window_slot[k]  = index_slot[4 * g + k - 1];
+          window_end[k]   = index_end[4 * g + k - 1];
+          window_cont[k]  = index_cont[4 * g + k - 1];
+        end
+      end
+    end
+  end
+
+  mds_clock_gate u_rows_gate (
+    .clk         (clk),
+    .enable      (rows_load),
+    .test_enable (scan_en),
+    .gated_clk   (rows_clk)
+  );
+
+  always_ff @(posedge rows_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lower_valid  <= 1'b0;
+      lower_slot   <= 8'd0;
+      lower_end    <= 24'd0;
+      middle_valid <= 1'b0;
+      middle_slot  <= 8'd0;
+      middle_end   <= 24'd0;
+      middle_cont  <= 1'b0;
+      upper_valid  <= 1'b0;
+      upper_slot   <= 8'd0;
+      upper_end    <= 24'd0;
+    end else begin
+      lower_valid  <= window_valid[row_position];
+      lower_slot   <= window_slot[row_position];
+      lower_end    <= window_end[row_position];
+      middle_valid <= window_valid[row_position + 3'd1];
+      middle_slot  <= window_slot[row_position + 3'd1];
+      middle_end   <= window_end[row_position + 3'd1];
+      middle_cont  <= window_cont[row_position + 3'd1];
+      upper_valid  <= window_valid[row_position + 3'd2];
+      upper_slot   <= window_slot[row_position + 3'd2];
+      upper_end    <= window_end[row_position + 3'd2];
+    end
+  end
+
+  // Join tests: the start is not after the row's end plus the close gap
+  logic join_lower;
+  logic join_middle;
+  logic join_upper;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      join_lower  <= 1'b0;
+      join_middle <= 1'b0;
+      join_upper  <= 1'b0;
+    end else if (lookup_valid && (lookup_step == 2'd1)) begin
+      join_lower  <= lower_valid && !precedes(lower_end + {16'd0, close_gap}, lookup_start);
+      join_middle <= middle_valid && (middle_cont || !precedes(middle_end + {16'd0, close_gap}, lookup_start));
+      join_upper  <= upper_valid && !precedes(upper_end + {16'd0, close_gap}, lookup_start);
+    end
+  end
+
+  // Distinct regions, oldest first from the close pointer
+  logic       distinct_lower;
+  logic       distinct_middle;
+  logic       distinct_upper;
+  logic [7:0] age_lower;
+  logic [7:0] age_middle;
+  logic [7:0] age_upper;
+  logic       survive_lower;
+  logic       survive_middle;
+  logic [1:0] order_regions;
+  logic [7:0] order_survivor;
+  logic [7:0] order_retire_first;
+  logic [7:0] order_retire_second;
+
+  always_comb begin
+    distinct_lower  = join_lower;
+    distinct_middle = join_middle && !(join_lower && (lower_slot == middle_slot));
+    distinct_upper  = join_upper && !(join_lower && (lower_slot == upper_slot))
+                                 && !(join_middle && (middle_slot == upper_slot));
+
+    age_lower  = lower_slot - close_slot;
+    age_middle = middle_slot - close_slot;
+    age_upper  = upper_slot - close_slot;
+
+    survive_lower  = distinct_lower && (!distinct_middle || (age_lower < age_middle))
+                                    && (!distinct_upper || (age_lower < age_upper));
+    survive_middle = distinct_middle && (!distinct_lower || (age_middle < age_lower))
+                                     && (!distinct_upper || (age_middle < age_upper));
+
+    order_regions = 2'({1'b0, distinct_lower} + {1'b0, distinct_middle} + {1'b0, distinct_upper});
+
+    if (survive_lower) begin
+      order_survivor = lower_slot;
+    end else if (survive_middle) begin
+      order_survivor = middle_slot;
+    end else begin
+      order_survivor = upper_slot;
+    end
+
+    // retired regions in track order, as the fold takes them
+    if (distinct_lower && !survive_lower) begin
+      order_retire_first  = lower_slot;
+      order_retire_second = (distinct_middle && !survive_middle) ? middle_slot : upper_slot;
+    end else if (distinct_middle && !survive_middle) begin
+      order_retire_first  = middle_slot;
+      order_retire_second = upper_slot;
+    end else begin
+      order_retire_first  = upper_slot;
+      order_retire_second = upper_slot;
+    end
+  end
+
+  logic order_clk;
+
+  mds_clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (lookup_valid && (lookup_step == 2'd2)),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      item_regions       <= 2'd0;
+      item_survivor      <= 8'd0;
+      item_retire_first  <= 8'd0;
+      item_retire_second <= 8'd0;
+    end else begin
+      item_regions       <= order_regions;
+      item_survivor      <= order_survivor;
+      item_retire_first  <= order_retire_first;
+      item_retire_second <= order_retire_second;
+    end
+  end
+
+  // ==========================================================================
+  // Items
+  // ==========================================================================
+
+  assign item_marker      = queue_word[0][42];
+  assign item_valid       = queue_valid[0] && (item_marker || lookup_done);
+  assign item_group       = queue_group[0];
+  assign item_marker_type = queue_word[0][41:40];
+  assign item_key         = queue_word[0][39:16];
+  assign item_offset      = queue_word[0][15:0];
+  assign item_track       = lookup_track;
+  assign item_start       = lookup_start;
+  assign item_end         = lookup_end;
+  assign item_length      = lookup_length;
+  assign item_minimum     = lookup_minimum;
+  assign item_trunc       = lookup_trunc;
+
+  assign accept       = item_valid && item_ready;
+  assign accept_event = accept && !item_marker;
+  assign pop          = accept;
+
+  // ==========================================================================
+  // Track index
+  // ==========================================================================
+  // On an event the track points to the surviving region with the event's
+  // end, and rows of retired regions follow the survivor. A close clears
+  // every row that points to the closed slot.
+
+  logic [7:0] survivor_slot;
+
+  assign survivor_slot = (item_regions == 2'd0) ? open_slot : item_survivor;
+
+  for (genvar r = 0; r < 16; r++) begin : row
+    logic        own_track;
+    logic        retired;
+    logic        closed;
+    logic        pointer_clk;
+    logic        last_clk;
+    logic        valid;
+    logic [7:0]  slot;
+    logic [23:0] last_end;
+    logic        cont;
+
+    assign own_track = accept_event && (lookup_track == 4'(r));
+    assign retired   = accept_event && index_valid[r] && item_regions[1]
+                       && ((index_slot[r] == item_retire_first)
+                        || ((item_regions == 2'd3) && (index_slot[r] == item_retire_second)));
+    assign closed    = close_strobe && index_valid[r] && (index_slot[r] == close_slot);
+
+    // Slot and valid bit; a closed row takes a slot that is never read
+    mds_clock_gate u_pointer_gate (
+      .clk         (clk),
+      .enable      (own_track || retired || closed),
+      .test_enable (scan_en),
+      .gated_clk   (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+        slot  <= 8'd0;
+      end else begin
+        valid <= own_track || retired;
+        slot  <= survivor_slot;
+      end
+    end
+
+    // End and cont flag of the track's last event
+    mds_clock_gate u_last_gate (
+      .clk         (clk),
+      .enable      (own_track),
+      .test_enable (scan_en),
+      .gated_clk   (last_clk)
+    );
+
+    always_ff @(posedge last_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last_end <= 24'd0;
+        cont     <= 1'b0;
+      end else begin
+        last_end <= lookup_end;
+        cont     <= lookup_cont;
+      end
+    end
+
+    assign index_valid[r] = valid;
+    assign index_slot[r]  = slot;
+    assign index_end[r]   = last_end;
+    assign index_cont[r]  = cont;
+  end
+
+endmodule
