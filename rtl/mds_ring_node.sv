@@ -182,9 +182,15 @@ module mds_ring_node (
   logic [15:0] scratch_length_q;
   logic [3:0]  scratch_tracks_q;
 
+  // The gate also opens during reset, so that the defaults load at the
+  // first clock even when power-up brings no falling edge of the clear.
+  logic config_enable;
+
+  assign config_enable = config_write || !ring_rst_n;
+
   mds_clock_gate u_config_gate (
     .clk         (ring_clk),
-    .enable      (config_write),
+    .enable      (config_enable),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
@@ -547,7 +553,8 @@ module mds_ring_node (
     .q     (write_strobe_sync)
   );
 
-  assign copy_enable = write_strobe_sync != write_strobe_seen_q;
+  // Open during reset as well, for the same reason as the ring side
+  assign copy_enable = (write_strobe_sync != write_strobe_seen_q) || !core_rst_n;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

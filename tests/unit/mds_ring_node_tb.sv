@@ -15,7 +15,7 @@ module mds_ring_node_tb;
 
   logic ring_clk;
   logic core_clk;
-  logic rst_n;
+  logic rst_n = 1'b0;
   logic [3:0] grp_clk;
 
   initial begin
@@ -268,7 +268,6 @@ module mds_ring_node_tb;
     capture_count     = 0;
     consume_count     = 0;
     hold_seen         = 1'b0;
-    rst_n             = 1'b1;
     ring_in           = '0;
     ring_in_frame     = 1'b0;
     cfg_freeze        = '0;
@@ -285,10 +284,9 @@ module mds_ring_node_tb;
       read_delay[g] = 1;
     end
 
-    // Reset: frame strobe and bytes low, even with ring input active
-    #1;
-    rst_n = 1'b0;
-    #50;
+    // Power-up reset, low from time 0, so no clear edge is seen. The frame
+    // strobe and bytes stay low even with ring input active.
+    #51;
     @(negedge ring_clk);
     ring_in_frame = 1'b1;
     ring_in       = 8'hFF;
