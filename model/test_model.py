@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 import random
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -319,6 +320,16 @@ def test_cont_piece_without_successor_does_not_join_far_run():
     words = [piece(1, 240, 255, cont=1), piece(1, 271, 285), periodic(400)]
     records = Top(CONFIG).run(single_group(words)).records
     assert [(record.start, record.length) for record in records] == [(240, 46)]
+
+
+def test_close_gap_zero_acts_as_one():
+    config = replace(CONFIG, close_gap=0)
+    words = [piece(1, 200, 255, cont=1), periodic(255, 256), piece(1, 256, 270), periodic(400)]
+    records = Top(config).run(single_group(words)).records
+    assert [(record.start, record.length) for record in records] == [(200, 71)]
+    words = [piece(1, 200, 230), piece(2, 231, 240), piece(3, 242, 250), periodic(400)]
+    records = Top(config).run(single_group(words)).records
+    assert [(record.start, record.length) for record in records] == [(200, 41), (242, 9)]
 
 
 def test_far_event_opens_new_region():

@@ -121,8 +121,13 @@ class Top:
         self.held -= 1
         self.skip_retired()
 
+    # A close gap of 0 acts as 1, because the successor of a cont piece
+    # starts right after its end.
+    def gap(self):
+        return max(self.config.close_gap, 1)
+
     def closable(self, region):
-        limit = wrap(region.end + self.config.close_gap)
+        limit = wrap(region.end + self.gap())
         for group in range(GROUPS):
             if self.member[group] and not is_after(self.watermarks[group], limit):
                 return False
@@ -138,7 +143,7 @@ class Top:
     # ------------------------------------------------------------------------
 
     def correlate(self, group, event):
-        gap = self.config.close_gap
+        gap = self.gap()
         track = TRACKS_PER_GROUP * group + event.track
         start = event.start
         end = event.end

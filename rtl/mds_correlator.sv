@@ -617,10 +617,18 @@ module mds_correlator #(
     end
   end
 
-  // Join tests: the start is not after the row's end plus the close gap
-  logic join_lower;
-  logic join_middle;
-  logic join_upper;
+  // Join tests: the start is not after the row's end plus the close gap, or
+  // the track's last piece was cont and this one starts right after it
+  logic        join_lower;
+  logic        join_middle;
+  logic        join_upper;
+  logic [23:0] gap;
+  logic        middle_linked;
+
+  // A gap of 0 acts as 1, because a cont piece's successor starts one past
+  // its end and would otherwise find its region closed.
+  assign gap           = (close_gap == 8'd0) ? 24'd1 : {16'd0, close_gap};
+  assign middle_linked = middle_cont && (lookup_start == middle_end + 24'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -628,9 +636,9 @@ module mds_correlator #(
       join_middle <= 1'b0;
       join_upper  <= 1'b0;
     end else if (lookup_valid && (lookup_step == 2'd1)) begin
-      join_lower  <= lower_valid && !precedes(lower_end + {16'd0, close_gap}, lookup_start);
-      join_middle <= middle_valid && (middle_cont || !precedes(middle_end + {16'd0, close_gap}, lookup_start));
-      join_upper  <= upper_valid && !precedes(upper_end + {16'd0, close_gap}, lookup_start);
+      join_lower  <= lower_valid && !precedes(lower_end + gap, lookup_start);
+      join_middle <= middle_valid && (middle_linked || !precedes(middle_end + gap, lookup_start));
+      join_upper  <= upper_valid && !precedes(upper_end + gap, lookup_start);
     end
   end
 

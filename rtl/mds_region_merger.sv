@@ -785,7 +785,10 @@ module mds_region_merger (
   logic        head_next_saturated;
   logic [14:0] head_next_span;
   logic [3:0]  group_passed;
+  logic [23:0] gap;
 
+  // A close gap of 0 acts as 1, as in the correlator's join test
+  assign gap             = (close_gap == 8'd0) ? 24'd1 : {16'd0, close_gap};
   assign head_from_write = sram_write && (op_survivor == close_pointer[7:0]);
   assign head_load       = fetch_land || head_from_write;
 
@@ -816,7 +819,7 @@ module mds_region_merger (
     head_next_span = 15'(head_next_end - head_next_start + 24'd1);
 
     for (int g = 0; g < 4; g++) begin
-      group_passed[g] = !member[g] || precedes(head_next_end + {16'd0, close_gap}, watermark[g]);
+      group_passed[g] = !member[g] || precedes(head_next_end + gap, watermark[g]);
     end
   end
 

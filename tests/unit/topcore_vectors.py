@@ -162,6 +162,32 @@ def case_segment_cont():
     return case
 
 
+def case_cont_end():
+    # The first run on track 3 ends exactly at a segment end, so its cont
+    # piece has no successor. The long run on track 15 holds the close
+    # pointer, so the region is still open when the next run of track 3
+    # starts past the close gap, and that run must open its own region.
+    runs = {15: [(200, 800)], 3: [(400, 511), (540, 560)]}
+    case = Case("cont_end", CONFIG, streams_for(runs, 0, 1000))
+    run_model(case)
+    expect(case, [(CLASS_OTHER, 0, tracks_mask(15), 601, 200),
+                  (CLASS_OTHER, 0, tracks_mask(3), 112, 400),
+                  (CLASS_OTHER, 0, tracks_mask(3), 21, 540)])
+    return case
+
+
+def case_gap_zero():
+    # With a close gap of 0, which acts as 1, the marker at the segment end
+    # must not close the region before the run's next piece, and a run on
+    # the neighbour track that starts one past its end still joins.
+    config = replace(CONFIG, close_gap=0)
+    runs = {3: [(400, 600)], 4: [(601, 605)]}
+    case = Case("gap_zero", config, streams_for(runs, 0, 800))
+    run_model(case)
+    expect(case, [(CLASS_OTHER, 0, tracks_mask(3, 4), 206, 400)])
+    return case
+
+
 def case_close_gap():
     # Hand-written streams: one region ending at 119, and events that start
     # exactly at and just past its end plus the close gap.
@@ -362,7 +388,8 @@ def main():
     arguments = parser.parse_args()
     out = Path(arguments.out)
 
-    cases = [case_open_extend(), case_merge(), case_segment_cont(), case_close_gap(),
+    cases = [case_open_extend(), case_merge(), case_segment_cont(), case_cont_end(),
+             case_gap_zero(), case_close_gap(),
              case_watermark(), case_flush(), case_membership(), case_classes(),
              case_wrap(), case_table_full(), case_burst(), case_intake_rate(),
              case_table_full("table_full_stalls", READY_STRETCH),
