@@ -8,7 +8,7 @@
 
 THREADS ?= 8
 LEVEL   ?= mds_group
-BUILD   := $(CURDIR)/build
+BUILD   ?= $(CURDIR)/build
 PYTHON  ?= python3
 SHELL   := /bin/bash
 
@@ -20,7 +20,7 @@ TOP   := mds_top
 
 orfs    = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
-            NUM_CORES=$(THREADS)
+            MDS_BUILD=$(BUILD) NUM_CORES=$(THREADS)
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
 stamps  = $(BUILD)/$(1)/stamps

@@ -89,26 +89,21 @@ if {$mode eq "func"} {
     set_input_delay -clock grp_clk -network_latency_included -min 5.20 $sample_ports
   }
 
-  # Event and control ports, core_clk
+  # Event FIFO read side, core_clk
   set core_outside [at_mean_arrival core_clk]
-  set core_inputs  [get_ports {evt_ready stop_req grp_reset_req cfg_threshold* cfg_min_len*}]
+  set core_inputs  [get_ports evt_ready]
   set core_outputs [get_ports {evt_data* evt_valid}]
   set_input_delay  {*}$core_outside -max 4.2 $core_inputs
   set_input_delay  {*}$core_outside -min 0.0 $core_inputs
   set_output_delay {*}$core_outside -max 4.2 $core_outputs
   set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
-  # Status and read port, grp_clk
-  set group_outside [at_mean_arrival grp_clk]
-  set group_inputs  [get_ports {rd_req rd_addr*}]
-  set group_outputs [get_ports {stop_ack group_ready rd_ack rd_data*}]
-  set_input_delay  {*}$group_outside -max 4.2 $group_inputs
-  set_input_delay  {*}$group_outside -min 0.0 $group_inputs
-  set_output_delay {*}$group_outside -max 4.2 $group_outputs
-  set_output_delay {*}$group_outside -min 0.0 $group_outputs
-
-  # Raw reset
-  set_input_delay -clock grp_clk 0.0 [get_ports rst_n]
+  # Asynchronous ports. A zero delay on core_clk gives each of them a clock,
+  # and the maximum delays among the exceptions below bound them.
+  set async_inputs  [get_ports {rst_n stop_req grp_reset_req cfg_threshold* cfg_min_len* rd_req rd_addr*}]
+  set async_outputs [get_ports {stop_ack group_ready rd_ack rd_data*}]
+  set_input_delay  -clock core_clk 0.0 $async_inputs
+  set_output_delay -clock core_clk 0.0 $async_outputs
 
   # Test ports
   set scan_outside [at_mean_arrival scan_clk]
@@ -124,25 +119,31 @@ if {$mode eq "func"} {
   # Functional mode exceptions
   # ==========================================================================
 
-  # The event FIFO and the stop handshake cross between grp_clk and core_clk
-  # through Gray pointers and two-stage synchronizers, so the bound is one
-  # destination period without the trees and hold does not apply.
+  # The event FIFO pointers cross between grp_clk and core_clk in Gray code
+  # through two-stage synchronizers, so the bound is one destination period
+  # without the trees and hold does not apply.
   set_max_delay $fast_period -ignore_clock_latency -from [get_clocks grp_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks grp_clk] -to [get_clocks core_clk]
-  # Control levels, configuration and the read pointer cross the other way
-  # under the same scheme.
+  # The read pointer crosses the other way under the same scheme.
   set_max_delay $fast_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks grp_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks grp_clk]
 
-  # The read request toggles on ring_clk at the top and is synchronized
-  # here, and the address is held from the toggle to the acknowledge, so
-  # both are bounded by one grp_clk period.
-  set_max_delay $fast_period -ignore_clock_latency -from [get_ports {rd_req rd_addr*}]
-  set_false_path -hold -from [get_ports {rd_req rd_addr*}]
-
-  # rst_n is asynchronous and released through a synchronizer per domain.
-  set_max_delay $fast_period -ignore_clock_latency -from [get_ports rst_n]
-  set_false_path -hold -from [get_ports rst_n]
+  # Asynchronous ports. The stop levels and the held configuration come
+  # from core_clk registers at the top, the read request and address from
+  # ring_clk registers, and the status levels and read answer go to core_clk
+  # and ring_clk synchronizers there. Each crossing may take one grp_clk
+  # period from flop to flop without the trees, because the request passes
+  # two synchronizer stages before the held address or data is used. The
+  # period is shared as 3.5 ns inside the partition and 3.5 ns at the top,
+  # where the wire runs from the strip centre to the partition pins.
+  # rst_n is released through a synchronizer per domain and gets the same
+  # share, because the top bounds its own part alike. Naming the ports puts
+  # these bounds ahead of the clock-to-clock ones.
+  set crossing_share [expr {$fast_period / 2}]
+  set_max_delay $crossing_share -ignore_clock_latency -from $async_inputs
+  set_false_path -hold -from $async_inputs
+  set_max_delay $crossing_share -ignore_clock_latency -to $async_outputs
+  set_false_path -hold -to $async_outputs
 
   # Chain inputs reach only scan data pins, which the functional clocks
   # sample without relation to the tester. The tester changes them once a

@@ -15,7 +15,8 @@ SRAM_1P = RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_2P = RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # The partition enters as its abstract and its views of each corner
-GROUP_VIEWS = $(PROJECT_ROOT)/build/mds_group/results/ihp-sg13g2/mds_group/base
+MDS_BUILD  ?= $(PROJECT_ROOT)/build
+GROUP_VIEWS = $(MDS_BUILD)/mds_group/results/ihp-sg13g2/mds_group/base
 
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_1P).lef $(SRAM_DIR)/lef/$(SRAM_2P).lef \
                          $(GROUP_VIEWS)/mds_group.lef

@@ -4,8 +4,10 @@
 
 read_db $::env(RESULTS_DIR)/3_place.odb
 
-# Cells and macros, without the supply nets over them
-gui::set_display_controls "Nets/Power"  visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Misc/Instances/names" visible false
-save_image -resolution $::env(PICTURE_UM_PER_PIXEL) $::env(REPORTS_DIR)/3_place.png
+# The display controls of the GUI are ignored in a batch session, so the
+# supply nets and instance names are hidden through save_image itself.
+save_image -resolution $::env(PICTURE_UM_PER_PIXEL) \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} \
+  $::env(REPORTS_DIR)/3_place.png
