@@ -21,7 +21,8 @@ from tape import Tape, bus_word
 
 CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
 NO_POSITION = 0xFFFFFFFF
-CONFIG = Config()
+SURVIVOR_DEPTH = 12
+CONFIG = Config(depth=SURVIVOR_DEPTH)
 
 # Stop and restart latencies in grp_clk cycles. The first pair is written,
 # the others must give the same records, history and events.

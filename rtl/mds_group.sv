@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module mds_group #(
-  parameter int SURVIVOR_DEPTH = 16,
+  parameter int SURVIVOR_DEPTH = 12,
   parameter int DELAY_CELLS    = 6
 ) (
   input  logic        grp_clk,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module mds_sample_input #(
-  parameter int LATENCY = 21
+  parameter int LATENCY = 17
 ) (
   input  logic        clk,
   input  logic        control_rst_n,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module mds_sova #(
-  parameter int SURVIVOR_DEPTH = 16
+  parameter int SURVIVOR_DEPTH = 12
 ) (
   input  logic       clk,
   input  logic       rst_n,

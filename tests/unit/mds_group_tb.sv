@@ -15,9 +15,10 @@
 /* verilator lint_off ZERODLY */
 /* verilator lint_off SYNCASYNCNET */
 
-module mds_group_tb;
+module mds_group_tb #(
+  parameter int SURVIVOR_DEPTH = 12
+);
 
-  localparam int SURVIVOR_DEPTH = 16;
   localparam int LATENCY        = SURVIVOR_DEPTH + 5;
   localparam int FILL           = 2 * SURVIVOR_DEPTH + 5;
   localparam int PATTERN_SIZE   = 16384;
@@ -680,6 +681,233 @@ module mds_group_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Model case replay
+  // ----------------------------------------------------------------------------
+
+  // A second partition runs each group of each case alone from rst_n, with
+  // its detectors free. Every word read from its FIFO is compared in order
+  // with the model's stream, which ends at the stop command, so only that
+  // many words are compared. Read once in 4 core cycles, the slowest intake,
+  // markers may move but the events and their order must not, and nothing
+  // may be dropped.
+  localparam int CASE_LINES = 16384;
+  localparam int CASE_WORDS = 4096;
+
+  logic [23:0] replay_samp_data     = '0;
+  logic        replay_samp_valid    = 1'b0;
+  logic        replay_rst_n         = 1'b0;
+  logic [42:0] replay_evt_data;
+  logic        replay_evt_valid;
+  logic        replay_evt_ready     = 1'b0;
+  logic        replay_stop_req      = 1'b1;
+  logic        replay_grp_reset_req = 1'b1;
+  logic        replay_stop_ack;
+  logic        replay_group_ready;
+  logic [4:0]  replay_threshold     = 5'd8;
+  logic [3:0]  replay_min_length    = 4'd2;
+  logic        replay_rd_ack;
+  logic [31:0] replay_rd_data;
+  logic [3:0]  replay_scan_out;
+
+  mds_group #(
+    .SURVIVOR_DEPTH (SURVIVOR_DEPTH)
+  ) replay_dut (
+    .grp_clk       (grp_clk),
+    .samp_data     (replay_samp_data),
+    .samp_valid    (replay_samp_valid),
+    .core_clk      (core_clk),
+    .scan_clk      (scan_clk),
+    .rst_n         (replay_rst_n),
+    .evt_data      (replay_evt_data),
+    .evt_valid     (replay_evt_valid),
+    .evt_ready     (replay_evt_ready),
+    .stop_req      (replay_stop_req),
+    .grp_reset_req (replay_grp_reset_req),
+    .stop_ack      (replay_stop_ack),
+    .group_ready   (replay_group_ready),
+    .cfg_threshold (replay_threshold),
+    .cfg_min_len   (replay_min_length),
+    .rd_req        (1'b0),
+    .rd_addr       (11'd0),
+    .rd_ack        (replay_rd_ack),
+    .rd_data       (replay_rd_data),
+    .scan_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (4'd0),
+    .scan_out      (replay_scan_out)
+  );
+
+  logic [31:0] case_meta    [20];
+  logic [24:0] case_samples [CASE_LINES];
+  logic [42:0] case_events  [CASE_WORDS];
+  logic [42:0] replay_words [$];
+  string       cases_folder   = "tests/cases";
+  int          replay_pace    = 1;
+  int          replay_cycle   = 0;
+  bit          replay_stop    = 1'b0;
+  bit          replay_restart = 1'b0;
+
+  always @(negedge core_clk) begin
+    replay_cycle++;
+    replay_evt_ready <= replay_cycle % replay_pace == 0;
+  end
+
+  always @(posedge core_clk) begin
+    if (replay_evt_valid && replay_evt_ready) begin
+      replay_words.push_back(replay_evt_data);
+    end
+  end
+
+  // Requests are levels on core_clk, and grp_reset_req follows stop_ack
+  always @(posedge core_clk) begin
+    if (replay_restart) begin
+      replay_stop_req      = 1'b0;
+      replay_grp_reset_req = 1'b0;
+      replay_restart       = 1'b0;
+      replay_stop          = 1'b0;
+    end else if (replay_stop && !replay_stop_req) begin
+      replay_stop_req = 1'b1;
+    end else if (replay_stop && replay_stop_ack) begin
+      replay_grp_reset_req = 1'b1;
+    end
+  end
+
+  task automatic replay_group(input string name, input int group, input int pace);
+    string       folder;
+    int          lines;
+    int          expected_words;
+    int          stop_position;
+    int          restart_position;
+    int          driven;
+    int          mismatches;
+    int          compared;
+    int          model_index;
+    logic [42:0] word;
+
+    folder = {cases_folder, "/", name};
+    $readmemh({folder, "/meta.hex"}, case_meta);
+    $readmemh($sformatf("%s/samples_g%0d.hex", folder, group), case_samples);
+    lines            = int'(case_meta[0]);
+    expected_words   = int'(case_meta[15 + group]);
+    stop_position    = (case_meta[6 + group] == 32'hFFFFFFFF) ? -1 : int'(case_meta[6 + group]);
+    restart_position = (case_meta[10 + group] == 32'hFFFFFFFF) ? -1 : int'(case_meta[10 + group]);
+    if (expected_words > 0) begin
+      $readmemh($sformatf("%s/events_g%0d.hex", folder, group), case_events, 0, expected_words - 1);
+    end
+    check(int'(case_meta[19]) == SURVIVOR_DEPTH,
+          $sformatf("%s: vectors for survivor depth %0d, bench at %0d", name, case_meta[19], SURVIVOR_DEPTH));
+
+    // Reset and start
+    replay_pace          = pace;
+    replay_samp_valid    = 1'b0;
+    replay_rst_n         = 1'b0;
+    replay_stop_req      = 1'b1;
+    replay_grp_reset_req = 1'b1;
+    replay_threshold     = case_meta[2][4:0];
+    replay_min_length    = case_meta[2][11:8];
+    #100;
+    replay_rst_n = 1'b1;
+    wait_grp(10);
+    replay_words.delete();
+    @(posedge core_clk);
+    replay_stop_req      = 1'b0;
+    replay_grp_reset_req = 1'b0;
+    wait_grp(12);
+    check(replay_group_ready, $sformatf("%s group %0d: not ready after the start", name, group));
+
+    // Lines, then valid low so that the idle markers follow
+    driven = 0;
+    for (int line = 0; line < lines; line++) begin
+      @(negedge grp_clk);
+      replay_samp_valid = case_samples[line][24];
+      replay_samp_data  = case_samples[line][23:0];
+      if (case_samples[line][24]) begin
+        driven++;
+        replay_stop    = replay_stop || driven == stop_position;
+        replay_restart = replay_restart || driven == restart_position;
+      end
+    end
+    @(negedge grp_clk);
+    replay_samp_valid = 1'b0;
+    wait_grp(200);
+
+    // The model's stream leaves out the first start marker
+    check(replay_words.size() != 0 && replay_words[0] === {1'b1, 2'd2, 24'd0, 16'd1},
+          $sformatf("%s group %0d: first word is not the start marker at 0", name, group));
+    if (replay_words.size() != 0) begin
+      void'(replay_words.pop_front());
+    end
+
+    mismatches = 0;
+    compared   = 0;
+    if (pace == 1) begin
+      compared = (replay_words.size() < expected_words) ? replay_words.size() : expected_words;
+      for (int i = 0; i < compared; i++) begin
+        if (replay_words[i] !== case_events[i]) begin
+          if (mismatches < 4) begin
+            $display("FAIL %s group %0d word %0d: %h, model %h", name, group, i, replay_words[i], case_events[i]);
+          end
+          mismatches++;
+        end
+      end
+      check(mismatches == 0 && replay_words.size() >= expected_words,
+            $sformatf("%s group %0d: %0d of %0d words differ, %0d read", name, group, mismatches,
+                      expected_words, replay_words.size()));
+    end else begin
+      model_index = 0;
+      for (int i = 0; i < replay_words.size() && model_index < expected_words; i++) begin
+        word = replay_words[i];
+        if (!word[42]) begin
+          while (model_index < expected_words && case_events[model_index][42]) begin
+            model_index++;
+          end
+          if (model_index < expected_words) begin
+            if (word !== case_events[model_index]) begin
+              if (mismatches < 4) begin
+                $display("FAIL %s group %0d read every %0d: event %h, model %h", name, group, pace,
+                         word, case_events[model_index]);
+              end
+              mismatches++;
+            end
+            compared++;
+            model_index++;
+          end
+        end
+      end
+      check(mismatches == 0, $sformatf("%s group %0d read every %0d cycles: %0d of %0d events differ",
+                                       name, group, pace, mismatches, compared));
+    end
+    check(replay_dut.dropped_count == 16'd0,
+          $sformatf("%s group %0d read every %0d cycles: %0d events dropped", name, group, pace,
+                    replay_dut.dropped_count));
+    $display("case %s group %0d read every %0d: %0d words, %0d compared, %0d differ, %0d dropped",
+             name, group, pace, replay_words.size(), compared, mismatches, replay_dut.dropped_count);
+  endtask
+
+  task automatic replay_all();
+    int handle;
+    void'($value$plusargs("cases=%s", cases_folder));
+    handle = $fopen({cases_folder, "/README.rst"}, "r");
+    if (handle == 0) begin
+      cases_folder = "../../tests/cases";
+      handle = $fopen({cases_folder, "/README.rst"}, "r");
+    end
+    check(handle != 0, "case folder not found, pass +cases=<folder>");
+    if (handle != 0) begin
+      $fclose(handle);
+      for (int group = 0; group < 4; group++) begin
+        for (int pace = 1; pace <= 4; pace += 3) begin
+          replay_group("workload", group, pace);
+          replay_group("review_r1", group, pace);
+          replay_group("dense", group, pace);
+          replay_group("burst", group, pace);
+          replay_group("overflow", group, pace);
+        end
+      end
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Sequence
   // ----------------------------------------------------------------------------
 
@@ -896,13 +1124,16 @@ module mds_group_tb;
     check(!dut.u_clocking.run_reset_q, "scan mode: regional register itself still in reset");
     check(scan_out == 4'd0, "scan_out tied low");
 
+    // Model cases on a second partition with free detectors
+    replay_all();
+
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
 
   // Watchdog
   initial begin
-    #3ms;
+    #12ms;
     $display("FAIL watchdog");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;

@@ -5,7 +5,7 @@
 `timescale 1ns / 1ps
 
 module mds_sova_tb #(
-  parameter int SURVIVOR_DEPTH = 16
+  parameter int SURVIVOR_DEPTH = 12
 );
 
   logic       clk;

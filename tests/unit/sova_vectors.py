@@ -243,7 +243,7 @@ def make_cycles(rng, sample_count, reset_steps, scan_steps):
 
 def main():
     parser = argparse.ArgumentParser(description="Write detector testbench vectors.")
-    parser.add_argument("--depth", type=int, default=16)
+    parser.add_argument("--depth", type=int, default=12)
     parser.add_argument("--samples", type=int, default=6000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", type=Path, required=True)
