@@ -9,6 +9,7 @@
   bit          ring_busy = 1'b0;
   bit          ring_in_replace = 1'b0;
   longint      ring_last_byte = -10;
+  longint      release_ring = 0;
   bit          ring_aborted = 1'b0;
   int          ring_group_polls = 2;
 
@@ -36,9 +37,15 @@
     expect_replace = ring_in_replace;
   end
 
+  // The ring domain stays in reset for three ring_clk edges after rst_n
+  // rises, and its outputs are held at 0 until then.
+  function automatic bit ring_in_reset();
+    return !rst_n || ring_cycle - release_ring <= 3;
+  endfunction
+
   always @(negedge ring_clk) begin
     if (checks_on) begin
-      if (!rst_n) begin
+      if (ring_in_reset()) begin
         if (ring_out_frame !== 1'b0 || ring_out !== 8'h00) begin
           fail($sformatf("ring output %b/%h while in reset", ring_out_frame, ring_out));
         end
@@ -156,6 +163,23 @@
       request_valid = 1'b0;
     end
   end
+
+  // Drives a six-byte frame straight onto the ring with byte 0 registered
+  // at ring edge first, also while rst_n is low, and leaves the reply alone.
+  task automatic raw_frame(input logic [47:0] bytes, input longint first);
+    while (ring_cycle < first - 1) begin
+      @(negedge ring_clk);
+    end
+    for (int i = 0; i < 6; i++) begin
+      ring_in_frame   = 1'b1;
+      ring_in         = bytes[8*i +: 8];
+      ring_in_replace = 1'b0;
+      @(negedge ring_clk);
+    end
+    ring_in_frame  = 1'b0;
+    ring_in        = '0;
+    ring_last_byte = first + 5;
+  endtask
 
   task automatic reg_write_at(input logic [6:0] address, input logic [31:0] value, input longint start);
     logic [31:0] unused;

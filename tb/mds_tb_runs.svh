@@ -6,7 +6,6 @@
   // Reset and set-up
   // ----------------------------------------------------------------------------
 
-  longint release_ring = 0;
   bit     reset_done = 1'b0;
 
   task automatic forget_state();
@@ -493,7 +492,8 @@
   endtask
 
   // The workload up to the end of group 0's stop and restart, then clean
-  // samples for every group, at 50 MHz and at 43.5 MHz.
+  // samples for every group, at 50 MHz and at 43 MHz, the lowest group clock
+  // at which both latency bounds hold.
   task automatic run_slow_clock();
     int stop_50;
     int restart_50;
@@ -508,9 +508,9 @@
     stop_50    = stop_worst;
     restart_50 = restart_worst;
 
-    set_group_periods(23000);
+    set_group_periods(23256);
     repeat (4) @(posedge ring_clk);
-    clean_latencies(1'b1, "clean samples at 43.5 MHz");
+    clean_latencies(1'b1, "clean samples at 43 MHz");
 
     $display("FIGURE slow_stop_cycles %0d", stop_worst);
     $display("FIGURE slow_restart_cycles %0d", restart_worst);
@@ -545,6 +545,54 @@
     end
   endtask
 
+  // A write and a start command inside rst_n, with samples on every bus, and
+  // writes whose first bytes meet the three ring_clk edges before the ring
+  // domain leaves reset. None of them is taken.
+  task automatic transfers_in_reset();
+    logic [31:0] value;
+    longint      low;
+
+    rst_n = 1'b0;
+    forget_state();
+    stream_clean(100, 0);
+    @(negedge ring_clk);
+    low = ring_cycle;
+    raw_frame({32'h0000_0033, 1'b1, REG_CLOSE_CFG, NODE}, low + 1);
+    raw_frame({32'h0000_00F0, 1'b1, REG_COMMAND, NODE}, low + 8);
+    rst_n = 1'b1;
+    release_ring   = ring_cycle;
+    ring_last_byte = ring_cycle + 2;
+    first_access("frames inside rst_n");
+    expect_reg(REG_CLOSE_CFG, CLOSE_DEFAULT, "write frame inside rst_n");
+    expect_reg(REG_STATUS, 32'h0000_00F0, "start command inside rst_n");
+
+    // samples are counted from the release of the group domain only
+    command(4'b0000, 4'b1111);
+    wait_groups(4'b1111, 4'b0000, "samples through rst_n");
+    hold_buses();
+    for (int g = 0; g < GROUPS; g++) begin
+      group_read_running(g, ITEM_POSITION, value);
+      if (longint'(value) > bus_count[g] || longint'(value) + 5 < bus_count[g]) begin
+        fail($sformatf("samples through rst_n: group %0d position %0d, %0d valid samples since the release",
+                       g, value, bus_count[g]));
+      end
+    end
+    release_buses();
+    stream_idle();
+
+    for (int n = 1; n <= 3; n++) begin
+      rst_n = 1'b0;
+      forget_state();
+      #100;
+      @(negedge ring_clk);
+      rst_n = 1'b1;
+      release_ring = ring_cycle;
+      raw_frame({32'h0000_0033, 1'b1, REG_CLOSE_CFG, NODE}, release_ring + n);
+      expect_reg(REG_CLOSE_CFG, CLOSE_DEFAULT, $sformatf("write frame from ring edge %0d after the release", n));
+    end
+    expect_reg(REG_STATUS, 32'h0000_00F0, "after frames across the release");
+  endtask
+
   task automatic run_resets();
     longint cut;
     longint stop_at;
@@ -553,6 +601,7 @@
     reset_pulse(100.0);
     first_access("power-up");
     check_defaults("after power-up");
+    transfers_in_reset();
 
     // soft reset of one group alone, the others running
     load_case("dense");
@@ -651,8 +700,10 @@
 
   // Streams the case from its start and checks the records up to cut. The
   // stream goes on, so that the next reset meets traffic.
-  task automatic come_up(input int cut, input string what);
-    first_access(what);
+  task automatic come_up(input int cut, input string what, input bit access = 1'b1);
+    if (access) begin
+      first_access(what);
+    end
     expect_reg(REG_CLOSE_CFG, CLOSE_DEFAULT, what);
     expect_reg(REG_STATUS, 32'h0000_00F0, what);
     setup_case(1'b0);
@@ -662,14 +713,49 @@
     compare_prefix(cut, what);
   endtask
 
+  // After a reset every group must come up stopped, start within the
+  // restart bound and count its position from the release. One group is
+  // measured each time, in turn. Samples that were still driven across the
+  // release may be missed while the group domain leaves reset.
+  task automatic come_up_started(input int g, input string what);
+    logic [31:0] value;
+    longint      early;
+    longint      missed;
+    early = bus_count[g];
+    first_access(what);
+    expect_reg(REG_STATUS, 32'h0000_00F0, what);
+    stream_clean(100, 0);
+    command(4'b0000, 4'b1111);
+    stop_processed[g]   = '0;
+    restart_edge_grp[g] = edge_grp[g];
+    restart_pending[g]  = 1'b1;
+    wait_groups(4'b1111, 4'b0000, what);
+    group_edges(g, 40);
+    hold_buses();
+    restart_finish(what);
+    group_read_running(g, ITEM_POSITION, value);
+    missed = bus_count[g] - longint'(value);
+    if (missed < 0 || missed > 4 || missed > early) begin
+      fail($sformatf("%s: group %0d position %0d, %0d valid samples driven, %0d of them across the release",
+                     what, g, value, bus_count[g], early));
+    end
+    release_buses();
+    if (got_count != 0) begin
+      fail($sformatf("%s: %0d records from clean samples", what, got_count));
+    end
+  endtask
+
   task automatic run_reset_min();
     int          cut;
     int          trigger;
+    int          count;
+    int          g;
     real         length;
     logic [31:0] value;
+    logic [63:0] entry;
     bit          stopped;
 
-    watchdog_us = 400.0;
+    watchdog_us = 900.0;
     length = 80.0;
     reset_pulse(100.0);
     first_access("power-up");
@@ -727,8 +813,9 @@
       come_up(k == 5 ? cut : trigger - 20, $sformatf("after reset %0d core_clk cycles into an event crossing", k));
     end
 
-    // during a group read handshake
-    for (int k = 0; k < 12; k += 2) begin
+    // during a group read handshake, to its acknowledge on ring_clk
+    for (int k = 0; k < 24; k++) begin
+      reset_done = 1'b0;
       fork
         begin
           @(write_edge);
@@ -744,6 +831,69 @@
       group_read_running(1, ITEM_POSITION, value);
       if (value < 32'(cut) || value > 32'(bus_count[1])) begin
         fail($sformatf("group read after reset %0d grp_clk cycles into a read gives position %0d", k, value));
+      end
+    end
+    stream_idle();
+
+    // during a stop and during a restart, which is a soft reset of the group
+    reset_pulse(length);
+    come_up_started(0, "before the stop and restart sweeps");
+    for (int k = 0; k < 24; k++) begin
+      g = k % GROUPS;
+      reset_done = 1'b0;
+      fork
+        begin
+          @(write_edge);
+          repeat (k) @(posedge core_clk);
+          #1;
+          reset_pulse_flag(length);
+        end
+      join_none
+      command(4'b0001 << g, 4'b0000);
+      wait (reset_done);
+      stream_idle();
+      come_up_started(g, $sformatf("after reset %0d core_clk cycles into a stop of group %0d", k, g));
+    end
+    for (int k = 0; k < 28; k++) begin
+      g = k % GROUPS;
+      command(4'b0001 << g, 4'b0000);
+      wait_groups(4'b0000, 4'b0001 << g, "stop before the restart sweep");
+      reset_done = 1'b0;
+      fork
+        begin
+          @(write_edge);
+          repeat (k) @(posedge core_clk);
+          #1;
+          reset_pulse_flag(length);
+        end
+      join_none
+      command(4'b0000, 4'b0001 << g);
+      wait (reset_done);
+      stream_idle();
+      come_up_started(g, $sformatf("after reset %0d core_clk cycles into a restart of group %0d", k, g));
+    end
+    stream_idle();
+
+    // while a logged record's count crosses to ring_clk
+    reset_pulse(length);
+    come_up(cut, "before the log sweep");
+    for (int k = 0; k < 18; k++) begin
+      count = got_count;
+      wait (got_count > count);
+      repeat (k) @(posedge core_clk);
+      #1;
+      reset_pulse(length);
+      stream_idle();
+      first_access($sformatf("after reset %0d core_clk cycles after a record", k));
+      expect_reg(REG_LOG_STATUS, 32'h0, "log after a reset");
+      expect_reg(REG_LOG_DATA_LO, 32'h0, "log after a reset");
+      expect_reg(REG_LOG_DATA_HI, 32'h0, "log after a reset");
+      come_up(cut, $sformatf("after reset %0d core_clk cycles after a record", k), 1'b0);
+      reg_read(REG_LOG_STATUS, value);
+      log_read(entry);
+      if (value[31:16] !== 16'h0 || value[8:0] == 9'h0 || entry !== got_records[0]) begin
+        fail($sformatf("log after reset %0d core_clk cycles after a record: LOG_STATUS %h, oldest entry %h, first record %h",
+                       k, value, entry, got_records[0]));
       end
     end
     stream_idle();
@@ -837,10 +987,12 @@
     expect_reg(REG_STATUS, 32'h0000_000F, "overflow, after LOG_STATUS read");
 
     // event FIFO overflow: rec_ready held low until the table is full, the
-    // intake stops and the group FIFOs fill
+    // intake stops and the group FIFOs fill. The case runs whole here,
+    // because no region opens between its first round and the cut, so the
+    // FIFOs fill only with the regions after it.
     restart_case("overflow", 1'b0);
     kept = 4;
-    stream_vectors(OVERFLOW_CUT);
+    stream_vectors(0);
     wait_records(kept, 100.0, 0.0);
     ready_mode = READY_LOW;
     wait_driven(0, 3500);
