@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------------
+# Makefile  Scan shift simulation of a placed netlist
+# ----------------------------------------------------------------------------
+
+ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL    ?= mds_group
+ODB      ?= $(ROOT)/build/$(LEVEL)/results/ihp-sg13g2/$(LEVEL)/base/3_place.odb
+BUILD    ?= $(ROOT)/build/scan/$(LEVEL)
+PDK_ROOT ?= /opt/pdk
+
+CELLS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAMS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT      := $(CELLS)/sg13g2_udp.v \
+            $(CELLS)/sg13g2_stdcell.v \
+            $(SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+            $(SRAMS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+            $(SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+            $(SRAMS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+
+.PHONY: scan
+
+# The database is copied first, so that a flow run writing the same file
+# meanwhile cannot change it under the netlist writer.
+scan:
+	mkdir -p $(BUILD)
+	cp $(ODB) $(BUILD)/$(LEVEL).odb
+	SCAN_ODB=$(BUILD)/$(LEVEL).odb SCAN_NETLIST=$(BUILD)/$(LEVEL).v \
+	  openroad -no_init -exit $(ROOT)/tests/scan/write_netlist.tcl > $(BUILD)/netlist.log 2>&1 \
+	  || { cat $(BUILD)/netlist.log; exit 1; }
+	python3 $(ROOT)/tests/scan/scan_chains.py $(BUILD)/$(LEVEL).v --wrapper $(BUILD)/chains.svh
+	iverilog -g2012 -DFUNCTIONAL -I $(BUILD) -s mds_scan_tb -o $(BUILD)/scan.vvp \
+	  $(ROOT)/tests/scan/mds_scan_tb.sv $(BUILD)/$(LEVEL).v $(KIT) 2> $(BUILD)/compile.log \
+	  || { cat $(BUILD)/compile.log; exit 1; }
+	vvp -n $(BUILD)/scan.vvp | tee $(BUILD)/scan.log
+	grep -q "^SCAN PASS" $(BUILD)/scan.log
