@@ -370,52 +370,50 @@ module mds_correlator #(
   // Merged queue
   // ==========================================================================
 
-  logic [1:0]       queue_valid;
-  logic [42:0]      queue_word [2];
-  logic [1:0]       queue_group [2];
-  logic [23:0]      queue_key [2];
-  logic             pop;
-  logic [1:0]       queue_load;
-  logic [1:0]       queue_valid_next;
+  // Markers pass through the queue one a cycle while the first event in it
+  // is looked up, so the queue holds a few markers ahead of that event.
+  localparam int QUEUE_DEPTH = 4;
 
-  assign queue_room = !queue_valid[1];
+  logic [QUEUE_DEPTH-1:0] queue_valid;
+  logic [42:0]            queue_word [QUEUE_DEPTH];
+  logic [1:0]             queue_group [QUEUE_DEPTH];
+  logic [23:0]            queue_key [QUEUE_DEPTH];
+  logic                   pop;
+  logic [QUEUE_DEPTH-1:0] queue_load;
+  logic [QUEUE_DEPTH-1:0] queue_valid_next;
+  logic [QUEUE_DEPTH-1:0] queue_kept;
 
+  assign queue_room = !queue_valid[QUEUE_DEPTH-1];
+
+  // Entries stay packed from entry 0, and a push fills the first free entry
   always_comb begin
-    queue_valid_next = queue_valid;
-    queue_load       = 2'b00;
-    if (pop) begin
-      queue_valid_next = {1'b0, queue_valid[1]};
-      queue_load[0]    = queue_valid[1];
-    end
+    queue_kept = pop ? (queue_valid >> 1) : queue_valid;
+    queue_load = pop ? (queue_valid >> 1) : '0;
+    queue_valid_next = queue_kept;
     if (push) begin
-      if (!queue_valid_next[0]) begin
-        queue_valid_next[0] = 1'b1;
-        queue_load[0]       = 1'b1;
-      end else begin
-        queue_valid_next[1] = 1'b1;
-        queue_load[1]       = 1'b1;
-      end
+      queue_valid_next = {queue_kept[QUEUE_DEPTH-2:0], 1'b1};
+      queue_load       = queue_load | (queue_valid_next & ~queue_kept);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_valid <= 2'b00;
+      queue_valid <= '0;
     end else begin
       queue_valid <= queue_valid_next;
     end
   end
 
-  for (genvar q = 0; q < 2; q++) begin : queue
+  for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : queue
     logic        queue_clk;
     logic        shift;
     logic [42:0] word;
     logic [1:0]  group;
     logic [23:0] key;
 
-    if (q == 0) begin : front
-      assign shift = pop && queue_valid[1];
-    end else begin : back
+    if (q < QUEUE_DEPTH - 1) begin : inner
+      assign shift = pop && queue_valid[q+1];
+    end else begin : last
       assign shift = 1'b0;
     end
 
@@ -432,9 +430,9 @@ module mds_correlator #(
         group <= 2'd0;
         key   <= 24'd0;
       end else if (shift) begin
-        word  <= queue_word[1];
-        group <= queue_group[1];
-        key   <= queue_key[1];
+        word  <= queue_word[(q+1) % QUEUE_DEPTH];
+        group <= queue_group[(q+1) % QUEUE_DEPTH];
+        key   <= queue_key[(q+1) % QUEUE_DEPTH];
       end else begin
         word  <= push_word;
         group <= push_group;
@@ -462,7 +460,6 @@ module mds_correlator #(
   logic              lookup_valid;
   logic [1:0]        lookup_step;
   logic              lookup_begin;
-  logic              lookup_source;
   logic              lookup_done;
   logic              accept;
   logic              accept_event;
@@ -475,11 +472,25 @@ module mds_correlator #(
   logic              lookup_cont;
   logic              lookup_trunc;
 
-  assign lookup_source = queue_word[0][42];
-  assign lookup_begin  = !lookup_valid
-                         && ((queue_valid[0] && !queue_word[0][42])
-                          || (queue_valid[0] && queue_valid[1] && !queue_word[1][42]));
-  assign lookup_done   = lookup_valid && (lookup_step == 2'd3);
+  // First event in the queue
+  logic [QUEUE_DEPTH-1:0] queue_event;
+  logic [1:0]             lookup_source;
+  logic                   event_queued;
+
+  always_comb begin
+    lookup_source = 2'd0;
+    event_queued  = 1'b0;
+    for (int q = QUEUE_DEPTH - 1; q >= 0; q--) begin
+      queue_event[q] = queue_valid[q] && !queue_word[q][42];
+      if (queue_event[q]) begin
+        lookup_source = 2'(q);
+        event_queued  = 1'b1;
+      end
+    end
+  end
+
+  assign lookup_begin  = !lookup_valid && event_queued;
+  assign lookup_done   = lookup_valid && (lookup_step == 2'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -494,7 +505,7 @@ module mds_correlator #(
       end else if (lookup_valid) begin
         if (close_strobe) begin
           lookup_step <= 2'd0;
-        end else if (lookup_step != 2'd3) begin
+        end else if (lookup_step != 2'd2) begin
           lookup_step <= lookup_step + 2'd1;
         end
       end
@@ -507,9 +518,9 @@ module mds_correlator #(
   logic [23:0] source_key;
   logic        fields_clk;
 
-  assign source_word  = lookup_source ? queue_word[1][41:0] : queue_word[0][41:0];
-  assign source_group = lookup_source ? queue_group[1] : queue_group[0];
-  assign source_key   = lookup_source ? queue_key[1] : queue_key[0];
+  assign source_word  = queue_word[lookup_source][41:0];
+  assign source_group = queue_group[lookup_source];
+  assign source_key   = queue_key[lookup_source];
 
   mds_clock_gate u_fields_gate (
     .clk         (clk),
@@ -629,18 +640,9 @@ module mds_correlator #(
   // its end and would otherwise find its region closed.
   assign gap           = (close_gap == 8'd0) ? 24'd1 : {16'd0, close_gap};
   assign middle_linked = middle_cont && (lookup_start == middle_end + 24'd1);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      join_lower  <= 1'b0;
-      join_middle <= 1'b0;
-      join_upper  <= 1'b0;
-    end else if (lookup_valid && (lookup_step == 2'd1)) begin
-      join_lower  <= lower_valid && !precedes(lower_end + gap, lookup_start);
-      join_middle <= middle_valid && (middle_linked || !precedes(middle_end + gap, lookup_start));
-      join_upper  <= upper_valid && !precedes(upper_end + gap, lookup_start);
-    end
-  end
+  assign join_lower    = lower_valid && !precedes(lower_end + gap, lookup_start);
+  assign join_middle   = middle_valid && (middle_linked || !precedes(middle_end + gap, lookup_start));
+  assign join_upper    = upper_valid && !precedes(upper_end + gap, lookup_start);
 
   // Distinct regions, oldest first from the close pointer
   logic       distinct_lower;
@@ -698,7 +700,7 @@ module mds_correlator #(
 
   mds_clock_gate u_order_gate (
     .clk         (clk),
-    .enable      (lookup_valid && (lookup_step == 2'd2)),
+    .enable      (lookup_valid && (lookup_step == 2'd1)),
     .test_enable (scan_en),
     .gated_clk   (order_clk)
   );

@@ -154,6 +154,7 @@ module mds_region_merger (
 
   logic              fetch_busy;
   logic              fetch_land;
+  logic              head_refresh;
 
   // ==========================================================================
   // Table state
@@ -168,20 +169,29 @@ module mds_region_merger (
   // Item acceptance
   // ==========================================================================
 
+  logic head_settled;
   logic settled;
   logic op_free;
   logic op_last;
+  logic head_write;
+  logic head_extend;
   logic accept;
   logic accept_marker;
   logic accept_event;
   logic event_ready;
   logic record_free;
 
-  // Events and start markers wait until every close due before them is done.
-  assign settled = !fetch_busy && !fetch_land && !marker_applied && (table_empty || !head_closable);
+  // Closes go first. An event never joins a closable region, because its
+  // start is past its own group's watermark, so an event may pass a close
+  // that the last marker has just made due. A start marker or an early close
+  // may not, because both depend on which regions are still open.
+  assign head_settled = !fetch_busy && !fetch_land && !head_refresh && (table_empty || !head_closable);
+  assign settled      = head_settled && !marker_applied;
 
-  assign op_free     = (op_step == 3'd0) || op_last;
-  assign event_ready = op_free && settled && ((item_regions != 2'd0) || !table_full);
+  // An extend of the region at the close pointer holds the next event for a
+  // cycle, so that the region register keeps the folded value for the head.
+  assign op_free     = (op_step == 3'd0) || (op_last && !head_extend);
+  assign event_ready = op_free && head_settled && ((item_regions != 2'd0) || !table_full);
   assign item_ready  = item_marker ? ((item_marker_type != MARKER_START) || settled) : event_ready;
 
   assign accept        = item_valid && item_ready;
@@ -242,7 +252,8 @@ module mds_region_merger (
   // Operation sequence
   // ==========================================================================
   // Reads in steps 1 to N (survivor, then retired slots). Each read is used two
-  // steps later. The event is folded in last, and the write follows.
+  // steps later. The event is folded in last, and the write follows. An
+  // extend writes the folded value in the step that folds it.
 
   logic       sram_read;
   logic       sram_write;
@@ -252,7 +263,7 @@ module mds_region_merger (
   logic       fold_survivor_event;
   logic [2:0] write_step;
 
-  assign write_step          = (op_regions == 2'd0) ? 3'd1 : (op_regions == 2'd1) ? 3'd4 : 3'({1'b0, op_regions} + 3'd4);
+  assign write_step          = (op_regions == 2'd0) ? 3'd1 : (op_regions == 2'd1) ? 3'd3 : 3'({1'b0, op_regions} + 3'd4);
   assign op_last             = (op_step != 3'd0) && (op_step == write_step);
   assign sram_read           = (op_step != 3'd0) && (op_regions != 2'd0) && (op_step <= 3'({1'b0, op_regions}));
   assign sram_write          = op_last;
@@ -481,7 +492,7 @@ module mds_region_merger (
   logic close_now;
   logic fetch_read;
 
-  assign close_normal = (op_step == 3'd0) && !table_empty && head_closable && !marker_applied
+  assign close_normal = (op_step == 3'd0) && !table_empty && head_closable && !head_refresh
                         && !fetch_busy && !fetch_land && (search_stale == 2'd0) && record_free;
 
   assign close_early  = (op_step == 3'd0) && table_full && item_valid && !item_marker && (item_regions == 2'd0)
@@ -689,8 +700,15 @@ module mds_region_merger (
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign sram_enable  = fetch_read || sram_read || sram_write;
-  assign sram_write_a = {region_start, region_end, region_tracks};
-  assign sram_write_b = {region_minimum, region_trunc, region_saturated, region_flagged, region_events, 33'd0};
+  always_comb begin
+    if (fold_survivor_event) begin
+      sram_write_a = {folded_start, folded_end, folded_tracks};
+      sram_write_b = {folded_minimum, folded_trunc, folded_saturated, folded_flagged, folded_events, 33'd0};
+    end else begin
+      sram_write_a = {region_start, region_end, region_tracks};
+      sram_write_b = {region_minimum, region_trunc, region_saturated, region_flagged, region_events, 33'd0};
+    end
+  end
 
   always_comb begin
     if (fetch_read) begin
@@ -724,13 +742,15 @@ module mds_region_merger (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_issued <= 1'b0;
-      fetch_busy  <= 1'b0;
-      fetch_land  <= 1'b0;
+      read_issued  <= 1'b0;
+      fetch_busy   <= 1'b0;
+      fetch_land   <= 1'b0;
+      head_refresh <= 1'b0;
     end else begin
-      read_issued <= fetch_read || sram_read;
-      fetch_busy  <= fetch_read;
-      fetch_land  <= fetch_busy;
+      read_issued  <= fetch_read || sram_read;
+      fetch_busy   <= fetch_read;
+      fetch_land   <= fetch_busy;
+      head_refresh <= head_extend;
     end
   end
 
@@ -771,9 +791,11 @@ module mds_region_merger (
   // ==========================================================================
   // Region at the close pointer
   // ==========================================================================
-  // Loaded when a fetch lands, and from the write data whenever an operation
-  // writes the slot at the close pointer (an open into an empty table, or a
-  // survivor that is the oldest region).
+  // Loaded when a fetch lands, and from the region register whenever an
+  // operation writes the slot at the close pointer (an open into an empty
+  // table, or a survivor that is the oldest region). An extend writes the
+  // fold output, so the head takes it from the region register one cycle
+  // later, which keeps the fold off the closing test.
 
   logic        head_load;
   logic        head_from_write;
@@ -789,7 +811,9 @@ module mds_region_merger (
 
   // A close gap of 0 acts as 1, as in the correlator's join test
   assign gap             = (close_gap == 8'd0) ? 24'd1 : {16'd0, close_gap};
-  assign head_from_write = sram_write && (op_survivor == close_pointer[7:0]);
+  assign head_write      = sram_write && (op_survivor == close_pointer[7:0]);
+  assign head_extend     = head_write && fold_survivor_event;
+  assign head_from_write = (head_write && !fold_survivor_event) || head_refresh;
   assign head_load       = fetch_land || head_from_write;
 
   always_comb begin

@@ -158,6 +158,7 @@ module mds_top_core_tb;
   logic [63:0] file_words    [0:WORD_DEPTH-1];
   logic [63:0] stream        [0:4*WORD_DEPTH-1];
   logic [63:0] expected      [0:RECORD_DEPTH-1];
+  logic [31:0] close_index   [0:RECORD_DEPTH-1];
   int          stream_count  [0:3];
   int          expected_count;
   int          expected_early;
@@ -225,6 +226,7 @@ module mds_top_core_tb;
 
     if (expected_count > 0) begin
       $readmemh({directory, "/records.hex"}, expected, 0, expected_count - 1);
+      $readmemh({directory, "/closes.hex"}, close_index, 0, expected_count - 1);
     end
     expected_early = 0;
     for (int i = 0; i < expected_count; i++) begin
@@ -386,8 +388,8 @@ module mds_top_core_tb;
   // Case run
   // ==========================================================================
 
-  // Longest interval within runs of 8 or more records, each within 16
-  // cycles of the one before
+  // Longest interval within runs of 8 or more records that fall due after
+  // the same merged word, each within 16 cycles of the one before
   task automatic burst_interval(output int worst, output int bursts);
     int run;
     int longest;
@@ -396,7 +398,8 @@ module mds_top_core_tb;
     run     = 1;
     longest = 0;
     for (int i = 1; i <= received; i++) begin
-      if ((i < received) && (record_cycle[i] - record_cycle[i - 1] <= 16)) begin
+      if ((i < received) && (record_cycle[i] - record_cycle[i - 1] <= 16)
+          && (close_index[i] == close_index[i - 1])) begin
         run++;
         longest = (record_cycle[i] - record_cycle[i - 1] > longest) ? record_cycle[i] - record_cycle[i - 1] : longest;
       end else begin
@@ -462,7 +465,7 @@ module mds_top_core_tb;
 
     if (rate_check != 0) begin
       rate = real'(stream_count[0] - 2) / real'(last_take - first_take);
-      check(rate >= 0.95, $sformatf("intake took %0.3f words a cycle", rate));
+      check(rate * 100.0 >= real'(rate_check), $sformatf("intake took %0.3f words a cycle", rate));
       $display("%s: intake %0.3f words a cycle", case_name, rate);
     end
 

@@ -41,6 +41,7 @@ class Case:
     burst_check: int = 0
     rate_check:  int = 0
     records:     list = field(default_factory=list)
+    closes:      list = field(default_factory=list)
     merges:      int = 0
 
 
@@ -119,6 +120,7 @@ def run_model(case):
     result = Top(case.config).run([list(stream) for stream in case.streams])
     assert not result.stuck, f"{case.name}: the merge waits on a group at the end of the streams"
     case.records = [record.word() for record in result.records]
+    case.closes = [index for index, _ in result.closes]
     case.merges = merges(result)
     return result
 
@@ -357,7 +359,21 @@ def case_intake_rate():
     stream0 = [Marker(MARKER_START, 0, 0)]
     stream0 += [Marker(MARKER_PERIODIC, position, position + 1) for position in range(1, 400)]
     stream0 += [Marker(MARKER_STOP, 400, 401)]
-    case = Case("intake_rate", CONFIG, [stream0, [], [], []], rate_check=1)
+    case = Case("intake_rate", CONFIG, [stream0, [], [], []], rate_check=95)
+    run_model(case)
+    return case
+
+
+def case_event_rate():
+    # Regions of three tracks on group 0, an open and two extends each,
+    # behind a long run on track 15 that keeps them from closing. Every word
+    # is ready at once, so the intake runs at the merger's own rate of one
+    # event in 3 cycles, slowed by the markers of all four groups.
+    runs = {15: [(90, 1500)]}
+    for start in range(300, 1400, 30):
+        for track in (0, 1, 2):
+            runs.setdefault(track, []).append((start, start + 7))
+    case = Case("event_rate", CONFIG, streams_for(runs, 0, 1600), rate_check=33)
     run_model(case)
     return case
 
@@ -380,6 +396,10 @@ def write_case(directory, case):
         (directory / f"words{group}.hex").write_text("".join(lines))
     lines = [f"{word:016x}\n" for word in case.records]
     (directory / "records.hex").write_text("".join(lines))
+    # merged word after which each record closes, so that the bench times
+    # only records that fall due together
+    lines = [f"{index:x}\n" for index in case.closes]
+    (directory / "closes.hex").write_text("".join(lines))
 
 
 def main():
@@ -391,7 +411,7 @@ def main():
     cases = [case_open_extend(), case_merge(), case_segment_cont(), case_cont_end(),
              case_gap_zero(), case_close_gap(),
              case_watermark(), case_flush(), case_membership(), case_classes(),
-             case_wrap(), case_table_full(), case_burst(), case_intake_rate(),
+             case_wrap(), case_table_full(), case_burst(), case_intake_rate(), case_event_rate(),
              case_table_full("table_full_stalls", READY_STRETCH),
              case_burst("burst_stalls", READY_STRETCH, GAPS_RANDOM),
              case_random("random_dense", 11, 3000, 24, READY_RANDOM, GAPS_RANDOM),
