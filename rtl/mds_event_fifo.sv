@@ -38,6 +38,7 @@ module mds_event_fifo (
   localparam int IDLE_CYCLES = 32;
 
   logic       fifo_full;
+  logic [4:0] write_pointer_q;
   logic [4:0] write_gray_q;
   logic [4:0] read_gray_q;
   logic       write_enable;
@@ -312,11 +313,13 @@ module mds_event_fifo (
   // Marker key
   // ----------------------------------------------------------------------------
 
-  // The oldest head has the lowest end of all held events
+  // The oldest head has the lowest end of all held events. Its start and
+  // length are staged, and the end is added in the write cycle.
   logic [3:0]  oldest;
   logic [23:0] oldest_start;
   logic [8:0]  oldest_length;
-  logic [23:0] key;
+  logic [23:0] key_base;
+  logic [8:0]  key_length;
 
   for (genvar i = 0; i < 4; i++) begin : g_oldest
     assign oldest[i] = occupied[i] && (&(~occupied | older[i]));
@@ -333,7 +336,8 @@ module mds_event_fifo (
     end
   end
 
-  assign key = (occupied != 4'd0) ? oldest_start + {15'd0, oldest_length} : processed_q;
+  assign key_base   = (occupied != 4'd0) ? oldest_start : processed_q;
+  assign key_length = (occupied != 4'd0) ? oldest_length : 9'd0;
 
   // ----------------------------------------------------------------------------
   // Marker watermark
@@ -348,7 +352,6 @@ module mds_event_fifo (
   logic [3:0]  bounded;
   logic [3:0]  lowest;
   logic [15:0] watermark;
-  logic [15:0] offset;
 
   for (genvar t = 0; t < 4; t++) begin : g_bound
     assign bound[t]   = occupied[t] ? heads[40*t+16 +: 24] : piece_start[24*t +: 24];
@@ -380,22 +383,16 @@ module mds_event_fifo (
     end
   end
 
-  // offset = key + 1 - watermark, at most a few hundred, where no bound gives
-  // a watermark of key + 1
-  always_comb begin
-    if (bounded != 4'd0) begin
-      offset = key[15:0] + ~watermark + 16'd2;
-    end else begin
-      offset = '0;
-    end
-  end
-
   // ----------------------------------------------------------------------------
   // FIFO word
   // ----------------------------------------------------------------------------
 
+  // The writer's choice and the marker terms are staged for one cycle, and
+  // the word enters the FIFO storage from the stage, so the slot and
+  // watermark logic does not reach the 16 storage words.
   logic [1:0]  marker_type;
   logic [42:0] word;
+  logic        computed;
 
   always_comb begin
     if (write_stop) begin
@@ -410,6 +407,7 @@ module mds_event_fifo (
   // A stop marker still pending at the restart is written with the start
   // key, so that keys never go back across the restart.
   always_comb begin
+    computed = 1'b0;
     if (write_slot) begin
       word = {1'b0, chosen, heads[40*chosen +: 40]};
     end else if (write_start) begin
@@ -417,29 +415,78 @@ module mds_event_fifo (
     end else if (write_stop && start_pending_q) begin
       word = {1'b1, STOP, start_key_q, 16'd0};
     end else begin
-      word = {1'b1, marker_type, key, offset};
+      word     = {1'b1, marker_type, key_base, watermark};
+      computed = 1'b1;
     end
   end
+
+  logic        stage_clk;
+  logic        stage_valid_q;
+  logic        stage_computed_q;
+  logic        stage_bounded_q;
+  logic [3:0]  stage_index_q;
+  logic [42:0] stage_word_q;
+  logic [8:0]  stage_length_q;
+
+  mds_clock_gate u_stage_gate (
+    .clk         (write_clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      stage_valid_q <= 1'b0;
+    end else begin
+      stage_valid_q <= write_enable;
+    end
+  end
+
+  // Staged terms are used only with the stage valid bit and need no reset
+  always_ff @(posedge stage_clk) begin
+    stage_computed_q <= computed;
+    stage_bounded_q  <= bounded != 4'd0;
+    stage_index_q    <= write_pointer_q[3:0];
+    stage_word_q     <= word;
+    stage_length_q   <= key_length;
+  end
+
+  // key = oldest end or processed position, offset = key + 1 - watermark,
+  // at most a few hundred, where no bound gives a watermark of key + 1
+  logic [23:0] key;
+  logic [15:0] offset;
+  logic [42:0] stored_word;
+
+  assign key    = stage_word_q[39:16] + {15'd0, stage_length_q};
+  assign offset = stage_bounded_q ? key[15:0] + ~stage_word_q[15:0] + 16'd2 : 16'd0;
+
+  assign stored_word = stage_computed_q ? {stage_word_q[42:40], key, offset} : stage_word_q;
 
   // ----------------------------------------------------------------------------
   // FIFO write side
   // ----------------------------------------------------------------------------
 
-  logic [4:0]  write_pointer_q;
+  // The full test takes the pointer of the choice, and the Gray pointer that
+  // crosses follows one cycle later with the stored word.
   logic [4:0]  write_pointer_next;
+  logic [4:0]  write_gray;
   logic [4:0]  read_gray_sync;
   logic [42:0] memory [16];
 
   assign write_pointer_next = write_pointer_q + 5'd1;
-  assign fifo_full          = write_gray_q == {~read_gray_sync[4:3], read_gray_sync[2:0]};
+  assign write_gray         = write_pointer_q ^ (write_pointer_q >> 1);
+  assign fifo_full          = write_gray == {~read_gray_sync[4:3], read_gray_sync[2:0]};
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_pointer_q <= '0;
       write_gray_q    <= '0;
-    end else if (write_enable) begin
-      write_pointer_q <= write_pointer_next;
-      write_gray_q    <= write_pointer_next ^ (write_pointer_next >> 1);
+    end else begin
+      write_gray_q <= write_gray;
+      if (write_enable) begin
+        write_pointer_q <= write_pointer_next;
+      end
     end
   end
 
@@ -459,13 +506,13 @@ module mds_event_fifo (
 
     mds_clock_gate u_word_gate (
       .clk         (write_clk),
-      .enable      (write_enable && write_pointer_q[3:0] == 4'(i)),
+      .enable      (stage_valid_q && stage_index_q == 4'(i)),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );
 
     always_ff @(posedge word_clk) begin
-      data_q <= word;
+      data_q <= stored_word;
     end
 
     assign memory[i] = data_q;
@@ -493,17 +540,28 @@ module mds_event_fifo (
     end
   end
 
+  // Drops are registered and counted one cycle later, to keep the slot
+  // decision away from the counter.
   logic        dropped_clk;
+  logic [3:0]  drop_q;
   logic [15:0] dropped_q;
   logic [2:0]  drop_count;
   logic [16:0] dropped_sum;
 
-  assign drop_count  = {2'd0, drop[0]} + {2'd0, drop[1]} + {2'd0, drop[2]} + {2'd0, drop[3]};
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      drop_q <= '0;
+    end else begin
+      drop_q <= drop;
+    end
+  end
+
+  assign drop_count  = {2'd0, drop_q[0]} + {2'd0, drop_q[1]} + {2'd0, drop_q[2]} + {2'd0, drop_q[3]};
   assign dropped_sum = {1'b0, dropped_q} + {14'd0, drop_count};
 
   mds_clock_gate u_dropped_gate (
     .clk         (write_clk),
-    .enable      (drop != 4'd0 && dropped_q != 16'hFFFF),
+    .enable      (drop_q != 4'd0 && dropped_q != 16'hFFFF),
     .test_enable (scan_en),
     .gated_clk   (dropped_clk)
   );
@@ -523,9 +581,20 @@ module mds_event_fifo (
   // FIFO read side
   // ----------------------------------------------------------------------------
 
-  logic [4:0] read_pointer_q;
-  logic [4:0] read_pointer_next;
-  logic [4:0] write_gray_sync;
+  // The head is a register, so evt_data and evt_valid leave the block from
+  // flops. It always holds the storage word at the read pointer, loaded from
+  // the pointer itself while empty and from the one after it while full, so
+  // evt_ready only chooses between the load and the hold. A storage word is
+  // stable once the synchronized write pointer shows it, and the word and
+  // the valid bit are loaded at that same edge.
+  logic [4:0]  read_pointer_q;
+  logic [4:0]  read_pointer_next;
+  logic [4:0]  read_gray_next;
+  logic [4:0]  write_gray_sync;
+  logic        head_valid_q;
+  logic [42:0] head_q;
+  logic        consume;
+  logic [3:0]  head_index;
 
   mds_sync #(
     .WIDTH (5)
@@ -536,18 +605,35 @@ module mds_event_fifo (
     .q     (write_gray_sync)
   );
 
-  assign evt_valid         = read_gray_q != write_gray_sync;
-  assign evt_data          = memory[read_pointer_q[3:0]];
+  assign consume           = head_valid_q && evt_ready;
   assign read_pointer_next = read_pointer_q + 5'd1;
+  assign read_gray_next    = read_pointer_next ^ (read_pointer_next >> 1);
+  assign head_index        = head_valid_q ? read_pointer_next[3:0] : read_pointer_q[3:0];
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_pointer_q <= '0;
       read_gray_q    <= '0;
-    end else if (evt_valid && evt_ready) begin
-      read_pointer_q <= read_pointer_next;
-      read_gray_q    <= read_pointer_next ^ (read_pointer_next >> 1);
+      head_valid_q   <= 1'b0;
+    end else begin
+      if (consume) begin
+        read_pointer_q <= read_pointer_next;
+        read_gray_q    <= read_gray_next;
+        head_valid_q   <= read_gray_next != write_gray_sync;
+      end else if (!head_valid_q) begin
+        head_valid_q   <= read_gray_q != write_gray_sync;
+      end
     end
   end
+
+  // Head word, like the storage, without reset
+  always_ff @(posedge read_clk) begin
+    if (consume || !head_valid_q) begin
+      head_q <= memory[head_index];
+    end
+  end
+
+  assign evt_valid = head_valid_q;
+  assign evt_data  = head_q;
 
 endmodule

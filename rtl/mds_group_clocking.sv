@@ -105,34 +105,80 @@ module mds_group_clocking #(
   // ----------------------------------------------------------------------------
 
   // The soft reset reaches the datapath registers only through their D input,
-  // so it can never glitch an asynchronous clear. The registers of a domain
-  // are alike, and keep stops synthesis from merging them into one net.
-  (* keep *) logic       control_reset_q;
-  (* keep *) logic       write_reset_q;
-  (* keep *) logic       port_reset_q;
-  (* keep *) logic       sample_reset_q;
-  (* keep *) logic [3:0] detector_reset_q;
-  (* keep *) logic       run_reset_q;
-  (* keep *) logic       summary_reset_q;
-  logic                  read_reset_q;
+  // so it can never glitch an asynchronous clear. Each unit and track has its
+  // own register, kept apart from its equals so that synthesis does not merge
+  // them into one net of several thousand clears.
+  logic       control_reset_q;
+  logic       write_reset_q;
+  logic       port_reset_q;
+  logic       sample_reset_q;
+  logic [3:0] detector_reset_q;
+  logic       run_reset_q;
+  logic       summary_reset_q;
+  logic       read_reset_q;
 
+  (* keep *)
   always_ff @(posedge ungated_clk or negedge group_rst_sync_n) begin
     if (!group_rst_sync_n) begin
-      control_reset_q  <= 1'b0;
-      write_reset_q    <= 1'b0;
-      port_reset_q     <= 1'b0;
-      sample_reset_q   <= 1'b0;
-      detector_reset_q <= '0;
-      run_reset_q      <= 1'b0;
-      summary_reset_q  <= 1'b0;
+      control_reset_q <= 1'b0;
     end else begin
-      control_reset_q  <= 1'b1;
-      write_reset_q    <= 1'b1;
-      port_reset_q     <= 1'b1;
-      sample_reset_q   <= !soft_reset;
-      detector_reset_q <= {4{!soft_reset}};
-      run_reset_q      <= !soft_reset;
-      summary_reset_q  <= !soft_reset;
+      control_reset_q <= 1'b1;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge ungated_clk or negedge group_rst_sync_n) begin
+    if (!group_rst_sync_n) begin
+      write_reset_q <= 1'b0;
+    end else begin
+      write_reset_q <= 1'b1;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge ungated_clk or negedge group_rst_sync_n) begin
+    if (!group_rst_sync_n) begin
+      port_reset_q <= 1'b0;
+    end else begin
+      port_reset_q <= 1'b1;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge ungated_clk or negedge group_rst_sync_n) begin
+    if (!group_rst_sync_n) begin
+      sample_reset_q <= 1'b0;
+    end else begin
+      sample_reset_q <= !soft_reset;
+    end
+  end
+
+  for (genvar t = 0; t < 4; t++) begin : g_detector_reset
+    (* keep *)
+    always_ff @(posedge ungated_clk or negedge group_rst_sync_n) begin
+      if (!group_rst_sync_n) begin
+        detector_reset_q[t] <= 1'b0;
+      end else begin
+        detector_reset_q[t] <= !soft_reset;
+      end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge ungated_clk or negedge group_rst_sync_n) begin
+    if (!group_rst_sync_n) begin
+      run_reset_q <= 1'b0;
+    end else begin
+      run_reset_q <= !soft_reset;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge ungated_clk or negedge group_rst_sync_n) begin
+    if (!group_rst_sync_n) begin
+      summary_reset_q <= 1'b0;
+    end else begin
+      summary_reset_q <= !soft_reset;
     end
   end
 
@@ -145,7 +191,9 @@ module mds_group_clocking #(
   end
 
   // Shifted data must never pulse a clear, so scan mode hands every region
-  // the reset pin itself.
+  // the reset pin itself. This select is the only cell between a regional
+  // register and its clears. scan_mode is static, so in functional mode the
+  // output follows the register alone and cannot glitch.
   assign control_rst_n  = scan_mode ? rst_n : control_reset_q;
   assign write_rst_n    = scan_mode ? rst_n : write_reset_q;
   assign port_rst_n     = scan_mode ? rst_n : port_reset_q;

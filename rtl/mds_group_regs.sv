@@ -31,8 +31,20 @@ module mds_group_regs (
   // Request
   // ----------------------------------------------------------------------------
 
-  // rd_addr is held from the request toggle to the acknowledge, so it is
-  // used directly once the synchronized toggle has been seen.
+  // rd_addr is held from the request toggle to the acknowledge. It is
+  // registered on every edge, so the address port reaches only this
+  // register, and the register has settled by the time the synchronized
+  // toggle is seen.
+  logic [10:0] address_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address_q <= '0;
+    end else begin
+      address_q <= rd_addr;
+    end
+  end
+
   logic seen_q;
   logic pending_q;
   logic history_load_q;
@@ -42,11 +54,11 @@ module mds_group_regs (
   logic history_request;
 
   assign request         = read_toggle != seen_q;
-  assign counter_load    = request && !rd_addr[10];
-  assign history_request = request && rd_addr[10];
+  assign counter_load    = request && !address_q[10];
+  assign history_request = request && address_q[10];
   assign history_read    = (history_request || pending_q) && !history_busy;
-  assign history_address = rd_addr[9:2];
-  assign history_sram    = rd_addr[1];
+  assign history_address = address_q[9:2];
+  assign history_sram    = address_q[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -72,7 +84,7 @@ module mds_group_regs (
   logic [31:0] history_word;
 
   always_comb begin
-    case (rd_addr[9:0])
+    case (address_q[9:0])
       10'h000: counter_word = processed_count;
       10'h001: counter_word = {8'd0, position};
       10'h002: counter_word = {16'd0, dropped_count};
@@ -84,7 +96,7 @@ module mds_group_regs (
 
   // The SRAM output goes straight into rd_data, which is the landing register
   // beside the macros.
-  assign history_word = history_data[32*rd_addr[1:0] +: 32];
+  assign history_word = history_data[32*address_q[1:0] +: 32];
 
   logic        data_clk;
   logic [31:0] data_q;

@@ -47,17 +47,20 @@ module mds_run_detector #(
   // Detector fill
   // ----------------------------------------------------------------------------
 
+  // The end of the fill is kept in its own flop, so examine is one gate
+  // from the step.
   logic [FILL_WIDTH-1:0] fill_q;
-  logic                  filled;
+  logic                  filled_q;
 
-  assign filled  = fill_q == FILL_WIDTH'(FILL);
-  assign examine = step && filled;
+  assign examine = step && filled_q;
 
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_q <= '0;
-    end else if (step && !filled) begin
-      fill_q <= fill_q + FILL_WIDTH'(1);
+      fill_q   <= '0;
+      filled_q <= 1'b0;
+    end else if (step && !filled_q) begin
+      fill_q   <= fill_q + FILL_WIDTH'(1);
+      filled_q <= fill_q == FILL_WIDTH'(FILL - 1);
     end
   end
 

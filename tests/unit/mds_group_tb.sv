@@ -499,8 +499,12 @@ module mds_group_tb #(
   // ----------------------------------------------------------------------------
 
   // Each marker's key and watermark are recomputed from the held events, the
-  // open pieces and the processed position in the cycle of its write.
-  int marker_checks = 0;
+  // open pieces and the processed position in the cycle of the writer's
+  // choice, and the word is checked as it enters the storage a cycle later.
+  int          marker_checks = 0;
+  bit          marker_staged = 1'b0;
+  logic [23:0] staged_key;
+  logic [15:0] staged_offset;
 
   task automatic hold_bound(input logic [1:0] valid, input logic [39:0] first, input logic [39:0] second,
                             inout logic [23:0] key, inout logic [23:0] watermark);
@@ -515,11 +519,18 @@ module mds_group_tb #(
   endtask
 
   always @(posedge grp_clk) begin
+    if (marker_staged) begin
+      logic [42:0] word;
+      word = dut.u_event_fifo.stored_word;
+      marker_checks++;
+      check(dut.u_event_fifo.stage_valid_q && word[42] && word[39:16] == staged_key && word[15:0] == staged_offset,
+            $sformatf("marker stored with key %0d offset %0d, rule gives %0d and %0d",
+                      word[39:16], word[15:0], staged_key, staged_offset));
+    end
+    marker_staged = 1'b0;
     if (dut.u_event_fifo.write_enable && dut.u_event_fifo.word[42] && !dut.u_event_fifo.start_pending_q) begin
       logic [23:0] key;
       logic [23:0] watermark;
-      logic [42:0] word;
-      word      = dut.u_event_fifo.word;
       key       = dut.u_event_fifo.processed_q;
       watermark = key + 24'd1;
       hold_bound(dut.u_event_fifo.g_slot[0].valid_q, dut.u_event_fifo.g_slot[0].g_entry[0].entry_q,
@@ -535,10 +546,9 @@ module mds_group_tb #(
           watermark = earlier(watermark, dut.u_run_detector.piece_start[24*t +: 24]);
         end
       end
-      marker_checks++;
-      check(word[39:16] == key && word[15:0] == 16'(key + 24'd1 - watermark),
-            $sformatf("marker written with key %0d offset %0d, rule gives %0d and %0d",
-                      word[39:16], word[15:0], key, 16'(key + 24'd1 - watermark)));
+      marker_staged = 1'b1;
+      staged_key    = key;
+      staged_offset = 16'(key + 24'd1 - watermark);
     end
   end
 
