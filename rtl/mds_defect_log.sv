@@ -13,6 +13,7 @@ module mds_defect_log (
   // Read side, ring domain
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        hold,
   input  logic        capture,
   input  logic        consume,
   output logic        loaded,
@@ -122,6 +123,10 @@ module mds_defect_log (
   // Read count and overrun
   // ----------------------------------------------------------------------------
 
+  // The count does not jump over while the ring node holds it for a log data
+  // frame, so that the entry taken at byte 2 is the one consumed at byte 5.
+  // The window may then run a few entries past 248, and no SRAM read is made
+  // until the overrun has been taken.
   logic [8:0]  read_count_q;
   logic [15:0] overrun_count_q;
   logic        armed_q;
@@ -131,28 +136,30 @@ module mds_defect_log (
   logic        overrun_now;
   logic [8:0]  passed_over;
   logic [16:0] overrun_sum;
+  logic [8:0]  read_count_next;
   logic        read_count_change;
   logic [8:0]  unread_count;
+  logic [8:0]  unread_next;
 
   assign consumed          = consume && armed_q;
   assign read_base         = read_count_q + {8'd0, consumed};
   assign gap               = write_count - read_base;
-  assign overrun_now       = gap > WINDOW;
+  assign overrun_now       = !hold && (gap > WINDOW);
   assign passed_over       = gap - WINDOW;
   assign overrun_sum       = {1'b0, overrun_count_q} + {8'd0, passed_over};
+  assign read_count_next   = overrun_now ? write_count - WINDOW : read_base;
   assign read_count_change = consumed || overrun_now;
   assign unread_count      = write_count - read_count_q;
+  assign unread_next       = write_count - read_count_next;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       read_count_q    <= '0;
       overrun_count_q <= '0;
     end else begin
+      read_count_q <= read_count_next;
       if (overrun_now) begin
-        read_count_q    <= write_count - WINDOW;
         overrun_count_q <= overrun_sum[16] ? 16'hFFFF : overrun_sum[15:0];
-      end else if (consumed) begin
-        read_count_q <= read_base;
       end
     end
   end
@@ -161,15 +168,19 @@ module mds_defect_log (
   // Prefetch
   // ----------------------------------------------------------------------------
 
-  // Only entries inside the window are read, at least 8 behind the
-  // synchronized count, so port B never meets the address that port A writes.
+  // The entry at the next read count is read in the cycle the count moves, so
+  // it is in the data registers one cycle after the move. Only entries inside
+  // the window are read, at least 8 behind the synchronized count, so port B
+  // never meets the address that port A writes.
   logic        loaded_q;
   logic        fetching_q;
   logic        fetch;
+  logic        in_window;
   logic [31:0] read_low;
   logic [31:0] read_high;
 
-  assign fetch = !loaded_q && !fetching_q && (unread_count != 9'd0) && (unread_count <= WINDOW);
+  assign in_window = (unread_next != 9'd0) && (unread_next <= WINDOW);
+  assign fetch     = in_window && (read_count_change || (!loaded_q && !fetching_q));
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -177,15 +188,8 @@ module mds_defect_log (
       fetching_q <= 1'b0;
       armed_q    <= 1'b0;
     end else begin
-      if (read_count_change) begin
-        loaded_q   <= 1'b0;
-        fetching_q <= 1'b0;
-      end else if (fetching_q) begin
-        loaded_q   <= 1'b1;
-        fetching_q <= 1'b0;
-      end else if (fetch) begin
-        fetching_q <= 1'b1;
-      end
+      fetching_q <= fetch;
+      loaded_q   <= (loaded_q || fetching_q) && !read_count_change;
       if (read_count_change) begin
         armed_q <= 1'b0;
       end else if (capture) begin
@@ -205,7 +209,7 @@ module mds_defect_log (
     .write_data   (write_low_q),
     .read_clk     (ring_clk),
     .read_enable  (fetch),
-    .read_addr    (read_count_q[7:0]),
+    .read_addr    (read_count_next[7:0]),
     .read_data    (read_low)
   );
 
@@ -216,7 +220,7 @@ module mds_defect_log (
     .write_data   (write_high_q),
     .read_clk     (ring_clk),
     .read_enable  (fetch),
-    .read_addr    (read_count_q[7:0]),
+    .read_addr    (read_count_next[7:0]),
     .read_data    (read_high)
   );
 
@@ -230,7 +234,7 @@ module mds_defect_log (
   logic [31:0] entry_low_q;
   logic [31:0] entry_high_q;
 
-  assign entry_enable = fetching_q && !read_count_change;
+  assign entry_enable = fetching_q;
 
   mds_clock_gate u_entry_low_gate (
     .clk         (ring_clk),

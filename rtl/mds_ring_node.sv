@@ -45,6 +45,7 @@ module mds_ring_node (
   input  logic [127:0]  rd_data,            // group g in 32g+31:32g
 
   // Defect log, ring domain
+  output logic          log_hold,
   output logic          log_capture,
   output logic          log_consume,
   input  logic          log_loaded,
@@ -468,8 +469,16 @@ module mds_ring_node (
     end
   end
 
-  assign log_capture = read_start && (access_address_q == ADDR_LOG_DATA_HI);
-  assign log_consume = read_end && (access_address_q == ADDR_LOG_DATA_HI);
+  // The log's read count is held from byte 1 of every frame for this node,
+  // before its address is known, to byte 5 of a log data read, so that the
+  // entry cannot move between the value taken at byte 2 and its consume.
+  logic log_data_read;
+
+  assign log_data_read = !access_write_q
+                         && ((access_address_q == ADDR_LOG_DATA_LO) || (access_address_q == ADDR_LOG_DATA_HI));
+  assign log_hold      = access_here && ((frame_index_q == 3'd1) || (log_data_read && (frame_index_q <= 3'd5)));
+  assign log_capture   = read_start && (access_address_q == ADDR_LOG_DATA_HI);
+  assign log_consume   = read_end && (access_address_q == ADDR_LOG_DATA_HI);
 
   // ----------------------------------------------------------------------------
   // Register read

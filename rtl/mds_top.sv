@@ -339,6 +339,7 @@ module mds_top (
   // Defect log
   // ----------------------------------------------------------------------------
 
+  logic        log_hold;
   logic        log_capture;
   logic        log_consume;
   logic        log_loaded;
@@ -355,6 +356,7 @@ module mds_top (
     .log_data      (log_data),
     .ring_clk      (ring_clk_root),
     .ring_rst_n    (log_read_rst_n),
+    .hold          (log_hold),
     .capture       (log_capture),
     .consume       (log_consume),
     .loaded        (log_loaded),
@@ -398,6 +400,7 @@ module mds_top (
     .rd_addr           (rd_addr),
     .rd_ack            (rd_ack),
     .rd_data           (rd_data),
+    .log_hold          (log_hold),
     .log_capture       (log_capture),
     .log_consume       (log_consume),
     .log_loaded        (log_loaded),

@@ -37,6 +37,7 @@ module mds_defect_log_tb;
 
   logic        log_write;
   logic [63:0] log_data;
+  logic        hold;
   logic        capture;
   logic        consume;
   logic        loaded;
@@ -53,6 +54,7 @@ module mds_defect_log_tb;
     .log_data      (log_data),
     .ring_clk      (ring_clk),
     .ring_rst_n    (rst_n),
+    .hold          (hold),
     .capture       (capture),
     .consume       (consume),
     .loaded        (loaded),
@@ -133,11 +135,14 @@ module mds_defect_log_tb;
   // Ring reader
   // ----------------------------------------------------------------------------
 
-  // One LOG_DATA_HI frame: the value is taken at byte 2 and the entry is
-  // consumed at byte 5, and the next frame starts after an idle cycle
+  // One LOG_DATA_HI frame: the log is held from byte 1, the value is taken
+  // at byte 2 and the entry is consumed at byte 5, and the next frame starts
+  // after an idle cycle. A frame that starts with an unread entry must find
+  // it loaded at byte 2, even while a burst overruns the window.
   int          next_expected;
   int          reads;
   int          empty_reads;
+  int          missed_reads;
   int          order_errors;
   int          data_errors;
   int          prefetch_misses;
@@ -146,7 +151,11 @@ module mds_defect_log_tb;
   task automatic read_frame(output bit got, output int number);
     logic [63:0] value;
     bit          was_loaded;
+    bit          was_unread;
     @(negedge ring_clk);
+    was_unread = (unread != 9'd0);
+    @(negedge ring_clk);
+    hold = 1'b1;
     @(negedge ring_clk);
     capture = 1'b1;
     @(posedge ring_clk);
@@ -159,8 +168,12 @@ module mds_defect_log_tb;
     consume = 1'b1;
     @(negedge ring_clk);
     consume = 1'b0;
+    hold    = 1'b0;
     @(negedge ring_clk);
     got    = was_loaded;
+    if (was_unread && !was_loaded) begin
+      missed_reads++;
+    end
     number = int'(value[63:32]);
     if (was_loaded) begin
       if (value[31:0] != ~value[63:32]) begin
@@ -218,11 +231,13 @@ module mds_defect_log_tb;
     next_expected   = 0;
     reads           = 0;
     empty_reads     = 0;
+    missed_reads    = 0;
     order_errors    = 0;
     data_errors     = 0;
     prefetch_misses = 0;
     log_write       = 1'b0;
     log_data        = '0;
+    hold            = 1'b0;
     capture         = 1'b0;
     consume         = 1'b0;
     rst_n           = 1'b1;
@@ -300,6 +315,7 @@ module mds_defect_log_tb;
     check(next_expected == written, "last record read");
     check(reads + int'(overrun_count) - int'(overrun_seen) == 1500, $sformatf("reads %0d plus overrun %0d equal the burst", reads, overrun_count - overrun_seen));
     check(overrun_pulses > 0, "overrun reported to the ring node");
+    check(missed_reads == 0, $sformatf("every frame with an unread entry finds it loaded (%0d missed)", missed_reads));
 
     // Writer a little slower than the reader: nothing lost, nothing skipped
     overrun_seen = overrun_count;

@@ -66,6 +66,7 @@ module mds_ring_node_tb;
   logic [10:0]  rd_addr;
   logic [3:0]   rd_ack;
   logic [127:0] rd_data;
+  logic         log_hold;
   logic         log_capture;
   logic         log_consume;
   logic         log_loaded;
@@ -104,6 +105,7 @@ module mds_ring_node_tb;
     .rd_addr           (rd_addr),
     .rd_ack            (rd_ack),
     .rd_data           (rd_data),
+    .log_hold          (log_hold),
     .log_capture       (log_capture),
     .log_consume       (log_consume),
     .log_loaded        (log_loaded),
@@ -243,6 +245,8 @@ module mds_ring_node_tb;
 
   int capture_count;
   int consume_count;
+  int hold_count;
+  int hold_misses;
 
   always_ff @(posedge ring_clk) begin
     if (log_capture) begin
@@ -250,6 +254,12 @@ module mds_ring_node_tb;
     end
     if (log_consume) begin
       consume_count <= consume_count + 1;
+    end
+    if (log_hold) begin
+      hold_count <= hold_count + 1;
+    end
+    if ((log_capture || log_consume) && !log_hold) begin
+      hold_misses <= hold_misses + 1;
     end
   end
 
@@ -267,6 +277,8 @@ module mds_ring_node_tb;
     failed            = 0;
     capture_count     = 0;
     consume_count     = 0;
+    hold_count        = 0;
+    hold_misses       = 0;
     hold_seen         = 1'b0;
     ring_in           = '0;
     ring_in_frame     = 1'b0;
@@ -494,14 +506,21 @@ module mds_ring_node_tb;
     log_loaded        = 1'b1;
     log_unread        = 9'd17;
     log_overrun_count = 16'h0102;
+    hold_count        = 0;
     ring_read(7'h0D, value);
     check(value == 32'h89AB_CDEF, "LOG_DATA_LO");
     check(capture_count == 0 && consume_count == 0, "LOG_DATA_LO consumes nothing");
+    check(hold_count == 5, $sformatf("log held from byte 1 to byte 5 of LOG_DATA_LO (%0d cycles)", hold_count));
+    hold_count = 0;
     ring_read(7'h0E, value);
     check(value == 32'h0123_4567, "LOG_DATA_HI");
     check(capture_count == 1 && consume_count == 1, "LOG_DATA_HI consumes");
+    check(hold_count == 5, $sformatf("log held from byte 1 to byte 5 of LOG_DATA_HI (%0d cycles)", hold_count));
+    check(hold_misses == 0, "capture and consume only while the log is held");
+    hold_count = 0;
     ring_read(7'h0C, value);
     check(value == 32'h0102_0011, "LOG_STATUS");
+    check(hold_count == 1, $sformatf("log held at byte 1 only of another read (%0d cycles)", hold_count));
     send_frame('{8'h4D, 8'h0E, 8'h00, 8'h00});
     check(consume_count == 1, "short LOG_DATA_HI frame consumes nothing");
     log_loaded = 1'b0;
