@@ -1450,7 +1450,9 @@
     expect_reg(REG_RECORD_COUNT, 32'(least), "R12, restarts on clean samples");
 
     // R5 and R7 on clean samples with the default configuration
-    review_first_read(1);
+    for (int g = 0; g < GROUPS; g++) begin
+      review_first_read(g);
+    end
     review_config_write(2);
     stream_idle();
   endtask
@@ -1603,4 +1605,60 @@
     repeat (200) @(posedge grp_clk[0]);
     stream_idle();
     expect_reg(REG_RECORD_COUNT, 32'h0, "clean samples through every command");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Position wrap
+  // ----------------------------------------------------------------------------
+
+  // The workload case from 5,888 samples below the 24-bit wrap. Every group
+  // is held stopped while the buses count up to that position, and its
+  // records and history are those of the case moved by the same offset. The
+  // run takes about ten minutes, so it is started by hand (+test=wrap) and is
+  // not one of the sign-off runs.
+  localparam logic [23:0] WRAP_OFFSET = 24'hFF_E900;
+
+  task automatic run_wrap();
+    logic [15:0] segment;
+
+    watchdog_us = 200000.0;
+    reset_pulse(100.0);
+    settle_access("power-up");
+    load_case("workload");
+    for (int i = 0; i < case_records; i++) begin
+      expect_records[i][23:0] = expect_records[i][23:0] + WRAP_OFFSET;
+    end
+    for (int i = 0; i < case_history; i++) begin
+      segment = {expect_history[i][31:24], expect_history[i][41:34]} + 16'(WRAP_OFFSET >> 8);
+      expect_history[i][41:34] = segment[7:0];
+      expect_history[i][31:24] = segment[15:8];
+    end
+
+    // forward to the offset with every group stopped and core_clk slowed
+    core_period_ps = 1000000;
+    for (int g = 0; g < GROUPS; g++) begin
+      drive_index[g]  = 0;
+      drive_length[g] = int'(WRAP_OFFSET);
+      drive_mode[g]   = MODE_FORWARD;
+    end
+    wait_vectors_done();
+    stream_idle();
+    core_period_ps = 7000;
+    #1200;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (bus_count[g] != longint'(WRAP_OFFSET)) begin
+        fail($sformatf("wrap: group %0d bus at %0d after the forward", g, bus_count[g]));
+      end
+    end
+
+    setup_case(1'b1);
+    take_bases(4'b1111);
+    stream_workload(1'b0, 0, "wrap");
+    wait_records(case_records, 400.0, 1.0);
+    restart_finish("wrap");
+    compare_records(0, case_records, "wrap");
+    expect_counters(case_records, "wrap");
+    check_log(case_records, 1000, "wrap");
+    check_history(1000, "wrap");
+    expect_no_drops("wrap");
   endtask

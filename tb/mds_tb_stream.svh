@@ -162,6 +162,12 @@
               word = {1'b1, clean_word(g)};
             end
           end
+          MODE_FORWARD: begin
+            if (drive_index[g] < drive_length[g]) begin
+              word = 25'h100_0000;
+              drive_index[g]++;
+            end
+          end
           default: word = '0;
         endcase
       end

@@ -60,6 +60,7 @@ module mds_top_tb;
   localparam int          MODE_IDLE        = 0;
   localparam int          MODE_VECTOR      = 1;
   localparam int          MODE_CLEAN       = 2;
+  localparam int          MODE_FORWARD     = 3;
 
   localparam int          READY_HIGH       = 0;
   localparam int          READY_LOW        = 1;
@@ -245,7 +246,7 @@ module mds_top_tb;
     checks_on = 1'b1;
 
     case (test_name)
-      "workload", "slow_clock", "resets", "reset_min", "backpressure", "log_race", "review", "stop_order": begin
+      "workload", "slow_clock", "resets", "reset_min", "backpressure", "log_race", "review", "stop_order", "wrap": begin
         run_started = 1'b1;
       end
       default: begin
@@ -317,6 +318,14 @@ module mds_top_tb;
     wait (run_started);
     if (test_name == "stop_order") begin
       run_stop_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "wrap") begin
+      run_wrap();
       finish_run();
     end
   end
