@@ -59,7 +59,7 @@ export POST_PDN_TCL       = $(FLOW_SCRIPTS)/check_supply.tcl
 # Placement
 # ============================================================================
 
-export GPL_TIMING_DRIVEN             = 0
+export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/check_constraints.tcl
