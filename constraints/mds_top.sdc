@@ -141,10 +141,6 @@ if {$mode eq "func"} {
   set_max_delay $fast_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
-  # rst_n is asynchronous and released through a synchronizer per domain.
-  set_max_delay $fast_period -ignore_clock_latency -from [get_ports rst_n]
-  set_false_path -hold -from [get_ports rst_n]
-
   # Asynchronous partition pins. Each crossing into or out of a partition
   # may take one grp_clk period from flop to flop without the trees, and
   # the partition keeps half of it for its own side, so the top's wire from
@@ -153,16 +149,19 @@ if {$mode eq "func"} {
   set crossing_share [expr {$fast_period / 2}]
   foreach group $groups {
     set group_inputs  [get_pins "u_group$group/stop_req u_group$group/grp_reset_req u_group$group/cfg_*
-                                 u_group$group/rd_req u_group$group/rd_addr*"]
+                                 u_group$group/rd_req u_group$group/rd_addr* u_group$group/rst_n"]
     set group_outputs [get_pins "u_group$group/stop_ack u_group$group/group_ready u_group$group/rd_ack u_group$group/rd_data*"]
     set_max_delay $crossing_share -ignore_clock_latency -to $group_inputs
     set_false_path -hold -to $group_inputs
     set_max_delay $crossing_share -ignore_clock_latency -from $group_outputs
     set_false_path -hold -from $group_outputs
   }
-  # The raw reset to the partitions is named from and to, so that this
-  # share outranks the port's own bound.
-  set_max_delay $crossing_share -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_group*/rst_n]
+
+  # rst_n is asynchronous and released through a synchronizer per domain.
+  # It keeps the partition share everywhere, so that its path to the
+  # partition pins has the same bound whichever exception takes it.
+  set_max_delay $crossing_share -ignore_clock_latency -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
 
   # Chain inputs reach only scan data pins, which the functional clocks
   # sample without relation to the tester. The tester changes them once a
