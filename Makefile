@@ -139,6 +139,37 @@ floorplan: $(call stamps,$(LEVEL))/floorplan.done
 place:     $(call stamps,$(LEVEL))/place.done
 check:     $(call stamps,$(LEVEL))/check.done
 
+# ============================================================================
+# CI: the partition through global placement, both levels' early sign-off
+# ============================================================================
+
+# The top is judged on its own synthesized netlist, with the partition as a
+# black box, because the partition's views take longer than CI allows.
+CI_THREADS ?= 4
+BOX        := $(BUILD)/mds_top_box
+BOX_NETLIST = $(BOX)/results/ihp-sg13g2/$(TOP)/base/1_2_yosys.v
+GP_DB       = $(call results,$(GROUP))/3_3_place_gp.odb
+GROUP_SIGNOFF ?= signoff/$(GROUP).toml
+TOP_SIGNOFF   ?= signoff/$(TOP).toml
+
+.PHONY: ci-flow ci-group-check ci-group-early ci-top-synth ci-top-early
+ci-flow: THREADS = $(CI_THREADS)
+ci-flow: ci-group-check ci-group-early ci-top-early
+	@echo "ci-flow: every step passed"
+
+ci-group-check: gp-group
+	$(call orfs,$(GROUP)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py \
+	  RUN_LOG_NAME_STEM=3_3_check_floorplan CHECK_DB=3_3_place_gp.odb CHECK_LEGALIZED=0
+
+ci-group-early: gp-group
+	signoff run $(GROUP_SIGNOFF) --early $(GP_DB) --out $(BUILD)/signoff/$(GROUP).early
+
+ci-top-synth:
+	$(call orfs,$(TOP)) WORK_HOME=$(BOX) GROUP_BLACK_BOX=1 $(BOX_NETLIST)
+
+ci-top-early: ci-top-synth
+	signoff run $(TOP_SIGNOFF) --early $(BOX_NETLIST) --out $(BUILD)/signoff/$(TOP).early
+
 .PHONY: clean-group clean-top
 clean-group:
 	rm -rf $(BUILD)/$(GROUP)

@@ -147,7 +147,7 @@ def macros(block):
     return [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 
 
-def check_keepouts(block, keepout, found):
+def check_keepouts(block, keepout, legalized, found):
     dbu = block.getDbUnitsPerMicron()
     margin = int(keepout * dbu)
     zones = []
@@ -155,8 +155,10 @@ def check_keepouts(block, keepout, found):
         box = inst.getBBox()
         zones.append((inst.getName(), box.xMin() - margin, box.yMin() - margin,
                       box.xMax() + margin, box.yMax() + margin))
+    # Global placement leaves cells off the rows, so only the rows are held
+    # to the keep-outs until the cells are legalized.
     intruders = 0
-    for inst in block.getInsts():
+    for inst in block.getInsts() if legalized else []:
         master = inst.getMaster()
         if master.isBlock() or not inst.isPlaced():
             continue
@@ -427,7 +429,8 @@ def main():
 
     check_settings(settings, target, found)
     check_layers(block, db.getTech(), target, found)
-    check_keepouts(block, float(settings["MACRO_KEEPOUT"]), found)
+    legalized = os.environ.get("CHECK_LEGALIZED", "1") == "1"
+    check_keepouts(block, float(settings["MACRO_KEEPOUT"]), legalized, found)
     if level == "mds_group":
         check_group_macros(block, settings, found)
         check_group_pins(block, found)

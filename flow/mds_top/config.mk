@@ -17,16 +17,28 @@ SRAM_2P = RM_IHPSG13_2P_256x32_c2_bm_bist
 # The partition enters as its abstract and its views of each corner
 MDS_BUILD  ?= $(PROJECT_ROOT)/build
 GROUP_VIEWS = $(MDS_BUILD)/mds_group/results/ihp-sg13g2/mds_group/base
+GROUP_LEF       = $(GROUP_VIEWS)/mds_group.lef
+GROUP_SLOW_LIB  = $(GROUP_VIEWS)/mds_group_slow.lib
+GROUP_FAST_LIB  = $(GROUP_VIEWS)/mds_group_fast.lib
 
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_1P).lef $(SRAM_DIR)/lef/$(SRAM_2P).lef \
-                         $(GROUP_VIEWS)/mds_group.lef
+# CI synthesizes the top alone, before the partition has views, so the
+# partition is then a black box with its RTL ports. Yosys keeps no
+# hierarchy around a black box without a size, so that netlist is flat.
+ifeq ($(GROUP_BLACK_BOX),1)
+export SYNTH_BLACKBOXES       = mds_group
+export SYNTH_HIERARCHICAL     = 0
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/box_parameters.tcl
+GROUP_LEF       =
+GROUP_SLOW_LIB  =
+GROUP_FAST_LIB  =
+endif
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_1P).lef $(SRAM_DIR)/lef/$(SRAM_2P).lef $(GROUP_LEF)
 export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM_1P).gds $(SRAM_DIR)/gds/$(SRAM_2P).gds
 MACRO_SLOW_LIBS        = $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib \
-                         $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib \
-                         $(GROUP_VIEWS)/mds_group_slow.lib
+                         $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib $(GROUP_SLOW_LIB)
 MACRO_FAST_LIBS        = $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib \
-                         $(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib \
-                         $(GROUP_VIEWS)/mds_group_fast.lib
+                         $(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib $(GROUP_FAST_LIB)
 
 # ============================================================================
 # Floorplan
