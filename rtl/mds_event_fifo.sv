@@ -594,7 +594,9 @@ module mds_event_fifo (
   logic        head_valid_q;
   logic [42:0] head_q;
   logic        consume;
-  logic [3:0]  head_index;
+  logic        next_shown;
+  logic        head_shown;
+  logic [3:0]  head_index_q;
 
   mds_sync #(
     .WIDTH (5)
@@ -608,28 +610,33 @@ module mds_event_fifo (
   assign consume           = head_valid_q && evt_ready;
   assign read_pointer_next = read_pointer_q + 5'd1;
   assign read_gray_next    = read_pointer_next ^ (read_pointer_next >> 1);
-  assign head_index        = head_valid_q ? read_pointer_next[3:0] : read_pointer_q[3:0];
+  assign next_shown        = read_gray_next != write_gray_sync;
+  assign head_shown        = head_valid_q || read_gray_q != write_gray_sync;
 
+  // The storage index of the next load is kept in its own register, one
+  // past the read pointer while the head is valid, so that the read mux is
+  // selected straight from flops.
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_pointer_q <= '0;
       read_gray_q    <= '0;
       head_valid_q   <= 1'b0;
+      head_index_q   <= '0;
+    end else if (consume) begin
+      read_pointer_q <= read_pointer_next;
+      read_gray_q    <= read_gray_next;
+      head_valid_q   <= next_shown;
+      head_index_q   <= next_shown ? read_pointer_q[3:0] + 4'd2 : read_pointer_next[3:0];
     end else begin
-      if (consume) begin
-        read_pointer_q <= read_pointer_next;
-        read_gray_q    <= read_gray_next;
-        head_valid_q   <= read_gray_next != write_gray_sync;
-      end else if (!head_valid_q) begin
-        head_valid_q   <= read_gray_q != write_gray_sync;
-      end
+      head_valid_q   <= head_shown;
+      head_index_q   <= head_shown ? read_pointer_next[3:0] : read_pointer_q[3:0];
     end
   end
 
   // Head word, like the storage, without reset
   always_ff @(posedge read_clk) begin
     if (consume || !head_valid_q) begin
-      head_q <= memory[head_index];
+      head_q <= memory[head_index_q];
     end
   end
 

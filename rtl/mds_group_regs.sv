@@ -48,6 +48,7 @@ module mds_group_regs (
   logic seen_q;
   logic pending_q;
   logic history_load_q;
+  logic history_ready_q;
   logic ack_q;
   logic request;
   logic counter_load;
@@ -64,13 +65,15 @@ module mds_group_regs (
     if (!rst_n) begin
       seen_q         <= 1'b0;
       pending_q      <= 1'b0;
-      history_load_q <= 1'b0;
-      ack_q          <= 1'b0;
+      history_load_q  <= 1'b0;
+      history_ready_q <= 1'b0;
+      ack_q           <= 1'b0;
     end else begin
-      seen_q         <= read_toggle;
-      pending_q      <= (history_request || pending_q) && history_busy;
-      history_load_q <= history_read;
-      ack_q          <= ack_q ^ (counter_load || history_load_q);
+      seen_q          <= read_toggle;
+      pending_q       <= (history_request || pending_q) && history_busy;
+      history_load_q  <= history_read;
+      history_ready_q <= history_load_q;
+      ack_q           <= ack_q ^ (counter_load || history_ready_q);
     end
   end
 
@@ -94,16 +97,35 @@ module mds_group_regs (
     endcase
   end
 
-  // The SRAM output goes straight into rd_data, which is the landing register
-  // beside the macros.
+  // The SRAM read lands in its own register beside the macros, because the
+  // macro leaves about 1 ns of the cycle, and rd_data takes it one cycle
+  // later.
+  logic        landing_clk;
+  logic [31:0] landing_q;
+
   assign history_word = history_data[32*address_q[1:0] +: 32];
+
+  mds_clock_gate u_landing_gate (
+    .clk         (clk),
+    .enable      (history_load_q),
+    .test_enable (scan_en),
+    .gated_clk   (landing_clk)
+  );
+
+  always_ff @(posedge landing_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      landing_q <= '0;
+    end else begin
+      landing_q <= history_word;
+    end
+  end
 
   logic        data_clk;
   logic [31:0] data_q;
 
   mds_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (counter_load || history_load_q),
+    .enable      (counter_load || history_ready_q),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
@@ -112,7 +134,7 @@ module mds_group_regs (
     if (!rst_n) begin
       data_q <= '0;
     end else begin
-      data_q <= history_load_q ? history_word : counter_word;
+      data_q <= history_ready_q ? landing_q : counter_word;
     end
   end
 
