@@ -273,6 +273,7 @@ def write_case(case, outcome):
     meta[14] = len(vectors["history"])
     meta[19] = case.config.depth
     write_lines(directory / "meta.hex", meta, 8)
+    write_lines(directory / "start.hex", [wrap(case.start_position)], 8)
 
     for group in range(GROUPS):
         valid, data = case.group_inputs(group)
@@ -561,14 +562,17 @@ def overflow_drains(outcome):
 
 
 # ----------------------------------------------------------------------------
-# Model-only case: wrap_model
+# Case: wrap
 # ----------------------------------------------------------------------------
 
-def check_wrap_model():
-    """Positions starting 3,072 below 2^24 must give the records of a start at
-    0, moved by the same amount. The three runs of review_r1 make one record,
-    the dropout and the scratch one each."""
-    offset = POSITION_MODULUS - 12 * 256
+# The groups start 3,072 below 2^24, so that the positions cross the wrap in
+# the middle of the runs. The same tape from position 0 must give the same
+# records moved by the offset. The three runs of review_r1 make one record,
+# the dropout and the scratch one each, and the scratch crosses the wrap.
+WRAP_OFFSET = POSITION_MODULUS - 12 * 256
+
+
+def wrap_tape():
     length = 4600
     defects = [
         Defect((4,), 2560, 32, CLASS_DROPOUT, kind="weak", seed=41),
@@ -577,18 +581,23 @@ def check_wrap_model():
         Defect((8, 9, 10), 3050, 60, CLASS_DROPOUT, kind="weak", seed=44),
         Defect((12,), 1500, 1700, CLASS_SCRATCH, kind="weak", seed=45),
     ]
-    tape = apply_defects(Tape(length, seed=6), defects)
-    plain = Case("wrap_model", tape, CONFIG).run(*NOMINAL_TIMING)
-    wrapped = Case("wrap_model", tape, CONFIG, start_position=offset).run(*NOMINAL_TIMING)
-    moved = [replace(record, start=wrap(record.start + offset)) for record in plain.records]
+    return apply_defects(Tape(length, seed=6), defects)
+
+
+def build_wrap():
+    tape = wrap_tape()
+    plain = Case("wrap", tape, CONFIG).run(*NOMINAL_TIMING)
+    case = Case("wrap", tape, CONFIG, start_position=WRAP_OFFSET)
+    outcome = case.run(*NOMINAL_TIMING)
+    moved = [replace(record, start=wrap(record.start + WRAP_OFFSET)) for record in plain.records]
     problems = []
-    if wrapped.records != moved:
+    if outcome.records != moved:
         problems.append("records change across 2^24")
     if len(plain.records) != 3:
         problems.append(f"{len(plain.records)} records instead of 3")
-    if plain.hazards or wrapped.hazards:
-        problems.append("hazards")
-    return problems, len(plain.records)
+    if plain.hazards:
+        problems.append("hazards from position 0")
+    return case, outcome, problems
 
 
 # ----------------------------------------------------------------------------
@@ -661,9 +670,16 @@ def main():
             vectors = write_case(case, outcome)
             summaries.append(summary_line(name, case, outcome, vectors))
 
-    wrap_problems, wrap_records = check_wrap_model()
-    problems += [f"wrap_model: {text}" for text in wrap_problems]
-    lines.append(f"wrap_model: {wrap_records} records match across 2^24 (no vectors)")
+    # The wrap case is checked against its own run from position 0, since
+    # its defects are placed on the tape before the offset.
+    case, outcome, found = build_wrap()
+    found += check_clean(case, outcome)
+    problems += [f"wrap: {text}" for text in found]
+    if not found:
+        vectors = write_case(case, outcome)
+        summaries.append(summary_line("wrap", case, outcome, vectors))
+        lines.append(f"wrap: {len(outcome.records)} records match the run from 0, moved by "
+                     f"{WRAP_OFFSET:#x}")
 
     print("\n".join(summaries + lines))
     if problems:

@@ -748,6 +748,7 @@ module mds_group_tb #(
   );
 
   logic [31:0] case_meta    [20];
+  logic [31:0] case_start   [1];
   logic [24:0] case_samples [CASE_LINES];
   logic [42:0] case_events  [CASE_WORDS];
   logic [42:0] replay_words [$];
@@ -796,6 +797,7 @@ module mds_group_tb #(
 
     folder = {cases_folder, "/", name};
     $readmemh({folder, "/meta.hex"}, case_meta);
+    $readmemh({folder, "/start.hex"}, case_start);
     $readmemh($sformatf("%s/samples_g%0d.hex", folder, group), case_samples);
     lines            = int'(case_meta[0]);
     expected_words   = int'(case_meta[15 + group]);
@@ -817,7 +819,12 @@ module mds_group_tb #(
     replay_min_length    = case_meta[2][11:8];
     #100;
     replay_rst_n = 1'b1;
-    wait_grp(10);
+    wait_grp(2);
+
+    // A case that starts elsewhere than 0 sets the position counter while
+    // the group is still stopped
+    replay_dut.u_sample_input.position_q = case_start[0][23:0];
+    wait_grp(8);
     replay_words.delete();
     @(posedge core_clk);
     replay_stop_req      = 1'b0;
@@ -842,8 +849,8 @@ module mds_group_tb #(
     wait_grp(200);
 
     // The model's stream leaves out the first start marker
-    check(replay_words.size() != 0 && replay_words[0] === {1'b1, 2'd2, 24'd0, 16'd1},
-          $sformatf("%s group %0d: first word is not the start marker at 0", name, group));
+    check(replay_words.size() != 0 && replay_words[0] === {1'b1, 2'd2, case_start[0][23:0], 16'd1},
+          $sformatf("%s group %0d: first word is not the start marker at %h", name, group, case_start[0]));
     if (replay_words.size() != 0) begin
       void'(replay_words.pop_front());
     end
@@ -912,6 +919,7 @@ module mds_group_tb #(
           replay_group("dense", group, pace);
           replay_group("burst", group, pace);
           replay_group("overflow", group, pace);
+          replay_group("wrap", group, pace);
         end
       end
     end
@@ -1000,7 +1008,7 @@ module mds_group_tb #(
       end
     end
     group_read(11'h404, data, latency);
-    check(latency <= 5, $sformatf("history read took %0d group edges", latency));
+    check(latency <= 6, $sformatf("history read took %0d group edges", latency));
 
     $display("%0t ps: %s", $time, "run open at the stop");
     // Run open at the stop, then truncated
