@@ -37,8 +37,9 @@ set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
 # Planned delay line ahead of the tree
+set planned_tree 4.0
 if {$mode eq "func" && !$tree_built} {
-  set_clock_latency 4.0 [get_clocks grp_clk]
+  set_clock_latency $planned_tree [get_clocks grp_clk]
 }
 
 # ============================================================================
@@ -79,15 +80,13 @@ source /opt/signoff/sdc.tcl
 
 if {$mode eq "func"} {
 
-  # Sample bus, grp_clk
+  # Sample bus, grp_clk, against the pin edge. Before the tree the timer
+  # adds the planned latency to the launch as well and does not honour
+  # -network_latency_included, so the delays are given less that latency.
   set sample_ports [get_ports {samp_data* samp_valid}]
-  if {$tree_built} {
-    set_input_delay -clock grp_clk -max 7.45 $sample_ports
-    set_input_delay -clock grp_clk -min 5.20 $sample_ports
-  } else {
-    set_input_delay -clock grp_clk -network_latency_included -max 7.45 $sample_ports
-    set_input_delay -clock grp_clk -network_latency_included -min 5.20 $sample_ports
-  }
+  set sample_offset [expr {$tree_built ? 0.0 : $planned_tree}]
+  set_input_delay -clock grp_clk -max [expr {7.45 - $sample_offset}] $sample_ports
+  set_input_delay -clock grp_clk -min [expr {5.20 - $sample_offset}] $sample_ports
 
   # Event FIFO read side, core_clk
   set core_outside [at_mean_arrival core_clk]

@@ -64,7 +64,9 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/check_constraints.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/check_legal.tcl
-export HOLD_SLACK_MARGIN             = 0.03
+# The SRAM data inputs need 0.92 ns of hold at the slow corner, and with a
+# margin of 0.03 ns they came out 5 ps short once legalized.
+export HOLD_SLACK_MARGIN             = 0.05
 export SKIP_REPORT_METRICS           = 0
 
 # Names the hooks read in every stage
