@@ -38,9 +38,10 @@
   end
 
   // The ring domain stays in reset for three ring_clk edges after rst_n
-  // rises, and its outputs are held at 0 until then.
+  // rises, and its outputs are held at 0 until then. In scan mode rst_n
+  // acts directly.
   function automatic bit ring_in_reset();
-    return !rst_n || ring_cycle - release_ring <= 3;
+    return !rst_n || !scan_mode && ring_cycle - release_ring <= 3;
   endfunction
 
   always @(negedge ring_clk) begin
@@ -165,20 +166,22 @@
   end
 
   // Drives a six-byte frame straight onto the ring with byte 0 registered
-  // at ring edge first, also while rst_n is low, and leaves the reply alone.
-  task automatic raw_frame(input logic [47:0] bytes, input longint first);
+  // at ring edge first, also while rst_n is low. The reply of a read is left
+  // in reply_byte.
+  task automatic raw_frame(input logic [47:0] bytes, input longint first, input bit read = 1'b0);
     while (ring_cycle < first - 1) begin
       @(negedge ring_clk);
     end
     for (int i = 0; i < 6; i++) begin
       ring_in_frame   = 1'b1;
       ring_in         = bytes[8*i +: 8];
-      ring_in_replace = 1'b0;
+      ring_in_replace = read && (i >= 2);
       @(negedge ring_clk);
     end
-    ring_in_frame  = 1'b0;
-    ring_in        = '0;
-    ring_last_byte = first + 5;
+    ring_in_frame   = 1'b0;
+    ring_in         = '0;
+    ring_in_replace = 1'b0;
+    ring_last_byte  = first + 5;
   endtask
 
   task automatic reg_write_at(input logic [6:0] address, input logic [31:0] value, input longint start);

@@ -177,17 +177,23 @@
     end
   endtask
 
-  task automatic check_history(input int most, input string what);
+  // With a cut, only segments that end before it are read.
+  task automatic check_history(input int most, input string what, input int cut = 0);
     logic [43:0] item;
     logic [31:0] value;
     int          step;
     int          checked;
+    int          segment;
 
     step = (case_history + most - 1) / ((most > 0) ? most : 1);
     step = (step < 1) ? 1 : step;
     checked = 0;
     for (int i = 0; i < case_history; i += step) begin
       item = expect_history[i];
+      segment = int'({item[31:24], item[41:34]});
+      if (cut > 0 && 256 * segment + 255 + survivor_depth + 8 >= cut) begin
+        continue;
+      end
       group_read_running(int'(item[43:42]), ITEM_HISTORY + 4 * int'(item[41:34]) + int'(item[33:32]), value);
       if (value !== item[31:0]) begin
         fail($sformatf("%s: history of group %0d address %0d track %0d is %h, expected %h", what,
@@ -591,6 +597,7 @@
       expect_reg(REG_CLOSE_CFG, CLOSE_DEFAULT, $sformatf("write frame from ring edge %0d after the release", n));
     end
     expect_reg(REG_STATUS, 32'h0000_00F0, "after frames across the release");
+
   endtask
 
   task automatic run_resets();
@@ -972,6 +979,7 @@
     wait_records(case_records, 100.0, 1.0);
     compare_prefix(OVERFLOW_CUT, "overflow");
     check_record_properties("overflow");
+    check_history(1000, "overflow", OVERFLOW_CUT);
     expect_no_drops("overflow");
     early = 0;
     for (int i = 0; i < got_count; i++) begin
@@ -1602,9 +1610,129 @@
     expect_reg(7'h12, 32'h0, "unlisted register");
     expect_reg(7'h7F, 32'h0, "unlisted register");
 
+    // reserved group addresses, one address bit at a time
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int item = 5; item < 'h400; item = (item < 8) ? item + 1 : 2 * item) begin
+        group_read_running(g, item, value);
+        if (value !== 32'h0) begin
+          fail($sformatf("group %0d reserved address %h reads %h", g, item, value));
+        end
+      end
+    end
+
     repeat (200) @(posedge grp_clk[0]);
     stream_idle();
     expect_reg(REG_RECORD_COUNT, 32'h0, "clean samples through every command");
+
+    idle_gaps(31, 32, 2, 2);
+    idle_gaps(40, 5, 5, 6);
+    scan_mode_clocks();
+  endtask
+
+  // Each group takes clean samples, one after every gap of idle cycles, then
+  // idles until it has written its idle marker. 32 steps give exactly one
+  // periodic marker, and every gap of 32 or more idle cycles an idle marker.
+  // The groups' positions drift apart on their own clocks, so the merge
+  // holds the leading groups' words back, and few enough words are asked
+  // for that no FIFO fills and no marker is replaced.
+  task automatic idle_gaps(input int gap, input int samples, input int least, input int most);
+    logic [31:0] first_count [GROUPS];
+    logic [31:0] value;
+    int          written;
+
+    for (int g = 0; g < GROUPS; g++) begin
+      group_read_running(g, ITEM_WRITTEN, first_count[g]);
+      for (int i = 0; i < samples * (gap + 1); i++) begin
+        stream_mem[g * STREAM_DEPTH + i] = (i % (gap + 1) == 0) ? {1'b1, clean_word(g)} : 25'h0;
+      end
+      drive_index[g]  = 0;
+      drive_length[g] = samples * (gap + 1);
+      drive_mode[g]   = MODE_VECTOR;
+    end
+    wait_vectors_done();
+    group_edges(0, 60);
+    for (int g = 0; g < GROUPS; g++) begin
+      group_read_running(g, ITEM_WRITTEN, value);
+      written = int'(value - first_count[g]);
+      if (written < least || written > most) begin
+        fail($sformatf("group %0d wrote %0d words for %0d samples with gaps of %0d cycles, expected %0d to %0d",
+                       g, written, samples, gap, least, most));
+      end
+    end
+    stream_idle();
+  endtask
+
+  // In scan mode every domain runs on scan_clk and rst_n acts directly, so
+  // a frame right after the release is served, and none while scan_clk is
+  // held although ring_clk runs.
+  task automatic scan_mode_clocks();
+    logic [31:0] value;
+    bit          seen;
+
+    scan_mode = 1'b1;
+    rst_n = 1'b0;
+    forget_state();
+    #100;
+    @(negedge ring_clk);
+    rst_n = 1'b1;
+    release_ring = ring_cycle;
+    raw_frame({32'h0, 1'b0, REG_ID, NODE}, release_ring + 1, 1'b1);
+    repeat (2) @(negedge ring_clk);
+    value = {reply_byte[5], reply_byte[4], reply_byte[3], reply_byte[2]};
+    if (value !== ID_VALUE) begin
+      fail($sformatf("scan mode: ID read from the first ring edge after the release gives %h", value));
+    end
+    expect_reg(REG_STATUS, 32'h0000_00F0, "scan mode");
+
+    scan_hold = 1'b1;
+    checks_on = 1'b0;
+    seen = 1'b0;
+    fork
+      raw_frame({32'h0, 1'b0, REG_ID, NODE}, ring_cycle + 2);
+      repeat (10) begin
+        @(negedge ring_clk);
+        seen |= ring_out_frame !== 1'b0;
+      end
+    join
+    if (seen) begin
+      fail("scan mode: the ring passed a frame while scan_clk was held");
+    end
+    scan_hold = 1'b0;
+    repeat (2) @(posedge ring_clk);
+    checks_on = 1'b1;
+    expect_reg(REG_ID, ID_VALUE, "scan mode, scan_clk running again");
+
+    scan_mode = 1'b0;
+    reset_pulse(100.0);
+    settle_access("after scan mode");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Frame across the ring release
+  // ----------------------------------------------------------------------------
+
+  // A frame whose strobe rose while the ring domain was in reset is not this
+  // node's, whatever its later bytes hold. This one carries a CLOSE_CFG
+  // write from its fourth byte on, the first that the node registers.
+  task automatic run_ring_release();
+    watchdog_us = 50.0;
+    reset_pulse(100.0);
+    settle_access("power-up");
+    rst_n = 1'b0;
+    forget_state();
+    #100;
+    @(negedge ring_clk);
+    rst_n = 1'b1;
+    release_ring = ring_cycle;
+    for (int i = 0; i < 12; i++) begin
+      ring_in_frame = 1'b1;
+      ring_in       = (i == 3) ? NODE : (i == 4) ? {1'b1, REG_CLOSE_CFG} : (i == 5) ? 8'h33 : 8'h00;
+      @(negedge ring_clk);
+    end
+    ring_in_frame  = 1'b0;
+    ring_in        = '0;
+    ring_last_byte = ring_cycle;
+    expect_reg(REG_CLOSE_CFG, CLOSE_DEFAULT, "frame from ring edge 1 after the release, write in bytes 3 to 8");
   endtask
 
   // ----------------------------------------------------------------------------

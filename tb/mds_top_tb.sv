@@ -119,9 +119,14 @@ module mds_top_tb;
     end
   end
 
+  bit scan_hold = 1'b0;
+
   initial begin
     #0.5;
     forever begin
+      if (scan_hold && !scan_clk) begin
+        wait (!scan_hold);
+      end
       scan_clk = ~scan_clk;
       #((SCAN_PERIOD_PS / 2) / 1000.0);
     end
@@ -246,7 +251,7 @@ module mds_top_tb;
     checks_on = 1'b1;
 
     case (test_name)
-      "workload", "slow_clock", "resets", "reset_min", "backpressure", "log_race", "review", "stop_order", "wrap": begin
+      "workload", "slow_clock", "resets", "reset_min", "backpressure", "log_race", "review", "stop_order", "wrap", "ring_release": begin
         run_started = 1'b1;
       end
       default: begin
@@ -318,6 +323,14 @@ module mds_top_tb;
     wait (run_started);
     if (test_name == "stop_order") begin
       run_stop_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "ring_release") begin
+      run_ring_release();
       finish_run();
     end
   end
