@@ -550,26 +550,41 @@ module mds_correlator #(
   end
 
   // Row selection
+  // The row registers take each row's end plus the close gap, the slot
+  // compares and the age order, so that the next stage holds only the join
+  // compares and the choice of survivor. A close restarts the lookup here,
+  // so the ages never go stale.
   logic [3:0]  row_track;
   logic        rows_load;
   logic        rows_clk;
+  logic [2:0]  row_position;
+  logic [23:0] gap;
 
   logic        lower_valid;
   logic [7:0]  lower_slot;
-  logic [23:0] lower_end;
+  logic [23:0] lower_limit;
   logic        middle_valid;
   logic [7:0]  middle_slot;
-  logic [23:0] middle_end;
+  logic [23:0] middle_limit;
+  logic [23:0] middle_next;
   logic        middle_cont;
   logic        upper_valid;
   logic [7:0]  upper_slot;
-  logic [23:0] upper_end;
+  logic [23:0] upper_limit;
+  logic        same_lower_middle;
+  logic        same_lower_upper;
+  logic        same_middle_upper;
+  logic        lower_before_middle;
+  logic        lower_before_upper;
+  logic        middle_before_lower;
+  logic        middle_before_upper;
 
-  logic [2:0] row_position;
-
+  // A gap of 0 acts as 1, because a cont piece's successor starts one past
+  // its end and would otherwise find its region closed.
+  assign gap          = (close_gap == 8'd0) ? 24'd1 : {16'd0, close_gap};
   assign row_track    = lookup_begin ? {source_group, source_word[41:40]} : lookup_track;
   assign row_position = {1'b0, row_track[1:0]};
-  assign rows_load = lookup_begin || (lookup_valid && (lookup_step == 2'd0));
+  assign rows_load    = lookup_begin || (lookup_valid && (lookup_step == 2'd0));
 
   // The six rows around the event's group, from the last track of the group
   // below to the first track of the group above
@@ -595,6 +610,22 @@ module mds_correlator #(
     end
   end
 
+  logic [7:0]  select_lower_slot;
+  logic [7:0]  select_middle_slot;
+  logic [7:0]  select_upper_slot;
+  logic [23:0] select_middle_end;
+  logic [7:0]  age_lower;
+  logic [7:0]  age_middle;
+  logic [7:0]  age_upper;
+
+  assign select_lower_slot  = window_slot[row_position];
+  assign select_middle_slot = window_slot[row_position + 3'd1];
+  assign select_upper_slot  = window_slot[row_position + 3'd2];
+  assign select_middle_end  = window_end[row_position + 3'd1];
+  assign age_lower          = select_lower_slot - close_slot;
+  assign age_middle         = select_middle_slot - close_slot;
+  assign age_upper          = select_upper_slot - close_slot;
+
   mds_clock_gate u_rows_gate (
     .clk         (clk),
     .enable      (rows_load),
@@ -604,53 +635,62 @@ module mds_correlator #(
 
   always_ff @(posedge rows_clk or negedge rst_n) begin
     if (!rst_n) begin
-      lower_valid  <= 1'b0;
-      lower_slot   <= 8'd0;
-      lower_end    <= 24'd0;
-      middle_valid <= 1'b0;
-      middle_slot  <= 8'd0;
-      middle_end   <= 24'd0;
-      middle_cont  <= 1'b0;
-      upper_valid  <= 1'b0;
-      upper_slot   <= 8'd0;
-      upper_end    <= 24'd0;
+      lower_valid         <= 1'b0;
+      lower_slot          <= 8'd0;
+      lower_limit         <= 24'd0;
+      middle_valid        <= 1'b0;
+      middle_slot         <= 8'd0;
+      middle_limit        <= 24'd0;
+      middle_next         <= 24'd0;
+      middle_cont         <= 1'b0;
+      upper_valid         <= 1'b0;
+      upper_slot          <= 8'd0;
+      upper_limit         <= 24'd0;
+      same_lower_middle   <= 1'b0;
+      same_lower_upper    <= 1'b0;
+      same_middle_upper   <= 1'b0;
+      lower_before_middle <= 1'b0;
+      lower_before_upper  <= 1'b0;
+      middle_before_lower <= 1'b0;
+      middle_before_upper <= 1'b0;
     end else begin
-      lower_valid  <= window_valid[row_position];
-      lower_slot   <= window_slot[row_position];
-      lower_end    <= window_end[row_position];
-      middle_valid <= window_valid[row_position + 3'd1];
-      middle_slot  <= window_slot[row_position + 3'd1];
-      middle_end   <= window_end[row_position + 3'd1];
-      middle_cont  <= window_cont[row_position + 3'd1];
-      upper_valid  <= window_valid[row_position + 3'd2];
-      upper_slot   <= window_slot[row_position + 3'd2];
-      upper_end    <= window_end[row_position + 3'd2];
+      lower_valid         <= window_valid[row_position];
+      lower_slot          <= select_lower_slot;
+      lower_limit         <= window_end[row_position] + gap;
+      middle_valid        <= window_valid[row_position + 3'd1];
+      middle_slot         <= select_middle_slot;
+      middle_limit        <= select_middle_end + gap;
+      middle_next         <= select_middle_end + 24'd1;
+      middle_cont         <= window_cont[row_position + 3'd1];
+      upper_valid         <= window_valid[row_position + 3'd2];
+      upper_slot          <= select_upper_slot;
+      upper_limit         <= window_end[row_position + 3'd2] + gap;
+      same_lower_middle   <= select_lower_slot == select_middle_slot;
+      same_lower_upper    <= select_lower_slot == select_upper_slot;
+      same_middle_upper   <= select_middle_slot == select_upper_slot;
+      lower_before_middle <= age_lower < age_middle;
+      lower_before_upper  <= age_lower < age_upper;
+      middle_before_lower <= age_middle < age_lower;
+      middle_before_upper <= age_middle < age_upper;
     end
   end
 
   // Join tests: the start is not after the row's end plus the close gap, or
   // the track's last piece was cont and this one starts right after it
-  logic        join_lower;
-  logic        join_middle;
-  logic        join_upper;
-  logic [23:0] gap;
-  logic        middle_linked;
+  logic join_lower;
+  logic join_middle;
+  logic join_upper;
+  logic middle_linked;
 
-  // A gap of 0 acts as 1, because a cont piece's successor starts one past
-  // its end and would otherwise find its region closed.
-  assign gap           = (close_gap == 8'd0) ? 24'd1 : {16'd0, close_gap};
-  assign middle_linked = middle_cont && (lookup_start == middle_end + 24'd1);
-  assign join_lower    = lower_valid && !precedes(lower_end + gap, lookup_start);
-  assign join_middle   = middle_valid && (middle_linked || !precedes(middle_end + gap, lookup_start));
-  assign join_upper    = upper_valid && !precedes(upper_end + gap, lookup_start);
+  assign middle_linked = middle_cont && (lookup_start == middle_next);
+  assign join_lower    = lower_valid && !precedes(lower_limit, lookup_start);
+  assign join_middle   = middle_valid && (middle_linked || !precedes(middle_limit, lookup_start));
+  assign join_upper    = upper_valid && !precedes(upper_limit, lookup_start);
 
   // Distinct regions, oldest first from the close pointer
   logic       distinct_lower;
   logic       distinct_middle;
   logic       distinct_upper;
-  logic [7:0] age_lower;
-  logic [7:0] age_middle;
-  logic [7:0] age_upper;
   logic       survive_lower;
   logic       survive_middle;
   logic [1:0] order_regions;
@@ -660,18 +700,14 @@ module mds_correlator #(
 
   always_comb begin
     distinct_lower  = join_lower;
-    distinct_middle = join_middle && !(join_lower && (lower_slot == middle_slot));
-    distinct_upper  = join_upper && !(join_lower && (lower_slot == upper_slot))
-                                 && !(join_middle && (middle_slot == upper_slot));
+    distinct_middle = join_middle && !(join_lower && same_lower_middle);
+    distinct_upper  = join_upper && !(join_lower && same_lower_upper)
+                                 && !(join_middle && same_middle_upper);
 
-    age_lower  = lower_slot - close_slot;
-    age_middle = middle_slot - close_slot;
-    age_upper  = upper_slot - close_slot;
-
-    survive_lower  = distinct_lower && (!distinct_middle || (age_lower < age_middle))
-                                    && (!distinct_upper || (age_lower < age_upper));
-    survive_middle = distinct_middle && (!distinct_lower || (age_middle < age_lower))
-                                     && (!distinct_upper || (age_middle < age_upper));
+    survive_lower  = distinct_lower && (!distinct_middle || lower_before_middle)
+                                    && (!distinct_upper || lower_before_upper);
+    survive_middle = distinct_middle && (!distinct_lower || middle_before_lower)
+                                     && (!distinct_upper || middle_before_upper);
 
     order_regions = 2'({1'b0, distinct_lower} + {1'b0, distinct_middle} + {1'b0, distinct_upper});
 
