@@ -124,8 +124,11 @@ module mds_top_tb;
   initial begin
     #0.5;
     forever begin
+      // A held clock resumes on its own phase, so that the ring keeps its
+      // one cycle of latency.
       if (scan_hold && !scan_clk) begin
         wait (!scan_hold);
+        #(((SCAN_PERIOD_PS - (now_ps() - 500) % SCAN_PERIOD_PS) % SCAN_PERIOD_PS) / 1000.0);
       end
       scan_clk = ~scan_clk;
       #((SCAN_PERIOD_PS / 2) / 1000.0);
