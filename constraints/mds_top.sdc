@@ -142,25 +142,32 @@ if {$mode eq "func"} {
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
   # Asynchronous partition pins. Each crossing into or out of a partition
-  # may take one grp_clk period from flop to flop without the trees, and
-  # the partition keeps half of it for its own side, so the top's wire from
-  # its registers to the pins gets the other 3.5 ns. These bounds name the
-  # pins, so they take precedence over the clock-to-clock bounds above.
-  set crossing_share [expr {$fast_period / 2}]
+  # may take one grp_clk period (7.0 ns) from flop to flop without the
+  # trees, of which the partition keeps 3.5 ns for its own side. The top
+  # reads the partition as timing views, whose arcs hold the partition's
+  # side and its own grp_clk tree, planned at 4.0 ns. So the whole crossing
+  # is bounded here: into the pins the setup arc takes the tree off, which
+  # leaves 7.0 - 4.0 ns, and through the outputs the clock-to-output arc
+  # adds it, which gives 7.0 + 4.0 ns. Outputs of a view are no start
+  # points, hence -through. Naming the pins puts these bounds ahead of the
+  # clock-to-clock ones above.
+  set group_tree      4.0
+  set crossing_in     [expr {$fast_period - $group_tree}]
+  set crossing_out    [expr {$fast_period + $group_tree}]
   foreach group $groups {
     set group_inputs  [get_pins "u_group$group/stop_req u_group$group/grp_reset_req u_group$group/cfg_*
                                  u_group$group/rd_req u_group$group/rd_addr* u_group$group/rst_n"]
     set group_outputs [get_pins "u_group$group/stop_ack u_group$group/group_ready u_group$group/rd_ack u_group$group/rd_data*"]
-    set_max_delay $crossing_share -ignore_clock_latency -to $group_inputs
+    set_max_delay $crossing_in -ignore_clock_latency -to $group_inputs
     set_false_path -hold -to $group_inputs
-    set_max_delay $crossing_share -ignore_clock_latency -from $group_outputs
-    set_false_path -hold -from $group_outputs
+    set_max_delay $crossing_out -ignore_clock_latency -through $group_outputs
+    set_false_path -hold -through $group_outputs
   }
 
   # rst_n is asynchronous and released through a synchronizer per domain.
-  # It keeps the partition share everywhere, so that its path to the
-  # partition pins has the same bound whichever exception takes it.
-  set_max_delay $crossing_share -ignore_clock_latency -from [get_ports rst_n]
+  # Its bound from the port outranks the one into the partition pins, and
+  # it is the partition's share, 3.5 ns, on the top's side alone.
+  set_max_delay [expr {$fast_period / 2}] -ignore_clock_latency -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
 
   # Chain inputs reach only scan data pins, which the functional clocks

@@ -24,6 +24,8 @@ GROUP_FAST_LIB  = $(GROUP_VIEWS)/mds_group_fast.lib
 # CI synthesizes the top alone, before the partition has views, so the
 # partition is then a black box with its RTL ports. Yosys keeps no
 # hierarchy around a black box without a size, so that netlist is flat.
+# Otherwise the partition is a cell of its Liberty views, so its module is
+# left out of the sources and the instances link to that cell.
 ifeq ($(GROUP_BLACK_BOX),1)
 export SYNTH_BLACKBOXES       = mds_group
 export SYNTH_HIERARCHICAL     = 0
@@ -31,6 +33,8 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/box_parameters.tcl
 GROUP_LEF       =
 GROUP_SLOW_LIB  =
 GROUP_FAST_LIB  =
+else
+export VERILOG_FILES := $(filter-out %/rtl/mds_group.sv,$(VERILOG_FILES))
 endif
 
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_1P).lef $(SRAM_DIR)/lef/$(SRAM_2P).lef $(GROUP_LEF)

@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
 set partitions [lsort -integer -index 0 [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "mds_group"} continue
   set box [$inst getBBox]
-  list [$box xMin] [$box xMax] [$box dy]
+  list [$box xMin] [$box xMax] [$box getDY]
 }]]
 set channel_area 0.0
 foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
