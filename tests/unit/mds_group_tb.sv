@@ -763,10 +763,21 @@ module mds_group_tb #(
     replay_evt_ready <= replay_cycle % replay_pace == 0;
   end
 
+  // A word offered and not taken stays on the port until it is taken
+  bit          offered_q = 1'b0;
+  logic [42:0] offered_word;
+  int          held_errors = 0;
+
   always @(posedge core_clk) begin
+    if (offered_q && (!replay_evt_valid || replay_evt_data !== offered_word)) begin
+      held_errors++;
+      check(1'b0, "replay: evt_data or evt_valid changed before the word was taken");
+    end
     if (replay_evt_valid && replay_evt_ready) begin
       replay_words.push_back(replay_evt_data);
     end
+    offered_q    = replay_evt_valid && !replay_evt_ready && replay_rst_n;
+    offered_word = replay_evt_data;
   end
 
   // Requests are levels on core_clk, and grp_reset_req follows stop_ack
