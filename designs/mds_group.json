@@ -42,20 +42,6 @@
  "bench": {
   "top": "mds_top_tb",
   "files": [
-   "rtl/mds_clock_mux.sv",
-   "rtl/mds_clock_gate.sv",
-   "rtl/mds_delay_cell.sv",
-   "rtl/mds_sync.sv",
-   "rtl/mds_reset_sync.sv",
-   "rtl/mds_sram_1p.sv",
-   "rtl/mds_group_clocking.sv",
-   "rtl/mds_sample_input.sv",
-   "rtl/mds_sova.sv",
-   "rtl/mds_run_detector.sv",
-   "rtl/mds_segment_summarizer.sv",
-   "rtl/mds_event_fifo.sv",
-   "rtl/mds_group_regs.sv",
-   "rtl/mds_group.sv",
    "rtl/mds_sram_2p.sv",
    "rtl/mds_clock_reset.sv",
    "rtl/mds_ring_node.sv",
