@@ -248,8 +248,8 @@ sample register, the branch metric register, the add-compare-select loop
 output register. The add-compare-select loop holds one add, one compare and
 one select per state. The delta reaches the reliability update one stage
 later, outside the loop. The output after step n belongs to the sample taken
-at step n - L, where L = N + 5 is the detector latency in steps (21 for
-N = 16).
+at step n - L, where L = N + 5 is the detector latency in steps (17 at the
+built depth N = 12).
 
 4.2.1 Metric range
 ^^^^^^^^^^^^^^^^^^
@@ -269,7 +269,7 @@ The run detector works on the detector outputs, one step per taken sample.
 The position q of the output sample is the position of the sample taken at
 the same step minus L. A sample is flagged when its reliability is below
 ``cfg_threshold``. For the first F = 2N + 5 steps after the datapath reset
-(37 for N = 16) no sample is flagged, because the detector outputs its reset
+(29 at N = 12) no sample is flagged, because the detector outputs its reset
 contents and then reliabilities of metrics that started equal.
 
 A run is a sequence of flagged samples of one track at consecutive
@@ -355,7 +355,9 @@ key q and watermark q + 1.
 
 The FIFO holds 16 words in flops, with Gray-coded pointers crossing each way
 through two-stage synchronizers. The read side presents its head on
-``evt_data`` with ``evt_valid`` and advances when ``evt_ready`` is high. The
+``evt_data`` with ``evt_valid`` from a head register and advances when
+``evt_ready`` is high. A word that has just crossed shows on ``evt_valid``
+one ``core_clk`` cycle after its pointer is synchronized. The
 depth follows from the marker rate: the intake waits on a group for at most
 one marker interval, 32 steps plus about 10 cycles of crossing, in which the
 group can write at most one word a cycle, and the intake takes one word in
@@ -368,7 +370,9 @@ room for a four-track dropout.
 The top reads counters and history through a toggle handshake. The top
 changes ``rd_addr`` and then toggles ``rd_req``. The group synchronizes
 ``rd_req``, reads the addressed item, places it on ``rd_data`` and toggles
-``rd_ack``. ``rd_addr`` and ``rd_data`` are held stable between the
+``rd_ack``. The address is registered before use, and a history read lands in
+a register beside the SRAMs one ``grp_clk`` cycle after the SRAM read, so a
+read takes at most six ``grp_clk`` edges after ``rd_req`` is synchronized. ``rd_addr`` and ``rd_data`` are held stable between the
 toggles. The handshake flops are reset by ``rst_n`` only, so a soft reset
 never puts them out of step. A history read and a segment write that meet on
 the SRAM are served in that order: the write first, the read one cycle
