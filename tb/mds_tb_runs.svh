@@ -951,6 +951,7 @@
     int          early;
     int          drops;
     int          kept;
+    longint      zero_start;
     logic [31:0] value;
 
     watchdog_us = 700.0;
@@ -1037,6 +1038,36 @@
     check_record_properties("overflow with rec_ready low");
     check_log(got_count, 8, "overflow with rec_ready low");
     early_relaxed = 1'b0;
+
+    // region length: noise without signal on group 3, alone in the merge,
+    // for longer than 32,767 samples
+    stream_idle();
+    reset_pulse(100.0);
+    settle_access("length saturation");
+    command(4'b0000, 4'b1000);
+    wait_groups(4'b1000, 4'b0000, "length saturation");
+    valid_percent[3] = 100;
+    noise[3]         = 0;
+    drive_mode[3]    = MODE_CLEAN;
+    group_edges(3, 300);
+    zero_start = bus_count[3];
+    noise[3] = 10;
+    zero_bits[3] = 33000;
+    while (zero_bits[3] > 0) begin
+      group_edges(3, 100);
+    end
+    noise[3] = 0;
+    group_edges(3, 300);
+    stream_idle();
+    wait_records(1, 50.0, 1.0);
+    if (got_count != 1) begin
+      fail($sformatf("length saturation: %0d records, expected 1", got_count));
+    end else if (got_records[0][63:62] != 2'd0 || got_records[0][59:44] != 16'hF000
+                 || got_records[0][38:24] != 15'h7FFF || got_records[0][61:60] != 2'b00
+                 || longint'(got_records[0][23:0]) < zero_start - 32 || longint'(got_records[0][23:0]) > zero_start + 32) begin
+      fail($sformatf("length saturation: record %s after zero samples from position %0d",
+                     record_text(got_records[0]), zero_start));
+    end
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1522,6 +1553,13 @@
     take_bases(4'b1111);
     release_buses();
 
+    // commands that meet a stop or a start in flight
+    held_commands(2, 1'b1, 2, 1'b1, "start while the stop is in flight");
+    held_commands(2, 1'b1, 3, 1'b0, "start and stop while the stop is in flight");
+    held_commands(2, 1'b0, 2, 1'b0, "stop while the start is in flight");
+    held_commands(2, 1'b0, 3, 1'b1, "stop and start while the start is in flight");
+    take_bases(4'b1111);
+
     // both bits on a running group: stop, then start
     command(4'b0100, 4'b0100);
     repeat (100) @(posedge grp_clk[2]);
@@ -1624,42 +1662,80 @@
     stream_idle();
     expect_reg(REG_RECORD_COUNT, 32'h0, "clean samples through every command");
 
-    idle_gaps(31, 32, 2, 2);
-    idle_gaps(40, 5, 5, 6);
+    // idle markers, each group alone in the merge
+    for (int g = 0; g < GROUPS; g++) begin
+      command(~(4'b0001 << g), 4'b0000);
+      wait_groups(4'b0001 << g, ~(4'b0001 << g), "idle markers");
+      idle_gaps(g, 31, 32, 2, 2);
+      idle_gaps(g, 40, 3, 3, 4);
+      command(4'b0000, ~(4'b0001 << g));
+      wait_groups(4'b1111, 4'b0000, "idle markers");
+    end
     scan_mode_clocks();
   endtask
 
-  // Each group takes clean samples, one after every gap of idle cycles, then
+  // Gives group g stop and start commands in turn, the first as asked, while
+  // its clock is held, so that each meets the sequence of the one before in
+  // flight. Once the clock runs, the group must end in the state of the last
+  // command.
+  task automatic held_commands(input int g, input bit stop_first, input int count, input bit running,
+                               input string what);
+    logic [31:0] value;
+    grp_hold[g] = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    for (int i = 0; i < count; i++) begin
+      if (stop_first ^ i[0]) begin
+        command(4'b0001 << g, 4'b0000);
+      end else begin
+        command(4'b0000, 4'b0001 << g);
+      end
+    end
+    reg_read(REG_STATUS, value);
+    if (value[g] || value[4 + g]) begin
+      fail($sformatf("%s: STATUS %h while the group clock is held", what, value));
+    end
+    grp_hold[g] = 1'b0;
+    group_edges(g, 400);
+    reg_read(REG_STATUS, value);
+    if (value[g] !== running || value[4 + g] !== !running) begin
+      fail($sformatf("%s: STATUS %h, group %0d expected %s", what, value, g, running ? "running" : "stopped"));
+    end
+  endtask
+
+  // Group g takes clean samples, one after every gap of idle cycles, then
   // idles until it has written its idle marker. 32 steps give exactly one
-  // periodic marker, and every gap of 32 or more idle cycles an idle marker.
-  // The groups' positions drift apart on their own clocks, so the merge
-  // holds the leading groups' words back, and few enough words are asked
-  // for that no FIFO fills and no marker is replaced.
-  task automatic idle_gaps(input int gap, input int samples, input int least, input int most);
-    logic [31:0] first_count [GROUPS];
+  // periodic marker, once the steps after a restart have passed in which
+  // none is written, and every gap of 32 or more idle cycles an idle marker.
+  // The other groups are stopped, because the bus positions drift apart on
+  // their own clocks, and the merge would hold the leading group's words
+  // back until its markers replace each other.
+  task automatic idle_gaps(input int g, input int gap, input int samples, input int least, input int most);
+    logic [31:0] first_count;
     logic [31:0] value;
     int          written;
 
-    for (int g = 0; g < GROUPS; g++) begin
-      group_read_running(g, ITEM_WRITTEN, first_count[g]);
-      for (int i = 0; i < samples * (gap + 1); i++) begin
-        stream_mem[g * STREAM_DEPTH + i] = (i % (gap + 1) == 0) ? {1'b1, clean_word(g)} : 25'h0;
-      end
-      drive_index[g]  = 0;
-      drive_length[g] = samples * (gap + 1);
-      drive_mode[g]   = MODE_VECTOR;
+    valid_percent[g] = 100;
+    noise[g]         = 0;
+    drive_mode[g]    = MODE_CLEAN;
+    group_edges(g, 100);
+    drive_mode[g] = MODE_IDLE;
+    group_edges(g, 60);
+    group_read_running(g, ITEM_WRITTEN, first_count);
+    for (int i = 0; i < samples * (gap + 1); i++) begin
+      stream_mem[g * STREAM_DEPTH + i] = (i % (gap + 1) == 0) ? {1'b1, clean_word(g)} : 25'h0;
     end
+    drive_index[g]  = 0;
+    drive_length[g] = samples * (gap + 1);
+    drive_mode[g]   = MODE_VECTOR;
     wait_vectors_done();
-    group_edges(0, 60);
-    for (int g = 0; g < GROUPS; g++) begin
-      group_read_running(g, ITEM_WRITTEN, value);
-      written = int'(value - first_count[g]);
-      if (written < least || written > most) begin
-        fail($sformatf("group %0d wrote %0d words for %0d samples with gaps of %0d cycles, expected %0d to %0d",
-                       g, written, samples, gap, least, most));
-      end
+    group_edges(g, 60);
+    group_read_running(g, ITEM_WRITTEN, value);
+    written = int'(value - first_count);
+    if (written < least || written > most) begin
+      fail($sformatf("group %0d wrote %0d words for %0d samples with gaps of %0d cycles, expected %0d to %0d",
+                     g, written, samples, gap, least, most));
     end
-    stream_idle();
+    drive_mode[g] = MODE_IDLE;
   endtask
 
   // In scan mode every domain runs on scan_clk and rst_n acts directly, so
