@@ -89,6 +89,15 @@ $(call stamps,$(1))/place.done: $(call stamps,$(1))/gp.done
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=3_picture
 	cp $$< $$@
 
+$(call stamps,$(1))/cts.done: $(call stamps,$(1))/place.done
+	$(call orfs,$(1)) cts
+	$(call figures,$(1),4_1_cts.odb,4_cts.sdc,4_1)
+	cp $$< $$@
+
+$(call stamps,$(1))/grt.done: $(call stamps,$(1))/cts.done
+	$(call orfs,$(1)) do-5_1_grt
+	cp $$< $$@
+
 $(call stamps,$(1))/views.done: $(call stamps,$(1))/views.hash | $(call stamps,$(1))/place.done
 	$(call orfs,$(1)) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=3_place
 	$(call orfs,$(1)) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=3_place
@@ -119,11 +128,13 @@ $(call stamps,$(TOP))/synth.hash: $(call stamps,$(GROUP))/views.done
 # Targets
 # ============================================================================
 
-.PHONY: synth-group floorplan-group gp-group place-group views-group check-group
+.PHONY: synth-group floorplan-group gp-group place-group cts-group grt-group views-group check-group
 synth-group:     $(call stamps,$(GROUP))/synth.done
 floorplan-group: $(call stamps,$(GROUP))/floorplan.done
 gp-group:        $(call stamps,$(GROUP))/gp.done
 place-group:     $(call stamps,$(GROUP))/place.done
+cts-group:       $(call stamps,$(GROUP))/cts.done
+grt-group:       $(call stamps,$(GROUP))/grt.done
 views-group:     $(call stamps,$(GROUP))/views.done
 check-group:     $(call stamps,$(GROUP))/check.done
 

@@ -69,6 +69,24 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/check_legal.tcl
 export HOLD_SLACK_MARGIN             = 0.05
 export SKIP_REPORT_METRICS           = 0
 
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The kit's fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Timing is met after the tree, and the repair round at global route left
+# one net routed over an SRAM, where no track is free, so it is skipped.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Names the hooks read in every stage
 export FLOW_SCRIPTS
-export MDS_SDC = $(SDC_FILE)
+export MDS_SDC := $(SDC_FILE)
