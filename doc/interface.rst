@@ -215,4 +215,7 @@ no entry is unread, both read 0 and nothing is consumed. A log write and a
 log read on the same entry never meet (specification, section 5.7). A log
 read racing a record burst returns the records in emission order, each once,
 unless the burst overruns the 248 readable entries; the overrun count then
-says how many were passed over.
+says how many were passed over. The read count is held from byte 1 to byte 5 of
+every LOG_DATA_LO or LOG_DATA_HI frame. When an overrun falls between the
+two frames of a pair, the low and high words can come from different
+entries, and the overrun count shows it.

@@ -460,7 +460,9 @@ empty member's last key is before its key, because the order of a marker
 and an event with equal keys changes nothing; otherwise members that go
 idle with equal keys would wait on each other. A start marker of a non-member is
 taken at once. Taking a marker updates the member's key and watermark.
-Taking an event passes it to the correlator.
+Taking an event passes it to the correlator. The merged stream enters a
+queue of four entries, so markers pass while the next event is looked up,
+and the intake sustains one event every three ``core_clk`` cycles.
 
 The merge never waits on a group that can send nothing: a member's next
 marker follows within 32 steps, and a stopped group leaves the merge with its
@@ -515,7 +517,10 @@ starts right after its end, where a gap of 0 would already close the
 region. The region at the close pointer is closed when no group is a member
 of the merge, or when every member's watermark is after its end + ``close_gap``.
 Retired slots at the close pointer are skipped. Closes wait while the record
-output cannot take a record. When the table holds 256 regions and an event
+output cannot take a record. An event can be taken in the cycle after a
+marker, before the close that the marker made due is issued. The records do
+not change, because an event never joins a region that is already due to
+close. When the table holds 256 regions and an event
 must open another, the region at the close pointer is closed first with
 early = 1.
 
@@ -551,7 +556,12 @@ The ring reads the log in order through a read count R on ``ring_clk``. The
 entries from Ws - 248 to Ws - 1 are readable. When Ws - R exceeds 248, R
 moves to Ws - 248 and the entries passed over are counted as overrun. The
 entry at R is prefetched on port B into the data registers. Reading the high
-word of the entry consumes it.
+word of the entry consumes it. R is held from byte 1 to byte 5 of every log
+data frame, so the frame returns the entry that was loaded when it began,
+and the entry at the next count is fetched in the cycle that R moves. An
+overrun that falls between the LOG_DATA_LO frame and the LOG_DATA_HI frame
+can give the two words of one read pair from different entries. Unread
+entries read by LOG_STATUS stay clamped at 248 while R is held.
 
 The two-port macro has no collision handling. The 8-entry guard keeps port
 B off the address that port A writes: W runs ahead of Ws by the crossing
