@@ -18,7 +18,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 GROUP := mds_group
 TOP   := mds_top
 
-orfs    = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# The stock flow's steps run one at a time, because "clean_X X" in one call
+# races under -j. Levels and CI steps may still run side by side.
+orfs    = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
             MDS_BUILD=$(BUILD) NUM_CORES=$(THREADS)
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
