@@ -1,0 +1,293 @@
+.. ----------------------------------------------------------------------------
+.. README.rst  Flow runs of the partition and the top
+.. ----------------------------------------------------------------------------
+
+=====================================
+Chiloe-MDS Flow Runs
+=====================================
+
+1. Runs
+=======
+
+Every run of the physical flow that decided something is listed in the
+following table, failed ones too. Timing is at the slow corner
+(1.08 V, 125 C) with 5 % OCV and the 0.21 ns setup and 0.05 ns hold
+uncertainty, from the flow's placement parasitics unless noted. Hold is the
+lower of the slow and fast corners. Area and cells are standard cells
+without fill, decap and taps. No run reached detailed routing, so no DRC
+count exists yet.
+
+======  =========  ==================  =======  =========  ======  ========  =======  ======
+Run     Commit     Stage               WNS      TNS        Hold    Overflow  Area     Cells
+                                       (ns)     (ns)       (ns)              (um2)
+======  =========  ==================  =======  =========  ======  ========  =======  ======
+r0      b5a3498    placement           -2.916   -1,025.8   +0.004  -         398,760  24,777
+r1      d49c10a+   global placement    failed   -          -       -         -        -
+r2      e035b82    placement           -2.623   -1,001.4   +0.004  -         398,696  24,777
+r3      7fc50e5    placement           -2.623   -942.7     +0.001  -         353,826  21,733
+r4      e837cba    placement           -1.490   -253.1     +0.008  -         360,456  22,394
+r5      e43b5af    placement           -1.181   -29.2      -0.005  -         357,794  21,640
+r6      4a6ad72    placement           0.000    0.000      +0.002  -         360,291  21,921
+r7      7fcfdb6    clock tree          0.000    0.000      +0.050  -         409,877  23,257
+r7      7fcfdb6    global route        -0.18    -1.57      -0.03   0         409,877  23,257
+t1      92ae96d    top placement       -4.893   -1,831.4   +0.002  -         537,523  30,769
+ci      6bf3454    CI, global place    see 2.9  -          -       -         -        -
+======  =========  ==================  =======  =========  ======  ========  =======  ======
+
+Notes on the table:
+
+* r1 ran on the working tree of d49c10a with the first version of the new
+  port constraints, before they were committed.
+* r4 is 7fc50e5 with timing-driven global placement, the setting that
+  e837cba then committed.
+* r6 has 0.521 ns of setup slack at the slow corner and 1.752 ns at the
+  fast one.
+* r7 ran the partition RTL of 4a6ad72, which 7fcfdb6 leaves unchanged, with
+  the clock tree and global route settings of 7fcfdb6. Its clock tree row
+  shows +0.362 ns (slow) and +0.101 ns (fast) of setup slack. Its global
+  route row is the flow's own report with global-route parasitics.
+* t1 is the top of 92ae96d placed on the views of r4's partition.
+
+The placement pictures are in pictures/ and short report excerpts in
+excerpts/. The size arithmetic and the survivor depth are in size.rst.
+
+2. Records
+==========
+
+2.1 r0: first placement
+-----------------------
+
+The partition at b5a3498 placed at -2.92 ns. Its worst classes were:
+
+::
+
+   path     -2.916 rd_addr[1] -> u_regs.rd_data[1]
+   core_clk -2.517 u_event_fifo/read_pointer_q[0] -> evt_data[14]
+   grp_clk  -2.488 u_run_detector/fill_q[5] -> u_event_fifo/dropped_count[13]
+
+The read address path carried a 4.2 ns input delay on ``grp_clk`` under a
+7.0 ns maximum delay. The port is driven from ``ring_clk`` registers at the
+top and is held from the request toggle to the acknowledge, so a
+synchronous budget against ``grp_clk`` has no meaning there. The other two
+classes were RTL structure (an unregistered FIFO head at the pins, and the
+drop counter behind the run detector's fill logic).
+
+The placement picture showed the grid over everything. The lines that hid
+it had been dropped because they had no effect: in a batch session
+``gui::set_display_controls`` only prints "Command set_display_controls is
+not usable in non-GUI mode". picture.tcl now passes the same controls to
+``save_image -display_option``. Pin sides, SRAM positions and orientation
+were checked against the floorplan section of the plan and were right: the
+sample bus and ``grp_clk`` on the south edge under their quarters, every
+other pin on the north edge east of the SRAM pair, the upper SRAM R0 and the
+lower one MX with their pin rows facing the 80 um channel.
+
+2.2 r1: asynchronous ports without a delay
+------------------------------------------
+
+The asynchronous ports (stop levels, configuration, read request and
+address, status and read answer, ``rst_n``) were first given only a
+datapath-only maximum delay. The check after global placement stopped the
+run:
+
+::
+
+   [ERROR FLW-0906] timing setup incomplete:
+   Warning: There are 24 input ports missing set_input_delay.
+   Warning: There are 35 output ports missing set_output_delay.
+   Warning: There are 3 unconstrained endpoints.
+     u_clocking.u_request_sync.stage1_q[0]$_DFF_PN0_/D
+
+Each such port now has a zero delay on ``core_clk`` so that it has a clock,
+and the bound stays the maximum delay, which outranks the clock-to-clock
+exceptions because it names the ports.
+
+2.3 r2: crossings bounded datapath-only
+---------------------------------------
+
+Each crossing may take one ``grp_clk`` period from flop to flop, because the
+request passes two synchronizer stages before the held address or data is
+used. The partition keeps 3.5 ns of it. The read address class moved from
+-2.92 to -2.22 ns, still failing on long fanout chains of ``sg13g2_buf_1``
+and a 70 fF net on an ``a221oi_1`` (1.4 ns slew). Cells and area were
+unchanged.
+
+2.4 r3: survivor depth 12
+-------------------------
+
+The RTL set ``SURVIVOR_DEPTH`` to 12 (size.rst). The partition fell from
+21,727 to 18,675 cells at synthesis and from 24,777 to 21,733 placed.
+Timing was unchanged in kind, -2.62 ns.
+
+2.5 r4: timing-driven global placement
+--------------------------------------
+
+The worst paths of r2 and r3 crossed the partition on long wires that the
+repair could not shorten after the fact: the read address decode fanned out
+over 300 um, and the FIFO head reached the north pins over 67 fF nets. The
+global placer was therefore made timing-driven, so that it weights the
+nets of critical paths while it spreads the cells. Run side by side with r3
+on the same commit:
+
+==================  =========  =========
+Figure              r3         r4
+==================  =========  =========
+WNS (ns)            -2.623     -1.490
+TNS (ns)            -942.7     -253.1
+Read address (ns)   -1.386     +0.073
+Cells               21,733     22,394
+==================  =========  =========
+
+The global placer's congestion estimate stayed at a weighted 1.11 with
+13.5 % of tiles over, against 1.06 and 17.6 % in r0. Global routing in r7
+later found no overflow.
+
+The remaining ``grp_clk`` path (-1.49 ns) ran through a chain of about 37
+``rebuffer`` cells that the repair strung on the FIFO slot read index, a
+pattern of the repair itself. It went away with the RTL change of r5, so no
+buffer removal was added.
+
+2.6 r5: partition timing structure
+----------------------------------
+
+The RTL registered the FIFO head at ``evt_data``, staged the FIFO write,
+counted drops a cycle later and registered the read address (1228572). All
+internal classes then met. Only the sample bus failed, by -1.18 ns:
+
+::
+
+   clock network delay (ideal)   4.000   4.000
+   input external delay          7.450  11.450
+   data required time                   10.429
+   slack (VIOLATED)                     -1.181
+
+Before the tree the timer adds the planned 4.0 ns latency to the launch of
+an input delay too, and it ignores ``-network_latency_included``. The SDC
+now gives the sample delays less the planned latency until the tree is
+built, and 7.45 and 5.20 ns against the pin after it. On the r5 database the
+sample paths then read +2.82 ns setup and +1.30 ns hold at the fast corner.
+Hold after repair read -0.005 ns on an SRAM data input, which needs 0.92 ns
+of hold at the slow corner. The hold margin went from 0.03 to 0.05 ns.
+
+2.7 r6: partition placed at 7.0 ns
+----------------------------------
+
+With both fixes the partition meets its targets at placement: no negative
+slack at either corner, worst setup +0.521 ns (``evt_ready`` into the FIFO
+head), hold +0.002 ns, recovery +2.308 ns, and the check after global
+placement reported every constraint matched and every endpoint constrained.
+Its worst paths:
+
+::
+
+   path     +1.942 cfg_threshold[3] -> u_clocking.threshold[3]
+   core_clk +0.521 evt_ready -> u_event_fifo/evt_data[23]
+   grp_clk  +0.548 u_summarizer.u_sram1/u_macro -> u_regs.landing_q[25]
+
+Utilization is 46.6 %, below the 52 +- 2 % target, because the outline is
+the first cut for depth 16 (size.rst).
+
+2.8 r7: clock tree and global route
+-----------------------------------
+
+The tree was built with clusters of 8 (the kit's fanout limit) and a
+buffer distance of 100 um. The flow's own repair after the tree was left
+out, and a hook reads the SDC again with the tree built, so that the port
+budgets count from the mean clock arrival, before repairing. After the tree
+the partition had +0.362 / +0.101 ns of setup and +0.068 / +0.050 ns of hold
+(slow / fast). The clock latencies at the slow corner were:
+
+==========  ===============  ===========  ========================
+Clock       Latency (ns)     Skew (ns)    Target
+==========  ===============  ===========  ========================
+grp_clk     2.44 to 3.31     0.87         3.5 to 4.6, skew 0.6
+core_clk    0.77 to 0.88     0.11         4.6 or less
+==========  ===============  ===========  ========================
+
+``grp_clk`` misses both the insertion window and the skew limit. The delay
+line of 6 cells is about 1.1 ns short, and the gated and free branches are
+balanced only coarsely by the tree builder. These are the next work of the
+clock step.
+
+The first global route had no overflow, but its repair round then routed
+one net (``sample[7]``) across the lower SRAM, where no track is free, and
+the step stopped with GRT-0116. Since timing was met after the tree, the
+repair round is skipped. The route then finished with no overflow (Metal2
+52.6 %, Metal3 56.8 %, Metal4 11.1 %, Metal5 14.4 % used). With global-route
+parasitics the flow reads -0.18 ns setup (TNS -1.57 ns, on the FIFO stage
+word to the FIFO words) and -0.03 ns hold on an SRAM data input at the
+slow corner. These were not repaired.
+
+2.9 ci: CI flow and its checks
+------------------------------
+
+``make ci-flow`` runs the partition through global placement, the floorplan
+check on the unlegalized database, the early sign-off of the partition on
+that database, and the early sign-off of the top on its own synthesized
+netlist with the partition as a black box. Each hook was shown once to stop
+the make on a bad input, in scratch copies (excerpts/ci_faults.txt):
+
+==================================  ==============================================  =========
+Bad input                           Tool line                                       Make
+==================================  ==============================================  =========
+SDC port name that matches nothing  ``[ERROR FLW-0905] SDC read with 2 warnings``     Error 1
+evt_data without output delay       ``[ERROR FLW-0906] timing setup incomplete``     Error 1
+lower SRAM moved onto the upper     ``[ERROR FLW-0901] illegal macros``              Error 1
+VDDARRAY! left unconnected          ``[ERROR FLW-0903] 2 supply pins not on ...``    Error 1
+lower SRAM R0, rd_ack on the west   ``mds_group: 23 faults`` (check_floorplan.py)    Error 1
+==================================  ==============================================  =========
+
+Note that ``place_macro`` itself refuses an overlap or a macro outside the
+core (MPL-0041, MPL-0034), so the macro hook was driven by a scratch hook
+that moves the macro after placement. On a global placement database the
+floorplan check skips the cell keep-out test, because cells are not yet
+legalized (271 cells stood in the halos at that stage), and checks the rows
+only.
+
+The whole target was timed on a clean export of 6bf3454 in a fresh build
+folder, with an empty HOME and only PATH, PDK_ROOT and FLOW_HOME set, as
+``make -j3 ci-flow BUILD=...`` at 4 threads. It took 4 min 45 s and ended
+with "ci-flow: every step passed". The export has no lock folder beside
+it, so the lock check read N/A there.
+
+That timed run pointed the two early runs at the scratch configurations
+named below. The early sign-off of both levels fails with the sign-off
+configurations as committed, for reasons outside the flow: the partition's configuration
+has no ``[[timing.port]]`` budgets, driver or load and no shift mode, and the
+top's has no ``[[macro]]`` entry for ``mds_group`` and no shift mode. With
+those entries added in scratch copies of the configurations (not committed)
+both early runs gave SIGNOFF PARTIAL with lock, sdc, constrained and
+exceptions passed.
+
+2.10 t1: top placement
+----------------------
+
+The top was synthesized against the partition's views (written one corner
+a session from r4's placement), floorplanned and placed through repair.
+Three flow faults were fixed on the way. The partition's RTL module was left
+out of the top's sources, because the instances carried the RTL's
+parameters into the Liberty cell. The rows beside the partitions were
+removed, because their rails reached no strap (PDN-0179). The crossing
+bounds were moved to ``-through`` the view's outputs, which are no start
+points (STA-1554). Its worst classes at placement:
+
+::
+
+   core_clk     -4.893 u_region_merger/close_pointer[3] -> u_region_merger/early_count[2]
+   asynchronous -1.712 u_clock_reset.core_region_q[0] -> u_correlator/intake[1].stage[0].word[9]
+   path         -1.119 u_ring_node/rd_addr[1] -> u_group0
+   grp_clk0     +0.466 samp0_data[3] -> u_group0
+
+The band above the partitions is 75 % full against the 50 % target, and the
+placer's congestion estimate was 1.95 with 70 % of tiles over, so the top
+band will not route at its first-cut height. The top's own logic is larger
+than planned (size.rst).
+
+3. Not run
+==========
+
+Detailed routing, extraction, DRC, LVS and sign-off timing were not run on
+either level. The top was not taken beyond placement. The fast corner of
+the partition's views was read with a Liberty library of the same name as
+the slow one (STA-1140), so the top's fast-corner figures are not
+trustworthy.
