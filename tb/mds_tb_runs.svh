@@ -572,13 +572,14 @@
     expect_reg(REG_CLOSE_CFG, CLOSE_DEFAULT, "write frame inside rst_n");
     expect_reg(REG_STATUS, 32'h0000_00F0, "start command inside rst_n");
 
-    // samples are counted from the release of the group domain only
+    // samples are counted from the release of the group domain, three
+    // grp_clk edges after rst_n rises
     command(4'b0000, 4'b1111);
     wait_groups(4'b1111, 4'b0000, "samples through rst_n");
     hold_buses();
     for (int g = 0; g < GROUPS; g++) begin
       group_read_running(g, ITEM_POSITION, value);
-      if (longint'(value) > bus_count[g] || longint'(value) + 5 < bus_count[g]) begin
+      if (longint'(value) != bus_count[g] - 3) begin
         fail($sformatf("samples through rst_n: group %0d position %0d, %0d valid samples since the release",
                        g, value, bus_count[g]));
       end
@@ -1493,6 +1494,92 @@
       review_first_read(g);
     end
     review_config_write(2);
+    stream_idle();
+    review_run_rules(1);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run detector rules
+  // ----------------------------------------------------------------------------
+
+  task automatic records_of_group(input int g, input int first, output int count, output int last);
+    count = 0;
+    last  = -1;
+    for (int i = first; i < got_count; i++) begin
+      if (got_records[i][44 + 4 * g +: 4] != 4'h0) begin
+        count++;
+        last = i;
+      end
+    end
+  endtask
+
+  // The fill after a restart and a run cut by a stop, on group g alone in
+  // the merge. The bus positions of the groups drift
+  // apart on their own clocks, and with every group running the regions
+  // would close only as the slowest group catches up.
+  task automatic review_run_rules(input int g);
+    logic [31:0] value;
+    longint      first;
+    longint      burst_start;
+    int          seen;
+    int          count;
+    int          last;
+
+    restart_all("run rules");
+    command(~(4'b0001 << g), 4'b0000);
+    wait_groups(4'b0001 << g, ~(4'b0001 << g), "run rules");
+    take_bases(4'b0001 << g);
+    stream_clean(100, 0);
+    group_edges(g, 100);
+
+    // no sample is flagged in the first 2N + 5 steps after the restart, so
+    // the first flagged sample is the one taken N steps after it
+    restart_stop(g, "fill");
+    noise[g]     = 10;
+    zero_bits[g] = 400;
+    group_edges(g, 20);
+    restart_start(g);
+    group_edges(g, 120);
+    hold_buses();
+    group_read_running(g, ITEM_PROCESSED, value);
+    first = bus_count[g] - longint'(value - stop_processed[g]);
+    restart_pending[g] = 1'b0;
+    release_buses();
+    while (zero_bits[g] > 0) begin
+      group_edges(g, 1);
+    end
+    noise[g] = 0;
+    seen = got_count;
+    group_edges(g, 300);
+    wait_records(seen + 1, 50.0, 1.0);
+    records_of_group(g, seen, count, last);
+    if (count != 1 || longint'(got_records[last][23:0]) != first + survivor_depth) begin
+      fail($sformatf("fill: %0d records of group %0d, last %s, first sample taken at %0d, survivor depth %0d",
+                     count, g, record_text(got_records[last]), first, survivor_depth));
+    end
+
+    // a run open at a stop is written as a truncated piece
+    seen = got_count;
+    burst_start = bus_count[g];
+    noise[g]     = 10;
+    zero_bits[g] = 100000;
+    group_edges(g, 150);
+    command(4'b0001 << g, 4'b0000);
+    wait_groups(4'b0000, 4'b0001 << g, "run cut by a stop");
+    zero_bits[g] = 0;
+    noise[g]     = 0;
+    command(4'b0000, 4'b0001 << g);
+    wait_groups(4'b0001 << g, 4'b0000, "run cut by a stop");
+    group_edges(g, 300);
+    wait_records(seen + 1, 50.0, 1.0);
+    records_of_group(g, seen, count, last);
+    if (count != 1 || got_records[last][60] !== 1'b1 || longint'(got_records[last][23:0]) < burst_start - 8) begin
+      fail($sformatf("run cut by a stop: %0d records of group %0d, last %s, noise from %0d", count, g,
+                     (last >= 0) ? record_text(got_records[last]) : "none", burst_start));
+    end
+
+    command(4'b0000, ~(4'b0001 << g));
+    wait_groups(4'b1111, 4'b0000, "run rules");
     stream_idle();
   endtask
 
