@@ -49,6 +49,7 @@ export MAKE_TRACKS        = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL      = $(FLOW_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER  = Metal2
 export MAX_ROUTING_LAYER  = Metal5
+export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/keep_delay_line.tcl
 export TAPCELL_TCL        = $(FLOW_SCRIPTS)/macro_keepout.tcl
 export MACRO_KEEPOUT      = 10
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl

@@ -76,4 +76,4 @@ export SCAN_CHAINS = 16 17 18 19
 # ============================================================================
 
 export PLACE_DENSITY        = 0.60
-export PICTURE_UM_PER_PIXEL = 6
+export PICTURE_UM_PER_PIXEL = 3

@@ -11,7 +11,17 @@ add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
 add_global_connection -net VSS -pin_pattern {^VSS!$}
+
+# global_connect passes over dont-touch cells, so the delay line is released
+# for the connection and kept again after it.
+set kept_cells [get_cells -hierarchical -filter "ref_name == sg13g2_dlygate4sd3_1"]
+foreach cell $kept_cells {
+  unset_dont_touch $cell
+}
 global_connect
+foreach cell $kept_cells {
+  set_dont_touch $cell
+}
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
