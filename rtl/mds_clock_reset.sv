@@ -2,7 +2,9 @@
 // mds_clock_reset.sv  Top clocks, resets and group stop sequencer
 // ----------------------------------------------------------------------------
 
-module mds_clock_reset (
+module mds_clock_reset #(
+  parameter int INTAKE_STAGES = 2
+) (
   input  logic       core_clk,
   input  logic       ring_clk,
   input  logic       scan_clk,
@@ -14,8 +16,12 @@ module mds_clock_reset (
 
   // Core regional resets
   output logic       ring_core_rst_n,
+  output logic [4*INTAKE_STAGES-1:0] intake_rst_n,
+  output logic [3:0] head_rst_n,
   output logic       correlator_rst_n,
+  output logic       index_rst_n,
   output logic       merger_rst_n,
+  output logic       table_rst_n,
   output logic       record_rst_n,
   output logic       log_write_rst_n,
 
@@ -82,42 +88,80 @@ module mds_clock_reset (
   // Regional reset registers
   // ----------------------------------------------------------------------------
 
-  // Core regions: 0 sequencer, 1 ring node core side, 2 correlator,
-  // 3 region merger, 4 record output, 5 log write side
-  logic [5:0] core_region_q;
-  logic [5:0] core_region_rst_n;
-  logic [1:0] ring_region_q;
-  logic [1:0] ring_region_rst_n;
+  // Every unit, and every intake stage along the strip, has its own register,
+  // so that no clear net carries more than about 600 flops or crosses the
+  // strip. Each is kept apart from its equals, or synthesis merges them all
+  // into one net. The flow places each register among its own loads.
+  localparam int INTAKE_REGIONS = 4 * INTAKE_STAGES;
+  localparam int CORE_REGIONS   = INTAKE_REGIONS + 12;
 
-  always_ff @(posedge core_clk_root or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      core_region_q <= '0;
-    end else begin
-      core_region_q <= '1;
+  // Core regions after the intake stages
+  localparam int SEQUENCER  = INTAKE_REGIONS;
+  localparam int RING_CORE  = INTAKE_REGIONS + 1;
+  localparam int HEAD       = INTAKE_REGIONS + 2;
+  localparam int CORRELATOR = INTAKE_REGIONS + 6;
+  localparam int INDEX      = INTAKE_REGIONS + 7;
+  localparam int MERGER     = INTAKE_REGIONS + 8;
+  localparam int TABLE      = INTAKE_REGIONS + 9;
+  localparam int RECORD     = INTAKE_REGIONS + 10;
+  localparam int LOG_WRITE  = INTAKE_REGIONS + 11;
+
+  // Ring regions
+  localparam int RING_NODE  = 0;
+  localparam int LOG_READ   = 1;
+
+  logic [CORE_REGIONS-1:0] core_region_q;
+  logic [CORE_REGIONS-1:0] core_region_rst_n;
+  logic [1:0]              ring_region_q;
+  logic [1:0]              ring_region_rst_n;
+
+  for (genvar r = 0; r < CORE_REGIONS; r++) begin : core_region
+    logic released;
+
+    (* keep *)
+    always_ff @(posedge core_clk_root or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        released <= 1'b0;
+      end else begin
+        released <= 1'b1;
+      end
     end
+
+    assign core_region_q[r] = released;
   end
 
-  always_ff @(posedge ring_clk_root or negedge ring_rst_sync_n) begin
-    if (!ring_rst_sync_n) begin
-      ring_region_q <= '0;
-    end else begin
-      ring_region_q <= '1;
+  for (genvar r = 0; r < 2; r++) begin : ring_region
+    logic released;
+
+    (* keep *)
+    always_ff @(posedge ring_clk_root or negedge ring_rst_sync_n) begin
+      if (!ring_rst_sync_n) begin
+        released <= 1'b0;
+      end else begin
+        released <= 1'b1;
+      end
     end
+
+    assign ring_region_q[r] = released;
   end
 
-  assign core_region_rst_n = scan_mode ? {6{rst_n}} : core_region_q;
+  assign core_region_rst_n = scan_mode ? {CORE_REGIONS{rst_n}} : core_region_q;
   assign ring_region_rst_n = scan_mode ? {2{rst_n}} : ring_region_q;
 
   logic sequencer_rst_n;
 
-  assign sequencer_rst_n  = core_region_rst_n[0];
-  assign ring_core_rst_n  = core_region_rst_n[1];
-  assign correlator_rst_n = core_region_rst_n[2];
-  assign merger_rst_n     = core_region_rst_n[3];
-  assign record_rst_n     = core_region_rst_n[4];
-  assign log_write_rst_n  = core_region_rst_n[5];
-  assign ring_node_rst_n  = ring_region_rst_n[0];
-  assign log_read_rst_n   = ring_region_rst_n[1];
+  assign intake_rst_n     = core_region_rst_n[INTAKE_REGIONS-1:0];
+  assign sequencer_rst_n  = core_region_rst_n[SEQUENCER];
+  assign ring_core_rst_n  = core_region_rst_n[RING_CORE];
+  assign head_rst_n       = core_region_rst_n[HEAD +: 4];
+  assign correlator_rst_n = core_region_rst_n[CORRELATOR];
+  assign index_rst_n      = core_region_rst_n[INDEX];
+  assign merger_rst_n     = core_region_rst_n[MERGER];
+  assign table_rst_n      = core_region_rst_n[TABLE];
+  assign record_rst_n     = core_region_rst_n[RECORD];
+  assign log_write_rst_n  = core_region_rst_n[LOG_WRITE];
+  assign ring_node_rst_n  = ring_region_rst_n[RING_NODE];
+  assign log_read_rst_n   = ring_region_rst_n[LOG_READ];
 
   // ----------------------------------------------------------------------------
   // Group level synchronizers

@@ -7,6 +7,9 @@ module mds_correlator #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic [4*INTAKE_STAGES-1:0] intake_rst_n,
+  input  logic [3:0]   head_rst_n,
+  input  logic         index_rst_n,
   input  logic         scan_en,
   input  logic [171:0] group_evt_data,
   input  logic [3:0]   group_evt_valid,
@@ -94,6 +97,12 @@ module mds_correlator #(
     logic                         buffer_write;
     logic [42:0]                  load_word;
     logic [23:0]                  load_key;
+    logic                         near_rst_n;
+    logic                         centre_rst_n;
+
+    // Stage 0 stands next to the partition and the head buffer at the centre
+    assign near_rst_n   = intake_rst_n[INTAKE_STAGES*g];
+    assign centre_rst_n = head_rst_n[g];
 
     // Credits, next to the partition
     assign source_take        = group_evt_valid[g] && ready;
@@ -103,8 +112,8 @@ module mds_correlator #(
 
     assign credits_next = credits_used + CREDIT_BITS'(source_take) - CREDIT_BITS'(return_valid[INTAKE_STAGES-1]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge near_rst_n) begin
+      if (!near_rst_n) begin
         credits_used <= '0;
         ready        <= 1'b0;
       end else begin
@@ -113,26 +122,19 @@ module mds_correlator #(
       end
     end
 
-    // Forward and return stages
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        stage_valid  <= '0;
-        return_valid <= '0;
-      end else begin
-        stage_valid[0]  <= source_take;
-        return_valid[0] <= take[g];
-        for (int s = 1; s < INTAKE_STAGES; s++) begin
-          stage_valid[s]  <= stage_valid[s-1];
-          return_valid[s] <= return_valid[s-1];
-        end
-      end
-    end
-
+    // Forward and return stages. Forward stage s and return stage
+    // INTAKE_STAGES-1-s stand together and share a reset region.
     for (genvar s = 0; s < INTAKE_STAGES; s++) begin : stage
+      logic        stage_rst_n;
       logic        stage_clk;
       logic        stage_load;
       logic [42:0] stage_input;
       logic [42:0] word;
+      logic        valid;
+      logic        returned;
+      logic        return_input;
+
+      assign stage_rst_n = intake_rst_n[INTAKE_STAGES*g + s];
 
       if (s == 0) begin : first
         assign stage_load  = source_take;
@@ -142,6 +144,25 @@ module mds_correlator #(
         assign stage_input = stage_word[s-1];
       end
 
+      if (s == INTAKE_STAGES - 1) begin : return_first
+        assign return_input = take[g];
+      end else begin : return_later
+        assign return_input = return_valid[INTAKE_STAGES-2-s];
+      end
+
+      always_ff @(posedge clk or negedge stage_rst_n) begin
+        if (!stage_rst_n) begin
+          valid    <= 1'b0;
+          returned <= 1'b0;
+        end else begin
+          valid    <= stage_load;
+          returned <= return_input;
+        end
+      end
+
+      assign stage_valid[s]                  = valid;
+      assign return_valid[INTAKE_STAGES-1-s] = returned;
+
       mds_clock_gate u_stage_gate (
         .clk         (clk),
         .enable      (stage_load),
@@ -149,8 +170,8 @@ module mds_correlator #(
         .gated_clk   (stage_clk)
       );
 
-      always_ff @(posedge stage_clk or negedge rst_n) begin
-        if (!rst_n) begin
+      always_ff @(posedge stage_clk or negedge stage_rst_n) begin
+        if (!stage_rst_n) begin
           word <= 43'd0;
         end else begin
           word <= stage_input;
@@ -171,8 +192,8 @@ module mds_correlator #(
     assign load_word    = buffer_empty ? arrive_word : buffer_word[read_index];
     assign load_key     = load_word[42] ? load_word[39:16] : load_word[39:16] + {15'd0, load_word[15:7]};
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge centre_rst_n) begin
+      if (!centre_rst_n) begin
         read_index   <= '0;
         write_index  <= '0;
         buffer_count <= '0;
@@ -198,8 +219,8 @@ module mds_correlator #(
         .gated_clk   (entry_clk)
       );
 
-      always_ff @(posedge entry_clk or negedge rst_n) begin
-        if (!rst_n) begin
+      always_ff @(posedge entry_clk or negedge centre_rst_n) begin
+        if (!centre_rst_n) begin
           word <= 43'd0;
         end else begin
           word <= arrive_word;
@@ -223,8 +244,8 @@ module mds_correlator #(
       .gated_clk   (head_clk)
     );
 
-    always_ff @(posedge head_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge head_clk or negedge centre_rst_n) begin
+      if (!centre_rst_n) begin
         head <= 43'd0;
       end else begin
         head <= load_word;
@@ -239,8 +260,8 @@ module mds_correlator #(
 
     assign marker_take = take[g] && head[42];
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge centre_rst_n) begin
+      if (!centre_rst_n) begin
         head_present <= 1'b0;
       end else begin
         head_present <= head_load || (head_present && !take[g]);
@@ -254,8 +275,8 @@ module mds_correlator #(
       .gated_clk   (frontier_clk)
     );
 
-    always_ff @(posedge frontier_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge frontier_clk or negedge centre_rst_n) begin
+      if (!centre_rst_n) begin
         head_frontier <= 24'd0;
       end else if (head_load) begin
         head_frontier <= load_key;
@@ -273,8 +294,8 @@ module mds_correlator #(
       .gated_clk   (marker_clk)
     );
 
-    always_ff @(posedge marker_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge marker_clk or negedge centre_rst_n) begin
+      if (!centre_rst_n) begin
         marker_key <= 24'd0;
       end else begin
         marker_key <= head_frontier;
@@ -812,8 +833,8 @@ module mds_correlator #(
       .gated_clk   (pointer_clk)
     );
 
-    always_ff @(posedge pointer_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge pointer_clk or negedge index_rst_n) begin
+      if (!index_rst_n) begin
         valid <= 1'b0;
         slot  <= 8'd0;
       end else begin
@@ -830,8 +851,8 @@ module mds_correlator #(
       .gated_clk   (last_clk)
     );
 
-    always_ff @(posedge last_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge last_clk or negedge index_rst_n) begin
+      if (!index_rst_n) begin
         last_end <= 24'd0;
         cont     <= 1'b0;
       end else begin

@@ -5,6 +5,7 @@
 module mds_region_merger (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        table_rst_n,
   input  logic        scan_en,
   input  logic [7:0]  close_gap,
   input  logic [15:0] dropout_length,
@@ -557,16 +558,16 @@ module mds_region_merger (
   end
 
   // Pointers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
       open_pointer <= 9'd0;
     end else if (accept_event && (item_regions == 2'd0)) begin
       open_pointer <= open_pointer + 9'd1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
       close_pointer <= 9'd0;
     end else if (close_now) begin
       if (next_found) begin
@@ -601,8 +602,8 @@ module mds_region_merger (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
       live <= 256'd0;
     end else begin
       if (live_set) begin
@@ -620,8 +621,8 @@ module mds_region_merger (
   // Block flags lag the live bits by one cycle, so a result is trusted two
   // cycles after the last change of the live bits or the close pointer.
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
       block_live <= 32'd0;
     end else begin
       for (int k = 0; k < 32; k++) begin
@@ -667,8 +668,8 @@ module mds_region_merger (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
       next_slot  <= 8'd0;
       next_found <= 1'b0;
     end else begin
@@ -677,8 +678,8 @@ module mds_region_merger (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
       search_stale <= 2'd0;
     end else begin
       search_stale <= {search_stale[0], live_set || live_clear || close_now};

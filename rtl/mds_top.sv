@@ -41,9 +41,15 @@ module mds_top (
 
   logic       core_clk_root;
   logic       ring_clk_root;
+  localparam int INTAKE_STAGES = 2;
+
   logic       ring_core_rst_n;
+  logic [4*INTAKE_STAGES-1:0] intake_rst_n;
+  logic [3:0] head_rst_n;
   logic       correlator_rst_n;
+  logic       index_rst_n;
   logic       merger_rst_n;
+  logic       table_rst_n;
   logic       record_rst_n;
   logic       log_write_rst_n;
   logic       ring_node_rst_n;
@@ -60,7 +66,9 @@ module mds_top (
   logic [3:0] stop_ack;
   logic [3:0] group_ready;
 
-  mds_clock_reset u_clock_reset (
+  mds_clock_reset #(
+    .INTAKE_STAGES (INTAKE_STAGES)
+  ) u_clock_reset (
     .core_clk         (core_clk),
     .ring_clk         (ring_clk),
     .scan_clk         (scan_clk),
@@ -69,8 +77,12 @@ module mds_top (
     .core_clk_root    (core_clk_root),
     .ring_clk_root    (ring_clk_root),
     .ring_core_rst_n  (ring_core_rst_n),
+    .intake_rst_n     (intake_rst_n),
+    .head_rst_n       (head_rst_n),
     .correlator_rst_n (correlator_rst_n),
+    .index_rst_n      (index_rst_n),
     .merger_rst_n     (merger_rst_n),
+    .table_rst_n      (table_rst_n),
     .record_rst_n     (record_rst_n),
     .log_write_rst_n  (log_write_rst_n),
     .ring_node_rst_n  (ring_node_rst_n),
@@ -235,9 +247,14 @@ module mds_top (
   logic [7:0]  close_slot;
   logic        close_strobe;
 
-  mds_correlator u_correlator (
+  mds_correlator #(
+    .INTAKE_STAGES (INTAKE_STAGES)
+  ) u_correlator (
     .clk                (core_clk_root),
     .rst_n              (correlator_rst_n),
+    .intake_rst_n       (intake_rst_n),
+    .head_rst_n         (head_rst_n),
+    .index_rst_n        (index_rst_n),
     .scan_en            (scan_en),
     .group_evt_data     (group_evt_data),
     .group_evt_valid    (group_evt_valid),
@@ -281,6 +298,7 @@ module mds_top (
   mds_region_merger u_region_merger (
     .clk                (core_clk_root),
     .rst_n              (merger_rst_n),
+    .table_rst_n        (table_rst_n),
     .scan_en            (scan_en),
     .close_gap          (close_gap),
     .dropout_length     (dropout_length),

@@ -56,8 +56,12 @@ module mds_clock_reset_tb;
   logic       core_clk_root;
   logic       ring_clk_root;
   logic       ring_core_rst_n;
+  logic [7:0] intake_rst_n;
+  logic [3:0] head_rst_n;
   logic       correlator_rst_n;
+  logic       index_rst_n;
   logic       merger_rst_n;
+  logic       table_rst_n;
   logic       record_rst_n;
   logic       log_write_rst_n;
   logic       ring_node_rst_n;
@@ -83,8 +87,12 @@ module mds_clock_reset_tb;
     .core_clk_root    (core_clk_root),
     .ring_clk_root    (ring_clk_root),
     .ring_core_rst_n  (ring_core_rst_n),
+    .intake_rst_n     (intake_rst_n),
+    .head_rst_n       (head_rst_n),
     .correlator_rst_n (correlator_rst_n),
+    .index_rst_n      (index_rst_n),
     .merger_rst_n     (merger_rst_n),
+    .table_rst_n      (table_rst_n),
     .record_rst_n     (record_rst_n),
     .log_write_rst_n  (log_write_rst_n),
     .ring_node_rst_n  (ring_node_rst_n),
@@ -102,10 +110,11 @@ module mds_clock_reset_tb;
     .group_ready      (group_ready)
   );
 
-  logic [4:0] core_resets;
+  logic [18:0] core_resets;
   logic [1:0] ring_resets;
 
-  assign core_resets = {ring_core_rst_n, correlator_rst_n, merger_rst_n, record_rst_n, log_write_rst_n};
+  assign core_resets = {ring_core_rst_n, intake_rst_n, head_rst_n, correlator_rst_n, index_rst_n, merger_rst_n,
+                        table_rst_n, record_rst_n, log_write_rst_n};
   assign ring_resets = {ring_node_rst_n, log_read_rst_n};
 
   // ----------------------------------------------------------------------------
@@ -249,14 +258,14 @@ module mds_clock_reset_tb;
     #1;
     rst_n = 1'b0;
     #80;
-    check(core_resets == 5'b00000 && ring_resets == 2'b00, "regional resets low in reset");
+    check(core_resets == '0 && ring_resets == 2'b00, "regional resets low in reset");
     check(stop_req == 4'hF && grp_reset_req == 4'hF, "groups stopped and held in reset");
     @(negedge core_clk);
     rst_n = 1'b1;
     fork
       begin
         release_edges = 0;
-        while (core_resets != 5'b11111) begin
+        while (core_resets != '1) begin
           @(posedge core_clk);
           #0.1;
           release_edges++;
@@ -392,10 +401,10 @@ module mds_clock_reset_tb;
     check(core_clk_root == scan_clk && ring_clk_root == scan_clk, "scan clock selected");
     rst_n = 1'b0;
     #1;
-    check(core_resets == 5'b00000 && ring_resets == 2'b00, "scan mode resets follow rst_n low");
+    check(core_resets == '0 && ring_resets == 2'b00, "scan mode resets follow rst_n low");
     rst_n = 1'b1;
     #1;
-    check(core_resets == 5'b11111 && ring_resets == 2'b11, "scan mode resets follow rst_n high");
+    check(core_resets == '1 && ring_resets == 2'b11, "scan mode resets follow rst_n high");
     scan_mode = 1'b0;
     #1;
     check(core_clk_root == core_clk && ring_clk_root == ring_clk, "functional clocks selected");

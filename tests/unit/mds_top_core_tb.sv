@@ -74,6 +74,9 @@ module mds_top_core_tb;
   mds_correlator u_correlator (
     .clk                (clk),
     .rst_n              (rst_n),
+    .intake_rst_n       ({8{rst_n}}),
+    .head_rst_n         ({4{rst_n}}),
+    .index_rst_n        (rst_n),
     .scan_en            (scan_en),
     .group_evt_data     (group_evt_data),
     .group_evt_valid    (group_evt_valid),
@@ -104,6 +107,7 @@ module mds_top_core_tb;
   mds_region_merger u_merger (
     .clk                (clk),
     .rst_n              (rst_n),
+    .table_rst_n        (rst_n),
     .scan_en            (scan_en),
     .close_gap          (close_gap),
     .dropout_length     (dropout_length),
