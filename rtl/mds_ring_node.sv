@@ -40,7 +40,7 @@ module mds_ring_node (
 
   // Group read ports
   output logic [3:0]    rd_req,
-  output logic [10:0]   rd_addr,
+  output logic [43:0]   rd_addr,            // group g in 11g+10:11g
   input  logic [3:0]    rd_ack,
   input  logic [127:0]  rd_data,            // group g in 32g+31:32g
 
@@ -232,7 +232,6 @@ module mds_ring_node (
 
   logic [3:0]  rd_ack_sync;
   logic [3:0]  rd_req_q;
-  logic [10:0] rd_addr_q;
   logic        busy_q;
   logic [1:0]  busy_group_q;
   logic        stopped_answer_q;
@@ -268,14 +267,12 @@ module mds_ring_node (
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       rd_req_q         <= '0;
-      rd_addr_q        <= '0;
       busy_q           <= 1'b0;
       busy_group_q     <= '0;
       stopped_answer_q <= 1'b0;
     end else begin
       if (read_launch) begin
         rd_req_q[read_group] <= ~rd_req_q[read_group];
-        rd_addr_q            <= write_value[10:0];
         busy_q               <= 1'b1;
         busy_group_q         <= read_group;
         stopped_answer_q     <= 1'b0;
@@ -287,8 +284,25 @@ module mds_ring_node (
     end
   end
 
-  assign rd_req  = rd_req_q;
-  assign rd_addr = rd_addr_q;
+  assign rd_req = rd_req_q;
+
+  // Each group has its own address register, placed at its partition, so
+  // that the long wire from the centre lies on the ring_clk side ahead of it
+  // and the crossing into the partition starts at a flop beside the pins.
+  // Only the copy of the group being read is loaded.
+  for (genvar g = 0; g < 4; g++) begin : read_address
+    logic [10:0] address_q;
+
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+      if (!ring_rst_n) begin
+        address_q <= '0;
+      end else if (read_launch && (read_group == 2'(g))) begin
+        address_q <= write_value[10:0];
+      end
+    end
+
+    assign rd_addr[11*g +: 11] = address_q;
+  end
 
   // ----------------------------------------------------------------------------
   // Group data register

@@ -110,7 +110,7 @@ module mds_top (
   logic [19:0]  cfg_threshold;
   logic [15:0]  cfg_min_len;
   logic [3:0]   rd_req;
-  logic [10:0]  rd_addr;
+  logic [43:0]  rd_addr;
   logic [3:0]   rd_ack;
   logic [127:0] rd_data;
 
@@ -131,7 +131,7 @@ module mds_top (
     .cfg_threshold (cfg_threshold[4:0]),
     .cfg_min_len   (cfg_min_len[3:0]),
     .rd_req        (rd_req[0]),
-    .rd_addr       (rd_addr),
+    .rd_addr       (rd_addr[10:0]),
     .rd_ack        (rd_ack[0]),
     .rd_data       (rd_data[31:0]),
     .scan_mode     (scan_mode),
@@ -157,7 +157,7 @@ module mds_top (
     .cfg_threshold (cfg_threshold[9:5]),
     .cfg_min_len   (cfg_min_len[7:4]),
     .rd_req        (rd_req[1]),
-    .rd_addr       (rd_addr),
+    .rd_addr       (rd_addr[21:11]),
     .rd_ack        (rd_ack[1]),
     .rd_data       (rd_data[63:32]),
     .scan_mode     (scan_mode),
@@ -183,7 +183,7 @@ module mds_top (
     .cfg_threshold (cfg_threshold[14:10]),
     .cfg_min_len   (cfg_min_len[11:8]),
     .rd_req        (rd_req[2]),
-    .rd_addr       (rd_addr),
+    .rd_addr       (rd_addr[32:22]),
     .rd_ack        (rd_ack[2]),
     .rd_data       (rd_data[95:64]),
     .scan_mode     (scan_mode),
@@ -209,7 +209,7 @@ module mds_top (
     .cfg_threshold (cfg_threshold[19:15]),
     .cfg_min_len   (cfg_min_len[15:12]),
     .rd_req        (rd_req[3]),
-    .rd_addr       (rd_addr),
+    .rd_addr       (rd_addr[43:33]),
     .rd_ack        (rd_ack[3]),
     .rd_data       (rd_data[127:96]),
     .scan_mode     (scan_mode),

@@ -63,7 +63,7 @@ module mds_ring_node_tb;
   logic [31:0]  record_count;
   logic [31:0]  early_count;
   logic [3:0]   rd_req;
-  logic [10:0]  rd_addr;
+  logic [43:0]  rd_addr;
   logic [3:0]   rd_ack;
   logic [127:0] rd_data;
   logic         log_hold;
@@ -172,7 +172,7 @@ module mds_ring_node_tb;
         req_sync <= {req_sync[0], rd_req[g]};
         if (req_sync[1] != ack_q) begin
           if (wait_count >= read_delay[g]) begin
-            data_q        <= {4'hA, 2'(g), 15'd0, rd_addr};
+            data_q        <= {4'hA, 2'(g), 15'd0, rd_addr[11*g +: 11]};
             ack_q         <= ~ack_q;
             wait_count    <= 0;
             reads_q       <= reads_q + 8'd1;
