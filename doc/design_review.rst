@@ -50,8 +50,8 @@ says whether that test or run exists and passes today.
      - Readable window of the newest 248 entries behind the synchronized
        count, count advanced after the write, overrun counted (specification
        5.7).
-     - Bench run ``log_race``; four-state simulation of the log with the
-       macro model (not yet written).
+     - Bench run ``log_race``; four-state simulation of the top with the
+       kit's SRAM models, log reads included (``tests/fourstate``).
    * - R4
      - Markers every 256 samples overflowed a 16-word FIFO under dense events
        and left regions open after valid stopped.
@@ -72,8 +72,8 @@ says whether that test or run exists and passes today.
      - high
      - Each regional register output is replaced by ``rst_n`` in scan mode
        (specification 6).
-     - Scan shift simulation through every chain on the final netlist (not
-       yet written).
+     - Scan shift simulation through every chain (``tests/scan``), run on the
+       placed partition; the top's chains are not simulated yet.
    * - R7
      - Group configuration was captured across an unqualified crossing and
        could load a mix of old and new bits.
@@ -174,12 +174,15 @@ the state of the design that answers it.
        range, length saturation, stopped groups leave the merge
        (specification 3.2, 5.3, 5.5).
      - Model test ``wrap_model``; unit bench of the core data path near the
-       wrap. A bench run across the wrap needs 2\ :sup:`24` samples and is
-       not made.
+       wrap; bench run ``wrap`` (started by hand, about ten minutes, outside
+       the sign-off runs) counts to below the wrap and runs the workload
+       across it, with records, log and history checked.
    * - S5
      - Shifted data in the reset synchronizers cleared the regional reset
        registers during scan.
      - high
      - ``rst_n`` replaces each synchronizer output in scan mode, ahead of the
        regional registers' clear pins (specification 6).
-     - Scan shift simulation with alternating data (not yet written).
+     - Scan shift simulation through every chain (``tests/scan``), run on the
+       placed partition; bench run ``review`` checks the regional resets
+       follow ``rst_n`` in scan mode.
