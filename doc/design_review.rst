@@ -184,5 +184,5 @@ the state of the design that answers it.
      - ``rst_n`` replaces each synchronizer output in scan mode, ahead of the
        regional registers' clear pins (specification 6).
      - Scan shift simulation through every chain (``tests/scan``), run on the
-       placed partition; bench run ``review`` checks the regional resets
-       follow ``rst_n`` in scan mode.
+       placed partition; bench run ``stop_order`` checks that in scan mode
+       ``rst_n`` acts directly in every domain.
