@@ -30,6 +30,8 @@ r5      e43b5af    placement           -1.181   -29.2      -0.005  -         357
 r6      4a6ad72    placement           0.000    0.000      +0.002  -         360,291  21,921
 r7      7fcfdb6    clock tree          0.000    0.000      +0.050  -         409,877  23,257
 r7      7fcfdb6    global route        -0.18    -1.57      -0.03   0         409,877  23,257
+r8      50e34c2    placement           0.000    0.000      +0.004  -         359,338  21,857
+r8      50e34c2    clock tree          0.000    0.000      +0.050  -         415,280  23,539
 t1      92ae96d    top placement       -4.893   -1,831.4   +0.002  -         537,523  30,769
 ci      6bf3454    CI, global place    see 2.9  -          -       -         -        -
 ======  =========  ==================  =======  =========  ======  ========  =======  ======
@@ -46,6 +48,9 @@ Notes on the table:
   the clock tree and global route settings of 7fcfdb6. Its clock tree row
   shows +0.362 ns (slow) and +0.101 ns (fast) of setup slack. Its global
   route row is the flow's own report with global-route parasitics.
+* r8 keeps the delay line (2.11). Its placement has +0.499 ns of setup
+  slack at the slow corner, and its tree +0.318 / +0.957 ns of setup and
+  +0.099 / +0.050 ns of hold (slow / fast).
 * t1 is the top of 92ae96d placed on the views of r4's partition.
 
 The placement pictures are in pictures/ and short report excerpts in
@@ -282,6 +287,36 @@ The band above the partitions is 75 % full against the 50 % target, and the
 placer's congestion estimate was 1.95 with 70 % of tiles over, so the top
 band will not route at its first-cut height. The top's own logic is larger
 than planned (size.rst).
+
+2.11 r8: delay line kept
+------------------------
+
+The tree of r7 had no delay line: its clock paths ran from the scan mux
+straight into buffers that the tree builder had added. The floorplan step
+removes every buffer that synthesis left (REMOVE_ABC_BUFFERS), and the six
+``sg13g2_dlygate4sd3_1`` cells of the line are buffers to it. They are now
+set dont-touch before that step. ``global_connect`` then passed over them,
+and the supply check stopped the run:
+
+::
+
+   [ERROR FLW-0903] 12 supply pins not on their net, first:
+     {u_clocking.g_delay\[0\].u_delay_cell.u_cell/VDD} ...
+
+so the power grid script releases them for the connection and keeps them
+again after it. With the line in place the clock latencies at the slow
+corner are given in the following table.
+
+==========  ===============  ===========  ========================
+Clock       Latency (ns)     Skew (ns)    Target
+==========  ===============  ===========  ========================
+grp_clk     6.58 to 7.87     1.29         3.5 to 4.6, skew 0.6
+core_clk    0.68 to 0.77     0.09         4.6 or less
+==========  ===============  ===========  ========================
+
+The six cells add about 4.1 ns, about 0.69 ns each, to a tree of 2.4 to
+3.3 ns. Two cells would place the latency near 3.8 to 4.7 ns. The skew
+between the gated and the free branches still exceeds 0.6 ns.
 
 3. Not run
 ==========
