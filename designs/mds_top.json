@@ -94,7 +94,8 @@
  "model": "model/top.py",
  "macros": [
   "RM_IHPSG13_1P_256x64_c2_bm_bist",
-  "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  "RM_IHPSG13_2P_256x32_c2_bm_bist",
+  "mds_group"
  ],
  "platform": "ihp-sg13g2",
  "flow": {

@@ -14,3 +14,20 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The partition, a hardened block; its views join at the top's layout run
+[[macro]]
+name = "mds_group"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+# One SDC serves both modes, and picks its case analysis from SIGNOFF_MODE.
+[[mode]]
+name = "func"
+sdc  = ["constraints/mds_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mds_top.sdc"]
