@@ -75,7 +75,9 @@ The delay line brings the insertion delay from the ``grp_clk`` pin to the
 partition's flops into 3.5 to 4.6 ns at the slow corner (plan 4.0 ns), to
 match the read channel's launch latency of 4.3 ns. The number of delay cells
 is a parameter of ``mds_group_clocking`` and is set from the clock tree
-report of the partition.
+report of the partition. The partition's tree without the line measured 2.4 to
+3.3 ns and each delay cell about 0.69 ns at the slow corner (run r8 in the
+run records), so the line has two cells.
 
 2.2 Other clock paths
 ---------------------

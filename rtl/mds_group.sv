@@ -4,7 +4,7 @@
 
 module mds_group #(
   parameter int SURVIVOR_DEPTH = 12,
-  parameter int DELAY_CELLS    = 6
+  parameter int DELAY_CELLS    = 2
 ) (
   input  logic        grp_clk,
   input  logic [23:0] samp_data,

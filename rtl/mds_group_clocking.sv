@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module mds_group_clocking #(
-  parameter int DELAY_CELLS = 6
+  parameter int DELAY_CELLS = 2
 ) (
   input  logic       grp_clk,
   input  logic       core_clk,
