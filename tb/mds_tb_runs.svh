@@ -1524,6 +1524,8 @@
     int          seen;
     int          count;
     int          last;
+    int          segment;
+    logic [31:0] earlier_entry;
 
     restart_all("run rules");
     command(~(4'b0001 << g), 4'b0000);
@@ -1576,6 +1578,26 @@
     if (count != 1 || got_records[last][60] !== 1'b1 || longint'(got_records[last][23:0]) < burst_start - 8) begin
       fail($sformatf("run cut by a stop: %0d records of group %0d, last %s, noise from %0d", count, g,
                      (last >= 0) ? record_text(got_records[last]) : "none", burst_start));
+    end
+
+    // a stop writes its open segment as partial
+    while (bus_count[g] % 256 != 32) begin
+      group_edges(g, 1);
+    end
+    segment = int'(bus_count[g] / 256);
+    group_read_running(g, ITEM_HISTORY + 4 * (segment % 256), earlier_entry);
+    command(4'b0001 << g, 4'b0000);
+    wait_groups(4'b0000, 4'b0001 << g, "partial segment at a stop");
+    group_edges(g, 300);
+    command(4'b0000, 4'b0001 << g);
+    wait_groups(4'b0001 << g, 4'b0000, "partial segment at a stop");
+    for (int t = 0; t < 4; t++) begin
+      group_read_running(g, ITEM_HISTORY + 4 * (segment % 256) + t, value);
+      if (value[31:24] !== 8'(segment >> 8) || value[23:15] !== 9'd0 || value[9] !== 1'b0 || value[0] !== 1'b1
+          || t == 0 && value === earlier_entry) begin
+        fail($sformatf("partial segment at a stop: history of segment %0d track %0d is %h, before the stop %h",
+                       segment, t, value, earlier_entry));
+      end
     end
 
     command(4'b0000, ~(4'b0001 << g));
