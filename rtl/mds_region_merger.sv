@@ -161,8 +161,6 @@ module mds_region_merger (
   // Table state
   // ==========================================================================
 
-  assign table_empty = (open_pointer == close_pointer);
-  assign table_full  = (open_pointer[7:0] == close_pointer[7:0]) && (open_pointer[8] != close_pointer[8]);
   assign open_slot   = open_pointer[7:0];
   assign close_slot  = close_pointer[7:0];
 
@@ -549,32 +547,74 @@ module mds_region_merger (
     end
   end
 
+  // Early closes are counted a cycle late, to keep the count's adder off
+  // the close decision
+  logic early_taken;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      early_taken <= 1'b0;
       early_count <= 32'd0;
-    end else if (close_early) begin
-      early_count <= early_count + 32'd1;
+    end else begin
+      early_taken <= close_early;
+      if (early_taken) begin
+        early_count <= early_count + 32'd1;
+      end
     end
   end
 
   // Pointers
-  always_ff @(posedge clk or negedge table_rst_n) begin
-    if (!table_rst_n) begin
-      open_pointer <= 9'd0;
-    end else if (accept_event && (item_regions == 2'd0)) begin
-      open_pointer <= open_pointer + 9'd1;
-    end
+  logic       open_moves;
+  logic [8:0] open_step;
+  logic [8:0] close_step;
+  logic [8:0] open_next;
+  logic [8:0] close_next;
+
+  assign open_moves = accept_event && (item_regions == 2'd0);
+  assign open_step  = open_pointer + 9'd1;
+  assign close_step = next_found ? {close_pointer[8] ^ (next_slot < close_pointer[7:0]), next_slot} : open_pointer;
+  assign open_next  = open_moves ? open_step : open_pointer;
+  assign close_next = close_now ? close_step : close_pointer;
+
+  // The full and empty flags are registered, so that the close pointer,
+  // which fans out to the whole live table, stays off the close decision.
+  // Each is compared for the four pointer moves ahead of the late move
+  // selects.
+  function automatic logic [1:0] table_flags(input logic [8:0] open, input logic [8:0] close);
+    return {(open[7:0] == close[7:0]) && (open[8] != close[8]), open == close};
+  endfunction
+
+  logic [1:0] flags_held;
+  logic [1:0] flags_opened;
+  logic [1:0] flags_closed;
+  logic [1:0] flags_both;
+  logic [1:0] flags_next;
+
+  assign flags_held   = table_flags(open_pointer, close_pointer);
+  assign flags_opened = table_flags(open_step, close_pointer);
+  assign flags_closed = table_flags(open_pointer, close_step);
+  assign flags_both   = table_flags(open_step, close_step);
+
+  always_comb begin
+    case ({open_moves, close_now})
+      2'b00:   flags_next = flags_held;
+      2'b10:   flags_next = flags_opened;
+      2'b01:   flags_next = flags_closed;
+      default: flags_next = flags_both;
+    endcase
   end
 
   always_ff @(posedge clk or negedge table_rst_n) begin
     if (!table_rst_n) begin
+      open_pointer  <= 9'd0;
       close_pointer <= 9'd0;
-    end else if (close_now) begin
-      if (next_found) begin
-        close_pointer <= {close_pointer[8] ^ (next_slot < close_pointer[7:0]), next_slot};
-      end else begin
-        close_pointer <= open_pointer;
-      end
+      table_empty   <= 1'b1;
+      table_full    <= 1'b0;
+    end else begin
+      open_pointer  <= open_next;
+      close_pointer <= close_next;
+      table_full    <= flags_next[1];
+      table_empty   <= flags_next[0];
     end
   end
 
