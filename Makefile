@@ -188,3 +188,26 @@ clean-group:
 	rm -rf $(BUILD)/$(GROUP)
 clean-top:
 	rm -rf $(BUILD)/$(TOP)
+
+# ============================================================================
+# CI: model, unit benches, sign-off of the function, flow to global placement
+# ============================================================================
+
+.PHONY: ci ci-model ci-unit ci-fourstate ci-function-group ci-function-top
+ci: ci-model ci-unit ci-fourstate ci-function-group ci-function-top ci-flow
+	@echo "ci: every step passed"
+
+ci-model:
+	$(PYTHON) -m pytest -q model
+
+ci-unit:
+	$(MAKE) -C tests/unit sova topctl group BUILD=$(BUILD)/unit
+
+ci-fourstate:
+	$(MAKE) -C tests/fourstate BUILD=$(BUILD)/fourstate
+
+ci-function-group:
+	signoff run $(GROUP_SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/$(GROUP).function
+
+ci-function-top:
+	signoff run $(TOP_SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/$(TOP).function
