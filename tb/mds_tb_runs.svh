@@ -1625,7 +1625,7 @@
     bit          stopped;
     longint      missed;
 
-    watchdog_us = 200.0;
+    watchdog_us = 300.0;
     reset_pulse(100.0);
     settle_access("power-up");
     configure(DETECT_DEFAULT, CLOSE_DEFAULT, DROPOUT_DEFAULT, SCRATCH_DEFAULT, 1'b0);
@@ -1886,6 +1886,20 @@
     repeat (2) @(posedge ring_clk);
     checks_on = 1'b1;
     expect_reg(REG_ID, ID_VALUE, "scan mode, scan_clk running again");
+
+    // With scan_en low the FIFO read side also runs on scan_clk, so a
+    // running group keeps writing past the 16 words that the FIFO holds, at
+    // least its periodic markers.
+    command(4'b0000, 4'b0001);
+    wait_groups(4'b0001, 4'b0000, "scan mode, group 0 started");
+    stream_clean(100, 0);
+    repeat (1200) @(posedge scan_clk);
+    group_read_running(0, ITEM_WRITTEN, value);
+    stream_idle();
+    if (value < 32'd32) begin
+      fail($sformatf("scan mode: group 0 wrote %0d FIFO words in 1,200 scan_clk cycles", value));
+    end
+    $display("scan mode: group 0 wrote %0d FIFO words in 1,200 scan_clk cycles", value);
 
     scan_mode = 1'b0;
     reset_pulse(100.0);
