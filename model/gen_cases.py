@@ -258,7 +258,7 @@ def write_case(case, outcome):
         shutil.rmtree(directory)
     directory.mkdir(parents=True)
 
-    meta = [0] * 20
+    meta = [0] * 24
     meta[0] = case.cycles
     meta[1] = len(vectors["records"])
     meta[2] = case.config.detect_cfg()
@@ -272,6 +272,8 @@ def write_case(case, outcome):
         meta[15 + group] = len(vectors["events"][group])
     meta[14] = len(vectors["history"])
     meta[19] = case.config.depth
+    for group in range(GROUPS):
+        meta[20 + group] = len(outcome.groups[group].words) - 1
     write_lines(directory / "meta.hex", meta, 8)
     write_lines(directory / "start.hex", [wrap(case.start_position)], 8)
 
@@ -601,6 +603,100 @@ def build_wrap():
 
 
 # ----------------------------------------------------------------------------
+# Case: rules
+# ----------------------------------------------------------------------------
+
+# Minimum length 5 and close gap 0. Every track has runs of 1 to 8 samples,
+# runs across two segment ends with 1 to 7 samples before the end, pairs of
+# neighbouring tracks whose runs touch (one joins, the next sample apart
+# does not) and three-track runs on every group that cross two segment ends
+# and end on different samples, so that both entries of their slots fill.
+RULES_CONFIG = replace(CONFIG, min_length=5, close_gap=0)
+RULES_LENGTH = 4700
+RULES_SPLITS = ((2, 1), (3, 4), (4, 0), (5, 0), (6, 3), (1, 6), (4, 4), (7, 1))
+RULES_PAIRS = ((0, 2850, 0), (2, 2880, 1), (3, 2920, 0), (7, 2960, 1),
+               (11, 3000, 0), (14, 2850, 1))
+RULES_LANES = (0, 1, 2)
+
+
+@dataclass(frozen=True)
+class Run:
+    track: int
+    first: int
+    last:  int
+
+
+def rules_runs():
+    runs = []
+    for round_index in range(8):
+        base = 256 * (round_index + 1) + 20
+        for track in range(16):
+            length = 1 + (round_index + track) % 8
+            runs.append(Run(track, base + 12 * track, base + 12 * track + length - 1))
+    for parity, segment_end in ((0, 2559), (1, 2815)):
+        for index, track in enumerate(range(parity, 16, 2)):
+            before, after = RULES_SPLITS[(index + 3 * parity) % len(RULES_SPLITS)]
+            runs.append(Run(track, segment_end - before + 1, segment_end + after))
+    for track, first, apart in RULES_PAIRS:
+        runs.append(Run(track, first, first + 9))
+        runs.append(Run(track + 1, first + 10 + apart, first + 19 + apart))
+    # On groups 1 and 3 one lane ends a sample before the segment end, so
+    # that the periodic marker there finds unequal ends in the slots.
+    rng = random.Random(77)
+    for index, segment_end in enumerate((3327, 3583, 3839, 4095, 4351)):
+        for group in range(GROUPS):
+            lead = rng.randint(6, 14)
+            tails = rng.sample((1, 2, 3), len(RULES_LANES))
+            for lane, tail in zip(RULES_LANES, tails):
+                track = TRACKS_PER_GROUP * group + lane
+                if group % 2 == 1 and lane == index % len(RULES_LANES):
+                    tail = -1
+                runs.append(Run(track, segment_end - lead - lane, segment_end + tail))
+    return runs
+
+
+def rules_expected(runs, min_length):
+    """Flagged sample sets by track, and the runs that must give events."""
+    flagged = {}
+    for run in runs:
+        flagged.setdefault(run.track, set()).update(range(run.first, run.last + 1))
+    kept = [run for run in runs if run.last - run.first + 1 >= min_length]
+    return flagged, kept
+
+
+def build_rules():
+    tape = Tape(RULES_LENGTH, seed=8)
+    runs = rules_runs()
+    for number, run in enumerate(runs):
+        tape.add_weak_run((run.track,), run.first, run.last, seed=900 + number)
+    case = Case("rules", tape, RULES_CONFIG)
+    outcome = case.run(*NOMINAL_TIMING)
+    problems = []
+    flagged, kept = rules_expected(runs, RULES_CONFIG.min_length)
+    for group, result in enumerate(outcome.groups):
+        for position, track, _ in result.flagged:
+            if position not in flagged.get(TRACKS_PER_GROUP * group + track, set()):
+                problems.append(f"stray flag on track {TRACKS_PER_GROUP * group + track} at {position}")
+        seen = sum(1 for _ in result.flagged)
+        wanted = sum(len(flagged.get(TRACKS_PER_GROUP * group + track, ()))
+                     for track in range(TRACKS_PER_GROUP))
+        if seen != wanted:
+            problems.append(f"group {group} flags {seen} samples instead of {wanted}")
+    short = [run for run in runs if run.last - run.first + 1 < RULES_CONFIG.min_length]
+    for run in short:
+        if any(record.tracks >> run.track & 1 and record.start <= run.last
+               and run.first <= record.start + record.length - 1 for record in outcome.records):
+            problems.append(f"run of {run.last - run.first + 1} on track {run.track} gives a record")
+    for run in kept:
+        if not any(record.tracks >> run.track & 1 and record.start <= run.first
+                   and run.last <= record.start + record.length - 1 for record in outcome.records):
+            problems.append(f"run {run} gives no record")
+    if min(result.second_entries for result in outcome.groups) < 1:
+        problems.append("too few slots hold two entries")
+    return case, outcome, problems
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -669,6 +765,15 @@ def main():
         if not found:
             vectors = write_case(case, outcome)
             summaries.append(summary_line(name, case, outcome, vectors))
+
+    case, outcome, found = build_rules()
+    found += check_clean(case, outcome)
+    problems += [f"rules: {text}" for text in found]
+    if not found:
+        vectors = write_case(case, outcome)
+        summaries.append(summary_line("rules", case, outcome, vectors))
+        second = "/".join(str(result.second_entries) for result in outcome.groups)
+        lines.append(f"rules: events written into a slot holding one {second}")
 
     # The wrap case is checked against its own run from position 0, since
     # its defects are placed on the tape before the offset.

@@ -470,10 +470,22 @@ def test_wrap_model():
     assert wrapped[0].start == POSITION_MODULUS - 10
 
 
+def test_rules_case():
+    import gen_cases
+    case, outcome, problems = gen_cases.build_rules()
+    assert problems == []
+    assert case.config.min_length == 5 and case.config.close_gap == 0
+    spans = {(record.tracks, record.start, record.length) for record in outcome.records}
+    assert (0b11, 2850, 20) in spans
+    assert (0b1, 2850, 10) not in spans and (0b100, 2880, 10) in spans and (0b1000, 2891, 10) in spans
+    assert (1 << 10, 2559, 7) in spans
+    assert all(result.second_entries > 0 for result in outcome.groups)
+
+
 def test_vectors_match_meta():
-    for case in ("workload", "review_r1", "dense", "burst", "overflow"):
+    for case in ("workload", "review_r1", "dense", "burst", "overflow", "rules", "wrap"):
         meta = read_hex(CASES / case / "meta.hex")
-        assert len(meta) == 20
+        assert len(meta) == 24
         assert len(read_hex(CASES / case / "records.hex")) == meta[1]
         assert len(read_hex(CASES / case / "history.hex")) == meta[14]
         for group in range(4):

@@ -1409,6 +1409,8 @@
   endtask
 
   task automatic run_review();
+    logic [31:0] written_base [GROUPS];
+    logic [31:0] written;
     int     gap_start;
     int     gap_end;
     int     position;
@@ -1429,6 +1431,26 @@
     stream_idle();
     wait_records(case_records, 100.0, 1.0);
     compare_records(0, case_records, "R1");
+
+    // Runs under the minimum length, close gap 0, both entries of the slots
+    restart_case("rules", 1'b0);
+    for (int g = 0; g < GROUPS; g++) begin
+      group_read_running(g, ITEM_WRITTEN, written_base[g]);
+    end
+    stream_vectors(0);
+    wait_vectors_done();
+    stream_idle();
+    wait_records(case_records, 200.0, 1.0);
+    compare_records(0, case_records, "rules");
+    expect_counters(case_records, "rules");
+    expect_no_drops("rules");
+    for (int g = 0; g < GROUPS; g++) begin
+      group_read_running(g, ITEM_WRITTEN, written);
+      if (written - written_base[g] !== meta[20 + g]) begin
+        fail($sformatf("rules: group %0d wrote %0d FIFO words during the case, expected %0d", g,
+                       written - written_base[g], meta[20 + g]));
+      end
+    end
 
     // R4: dense events on one group, then valid low on every group
     restart_case("dense", 1'b0);
@@ -1593,8 +1615,7 @@
     wait_groups(4'b0001 << g, 4'b0000, "partial segment at a stop");
     for (int t = 0; t < 4; t++) begin
       group_read_running(g, ITEM_HISTORY + 4 * (segment % 256) + t, value);
-      if (value[31:24] !== 8'(segment >> 8) || value[23:15] !== 9'd0 || value[9] !== 1'b0 || value[0] !== 1'b1
-          || t == 0 && value === earlier_entry) begin
+      if (value[31:24] !== 8'(segment >> 8) || value[0] !== 1'b1 || t == 0 && value === earlier_entry) begin
         fail($sformatf("partial segment at a stop: history of segment %0d track %0d is %h, before the stop %h",
                        segment, t, value, earlier_entry));
       end

@@ -41,7 +41,7 @@
     for (int i = 0; i < 32; i++) begin
       meta[i] = '0;
     end
-    $readmemh(path, meta, 0, 19);
+    $readmemh(path, meta, 0, 23);
     case_cycles    = int'(meta[0]);
     case_records   = int'(meta[1]);
     case_history   = int'(meta[14]);
