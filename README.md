@@ -1,0 +1,98 @@
+# Chiloe-MDS
+
+Chiloe-MDS is the media defect scanner of an archive tape drive controller,
+built in IHP SG13G2. It takes 16 equalized read channel tracks in four clock
+groups, detects each track with a soft-output Viterbi detector, finds runs of
+low reliability, joins runs on adjacent tracks into defect regions, classifies
+each closed region as a dropout, a scratch or another defect, and hands 64-bit
+defect records to the buffer manager. Every record is also kept in a
+256-entry defect log that the register ring reads.
+
+The group partition `mds_group` serves four tracks and holds two 256x64
+SRAMs. It is hardened once and placed four times in the top `mds_top`, which
+holds the event intake and correlator, the region merger with two more 256x64
+SRAMs, the record output, the defect log in two 256x32 two-port SRAMs, the
+ring node and the clock and reset controller. The core clock is 143 MHz
+(7.0 ns); each group clock stops and restarts on its own.
+
+![mds_top after placement, four partitions in a row under the top band](runs/pictures/t1_top_place.png)
+
+The design is **not signed off**. Both levels are placed at 7.0 ns, the
+partition has also been through its clock tree and global route, and neither
+level has been routed in detail. What is open is listed in `signoff/pending`,
+in the table below and in `runs/README.rst`.
+
+## Documents
+
+| Document | Content |
+|---|---|
+| `doc/specification.rst` | the plan and specification: units, pipeline, clocking, resets, budgets, floorplan |
+| `doc/interface.rst` | every port and register, and the outcome where requests meet |
+| `doc/integration.rst` | notes for the chip integrator |
+| `doc/design_review.rst` | review findings, their fixes and the tests or runs that cover them |
+| `runs/README.rst` | the table of flow runs and a record of each run that decided something |
+| `runs/size.rst` | cell counts and the choice of survivor depth 12 |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off:
+only SIGNOFF PASS counts as signed off. It also needs OpenROAD-flow-scripts
+(`$FLOW_HOME`, default `/opt/orfs/flow`), the IHP SG13G2 kit (`$PDK_ROOT`,
+default `/opt/pdk`), Yosys with `read_slang`, OpenROAD, Verilator, Icarus
+Verilog, KLayout and Python 3 with pytest. `.ci/run` installs pytest when it
+is missing and stops when a tool is missing.
+
+## Test command
+
+    make -j6 ci
+
+This runs the model tests, the unit benches, the four-state simulation,
+`signoff run --only lock,design,bench,mutants` at both levels, the partition
+flow through global placement (which fails on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply),
+the floorplan and scan check `scripts/check_floorplan.py`, and
+`signoff run --early` at both levels. It took 7.5 minutes on 15 cores from a clean checkout of 616bc32.
+
+## Make targets
+
+| Target | Result |
+|---|---|
+| `synth-group`, `floorplan-group`, `gp-group`, `place-group` | partition stages, each rebuilt only when its inputs' content changes |
+| `cts-group`, `grt-group` | partition clock tree and global route |
+| `views-group` | partition abstract and timing views, one corner per session |
+| `synth-top`, `floorplan-top`, `place-top` | top stages on the partition's views |
+| `check-group`, `check-top` | floorplan and scan check of the placed database |
+| `ci`, `ci-flow` | the CI steps above, and their flow part alone |
+| `make -C tests/scan` | scan shift simulation through every chain of the placed partition |
+| `make -C tests/fourstate` | four-state Icarus simulation of the top |
+
+Build results go to `build/`, which may be a link to a cache folder.
+
+## Targets and results
+
+Each figure names the commit and run that made it. Timing is at the slow
+corner (1.08 V, 125 C) with 5 % OCV and 0.21 ns setup uncertainty, from the
+flow's placement parasitics (estimates until extraction). Bench figures come
+from `signoff run --only bench` on the top testbench.
+
+| Target | Required | Measured | Commit, run | State |
+|---|---|---|---|---|
+| Samples per core cycle, all groups | 16 | 16.0 | 645fff7, bench `workload` | met |
+| Samples per `grp_clk` cycle, one group | 4 | 4.0 | 645fff7, bench `workload` | met |
+| Record burst | 1 per 4 `core_clk` cycles | 1 per 3 | 645fff7, bench `workload` | met |
+| Group stop, from the ring request | 24 core cycles or less | 7 (13 at 43 MHz) | 645fff7, bench `workload`, `slow_clock` | met |
+| Group restart | 32 `grp_clk` cycles or less | 13 (11 at 43 MHz) | 645fff7, bench `workload`, `slow_clock` | met |
+| Bench at both levels | pass | 8 of 8 runs | 645fff7, `signoff --only bench` | met |
+| Mutants, partition | 26 of 30, 14 of 20 | 24 of 30 | 616bc32, CI | open |
+| Mutants, top | 26 of 30, 14 of 20 | pass | 616bc32, CI | met |
+| Partition cells (planned 15,000) | 30,000 or less | 21,921 placed | 4a6ad72, run r6 | limit met, plan missed |
+| Partition setup at placement | -0.35 ns or better | +0.521 ns | 4a6ad72, run r6 | met |
+| Partition setup and hold after the tree | 0 or better | +0.318 / +0.050 ns | 50e34c2, run r8 | met |
+| `grp_clk` insertion, pin to flops | 3.5 to 4.6 ns | 6.58 to 7.87 ns | 50e34c2, run r8 | open, delay line cut to two cells in 20bd1cd |
+| Skew within a domain | 0.6 ns or less | 1.29 ns (`grp_clk`) | 50e34c2, run r8 | open |
+| Partition global route overflow | 0 | 0 | 7fcfdb6, run r7 | met |
+| Top setup at placement | 0 or better | -4.893 ns | 92ae96d, run t1 | open |
+| Top utilization | 50 % | 75.1 % | 92ae96d, run t1 | open |
+| `core_clk` insertion | 4.6 ns or less | not built | | open |
+| Static IR drop | 3 % per rail | not run | | open |
+| DRC, LVS, antennas | clean | not run | | open |
