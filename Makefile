@@ -100,9 +100,11 @@ $(call stamps,$(1))/grt.done: $(call stamps,$(1))/cts.done
 	$(call orfs,$(1)) do-5_1_grt
 	cp $$< $$@
 
-$(call stamps,$(1))/views.done: $(call stamps,$(1))/views.hash | $(call stamps,$(1))/place.done
-	$(call orfs,$(1)) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=3_place
-	$(call orfs,$(1)) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=3_place
+$(call stamps,$(1))/views.done: $(call stamps,$(1))/views.hash $(call stamps,$(1))/cts.done
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	  RUN_LOG_NAME_STEM=4_views_slow CORNERS=slow VIEW_SOURCE=4_cts
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	  RUN_LOG_NAME_STEM=4_views_fast CORNERS=fast VIEW_SOURCE=4_cts
 	cp $$< $$@
 
 $(call stamps,$(1))/check.done: $(call stamps,$(1))/place.done FORCE
@@ -123,7 +125,8 @@ VIEWS_OF_$(TOP) = $(call stamps,$(GROUP))/views.hash
 $(eval $(call level_rules,$(GROUP)))
 $(eval $(call level_rules,$(TOP)))
 
-# The top reads the partition's abstract and its views of both corners
+# The top reads the partition's abstract and its views of both corners,
+# written from the partition's tree
 $(call stamps,$(TOP))/synth.hash: $(call stamps,$(GROUP))/views.done
 
 # ============================================================================

@@ -68,7 +68,11 @@ if {$mode eq "func"} {
 # Drive and load
 # ============================================================================
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The partition's views are written without the driver, because
+# write_timing_model would count its delay into every arc of the view.
+if {![info exists ::without_driver] || !$::without_driver} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
 
