@@ -652,7 +652,44 @@ def rules_runs():
                 if group % 2 == 1 and lane == index % len(RULES_LANES):
                     tail = -1
                 runs.append(Run(track, segment_end - lead - lane, segment_end + tail))
+            if group % 2 == 1 and index % len(RULES_LANES) == 0:
+                track = TRACKS_PER_GROUP * group + 3
+                runs.append(Run(track, segment_end - 60, segment_end - 55))
     return runs
+
+
+def slot_order(outcome, group, segment_end):
+    """Entries already taken from tracks 0 and 1 before the segment end."""
+    return tuple(sum(1 for _, word in outcome.groups[group].words
+                     if getattr(word, "track", None) == track
+                     and word.start + word.length < segment_end - 1) % 2
+                 for track in (0, 1))
+
+
+# The marker at these segment ends must find the head of track 0 in the
+# second entry and that of track 1 in the first, the one pair of read
+# positions whose age bit the other cases never use. A run of 6 samples on
+# track 0 or 1 well before the end changes the count.
+RULES_ORDER_ENDS = ((1, 3327), (3, 3327), (1, 4095), (3, 4095))
+
+
+def ordered_rules_runs(runs):
+    for _ in range(4):
+        tape = Tape(RULES_LENGTH, seed=8)
+        for number, run in enumerate(runs):
+            tape.add_weak_run((run.track,), run.first, run.last, seed=900 + number)
+        outcome = Case("rules", tape, RULES_CONFIG).run(*NOMINAL_TIMING)
+        extra = []
+        for group, segment_end in RULES_ORDER_ENDS:
+            taken = slot_order(outcome, group, segment_end)
+            for track, wanted in zip((0, 1), (1, 0)):
+                if taken[track] != wanted:
+                    first = segment_end - 120 - 10 * track
+                    extra.append(Run(TRACKS_PER_GROUP * group + track, first, first + 5))
+        if not extra:
+            return runs
+        runs = runs + extra
+    raise SystemExit("rules: slot order not reached")
 
 
 def rules_expected(runs, min_length):
@@ -666,7 +703,7 @@ def rules_expected(runs, min_length):
 
 def build_rules():
     tape = Tape(RULES_LENGTH, seed=8)
-    runs = rules_runs()
+    runs = ordered_rules_runs(rules_runs())
     for number, run in enumerate(runs):
         tape.add_weak_run((run.track,), run.first, run.last, seed=900 + number)
     case = Case("rules", tape, RULES_CONFIG)

@@ -480,6 +480,8 @@ def test_rules_case():
     assert (0b1, 2850, 10) not in spans and (0b100, 2880, 10) in spans and (0b1000, 2891, 10) in spans
     assert (1 << 10, 2559, 7) in spans
     assert all(result.second_entries > 0 for result in outcome.groups)
+    for group, segment_end in gen_cases.RULES_ORDER_ENDS:
+        assert gen_cases.slot_order(outcome, group, segment_end) == (1, 0)
 
 
 def test_vectors_match_meta():
