@@ -1,8 +1,12 @@
 # ----------------------------------------------------------------------------
-# picture.tcl  Placement picture of a level
+# picture.tcl  Layout picture of a level at one stage
 # ----------------------------------------------------------------------------
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage 3_place
+if {[info exists ::env(PICTURE_STAGE)]} {
+  set stage $::env(PICTURE_STAGE)
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 # The display controls of the GUI are ignored in a batch session, so the
 # supply nets and instance names are hidden through save_image itself.
@@ -10,4 +14,4 @@ save_image -resolution $::env(PICTURE_UM_PER_PIXEL) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \
-  $::env(REPORTS_DIR)/3_place.png
+  $::env(REPORTS_DIR)/$stage.png

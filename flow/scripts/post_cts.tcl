@@ -3,31 +3,57 @@
 # ----------------------------------------------------------------------------
 
 # ============================================================================
-# Tree roots beside the delay line
+# Tree roots beside their drivers
 # ============================================================================
 
-# The tree builder puts the first buffers of the grp_clk tree at the centre
-# of their sinks, about 400 um from the delay line, and the last delay cell
-# then drives that wire at a 0.6 ns slew, 0.4 ns slower than its neighbour.
-# The buffers are moved beside it, so that every cell of the line sees the
-# same load and the wire is driven by the buffers instead.
+# The tree builder puts the first buffers below the delay line and below
+# each clock gate at the centre of their sinks. Where an SRAM stands
+# between a driver and such a buffer, the router takes the wire round the
+# SRAM. The last delay cell then drove 400 um at a 0.6 ns slew, and the
+# summarizer gate south of the lower SRAM 0.21 pF at a 1.3 ns slew at
+# global route. Those buffers are placed beside their driver, so that the
+# buffer drives the long wire. Other gates keep their buffers, because
+# moving all of them put the gated branches 0.7 ns ahead of the free one.
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_dlygate4sd3_1"} continue
-  set line_end [$inst findITerm X]
-  set roots [lmap load [[$line_end getNet] getITerms] {
+set srams [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst getBBox
+}]
+foreach driver [$block getInsts] {
+  set master [[$driver getMaster] getName]
+  if {$master eq "sg13g2_dlygate4sd3_1"} {
+    set output [$driver findITerm X]
+  } elseif {$master eq "sg13g2_slgcp_1"} {
+    set output [$driver findITerm GCLK]
+  } else {
+    continue
+  }
+  if {[$output getNet] eq "NULL"} continue
+  set roots [lmap load [[$output getNet] getITerms] {
     if {![$load isInputSignal]} continue
     set root [$load getInst]
     if {![string match sg13g2_buf_* [[$root getMaster] getName]]} continue
     set root
   }]
-  if {[llength $roots] == 0} continue
-  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] x y
+  set moved 0
   foreach root $roots {
+    lassign [$root getLocation] root_x root_y
+    set crossed 0
+    foreach sram $srams {
+      if {min($x, $root_x) < [$sram xMax] && max($x, $root_x) > [$sram xMin] &&
+          min($y, $root_y) < [$sram yMax] && max($y, $root_y) > [$sram yMin]} {
+        set crossed 1
+      }
+    }
+    if {!$crossed} continue
     $root setLocation $x $y
     $root setPlacementStatus PLACED
+    incr moved
   }
-  utl::info FLW 960 "[llength $roots] tree roots moved beside [$inst getName]"
+  if {$moved > 0} {
+    utl::info FLW 960 "$moved tree roots moved beside [$driver getName]"
+  }
 }
 detailed_placement
 
