@@ -186,3 +186,14 @@ the state of the design that answers it.
      - Scan shift simulation through every chain (``tests/scan``), run on the
        placed partition; bench run ``stop_order`` checks that in scan mode
        ``rst_n`` acts directly in every domain.
+   * - S6
+     - Two groups at 8.0 ns and two at 7.0 ns in the ``rules`` case: the
+       merge waits on the slow groups, the fast groups drop 5 and 4 events,
+       regions split and 106 records come out against 105.
+     - medium
+     - None in the design. The groups read one tape, so their mean sample
+       rates are equal. The specification states the assumption and the
+       outcome when it fails (specification 4.5).
+     - Seen in a bench trial with unequal group periods; the trial is not a
+       sign-off run, because it fails by design. At 7.04 ns against 7.0 ns
+       the case passes.

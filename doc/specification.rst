@@ -364,7 +364,12 @@ depth follows from the marker rate: the intake waits on a group for at most
 one marker interval, 32 steps plus about 10 cycles of crossing, in which the
 group can write at most one word a cycle, and the intake takes one word in
 every 4 ``core_clk`` cycles at worst, so 16 words hold the longest wait with
-room for a four-track dropout.
+room for a four-track dropout. The argument assumes that the four groups take samples
+at the same mean rate, as they do when they read one tape, so that their
+positions stay within about one marker interval of each other. A group whose
+clock runs slower for long, by more than the FIFO's slack of about one
+marker interval, makes the merge wait on it until the faster groups' FIFOs
+fill and their events are dropped and counted.
 
 4.6 Read port
 -------------
