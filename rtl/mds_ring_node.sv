@@ -92,6 +92,15 @@ module mds_ring_node (
   logic        access_write_q;
   logic [6:0]  access_address_q;
   logic [19:0] write_bytes_q;
+  logic        frame_before_q;
+
+  // The strobe of the previous edge has no reset, so that it is still
+  // sampled while the ring domain is in reset. A frame whose strobe was
+  // already high at the release then fails the address match below and
+  // passes unchanged.
+  always_ff @(posedge ring_clk) begin
+    frame_before_q <= ring_in_frame;
+  end
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -128,7 +137,7 @@ module mds_ring_node (
     end else begin
       case (frame_index_q)
         3'd0: begin
-          node_match_q <= ring_in == NODE_ADDRESS;
+          node_match_q <= (ring_in == NODE_ADDRESS) && !frame_before_q;
         end
         3'd1: begin
           access_write_q   <= ring_in[7];

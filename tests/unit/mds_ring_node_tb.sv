@@ -565,6 +565,40 @@ module mds_ring_node_tb;
     ring_read(7'h03, value);
     check(value == 32'h0000_0208, "DETECT_CFG default after reset");
 
+    // Frames running at the release of the reset
+    ring_write(7'h04, 32'h0000_0021);
+    @(negedge ring_clk);
+    ring_in_frame = 1'b1;
+    ring_in       = 8'h5A;
+    rst_n         = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    rst_n   = 1'b1;
+    ring_in = 8'h4D;
+    send_frame('{8'h84, 8'h33, 8'h00, 8'h00, 8'h00, 8'h00});
+    check(frame_ok && output_is('{8'h84, 8'h33, 8'h00, 8'h00, 8'h00, 8'h00}), "write frame running at the release passes");
+    check(dut.close_gap_q == 8'd16, "write frame running at the release not served");
+    @(negedge ring_clk);
+    ring_in_frame = 1'b1;
+    ring_in       = 8'h5A;
+    rst_n         = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    rst_n   = 1'b1;
+    ring_in = 8'h4D;
+    send_frame('{8'h00, 8'h11, 8'h22, 8'h33, 8'h44, 8'h55});
+    check(frame_ok && output_is('{8'h00, 8'h11, 8'h22, 8'h33, 8'h44, 8'h55}), "read frame running at the release passes");
+
+    // Strobe low in the reset, frame from the first edge after the release
+    @(negedge ring_clk);
+    rst_n = 1'b0;
+    @(negedge ring_clk);
+    rst_n         = 1'b1;
+    ring_in_frame = 1'b1;
+    ring_in       = 8'h4D;
+    send_frame('{8'h84, 8'h27, 8'h00, 8'h00, 8'h00, 8'h00});
+    check(dut.close_gap_q == 8'h27, "frame from the first edge after the release served");
+    ring_read(7'h04, value);
+    check(value == 32'h0000_0027, "CLOSE_CFG read after the release");
+
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
