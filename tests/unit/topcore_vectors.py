@@ -190,6 +190,28 @@ def case_gap_zero():
     return case
 
 
+def case_gap_zero_segment(name="gap_zero_segment", ready_mode=READY_ALWAYS, gap_mode=GAPS_NONE):
+    # Close gap 0 at segment ends. Tracks 0 to 2 and tracks 3 to 5 (across
+    # the group boundary) end their cont pieces together with unequal
+    # successors. Track 7 ends at the segment end and track 8 of the next
+    # group starts one past it. The second run of track 12 starts two past
+    # the first one's cont piece, so it opens its own region.
+    config = replace(CONFIG, close_gap=0)
+    runs = {0: [(4081, 4096)], 1: [(4080, 4097)], 2: [(4079, 4098)],
+            3: [(4340, 4352)], 4: [(4338, 4353)], 5: [(4336, 4354)],
+            7: [(4085, 4095)], 8: [(4096, 4100)],
+            12: [(4090, 4095), (4097, 4110)]}
+    case = Case(name, config, streams_for(runs, 3900, 4600), ready_mode=ready_mode,
+                gap_mode=gap_mode)
+    run_model(case)
+    expect(case, [(CLASS_DROPOUT, 0, tracks_mask(0, 1, 2), 20, 4079),
+                  (CLASS_OTHER, 0, tracks_mask(7, 8), 16, 4085),
+                  (CLASS_OTHER, 0, tracks_mask(12), 6, 4090),
+                  (CLASS_OTHER, 0, tracks_mask(12), 14, 4097),
+                  (CLASS_DROPOUT, 0, tracks_mask(3, 4, 5), 19, 4336)])
+    return case
+
+
 def case_close_gap():
     # Hand-written streams: one region ending at 119, and events that start
     # exactly at and just past its end plus the close gap.
@@ -409,7 +431,8 @@ def main():
     out = Path(arguments.out)
 
     cases = [case_open_extend(), case_merge(), case_segment_cont(), case_cont_end(),
-             case_gap_zero(), case_close_gap(),
+             case_gap_zero(), case_gap_zero_segment(),
+             case_gap_zero_segment("gap_zero_segment_stalls", READY_RANDOM, GAPS_RANDOM), case_close_gap(),
              case_watermark(), case_flush(), case_membership(), case_classes(),
              case_wrap(), case_table_full(), case_burst(), case_intake_rate(), case_event_rate(),
              case_table_full("table_full_stalls", READY_STRETCH),
