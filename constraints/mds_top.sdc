@@ -79,11 +79,16 @@ source /opt/signoff/sdc.tcl
 
 if {$mode eq "func"} {
 
-  # Sample buses, against the grp_clk pin edge
+  # Sample buses, against the grp_clk pin edge. Until the top's tree is
+  # built its clocks are ideal, and the timer then takes the partition's own
+  # insertion delay out of the partition's view ("macro clock tree delay"),
+  # so the delays are given less the partition's planned 4.0 ns until then.
+  set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  set sample_offset [expr {$tree_built ? 0.0 : 4.0}]
   foreach group $groups {
     set sample_ports [get_ports "samp${group}_data* samp${group}_valid"]
-    set_input_delay -clock grp_clk$group -max 7.45 $sample_ports
-    set_input_delay -clock grp_clk$group -min 5.20 $sample_ports
+    set_input_delay -clock grp_clk$group -max [expr {7.45 - $sample_offset}] $sample_ports
+    set_input_delay -clock grp_clk$group -min [expr {5.20 - $sample_offset}] $sample_ports
   }
 
   # Defect records, core_clk

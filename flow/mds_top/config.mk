@@ -48,9 +48,10 @@ MACRO_FAST_LIBS        = $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib \
 # Floorplan
 # ============================================================================
 
-# First-cut outline, recomputed at RTL freeze
+# The band above the partitions is sized for 50 % from the measured top
+# cell area, with the partitions kept in a row (runs record t2)
 export OUTLINE_WIDTH  = 5360
-export OUTLINE_HEIGHT = 975
+export OUTLINE_HEIGHT = 1045
 export CORE_INSET     = 4
 export DIE_AREA  = 0 0 $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT)
 export CORE_AREA = $(CORE_INSET) $(CORE_INSET) \
