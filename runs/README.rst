@@ -14,8 +14,7 @@ following table, failed ones too. Timing is at the slow corner
 (1.08 V, 125 C) with 5 % OCV and the 0.21 ns setup and 0.05 ns hold
 uncertainty, from the flow's placement parasitics unless noted. Hold is the
 lower of the slow and fast corners. Area and cells are standard cells
-without fill, decap and taps. No run reached detailed routing, so no DRC
-count exists yet.
+without fill, decap and taps.
 
 ======  =========  ==================  =======  =========  ======  ========  =======  ======
 Run     Commit     Stage               WNS      TNS        Hold    Overflow  Area     Cells
@@ -33,7 +32,12 @@ r7      7fcfdb6    global route        -0.18    -1.57      -0.03   0         409
 r8      50e34c2    placement           0.000    0.000      +0.004  -         359,338  21,857
 r8      50e34c2    clock tree          0.000    0.000      +0.050  -         415,280  23,539
 t1      92ae96d    top placement       -4.893   -1,831.4   +0.002  -         537,523  30,769
+r9      d32f0f1    placement           0.000    0.000      -0.014  -         359,482  21,803
+r9      d32f0f1    clock tree          0.000    0.000      +0.050  -         409,795  23,183
+r9      d32f0f1    global route        -0.02    -0.02      -0.07   0         409,795  23,183
+t2      89f866e    top placement       -2.668   -828.4     +0.002  -         546,564  31,304
 ci      6bf3454    CI, global place    see 2.9  -          -       -         -        -
+ci      d32f0f1    CI, global place    see 2.9  -          -       -         -        -
 ======  =========  ==================  =======  =========  ======  ========  =======  ======
 
 Notes on the table:
@@ -52,6 +56,14 @@ Notes on the table:
   slack at the slow corner, and its tree +0.318 / +0.957 ns of setup and
   +0.099 / +0.050 ns of hold (slow / fast).
 * t1 is the top of 92ae96d placed on the views of r4's partition.
+* r9 is the partition with a delay line of two cells (20bd1cd). Its tree
+  has +0.376 / +0.840 ns of setup and +0.056 / +0.050 ns of hold
+  (slow / fast). Its placement hold of -0.014 ns is repaired with the tree.
+  The tree and global route were run again on r9's placement with the
+  clock step of d32f0f1, through the stock flow's own targets.
+* t2 is the top of 02113ae's RTL placed on r9's views, in a band sized
+  for 50 %. Its row is re-timed with the sample offset of its commit. The
+  flow's own figures before that read -2.982 ns at the fast corner.
 
 The placement pictures are in pictures/ and short report excerpts in
 excerpts/. The size arithmetic and the survivor depth are in size.rst.
@@ -264,6 +276,14 @@ those entries added in scratch copies of the configurations (not committed)
 both early runs gave SIGNOFF PARTIAL with lock, sdc, constrained and
 exceptions passed.
 
+With the sign-off configurations of f8d7caf (modes, port budgets, driver
+and load, the partition as the top's hardened block), ``make -j3 ci-flow``
+on d32f0f1 in a fresh build folder took 6 min 15 s at 4 threads and ended
+with "ci-flow: every step passed". Both early runs gave SIGNOFF PARTIAL
+with lock, sdc, constrained and exceptions passed (22 and 26 sdc items),
+now from the committed configurations. The top's early run passed again
+the same way on 89f866e.
+
 2.10 t1: top placement
 ----------------------
 
@@ -318,11 +338,145 @@ The six cells add about 4.1 ns, about 0.69 ns each, to a tree of 2.4 to
 3.3 ns. Two cells would place the latency near 3.8 to 4.7 ns. The skew
 between the gated and the free branches still exceeds 0.6 ns.
 
+2.12 r9: delay line of two cells, tree roots beside their drivers
+-----------------------------------------------------------------
+
+With two delay cells the stock tree put ``grp_clk`` at 4.45 to 4.87 ns at
+the slow corner, above the 4.6 ns bound. Its clock paths showed why:
+
+::
+
+   0.588   1.021 ^ u_clocking.g_delay[0].u_delay_cell.u_cell/X (sg13g2_dlygate4sd3_1)
+   1.020   2.042 ^ u_clocking.g_delay[1].u_delay_cell.u_cell/X (sg13g2_dlygate4sd3_1)
+   0.353   2.395 ^ clkbuf_0_u_clocking.g_delay[1].u_delay_cell.y/X (sg13g2_buf_16)
+
+The tree builder places its first buffers at the centre of their sinks,
+about 400 um from the delay line and across the lower SRAM, so the second
+delay cell drove 94 fF at a 0.6 ns slew. The tree itself was balanced
+better than the r8 figure suggests. That figure set the earliest early
+arrival against the latest late one, and the 5 % derates alone add about
+0.4 ns there. Taken as the sign-off takes a register's arrival, midway
+between early and late, the r9 stock tree had 0.42 ns of skew.
+
+Once routed globally, a second case of the same kind appeared. The
+summarizer gate stands south of the lower SRAM, and its first buffer lies
+in the channel north of it, so the router takes the wire round the SRAM:
+
+::
+
+   0.96    4.46 ^ u_summarizer.u_summary_gate.u_gate/GCLK (sg13g2_slgcp_1)   0.21 pF, 1.30 ns slew
+   -0.73         slack (VIOLATED)   u_clocking.gate_enable_q -> u_summarizer.segment_q[11]/SCD
+
+The clock step now moves a tree buffer beside its driver (the last delay
+cell or a clock gate) where an SRAM stands between the two, and legalizes
+before the repair. Five buffers qualify. Moving every gate's buffer was
+tried and rejected, because the gated branches then ran 0.7 ns ahead of
+the free branch, which the tree builder had padded to match them. The
+steps compare as follows (clock arrivals at the slow corner, placement
+parasitics, with the global-route timing of the flow's own report).
+
+================================  ============  ===========  ==============  ==============
+Tree                              grp_clk (ns)  Skew (ns)    Setup at GRT    Hold at GRT
+================================  ============  ===========  ==============  ==============
+stock                             4.45 to 4.87  0.42         not routed      not routed
+buffers beside the delay line     4.16 to 4.58  0.42         -0.06 ns        -0.73 ns
+buffers beside every gate         3.80 to 4.48  0.68         not routed      not routed
+buffers beside, across an SRAM    4.01 to 4.58  0.57         -0.02 ns        -0.07 ns
+================================  ============  ===========  ==============  ==============
+
+The last row is r9. At the fast corner ``grp_clk`` arrives at 1.87 to
+2.08 ns (0.21 ns of skew), and ``core_clk`` at 0.73 ns (slow) with 0.01 ns
+of skew, which leaves the top about 3.9 ns for its trunk. The arrivals
+were taken with the sign-off's own arrival procedure, in a session of one
+corner (excerpts/r9_cts.txt). Global routing found no overflow (Metal2
+52.6 %, Metal3 55.8 %, Metal4 11.7 %, Metal5 14.2 %). Its repair round is
+still skipped, so the -0.02 ns setup miss (sample step register into the
+summarizer count) and the -0.07 ns hold miss on an SRAM address input
+stand unrepaired.
+
+Note that the arrivals taken from the global-route guides read 3.93 to
+4.62 ns at the slow corner, 0.69 ns of skew, because the summarizer
+branch comes out earliest and the FIFO words latest. So the tree meets
+the insertion and skew targets with placement parasitics but misses both
+narrowly at global route. The FIFO branch carries the tree builder's
+padding (chains of ``sg13g2_buf_16`` of about 0.1 ns each), and trimming
+it is the next step of the clock work. The tree picture is
+pictures/r9_group_cts.png.
+
+2.13 t2: top band sized for 50 %
+--------------------------------
+
+Utilization of the top is the standard-cell area over the core less the
+partitions, the top SRAMs and the three channels. At the first-cut height
+of 975 um that free area is 716,007 um2, and t1 placed 537,523 um2 of
+cells in it (75.1 %). Each micrometre of outline height adds a core row
+5,352 um wide, so the partitions stay in a row at y = 20 and only the band
+above them grows. For 50 % the free area must be twice the cell area:
+
+::
+
+   height = 975 + (2 x 537,523 - 716,007) / 5,352 = 975 + 67.1 = 1,042.1 um
+
+The outline is set to 5,360 x 1,045 um, a band of 261 um above the
+partitions in place of 191 um. The top RTL with the regional reset
+registers, the registered read address and the registered table flags of
+the merger (02113ae) then placed 546,564 um2 of cells in 1,100,354 um2 of
+free area, 49.7 %, within 50 +- 2. With that measured area 50 % would
+have needed 1,043.6 um. The placer's final weighted congestion fell from
+1.95 to 1.47, which is still above 1, so the band is not yet shown to
+route. Global routing of the top was not run.
+
+The partition's views now come from its tree (r9, 4_cts), one corner a
+session, from the constraints without the input driver, with the library
+names ``mds_group_slow`` and ``mds_group_fast``. t1's logs had
+
+::
+
+   [WARNING STA-1140] .../mds_group_fast.lib line 1, library mds_group already exists.
+
+and the fast corner then read the slow view. t2's logs have no STA-1140,
+and the fast view's clock-to-output is its own (``evt_valid`` 0.61 ns
+against 1.43 ns slow at the smallest load).
+
+With a view of the built tree, the sample paths first failed at both
+corners, because the top's clocks are ideal before its own tree and the
+timer then takes the partition's insertion delay out of the view:
+
+::
+
+   6.790 ^ u_group0/grp_clk (mds_group)
+  -3.821    2.969   macro clock tree delay
+   3.326    6.295   library setup time
+  -1.334   slack (VIOLATED)
+
+The top SDC now gives the sample delays less the partition's planned
+4.0 ns until the top's tree is built, as the partition's own SDC does.
+Sign-off reads the SDC with the tree built and is unaffected. Re-timed on
+the same database, the worst path of each group is as follows.
+
+============  ==========  ==========  =====================================================
+Group         Slow (ns)   Fast (ns)   Worst path at the slow corner
+============  ==========  ==========  =====================================================
+core_clk      -2.668      +2.019      u_region_merger/op_survivor[5] -> head_track_count[2]
+grp_clk0..3   +2.665      +1.018      samp0_data[8] -> u_group0
+asynchronous  +0.937      +4.004      core_region[16].released -> u_region_merger/read_a[39]
+path delay    +1.444      +2.254      rst_n -> u_group0
+ring_clk      +4.703      +12.744     ring_in_frame -> u_defect_log/u_log_high
+============  ==========  ==========  =====================================================
+
+The failing class is now the merger's head track count (TNS -828 ns at the
+slow corner). Its path holds about 40 cells, an xor chain and a string of
+eight ``rebuffer`` cells that the repair added, and it is RTL structure.
+The close pointer class of t1 (-4.89 ns) is gone, and the ``rd_addr``
+class of t1 (-1.12 ns) no longer appears among the worst. Hold is
++0.012 / +0.002 ns. The picture is pictures/t2_top_place.png and the
+figures are in excerpts/t2_top_place.txt.
+
 3. Not run
 ==========
 
-Detailed routing, extraction, DRC, LVS and sign-off timing were not run on
-either level. The top was not taken beyond placement. The fast corner of
-the partition's views was read with a Liberty library of the same name as
-the slow one (STA-1140), so the top's fast-corner figures are not
-trustworthy.
+Extraction, DRC, LVS and sign-off timing were not run on either level.
+The top was not taken beyond placement, so its band is sized but not
+shown to route, and the top's tree is not built. The partition's global
+route was not repaired, and its arrivals from the global-route guides
+miss the skew and insertion targets narrowly (2.12).
