@@ -100,6 +100,10 @@ $(call stamps,$(1))/grt.done: $(call stamps,$(1))/cts.done
 	$(call orfs,$(1)) do-5_1_grt
 	cp $$< $$@
 
+$(call stamps,$(1))/route.done: $(call stamps,$(1))/grt.done
+	$(call orfs,$(1)) do-5_2_route
+	cp $$< $$@
+
 $(call stamps,$(1))/views.done: $(call stamps,$(1))/views.hash $(call stamps,$(1))/cts.done
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
 	  RUN_LOG_NAME_STEM=4_views_slow CORNERS=slow VIEW_SOURCE=4_cts
@@ -133,13 +137,14 @@ $(call stamps,$(TOP))/synth.hash: $(call stamps,$(GROUP))/views.done
 # Targets
 # ============================================================================
 
-.PHONY: synth-group floorplan-group gp-group place-group cts-group grt-group views-group check-group
+.PHONY: synth-group floorplan-group gp-group place-group cts-group grt-group route-group views-group check-group
 synth-group:     $(call stamps,$(GROUP))/synth.done
 floorplan-group: $(call stamps,$(GROUP))/floorplan.done
 gp-group:        $(call stamps,$(GROUP))/gp.done
 place-group:     $(call stamps,$(GROUP))/place.done
 cts-group:       $(call stamps,$(GROUP))/cts.done
 grt-group:       $(call stamps,$(GROUP))/grt.done
+route-group:     $(call stamps,$(GROUP))/route.done
 views-group:     $(call stamps,$(GROUP))/views.done
 check-group:     $(call stamps,$(GROUP))/check.done
 
