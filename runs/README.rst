@@ -16,29 +16,30 @@ uncertainty, from the flow's placement parasitics unless noted. Hold is the
 lower of the slow and fast corners. Area and cells are standard cells
 without fill, decap and taps.
 
-======  =========  ==================  =======  =========  ======  ========  =======  ======
-Run     Commit     Stage               WNS      TNS        Hold    Overflow  Area     Cells
-                                       (ns)     (ns)       (ns)              (um2)
-======  =========  ==================  =======  =========  ======  ========  =======  ======
-r0      b5a3498    placement           -2.916   -1,025.8   +0.004  -         398,760  24,777
-r1      d49c10a+   global placement    failed   -          -       -         -        -
-r2      e035b82    placement           -2.623   -1,001.4   +0.004  -         398,696  24,777
-r3      7fc50e5    placement           -2.623   -942.7     +0.001  -         353,826  21,733
-r4      e837cba    placement           -1.490   -253.1     +0.008  -         360,456  22,394
-r5      e43b5af    placement           -1.181   -29.2      -0.005  -         357,794  21,640
-r6      4a6ad72    placement           0.000    0.000      +0.002  -         360,291  21,921
-r7      7fcfdb6    clock tree          0.000    0.000      +0.050  -         409,877  23,257
-r7      7fcfdb6    global route        -0.18    -1.57      -0.03   0         409,877  23,257
-r8      50e34c2    placement           0.000    0.000      +0.004  -         359,338  21,857
-r8      50e34c2    clock tree          0.000    0.000      +0.050  -         415,280  23,539
-t1      92ae96d    top placement       -4.893   -1,831.4   +0.002  -         537,523  30,769
-r9      d32f0f1    placement           0.000    0.000      -0.014  -         359,482  21,803
-r9      d32f0f1    clock tree          0.000    0.000      +0.050  -         409,795  23,183
-r9      d32f0f1    global route        -0.02    -0.02      -0.07   0         409,795  23,183
-t2      89f866e    top placement       -2.668   -828.4     +0.002  -         546,564  31,304
-ci      6bf3454    CI, global place    see 2.9  -          -       -         -        -
-ci      d32f0f1    CI, global place    see 2.9  -          -       -         -        -
-======  =========  ==================  =======  =========  ======  ========  =======  ======
+======  =========  ==================  =======  =========  ======  ========  =====  =======  ======
+Run     Commit     Stage               WNS      TNS        Hold    Overflow  DRC    Area     Cells
+                                       (ns)     (ns)       (ns)                     (um2)
+======  =========  ==================  =======  =========  ======  ========  =====  =======  ======
+r0      b5a3498    placement           -2.916   -1,025.8   +0.004  -         -      398,760  24,777
+r1      d49c10a+   global placement    failed   -          -       -         -      -        -
+r2      e035b82    placement           -2.623   -1,001.4   +0.004  -         -      398,696  24,777
+r3      7fc50e5    placement           -2.623   -942.7     +0.001  -         -      353,826  21,733
+r4      e837cba    placement           -1.490   -253.1     +0.008  -         -      360,456  22,394
+r5      e43b5af    placement           -1.181   -29.2      -0.005  -         -      357,794  21,640
+r6      4a6ad72    placement           0.000    0.000      +0.002  -         -      360,291  21,921
+r7      7fcfdb6    clock tree          0.000    0.000      +0.050  -         -      409,877  23,257
+r7      7fcfdb6    global route        -0.18    -1.57      -0.03   0         -      409,877  23,257
+r8      50e34c2    placement           0.000    0.000      +0.004  -         -      359,338  21,857
+r8      50e34c2    clock tree          0.000    0.000      +0.050  -         -      415,280  23,539
+t1      92ae96d    top placement       -4.893   -1,831.4   +0.002  -         -      537,523  30,769
+r9      d32f0f1    placement           0.000    0.000      -0.014  -         -      359,482  21,803
+r9      d32f0f1    clock tree          0.000    0.000      +0.050  -         -      409,795  23,183
+r9      d32f0f1    global route        -0.02    -0.02      -0.07   0         -      409,795  23,183
+r9      d32f0f1    detailed route      -0.539   -4.16      -0.103  -         0      -        -
+t2      89f866e    top placement       -2.668   -828.4     +0.002  -         -      546,564  31,304
+ci      6bf3454    CI, global place    see 2.9  -          -       -         -      -        -
+ci      d32f0f1    CI, global place    see 2.9  -          -       -         -      -        -
+======  =========  ==================  =======  =========  ======  ========  =====  =======  ======
 
 Notes on the table:
 
@@ -61,6 +62,8 @@ Notes on the table:
   (slow / fast). Its placement hold of -0.014 ns is repaired with the tree.
   The tree and global route were run again on r9's placement with the
   clock step of d32f0f1, through the stock flow's own targets.
+* r9's detailed route row is timed with the flow's RCX rules, and its DRC
+  count is the router's own. The kit's DRC deck was not run.
 * t2 is the top of 02113ae's RTL placed on r9's views, in a band sized
   for 50 %. Its row is re-timed with the sample offset of its commit. The
   flow's own figures before that read -2.982 ns at the fast corner.
@@ -472,10 +475,53 @@ class of t1 (-1.12 ns) no longer appears among the worst. Hold is
 +0.012 / +0.002 ns. The picture is pictures/t2_top_place.png and the
 figures are in excerpts/t2_top_place.txt.
 
+2.14 r9: detailed route
+-----------------------
+
+The partition's global route of r9 was routed in detail with the stock
+step at 8 threads in 9 min 22 s. The router ended with no violation, and
+one antenna violation found after global routing was repaired on the
+way:
+
+::
+
+   [INFO GRT-0012] Found 1 antenna violations.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+Extracted with the flow's RCX rules (one rule set for both corners, so
+the figures are estimates beside the sign-off's own extraction), the
+routed partition reads as follows.
+
+=================  ==============  ==============  ================
+Figure             Global route    Detailed route  Target
+=================  ==============  ==============  ================
+Setup, slow (ns)   -0.02           -0.539          0 or more
+Setup, fast (ns)   not taken       +0.871          0 or more
+Hold, slow (ns)    -0.07           -0.031          0 or more
+Hold, fast (ns)    +0.17           -0.103          0 or more
+grp_clk (ns)       3.93 to 4.62    3.94 to 4.55    3.5 to 4.6
+grp_clk skew (ns)  0.69            0.608           0.6 or less
+core_clk (ns)      0.66            0.70            4.6 with trunk
+=================  ==============  ==============  ================
+
+The worst setup path runs from the sample step register into the
+summarizer's first-run register (-0.539 ns), and the worst hold path from
+a detector survivor register into a sample input register at the fast
+corner (-0.103 ns). Both end on the summarizer or sample branches, which
+now arrive earliest, and both follow from the skew that the moved tree
+roots left between those branches and the padded FIFO branch. The routed
+database was not repaired. Rebalancing the branches in the clock step
+(trimming the FIFO branch's padding, or moving the summarizer gate into
+the SRAM channel before the tree is built, so that the tree builder
+balances the real wire) is the next work, followed by a repair round at
+global route. Figures are in excerpts/r9_route.txt.
+
 3. Not run
 ==========
 
-Extraction, DRC, LVS and sign-off timing were not run on either level.
+The sign-off's extraction, the kit's DRC deck, LVS and sign-off timing
+were not run on either level.
 The top was not taken beyond placement, so its band is sized but not
 shown to route, and the top's tree is not built. The partition's global
 route was not repaired, and its arrivals from the global-route guides
