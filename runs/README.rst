@@ -521,8 +521,8 @@ global route. Figures are in excerpts/r9_route.txt.
 ==========
 
 The sign-off's extraction, the kit's DRC deck, LVS and sign-off timing
-were not run on either level.
-The top was not taken beyond placement, so its band is sized but not
-shown to route, and the top's tree is not built. The partition's global
+were not run on either level. The top was not taken beyond placement,
+so its band is sized but not shown to route, and the top's tree is not
+built. The partition's global
 route was not repaired, and its arrivals from the global-route guides
 miss the skew and insertion targets narrowly (2.12).
