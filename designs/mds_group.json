@@ -67,7 +67,8 @@
    "+test=backpressure",
    "+test=log_race",
    "+test=review",
-   "+test=stop_order"
+   "+test=stop_order",
+   "+test=ring_release"
   ],
   "instance": "dut.u_group0"
  },

@@ -87,7 +87,8 @@
    "+test=backpressure",
    "+test=log_race",
    "+test=review",
-   "+test=stop_order"
+   "+test=stop_order",
+   "+test=ring_release"
   ]
  },
  "spec": "doc/specification.rst",

@@ -148,8 +148,9 @@ through consecutive frames are served in frame order. A frame needs at least
 one idle cycle before the next.
 
 While the ring domain is in reset, ``ring_out_frame`` is low and
-``ring_out`` is 0. The node takes a frame only after it has seen
-``ring_in_frame`` low since the ring domain left reset. A frame that is
+``ring_out`` is 0. The node takes a frame only when
+``ring_in_frame`` was low at the ``ring_clk`` edge before byte 0, which can be
+the edge that releases the ring domain. A frame that is
 already running at the release is neither read nor written, and its
 remaining bytes pass unchanged.
 
