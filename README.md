@@ -15,11 +15,12 @@ SRAMs, the record output, the defect log in two 256x32 two-port SRAMs, the
 ring node and the clock and reset controller. The core clock is 143 MHz
 (7.0 ns); each group clock stops and restarts on its own.
 
-![mds_top after placement, four partitions in a row under the top band](runs/pictures/t1_top_place.png)
+![mds_top after placement, four partitions in a row under the top band](runs/pictures/t2_top_place.png)
 
-The design is **not signed off**. Both levels are placed at 7.0 ns, the
-partition has also been through its clock tree and global route, and neither
-level has been routed in detail. What is open is listed in `signoff/pending`,
+The design is **not signed off**. Both levels are placed at 7.0 ns. The
+partition has also been through its clock tree, global route and a first
+detailed route, where it still misses setup and hold; the top has not been
+through its clock tree. What is open is listed in `signoff/pending`,
 in the table below and in `runs/README.rst`.
 
 ## Documents
@@ -58,7 +59,7 @@ the floorplan and scan check `scripts/check_floorplan.py`, and
 | Target | Result |
 |---|---|
 | `synth-group`, `floorplan-group`, `gp-group`, `place-group` | partition stages, each rebuilt only when its inputs' content changes |
-| `cts-group`, `grt-group` | partition clock tree and global route |
+| `cts-group`, `grt-group`, `route-group` | partition clock tree, global route and detailed route |
 | `views-group` | partition abstract and timing views, one corner per session |
 | `synth-top`, `floorplan-top`, `place-top` | top stages on the partition's views |
 | `check-group`, `check-top` | floorplan and scan check of the placed database |
@@ -77,22 +78,26 @@ from `signoff run --only bench` on the top testbench.
 
 | Target | Required | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Samples per core cycle, all groups | 16 | 16.0 | 645fff7, bench `workload` | met |
-| Samples per `grp_clk` cycle, one group | 4 | 4.0 | 645fff7, bench `workload` | met |
-| Record burst | 1 per 4 `core_clk` cycles | 1 per 3 | 645fff7, bench `workload` | met |
-| Group stop, from the ring request | 24 core cycles or less | 7 (13 at 43 MHz) | 645fff7, bench `workload`, `slow_clock` | met |
-| Group restart | 32 `grp_clk` cycles or less | 13 (11 at 43 MHz) | 645fff7, bench `workload`, `slow_clock` | met |
-| Bench at both levels | pass | 8 of 8 runs | 645fff7, `signoff --only bench` | met |
-| Mutants, partition | 26 of 30, 14 of 20 | 24 of 30 | 616bc32, CI | open |
-| Mutants, top | 26 of 30, 14 of 20 | pass | 616bc32, CI | met |
-| Partition cells (planned 15,000) | 30,000 or less | 21,921 placed | 4a6ad72, run r6 | limit met, plan missed |
-| Partition setup at placement | -0.35 ns or better | +0.521 ns | 4a6ad72, run r6 | met |
-| Partition setup and hold after the tree | 0 or better | +0.318 / +0.050 ns | 50e34c2, run r8 | met |
-| `grp_clk` insertion, pin to flops | 3.5 to 4.6 ns | 6.58 to 7.87 ns | 50e34c2, run r8 | open, delay line cut to two cells in 20bd1cd |
-| Skew within a domain | 0.6 ns or less | 1.29 ns (`grp_clk`) | 50e34c2, run r8 | open |
-| Partition global route overflow | 0 | 0 | 7fcfdb6, run r7 | met |
-| Top setup at placement | 0 or better | -4.893 ns | 92ae96d, run t1 | open |
-| Top utilization | 50 % | 75.1 % | 92ae96d, run t1 | open |
-| `core_clk` insertion | 4.6 ns or less | not built | | open |
+| Samples per core cycle, all groups | 16 | 16.0 | b517570, bench `workload` | met |
+| Samples per `grp_clk` cycle, one group | 4 | 4.0 | b517570, bench `workload` | met |
+| Record burst | 1 per 4 `core_clk` cycles | 1 per 3 | b517570, bench `workload` | met |
+| Group stop, from the ring request | 24 core cycles or less | 7 (13 at 43 MHz) | b517570, bench `workload`, `slow_clock` | met |
+| Group restart | 32 `grp_clk` cycles or less | 13 (11 at 43 MHz) | b517570, bench `workload`, `slow_clock` | met |
+| Bench at both levels | pass, under 40 s | 9 of 9 runs, 32 s of run time | b517570, `signoff --only bench` | met |
+| Mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | 53dd725, `signoff --only mutants` | met |
+| Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 53dd725, `signoff --only mutants` | met |
+| Coverage, top (from RTL freeze) | 90 % lines and branches | 99.3 % / 98.8 % | working tree of d44380e, `signoff --only coverage` | met, not yet in CI |
+| Partition cells (planned 15,000) | 30,000 or less | 21,803 placed | d32f0f1, run r9 | limit met, plan missed by 45 % |
+| Partition setup at placement | -0.35 ns or better | 0.000 (+0.52 ns in r6) | d32f0f1, run r9 | met |
+| Partition setup and hold after the tree | 0 or better | +0.376 / +0.050 ns | d32f0f1, run r9 | met |
+| Partition after detailed route (RCX estimate) | 0 or better | setup -0.539 ns, hold -0.103 ns | d32f0f1, run r9 | open |
+| `grp_clk` insertion, pin to flops | 3.5 to 4.6 ns | 3.94 to 4.55 ns after routing | d32f0f1, run r9 | met (estimate) |
+| Skew within `grp_clk` | 0.6 ns or less | 0.573 ns at the tree, 0.608 ns after routing | d32f0f1, run r9 | open |
+| Partition utilization | 52 % | 53.0 % after the tree | d32f0f1, run r9 | met; outline fixed at RTL freeze |
+| Partition global route overflow | 0 | 0 | d32f0f1, run r9 | met |
+| Top setup at placement | 0 or better | -2.668 ns (merger head track count) | 89f866e, run t2 | open |
+| Top utilization | 50 % | 49.7 % in a 5,360 x 1,045 um outline | 89f866e, run t2 | met |
+| `core_clk` insertion | 4.6 ns or less | 0.70 ns inside the partition; top trunk not built | d32f0f1, run r9 | open |
 | Static IR drop | 3 % per rail | not run | | open |
-| DRC, LVS, antennas | clean | not run | | open |
+| DRC, LVS, antennas | clean | router: 0 violations, 0 antennas; kit decks not run | d32f0f1, run r9 | open |
+| Full `signoff run` | SIGNOFF PASS | not run | | open |
