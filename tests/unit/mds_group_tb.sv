@@ -747,7 +747,7 @@ module mds_group_tb #(
     .scan_out      (replay_scan_out)
   );
 
-  logic [31:0] case_meta    [20];
+  logic [31:0] case_meta    [24];
   logic [31:0] case_start   [1];
   logic [24:0] case_samples [CASE_LINES];
   logic [42:0] case_events  [CASE_WORDS];
