@@ -52,7 +52,7 @@ This runs the model tests, the unit benches, the four-state simulation,
 flow through global placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 the floorplan and scan check `scripts/check_floorplan.py`, and
-`signoff run --early` at both levels. It took 7.5 minutes on 15 cores from a clean checkout of 616bc32.
+`signoff run --early` at both levels. It took 6.8 minutes on 15 cores from a clean checkout of 84315ea with an empty HOME.
 
 ## Make targets
 
@@ -84,8 +84,8 @@ from `signoff run --only bench` on the top testbench.
 | Group stop, from the ring request | 24 core cycles or less | 7 (13 at 43 MHz) | b517570, bench `workload`, `slow_clock` | met |
 | Group restart | 32 `grp_clk` cycles or less | 13 (11 at 43 MHz) | b517570, bench `workload`, `slow_clock` | met |
 | Bench at both levels | pass, under 40 s | 9 of 9 runs, 32 s of run time | b517570, `signoff --only bench` | met |
-| Mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | 53dd725, `signoff --only mutants` | met |
-| Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 53dd725, `signoff --only mutants` | met |
+| Mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | 84315ea, CI | met |
+| Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 84315ea, CI | met |
 | Coverage, top (from RTL freeze) | 90 % lines and branches | 99.3 % / 98.8 % | working tree of d44380e, `signoff --only coverage` | met, not yet in CI |
 | Partition cells (planned 15,000) | 30,000 or less | 21,803 placed | d32f0f1, run r9 | limit met, plan missed by 45 % |
 | Partition setup at placement | -0.35 ns or better | 0.000 (+0.52 ns in r6) | d32f0f1, run r9 | met |
