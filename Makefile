@@ -219,3 +219,54 @@ ci-function-group:
 
 ci-function-top:
 	signoff run $(TOP_SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/$(TOP).function
+
+# ============================================================================
+# Flat timing and utilization, outside CI
+# ============================================================================
+
+# Flat timing reads the sign-off runs' netlists and parasitics by default.
+# Another source, such as the flow's 6_final.v and an extracted SPEF, can
+# be given per level, with % standing for the corner in a SPEF path.
+# FLAT_NO_PARASITICS=top (or group, or both) times a level without
+# parasitics, and its figures are then marked as estimates.
+FLAT_GROUP_RUN     ?= $(BUILD)/signoff/$(GROUP)
+FLAT_TOP_RUN       ?= $(BUILD)/signoff/$(TOP)
+FLAT_GROUP_NETLIST ?= $(FLAT_GROUP_RUN)/layout/final.v
+FLAT_TOP_NETLIST   ?= $(FLAT_TOP_RUN)/layout/final.v
+FLAT_GROUP_SPEF    ?= $(FLAT_GROUP_RUN)/parasitics/%.spef
+FLAT_TOP_SPEF      ?= $(FLAT_TOP_RUN)/parasitics/%.spef
+FLAT_NO_PARASITICS ?=
+FLAT_MODES         ?= func shift
+FLAT_CORNERS       ?= slow fast
+FLAT_THREADS       ?= 4
+FLAT_OUT           ?= $(BUILD)/flat_timing
+
+GROUP_FINAL_DB     ?= $(call results,$(GROUP))/6_final.odb
+TOP_FINAL_DB       ?= $(call results,$(TOP))/6_final.odb
+UTILIZATION_OUT    ?= $(BUILD)/utilization
+
+# Every mode and corner is timed, and the target fails if any of them does
+.PHONY: flat-timing utilization
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@status=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  MODE=$$mode CORNER=$$corner FIGURES=$(FLAT_OUT)/$$mode-$$corner.txt \
+	  GROUP_NETLIST=$(FLAT_GROUP_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  GROUP_SPEF=$(subst %,$$corner,$(FLAT_GROUP_SPEF)) \
+	  TOP_SPEF=$(subst %,$$corner,$(FLAT_TOP_SPEF)) \
+	  NO_PARASITICS="$(FLAT_NO_PARASITICS)" \
+	  sta -no_splash -threads $(FLAT_THREADS) -exit $(CURDIR)/scripts/flat_timing.tcl \
+	    > $(FLAT_OUT)/$$mode-$$corner.log 2>&1 || status=1; \
+	  tail -n 1 $(FLAT_OUT)/$$mode-$$corner.txt | sed "s/^/$$mode $$corner: /"; \
+	done; done; \
+	exit $$status
+
+utilization:
+	@mkdir -p $(UTILIZATION_OUT)
+	@status=0; \
+	openroad -no_splash -exit -python $(CURDIR)/scripts/utilization.py $(GROUP_FINAL_DB) \
+	  --figures $(UTILIZATION_OUT)/$(GROUP).txt || status=1; \
+	openroad -no_splash -exit -python $(CURDIR)/scripts/utilization.py $(TOP_FINAL_DB) \
+	  --figures $(UTILIZATION_OUT)/$(TOP).txt || status=1; \
+	exit $$status
