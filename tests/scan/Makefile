@@ -8,6 +8,11 @@ ODB      ?= $(ROOT)/build/$(LEVEL)/results/ihp-sg13g2/$(LEVEL)/base/3_place.odb
 BUILD    ?= $(ROOT)/build/scan/$(LEVEL)
 PDK_ROOT ?= /opt/pdk
 
+# The top holds the partition as a cell, so the partition's own netlist,
+# from the database whose views the top was built with, joins the run.
+PARTITION     := $(if $(filter mds_top,$(LEVEL)),mds_group)
+PARTITION_ODB ?= $(ROOT)/build/mds_group/results/ihp-sg13g2/mds_group/base/6_final.odb
+
 CELLS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAMS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT      := $(CELLS)/sg13g2_udp.v \
@@ -17,19 +22,35 @@ KIT      := $(CELLS)/sg13g2_udp.v \
             $(SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
             $(SRAMS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 
-.PHONY: scan
+NETLISTS := $(BUILD)/$(LEVEL).v $(if $(PARTITION),$(BUILD)/$(PARTITION).v)
 
-# The database is copied first, so that a flow run writing the same file
+.PHONY: scan netlist chains simulate
+.NOTPARALLEL:
+
+scan: netlist chains simulate
+
+# The databases are copied first, so that a flow run writing the same file
 # meanwhile cannot change it under the netlist writer.
-scan:
+netlist:
 	mkdir -p $(BUILD)
 	cp $(ODB) $(BUILD)/$(LEVEL).odb
 	SCAN_ODB=$(BUILD)/$(LEVEL).odb SCAN_NETLIST=$(BUILD)/$(LEVEL).v \
-	  openroad -no_init -exit $(ROOT)/tests/scan/write_netlist.tcl > $(BUILD)/netlist.log 2>&1 \
+	  openroad -threads 1 -no_init -exit $(ROOT)/tests/scan/write_netlist.tcl > $(BUILD)/netlist.log 2>&1 \
 	  || { cat $(BUILD)/netlist.log; exit 1; }
-	python3 $(ROOT)/tests/scan/scan_chains.py $(BUILD)/$(LEVEL).v --wrapper $(BUILD)/chains.svh
+ifneq ($(PARTITION),)
+	cp $(PARTITION_ODB) $(BUILD)/$(PARTITION).odb
+	SCAN_ODB=$(BUILD)/$(PARTITION).odb SCAN_NETLIST=$(BUILD)/$(PARTITION).v \
+	  openroad -threads 1 -no_init -exit $(ROOT)/tests/scan/write_netlist.tcl > $(BUILD)/partition_netlist.log 2>&1 \
+	  || { cat $(BUILD)/partition_netlist.log; exit 1; }
+endif
+
+chains:
+	python3 $(ROOT)/tests/scan/scan_chains.py $(BUILD)/$(LEVEL).v \
+	  $(if $(PARTITION),--block $(BUILD)/$(PARTITION).v) --wrapper $(BUILD)/chains.svh
+
+simulate:
 	iverilog -g2012 -DFUNCTIONAL -I $(BUILD) -s mds_scan_tb -o $(BUILD)/scan.vvp \
-	  $(ROOT)/tests/scan/mds_scan_tb.sv $(BUILD)/$(LEVEL).v $(KIT) 2> $(BUILD)/compile.log \
+	  $(ROOT)/tests/scan/mds_scan_tb.sv $(NETLISTS) $(KIT) 2> $(BUILD)/compile.log \
 	  || { cat $(BUILD)/compile.log; exit 1; }
 	vvp -n $(BUILD)/scan.vvp | tee $(BUILD)/scan.log
 	grep -q "^SCAN PASS" $(BUILD)/scan.log

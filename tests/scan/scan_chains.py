@@ -19,7 +19,8 @@ PASS_CELLS = {
     "sg13g2_dllrq": ("D", "Q", False),
 }
 
-PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+PIN = re.compile(r"\.(\\\S+|\w+)\s*\(\s*([^()]*?)\s*\)")
+CHAIN_PIN = re.compile(r"(scan_in|scan_out)\[(\d+)\]")
 PORT = re.compile(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?([^\s;]+)\s*;", re.M)
 
 
@@ -27,7 +28,7 @@ PORT = re.compile(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?([^\s;]+)\s*;", re
 # Netlist
 # ============================================================================
 
-def read_netlist(path):
+def read_netlist(path, blocks=()):
     text = open(path).read()
     start = text.index("module ")
     name = text[start:].split()[1].split("(")[0]
@@ -43,7 +44,7 @@ def read_netlist(path):
     cells = {}
     for statement in body.split(";"):
         statement = statement.strip()
-        if not statement.startswith(("sg13g2_", "RM_")):
+        if not statement.startswith(("sg13g2_", "RM_") + tuple(blocks)):
             continue
         cell, rest = statement.split(None, 1)
         if rest.startswith("\\"):
@@ -51,10 +52,23 @@ def read_netlist(path):
         else:
             instance, rest = rest.split("(", 1)
             rest = "(" + rest
-        pins = {pin: net.strip() for pin, net in PIN.findall(rest)}
-        cells[instance.strip()] = (cell, pins)
+        instance = instance.strip()
+        pins = {}
+        for pin, net in PIN.findall(rest):
+            pin = pin.lstrip("\\")
+            net = net.strip()
+            if cell in blocks and net.startswith("{"):
+                # A bus pin of a partition is written as a concatenation,
+                # most significant bit first.
+                bits = [bit.strip() for bit in net.strip("{}").split(",")]
+                for index, bit in enumerate(reversed(bits)):
+                    if bit:
+                        pins[f"{pin}[{index}]"] = bit
+            elif net:
+                pins[pin] = net
+        cells[instance] = (cell, pins)
         for pin, net in pins.items():
-            loads[net].append((instance.strip(), pin))
+            loads[net].append((instance, pin))
     return name, ports, cells, loads
 
 
@@ -69,8 +83,9 @@ def pass_cell(cell):
 # Chains
 # ============================================================================
 
-def next_stage(net, cells, loads, ends):
-    """Scan inputs and chain ends reached from a net through pass cells."""
+def next_stage(net, cells, loads, ends, blocks):
+    """Scan inputs, partition chain inputs and chain ends reached from a net
+    through pass cells."""
     found = []
     seen = set()
     work = [(net, False)]
@@ -85,21 +100,26 @@ def next_stage(net, cells, loads, ends):
             cell, pins = cells[instance]
             if cell == SCAN_FLOP and pin == "SCD":
                 found.append(("flop", instance, inverted))
+            chain = CHAIN_PIN.fullmatch(pin)
+            if cell in blocks and chain and chain.group(1) == "scan_in":
+                found.append(("block", (instance, int(chain.group(2))), inverted))
             passing = pass_cell(cell)
             if passing and pin == passing[0] and passing[1] in pins:
                 work.append((pins[passing[1]], inverted ^ passing[2]))
     return found
 
 
-def trace(chain_in, chain_out, cells, loads):
+def trace(chain_in, chain_out, cells, loads, blocks):
+    """Flops and inversion from chain_in to chain_out. A partition's chain
+    counts with the length that its own netlist gives."""
     net = chain_in
     length = 0
     inverted = False
     visited = set()
     while True:
-        found = next_stage(net, cells, loads, {chain_out})
+        found = next_stage(net, cells, loads, {chain_out}, blocks)
         if len(found) != 1:
-            names = ", ".join(item[1] for item in found) or "nothing"
+            names = ", ".join(str(item[1]) for item in found) or "nothing"
             raise SystemExit(f"{chain_in}: after {length} flops the path reaches {names}")
         kind, name, flip = found[0]
         inverted ^= flip
@@ -108,8 +128,41 @@ def trace(chain_in, chain_out, cells, loads):
         if name in visited:
             raise SystemExit(f"{chain_in}: loop at {name}")
         visited.add(name)
-        length += 1
-        net = cells[name][1]["Q"]
+        if kind == "flop":
+            length += 1
+            net = cells[name][1]["Q"]
+        else:
+            instance, index = name
+            block_length, block_inverted = blocks[cells[instance][0]]["chains"][index]
+            length += block_length
+            inverted ^= block_inverted
+            net = cells[instance][1].get(f"scan_out[{index}]")
+            if net is None:
+                raise SystemExit(f"{chain_in}: {instance} scan_out[{index}] is unconnected")
+
+
+def read_chains(path, blocks=None):
+    """Chains of one netlist, each scan flop on exactly one of them."""
+    blocks = blocks or {}
+    name, ports, cells, loads = read_netlist(path, blocks)
+    widths = {port: bits for _, port, bits in ports}
+    count = widths.get("scan_in", 0)
+    if count == 0 or widths.get("scan_out") != count:
+        sys.exit(f"{name}: scan_in and scan_out must be buses of one width")
+
+    flops = sum(1 for cell, _ in cells.values() if cell == SCAN_FLOP)
+    for cell, _ in cells.values():
+        if cell in blocks:
+            flops += blocks[cell]["flops"]
+    chains = []
+    for c in range(count):
+        length, inverted = trace(f"scan_in[{c}]", f"scan_out[{c}]", cells, loads, blocks)
+        chains.append((length, inverted))
+        print(f"{name} chain {c}: {length} flops{', inverted' if inverted else ''}")
+    print(f"{name}: {sum(c[0] for c in chains)} of {flops} scan flops on {count} chains")
+    if sum(c[0] for c in chains) != flops:
+        sys.exit(f"{name}: {flops - sum(c[0] for c in chains)} scan flops are on no chain")
+    return name, ports, {"chains": chains, "flops": flops}
 
 
 # ============================================================================
@@ -162,25 +215,17 @@ def write_wrapper(path, name, ports, chains):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
+    parser.add_argument("--block", action="append", default=[],
+                        help="netlist of a partition that the netlist instantiates")
     parser.add_argument("--wrapper", required=True)
     args = parser.parse_args()
 
-    name, ports, cells, loads = read_netlist(args.netlist)
-    widths = {port: bits for _, port, bits in ports}
-    count = widths.get("scan_in", 0)
-    if count == 0 or widths.get("scan_out") != count:
-        sys.exit(f"{name}: scan_in and scan_out must be buses of one width")
-
-    flops = sum(1 for cell, _ in cells.values() if cell == SCAN_FLOP)
-    chains = []
-    for c in range(count):
-        length, inverted = trace(f"scan_in[{c}]", f"scan_out[{c}]", cells, loads)
-        chains.append((length, inverted))
-        print(f"chain {c}: {length} flops{', inverted' if inverted else ''}")
-    print(f"{name}: {sum(c[0] for c in chains)} of {flops} scan flops on {count} chains")
-    if sum(c[0] for c in chains) != flops:
-        sys.exit(f"{name}: {flops - sum(c[0] for c in chains)} scan flops are on no chain")
-    write_wrapper(args.wrapper, name, ports, chains)
+    blocks = {}
+    for path in args.block:
+        name, _, block = read_chains(path)
+        blocks[name] = block
+    name, ports, top = read_chains(args.netlist, blocks)
+    write_wrapper(args.wrapper, name, ports, top["chains"])
 
 
 if __name__ == "__main__":
