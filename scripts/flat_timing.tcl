@@ -97,7 +97,7 @@ if {[llength $shared]} { fail "modules defined in both netlists: [lrange $shared
 read_verilog $::env(GROUP_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 if {[catch {link_design -no_black_boxes mds_top} message] || !$message} {
-  fail "mds_top does not link: $message"
+  fail "mds_top does not link, see the warnings of link_design"
 }
 
 foreach partition $partitions {
@@ -113,16 +113,21 @@ foreach partition $partitions {
 # Parasitics
 # ============================================================================
 
-proc read_top_parasitics {} {
-  if {"top" ni $::bare} { read_spef $::env(TOP_SPEF) }
-}
-
-if {"group" ni $bare} {
-  foreach partition $partitions {
-    read_spef -path $partition $::env(GROUP_SPEF)
+# The top's SPEF must come first. A partition's SPEF read after it joins
+# each boundary net to the top's part at the partition pin, while the top's
+# read later replaces the whole net.
+proc read_parasitics {} {
+  if {"top" ni $::bare} {
+    read_spef $::env(TOP_SPEF)
+  }
+  if {"group" ni $::bare} {
+    foreach partition $::partitions {
+      read_spef -path $partition $::env(GROUP_SPEF)
+    }
   }
 }
-read_top_parasitics
+
+read_parasitics
 
 # ============================================================================
 # Constraints
@@ -136,26 +141,51 @@ source [file join $root constraints mds_top.sdc]
 set_propagated_clock [all_clocks]
 
 # The SDC's port loads come after the parasitics, which the timer then
-# ignores on those nets until the top's SPEF is read again.
-read_top_parasitics
+# ignores on those nets until the SPEF is read again.
+read_parasitics
 
-# Every driver of a level read with parasitics must be annotated
+# Every loaded driver of a level read with parasitics must be annotated.
+# A partially annotated driver is listed with its loads below it, and its
+# net counts for every level that it touches.
+proc level {name} {
+  return [expr {[string match {u_group[0-9]/*} $name] ? "group" : "top"}]
+}
+
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set counts 0
-set unannotated {}
+set section ""
+set reported {}
 foreach line [split $annotation \n] {
-  if {[regexp {^Found \d+ (partially )?unannotated drivers} $line]} {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set section whole
     incr counts
-    continue
+  } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+    set section partial
+    incr counts
+  } elseif {[regexp {^  (\S+)} $line -> load]} {
+    dict lappend reported $driver [level $load]
+  } elseif {[regexp {^ (\S+)} $line -> driver]} {
+    dict set reported $driver [list $section [level $driver]]
   }
-  set driver [string trim $line]
-  if {$driver eq ""} continue
-  set level [expr {[string match {u_group[0-9]/*} $driver] ? "group" : "top"}]
-  if {$level ni $bare} { lappend unannotated $driver }
 }
 if {$counts != 2} { fail "report_parasitic_annotation gave no counts:\n$annotation" }
+
+set unannotated {}
+dict for {driver levels} $reported {
+  set levels [lassign $levels section]
+  if {$section eq "whole"} {
+    # An output left open, such as a tree's dummy load, has no net to annotate
+    set pin [get_pins -quiet $driver]
+    if {[llength $pin] == 1 && [get_nets -quiet -of_objects $pin] in {"" NULL}} continue
+  }
+  set bare_level 0
+  foreach touched $levels {
+    if {$touched in $bare} { set bare_level 1 }
+  }
+  if {!$bare_level} { lappend unannotated $driver }
+}
 if {[llength $unannotated]} {
-  fail "[llength $unannotated] drivers without parasitics, first [lrange $unannotated 0 9]"
+  fail "[llength $unannotated] drivers without full parasitics, first [lrange $unannotated 0 9]"
 }
 
 # ============================================================================
