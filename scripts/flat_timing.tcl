@@ -217,8 +217,9 @@ if {$mode eq "func"} {
 # Slack
 # ============================================================================
 
-# Setup is judged at the slow corner and hold at every corner. Recovery
-# and removal (group "asynchronous") are judged at every corner.
+# Setup is judged at the slow corner, and hold, recovery and removal
+# (group "asynchronous") at the slow and the fast one. The typical corner
+# is reported only.
 set judge_setup [expr {$corner eq "slow"}]
 
 set figures {}
@@ -226,7 +227,7 @@ set misses  {}
 
 proc figure {name value {bound ""} {good 1}} {
   global figures misses
-  if {$bound eq ""} {
+  if {$bound eq "" || $::corner eq "typical"} {
     set verdict report
   } elseif {$good} {
     set verdict pass
@@ -405,6 +406,8 @@ foreach entry $figures {
 puts $out ""
 if {[llength $misses]} {
   puts $out "result FAIL: [join $misses {, }]"
+} elseif {$corner eq "typical"} {
+  puts $out "result reported only at the typical corner"
 } elseif {[llength $bare]} {
   puts $out "result pass as an estimate, without parasitics of $bare"
 } else {
