@@ -5,7 +5,9 @@
 # One corner a session: sta -exit scripts/flat_timing.tcl, with CORNER, MODE,
 # GROUP_NETLIST, TOP_NETLIST, GROUP_SPEF, TOP_SPEF and FIGURES set. A level
 # runs without parasitics only when NO_PARASITICS names it (group, top or
-# both), and its figures are then marked as estimates.
+# both), and its figures are then marked as estimates. Without the top's
+# parasitics the partition's boundary nets lose their inner part too, which
+# took 0.27 ns off the grp_clk insertion in a trial.
 
 # A run that stops early leaves its reason in the figure file, so no older
 # figures stand in its place.
@@ -151,6 +153,27 @@ proc level {name} {
   return [expr {[string match {u_group[0-9]/*} $name] ? "group" : "top"}]
 }
 
+# A driver whose net has no load, such as a tree's dummy load or an unused
+# macro output, carries no wire that the extraction would keep.
+proc loaded {driver} {
+  set pin [get_pins -quiet $driver]
+  if {[llength $pin] == 1} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $driver]] == 1} {
+    set net [get_nets -quiet $driver]
+  } else {
+    return 1
+  }
+  if {$net in {"" NULL}} { return 0 }
+  foreach other [get_pins -quiet -of_objects $net] {
+    if {[get_property $other direction] in {input bidirect}} { return 1 }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] in {output bidirect}} { return 1 }
+  }
+  return 0
+}
+
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set counts 0
 set section ""
@@ -173,11 +196,7 @@ if {$counts != 2} { fail "report_parasitic_annotation gave no counts:\n$annotati
 set unannotated {}
 dict for {driver levels} $reported {
   set levels [lassign $levels section]
-  if {$section eq "whole"} {
-    # An output left open, such as a tree's dummy load, has no net to annotate
-    set pin [get_pins -quiet $driver]
-    if {[llength $pin] == 1 && [get_nets -quiet -of_objects $pin] in {"" NULL}} continue
-  }
+  if {$section eq "whole" && ![loaded $driver]} continue
   set bare_level 0
   foreach touched $levels {
     if {$touched in $bare} { set bare_level 1 }
