@@ -607,24 +607,40 @@ module mds_correlator #(
   assign row_position = {1'b0, row_track[1:0]};
   assign rows_load    = lookup_begin || (lookup_valid && (lookup_step == 2'd0));
 
+  // Each row's end plus the gap and plus one are formed ahead of the select,
+  // so that the late track only steers multiplexers into these registers
+  logic [23:0] index_limit [16];
+  logic [23:0] index_next [16];
+
+  always_comb begin
+    for (int r = 0; r < 16; r++) begin
+      index_limit[r] = index_end[r] + gap;
+      index_next[r]  = index_end[r] + 24'd1;
+    end
+  end
+
   // The six rows around the event's group, from the last track of the group
-  // below to the first track of the group above
+  // below to the first track of the group above. A row past either end of
+  // the index reads as empty, with a limit equal to the gap.
   logic [5:0]       window_valid;
   logic [7:0]       window_slot [6];
-  logic [23:0]      window_end [6];
+  logic [23:0]      window_limit [6];
+  logic [23:0]      window_next [6];
   logic [5:0]       window_cont;
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
       window_valid[k] = 1'b0;
       window_slot[k]  = 8'd0;
-      window_end[k]   = 24'd0;
+      window_limit[k] = gap;
+      window_next[k]  = 24'd1;
       window_cont[k]  = 1'b0;
       for (int g = 0; g < 4; g++) begin
         if ((row_track[3:2] == 2'(g)) && (4 * g + k >= 1) && (4 * g + k <= 16)) begin
           window_valid[k] = index_valid[4 * g + k - 1];
           window_slot[k]  = index_slot[4 * g + k - 1];
-          window_end[k]   = index_end[4 * g + k - 1];
+          window_limit[k] = index_limit[4 * g + k - 1];
+          window_next[k]  = index_next[4 * g + k - 1];
           window_cont[k]  = index_cont[4 * g + k - 1];
         end
       end
@@ -634,7 +650,6 @@ module mds_correlator #(
   logic [7:0]  select_lower_slot;
   logic [7:0]  select_middle_slot;
   logic [7:0]  select_upper_slot;
-  logic [23:0] select_middle_end;
   logic [7:0]  age_lower;
   logic [7:0]  age_middle;
   logic [7:0]  age_upper;
@@ -642,7 +657,6 @@ module mds_correlator #(
   assign select_lower_slot  = window_slot[row_position];
   assign select_middle_slot = window_slot[row_position + 3'd1];
   assign select_upper_slot  = window_slot[row_position + 3'd2];
-  assign select_middle_end  = window_end[row_position + 3'd1];
   assign age_lower          = select_lower_slot - close_slot;
   assign age_middle         = select_middle_slot - close_slot;
   assign age_upper          = select_upper_slot - close_slot;
@@ -677,15 +691,15 @@ module mds_correlator #(
     end else begin
       lower_valid         <= window_valid[row_position];
       lower_slot          <= select_lower_slot;
-      lower_limit         <= window_end[row_position] + gap;
+      lower_limit         <= window_limit[row_position];
       middle_valid        <= window_valid[row_position + 3'd1];
       middle_slot         <= select_middle_slot;
-      middle_limit        <= select_middle_end + gap;
-      middle_next         <= select_middle_end + 24'd1;
+      middle_limit        <= window_limit[row_position + 3'd1];
+      middle_next         <= window_next[row_position + 3'd1];
       middle_cont         <= window_cont[row_position + 3'd1];
       upper_valid         <= window_valid[row_position + 3'd2];
       upper_slot          <= select_upper_slot;
-      upper_limit         <= window_end[row_position + 3'd2] + gap;
+      upper_limit         <= window_limit[row_position + 3'd2];
       same_lower_middle   <= select_lower_slot == select_middle_slot;
       same_lower_upper    <= select_lower_slot == select_upper_slot;
       same_middle_upper   <= select_middle_slot == select_upper_slot;

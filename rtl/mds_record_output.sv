@@ -32,11 +32,20 @@ module mds_record_output (
   assign log_write = incoming;
   assign log_data  = record_data;
 
+  // The upper half steps on a flag that is set when the lower half reaches
+  // all ones, so no carry runs through all 32 bits
+  logic lower_full;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      lower_full   <= 1'b0;
       record_count <= 32'd0;
     end else if (incoming) begin
-      record_count <= record_count + 32'd1;
+      lower_full         <= record_count[15:0] == 16'hfffe;
+      record_count[15:0] <= record_count[15:0] + 16'd1;
+      if (lower_full) begin
+        record_count[31:16] <= record_count[31:16] + 16'd1;
+      end
     end
   end
 

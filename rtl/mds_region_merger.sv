@@ -45,20 +45,75 @@ module mds_region_merger (
 
   localparam logic [1:0]  MARKER_START = 2'd2;
   localparam logic [1:0]  MARKER_STOP  = 2'd3;
-  localparam logic [23:0] SPAN_LIMIT   = 24'd32767;
   localparam logic [14:0] LENGTH_LIMIT = 15'd32767;
+
+  // Prefix forms of the sum and the compare for the fold and the closing
+  // test. The mapper turns plain adders and compares into ripple chains when
+  // the clock allows it, and keeps part of the depth of these forms.
+  function automatic logic [24:0] prefix_sum(input logic [23:0] a, input logic [23:0] b, input logic carry_in);
+    logic [23:0] generate_bits;
+    logic [23:0] propagate_bits;
+    logic [23:0] half_sum;
+    logic [23:0] generate_next;
+    logic [23:0] propagate_next;
+    half_sum          = a ^ b;
+    generate_bits     = a & b;
+    propagate_bits    = half_sum;
+    generate_bits[0]  = generate_bits[0] | (half_sum[0] & carry_in);
+    for (int distance = 1; distance < 24; distance = distance * 2) begin
+      generate_next  = generate_bits;
+      propagate_next = propagate_bits;
+      for (int i = distance; i < 24; i++) begin
+        generate_next[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
+        propagate_next[i] = propagate_bits[i] & propagate_bits[i - distance];
+      end
+      generate_bits  = generate_next;
+      propagate_bits = propagate_next;
+    end
+    return {generate_bits[23], half_sum ^ {generate_bits[22:0], carry_in}};
+  endfunction
+
+  // Less-than and equal of two 23-bit values, as a tree of bit pairs
+  function automatic logic [1:0] compare_low(input logic [22:0] a, input logic [22:0] b);
+    logic [31:0] less;
+    logic [31:0] equal;
+    logic [31:0] less_next;
+    logic [31:0] equal_next;
+    less  = {9'd0, ~a & b};
+    equal = {9'h1ff, ~(a ^ b)};
+    for (int width = 16; width >= 1; width = width / 2) begin
+      less_next  = 32'd0;
+      equal_next = 32'd0;
+      for (int i = 0; i < width; i++) begin
+        less_next[i]  = less[2*i + 1] | (equal[2*i + 1] & less[2*i]);
+        equal_next[i] = equal[2*i + 1] & equal[2*i];
+      end
+      less  = less_next;
+      equal = equal_next;
+    end
+    return {less[0], equal[0]};
+  endfunction
 
   // a is before b when (b - a) mod 2^24 lies in 1 .. 2^23-1
   function automatic logic precedes(input logic [23:0] a, input logic [23:0] b);
-    logic [23:0] difference;
-    difference = b - a;
-    return (difference != 24'd0) && !difference[23];
+    logic [1:0] low;
+    logic       same_top;
+    low      = compare_low(b[22:0], a[22:0]);
+    same_top = a[23] == b[23];
+    return !(same_top && low[0]) && (same_top ? !low[1] : low[1]);
   endfunction
 
+  // The span last - first reaches 32,767 when its upper nine bits are not
+  // zero or its lower fifteen are all ones. Both are tested on the halves of
+  // the operands, so no borrow runs through all 24 bits.
   function automatic logic long_span(input logic [23:0] first, input logic [23:0] last);
-    logic [23:0] span;
-    span = last - first;
-    return span >= SPAN_LIMIT;
+    logic borrow;
+    logic upper_differs;
+    logic lower_full;
+    borrow        = last[14:0] < first[14:0];
+    upper_differs = borrow ? (last[23:15] != first[23:15] + 9'd1) : (last[23:15] != first[23:15]);
+    lower_full    = (last[14:0] + 15'd1) == first[14:0];
+    return upper_differs || lower_full;
   endfunction
 
   function automatic logic [4:0] track_count(input logic [15:0] tracks);
@@ -110,6 +165,10 @@ module mds_region_merger (
 
   // operation in progress
   logic [2:0]        op_step;
+  logic              op_idle;
+  logic              op_first;
+  logic              op_second;
+  logic              retire_second_clear;
   logic [1:0]        op_regions;
   logic [7:0]        op_survivor;
   logic [7:0]        op_retire_first;
@@ -119,7 +178,8 @@ module mds_region_merger (
   logic [15:0]       op_tracks;
   logic [4:0]        op_minimum;
   logic              op_trunc;
-  logic [8:0]        op_length;
+  logic [15:0]       op_flagged;
+  logic              op_at_head;
 
   // region being built, also the SRAM write data
   logic [23:0]       region_start;
@@ -142,7 +202,6 @@ module mds_region_merger (
   logic [15:0]       head_tracks;
   logic [4:0]        head_minimum;
   logic              head_trunc;
-  logic              head_saturated;
   logic [14:0]       head_length;
   logic [4:0]        head_track_count;
   logic              head_closable;
@@ -189,7 +248,7 @@ module mds_region_merger (
 
   // An extend of the region at the close pointer holds the next event for a
   // cycle, so that the region register keeps the folded value for the head.
-  assign op_free     = (op_step == 3'd0) || (op_last && !head_extend);
+  assign op_free     = op_idle || (op_last && !head_extend);
   assign event_ready = op_free && head_settled && ((item_regions != 2'd0) || !table_full);
   assign item_ready  = item_marker ? ((item_marker_type != MARKER_START) || settled) : event_ready;
 
@@ -260,31 +319,61 @@ module mds_region_merger (
   logic       fold_read;
   logic       fold_event;
   logic       fold_survivor_event;
-  logic [2:0] write_step;
 
-  assign write_step          = (op_regions == 2'd0) ? 3'd1 : (op_regions == 2'd1) ? 3'd3 : 3'({1'b0, op_regions} + 3'd4);
-  assign op_last             = (op_step != 3'd0) && (op_step == write_step);
-  assign sram_read           = (op_step != 3'd0) && (op_regions != 2'd0) && (op_step <= 3'({1'b0, op_regions}));
-  assign sram_write          = op_last;
-  assign fold_survivor_event = (op_regions == 2'd1) && (op_step == 3'd3);
-  assign load_survivor       = (op_regions[1]) && (op_step == 3'd3);
-  assign fold_read           = (op_regions[1]) && (op_step >= 3'd4) && (op_step <= 3'({1'b0, op_regions} + 3'd2));
-  assign fold_event          = (op_regions[1]) && (op_step == 3'({1'b0, op_regions} + 3'd3));
+  // Step decode, registered from the next step so that the operand selects
+  // and the SRAM controls leave flip-flops
+  function automatic logic [9:0] step_decode(input logic [2:0] step, input logic [1:0] regions);
+    logic [2:0] write_step;
+    logic       last;
+    write_step = (regions == 2'd0) ? 3'd1 : (regions == 2'd1) ? 3'd3 : 3'({1'b0, regions} + 3'd4);
+    last       = (step != 3'd0) && (step == write_step);
+    return {step == 3'd0,
+            step == 3'd1,
+            step == 3'd2,
+            last,
+            (step != 3'd0) && (regions != 2'd0) && (step <= 3'({1'b0, regions})),
+            (regions == 2'd1) && (step == 3'd3),
+            regions[1] && (step == 3'd3),
+            regions[1] && (step >= 3'd4) && (step <= 3'({1'b0, regions} + 3'd2)),
+            regions[1] && (step == 3'({1'b0, regions} + 3'd3)),
+            (regions == 2'd3) && (step == 3'd1)};
+  endfunction
+
+  localparam int FLAG_FOLD_SURVIVOR = 4;
+  localparam int FLAG_FOLD_EVENT    = 1;
+
+  logic [2:0] step_advance;
+  logic [9:0] flags_accept;
+  logic [9:0] flags_advance;
+  logic [9:0] step_next;
+
+  assign step_advance  = (op_idle || op_last) ? 3'd0 : op_step + 3'd1;
+  assign flags_accept  = step_decode(3'd1, item_regions);
+  assign flags_advance = step_decode(step_advance, op_regions);
+  assign step_next     = accept_event ? flags_accept : flags_advance;
+  assign sram_write    = op_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op_step <= 3'd0;
-    end else if (accept_event) begin
-      op_step <= 3'd1;
-    end else if (op_last) begin
-      op_step <= 3'd0;
-    end else if (op_step != 3'd0) begin
-      op_step <= op_step + 3'd1;
+      {op_idle, op_first, op_second, op_last, sram_read, fold_survivor_event,
+       load_survivor, fold_read, fold_event, retire_second_clear} <= 10'b10_0000_0000;
+    end else begin
+      op_step <= accept_event ? 3'd1 : step_advance;
+      {op_idle, op_first, op_second, op_last, sram_read, fold_survivor_event,
+       load_survivor, fold_read, fold_event, retire_second_clear} <= step_next;
     end
   end
 
   // Operation registers
-  logic op_clk;
+  // The close pointer cannot move while an operation runs, because a close
+  // waits for an idle sequence and excludes an accept. The survivor is
+  // compared with it once, at the accept, to keep the compare off the head
+  // load.
+  logic       op_clk;
+  logic [7:0] survivor_slot;
+
+  assign survivor_slot = (item_regions == 2'd0) ? open_pointer[7:0] : item_survivor;
 
   mds_clock_gate u_op_gate (
     .clk         (clk),
@@ -304,10 +393,11 @@ module mds_region_merger (
       op_tracks        <= 16'd0;
       op_minimum       <= 5'd0;
       op_trunc         <= 1'b0;
-      op_length        <= 9'd0;
+      op_flagged       <= 16'd0;
+      op_at_head       <= 1'b1;
     end else begin
       op_regions       <= item_regions;
-      op_survivor      <= (item_regions == 2'd0) ? open_pointer[7:0] : item_survivor;
+      op_survivor      <= survivor_slot;
       op_retire_first  <= item_retire_first;
       op_retire_second <= item_retire_second;
       op_start         <= item_start;
@@ -315,7 +405,8 @@ module mds_region_merger (
       op_tracks        <= 16'd1 << item_track;
       op_minimum       <= item_minimum;
       op_trunc         <= item_trunc;
-      op_length        <= item_length;
+      op_flagged       <= {7'd0, item_length} + 16'd1;
+      op_at_head       <= survivor_slot == close_pointer[7:0];
     end
   end
 
@@ -343,7 +434,6 @@ module mds_region_merger (
   logic [15:0] right_flagged;
   logic [7:0]  right_events;
 
-  logic        right_is_event;
   logic        take_right_start;
   logic        take_right_end;
   logic        span_long;
@@ -360,49 +450,47 @@ module mds_region_merger (
   logic [7:0]  folded_events;
 
   // Operands
-  always_comb begin
-    right_is_event = fold_survivor_event || fold_event;
+  // Each select drives a 16-bit slice of the fields from its own flip-flop,
+  // so that no select net needs a long buffer chain ahead of the fold. The
+  // keep attribute stops the synthesis from merging the copies.
+  localparam int SLICES = 6;
 
-    if (fold_survivor_event) begin
-      left_start     = read_a[63:40];
-      left_end       = read_a[39:16];
-      left_tracks    = read_a[15:0];
-      left_minimum   = read_b[63:59];
-      left_trunc     = read_b[58];
-      left_saturated = read_b[57];
-      left_flagged   = read_b[56:41];
-      left_events    = read_b[40:33];
-    end else begin
-      left_start     = region_start;
-      left_end       = region_end;
-      left_tracks    = region_tracks;
-      left_minimum   = region_minimum;
-      left_trunc     = region_trunc;
-      left_saturated = region_saturated;
-      left_flagged   = region_flagged;
-      left_events    = region_events;
+  logic [94:0]       region_fields;
+  logic [94:0]       read_fields;
+  logic [94:0]       event_fields;
+  logic [94:0]       left_fields;
+  logic [94:0]       right_fields;
+  logic [SLICES-1:0] left_from_read;
+  logic [SLICES-1:0] right_from_event;
+
+  assign region_fields = {region_start, region_end, region_tracks, region_minimum, region_trunc,
+                          region_saturated, region_flagged, region_events};
+  assign read_fields   = {read_a, read_b};
+  assign event_fields  = {op_start, op_end, op_tracks, op_minimum, op_trunc, 1'b0, op_flagged, 8'd1};
+
+  for (genvar k = 0; k < SLICES; k++) begin : operand_select
+    localparam int LOW  = 16 * k;
+    localparam int HIGH = (16 * k + 15 < 94) ? 16 * k + 15 : 94;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        left_from_read[k]   <= 1'b0;
+        right_from_event[k] <= 1'b0;
+      end else begin
+        left_from_read[k]   <= step_next[FLAG_FOLD_SURVIVOR];
+        right_from_event[k] <= step_next[FLAG_FOLD_SURVIVOR] || step_next[FLAG_FOLD_EVENT];
+      end
     end
 
-    if (right_is_event) begin
-      right_start     = op_start;
-      right_end       = op_end;
-      right_tracks    = op_tracks;
-      right_minimum   = op_minimum;
-      right_trunc     = op_trunc;
-      right_saturated = 1'b0;
-      right_flagged   = {7'd0, op_length} + 16'd1;
-      right_events    = 8'd1;
-    end else begin
-      right_start     = read_a[63:40];
-      right_end       = read_a[39:16];
-      right_tracks    = read_a[15:0];
-      right_minimum   = read_b[63:59];
-      right_trunc     = read_b[58];
-      right_saturated = read_b[57];
-      right_flagged   = read_b[56:41];
-      right_events    = read_b[40:33];
-    end
+    assign left_fields[HIGH:LOW]  = left_from_read[k] ? read_fields[HIGH:LOW] : region_fields[HIGH:LOW];
+    assign right_fields[HIGH:LOW] = right_from_event[k] ? event_fields[HIGH:LOW] : read_fields[HIGH:LOW];
   end
+
+  assign {left_start, left_end, left_tracks, left_minimum, left_trunc, left_saturated, left_flagged,
+          left_events} = left_fields;
+  assign {right_start, right_end, right_tracks, right_minimum, right_trunc, right_saturated, right_flagged,
+          right_events} = right_fields;
 
   // Fold, with the four possible spans checked in parallel
   always_comb begin
@@ -416,8 +504,8 @@ module mds_region_merger (
       default: span_long = long_span(right_start, right_end);
     endcase
 
-    flagged_sum = {1'b0, left_flagged} + {1'b0, right_flagged};
-    events_sum  = {1'b0, left_events} + {1'b0, right_events};
+    flagged_sum = 17'(prefix_sum({8'd0, left_flagged}, {8'd0, right_flagged}, 1'b0));
+    events_sum  = 9'(prefix_sum({16'd0, left_events}, {16'd0, right_events}, 1'b0));
 
     folded_start     = take_right_start ? right_start : left_start;
     folded_end       = take_right_end ? right_end : left_end;
@@ -491,10 +579,10 @@ module mds_region_merger (
   logic close_now;
   logic fetch_read;
 
-  assign close_normal = (op_step == 3'd0) && !table_empty && head_closable && !head_refresh
+  assign close_normal = op_idle && !table_empty && head_closable && !head_refresh
                         && !fetch_busy && !fetch_land && (search_stale == 2'd0) && record_free;
 
-  assign close_early  = (op_step == 3'd0) && table_full && item_valid && !item_marker && (item_regions == 2'd0)
+  assign close_early  = op_idle && table_full && item_valid && !item_marker && (item_regions == 2'd0)
                         && settled && (search_stale == 2'd0) && record_free;
 
   assign close_now    = close_normal || close_early;
@@ -548,17 +636,24 @@ module mds_region_merger (
   end
 
   // Early closes are counted a cycle late, to keep the count's adder off
-  // the close decision
+  // the close decision. The upper half steps on a flag that is set when the
+  // lower half reaches all ones, so no carry runs through all 32 bits.
   logic early_taken;
+  logic early_lower_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      early_taken <= 1'b0;
-      early_count <= 32'd0;
+      early_taken      <= 1'b0;
+      early_lower_full <= 1'b0;
+      early_count      <= 32'd0;
     end else begin
       early_taken <= close_early;
       if (early_taken) begin
-        early_count <= early_count + 32'd1;
+        early_lower_full  <= early_count[15:0] == 16'hfffe;
+        early_count[15:0] <= early_count[15:0] + 16'd1;
+        if (early_lower_full) begin
+          early_count[31:16] <= early_count[31:16] + 16'd1;
+        end
       end
     end
   end
@@ -636,7 +731,7 @@ module mds_region_merger (
     end else if (accept_event && item_regions[1]) begin
       live_clear = 1'b1;
       clear_slot = item_retire_first;
-    end else if ((op_regions == 2'd3) && (op_step == 3'd1)) begin
+    end else if (retire_second_clear) begin
       live_clear = 1'b1;
       clear_slot = op_retire_second;
     end
@@ -741,22 +836,40 @@ module mds_region_merger (
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign sram_enable  = fetch_read || sram_read || sram_write;
-  always_comb begin
-    if (fold_survivor_event) begin
-      sram_write_a = {folded_start, folded_end, folded_tracks};
-      sram_write_b = {folded_minimum, folded_trunc, folded_saturated, folded_flagged, folded_events, 33'd0};
-    end else begin
-      sram_write_a = {region_start, region_end, region_tracks};
-      sram_write_b = {region_minimum, region_trunc, region_saturated, region_flagged, region_events, 33'd0};
+
+  // Write data, the fold output for an extend
+  logic [94:0]       folded_fields;
+  logic [94:0]       write_fields;
+  logic [SLICES-1:0] write_folded;
+
+  assign folded_fields = {folded_start, folded_end, folded_tracks, folded_minimum, folded_trunc,
+                          folded_saturated, folded_flagged, folded_events};
+
+  for (genvar k = 0; k < SLICES; k++) begin : write_select
+    localparam int LOW  = 16 * k;
+    localparam int HIGH = (16 * k + 15 < 94) ? 16 * k + 15 : 94;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_folded[k] <= 1'b0;
+      end else begin
+        write_folded[k] <= step_next[FLAG_FOLD_SURVIVOR];
+      end
     end
+
+    assign write_fields[HIGH:LOW] = write_folded[k] ? folded_fields[HIGH:LOW] : region_fields[HIGH:LOW];
   end
+
+  assign sram_write_a = write_fields[94:31];
+  assign sram_write_b = {write_fields[30:0], 33'd0};
 
   always_comb begin
     if (fetch_read) begin
       sram_addr = next_slot;
-    end else if (sram_write || (op_step == 3'd1)) begin
+    end else if (sram_write || op_first) begin
       sram_addr = op_survivor;
-    end else if (op_step == 3'd2) begin
+    end else if (op_second) begin
       sram_addr = op_retire_first;
     end else begin
       sram_addr = op_retire_second;
@@ -840,54 +953,54 @@ module mds_region_merger (
 
   logic        head_load;
   logic        head_from_write;
-  logic [23:0] head_next_start;
-  logic [23:0] head_next_end;
-  logic [15:0] head_next_tracks;
-  logic [4:0]  head_next_minimum;
-  logic        head_next_trunc;
-  logic        head_next_saturated;
-  logic [14:0] head_next_span;
-  logic [3:0]  group_passed;
   logic [23:0] gap;
 
   // A close gap of 0 acts as 1, as in the correlator's join test
   assign gap             = (close_gap == 8'd0) ? 24'd1 : {16'd0, close_gap};
-  assign head_write      = sram_write && (op_survivor == close_pointer[7:0]);
+  assign head_write      = sram_write && op_at_head;
   assign head_extend     = head_write && fold_survivor_event;
   assign head_from_write = (head_write && !fold_survivor_event) || head_refresh;
   assign head_load       = fetch_land || head_from_write;
 
-  always_comb begin
-    if (fetch_land) begin
-      head_next_start     = read_a[63:40];
-      head_next_end       = read_a[39:16];
-      head_next_tracks    = read_a[15:0];
-      head_next_minimum   = read_b[63:59];
-      head_next_trunc     = read_b[58];
-      head_next_saturated = read_b[57];
-    end else if (head_from_write) begin
-      head_next_start     = region_start;
-      head_next_end       = region_end;
-      head_next_tracks    = region_tracks;
-      head_next_minimum   = region_minimum;
-      head_next_trunc     = region_trunc;
-      head_next_saturated = region_saturated;
-    end else begin
-      head_next_start     = head_start;
-      head_next_end       = head_end;
-      head_next_tracks    = head_tracks;
-      head_next_minimum   = head_minimum;
-      head_next_trunc     = head_trunc;
-      head_next_saturated = head_saturated;
-    end
-
-    head_next_span = 15'(head_next_end - head_next_start + 24'd1);
-
+  // Closing test per source
+  // The end plus the gap must precede the watermark, so the watermark less
+  // the end, the gap and one must lie in 0 .. 2^23-2. The three operands are
+  // reduced by a carry-save row ahead of a single prefix sum.
+  function automatic logic [3:0] groups_passed(input logic [23:0] last, input logic [95:0] marks,
+                                               input logic [3:0] members, input logic [23:0] margin);
+    logic [23:0] mark;
+    logic [23:0] save_sum;
+    logic [23:0] save_carry;
+    logic [23:0] difference_less;
+    logic [3:0]  passed;
     for (int g = 0; g < 4; g++) begin
-      group_passed[g] = !member[g] || precedes(head_next_end + gap, watermark[g]);
+      mark            = marks[24*g +: 24];
+      save_sum        = mark ^ ~last ^ ~margin;
+      save_carry      = {(mark[22:0] & ~last[22:0]) | (mark[22:0] & ~margin[22:0]) | (~last[22:0] & ~margin[22:0]), 1'b0};
+      difference_less = 24'(prefix_sum(save_sum, save_carry, 1'b1));
+      passed[g]       = !members[g] || (!difference_less[23] && (difference_less[22:0] != 23'h7fffff));
     end
-  end
+    return passed;
+  endfunction
 
+  function automatic logic [14:0] region_length(input logic [14:0] first, input logic [14:0] last,
+                                                input logic saturated);
+    return saturated ? LENGTH_LIMIT : (last - first + 15'd1);
+  endfunction
+
+  logic [95:0] marks;
+  logic [3:0]  passed_read;
+  logic [3:0]  passed_region;
+  logic [3:0]  passed_held;
+  logic [3:0]  group_passed;
+
+  assign marks         = {watermark[3], watermark[2], watermark[1], watermark[0]};
+  assign passed_read   = groups_passed(read_a[39:16], marks, member, gap);
+  assign passed_region = groups_passed(region_end, marks, member, gap);
+  assign passed_held   = groups_passed(head_end, marks, member, gap);
+  assign group_passed  = fetch_land ? passed_read : head_from_write ? passed_region : passed_held;
+
+  // Head register
   logic head_clk;
 
   mds_clock_gate u_head_gate (
@@ -904,18 +1017,24 @@ module mds_region_merger (
       head_tracks      <= 16'd0;
       head_minimum     <= 5'd0;
       head_trunc       <= 1'b0;
-      head_saturated   <= 1'b0;
       head_length      <= 15'd0;
       head_track_count <= 5'd0;
+    end else if (fetch_land) begin
+      head_start       <= read_a[63:40];
+      head_end         <= read_a[39:16];
+      head_tracks      <= read_a[15:0];
+      head_minimum     <= read_b[63:59];
+      head_trunc       <= read_b[58];
+      head_length      <= region_length(read_a[54:40], read_a[30:16], read_b[57]);
+      head_track_count <= track_count(read_a[15:0]);
     end else begin
-      head_start       <= head_next_start;
-      head_end         <= head_next_end;
-      head_tracks      <= head_next_tracks;
-      head_minimum     <= head_next_minimum;
-      head_trunc       <= head_next_trunc;
-      head_saturated   <= head_next_saturated;
-      head_length      <= head_next_saturated ? LENGTH_LIMIT : head_next_span;
-      head_track_count <= track_count(head_next_tracks);
+      head_start       <= region_start;
+      head_end         <= region_end;
+      head_tracks      <= region_tracks;
+      head_minimum     <= region_minimum;
+      head_trunc       <= region_trunc;
+      head_length      <= region_length(region_start[14:0], region_end[14:0], region_saturated);
+      head_track_count <= track_count(region_tracks);
     end
   end
 
