@@ -16,7 +16,7 @@ PARTITION_ODB ?= $(ROOT)/build/mds_group/results/ihp-sg13g2/mds_group/base/6_fin
 CELLS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAMS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT      := $(CELLS)/sg13g2_udp.v \
-            $(CELLS)/sg13g2_stdcell.v \
+            $(BUILD)/sg13g2_stdcell.v \
             $(SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
             $(SRAMS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
             $(SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -48,7 +48,15 @@ chains:
 	python3 $(ROOT)/tests/scan/scan_chains.py $(BUILD)/$(LEVEL).v \
 	  $(if $(PARTITION),--block $(BUILD)/$(PARTITION).v) --wrapper $(BUILD)/chains.svh
 
+# The kit's cells have no delay, so after clock tree synthesis a flop on a
+# deeper leaf of the tree would take its neighbour's new value in the same
+# time step. The simulation copy of the cell models therefore gives every
+# flop and latch output 10 ps.
 simulate:
+	sed -e 's/^\(\s*\)buf (Q, int_fwire_IQ);/\1buf #(0.01) (Q, int_fwire_IQ);/' \
+	    -e 's/^\(\s*\)buf (Q_N, int_fwire_IQN);/\1buf #(0.01) (Q_N, int_fwire_IQN);/' \
+	    $(CELLS)/sg13g2_stdcell.v > $(BUILD)/sg13g2_stdcell.v
+	grep -q "buf #(0.01) (Q, int_fwire_IQ)" $(BUILD)/sg13g2_stdcell.v
 	iverilog -g2012 -DFUNCTIONAL -I $(BUILD) -s mds_scan_tb -o $(BUILD)/scan.vvp \
 	  $(ROOT)/tests/scan/mds_scan_tb.sv $(NETLISTS) $(KIT) 2> $(BUILD)/compile.log \
 	  || { cat $(BUILD)/compile.log; exit 1; }

@@ -12,9 +12,12 @@ SCAN_FLOP = "sg13g2_sdfrbpq_1"
 
 # Cells that pass the scan path on, with their input and output pins and
 # whether they invert. The lockup latch is open in the low phase, so it adds
-# no shift cycle.
+# no shift cycle. Hold repair puts delay cells on the scan path.
 PASS_CELLS = {
     "sg13g2_buf": ("A", "X", False),
+    "sg13g2_dlygate4sd3": ("A", "X", False),
+    "sg13g2_dlygate4sd2": ("A", "X", False),
+    "sg13g2_dlygate4sd1": ("A", "X", False),
     "sg13g2_inv": ("A", "Y", True),
     "sg13g2_dllrq": ("D", "Q", False),
 }
