@@ -226,7 +226,8 @@ ci-function-top:
 
 # Flat timing reads the sign-off runs' netlists and parasitics by default.
 # Another source, such as the flow's 6_final.v and an extracted SPEF, can
-# be given per level, with % standing for the corner in a SPEF path.
+# be given per level. In a SPEF path, % stands for the sign-off's name of
+# the corner (slow_1p08V_125C, fast_1p32V_m40C or typ_1p20V_25C).
 # FLAT_NO_PARASITICS=top (or group, or both) times a level without
 # parasitics, and its figures are then marked as estimates.
 FLAT_GROUP_RUN     ?= $(BUILD)/signoff/$(GROUP)
@@ -251,10 +252,16 @@ flat-timing:
 	@mkdir -p $(FLAT_OUT)
 	@status=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  case $$corner in \
+	    slow)    name=slow_1p08V_125C ;; \
+	    fast)    name=fast_1p32V_m40C ;; \
+	    typical) name=typ_1p20V_25C ;; \
+	    *)       name=$$corner ;; \
+	  esac; \
 	  MODE=$$mode CORNER=$$corner FIGURES=$(FLAT_OUT)/$$mode-$$corner.txt \
 	  GROUP_NETLIST=$(FLAT_GROUP_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-	  GROUP_SPEF=$(subst %,$$corner,$(FLAT_GROUP_SPEF)) \
-	  TOP_SPEF=$(subst %,$$corner,$(FLAT_TOP_SPEF)) \
+	  GROUP_SPEF=$(subst %,$$name,$(FLAT_GROUP_SPEF)) \
+	  TOP_SPEF=$(subst %,$$name,$(FLAT_TOP_SPEF)) \
 	  NO_PARASITICS="$(FLAT_NO_PARASITICS)" \
 	  sta -no_splash -threads $(FLAT_THREADS) -exit $(CURDIR)/scripts/flat_timing.tcl \
 	    > $(FLAT_OUT)/$$mode-$$corner.log 2>&1 || status=1; \
