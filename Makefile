@@ -11,6 +11,7 @@ LEVEL   ?= mds_group
 BUILD   ?= $(CURDIR)/build
 PYTHON  ?= python3
 SHELL   := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 
 export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -22,6 +23,11 @@ TOP   := mds_top
 # races under -j. Levels and CI steps may still run side by side.
 orfs    = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+            MDS_BUILD=$(BUILD) NUM_CORES=$(THREADS)
+# Stages from the routing ECO on read finish.mk, which includes the level's
+# config.mk, so that their settings can change without a new synthesis.
+finish  = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(CURDIR)/flow/finish.mk MDS_LEVEL=$(1) WORK_HOME=$(BUILD)/$(1) \
             MDS_BUILD=$(BUILD) NUM_CORES=$(THREADS)
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
@@ -39,8 +45,11 @@ FLOORPLAN_IN = $(call stamps,$(1))/synth.hash $(call SETTINGS,$(1)) \
              $(wildcard flow/scripts/*.tcl)
 PLACE_IN   = $(call stamps,$(1))/floorplan.hash $(wildcard flow/scripts/*.tcl)
 VIEWS_IN   = $(call stamps,$(1))/place.hash
+FINISH_IN  = flow/finish.mk flow/$(1)/config.mk $(wildcard flow/finish/*.tcl)
 
-# $(call content,files): hash of the files, written only when it changes
+# $(call content,files): hash of the files, written only when it changes.
+# A hash reads the one before it, so each names that one as a prerequisite
+# and a fresh build does not hash a file that is not yet there.
 define content
 	@mkdir -p $(@D)
 	@sha256sum $(1) | sha256sum > $@.new
@@ -60,13 +69,13 @@ define level_rules
 $(call stamps,$(1))/synth.hash: FORCE
 	$$(call content,$(call SYNTH_IN,$(1)))
 
-$(call stamps,$(1))/floorplan.hash: FORCE
+$(call stamps,$(1))/floorplan.hash: FORCE $(call stamps,$(1))/synth.hash
 	$$(call content,$(call FLOORPLAN_IN,$(1)))
 
-$(call stamps,$(1))/place.hash: FORCE
+$(call stamps,$(1))/place.hash: FORCE $(call stamps,$(1))/floorplan.hash
 	$$(call content,$(call PLACE_IN,$(1)))
 
-$(call stamps,$(1))/views.hash: FORCE
+$(call stamps,$(1))/views.hash: FORCE $(call stamps,$(1))/place.hash
 	$$(call content,$(call VIEWS_IN,$(1)))
 
 $(call stamps,$(1))/synth.done: $(call stamps,$(1))/synth.hash
@@ -102,6 +111,27 @@ $(call stamps,$(1))/grt.done: $(call stamps,$(1))/cts.done
 
 $(call stamps,$(1))/route.done: $(call stamps,$(1))/grt.done
 	$(call orfs,$(1)) do-5_2_route
+	cp $(call results,$(1))/5_2_route.odb $(call results,$(1))/5_2_drt.odb
+	cp $$< $$@
+
+$(call stamps,$(1))/finish.hash: FORCE
+	$$(call content,$(call FINISH_IN,$(1)))
+
+$(call stamps,$(1))/eco.done: $(call stamps,$(1))/finish.hash $(call stamps,$(1))/route.done
+	$(call finish,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/finish/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $$< $$@
+
+$(call stamps,$(1))/final.done: $(call stamps,$(1))/eco.done
+	$(call finish,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	cp $$< $$@
+
+$(call stamps,$(1))/final_views.done: $(call stamps,$(1))/final.done
+	$(call finish,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/finish/final_views.tcl \
+	  RUN_LOG_NAME_STEM=6_views_slow CORNERS=slow
+	$(call finish,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/finish/final_views.tcl \
+	  RUN_LOG_NAME_STEM=6_views_fast CORNERS=fast
+	$(call finish,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/finish/final_views.tcl \
+	  RUN_LOG_NAME_STEM=6_views_typ CORNERS=typ
 	cp $$< $$@
 
 $(call stamps,$(1))/views.done: $(call stamps,$(1))/views.hash $(call stamps,$(1))/cts.done
@@ -124,20 +154,21 @@ figures = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_figures.
             STAGE_PATHS=$(call reports,$(1))/$(4)_paths.txt
 
 # The top synthesizes against the partition's views
-VIEWS_OF_$(TOP) = $(call stamps,$(GROUP))/views.hash
+VIEWS_OF_$(TOP) = $(addprefix $(call results,$(GROUP))/,mds_group.lef mds_group_slow.lib mds_group_fast.lib)
 
 $(eval $(call level_rules,$(GROUP)))
 $(eval $(call level_rules,$(TOP)))
 
 # The top reads the partition's abstract and its views of both corners,
-# written from the partition's tree
-$(call stamps,$(TOP))/synth.hash: $(call stamps,$(GROUP))/views.done
+# written from the routed partition
+$(call stamps,$(TOP))/synth.hash: $(call stamps,$(GROUP))/final_views.done
 
 # ============================================================================
 # Targets
 # ============================================================================
 
 .PHONY: synth-group floorplan-group gp-group place-group cts-group grt-group route-group views-group check-group
+.PHONY: eco-group final-group final-views-group
 synth-group:     $(call stamps,$(GROUP))/synth.done
 floorplan-group: $(call stamps,$(GROUP))/floorplan.done
 gp-group:        $(call stamps,$(GROUP))/gp.done
@@ -145,14 +176,22 @@ place-group:     $(call stamps,$(GROUP))/place.done
 cts-group:       $(call stamps,$(GROUP))/cts.done
 grt-group:       $(call stamps,$(GROUP))/grt.done
 route-group:     $(call stamps,$(GROUP))/route.done
+eco-group:       $(call stamps,$(GROUP))/eco.done
+final-group:     $(call stamps,$(GROUP))/final.done
+final-views-group: $(call stamps,$(GROUP))/final_views.done
 views-group:     $(call stamps,$(GROUP))/views.done
 check-group:     $(call stamps,$(GROUP))/check.done
 
-.PHONY: synth-top floorplan-top place-top check-top
+.PHONY: synth-top floorplan-top place-top check-top cts-top grt-top route-top eco-top final-top
 synth-top:       $(call stamps,$(TOP))/synth.done
 floorplan-top:   $(call stamps,$(TOP))/floorplan.done
 place-top:       $(call stamps,$(TOP))/place.done
 check-top:       $(call stamps,$(TOP))/check.done
+cts-top:         $(call stamps,$(TOP))/cts.done
+grt-top:         $(call stamps,$(TOP))/grt.done
+route-top:       $(call stamps,$(TOP))/route.done
+eco-top:         $(call stamps,$(TOP))/eco.done
+final-top:       $(call stamps,$(TOP))/final.done
 
 .PHONY: synth floorplan place check
 synth:     $(call stamps,$(LEVEL))/synth.done
@@ -215,10 +254,10 @@ ci-fourstate:
 	$(MAKE) -C tests/fourstate BUILD=$(BUILD)/fourstate
 
 ci-function-group:
-	signoff run $(GROUP_SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/$(GROUP).function
+	signoff run $(GROUP_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$(GROUP).function
 
 ci-function-top:
-	signoff run $(TOP_SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/$(TOP).function
+	signoff run $(TOP_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$(TOP).function
 
 # ============================================================================
 # Flat timing and utilization, outside CI

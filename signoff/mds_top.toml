@@ -15,9 +15,12 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# The partition, a hardened block; its views join at the top's layout run
+# The partition, a hardened block, with the views of its routed database
 [[macro]]
 name = "mds_group"
+lef  = "build/mds_group/results/ihp-sg13g2/mds_group/base/mds_group.lef"
+gds  = "build/mds_group/results/ihp-sg13g2/mds_group/base/6_final.gds"
+lib  = { slow    = "build/mds_group/results/ihp-sg13g2/mds_group/base/mds_group_slow.lib", typical = "build/mds_group/results/ihp-sg13g2/mds_group/base/mds_group_typ.lib", fast    = "build/mds_group/results/ihp-sg13g2/mds_group/base/mds_group_fast.lib" }
 
 # ============================================================================
 # Modes

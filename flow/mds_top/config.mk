@@ -20,6 +20,7 @@ GROUP_VIEWS = $(MDS_BUILD)/mds_group/results/ihp-sg13g2/mds_group/base
 GROUP_LEF       = $(GROUP_VIEWS)/mds_group.lef
 GROUP_SLOW_LIB  = $(GROUP_VIEWS)/mds_group_slow.lib
 GROUP_FAST_LIB  = $(GROUP_VIEWS)/mds_group_fast.lib
+GROUP_GDS       = $(GROUP_VIEWS)/6_final.gds
 
 # CI synthesizes the top alone, before the partition has views, so the
 # partition is then a black box with its RTL ports. Yosys keeps no
@@ -33,12 +34,13 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/box_parameters.tcl
 GROUP_LEF       =
 GROUP_SLOW_LIB  =
 GROUP_FAST_LIB  =
+GROUP_GDS       =
 else
 export VERILOG_FILES := $(filter-out %/rtl/mds_group.sv,$(VERILOG_FILES))
 endif
 
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_1P).lef $(SRAM_DIR)/lef/$(SRAM_2P).lef $(GROUP_LEF)
-export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM_1P).gds $(SRAM_DIR)/gds/$(SRAM_2P).gds
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM_1P).gds $(SRAM_DIR)/gds/$(SRAM_2P).gds $(GROUP_GDS)
 MACRO_SLOW_LIBS        = $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib \
                          $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib $(GROUP_SLOW_LIB)
 MACRO_FAST_LIBS        = $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib \

@@ -1,0 +1,28 @@
+# ----------------------------------------------------------------------------
+# finish.mk  Settings of the stages after detailed routing
+# ----------------------------------------------------------------------------
+
+# Read in place of a level's config.mk from the routing ECO on, so that a
+# change here does not rebuild the stages before it.
+include $(dir $(lastword $(MAKEFILE_LIST)))$(MDS_LEVEL)/config.mk
+
+# ============================================================================
+# ECO repair
+# ============================================================================
+
+export SETUP_SLACK_MARGIN = 0.05
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+# Decap cells placed after routing break the kit's Metal1 spacing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ============================================================================
+# Views
+# ============================================================================
+
+# The hand-off views cover the typical corner too
+MACRO_TYP_LIBS = $(subst _slow.lib,_typ.lib,$(subst _slow_1p08V_125C,_typ_1p20V_25C,$(MACRO_SLOW_LIBS)))
+export TYP_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(MACRO_TYP_LIBS)

@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------------
+# final_views.tcl  Hand-off views of the routed level, one corner
+# ----------------------------------------------------------------------------
+
+# One corner is loaded a session, so that each timing view gets its own
+# corner's clock-to-output. The constraints leave out the input driving
+# cell, which write_timing_model would count into every arc.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+read_db $::env(RESULTS_DIR)/6_final.odb
+set ::clock_tree_built 1
+set ::without_driver 1
+read_sdc $::env(MDS_SDC)
+set_propagated_clock [all_clocks]
+
+set corner  $::env(CORNERS)
+set library $::env(DESIGN_NAME)_$corner
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_final_$corner.spef
+
+# write_timing_model counts source latency into the model
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $corner -library_name $library $::env(RESULTS_DIR)/$library.lib
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
