@@ -8,7 +8,8 @@ import re
 import sys
 from collections import defaultdict
 
-SCAN_FLOP = "sg13g2_sdfrbpq_1"
+# Scan flops of every drive strength, since repair may resize them
+SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq_\d+")
 
 # Cells that pass the scan path on, with their input and output pins and
 # whether they invert. The lockup latch is open in the low phase, so it adds
@@ -101,7 +102,7 @@ def next_stage(net, cells, loads, ends, blocks):
             found.append(("end", net, inverted))
         for instance, pin in loads[net]:
             cell, pins = cells[instance]
-            if cell == SCAN_FLOP and pin == "SCD":
+            if SCAN_FLOP.fullmatch(cell) and pin == "SCD":
                 found.append(("flop", instance, inverted))
             chain = CHAIN_PIN.fullmatch(pin)
             if cell in blocks and chain and chain.group(1) == "scan_in":
@@ -153,7 +154,7 @@ def read_chains(path, blocks=None):
     if count == 0 or widths.get("scan_out") != count:
         sys.exit(f"{name}: scan_in and scan_out must be buses of one width")
 
-    flops = sum(1 for cell, _ in cells.values() if cell == SCAN_FLOP)
+    flops = sum(1 for cell, _ in cells.values() if SCAN_FLOP.fullmatch(cell))
     for cell, _ in cells.values():
         if cell in blocks:
             flops += blocks[cell]["flops"]
