@@ -12,6 +12,15 @@ include $(dir $(lastword $(MAKEFILE_LIST)))$(MDS_LEVEL)/config.mk
 
 export SETUP_SLACK_MARGIN = 0.05
 
+# Each round is a full global and detailed route. The top's setup misses
+# are logic depth that no round of repair closes, so it gets one round,
+# which repairs hold.
+ifeq ($(MDS_LEVEL),mds_top)
+export ECO_ROUNDS = 1
+else
+export ECO_ROUNDS = 3
+endif
+
 # ============================================================================
 # Fill
 # ============================================================================

@@ -28,7 +28,7 @@ sdc  = ["constraints/mds_group.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/mds_group.sdc"]
+sdc  = ["constraints/mds_group.sdc", "constraints/mds_shift.sdc"]
 
 # ============================================================================
 # Port budgets
@@ -60,3 +60,79 @@ output_ns = [0.0, 20.0]
 name    = ["*"]
 driver  = "sg13g2_buf_4"
 load_ff = 20.0
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["grp_reset_req", "rd_req", "stop_req"]
+to     = ["u_clocking.u_request_sync.stage1_q"]
+reason = "request levels and the read request toggle from the top's core and ring domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_event_fifo.read_gray_q", "u_event_fifo.write_gray_q"]
+reason = "Gray-coded pointers of the event FIFO"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clocking.u_core_reset_sync.stage1_q", "u_clocking.u_core_reset_sync.stage2_q", "u_clocking.u_group_reset_sync.stage1_q", "u_clocking.u_group_reset_sync.stage2_q"]
+reason = "asynchronous chip reset, released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["cfg_threshold", "cfg_min_len"]
+to     = ["u_clocking.threshold", "u_clocking.min_length"]
+reason = "configuration held by the ring while the group is stopped, captured when the group leaves the stop, which follows from the synchronized stop request"
+
+[[crossing]]
+scheme = "other"
+from   = ["rd_addr"]
+to     = ["u_regs.address_q"]
+reason = "read address held by the ring from the request toggle to the acknowledge; the register samples it every cycle and is read only after the toggle has passed the request synchronizer (interface specification, group status read)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_event_fifo.g_word[*].data_q"]
+to     = ["u_event_fifo.evt_data"]
+reason = "event FIFO words, read in the core_clk domain only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_clocking.stop_ack", "u_clocking.group_ready", "u_regs.rd_ack"]
+to     = ["stop_ack", "group_ready", "rd_ack"]
+reason = "status levels and the read acknowledge toggle, synchronized at the top in the core and ring domains"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_regs.rd_data"]
+to     = ["rd_data"]
+reason = "read data held from the acknowledge toggle until the next request, read at the top after the toggle is synchronized"
+
+[[crossing]]
+scheme = "static"
+from   = ["*"]
+to     = ["scan_out"]
+reason = "scan outputs change only in shift mode and are not used in mode func"
+
+# ============================================================================
+# Scan inserted after synthesis
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains after global placement"

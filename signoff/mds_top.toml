@@ -33,4 +33,4 @@ sdc  = ["constraints/mds_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/mds_top.sdc"]
+sdc  = ["constraints/mds_top.sdc", "constraints/mds_shift.sdc"]

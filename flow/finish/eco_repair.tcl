@@ -19,13 +19,13 @@ define_process_corner -ext_model_index 0 rcx
 
 # Each round times the routed block with extracted parasitics, repairs it
 # and routes it again. The SRAM inputs need about 1 ns of hold at the slow
-# corner, and the placement and global route estimates put their nets at
-# three times the extracted delay, so their hold misses show only here.
+# corner, and their misses show only with extracted parasitics.
 set delay_cell  sg13g2_dlygate4sd3_1
 set delay_ns    0.5
 set hold_target 0.1
+set rounds      $::env(ECO_ROUNDS)
 
-for {set round 0} {$round <= 3} {incr round} {
+for {set round 0} {$round <= $rounds} {incr round} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set worst_hold 1.0
   set worst_setup 1.0
@@ -39,29 +39,44 @@ for {set round 0} {$round <= 3} {incr round} {
   }
   flush $out
   if {$worst_setup >= 0.0 && $worst_hold >= 0.0} break
-  if {$round == 3} break
+  if {$round == $rounds} break
 
-  repair_timing_helper -setup
-  repair_timing_helper -hold
-
-  # repair_timing leaves hold misses (RSZ-0064) at SRAM inputs and at scan
-  # inputs where the capturing branch of the tree arrives late. Each gets
-  # enough delay cells in front of its pin, where setup has room for them.
+  # The placement estimate puts the SRAM input nets at three times their
+  # extracted delay, so repair_timing, which estimates every net it
+  # changes, leaves their hold misses (RSZ-0064). Each endpoint that misses
+  # hold here gets enough delay cells in front of its pin first, where
+  # setup has room for them. Endpoints are taken from the timing paths,
+  # since all_registers -data_pins left out one of the two SRAMs.
   set inserted 0
-  foreach pin [all_registers -data_pins] {
-    set hold [get_property $pin slack_min]
-    if {$hold >= $hold_target} continue
+  set paths [find_timing_paths -path_delay min -group_path_count 5000 \
+               -endpoint_path_count 1 -slack_max [expr {$hold_target * 1e-9}]]
+  set misses [dict create]
+  foreach path $paths {
+    set name [get_full_name [$path pin]]
+    set hold [expr {[$path slack] * 1e9}]
+    if {![dict exists $misses $name] || $hold < [dict get $misses $name]} {
+      dict set misses $name $hold
+    }
+  }
+  dict for {name hold} $misses {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
     set count [expr {int(ceil(($hold_target - $hold) / $delay_ns))}]
     if {[get_property $pin slack_max] < $count * 0.7 + 0.3} {
-      utl::warn FLW 971 "no setup room for $count delay cells at [get_full_name $pin]"
+      utl::warn FLW 971 "no setup room for $count delay cells at $name"
       continue
     }
     for {set cell 0} {$cell < $count} {incr cell} {
-      set name hold_delay_${round}_$inserted
-      insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name $name -net_name ${name}_net
+      set buffer hold_delay_${round}_$inserted
+      insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name $buffer \
+        -net_name ${buffer}_net
       incr inserted
     }
   }
+
+  repair_design_helper
+  repair_timing_helper -setup
+  repair_timing_helper -hold
   utl::info FLW 972 "round $round: $inserted delay cells"
   detailed_placement
   check_placement -verbose
@@ -83,11 +98,24 @@ for {set round 0} {$round <= 3} {incr round} {
     -congestion_iterations 30 -verbose
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco.log -or_seed 1 -verbose 1
+  for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/maze_eco.log -or_seed 1 -verbose 1
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+  if {![design_is_routed]} {
+    error "ECO left unrouted nets"
+  }
+
+  # Extraction drops the router's patches, so the database is written
+  # before the next round extracts it.
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  set written 1
 }
 close $out
 
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if {![design_is_routed]} {
-  error "ECO left unrouted nets"
+if {![info exists written]} {
+  file copy -force $::env(RESULTS_DIR)/5_2_drt.odb $::env(RESULTS_DIR)/5_2_route.odb
 }
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
