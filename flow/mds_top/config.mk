@@ -50,10 +50,11 @@ MACRO_FAST_LIBS        = $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib \
 # Floorplan
 # ============================================================================
 
-# The band above the partitions is sized for 50 % from the measured top
-# cell area, with the partitions kept in a row (runs record t2)
+# The band above the partitions is sized for 50 % from the top's cell area
+# after its tree (705,000 um2 in run t3) and 5 % growth in routing and
+# repair, with the partitions kept in a row
 export OUTLINE_WIDTH  = 5360
-export OUTLINE_HEIGHT = 1045
+export OUTLINE_HEIGHT = 1116
 export CORE_INSET     = 4
 export DIE_AREA  = 0 0 $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT)
 export CORE_AREA = $(CORE_INSET) $(CORE_INSET) \
