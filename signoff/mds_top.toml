@@ -34,3 +34,65 @@ sdc  = ["constraints/mds_top.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/mds_top.sdc", "constraints/mds_shift.sdc"]
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_defect_log.write_gray_q", "u_group*.group_ready", "u_group*.rd_ack", "u_group*.stop_ack", "u_ring_node.snapshot_ack_q", "u_ring_node.snapshot_req_q", "u_ring_node.write_strobe_q"]
+reason = "the log's Gray write pointer, the partitions' status levels and read acknowledge toggles, and the ring node's snapshot handshake and write strobe"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clock_reset.u_core_reset_sync.stage1_q", "u_clock_reset.u_core_reset_sync.stage2_q", "u_clock_reset.u_ring_reset_sync.stage1_q", "u_clock_reset.u_ring_reset_sync.stage2_q"]
+reason = "asynchronous chip reset, released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.threshold_q", "u_ring_node.min_len_q", "u_ring_node.close_gap_q", "u_ring_node.dropout_length_q", "u_ring_node.dropout_tracks_q", "u_ring_node.scratch_length_q", "u_ring_node.scratch_tracks_q", "u_ring_node.command_stop_q", "u_ring_node.command_start_q", "u_ring_node.command_count_q"]
+reason = "ring_clk configuration and commands, copied into core_clk registers only on the enable that follows the synchronized write strobe"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.snapshot_stopped_q", "u_ring_node.snapshot_running_q", "u_ring_node.snapshot_records_q", "u_ring_node.snapshot_early_q", "u_ring_node.snapshot_seen_q"]
+reason = "core_clk status snapshot, held until the ring_clk status registers load it behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_group*.rd_data"]
+to     = ["u_ring_node.group_data_q"]
+reason = "partition read data, held from the acknowledge toggle and loaded behind its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_clock_reset.stop_req", "u_clock_reset.grp_reset_req", "u_ring_node.rd_req", "u_ring_node.g_group_copy[*].group_threshold_q", "u_ring_node.g_group_copy[*].group_min_len_q", "u_ring_node.read_address[*].address_q", "rst_n"]
+to     = ["u_group*.stop_req", "u_group*.grp_reset_req", "u_group*.rd_req", "u_group*.cfg_threshold", "u_group*.cfg_min_len", "u_group*.rd_addr", "u_group*.rst_n"]
+reason = "inputs of the hardened partition, whose own sign-off judges their synchronizers, the configuration captured on leaving a stop and the held read address"
+
+[[crossing]]
+scheme = "static"
+from   = ["*"]
+to     = ["scan_out", "u_group*.scan_in"]
+reason = "scan chains change only in shift mode and are not used in mode func"
+
+# ============================================================================
+# Scan inserted after synthesis
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains after global placement"
