@@ -24,7 +24,7 @@ TOP   := mds_top
 orfs    = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
             MDS_BUILD=$(BUILD) NUM_CORES=$(THREADS)
-# Stages from the routing ECO on read finish.mk, which includes the level's
+# Stages from global route on read finish.mk, which includes the level's
 # config.mk, so that their settings can change without a new synthesis.
 finish  = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/finish.mk MDS_LEVEL=$(1) WORK_HOME=$(BUILD)/$(1) \
@@ -105,12 +105,12 @@ $(call stamps,$(1))/cts.done: $(call stamps,$(1))/place.done
 	$(call figures,$(1),4_1_cts.odb,4_cts.sdc,4_1)
 	cp $$< $$@
 
-$(call stamps,$(1))/grt.done: $(call stamps,$(1))/cts.done
-	$(call orfs,$(1)) do-5_1_grt
+$(call stamps,$(1))/grt.done: $(call stamps,$(1))/cts.done $(call stamps,$(1))/finish.hash
+	$(call finish,$(1)) do-5_1_grt
 	cp $$< $$@
 
 $(call stamps,$(1))/route.done: $(call stamps,$(1))/grt.done
-	$(call orfs,$(1)) do-5_2_route
+	$(call finish,$(1)) do-5_2_route
 	cp $(call results,$(1))/5_2_route.odb $(call results,$(1))/5_2_drt.odb
 	cp $$< $$@
 

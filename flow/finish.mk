@@ -2,9 +2,23 @@
 # finish.mk  Settings of the stages after detailed routing
 # ----------------------------------------------------------------------------
 
-# Read in place of a level's config.mk from the routing ECO on, so that a
+# Read in place of a level's config.mk from global route on, so that a
 # change here does not rebuild the stages before it.
 include $(dir $(lastword $(MAKEFILE_LIST)))$(MDS_LEVEL)/config.mk
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# The top's band does not route in its present floorplan: global route
+# overflowed in 5,360 x 1,045 and 5,360 x 1,116 um (runs t3 and t4), most
+# of it forced over the partitions. It is routed with the overflow left
+# in and a bounded detailed route, so that the first full pass reaches
+# GDS and sign-off, which then list the routing misses.
+ifeq ($(MDS_LEVEL),mds_top)
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 8
+endif
 
 # ============================================================================
 # ECO repair
@@ -13,10 +27,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))$(MDS_LEVEL)/config.mk
 export SETUP_SLACK_MARGIN = 0.05
 
 # Each round is a full global and detailed route. The top's setup misses
-# are logic depth that no round of repair closes, so it gets one round,
-# which repairs hold.
+# are logic depth that no round of repair closes, and its global route
+# does not converge, so its ECO only reports the routed timing.
 ifeq ($(MDS_LEVEL),mds_top)
-export ECO_ROUNDS = 1
+export ECO_ROUNDS = 0
 else
 export ECO_ROUNDS = 3
 endif
