@@ -18,6 +18,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))$(MDS_LEVEL)/config.mk
 ifeq ($(MDS_LEVEL),mds_top)
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 8
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/../finish/clear_ndr.tcl
 endif
 
 # ============================================================================
