@@ -106,7 +106,8 @@ $(call stamps,$(1))/cts.done: $(call stamps,$(1))/place.done
 	cp $$< $$@
 
 $(call stamps,$(1))/grt.done: $(call stamps,$(1))/cts.done $(call stamps,$(1))/finish.hash
-	$(call finish,$(1)) do-5_1_grt
+	$(call finish,$(1)) $(if $(filter $(TOP),$(1)),run RUN_LOG_NAME_STEM=5_1_grt \
+	  RUN_SCRIPT=$(CURDIR)/flow/finish/global_route_top.tcl,do-5_1_grt)
 	cp $$< $$@
 
 $(call stamps,$(1))/route.done: $(call stamps,$(1))/grt.done
