@@ -317,3 +317,28 @@ utilization:
 	openroad -no_splash -exit -python $(CURDIR)/scripts/utilization.py $(TOP_FINAL_DB) \
 	  --figures $(UTILIZATION_OUT)/$(TOP).txt || status=1; \
 	exit $$status
+
+# ============================================================================
+# Full sign-off, outside CI
+# ============================================================================
+
+# Both levels from the checkout to GDS, the sign-off command on each, and
+# the project's own checks. Every step runs, and the target fails if any
+# of them fails.
+FINAL_GROUP_DB = $(call results,$(GROUP))/6_final.odb
+FINAL_TOP_DB   = $(call results,$(TOP))/6_final.odb
+
+.PHONY: signoff
+signoff: final-views-group final-top
+	@status=0; \
+	signoff run $(GROUP_SIGNOFF) || status=1; \
+	signoff run $(TOP_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory utilization || status=1; \
+	$(MAKE) --no-print-directory -C tests/scan LEVEL=$(GROUP) ODB=$(FINAL_GROUP_DB) \
+	  BUILD=$(BUILD)/scan/$(GROUP) || status=1; \
+	$(MAKE) --no-print-directory -C tests/scan LEVEL=$(TOP) ODB=$(FINAL_TOP_DB) \
+	  PARTITION_ODB=$(FINAL_GROUP_DB) BUILD=$(BUILD)/scan/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory -C tests/clockphase BUILD=$(BUILD)/clockphase || status=1; \
+	$(MAKE) --no-print-directory -C tests/fourstate BUILD=$(BUILD)/fourstate || status=1; \
+	exit $$status

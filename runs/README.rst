@@ -37,6 +37,15 @@ r9      d32f0f1    clock tree          0.000    0.000      +0.050  -         -  
 r9      d32f0f1    global route        -0.02    -0.02      -0.07   0         -      409,795  23,183
 r9      d32f0f1    detailed route      -0.539   -4.16      -0.103  -         0      -        -
 t2      89f866e    top placement       -2.668   -828.4     +0.002  -         -      546,564  31,304
+r10     f40e6e6    detailed route ECO  +0.530   0.000      -0.526  0         0      -        -
+r10     f40e6e6    sign-off            -1.168   -19.83     -2.654  -         24,265 422,314  23,944
+t3      52d097d    top placement       -3.809   -610.9     -0.009  -         -      600,497  36,743
+t3      52d097d    top clock tree      -7.961   -1,707.9   +0.047  -         -      705,179  39,915
+t3      52d097d    top global route    -        -          -       failed    -      -        -
+t4      569cf01    top placement       -2.305   -659.4     -0.002  -         -      602,544  37,364
+t4      569cf01    top clock tree      -2.598   -1,098.7   +0.049  -         -      714,761  40,806
+r11     0f72947    detailed route ECO  +0.530   0.000      +0.041  0         0      -        -
+r11     0f72947    sign-off            -0.957   -11.01     -2.651  -         0      419,219  23,745
 ci      6bf3454    CI, global place    see 2.9  -          -       -         -      -        -
 ci      d32f0f1    CI, global place    see 2.9  -          -       -         -      -        -
 ======  =========  ==================  =======  =========  ======  ========  =====  =======  ======
@@ -516,6 +525,171 @@ database was not repaired. Rebalancing the branches in the clock step
 the SRAM channel before the tree is built, so that the tree builder
 balances the real wire) is the next work, followed by a repair round at
 global route. Figures are in excerpts/r9_route.txt.
+
+2.15 r10: partition to GDS and its first sign-off
+-------------------------------------------------
+
+r10 is the partition of 84315ea's RTL, rebuilt from a clean build folder
+with the stages after routing of f40e6e6: a routing ECO, fill, the final
+report, GDS and views of three corners written from the routed database.
+Placement, tree, global and detailed route repeat r9 exactly (21,803
+cells placed, +0.376 ns after the tree, no overflow, no router violation
+after 10 min 38 s of detailed routing at 8 threads).
+
+The routing ECO times the routed block with the flow's RCX rules. It found
+hold at -0.834 ns (slow), all at SRAM data and address inputs and at scan
+inputs. The SRAM inputs need 1.02 ns of hold at the slow corner, and the
+placement and global-route estimates put the nets in front of them at
+about three times their extracted delay (0.30 ns against 0.08 ns on a
+nand2b into A_DIN), so every earlier repair had judged them met.
+
+::
+
+   round 0 slow   setup    0.530  tns      0.000  hold   -0.834
+   round 1 slow   setup    0.530  tns      0.000  hold   -0.526
+   round 3 slow   setup    0.530  tns      0.000  hold   -0.526
+
+A detailed route of the changed nets alone, in a new session on the
+routed database, routed every net again over the old wires (145,000
+violations after the first pass), so each round removes every signal wire
+and routes the block again from a new global route (no overflow, no
+violation after 6 passes, about 8 minutes). The ECO of f40e6e6 picked its
+hold misses with all_registers -data_pins, which did not return the pins
+of one of the two SRAMs, so the worst path (u_sram1 A_DIN[14], -0.526 ns)
+stayed through three rounds. excerpts/r10_eco.txt has the rounds and the
+path.
+
+The full sign-off run on r10's database (the configuration of 0f72947,
+which adds the crossings, the lockup latches and the scan inserted at
+layout, and the shift mode's data pin checks) ended in FAIL: 23 checks
+pass (among them lvs, equiv, rtl, crossings, structure, bench, gatesim,
+coverage, mutants, grid, power and ir) and six fail.
+
+=============  ===============================================================
+Check          Misses
+=============  ===============================================================
+slack          setup -1.168 ns at slow (61 endpoints, reliability into the
+               summarizer's first-run registers), shift output hold -2.65 ns,
+               shift hold -0.42 ns, shift removal -0.11 ns
+clocks         scan_clk port skew 3.33 ns in shift, clock slew 174 ps at two
+               synchronizer flops (typ)
+electrical     slew and capacitance at SRAM pins and one reset net
+routing, drc   24,264 minimum-area shapes on Metal2 to Metal4, 1 Metal2 space
+antenna        14 nets (worst ratio 396)
+=============  ===============================================================
+
+Three causes stand behind them. The ECO wrote its database after
+extracting it, and extraction drops the router's patches, which are the
+minimum-area shapes. It ran neither repair_design nor an antenna repair
+after its routes. And the flow's extraction reads the partition 1.7 ns
+more optimistic than the sign-off's (+0.53 against -1.17 ns on one
+database), so the ECO saw no setup miss. The shift misses follow from the
+plan's clocking: the core_clk branch reaches its flops at 0.9 ns and the
+grp_clk branches at 4.3 ns behind the delay line, and in shift both carry
+scan_clk. 0f72947 writes the database before it extracts, adds
+repair_design and antenna repair to each round, and takes hold misses
+from the timing paths. Run r11 tries it. The top (t3, t4) is built on
+r10's views, so r10 stays the partition of this hand-off.
+
+Utilization of r10's final database by the plan's definition is 54.6 %
+(422,314 um2 of cells in 773,714 um2), 2.6 points over 52 %, from the
+589 delay cells of the ECO. Pictures: pictures/r10_group_final.png and
+pictures/r10_group_congestion.png (global-route congestion of the final
+report).
+
+2.16 t3: top on the routed partition
+------------------------------------
+
+t3 is the top of 52d097d's RTL (the region merger and correlator with
+shorter paths, worst synthesis-level slack of those units from +0.71 to
++1.35 ns) on r10's views and GDS, in the 5,360 x 1,045 um outline of t2.
+It placed at -3.809 ns (t2: -2.668 ns), and the tree brought the
+utilization to 64.1 % (705,179 um2 of cells, 39,915 cells).
+
+::
+
+   3_6 placed    wns_slow -3.809   cells 36,743   utilization 54.6 %
+   4_1 tree      wns_slow -7.961   cells 39,915   utilization 64.1 %
+
+Every one of the ten worst placed paths starts at the ring node's core
+copy of the close gap (u_ring_node/close_gap[5..6]) and ends in the
+correlator's window limits or the merger's head_closable, through a
+buffer chain across the strip (a buf_1 driving 0.32 pF at 1.6 ns slew at
+global placement) and about 40 cells of the correlator's limit adders.
+The close gap is a quasi-static configuration register at the west end,
+and the correlator spans the whole strip. A local copy of the register
+beside each user and limits formed a cycle ahead from the registered
+index ends are the RTL work that this calls for. The figure after the
+tree is timed with the flow's stage SDC and placement parasitics and is
+not comparable with the placed figure.
+
+Global route did not converge: 30 iterations, then 30 more with the
+clock nets' non-default rules dropped, with the overflow growing. The run
+was stopped there. Its outline was then sized again from the cell area
+after the tree (569cf01).
+
+2.17 t4: top band sized from the tree
+-------------------------------------
+
+t4 is t3 in the 5,360 x 1,116 um outline of 569cf01, which gives 48.1 %
+after the tree (714,761 um2, 40,806 cells). It placed at -2.305 ns and
+read -2.598 ns after the tree.
+
+Global route overflowed again, 46,388 track overflows in 18,570 global
+cells after 25 iterations and growing, 86 % of them in cells without any
+track: the router forces nets over the partitions, whose abstracts block
+Metal1 to Metal5, because the band (about 210 um above the top SRAMs and
+the partitions) lacks the tracks for the strip-long nets of the
+correlator and merger.
+
+=========  ============  =============  ==============  ==================
+Iteration  Global cells  Overflow       Of which over   Share
+                         (tracks)       blocked cells
+=========  ============  =============  ==============  ==================
+5          16,065        39,262         -               -
+10         12,994        31,462         -               -
+25         18,570        46,388         15,950 cells    86 %
+=========  ============  =============  ==============  ==================
+
+So that the first full pass reaches GDS and sign-off, 4df272b routes the
+top with the overflow left in (-allow_congestion, 10 iterations) and a
+detailed route bounded at 8 passes, and lets the ECO only report. The
+band's floorplan is the next work: a taller band does not help at this
+length, since the nets run along the strip. Routing over the partitions
+on Metal5 (the partition routes to Metal4 and keeps Metal5 for straps
+over its SRAMs), the top SRAMs moved out of the band, and the correlator
+and merger kept at the centre are the candidates.
+
+2.18 r11: the routing ECO of 0f72947
+------------------------------------
+
+r11 is r10's routed database (5_2_drt.odb) taken through the ECO of
+0f72947, fill, final report and views, in a build folder of its own. Each
+round now takes the hold misses from the timing paths and gives each
+enough delay cells by its extracted slack before repair_timing, runs
+repair_design, repairs antennas after the route, and writes the database
+before the next extraction.
+
+::
+
+   round 0 slow   setup    0.530  tns      0.000  hold   -0.834
+   round 1 slow   setup    0.364  tns      0.000  hold   -0.067
+   round 2 slow   setup    0.530  tns      0.000  hold    0.082
+   round 2 fast   setup    0.823  tns      0.000  hold    0.041
+
+Sign-off of the layout and timing checks on r11 (the full run's bench,
+mutants and coverage do not depend on the layout and were not repeated):
+routing, antenna, drc, lvs, placement and equiv pass, where r10 failed
+routing, antenna and drc with 24,000 minimum-area shapes. Setup at slow
+improves from -1.168 to -0.957 ns (32 endpoints), slew and capacitance
+misses remain at the SRAM pins (A_DOUT up to 88.9 fF against 64, A_DIN
+slew 1.14 ns at slow), and the shift misses are unchanged, as expected.
+The repair_design of the ECO works on the flow's estimate, which reads
+these nets as short. Utilization is 54.2 % (419,219 um2), and the outline
+for 52 % is 1,321.5 x 772.6 um.
+
+r11 is not the partition of this hand-off, because the top of run t4 was
+built on r10's views.
 
 3. Not run
 ==========
