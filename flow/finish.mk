@@ -14,10 +14,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))$(MDS_LEVEL)/config.mk
 # overflowed in 5,360 x 1,045 and 5,360 x 1,116 um (runs t3 and t4), most
 # of it forced over the partitions. It is routed with the overflow left
 # in and a bounded detailed route, so that the first full pass reaches
-# GDS and sign-off, which then list the routing misses.
+# GDS and sign-off, which then list the routing misses. Nine passes took
+# 62 minutes and left 7,400 violations (12,700 after three), and each
+# round of antenna repair would start the passes again.
 ifeq ($(MDS_LEVEL),mds_top)
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 8
+export DETAILED_ROUTE_END_ITERATION = 2
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/../finish/clear_ndr.tcl
 endif
 
