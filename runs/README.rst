@@ -16,39 +16,42 @@ uncertainty, from the flow's placement parasitics unless noted. Hold is the
 lower of the slow and fast corners. Area and cells are standard cells
 without fill, decap and taps.
 
-======  =========  ==================  =======  =========  ======  ========  =====  =======  ======
-Run     Commit     Stage               WNS      TNS        Hold    Overflow  DRC    Area     Cells
-                                       (ns)     (ns)       (ns)                     (um2)
-======  =========  ==================  =======  =========  ======  ========  =====  =======  ======
-r0      b5a3498    placement           -2.916   -1,025.8   +0.004  -         -      398,760  24,777
-r1      d49c10a+   global placement    failed   -          -       -         -      -        -
-r2      e035b82    placement           -2.623   -1,001.4   +0.004  -         -      398,696  24,777
-r3      7fc50e5    placement           -2.623   -942.7     +0.001  -         -      353,826  21,733
-r4      e837cba    placement           -1.490   -253.1     +0.008  -         -      360,456  22,394
-r5      e43b5af    placement           -1.181   -29.2      -0.005  -         -      357,794  21,640
-r6      4a6ad72    placement           0.000    0.000      +0.002  -         -      360,291  21,921
-r7      7fcfdb6    clock tree          0.000    0.000      +0.050  -         -      409,877  23,257
-r7      7fcfdb6    global route        -0.18    -1.57      -0.03   0         -      409,877  23,257
-r8      50e34c2    placement           0.000    0.000      +0.004  -         -      359,338  21,857
-r8      50e34c2    clock tree          0.000    0.000      +0.050  -         -      415,280  23,539
-t1      92ae96d    top placement       -4.893   -1,831.4   +0.002  -         -      537,523  30,769
-r9      d32f0f1    placement           0.000    0.000      -0.014  -         -      359,482  21,803
-r9      d32f0f1    clock tree          0.000    0.000      +0.050  -         -      409,795  23,183
-r9      d32f0f1    global route        -0.02    -0.02      -0.07   0         -      409,795  23,183
-r9      d32f0f1    detailed route      -0.539   -4.16      -0.103  -         0      -        -
-t2      89f866e    top placement       -2.668   -828.4     +0.002  -         -      546,564  31,304
-r10     f40e6e6    detailed route ECO  +0.530   0.000      -0.526  0         0      -        -
-r10     f40e6e6    sign-off            -1.168   -19.83     -2.654  -         24,265 422,314  23,944
-t3      52d097d    top placement       -3.809   -610.9     -0.009  -         -      600,497  36,743
-t3      52d097d    top clock tree      -7.961   -1,707.9   +0.047  -         -      705,179  39,915
-t3      52d097d    top global route    -        -          -       failed    -      -        -
-t4      569cf01    top placement       -2.305   -659.4     -0.002  -         -      602,544  37,364
-t4      569cf01    top clock tree      -2.598   -1,098.7   +0.049  -         -      714,761  40,806
-r11     0f72947    detailed route ECO  +0.530   0.000      +0.041  0         0      -        -
-r11     0f72947    sign-off            -0.957   -11.01     -2.651  -         0      419,219  23,745
-ci      6bf3454    CI, global place    see 2.9  -          -       -         -      -        -
-ci      d32f0f1    CI, global place    see 2.9  -          -       -         -      -        -
-======  =========  ==================  =======  =========  ======  ========  =====  =======  ======
+======  =========  ==================  =======  =========  ======  ========  ======  =======  ======
+Run     Commit     Stage               WNS      TNS        Hold    Overflow  DRC     Area     Cells
+                                       (ns)     (ns)       (ns)                      (um2)
+======  =========  ==================  =======  =========  ======  ========  ======  =======  ======
+r0      b5a3498    placement           -2.916   -1,025.8   +0.004  -         -       398,760  24,777
+r1      d49c10a+   global placement    failed   -          -       -         -       -        -
+r2      e035b82    placement           -2.623   -1,001.4   +0.004  -         -       398,696  24,777
+r3      7fc50e5    placement           -2.623   -942.7     +0.001  -         -       353,826  21,733
+r4      e837cba    placement           -1.490   -253.1     +0.008  -         -       360,456  22,394
+r5      e43b5af    placement           -1.181   -29.2      -0.005  -         -       357,794  21,640
+r6      4a6ad72    placement           0.000    0.000      +0.002  -         -       360,291  21,921
+r7      7fcfdb6    clock tree          0.000    0.000      +0.050  -         -       409,877  23,257
+r7      7fcfdb6    global route        -0.18    -1.57      -0.03   0         -       409,877  23,257
+r8      50e34c2    placement           0.000    0.000      +0.004  -         -       359,338  21,857
+r8      50e34c2    clock tree          0.000    0.000      +0.050  -         -       415,280  23,539
+t1      92ae96d    top placement       -4.893   -1,831.4   +0.002  -         -       537,523  30,769
+r9      d32f0f1    placement           0.000    0.000      -0.014  -         -       359,482  21,803
+r9      d32f0f1    clock tree          0.000    0.000      +0.050  -         -       409,795  23,183
+r9      d32f0f1    global route        -0.02    -0.02      -0.07   0         -       409,795  23,183
+r9      d32f0f1    detailed route      -0.539   -4.16      -0.103  -         0       -        -
+t2      89f866e    top placement       -2.668   -828.4     +0.002  -         -       546,564  31,304
+r10     f40e6e6    detailed route ECO  +0.530   0.000      -0.526  0         0       -        -
+r10     f40e6e6    sign-off            -1.168   -19.83     -2.654  -         24,265  422,314  23,944
+t3      52d097d    top placement       -3.809   -610.9     -0.009  -         -       600,497  36,743
+t3      52d097d    top clock tree      -7.961   -1,707.9   +0.047  -         -       705,179  39,915
+t3      52d097d    top global route    -        -          -       failed    -       -        -
+t4      569cf01    top placement       -2.305   -659.4     -0.002  -         -       602,544  37,364
+t4      569cf01    top clock tree      -2.598   -1,098.7   +0.049  -         -       714,761  40,806
+t4      a8e2895    top global route    -        -          -       32,920    -       -        -
+t4      d092620    top detailed route  -0.555   -2.25      -1.191  -         12,690  714,761  40,806
+t4      d092620    top sign-off        -5.535   -2,155     -0.336  -         -       714,761  40,806
+r11     0f72947    detailed route ECO  +0.530   0.000      +0.041  0         0       -        -
+r11     0f72947    sign-off            -0.957   -11.01     -2.651  -         0       419,219  23,745
+ci      6bf3454    CI, global place    see 2.9  -          -       -         -       -        -
+ci      d32f0f1    CI, global place    see 2.9  -          -       -         -       -        -
+======  =========  ==================  =======  =========  ======  ========  ======  =======  ======
 
 Notes on the table:
 
@@ -651,6 +654,10 @@ Iteration  Global cells  Overflow       Of which over   Share
 25         18,570        46,388         15,950 cells    86 %
 =========  ============  =============  ==============  ==================
 
+t3's congestion reports hold only their first 20,000 global cells, and
+those alone carry 46,283 overflowing tracks after 25 iterations, so the
+taller band did not lower the overflow.
+
 So that the first full pass reaches GDS and sign-off, 4df272b routes the
 top with the overflow left in (-allow_congestion, 10 iterations) and a
 detailed route bounded at 8 passes, and lets the ECO only report. The
@@ -659,6 +666,48 @@ length, since the nets run along the strip. Routing over the partitions
 on Metal5 (the partition routes to Metal4 and keeps Metal5 for straps
 over its SRAMs), the top SRAMs moved out of the band, and the correlator
 and merger kept at the centre are the candidates.
+
+With the overflow left in, global route ended at 32,920 overflowing tracks
+(18,835 on Metal3, 9,407 on Metal5). Two further obstacles were met on
+the way and are now in the flow: the stock step's incremental route after
+power recovery stops on any overflow (GRT-0116), so the top has a global
+route step of its own (a8e2895), and the router dropped the clock nets'
+double-spacing rules a few nets at a time with ten more iterations each,
+which had not ended after 13 such rounds, so the rules are taken off
+before routing. Nine detailed passes took 62 minutes and left 7,400
+violations, and the antenna round that followed would have started the
+passes again, so the top's detailed route is bounded at three passes
+(12,690 violations) with no antenna round. The routed top reads -0.555 ns
+of setup and -1.191 ns of hold at slow with the flow's extraction, and
+its utilization is 48.1 %. excerpts/t4_top_route.txt has the figures, and
+pictures/t4_top_final.png and pictures/t4_top_congestion.png show the
+router's markers gathered over partitions 1 and 2.
+
+The full sign-off run of t4 ends in FAIL (signoff/pending has every miss).
+Placement, structure, crossings, equiv, rtl, bench, coverage, grid, power,
+ir, macros, corners and sdc pass. Setup reads -5.53 ns at slow, through
+the slews of the unrouted band (up to 21 ns). The gate simulation of the
+synthesized top from a random power-up state (seed 3) gives a wrong first
+record in every run, while the RTL simulation passes; the cause is not
+yet found and is the first RTL item of the next work.
+
+Flat timing (make flat-timing, excerpts/t4_flat_timing.txt) of t4 with
+four copies of r10, from the two sign-off runs' netlists and parasitics,
+gives the figures that no single level shows:
+
+=======================  =================  =================  =============
+Figure                   Slow               Fast               Target
+=======================  =================  =================  =============
+grp_clk insertion        4.08 to 4.67 ns    1.72 to 2.05 ns    3.5 to 4.6
+grp_clk skew             0.571 ns           0.333 ns           0.6 or less
+core_clk insertion       5.55 to 7.38 ns    2.51 to 3.52 ns    4.6 or less
+core_clk skew            1.835 ns           1.001 ns           0.6 or less
+ring_clk skew            0.600 ns           0.396 ns           0.6 or less
+scan_clk skew (shift)    6.315 ns           3.338 ns           0.6 or less
+=======================  =================  =================  =============
+
+The flat run reads the top's constraints alone, so in shift it times the
+scan flops' data pins, which the sign-off's shift mode disables.
 
 2.18 r11: the routing ECO of 0f72947
 ------------------------------------
@@ -694,9 +743,9 @@ built on r10's views.
 3. Not run
 ==========
 
-The sign-off's extraction, the kit's DRC deck, LVS and sign-off timing
-were not run on either level. The top was not taken beyond placement,
-so its band is sized but not shown to route, and the top's tree is not
-built. The partition's global
-route was not repaired, and its arrivals from the global-route guides
-miss the skew and insertion targets narrowly (2.12).
+The top's hand-off views (LEF and Liberty of the top) were not written.
+The stricter antenna deck of the kit was not run on the top's GDS. r11's
+partition was signed off only in its layout and timing checks. The
+top's ECO did not repair (one report round only), and no ECO ran on the
+top's routed database. The flat timing of the top with r11's partition
+was not run.
