@@ -74,6 +74,8 @@ Notes on the table:
   (slow / fast). Its placement hold of -0.014 ns is repaired with the tree.
   The tree and global route were run again on r9's placement with the
   clock step of d32f0f1, through the stock flow's own targets.
+* t4's sign-off row has no DRC figure, because the kit's deck had not
+  ended when the work was landed.
 * r9's detailed route row is timed with the flow's RCX rules, and its DRC
   count is the router's own. The kit's DRC deck was not run.
 * t2 is the top of 02113ae's RTL placed on r9's views, in a band sized
@@ -683,9 +685,13 @@ its utilization is 48.1 %. excerpts/t4_top_route.txt has the figures, and
 pictures/t4_top_final.png and pictures/t4_top_congestion.png show the
 router's markers gathered over partitions 1 and 2.
 
-The full sign-off run of t4 ends in FAIL (signoff/pending has every miss).
-Placement, structure, crossings, equiv, rtl, bench, coverage, grid, power,
-ir, macros, corners and sdc pass. Setup reads -5.53 ns at slow, through
+The full sign-off run of t4 (at 70cfa98's configuration) had run every
+check but the kit's DRC deck, which had not ended after 50 minutes when
+this work was landed, so the run has no verdict line and recorded no
+figures. Nineteen checks pass (among them placement, structure,
+crossings, equiv, rtl, bench, coverage, mutants, grid, power, ir, macros,
+corners and sdc), and antenna, clocks, constrained, electrical, gatesim,
+lvs, routing and slack fail (signoff/pending has every miss). Setup reads -5.53 ns at slow, through
 the slews of the unrouted band (up to 21 ns). The gate simulation of the
 synthesized top from a random power-up state (seed 3) gives a wrong first
 record in every run, while the RTL simulation passes; the cause is not
@@ -743,7 +749,8 @@ built on r10's views.
 3. Not run
 ==========
 
-The top's hand-off views (LEF and Liberty of the top) were not written.
+The kit's DRC deck on the top's GDS did not finish (2.17). The top's
+hand-off views (LEF and Liberty of the top) were not written.
 The stricter antenna deck of the kit was not run on the top's GDS. r11's
 partition was signed off only in its layout and timing checks. The
 top's ECO did not repair (one report round only), and no ECO ran on the

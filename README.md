@@ -55,7 +55,7 @@ partition flow through global placement (which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the floorplan and scan check
 `scripts/check_floorplan.py`, and `signoff run --early` at both levels. It
-took 8.0 minutes on 15 cores from a clean checkout of 32c9a6c with an empty
+took 8.7 minutes on 15 cores from a clean checkout of 70cfa98 with an empty
 HOME.
 
 `make signoff` builds both levels from the checkout to GDS, runs the
@@ -115,12 +115,12 @@ before routing use placement parasitics and are estimates.
 | Record burst | 1 per 4 `core_clk` cycles | 1 per 3 | sign-off of r10 (RTL of 52d097d) | met |
 | Group stop, from the ring request | 24 core cycles or less | 7 (13 at 43 MHz) | sign-off of r10 (RTL of 52d097d) | met |
 | Group restart | 32 `grp_clk` cycles or less | 13 (11 at 43 MHz) | sign-off of r10 (RTL of 52d097d) | met |
-| Mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | 32c9a6c, CI | met |
-| Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 32c9a6c, CI | met |
-| Coverage, both levels (in CI) | 90 % lines and branches | 98.9 / 98.6 % (partition), 99.2 / 98.6 % (top) | 32c9a6c, CI | met |
+| Mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | 70cfa98, CI | met |
+| Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 70cfa98, CI | met |
+| Coverage, both levels (in CI) | 90 % lines and branches | 98.9 / 98.6 % (partition), 99.2 / 98.6 % (top) | 70cfa98, CI | met |
 | No clock phase shorter than half a period in stop and restart | none | none in 22.1 M phases on 320 nets (zero-delay simulation) | 7aa0ce4, `tests/clockphase` | met |
 | Scan shift through every chain | pass | 4 partition chains (final r10), 20 top chains with 17,271 flops (final t4 with r10) | d092620, `tests/scan` | met |
-| No unknown control output after reset (four-state) | pass | pass | CI of 32c9a6c | met |
+| No unknown control output after reset (four-state) | pass | pass | CI of 70cfa98 | met |
 | Partition cells (planned 15,000) | 30,000 or less | 23,944 final | f40e6e6, run r10 | limit met, plan missed by 60 % |
 | Partition setup, sign-off extraction | 0 or better | -1.168 ns (61 endpoints); -0.957 ns with the ECO of 0f72947 (run r11) | f40e6e6, r10 | open |
 | Partition hold, func | 0 or better | met at both corners | f40e6e6, r10 | met |
@@ -136,4 +136,4 @@ before routing use placement parasitics and are estimates.
 | `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 5.55 to 7.38 ns, 1.84 ns (stock tree, unclean route) | d092620, t4 with r10, `make flat-timing` | open |
 | `grp_clk` insertion through the top (flat) | 3.5 to 4.6 ns | 4.08 to 4.67 ns, skew 0.571 ns | t4 with r10, `make flat-timing` | open |
 | `scan_clk` skew in shift (flat) | 0.6 ns or less | 6.3 ns | t4 with r10, `make flat-timing` | open |
-| Full `signoff run` | SIGNOFF PASS | partition FAIL (23 checks pass, 6 fail); top FAIL (TOP_COUNTS) | r10 at 0f72947; t4 at d092620 | open |
+| Full `signoff run` | SIGNOFF PASS | partition FAIL (23 checks pass, 6 fail); top: 19 checks pass and 8 fail, the DRC deck had not ended after 50 minutes when this was landed | r10 at 0f72947; t4 at d092620 | open |
