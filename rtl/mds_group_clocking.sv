@@ -72,9 +72,24 @@ module mds_group_clocking #(
     .gated_clk   (gated_clk)
   );
 
+  // In shift the scan clock reaches the read side through a delay line of
+  // its own, equal to the group clock's, so that both trees reach their
+  // flops at the same time. The functional core clock bypasses it, because
+  // the top's trunk already carries that delay.
+  logic [DELAY_CELLS:0] scan_delay_tap;
+
+  assign scan_delay_tap[0] = scan_clk;
+
+  for (genvar i = 0; i < DELAY_CELLS; i++) begin : g_scan_delay
+    mds_delay_cell u_delay_cell (
+      .a (scan_delay_tap[i]),
+      .y (scan_delay_tap[i+1])
+    );
+  end
+
   mds_clock_mux u_core_clock_mux (
     .clk0    (core_clk),
-    .clk1    (scan_clk),
+    .clk1    (scan_delay_tap[DELAY_CELLS]),
     .select  (scan_mode),
     .clk_out (read_clk)
   );
