@@ -41,11 +41,15 @@ sources = $(addprefix $(CURDIR)/,$(shell $(PYTHON) -c \
 
 SETTINGS   = flow/common.mk flow/$(1)/config.mk designs/$(1).json constraints/$(1).sdc
 SYNTH_IN   = $(call SETTINGS,$(1)) $(call sources,$(1)) $(VIEWS_OF_$(1))
-FLOORPLAN_IN = $(call stamps,$(1))/synth.hash $(call SETTINGS,$(1)) \
-             $(wildcard flow/scripts/*.tcl)
-PLACE_IN   = $(call stamps,$(1))/floorplan.hash $(wildcard flow/scripts/*.tcl)
+# Each level reads the shared scripts and its own, not the other level's
+SCRIPTS_OF = $(filter-out $(if $(filter $(TOP),$(1)),flow/scripts/group_%,flow/scripts/top_%), \
+               $(wildcard flow/scripts/*.tcl))
+FLOORPLAN_IN = $(call stamps,$(1))/synth.hash $(call SETTINGS,$(1)) $(call SCRIPTS_OF,$(1))
+PLACE_IN   = $(call stamps,$(1))/floorplan.hash $(call SCRIPTS_OF,$(1))
 VIEWS_IN   = $(call stamps,$(1))/place.hash
-FINISH_IN  = flow/finish.mk flow/$(1)/config.mk $(wildcard flow/finish/*.tcl)
+FINISH_IN  = flow/finish.mk flow/$(1)/config.mk $(wildcard flow/$(1)/finish.mk) \
+             $(filter-out $(if $(filter $(TOP),$(1)),,flow/finish/%_top.tcl flow/finish/clear_ndr.tcl), \
+               $(wildcard flow/finish/*.tcl))
 
 # $(call content,files): hash of the files, written only when it changes.
 # A hash reads the one before it, so each names that one as a prerequisite

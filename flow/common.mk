@@ -47,6 +47,9 @@ export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_s
 
 export MAKE_TRACKS        = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL      = $(FLOW_SCRIPTS)/fastroute.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
+# Global-route capacity kept back for pin access, Metal2 to Metal5
+export ROUTING_ADJUSTMENTS = 0.65 0.50 0.15 0.15
 export MIN_ROUTING_LAYER  = Metal2
 export MAX_ROUTING_LAYER  = Metal5
 export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/keep_delay_line.tcl
@@ -78,6 +81,7 @@ export SKIP_REPORT_METRICS           = 0
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 
 # ============================================================================

@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 set out   [open $::env(REPORTS_DIR)/5_4_eco_figures.txt w]
 define_process_corner -ext_model_index 0 rcx
 
@@ -21,6 +22,7 @@ define_process_corner -ext_model_index 0 rcx
 # and routes it again. The SRAM inputs need about 1 ns of hold at the slow
 # corner, and their misses show only with extracted parasitics.
 set delay_cell  sg13g2_dlygate4sd3_1
+set pin_buffer_cell sg13g2_buf_4
 set delay_ns    0.5
 set hold_target 0.1
 set rounds      $::env(ECO_ROUNDS)
@@ -40,6 +42,35 @@ for {set round 0} {$round <= $rounds} {incr round} {
   flush $out
   if {$worst_setup >= 0.0 && $worst_hold >= 0.0} break
   if {$round == $rounds} break
+
+  # Macro pins over their slew or load limit get a buffer beside the pin.
+  # repair_design estimates the nets it changes from placement, which read
+  # an SRAM's output loads and input slews under their limits while the
+  # extracted nets were over them (run r11: 31 outputs to 89 fF against 64,
+  # 12 inputs to 1.14 ns against 0.60).
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set buffered 0
+  foreach line [split $report "\n"] {
+    if {![string match "*(VIOLATED)" $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} continue
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [$iterm getAvgXY] found x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set buffer pin_buffer_${round}_$buffered
+    if {[get_property $pin direction] eq "output"} {
+      insert_buffer -buffer_cell $pin_buffer_cell -net [get_full_name [get_nets -of_objects $pin]] \
+        -location $location -buffer_name $buffer -net_name ${buffer}_net
+    } else {
+      insert_buffer -buffer_cell $pin_buffer_cell -load_pins $pin \
+        -location $location -buffer_name $buffer -net_name ${buffer}_net
+    }
+    incr buffered
+  }
+  utl::info FLW 973 "round $round: $buffered macro pins buffered"
 
   # The placement estimate puts the SRAM input nets at three times their
   # extracted delay, so repair_timing, which estimates every net it

@@ -5,7 +5,6 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Lower layers crowd first under the cell pins
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+foreach layer {Metal2 Metal3 Metal4 Metal5} adjustment $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}

@@ -13,7 +13,7 @@ read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 set ::clock_tree_built 1
 set ::without_driver 1
 read_sdc $::env(MDS_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

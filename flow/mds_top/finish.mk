@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------------
+# finish.mk  Route and ECO settings of the top
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Global route keeps what overflow its iterations leave, so that detailed
+# route can still clear it. The band overflowed by 32,920 tracks in the
+# floorplan of run t4 and by 4,227 in that of run e1.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/../finish/clear_ndr.tcl
+
+# Bounded, so that a route that does not converge still ends in time for
+# sign-off, which then lists what is left
+export DETAILED_ROUTE_END_ITERATION = 20
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# ============================================================================
+# ECO repair
+# ============================================================================
+
+# Each round is a full global and detailed route of the top, about 40
+# minutes, so the first routed top only reports its timing
+export ECO_ROUNDS = 0
