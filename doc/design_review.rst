@@ -197,3 +197,59 @@ the state of the design that answers it.
      - Seen in a bench trial with unequal group periods; the trial is not a
        sign-off run, because it fails by design. At 7.04 ns against 7.0 ns
        the case passes.
+
+3. Findings from layout
+=======================
+
+The first full pass through layout found the cases below in the plan's
+floorplan, clocking and flow. Each changed the plan or the flow as the fix
+column says, and the run named covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The top band at 50 % did not route: global route left 32,920
+       overflowing tracks (run t4). The top has 40,800 cells where the plan
+       counted 12,000, so about 950 wires cross the band at its centre, and
+       the top SRAMs over the partitions' west halves took 119 to 137 um of
+       its 332 um there, one of them at the centre.
+     - high
+     - Every top SRAM against the north edge, the region SRAMs 950 um either
+       side of the centre, cells spread at a placement density of 0.52, and
+       less of Metal3 and Metal5 held back in global route (specification
+       8).
+     - Global route of runs e1 (4,227 overflowing tracks) and e3 (996) on
+       the partition of run r10, then the top's full run t5 and its
+       sign-off.
+   * - L2
+     - In shift the partition's read side was clocked 3.3 ns ahead of its
+       group side (``scan_clk`` port skew 3.33 ns, event output hold
+       -2.65 ns, run r10), because only the group side has a delay line.
+     - high
+     - In shift the read side's scan clock passes a delay line of its own,
+       equal to the group's (specification 2.1).
+     - Sign-off clocks and slack in ``shift`` at the partition, run r12.
+   * - L3
+     - The flow times routed blocks 1.5 ns better than sign-off (run r10),
+       because the platform's parasitics table gives each via a tenth of
+       the resistance in the kit's technology LEF.
+     - medium
+     - The flow's own parasitics table restores the LEF's via resistance
+       for estimates and extraction.
+     - Routed slack of the partition's ECO against its sign-off slack, run
+       r12.
+   * - L4
+     - The stock clock tree put buffers every 100 um along the strip, and
+       ``core_clk`` reached the top's flops at 5.4 to 6.4 ns (run e1, at
+       placement) against 4.6 ns or less.
+     - medium
+     - Buffer distance of 500 um at the top, which gave 3.8 to 4.6 ns at
+       placement. The hand-built trunk of the plan is not built.
+     - Flat timing of the top's full run (``make flat-timing``).

@@ -79,6 +79,13 @@ report of the partition. The partition's tree without the line measured 2.4 to
 3.3 ns and each delay cell about 0.69 ns at the slow corner (run r8 in the
 run records), so the line has two cells.
 
+The read side of the partition (``core_clk`` branch) has no delay line in
+``func``, because the top's trunk supplies that delay. In ``shift`` its scan
+clock mux takes ``scan_clk`` through a second line of the same cells, so
+that both trees of the partition reach their flops at the same time from the
+one ``scan_clk`` pin. Without it the read side was clocked 3.3 ns ahead of
+the group side in shift (run r10).
+
 2.2 Other clock paths
 ---------------------
 
@@ -173,20 +180,20 @@ Data flows from the south edge to the north edge through the units in the
 following table, at one sample per track per ``grp_clk`` cycle, with no
 back-pressure toward the read channel.
 
-======================  ============================  =================================
-Module                  Function                      Clock and reset
-======================  ============================  =================================
-mds_group_clocking      clock path, synchronizers,    ungated, ``rst_n``
+======================  ===============================  =================================
+Module                  Function                         Clock and reset
+======================  ===============================  =================================
+mds_group_clocking      clock path, synchronizers,       ungated, ``rst_n``
                         regional resets, stop control
-mds_sample_input        pin registers, position and   ungated, ``rst_n``
+mds_sample_input        pin registers, position and      ungated, ``rst_n``
                         processed-sample counters
-mds_sova (x4)           detector, one track each      gated, datapath reset
-mds_run_detector        runs, pieces, flush           gated, datapath reset
-mds_segment_summarizer  per-segment history, 2 SRAMs  gated, datapath reset
-mds_event_fifo          event slots, markers,         write ungated, read ``core_clk``,
-                        asynchronous FIFO             ``rst_n`` only
-mds_group_regs          read port for the top         gated, ``rst_n`` only
-======================  ============================  =================================
+mds_sova (x4)           detector, one track each         gated, datapath reset
+mds_run_detector        runs, pieces, flush              gated, datapath reset
+mds_segment_summarizer  per-segment history, 2 SRAMs     gated, datapath reset
+mds_event_fifo          event slots, markers,            write ungated, read ``core_clk``,
+                        asynchronous FIFO                ``rst_n`` only
+mds_group_regs          read port for the top            gated, ``rst_n`` only
+======================  ===============================  =================================
 
 4.1 Sample input
 ----------------
@@ -653,8 +660,9 @@ testbench runs at 143 MHz and at 50 MHz.
 ============
 
 The block is a strip between the read channel (south) and the buffer
-manager (north), with the four partitions in a row, all R0, 40 um channels
-between them. Sample buses and ``grp_clk`` enter on the south edge under
+manager (north), with the four partitions in a row, all R0, 40.32 um
+channels between them (84 tracks), and flush with the core's west, south
+and east edges. Sample buses and ``grp_clk`` enter on the south edge under
 their own partition. Records, ``core_clk``, ``rst_n`` and the test ports are
 at the north centre. The ring enters on the west edge and leaves on the east
 edge.
@@ -665,18 +673,34 @@ north-west edge, the upper one R0 and the lower one MX, with an 80 um channel
 between them for their interface registers. The FIFO, read port and
 north-edge pins lie east of the pair.
 
-In the top band, each top SRAM stands over the west half of a partition,
-mirrored (MX) so that its pins face north into a logic strip along the north
-edge. The region SRAMs are over partitions 1 and 2 and the log SRAMs over
-partitions 0 and 3. The band over each partition's east half holds the
-intake registers of that partition.
+In the top band, every top SRAM stands R0 against the north edge, so that
+its pins face south into one straight run of logic along the partitions and
+their event pins. The log SRAMs take the two ends of the strip, over the
+west half of partition 0 and the east half of partition 3. The region SRAMs
+flank the merger about 950 um from the centre, over the west half of
+partition 1 and the east half of partition 2, because the centre is where
+most of the band's wires cross. The band over each partition's event pins
+holds the intake registers of that partition.
 
-The first-cut outline, from the plan, is 5,360 x 975 um with 1,300 x 760 um
-partitions. Both are recomputed from the measured cell area at RTL freeze for
-52 % utilization in the partition and 50 % at the top, and then fixed.
-Utilization is the standard-cell area (fill and decap excluded) over the
-core area less macro area (at the top also less the partitions and
-channels).
+The first-cut outline, from the plan, was 5,360 x 975 um with 1,300 x 760 um
+partitions. At RTL freeze both were recomputed from the measured cell area
+for 52 % utilization in the partition and 50 % at the top. The top was
+recomputed once more after freeze, for the partition's new outline and
+because its band did not route (design review L1). The outlines are given
+in the following table.
+
+=========  ===================  ===================  ======
+Level      Outline (um)         Basis                Target
+=========  ===================  ===================  ======
+mds_group  1,325.28 x 774.90    run r10, 422,300     52 %
+mds_top    5,430.72 x 1,104.18  run e3, 661,200      48.5 %
+=========  ===================  ===================  ======
+
+The basis is the standard-cell area in um2 of the run named. The top's
+target is the low side of 50 +- 2, to leave its band room to route.
+Utilization
+is the standard-cell area (fill and decap excluded) over the core area less
+macro area (at the top also less the partitions and channels).
 
 9. Wrappers
 ===========

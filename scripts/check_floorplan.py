@@ -220,25 +220,31 @@ def check_top_macros(block, settings, found):
                         f"the plan has ({x}, {y})")
     for west, east in zip(partitions, partitions[1:]):
         channel = um(east.getBBox().xMin() - west.getBBox().xMax(), dbu)
-        if channel > 40.0 + 0.01:
-            found.fault(f"channel of {channel:.1f} um between {west.getName()} and {east.getName()}")
-    kinds = {"RM_IHPSG13_2P_256x32_c2_bm_bist": (0, 3), "RM_IHPSG13_1P_256x64_c2_bm_bist": (1, 2)}
+        if channel > 40.32 + 0.01:
+            found.fault(f"channel of {channel:.2f} um between {west.getName()} and {east.getName()}")
+
+    # Each SRAM kind has its places: partition, half and orientation
+    places = {
+        "RM_IHPSG13_2P_256x32_c2_bm_bist": {(0, "west", "R0"), (3, "east", "R0")},
+        "RM_IHPSG13_1P_256x64_c2_bm_bist": {(1, "west", "R0"), (2, "east", "R0")},
+    }
     for inst in macros(block):
         master = inst.getMaster().getName()
-        if master not in kinds:
+        if master not in places:
             continue
-        if inst.getOrient() != "MX":
-            found.fault(f"{inst.getName()} is {inst.getOrient()}, the plan has MX")
         box = inst.getBBox()
-        over = None
+        place = None
         for group, partition in enumerate(partitions):
             pbox = partition.getBBox()
             middle = (pbox.xMin() + pbox.xMax()) // 2
-            if pbox.xMin() <= box.xMin() < middle and box.yMin() >= pbox.yMax():
-                over = group
-        if over not in kinds[master]:
-            found.fault(f"{inst.getName()} stands over partition {over}, "
-                        f"the plan has one of {kinds[master]}")
+            if box.yMin() < pbox.yMax():
+                continue
+            if pbox.xMin() <= box.xMin() < middle:
+                place = (group, "west", inst.getOrient())
+            elif middle <= box.xMax() <= pbox.xMax():
+                place = (group, "east", inst.getOrient())
+        if place not in places[master]:
+            found.fault(f"{inst.getName()} stands at {place}, the plan has one of {sorted(places[master])}")
 
 
 # ============================================================================

@@ -22,9 +22,10 @@ MACRO_FAST_LIBS        = $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib
 # Floorplan
 # ============================================================================
 
-# First-cut outline, recomputed at RTL freeze
-export OUTLINE_WIDTH  = 1300
-export OUTLINE_HEIGHT = 760
+# Outline at RTL freeze: 52 % of the logic area of run r10, on the track
+# pitches (2,761 x 0.48 and 1,845 x 0.42 um)
+export OUTLINE_WIDTH  = 1325.28
+export OUTLINE_HEIGHT = 774.9
 export CORE_INSET     = 5
 export DIE_AREA  = 0 0 $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT)
 export CORE_AREA = $(CORE_INSET) $(CORE_INSET) \

@@ -50,11 +50,12 @@ MACRO_FAST_LIBS        = $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib \
 # Floorplan
 # ============================================================================
 
-# The band above the partitions is sized for 50 % from the top's cell area
-# after its tree (705,000 um2 in run t3) and 5 % growth in routing and
-# repair, with the partitions kept in a row
-export OUTLINE_WIDTH  = 5360
-export OUTLINE_HEIGHT = 1116
+# The partitions stand flush with the core's west, south and east edges,
+# 40.32 um apart (84 tracks). The band above them holds the top SRAMs and
+# is sized for 48.5 % from the top's cell area after the tree in run e3
+# (661,200 um2), the low side of 50 +- 2, to leave the band room to route.
+export OUTLINE_WIDTH  = 5430.72
+export OUTLINE_HEIGHT = 1104.18
 export CORE_INSET     = 4
 export DIE_AREA  = 0 0 $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT)
 export CORE_AREA = $(CORE_INSET) $(CORE_INSET) \
@@ -62,8 +63,8 @@ export CORE_AREA = $(CORE_INSET) $(CORE_INSET) \
                    $(shell $(PYTHON_EXE) -c 'print($(OUTLINE_HEIGHT) - $(CORE_INSET))')
 
 export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/top_macros.tcl
-export PARTITION_X          = 20 1360 2700 4040
-export PARTITION_Y          = 20
+export PARTITION_X          = 4.32 1369.92 2735.52 4101.12
+export PARTITION_Y          = 4.2
 export MACRO_KEEPOUT        = 4
 export PDN_TCL              = $(FLOW_SCRIPTS)/top_pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
@@ -79,5 +80,24 @@ export SCAN_CHAINS = 16 17 18 19
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY        = 0.60
+# Cells spread over the whole band at its utilization. At 0.60 the placer
+# packed them into the middle 4.5 mm and left the ends empty (run e1).
+export PLACE_DENSITY        = 0.52
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Buffers every 100 um along the 5.4 mm strip put core_clk at 5.4 to 6.4 ns;
+# at 500 um it came to 3.8 to 4.6 ns with the same clock slews (run e1)
+export CTS_BUF_DISTANCE     = 500
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# The band's wires run along the strip on Metal3 and Metal5, and its cells
+# stand at half density, so less of those layers is kept back for pin
+# access than in the partition. Metal5 carries no cell pins.
+export ROUTING_ADJUSTMENTS  = 0.50 0.20 0.05 0.05
 export PICTURE_UM_PER_PIXEL = 3

@@ -16,26 +16,43 @@ foreach x $::env(PARTITION_X) {
 }
 
 # ============================================================================
-# SRAMs over the partitions' west halves
+# SRAMs over the partitions
 # ============================================================================
 
-proc instances_of {master_name} {
-  lsort [lmap inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} continue
-    $inst getName
-  }]
+proc sram_of {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      return [$inst getName]
+    }
+  }
+  error "no SRAM matches $pattern"
 }
 
-# Log SRAMs over partitions 0 and 3, region SRAMs over 1 and 2, nearest the
-# merger at the centre
-lassign [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist] log_low log_high
-lassign [instances_of RM_IHPSG13_1P_256x64_c2_bm_bist] region_a region_b
-set over [dict create 0 $log_low 1 $region_a 2 $region_b 3 $log_high]
+set log_low  [sram_of */u_log_low/*]
+set log_high [sram_of */u_log_high/*]
+set region_a [sram_of */u_region_a/*]
+set region_b [sram_of */u_region_b/*]
 
-# Mirrored, so that their pins face the logic strip along the north edge
-dict for {group sram} $over {
+# Every top SRAM stands against the north edge with its pins facing south,
+# so that the band keeps one straight run of logic and wires along the
+# partitions, past their event pins. The log SRAMs take the two ends of
+# the strip (west half of partition 0, east half of partition 3), and the
+# region SRAMs flank the merger a partition half from the centre (west
+# half of partition 1, east half of partition 2), where fewer wires cross
+# than at the centre.
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set keepout  $::env(MACRO_KEEPOUT)
+
+foreach {sram group side} [list $log_low 0 west $region_a 1 west $region_b 2 east $log_high 3 east] {
   set partition [[$block findInst u_group$group] getBBox]
-  set x [expr {[$partition xMin] / double($dbu)}]
-  set y [expr {[$partition yMax] / double($dbu) + 2 * $::env(MACRO_KEEPOUT)}]
-  place_macro -macro_name $sram -location [list $x $y] -orientation MX
+  set master    [[$block findInst $sram] getMaster]
+  set width     [expr {[$master getWidth] / double($dbu)}]
+  set height    [expr {[$master getHeight] / double($dbu)}]
+  if {$side eq "west"} {
+    set x [expr {[$partition xMin] / double($dbu)}]
+  } else {
+    set x [expr {[$partition xMax] / double($dbu) - $width}]
+  }
+  set y [expr {$core_top - $keepout - $height}]
+  place_macro -macro_name $sram -location [list $x $y] -orientation R0
 }
