@@ -18,7 +18,13 @@ set corner  $::env(CORNERS)
 set library $::env(DESIGN_NAME)_$corner
 define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_final_$corner.spef
+
+# Capacitance scaled for the corner as sign-off scales the kit's nominal rules
+set scale [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
+write_spef $::env(RESULTS_DIR)/6_final_nominal_$corner.spef
+exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $::env(RESULTS_DIR)/6_final_nominal_$corner.spef \
+  > $::env(RESULTS_DIR)/6_final_$corner.spef
+read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
 
 # write_timing_model counts source latency into the model
 set_clock_latency -source 0 [all_clocks]
