@@ -693,7 +693,7 @@ in the following table.
 Level      Outline (um)         Basis                Target
 =========  ===================  ===================  ======
 mds_group  1,325.28 x 774.90    run r10, 422,300     52 %
-mds_top    5,430.72 x 1,104.18  run e3, 661,200      48.5 %
+mds_top    5,430.72 x 1,108.08  run e3, 661,200      48.5 %
 =========  ===================  ===================  ======
 
 The basis is the standard-cell area in um2 of the run named. The top's

@@ -50,12 +50,12 @@ MACRO_FAST_LIBS        = $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib \
 # Floorplan
 # ============================================================================
 
-# The partitions stand flush with the core's west, south and east edges,
-# 40.32 um apart (84 tracks). The band above them holds the top SRAMs and
+# The partitions stand flush with the core's west, south and east edges
+# as the rows snap it (x 4.32, y 7.56 um), 40.32 um apart (84 tracks). The band above them holds the top SRAMs and
 # is sized for 48.5 % from the top's cell area after the tree in run e3
 # (661,200 um2), the low side of 50 +- 2, to leave the band room to route.
 export OUTLINE_WIDTH  = 5430.72
-export OUTLINE_HEIGHT = 1104.18
+export OUTLINE_HEIGHT = 1108.08
 export CORE_INSET     = 4
 export DIE_AREA  = 0 0 $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT)
 export CORE_AREA = $(CORE_INSET) $(CORE_INSET) \
@@ -64,7 +64,7 @@ export CORE_AREA = $(CORE_INSET) $(CORE_INSET) \
 
 export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/top_macros.tcl
 export PARTITION_X          = 4.32 1369.92 2735.52 4101.12
-export PARTITION_Y          = 4.2
+export PARTITION_Y          = 7.56
 export MACRO_KEEPOUT        = 4
 export PDN_TCL              = $(FLOW_SCRIPTS)/top_pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl

@@ -8,13 +8,16 @@
 
 # Global route keeps what overflow its iterations leave, so that detailed
 # route can still clear it. The band overflowed by 32,920 tracks in the
-# floorplan of run t4 and by 4,227 in that of run e1.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
+# floorplan of run t4 and by 4,227 in that of run e1. On run t5's tree, 30
+# iterations ended at 10,583 and 10 at 3,495, because the later ones push
+# wires over the partitions.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/../finish/clear_ndr.tcl
 
 # Bounded, so that a route that does not converge still ends in time for
-# sign-off, which then lists what is left
-export DETAILED_ROUTE_END_ITERATION = 20
+# sign-off, which then lists what is left. On run e3's global route the
+# router's count fell to 105 after 7 passes and 49 after 17.
+export DETAILED_ROUTE_END_ITERATION = 30
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # ============================================================================

@@ -42,6 +42,7 @@ set region_b [sram_of */u_region_b/*]
 # than at the centre.
 set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
 set keepout  $::env(MACRO_KEEPOUT)
+set site     [[[lindex [$block getRows] 0] getSite] getWidth]
 
 foreach {sram group side} [list $log_low 0 west $region_a 1 west $region_b 2 east $log_high 3 east] {
   set partition [[$block findInst u_group$group] getBBox]
@@ -51,8 +52,25 @@ foreach {sram group side} [list $log_low 0 west $region_a 1 west $region_b 2 eas
   if {$side eq "west"} {
     set x [expr {[$partition xMin] / double($dbu)}]
   } else {
-    set x [expr {[$partition xMax] / double($dbu) - $width}]
+    # Rounded down to the site, so that the snap keeps it inside the core
+    set x [expr {floor(([$partition xMax] - [$master getWidth]) / double($site)) * $site / double($dbu)}]
   }
   set y [expr {$core_top - $keepout - $height}]
   place_macro -macro_name $sram -location [list $x $y] -orientation R0
 }
+
+# ============================================================================
+# Tie cells released
+# ============================================================================
+
+# The floorplan step puts each tie cell beside its load while the SRAMs
+# still stand at the origin, which is now under partition 0 where no rail
+# runs, and the grid's connectivity check fails on them (PSM-0069). They
+# are left to global placement instead.
+set released 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus NONE
+  incr released
+}
+utl::info FLW 951 "$released placed cells released for global placement"

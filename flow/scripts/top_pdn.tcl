@@ -3,6 +3,57 @@
 # ----------------------------------------------------------------------------
 
 # ============================================================================
+# Rows in the channels
+# ============================================================================
+
+# The tap step removes the rows beside the partitions, and the core grid's
+# TopMetal1 stripes run only over rows. Without stripes in the channels the
+# band's grid meets the grid over the partitions only inside them, and the
+# connectivity check fails once the partitions stand flush with the core's
+# edges. The channels get their rows back under a hard placement blockage,
+# so that they carry stripes and rails but no cells.
+set block [ord::get_db_block]
+set rows  [$block getRows]
+set site  [[lindex $rows 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set core_y [[$block getCoreArea] yMin]
+
+set first_row [lindex $rows 0]
+set first_step [expr {([lindex [$first_row getOrigin] 1] - $core_y) / $row_height}]
+set first_orient [$first_row getOrient]
+set other_orient [expr {$first_orient eq "R0" ? "MX" : "R0"}]
+
+set partitions [lsort -integer -index 0 [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mds_group"} continue
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+set channel 0
+foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+  set x0 [expr {int(ceil(double([lindex $west 2]) / $site_width)) * $site_width}]
+  set sites [expr {([lindex $east 0] - $x0) / $site_width}]
+  set y_low  [expr {max([lindex $west 1], [lindex $east 1])}]
+  set y_high [expr {min([lindex $west 3], [lindex $east 3])}]
+  # Up to the band's first row, so that the channel's stripes join the band's
+  set band_row [tcl::mathfunc::min {*}[lmap row [$block getRows] {
+    set y [lindex [$row getOrigin] 1]
+    if {$y < $y_high} continue
+    set y
+  }]]
+  set step [expr {int(ceil(double($y_low - $core_y) / $row_height))}]
+  while {$core_y + ($step + 1) * $row_height <= $band_row} {
+    set orient [expr {($step - $first_step) % 2 == 0 ? $first_orient : $other_orient}]
+    odb::dbRow_create $block channel_row_${channel}_$step $site $x0 \
+      [expr {$core_y + $step * $row_height}] $orient HORIZONTAL $sites $site_width
+    incr step
+  }
+  odb::dbBlockage_create $block $x0 $y_low [expr {$x0 + $sites * $site_width}] $y_high
+  incr channel
+}
+utl::info FLW 941 "rows and placement blockages in $channel channels"
+
+# ============================================================================
 # Supply nets
 # ============================================================================
 
