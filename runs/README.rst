@@ -746,6 +746,80 @@ for 52 % is 1,321.5 x 772.6 um.
 r11 is not the partition of this hand-off, because the top of run t4 was
 built on r10's views.
 
+2.19 r12: partition at its freeze outline
+-----------------------------------------
+
+r12 is the partition of a2c53cb and bd0b1af in the outline of 70235c8
+(1,325.28 x 774.90 um): the read side's scan clock passes a delay line of
+its own in shift, estimates and extraction use the kit's via resistance,
+and each ECO round buffers the SRAM pins over their limits. It placed and
+built its tree with setup met at both corners (+0.211 ns at slow), routed
+clean, and the ECO met setup and hold in three rounds by the flow's
+extraction (318 and 13 hold delay cells, 9 SRAM pins buffered).
+
+::
+
+   round 0 slow   setup    0.413  tns      0.000  hold   -0.656
+   round 1 slow   setup   -0.047  tns     -0.047  hold    0.016
+   round 2 slow   setup    0.413  tns      0.000  hold    0.130
+   round 2 fast   setup    0.901  tns      0.000  hold    0.051
+
+Its full sign-off (signoff 1.6d) passes routing, antenna, drc, lvs,
+placement, equiv, rtl, crossings, bench, gatesim, mutants, coverage,
+grid, power, ir, macros, constrained and the clock slew, so the rows of
+r10's routing, DRC, antenna and clock-slew misses are removed. It fails
+setup at slow by -1.296 ns (15 endpoints) and the SRAM pin slew and load,
+and in shift the event output hold (-1.50 ns, from -2.65) and the
+``scan_clk`` port skew (2.09 ns, from 3.33). Utilization is 51.93 %
+(421,953 um2, scripts/utilization.py), and scan shift passes through its
+four chains (793 to 794 flops each, tests/scan).
+
+The flow read +0.413 ns where sign-off read -1.296 ns on the same
+database. Reading the flow's own extraction back as SPEF, one copy a
+corner with sign-off's capacitance scale (1.12 at slow, 0.88 at fast),
+gave -1.2960 ns, sign-off's figure to the picosecond: the extraction made
+in a session with both corners loaded had not reached the slow corner.
+The via resistance of bd0b1af is therefore not the cause of the gap seen
+in r10. The ECO and the views now read one scaled extraction a corner.
+pictures/r12_group_final.png and pictures/r12_group_congestion.png show
+the routed partition and the final report's congestion map.
+
+2.20 e1 and e3: the top band at global route
+--------------------------------------------
+
+Two trials on r10's partition views judged the top's floorplan at global
+route before the full run, in a scratch build of a7dcf28's working tree.
+At the centre of t4's placement about 950 nets cross the band: 400 of the
+correlator's own, 130 of the merger's and 70 of the ring node's. The
+region SRAM over partition 2's west half stood right there, and the
+layer adjustments kept half of Metal3 back.
+
+=====  ==========================================  ========  ========  ======
+Trial  Change against t4                           Overflow  Area      WNS at
+                                                   (tracks)  (um2)     tree
+=====  ==========================================  ========  ========  ======
+t4     none                                        32,920    714,761   -2.598
+e1     Metal2 to Metal5 held back 0.50, 0.25,      4,227     675,617   -1.992
+       0.10, 0.10; region_b over partition 2's
+       east half against the north edge
+e3     every top SRAM R0 against the north edge,   996       661,231   -2.157
+       placement density 0.52, clock buffers
+       every 500 um
+=====  ==========================================  ========  ========  ======
+
+In e1 the overflow gathered where region_b (north) met log_high (south)
+at x = 4,040 um, which bent every wire of the band there, and over
+region_a. With all four SRAMs on the north edge (e3) the logic forms one
+straight run along the partitions, and the overflow fell to 996, at most
+two or three tracks over in any global cell. At 0.60 the placer had
+packed the cells into the middle 4.5 mm (picture of e1's placement), at
+0.52 they cover the band. A detailed route of e3 brought the router's
+count to 105 violations after 7 passes and 49 after 17, where the trial
+was stopped. At placement the clock trials gave core_clk at its top
+flops 5.4 to 6.4 ns with buffers every 100 um, 3.8 to 4.6 ns at 500 um
+and 3.6 to 4.6 ns at 800 um, with the same clock slews; -balance_levels
+changed nothing.
+
 3. Not run
 ==========
 
