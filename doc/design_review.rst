@@ -226,8 +226,8 @@ column says, and the run named covers it.
        less of Metal3 and Metal5 held back in global route (specification
        8).
      - Global route of runs e1 (4,227 overflowing tracks) and e3 (996) on
-       the partition of run r10, then the top's full run t5 and its
-       sign-off.
+       the partition of run r10, and of run t5 (3,516) on r12. t5's
+       detailed route and sign-off have not been run to the end.
    * - L2
      - In shift the partition's read side was clocked 3.3 ns ahead of its
        group side (``scan_clk`` port skew 3.33 ns, event output hold
@@ -235,16 +235,19 @@ column says, and the run named covers it.
      - high
      - In shift the read side's scan clock passes a delay line of its own,
        equal to the group's (specification 2.1).
-     - Sign-off clocks and slack in ``shift`` at the partition, run r12.
+     - Sign-off clocks and slack in ``shift`` at the partition, run r12:
+       port skew 2.09 ns and output hold -1.50 ns, both still over.
    * - L3
-     - The flow times routed blocks 1.5 ns better than sign-off (run r10),
-       because the platform's parasitics table gives each via a tenth of
-       the resistance in the kit's technology LEF.
+     - The flow timed routed blocks 1.5 to 1.7 ns better than sign-off
+       (runs r10 and r12). With both corners loaded, the ECO's extraction
+       did not reach the slow corner, and sign-off scales the kit's nominal
+       capacitance by 1.12 at slow and 0.88 at fast. The platform's table
+       also gives each via a tenth of the kit's resistance.
      - medium
-     - The flow's own parasitics table restores the LEF's via resistance
-       for estimates and extraction.
-     - Routed slack of the partition's ECO against its sign-off slack, run
-       r12.
+     - The ECO and the views read one scaled extraction a corner, which
+       gave sign-off's slack on r12 to the picosecond. The flow's own
+       parasitics table restores the kit's via resistance.
+     - ECO of run r13 (+0.047 ns at slow) against its sign-off.
    * - L4
      - The stock clock tree put buffers every 100 um along the strip, and
        ``core_clk`` reached the top's flops at 5.4 to 6.4 ns (run e1, at

@@ -49,6 +49,17 @@ t4      d092620    top detailed route  -0.555   -2.25      -1.191  -         12,
 t4      d092620    top sign-off        -5.535   -2,155     -0.336  -         -       714,761  40,806
 r11     0f72947    detailed route ECO  +0.530   0.000      +0.041  0         0       -        -
 r11     0f72947    sign-off            -0.957   -11.01     -2.651  -         0       419,219  23,745
+r12     bd0b1af    clock tree          +0.211   0.000      +0.050  -         -       413,155  23,383
+r12     bd0b1af    detailed route ECO  +0.413   0.000      +0.051  0         0       -        -
+r12     70235c8    sign-off            -1.296   -11.99     -1.501  -         0       421,953  23,907
+e1      a7dcf28+   top clock tree      -1.992   -631.2     +0.049  -         -       675,617  38,192
+e1      a7dcf28+   top global route    -        -          -       4,227     -       -        -
+e3      a7dcf28+   top clock tree      -2.157   -488.1     -0.129  -         -       661,231  38,388
+e3      a7dcf28+   top global route    -        -          -       996       -       -        -
+t4      a7dcf28    top sign-off        -5.535   -2,155     -0.336  -         -       714,761  40,806
+r13     1eec446    detailed route ECO  +0.047   0.000      +0.048  0         0       -        -
+t5      dd2ac3b    top clock tree      -2.179   -578.9     +0.050  -         -       646,420  37,664
+t5      dd2ac3b    top global route    -        -          -       3,516     -       -        -
 ci      6bf3454    CI, global place    see 2.9  -          -       -         -       -        -
 ci      d32f0f1    CI, global place    see 2.9  -          -       -         -       -        -
 ======  =========  ==================  =======  =========  ======  ========  ======  =======  ======
@@ -74,8 +85,10 @@ Notes on the table:
   (slow / fast). Its placement hold of -0.014 ns is repaired with the tree.
   The tree and global route were run again on r9's placement with the
   clock step of d32f0f1, through the stock flow's own targets.
-* t4's sign-off row has no DRC figure, because the kit's deck had not
-  ended when the work was landed.
+* t4's sign-off row has no DRC figure, because the kit's deck ran into
+  the sign-off's time-out of 180 minutes (2.21).
+* e1 and e3 ran on a7dcf28's working tree with the changes that 70235c8
+  then committed (2.20).
 * r9's detailed route row is timed with the flow's RCX rules, and its DRC
   count is the router's own. The kit's DRC deck was not run.
 * t2 is the top of 02113ae's RTL placed on r9's views, in a band sized
@@ -820,13 +833,69 @@ flops 5.4 to 6.4 ns with buffers every 100 um, 3.8 to 4.6 ns at 500 um
 and 3.6 to 4.6 ns at 800 um, with the same clock slews; -balance_levels
 changed nothing.
 
+2.21 t4: the full sign-off verdict
+----------------------------------
+
+The full sign-off of t4 (with r10's partition, a7dcf28's configuration)
+was run again from a frozen copy of both levels and ended with SIGNOFF
+FAIL: 19 checks pass, rtl and record fail, and gatesim, routing,
+antenna, drc, lvs, slack, clocks, electrical, constrained and levels are
+open on their pending rows. The kit's DRC deck ran into sign-off's
+time-out (180 minutes) on the unrouted band, so the top has no DRC count.
+The rtl check, which passed on the same files in the earlier run, found
+1,393 of 4,577 registers whose next state differs from the RTL; the cause
+is not found and is listed. The gate-simulation miss was traced to the
+partition's datapath regional resets: in a two-state simulation from
+random values, a clear that is low from time zero never acts. That is
+listed as a limit of the check (signoff/pending), with the RTL change
+that passed every gate-simulation run kept for the next hardening.
+
+2.22 r13: the ECO with one scaled extraction a corner
+-----------------------------------------------------
+
+r13 is r12's routed database (before its ECO) taken through the ECO of
+1eec446 in a build folder of its own. With sign-off's parasitics in each
+corner the ECO buffered the 43 SRAM pins over their limits, and setup
+and hold met in four rounds:
+
+::
+
+   round 0 slow   setup   -1.117  tns    -11.294  hold   -0.085
+   round 1 slow   setup   -0.388  tns     -0.749  hold    0.225
+   round 2 slow   setup   -0.042  tns     -0.052  hold    0.211
+   round 3 slow   setup    0.047  tns      0.000  hold    0.219
+   round 3 fast   setup    0.902  tns      0.000  hold    0.048
+
+Its sign-off had not ended when this work was landed. r13 is not the
+hand-off partition, because no top has been built on its views.
+
+2.23 t5: the top on r12
+-----------------------
+
+t5 is the top of 70235c8 and dd2ac3b on r12's views: partitions flush
+with the core, every top SRAM on the north edge, outline 5,430.72 x
+1,108.08 um. The floorplan first failed twice in the grid's connectivity
+check (tie cells left at the SRAMs' first position, and the band's grid
+joined to the grid over the partitions only inside them), which dd2ac3b
+fixes. After the tree setup read -2.179 ns at slow and hold met at both
+corners, with 646,420 um2 of cells, 47.4 %, below the 48.5 % the outline
+was sized for (r12's views gave a smaller top than r10's did in e3).
+
+Global route with 30 congestion iterations ended at 10,583 overflowing
+tracks, 7,500 of them in global cells over the partitions; with 10, as in
+e3, at 3,516 (2,300 of them in the band, most under region_b, and 725 in
+the strip between the die's south edge and the partitions). That is
+three times e3's figure on r10's views, and the cause is not yet known.
+The detailed route of t5 was stopped when this work was landed, so t5
+has no routed database and no sign-off.
+
 3. Not run
 ==========
 
-The kit's DRC deck on the top's GDS did not finish (2.17). The top's
-hand-off views (LEF and Liberty of the top) were not written.
-The stricter antenna deck of the kit was not run on the top's GDS. r11's
-partition was signed off only in its layout and timing checks. The
-top's ECO did not repair (one report round only), and no ECO ran on the
-top's routed database. The flat timing of the top with r11's partition
-was not run.
+The top on the routed partition of this pass (t5 on r12) did not reach
+detailed route's end: it was stopped when the work was landed. The top
+of t4 remains the only one with a full sign-off, and its DRC deck ran
+into the time-out. r13's sign-off had not ended. The top's hand-off views
+(LEF and Liberty of the top) were not written. The stricter antenna deck
+of the kit was not run on the top's GDS. No ECO repaired the top. Flat
+timing was not run again after t4 with r10.

@@ -15,15 +15,18 @@ SRAMs, the record output, the defect log in two 256x32 two-port SRAMs, the
 ring node and the clock and reset controller. The core clock is 143 MHz
 (7.0 ns); each group clock stops and restarts on its own.
 
-![mds_top of run t4 after routing, four partitions in a row under the top band; crosses mark the router's violations](runs/pictures/t4_top_final.png)
+![mds_top of run t5 after placement: four partitions in a row under the top band, the four top SRAMs against the north edge](runs/pictures/t5_top_place.png)
 
 The design is **not signed off**. Both levels have been through the full
-flow once: the partition to a routed and filled GDS with views of three
-corners (run r10), and the top on those views to a GDS whose routing is
-not clean, because its band does not route in the present floorplan (run
-t4). `signoff run` has run in full on both levels and fails; every miss
-stands in `signoff/pending` with its figure and cause, and in
-`runs/README.rst`. The RTL is frozen (below).
+flow to GDS and a full `signoff run` (partition r12, top t4 on the older
+partition r10, both SIGNOFF FAIL); every miss stands in `signoff/pending`
+with its figure and cause, and in `runs/README.rst`. Since t4 the top's
+floorplan has been redesigned so that its band routes (global route from
+32,920 overflowing tracks to 3,516), and the partition has been rebuilt
+in its freeze outline, where it routes clean. The top of that floorplan
+(run t5, on r12) has reached global route but not yet detailed route, and
+the partition's ECO that meets setup at sign-off's parasitics (run r13)
+has no top built on it yet. The RTL is frozen (below).
 
 ## Documents
 
@@ -83,23 +86,24 @@ Build results go to `build/`, which may be a link to a cache folder.
 
 ## RTL freeze
 
-The RTL is frozen at 52d097d (the last change to `rtl/`, which shortened
-the region merger's and correlator's paths). From here an RTL change needs
-a reason from a report, a review or a failing test. The outlines below are
-those that the plan's utilization gives for the measured final cell area,
-at the aspect ratio of the present outlines (`scripts/utilization.py`,
-standard cells without fill and decap over core area less macros, and at
-the top less partitions and channels).
+The RTL is frozen at 52d097d. Since then one RTL change was made for a
+failing sign-off check: in shift the partition's read side takes
+`scan_clk` through a delay line of its own (a2c53cb, `scan_clk` port
+skew 3.33 ns in run r10). An RTL change needs a reason from a report, a
+review or a failing test. The outlines follow from the measured cell
+area (`scripts/utilization.py`: standard cells without fill and decap
+over core area less macros, and at the top less partitions and
+channels).
 
-| Level | Final cell area | Commit, run | Utilization now | Outline for the target | Die area |
-|---|---|---|---|---|---|
-| `mds_group` (52 %) | 422,314 um2 | f40e6e6, run r10 | 54.6 % in 1,300 x 760 um | 1,325.4 x 774.9 um | 1,027,000 um2 |
-| `mds_top` (50 %) | 714,761 um2 | d092620, run t4 | 48.1 % in 5,360 x 1,116 um | 5,360 x 1,105.7 um | 5,926,500 um2 |
+| Level | Basis | Outline | Die area | Utilization measured |
+|---|---|---|---|---|
+| `mds_group` (52 %) | 422,314 um2, run r10 | 1,325.28 x 774.90 um | 1,026,959 um2 | 51.93 % (run r12, final) |
+| `mds_top` (50 %, sized for 48.5 %) | 661,231 um2, run e3 after the tree | 5,430.72 x 1,108.08 um | 6,017,700 um2 | 47.4 % (run t5 after the tree) |
 
-The partition of this hand-off is still built in 1,300 x 760 um, and the
-top places four of them in a row at a pitch of 1,340 um. Taking the
-partition's outline to 1,325.4 x 774.9 um moves that pitch to 1,365.4 um
-and the top's width to 5,462 um.
+The top was sized again after freeze, for the partition's new outline
+and because its band did not route (design review L1). It
+was sized for the low side of 50 +- 2 to leave the band room, and t5's
+tree came out 2.3 % smaller than e3's, so it reads 47.4 %.
 
 ## Targets and results
 
@@ -121,19 +125,19 @@ before routing use placement parasitics and are estimates.
 | No clock phase shorter than half a period in stop and restart | none | none in 22.1 M phases on 320 nets (zero-delay simulation) | 7aa0ce4, `tests/clockphase` | met |
 | Scan shift through every chain | pass | 4 partition chains (final r10), 20 top chains with 17,271 flops (final t4 with r10) | d092620, `tests/scan` | met |
 | No unknown control output after reset (four-state) | pass | pass | CI of 70cfa98 | met |
-| Partition cells (planned 15,000) | 30,000 or less | 23,944 final | f40e6e6, run r10 | limit met, plan missed by 60 % |
-| Partition setup, sign-off extraction | 0 or better | -1.168 ns (61 endpoints); -0.957 ns with the ECO of 0f72947 (run r11) | f40e6e6, r10 | open |
-| Partition hold, func | 0 or better | met at both corners | f40e6e6, r10 | met |
-| Partition shift hold and scan_clk port skew | 0 or better, 1.2 ns | -2.65 ns output hold, 3.33 ns port skew | f40e6e6, r10 | open (tree plan) |
+| Partition cells (planned 15,000) | 30,000 or less | 23,907 final | 70235c8, run r12 | limit met, plan missed by 59 % |
+| Partition setup, sign-off extraction | 0 or better | -1.296 ns (15 endpoints) in r12; +0.047 ns in r13's ECO with sign-off's parasitics, its sign-off not ended | 70235c8, r12; 1eec446, r13 | open |
+| Partition hold, func | 0 or better | met at both corners | 70235c8, r12 | met |
+| Partition shift hold and scan_clk port skew | 0 or better, 1.2 ns | -1.50 ns output hold, 2.09 ns port skew (r10: -2.65, 3.33) | 70235c8, r12 | open |
 | `grp_clk` insertion, pin to flops | 3.5 to 4.6 ns | 3.94 to 4.55 ns after routing (flow extraction) | d32f0f1, run r9 | met (estimate) |
-| Skew within `grp_clk` | 0.6 ns or less | 0.608 ns (flow extraction), 0.591 ns (sign-off extraction, scratch copy) | d32f0f1, r9; r10 | open |
-| Partition utilization | 52 % +- 2 | 54.6 % | f40e6e6, r10 | open; outline at freeze above |
-| Partition DRC, LVS, antennas | clean | LVS clean; 24,265 DRC and 14 antenna nets in r10; all clean in r11 | f40e6e6, r10; 0f72947, r11 | open |
-| Partition static IR drop | 3 % per rail | passed (ideal supplies at its pins) | f40e6e6, r10 | met |
-| Top setup, sign-off extraction | 0 or better | -5.53 ns (1,336 endpoints) on an unclean route; -2.31 ns placed | d092620, run t4 | open |
-| Top global route overflow | 0 | 32,920 | a8e2895, run t4 | open |
-| Top utilization | 50 % +- 2 | 48.1 % | d092620, run t4 | met |
+| Skew within `grp_clk` | 0.6 ns or less | within the limit in the sign-off's clock check in func | 70235c8, r12 | met |
+| Partition utilization | 52 % +- 2 | 51.93 % | 70235c8, r12 | met |
+| Partition DRC, LVS, antennas | clean | clean | 70235c8, r12 | met |
+| Partition static IR drop | 3 % per rail | passed (ideal supplies at its pins) | 70235c8, r12 | met |
+| Top setup, sign-off extraction | 0 or better | -5.53 ns (1,336 endpoints) on t4's unclean route; -2.18 ns after t5's tree (flow estimate) | a7dcf28, t4; dd2ac3b, t5 | open |
+| Top global route overflow | 0 | 3,516 (t4: 32,920) | dd2ac3b, run t5 | open |
+| Top utilization | 50 % +- 2 | 47.4 % after the tree | dd2ac3b, run t5 | open |
 | `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 5.55 to 7.38 ns, 1.84 ns (stock tree, unclean route) | d092620, t4 with r10, `make flat-timing` | open |
 | `grp_clk` insertion through the top (flat) | 3.5 to 4.6 ns | 4.08 to 4.67 ns, skew 0.571 ns | t4 with r10, `make flat-timing` | open |
 | `scan_clk` skew in shift (flat) | 0.6 ns or less | 6.3 ns | t4 with r10, `make flat-timing` | open |
-| Full `signoff run` | SIGNOFF PASS | partition FAIL (23 checks pass, 6 fail); top: 19 checks pass and 8 fail, the DRC deck had not ended after 50 minutes when this was landed | r10 at 0f72947; t4 at d092620 | open |
+| Full `signoff run` | SIGNOFF PASS | partition FAIL (23 checks pass; setup, SRAM pin limits, shift misses, record); top FAIL (19 checks pass; rtl and record fail, ten checks open on their rows, the DRC deck timed out after 180 minutes) | 70235c8, r12; a7dcf28, t4 | open |
