@@ -866,8 +866,11 @@ and hold met in four rounds:
    round 3 slow   setup    0.047  tns      0.000  hold    0.219
    round 3 fast   setup    0.902  tns      0.000  hold    0.048
 
-Its sign-off had not ended when this work was landed. r13 is not the
-hand-off partition, because no top has been built on its views.
+Its full sign-off ended SIGNOFF FAIL with 26 checks pass: setup is met
+at every corner (its pending row now reads as fixed), the SRAM pin misses
+fell to 4 pins (A_DIN[32] 0.828 ns at slow, A_DOUT[62] 70.6 fF), and the
+shift misses (output hold -1.52 ns, port skew) and record remain. r13 is
+not the hand-off partition, because no top has been built on its views.
 
 2.23 t5: the top on r12
 -----------------------
@@ -895,7 +898,7 @@ has no routed database and no sign-off.
 The top on the routed partition of this pass (t5 on r12) did not reach
 detailed route's end: it was stopped when the work was landed. The top
 of t4 remains the only one with a full sign-off, and its DRC deck ran
-into the time-out. r13's sign-off had not ended. The top's hand-off views
+into the time-out. The top's hand-off views
 (LEF and Liberty of the top) were not written. The stricter antenna deck
 of the kit was not run on the top's GDS. No ECO repaired the top. Flat
 timing was not run again after t4 with r10.

@@ -58,7 +58,7 @@ partition flow through global placement (which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the floorplan and scan check
 `scripts/check_floorplan.py`, and `signoff run --early` at both levels. It
-took 8.7 minutes on 15 cores from a clean checkout of 70cfa98 with an empty
+took 8.5 minutes on 15 cores from a clean checkout of 823db67 with an empty
 HOME.
 
 `make signoff` builds both levels from the checkout to GDS, runs the
@@ -126,7 +126,7 @@ before routing use placement parasitics and are estimates.
 | Scan shift through every chain | pass | 4 partition chains (final r10), 20 top chains with 17,271 flops (final t4 with r10) | d092620, `tests/scan` | met |
 | No unknown control output after reset (four-state) | pass | pass | CI of 70cfa98 | met |
 | Partition cells (planned 15,000) | 30,000 or less | 23,907 final | 70235c8, run r12 | limit met, plan missed by 59 % |
-| Partition setup, sign-off extraction | 0 or better | -1.296 ns (15 endpoints) in r12; +0.047 ns in r13's ECO with sign-off's parasitics, its sign-off not ended | 70235c8, r12; 1eec446, r13 | open |
+| Partition setup, sign-off extraction | 0 or better | -1.296 ns (15 endpoints) in r12; met in r13's sign-off (26 checks pass; shift misses, 4 SRAM pins and record remain) | 70235c8, r12; 1eec446, r13 | open |
 | Partition hold, func | 0 or better | met at both corners | 70235c8, r12 | met |
 | Partition shift hold and scan_clk port skew | 0 or better, 1.2 ns | -1.50 ns output hold, 2.09 ns port skew (r10: -2.65, 3.33) | 70235c8, r12 | open |
 | `grp_clk` insertion, pin to flops | 3.5 to 4.6 ns | 3.94 to 4.55 ns after routing (flow extraction) | d32f0f1, run r9 | met (estimate) |
