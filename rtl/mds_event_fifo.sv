@@ -95,7 +95,7 @@ module mds_event_fifo (
 
       mds_clock_gate u_entry_gate (
         .clk         (write_clk),
-        .enable      (written[2*t+k]),
+        .enable      (written[2*t+k] || !write_rst_n),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -194,7 +194,7 @@ module mds_event_fifo (
 
   mds_clock_gate u_processed_gate (
     .clk         (write_clk),
-    .enable      (examine || start),
+    .enable      (examine || start || !write_rst_n),
     .test_enable (scan_en),
     .gated_clk   (processed_clk)
   );
@@ -209,7 +209,7 @@ module mds_event_fifo (
 
   mds_clock_gate u_start_gate (
     .clk         (write_clk),
-    .enable      (start),
+    .enable      (start || !write_rst_n),
     .test_enable (scan_en),
     .gated_clk   (start_clk)
   );
@@ -527,7 +527,7 @@ module mds_event_fifo (
 
   mds_clock_gate u_written_gate (
     .clk         (write_clk),
-    .enable      (write_enable),
+    .enable      (write_enable || !write_rst_n),
     .test_enable (scan_en),
     .gated_clk   (written_clk)
   );
@@ -561,7 +561,7 @@ module mds_event_fifo (
 
   mds_clock_gate u_dropped_gate (
     .clk         (write_clk),
-    .enable      (drop_q != 4'd0 && dropped_q != 16'hFFFF),
+    .enable      ((drop_q != 4'd0 && dropped_q != 16'hFFFF) || !write_rst_n),
     .test_enable (scan_en),
     .gated_clk   (dropped_clk)
   );

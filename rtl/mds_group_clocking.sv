@@ -65,22 +65,34 @@ module mds_group_clocking #(
 
   logic gate_enable_q;
 
+  // Every clock gate of the partition is open while its region's clear is
+  // asserted, as the configuration gates always were. A flop behind a shut
+  // gate would otherwise see no edge during reset, and a two-state
+  // simulation from random values never applies a clear that has been low
+  // since time zero.
   mds_clock_gate u_stop_gate (
     .clk         (ungated_clk),
-    .enable      (gate_enable_q),
+    .enable      (gate_enable_q || !port_rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 
   // In shift the scan clock reaches the read side through a delay line of
-  // its own, equal to the group clock's, so that both trees reach their
-  // flops at the same time. The functional core clock bypasses it, because
-  // the top's trunk already carries that delay.
-  logic [DELAY_CELLS:0] scan_delay_tap;
+  // its own, so that the read tree's flops are clocked together with the
+  // group side's. The group side's scan branch passes the clock mux, the
+  // group delay line, the stop gate and the gated trees, about 4.4 ns at the
+  // slow corner (run r13), while the read tree below its mux is short
+  // (about 0.9 ns). With the group delay line alone the read flops came
+  // 2.1 ns early (run r13: 2.29 ns against a mean of 4.41), so the line
+  // holds four cells more, about 2.5 ns at the slow corner. The functional
+  // core clock bypasses it, because the top's trunk carries that delay.
+  localparam int SCAN_READ_DELAY_CELLS = DELAY_CELLS + 4;
+
+  logic [SCAN_READ_DELAY_CELLS:0] scan_delay_tap;
 
   assign scan_delay_tap[0] = scan_clk;
 
-  for (genvar i = 0; i < DELAY_CELLS; i++) begin : g_scan_delay
+  for (genvar i = 0; i < SCAN_READ_DELAY_CELLS; i++) begin : g_scan_delay
     mds_delay_cell u_delay_cell (
       .a (scan_delay_tap[i]),
       .y (scan_delay_tap[i+1])
@@ -89,7 +101,7 @@ module mds_group_clocking #(
 
   mds_clock_mux u_core_clock_mux (
     .clk0    (core_clk),
-    .clk1    (scan_delay_tap[DELAY_CELLS]),
+    .clk1    (scan_delay_tap[SCAN_READ_DELAY_CELLS]),
     .select  (scan_mode),
     .clk_out (read_clk)
   );
@@ -159,12 +171,21 @@ module mds_group_clocking #(
     end
   end
 
+  // The datapath clears open for the first cycle after rst_n and then close
+  // again for the halt, so that each of them falls once after power-up. The
+  // datapath clocks are stopped while the group is halted, so nothing is
+  // loaded in that cycle, but without the edge a two-state simulation never
+  // applies a clear that has been low since time zero.
+  logic datapath_release;
+
+  assign datapath_release = !soft_reset || !control_reset_q;
+
   (* keep *)
   always_ff @(posedge ungated_clk or negedge group_rst_sync_n) begin
     if (!group_rst_sync_n) begin
       sample_reset_q <= 1'b0;
     end else begin
-      sample_reset_q <= !soft_reset;
+      sample_reset_q <= datapath_release;
     end
   end
 
@@ -174,7 +195,7 @@ module mds_group_clocking #(
       if (!group_rst_sync_n) begin
         detector_reset_q[t] <= 1'b0;
       end else begin
-        detector_reset_q[t] <= !soft_reset;
+        detector_reset_q[t] <= datapath_release;
       end
     end
   end
@@ -184,7 +205,7 @@ module mds_group_clocking #(
     if (!group_rst_sync_n) begin
       run_reset_q <= 1'b0;
     end else begin
-      run_reset_q <= !soft_reset;
+      run_reset_q <= datapath_release;
     end
   end
 
@@ -193,7 +214,7 @@ module mds_group_clocking #(
     if (!group_rst_sync_n) begin
       summary_reset_q <= 1'b0;
     end else begin
-      summary_reset_q <= !soft_reset;
+      summary_reset_q <= datapath_release;
     end
   end
 

@@ -107,7 +107,7 @@ module mds_group_regs (
 
   mds_clock_gate u_landing_gate (
     .clk         (clk),
-    .enable      (history_load_q),
+    .enable      (history_load_q || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (landing_clk)
   );
@@ -125,7 +125,7 @@ module mds_group_regs (
 
   mds_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (counter_load || history_ready_q),
+    .enable      (counter_load || history_ready_q || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );

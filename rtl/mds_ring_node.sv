@@ -321,7 +321,7 @@ module mds_ring_node (
   logic        group_data_clk;
   logic [31:0] group_data_q;
 
-  assign group_data_enable = read_complete || read_refused;
+  assign group_data_enable = read_complete || read_refused || !ring_rst_n;
 
   mds_clock_gate u_group_data_gate (
     .clk         (ring_clk),

@@ -51,7 +51,7 @@ module mds_sample_input #(
 
   mds_clock_gate u_position_gate (
     .clk         (clk),
-    .enable      (valid_q),
+    .enable      (valid_q || !control_rst_n),
     .test_enable (scan_en),
     .gated_clk   (position_clk)
   );
@@ -77,7 +77,7 @@ module mds_sample_input #(
 
   mds_clock_gate u_taken_gate (
     .clk         (clk),
-    .enable      (taken),
+    .enable      (taken || !control_rst_n),
     .test_enable (scan_en),
     .gated_clk   (taken_clk)
   );

@@ -7,6 +7,7 @@
   // ----------------------------------------------------------------------------
 
   bit     reset_done = 1'b0;
+  bit     case_since_reset = 1'b0;
 
   task automatic forget_state();
     for (int g = 0; g < GROUPS; g++) begin
@@ -19,6 +20,7 @@
 
   task automatic reset_pulse(input real length_ns);
     rst_n = 1'b0;
+    case_since_reset = 1'b0;
     forget_state();
     #(length_ns);
     rst_n = 1'b1;
@@ -90,18 +92,23 @@
   endtask
 
   task automatic setup_case(input bit readback);
+    case_since_reset = 1'b1;
     configure(meta[2], meta[3], meta[4], meta[5], readback);
     command(4'b0000, 4'b1111);
     wait_groups(4'b1111, 4'b0000, {"start of case ", case_name});
   endtask
 
+  // The first case of a run starts from the power-up reset, with no pulse
+  // of its own.
   task automatic restart_case(input string name, input bit readback);
     if (name != case_name) begin
       load_case(name);
     end
     stream_idle();
-    reset_pulse(100.0);
-    settle_access({"reset before case ", name});
+    if (case_since_reset) begin
+      reset_pulse(100.0);
+      settle_access({"reset before case ", name});
+    end
     setup_case(readback);
     take_bases(4'b1111);
   endtask
@@ -450,7 +457,6 @@
     int interval;
 
     watchdog_us = 600.0;
-    reset_pulse(100.0);
     settle_access("power-up");
     workload_case(1'b1, 0, "workload");
     clean_latencies(1'b0, "workload, clean samples");
@@ -506,7 +512,6 @@
 
     watchdog_us = 600.0;
     set_group_periods(20000);
-    reset_pulse(100.0);
     settle_access("power-up");
     load_case("workload");
     workload_case(1'b0, int'(case_restart(0)) + 500, "workload at 50 MHz");
@@ -606,7 +611,6 @@
     longint stop_at;
 
     watchdog_us = 400.0;
-    reset_pulse(100.0);
     first_access("power-up");
     check_defaults("after power-up");
     transfers_in_reset();
@@ -764,8 +768,7 @@
     bit          stopped;
 
     watchdog_us = 900.0;
-    length = 80.0;
-    reset_pulse(100.0);
+    length = RESET_MIN_NS;
     first_access("power-up");
     load_case("dense");
     cut = 480;
@@ -956,7 +959,6 @@
     logic [31:0] value;
 
     watchdog_us = 700.0;
-    reset_pulse(100.0);
     settle_access("power-up");
 
     // burst with rec_ready low in random and long stretches
@@ -1159,7 +1161,6 @@
 
   task automatic run_log_race();
     watchdog_us = 800.0;
-    reset_pulse(100.0);
     settle_access("power-up");
 
     // reads from the start of a burst
@@ -1418,7 +1419,6 @@
     int     least;
 
     watchdog_us = 600.0;
-    reset_pulse(100.0);
     settle_access("power-up");
 
     // R1: runs of unequal length across a segment end and a group boundary
@@ -1647,7 +1647,6 @@
     longint      missed;
 
     watchdog_us = 300.0;
-    reset_pulse(100.0);
     settle_access("power-up");
     configure(DETECT_DEFAULT, CLOSE_DEFAULT, DROPOUT_DEFAULT, SCRATCH_DEFAULT, 1'b0);
     command(4'b0000, 4'b1111);
@@ -1936,7 +1935,6 @@
   // write from its fourth byte on, the first that the node registers.
   task automatic run_ring_release();
     watchdog_us = 50.0;
-    reset_pulse(100.0);
     settle_access("power-up");
     rst_n = 1'b0;
     forget_state();
@@ -1970,7 +1968,6 @@
     logic [15:0] segment;
 
     watchdog_us = 200000.0;
-    reset_pulse(100.0);
     settle_access("power-up");
     load_case("workload");
     for (int i = 0; i < case_records; i++) begin

@@ -52,6 +52,9 @@ module mds_top_tb;
   localparam longint      SCAN_PERIOD_PS   = 40000;
   localparam longint      CORE_PHASE_PS    = 2777;
 
+  // Shortest rst_n pulse allowed, two ring_clk periods
+  localparam real         RESET_MIN_NS     = 80.0;
+
   // Group clock edges fall on even picoseconds and ring edges on odd ones, so a
   // group edge never meets a ring edge and every crossing resolves one way.
   localparam longint      GRP_PHASE_PS [GROUPS] = '{1100, 2300, 3700, 5900};
@@ -75,7 +78,7 @@ module mds_top_tb;
   logic [23:0]       samp_data [GROUPS];
   logic [GROUPS-1:0] samp_valid = '0;
   logic              core_clk = 1'b0;
-  logic              rst_n = 1'b0;
+  logic              rst_n = 1'b1;
   logic [63:0]       rec_data;
   logic              rec_valid;
   logic              rec_ready = 1'b0;
@@ -250,8 +253,12 @@ module mds_top_tb;
     void'($urandom(seed));
     $display("run %s, seed %0d, core_clk %0d ps", test_name, seed, core_period_ps);
 
+    // Power-up reset. rst_n is inactive from time 0 and falls here once,
+    // ahead of the first clock edge, so every clear must act on the
+    // simulator's random start values.
     #1;
     checks_on = 1'b1;
+    reset_pulse(RESET_MIN_NS);
 
     case (test_name)
       "workload", "slow_clock", "resets", "reset_min", "backpressure", "log_race", "review", "stop_order", "wrap", "ring_release": begin

@@ -833,7 +833,10 @@ module mds_group_tb #(
     wait_grp(2);
 
     // A case that starts elsewhere than 0 sets the position counter while
-    // the group is still stopped
+    // the group is still stopped, once its clear has been released (the
+    // counter's clock runs while the clear is asserted)
+    wait (replay_dut.control_rst_n === 1'b1);
+    wait_grp(1);
     replay_dut.u_sample_input.position_q = case_start[0][23:0];
     wait_grp(8);
     replay_words.delete();
