@@ -62,6 +62,11 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports scan_mode]
   # Shift enable is held for the whole shift phase
   set_case_analysis 1 [get_ports scan_en]
+  # The tester holds rst_n high (inactive) for the whole shift phase. In
+  # scan mode rst_n drives every clear directly, so the tester resets the
+  # chains only between shift phases, with scan_clk stopped (specification,
+  # resets). The mode has no recovery or removal check from rst_n.
+  set_case_analysis 1 [get_ports rst_n]
 }
 
 # ============================================================================
@@ -152,7 +157,17 @@ if {$mode eq "func"} {
   # sample without relation to the tester. The tester changes them once a
   # scan period, which bounds them together with their 20 ns outside.
   set_max_delay $scan_period -ignore_clock_latency -from [get_ports scan_in*]
-  set_false_path -hold -from [get_ports scan_in*]
+  if {$in_flow} {
+    # The flow times this mode alone, but in shift a chain input is
+    # sampled by a flop clocked up to 0.35 ns after the mean arrival that
+    # its budget counts from (run r13: scan_in[3] missed shift hold by
+    # 0.31 ns at the slow corner). The flow therefore gives each chain input
+    # a minimum delay to its flop that covers that spread, the hold time and
+    # the uncertainty, and hold repair pads it. Sign-off times shift itself.
+    set_min_delay 0.8 -ignore_clock_latency -from [get_ports scan_in*]
+  } else {
+    set_false_path -hold -from [get_ports scan_in*]
+  }
 
   # Chain ends are launched by the functional clocks and sampled only in
   # shift, so they keep one scan period without hold.

@@ -61,6 +61,11 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports scan_mode]
   # Shift enable is held for the whole shift phase
   set_case_analysis 1 [get_ports scan_en]
+  # The tester holds rst_n high (inactive) for the whole shift phase. In
+  # scan mode rst_n drives every clear directly, so the tester resets the
+  # chains only between shift phases, with scan_clk stopped (specification,
+  # resets). The mode has no recovery or removal check from rst_n.
+  set_case_analysis 1 [get_ports rst_n]
   # The tester holds the functional clocks low while it shifts, so the
   # partitions' functional clock pins carry no clock in this mode
   set_case_analysis 0 [get_ports {grp_clk0 grp_clk1 grp_clk2 grp_clk3 core_clk ring_clk}]

@@ -95,7 +95,7 @@ says whether that test or run exists and passes today.
      - Shift skew across trees of about 3.7 ns against 0.6 ns.
      - high
      - Every tree built to about 4.0 ns, the ring tree padded, ``scan_clk``
-       balanced to every mux (specification 2.2).
+       balanced to every mux (specification 2.2 and 2.3).
      - Project flat skew script in ``shift`` at both corners and sign-off's
        clocks check (after clock tree synthesis; not yet run).
    * - R10

@@ -80,21 +80,46 @@ report of the partition. The partition's tree without the line measured 2.4 to
 run records), so the line has two cells.
 
 The read side of the partition (``core_clk`` branch) has no delay line in
-``func``, because the top's trunk supplies that delay. In ``shift`` its scan
-clock mux takes ``scan_clk`` through a second line of the same cells, so
-that both trees of the partition reach their flops at the same time from the
-one ``scan_clk`` pin. Without it the read side was clocked 3.3 ns ahead of
-the group side in shift (run r10).
+``func``, because the top's trunk supplies that delay.
 
-2.2 Other clock paths
+2.2 Scan clock distribution
+---------------------------
+
+``scan_clk`` enters at the north centre and reaches each domain's scan clock
+mux through a distribution of its own. At the top it is a balanced tree
+from the pin to the four partitions' ``scan_clk`` pins and to the scan
+muxes of the top's ``core_clk`` and ``ring_clk`` trees. In the partition the
+pin feeds two branches. The group branch takes the group's scan mux, so
+that in ``shift`` the scan clock passes the group delay line, the stop gate
+and the gated trees like ``grp_clk``. The read branch passes a delay line of
+its own ahead of the read side's scan mux, sized so that the read tree's
+flops are clocked with the group tree's. Each branch has the insertion
+budget given in the following table, at the slow corner, from the pin that
+the branch starts at.
+
+==========================  ============================================  ===========
+Branch                      Path                                          Budget
+==========================  ============================================  ===========
+Partition, group side       mux, 2 delay cells, stop gate, gated trees    4.0 to 4.6 ns
+Partition, read side        6 delay cells, mux, read tree                 group side +- 0.3 ns
+Top, to partition pins      tree from the ``scan_clk`` pin                equal at all four
+Top, own trees              tree to the scan muxes, then the domain tree  partition pin + group side
+==========================  ============================================  ===========
+
+With the two-cell line of the group side alone the read side's flops were
+clocked 2.1 ns ahead of the group side's in ``shift`` (run r13: 2.29 ns
+against a mean of 4.41 ns), which failed the port skew and the event
+outputs' hold. Each further delay cell adds about 0.62 ns at the slow
+corner, so the read line has four cells more than the group line.
+
+2.3 Other clock paths
 ---------------------
 
 ``core_clk`` enters at the north centre and is carried along the strip by a
 hand-built trunk to each partition's ``core_clk`` pin and to the top's
 registers, 4.6 ns or less at the slow corner. ``ring_clk`` enters at the west
 edge and is padded to about 4.0 ns, so that scan shift skew across all trees
-stays within 0.6 ns. ``scan_clk`` enters at the north centre and reaches
-every scan clock mux through a balanced distribution.
+stays within 0.6 ns.
 
 Every domain has clock gates. Clock gates, clock muxes, delay cells,
 synchronizers and SRAMs are instantiated through wrapper modules only
@@ -602,6 +627,10 @@ A reset of one domain alone exists only for a group datapath: the soft
 reset of section 4.7. It clears that group's detectors, run detector and
 summarizer state and nothing else. No other domain can be reset alone.
 
+In ``shift`` the tester holds ``rst_n`` high for the whole shift phase. It
+may reset the chains only between shift phases, with ``scan_clk`` stopped,
+so the shift mode has no recovery or removal check from ``rst_n``.
+
 ``rst_n`` must be held low for at least 80 ns, two periods of the slowest
 clock (``ring_clk``). Every flop is cleared asynchronously when ``rst_n``
 falls. The length lets each running clock reach its synchronizer while the
@@ -660,9 +689,9 @@ testbench runs at 143 MHz and at 50 MHz.
 ============
 
 The block is a strip between the read channel (south) and the buffer
-manager (north), with the four partitions in a row, all R0, 40.32 um
-channels between them (84 tracks), and flush with the core's west, south
-and east edges. Sample buses and ``grp_clk`` enter on the south edge under
+manager (north), with the four partitions in a row, all R0, 39.84 um
+channels between them (83 tracks, within the requirements' 40 um), and
+flush with the core's west and south edges. Sample buses and ``grp_clk`` enter on the south edge under
 their own partition. Records, ``core_clk``, ``rst_n`` and the test ports are
 at the north centre. The ring enters on the west edge and leaves on the east
 edge.
@@ -675,12 +704,29 @@ north-edge pins lie east of the pair.
 
 In the top band, every top SRAM stands R0 against the north edge, so that
 its pins face south into one straight run of logic along the partitions and
-their event pins. The log SRAMs take the two ends of the strip, over the
-west half of partition 0 and the east half of partition 3. The region SRAMs
-flank the merger about 950 um from the centre, over the west half of
-partition 1 and the east half of partition 2, because the centre is where
-most of the band's wires cross. The band over each partition's event pins
-holds the intake registers of that partition.
+their event pins. The band is placed by data flow. The two region SRAMs
+flank the record pins at the centre with a 300 um gap between them, so
+that the merger's logic and the correlator's merge logic, which exchange
+about 160 nets, stand together at the centre with both of the merger's
+SRAMs. The log SRAMs stand 40 um outside them, next to the record output
+that writes them and the ring node that reads them. The registers that
+talk to one partition stand in a fenced region 40 um high over that
+partition's north pins: the first intake stage and its credit counter, the
+ring node's configuration copy and read address, and the group's stop and
+reset requests and status synchronizers. The second intake stage is left
+to the placer, which puts it between the first stage and the centre.
+
+The sample buses and ``grp_clk`` run straight from their south pins to
+the partition pins above them, without a top buffer, because the 7.56 um
+strip under the partitions has no row and no free track.
+
+A cut-line count of the band (``scripts/cut_lines.py``) gives the signal
+nets that cross each vertical line every 250 um against the horizontal
+tracks free there (Metal3 and Metal5, less the SRAMs' obstructions, the
+grid's straps and the global-route adjustments). On run t5's placement no
+cut exceeded 0.77 of its tracks, but 1,478 of t5's 3,516 overflowing
+tracks lay where no track is free: over the partitions and in the strip
+under them, on the detour of the sample buses through the band.
 
 The first-cut outline, from the plan, was 5,360 x 975 um with 1,300 x 760 um
 partitions. At RTL freeze both were recomputed from the measured cell area
