@@ -13,7 +13,7 @@ include $(FINISH_DIR)$(MDS_LEVEL)/config.mk
 
 export SETUP_SLACK_MARGIN = 0.05
 # Each round is a global and detailed route of the whole level
-export ECO_ROUNDS         = 3
+export ECO_ROUNDS         = 4
 
 # ============================================================================
 # Fill

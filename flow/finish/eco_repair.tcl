@@ -11,6 +11,24 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# The SRAM pins are held here to 80 % of their slow corner limits (64 fF on
+# the outputs, 0.595 ns on the inputs), because each round's new route
+# brought other pins over the limits (run r15: 41, 9 and 10 pins in the
+# first three rounds)
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "mds_group"} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+    set pin [get_pins -quiet [$iterm getName]]
+    if {$pin eq ""} continue
+    if {[$iterm isOutputSignal]} {
+      set_max_capacitance 0.051 $pin
+    } elseif {[$iterm isInputSignal]} {
+      set_max_transition 0.476 $pin
+    }
+  }
+}
 set out   [open $::env(REPORTS_DIR)/5_4_eco_figures.txt w]
 define_process_corner -ext_model_index 0 rcx
 
@@ -55,25 +73,75 @@ for {set round 0} {$round <= $rounds} {incr round} {
     set worst_setup [expr {min($worst_setup, $setup)}]
     set worst_hold  [expr {min($worst_hold, $hold)}]
   }
-  flush $out
-  if {$worst_setup >= 0.0 && $worst_hold >= 0.0} break
-  if {$round == $rounds} break
 
-  # Macro pins over their slew or load limit get a buffer beside the pin.
-  # repair_design estimates the nets it changes from placement, which read
-  # an SRAM's output loads and input slews under their limits while the
-  # extracted nets were over them (run r11: 31 outputs to 89 fF against 64,
-  # 12 inputs to 1.14 ns against 0.60).
+  # Macro pins over their slew or load limit, read from the extraction
+  set macro_misses {}
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set report [sta::redirect_string_end]
-  set buffered 0
   foreach line [split $report "\n"] {
     if {![string match "*(VIOLATED)" $line]} continue
     set pin [get_pins -quiet [lindex $line 0]]
     if {$pin eq ""} continue
     set iterm [$block findITerm [get_full_name $pin]]
     if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} continue
+    if {[lsearch -exact $macro_misses $pin] < 0} { lappend macro_misses $pin }
+  }
+
+  # Drivers over the fanout limit in any mode. Functional mode holds
+  # scan_mode low, which makes the shift-only reset select constant there,
+  # so neither the flow's repair nor this timing saw its 13 loads (run r13,
+  # sign-off in shift: _1275_/Y drives 13 against 8).
+  unset_case_analysis [get_ports scan_mode]
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set report [sta::redirect_string_end]
+  set_case_analysis 0 [get_ports scan_mode]
+  set fanout_misses {}
+  foreach line [split $report "\n"] {
+    if {![string match "*(VIOLATED)" $line]} continue
+    set iterm [$block findITerm [lindex $line 0]]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads {}
+    set clocked 0
+    foreach load [$net getITerms] {
+      if {$load eq $iterm || ![$load isInputSignal]} continue
+      if {[[$load getMTerm] getSigType] eq "CLOCK"} { set clocked 1 }
+      lappend loads [$load getName]
+    }
+    if {$clocked} continue
+    lappend fanout_misses $loads
+  }
+  puts $out [format "round %d macro pins over %d, drivers over fanout %d" $round \
+    [llength $macro_misses] [llength $fanout_misses]]
+  flush $out
+  if {$worst_setup >= 0.0 && $worst_hold >= 0.0 && [llength $macro_misses] == 0 && \
+        [llength $fanout_misses] == 0} break
+  if {$round == $rounds} break
+
+  # Each such driver gets a buffer for every 8 of its loads
+  set split 0
+  foreach loads $fanout_misses {
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+      set group [lmap name [lrange $loads $first [expr {$first + 7}]] { get_pins $name }]
+      set buffer fanout_buffer_${round}_$split
+      insert_buffer -buffer_cell $pin_buffer_cell -load_pins $group \
+        -buffer_name $buffer -net_name ${buffer}_net
+      incr split
+    }
+  }
+  utl::info FLW 974 "round $round: $split fanout buffers"
+
+  # Macro pins over their slew or load limit get a buffer beside the pin.
+  # repair_design estimates the nets it changes from placement, which read
+  # an SRAM's output loads and input slews under their limits while the
+  # extracted nets were over them (run r11: 31 outputs to 89 fF against 64,
+  # 12 inputs to 1.14 ns against 0.60).
+  set buffered 0
+  foreach pin $macro_misses {
+    set iterm [$block findITerm [get_full_name $pin]]
     lassign [$iterm getAvgXY] found x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     set buffer pin_buffer_${round}_$buffered
