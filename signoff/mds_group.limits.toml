@@ -38,3 +38,8 @@ uncertainty_ns = [0.05, 0.21]
 [[goal]]
 figure = "bench_group_samples_per_cycle"
 min    = 4.0
+
+# outline at RTL freeze, 1,325.28 x 774.90 um
+[[goal]]
+figure = "die_area_um2"
+max    = 1026960

@@ -90,3 +90,17 @@ max    = 24.0
 [[goal]]
 figure = "bench_restart_cycles"
 max    = 32.0
+
+# stop and restart at the lowest group clock
+[[goal]]
+figure = "bench_slow_stop_cycles"
+max    = 24.0
+
+[[goal]]
+figure = "bench_slow_restart_cycles"
+max    = 32.0
+
+# outline at RTL freeze, 5,430.72 x 1,108.08 um
+[[goal]]
+figure = "die_area_um2"
+max    = 6017673
