@@ -702,19 +702,30 @@ north-west edge, the upper one R0 and the lower one MX, with an 80 um channel
 between them for their interface registers. The FIFO, read port and
 north-edge pins lie east of the pair.
 
-In the top band, every top SRAM stands R0 against the north edge, so that
-its pins face south into one straight run of logic along the partitions and
-their event pins. The band is placed by data flow. The two region SRAMs
-flank the record pins at the centre with a 300 um gap between them, so
-that the merger's logic and the correlator's merge logic, which exchange
-about 160 nets, stand together at the centre with both of the merger's
-SRAMs. The log SRAMs stand 40 um outside them, next to the record output
-that writes them and the ring node that reads them. The registers that
-talk to one partition stand in a fenced region 40 um high over that
-partition's north pins: the first intake stage and its credit counter, the
-ring node's configuration copy and read address, and the group's stop and
-reset requests and status synchronizers. The second intake stage is left
-to the placer, which puts it between the first stage and the centre.
+In the top band, every top SRAM stands R0 against the north edge, flush
+with the core, so that its pins face south into one straight run of logic
+along the partitions and their event pins. The region SRAMs flank the
+merger a partition half from the centre, over the west edge of partition 1
+and the east edge of partition 2, because the centre is where most of the
+band's wires cross and an SRAM there takes 40 % of the band's Metal3. The
+log SRAMs stand 40 um outside them, next to the record output that writes
+them and the ring node that reads them.
+
+Registers with a fixed partner are placed beside it by script before
+global placement, and are then released to the placer's legalization:
+
+* over each partition's north pins, in a 40 um strip: the first intake
+  stage and its credit counter, the ring node's configuration copy and
+  read address, and the group's stop and reset requests and status
+  synchronizers;
+* under each top SRAM's pin edge: the registers that its outputs load and
+  those that drive its inputs;
+* at the north centre under the record pins: the record output registers;
+* at the centre, 600 um wide: the four intake head registers, which draw
+  the head buffers and the merge logic there.
+
+The rest of the band's logic is placed by the placer at a density of 0.52.
+The second intake stage lies between the first stage and the centre.
 
 The sample buses and ``grp_clk`` run straight from their south pins to
 the partition pins above them, without a top buffer, because the 7.56 um

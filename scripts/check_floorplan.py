@@ -171,10 +171,22 @@ def check_keepouts(block, keepout, legalized, found):
                 break
     if intruders > 5:
         found.fault(f"{intruders} cells inside macro keep-outs in all")
+    # A row may enter a keep-out by less than a site, where the row's end is
+    # snapped to its sites, or under a hard blockage (the top's channel
+    # rows, which carry the grid's rails between the partitions)
+    hard = [blockage.getBBox() for blockage in block.getBlockages() if not blockage.isSoft()]
     for row in block.getRows():
         box = row.getBBox()
+        site = row.getSite().getWidth()
         for name, x0, y0, x1, y1 in zones:
             if box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0:
+                left, right = max(box.xMin(), x0), min(box.xMax(), x1)
+                bottom, top = max(box.yMin(), y0), min(box.yMax(), y1)
+                if right - left < site:
+                    continue
+                if any(b.xMin() <= left and b.xMax() >= right and b.yMin() <= bottom and b.yMax() >= top
+                       for b in hard):
+                    continue
                 found.fault(f"row {row.getName()} runs into the keep-out of {name}")
                 break
 
@@ -202,6 +214,7 @@ def check_group_macros(block, settings, found):
 
 
 def check_top_macros(block, settings, found):
+    tolerance = 1.0
     dbu = block.getDbUnitsPerMicron()
     xs = [float(x) for x in settings["PARTITION_X"].split()]
     y = float(settings["PARTITION_Y"])
@@ -220,31 +233,39 @@ def check_top_macros(block, settings, found):
                         f"the plan has ({x}, {y})")
     for west, east in zip(partitions, partitions[1:]):
         channel = um(east.getBBox().xMin() - west.getBBox().xMax(), dbu)
-        if channel > 40.32 + 0.01:
+        if channel > 40.0:
             found.fault(f"channel of {channel:.2f} um between {west.getName()} and {east.getName()}")
 
-    # Each SRAM kind has its places: partition, half and orientation
-    places = {
-        "RM_IHPSG13_2P_256x32_c2_bm_bist": {(0, "west", "R0"), (3, "east", "R0")},
-        "RM_IHPSG13_1P_256x64_c2_bm_bist": {(1, "west", "R0"), (2, "east", "R0")},
-    }
+    # The region SRAMs stand over partition 1's west edge and partition 2's
+    # east edge, the log SRAMs TOP_SRAM_SPACING outside them, every one R0
+    # against the north edge of the core
+    if len(partitions) != 4:
+        return
+    spacing = float(settings["TOP_SRAM_SPACING"])
+    top = um(block.getCoreArea().yMax(), dbu)
+    srams = {}
     for inst in macros(block):
-        master = inst.getMaster().getName()
-        if master not in places:
-            continue
-        box = inst.getBBox()
-        place = None
-        for group, partition in enumerate(partitions):
-            pbox = partition.getBBox()
-            middle = (pbox.xMin() + pbox.xMax()) // 2
-            if box.yMin() < pbox.yMax():
-                continue
-            if pbox.xMin() <= box.xMin() < middle:
-                place = (group, "west", inst.getOrient())
-            elif middle <= box.xMax() <= pbox.xMax():
-                place = (group, "east", inst.getOrient())
-        if place not in places[master]:
-            found.fault(f"{inst.getName()} stands at {place}, the plan has one of {sorted(places[master])}")
+        for part in ("u_region_a", "u_region_b", "u_log_low", "u_log_high"):
+            if f"/{part}/" in inst.getName():
+                srams[part] = inst
+    if len(srams) != 4:
+        found.fault(f"top SRAMs found: {sorted(srams)}, the plan has four")
+        return
+    box = {part: inst.getBBox() for part, inst in srams.items()}
+    expected = {
+        "u_region_a": (um(box["u_region_a"].xMin(), dbu), um(partitions[1].getBBox().xMin(), dbu)),
+        "u_region_b": (um(box["u_region_b"].xMax(), dbu), um(partitions[2].getBBox().xMax(), dbu)),
+        "u_log_low": (um(box["u_log_low"].xMax(), dbu), um(box["u_region_a"].xMin(), dbu) - spacing),
+        "u_log_high": (um(box["u_log_high"].xMin(), dbu), um(box["u_region_b"].xMax(), dbu) + spacing),
+    }
+    for part, (edge, planned) in expected.items():
+        inst = srams[part]
+        if abs(edge - planned) > tolerance:
+            found.fault(f"{inst.getName()} has its edge at {edge:.2f} um, the plan has {planned:.2f}")
+        if inst.getOrient() != "R0":
+            found.fault(f"{inst.getName()} is {inst.getOrient()}, the plan has R0")
+        if abs(um(box[part].yMax(), dbu) - top) > tolerance:
+            found.fault(f"{inst.getName()} top at {um(box[part].yMax(), dbu):.2f} um, the core's at {top:.2f}")
 
 
 # ============================================================================

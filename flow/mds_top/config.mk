@@ -50,8 +50,10 @@ MACRO_FAST_LIBS        = $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib \
 # Floorplan
 # ============================================================================
 
-# The partitions stand flush with the core's west, south and east edges
-# as the rows snap it (x 4.32, y 7.56 um), 40.32 um apart (84 tracks). The band above them holds the top SRAMs and
+# The partitions stand flush with the core's west and south edges as the
+# rows snap it (x 4.32, y 7.56 um), 39.84 um apart (83 tracks), within the
+# requirements' 40 um channel, 1.76 um short of the core's east edge. The
+# band above them holds the top SRAMs and
 # is sized for 48.5 % from the top's cell area after the tree in run e3
 # (661,200 um2), the low side of 50 +- 2, to leave the band room to route.
 export OUTLINE_WIDTH  = 5430.72
@@ -63,9 +65,20 @@ export CORE_AREA = $(CORE_INSET) $(CORE_INSET) \
                    $(shell $(PYTHON_EXE) -c 'print($(OUTLINE_HEIGHT) - $(CORE_INSET))')
 
 export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/top_macros.tcl
-export PARTITION_X          = 4.32 1369.92 2735.52 4101.12
+export PARTITION_X          = 4.32 1369.44 2734.56 4099.68
 export PARTITION_Y          = 7.56
 export MACRO_KEEPOUT        = 4
+# Registers with a fixed partner stand beside it (top_regions.tcl): those
+# of each partition over its north pins, the SRAMs' interface registers
+# under their pins, the record registers under the record pins and the
+# intake heads at the centre. They are released after global placement.
+export TOP_SRAM_SPACING      = 40
+export TOP_REGION_MARGIN     = 100
+export TOP_REGION_HEIGHT     = 40
+export TOP_CENTRE_SPAN       = 300
+export TOP_HEAD_SPAN         = 600
+export POST_MACRO_PLACE_TCL  = $(FLOW_SCRIPTS)/top_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_release.tcl
 export PDN_TCL              = $(FLOW_SCRIPTS)/top_pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export SUPPLY_PIN_LAYER     = TopMetal2
@@ -91,6 +104,18 @@ export PLACE_DENSITY        = 0.52
 # Buffers every 100 um along the 5.4 mm strip put core_clk at 5.4 to 6.4 ns;
 # at 500 um it came to 3.8 to 4.6 ns with the same clock slews (run e1)
 export CTS_BUF_DISTANCE     = 500
+
+# core_clk runs on hand-built trunks (top_clock_trunk.tcl), and the tree
+# builder grows only the leaf, gated, ring, scan and group trees. Its
+# arguments then replace the two settings above, so they are repeated here.
+# Delay chains balance the leaves. Three buffers ahead of each leaf's
+# registers match them to the gated registers, and seven ahead of each
+# partition pin match the partition's own 0.6 ns read tree to the top's.
+export PRE_CTS_TCL              = $(FLOW_SCRIPTS)/top_pre_cts.tcl
+export CTS_ARGS                 = -sink_clustering_enable -repair_clock_nets \
+                                  -sink_clustering_size 8 -distance_between_buffers 500
+export TOP_TRUNK_REGISTER_DELAY = 3
+export TOP_TRUNK_PIN_DELAY      = 7
 
 # ============================================================================
 # Routing

@@ -35,28 +35,48 @@ set region_b [sram_of */u_region_b/*]
 
 # Every top SRAM stands against the north edge with its pins facing south,
 # so that the band keeps one straight run of logic and wires along the
-# partitions, past their event pins. The log SRAMs take the two ends of
-# the strip (west half of partition 0, east half of partition 3), and the
-# region SRAMs flank the merger a partition half from the centre (west
-# half of partition 1, east half of partition 2), where fewer wires cross
-# than at the centre.
-set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
-set keepout  $::env(MACRO_KEEPOUT)
-set site     [[[lindex [$block getRows] 0] getSite] getWidth]
+# partitions, past their event pins. The region SRAMs flank the merger a
+# partition half from the centre (west half of partition 1, east half of
+# partition 2), where fewer wires cross than at the centre. The log SRAMs
+# stand beside them, 40 um outside, next to the record output and the ring
+# node. At the strip's ends (run f7) their nets crossed every cut and
+# global route left 3,100 overflowing tracks, against 732 here (run f8).
+set spacing $::env(TOP_SRAM_SPACING)
 
-foreach {sram group side} [list $log_low 0 west $region_a 1 west $region_b 2 east $log_high 3 east] {
-  set partition [[$block findInst u_group$group] getBBox]
-  set master    [[$block findInst $sram] getMaster]
-  set width     [expr {[$master getWidth] / double($dbu)}]
-  set height    [expr {[$master getHeight] / double($dbu)}]
-  if {$side eq "west"} {
-    set x [expr {[$partition xMin] / double($dbu)}]
-  } else {
-    # Rounded down to the site, so that the snap keeps it inside the core
-    set x [expr {floor(([$partition xMax] - [$master getWidth]) / double($site)) * $site / double($dbu)}]
-  }
-  set y [expr {$core_top - $keepout - $height}]
+proc place_sram {sram x} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set site   [[[lindex [$block getRows] 0] getSite] getWidth]
+  set master [[$block findInst $sram] getMaster]
+  set x [expr {floor($x * $dbu / double($site)) * $site / double($dbu)}]
+  set y [expr {[[$block getCoreArea] yMax] / double($dbu) - [$master getHeight] / double($dbu)}]
   place_macro -macro_name $sram -location [list $x $y] -orientation R0
+  return [[$block findInst $sram] getBBox]
+}
+
+proc width_of {sram} {
+  set block [ord::get_db_block]
+  expr {[[[$block findInst $sram] getMaster] getWidth] / double([$block getDbUnitsPerMicron])}
+}
+
+# The row cut around a macro left whole rows under these SRAMs, which stand
+# flush with the core's top (run f8: 24 rows through the log SRAMs' keep-out,
+# run f7: cells in the sliver row above them). A hard blockage over each
+# SRAM and its keep-out holds cells out.
+proc block_sram {box} {
+  set margin [expr {int($::env(MACRO_KEEPOUT) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  odb::dbBlockage_create [ord::get_db_block] [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}
+
+set west_edge [expr {[[[$block findInst u_group1] getBBox] xMin] / double($dbu)}]
+set east_edge [expr {[[[$block findInst u_group2] getBBox] xMax] / double($dbu)}]
+set box_a [place_sram $region_a $west_edge]
+set box_b [place_sram $region_b [expr {$east_edge - [width_of $region_b]}]]
+set box_low  [place_sram $log_low  [expr {[$box_a xMin] / double($dbu) - $spacing - [width_of $log_low]}]]
+set box_high [place_sram $log_high [expr {[$box_b xMax] / double($dbu) + $spacing}]]
+foreach box [list $box_a $box_b $box_low $box_high] {
+  block_sram $box
 }
 
 # ============================================================================
