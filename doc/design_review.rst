@@ -256,3 +256,135 @@ column says, and the run named covers it.
      - Buffer distance of 500 um at the top, which gave 3.8 to 4.6 ns at
        placement. The hand-built trunk of the plan is not built.
      - Flat timing of the top's full run (``make flat-timing``).
+
+4. Review of the data-flow floorplan
+====================================
+
+The floorplan that replaced t5's was reviewed against the requirements
+before the run that judges it, in the form that runs f2 and f3 placed:
+all four top SRAMs at the centre of the north edge, the partitions'
+registers placed over their pins (f2) or not (f3), and the sample buses
+without top buffers. Distances were measured on the global placements of
+f2 and f3. The findings, the change that each led to and the run that
+covers it are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Only the 312 registers over the partition pins are placed. The
+       correlator and merger (485,000 um2) need x = 609 to 4,822 um at 0.52.
+       In f2 the correlator spreads over x = 191 to 4,726 um and 1,677
+       data endpoints are 1.5 mm or more from a start register
+       (``item_end[19]`` to ``row[2].last_end[19]``, 4.4 mm). Repair began
+       at -3.160 ns on 631 endpoints in f2 and -2.579 ns on 558 in t5.
+     - high
+     - Fences sized for whole units made the placer diverge (GPL-0305) and
+       would leave every repair buffer outside them. Registers with a fixed
+       partner are placed beside it instead (F2, F3), and the rest is left
+       to the placer at 0.52 (specification 8). Open: no register stage
+       was added between units.
+     - Setup after the tree: -1.840 ns in run f8, against -2.179 ns in t5.
+       The distance table is not written.
+   * - F2
+     - No script holds the SRAM read registers within 50 um of the pins
+       (about 1 ns left after the 5.3 ns read). In f2 none of region_a's 64
+       are (median 688 um, largest 962 um), and ``rec_ready`` reaches a
+       record register 1,947 um away within the 4.0 ns left inside.
+     - high
+     - The registers that each SRAM's outputs load and that drive its
+       inputs are placed under its pin edge, and the record registers under
+       the record pins, by ``top_regions.tcl``.
+     - Runs f7 and f8 (placement log). The 50 um check is not written.
+   * - F3
+     - The intakes of groups 0 and 3 run 1.7 and 2.4 mm in two stages, and
+       the placer chooses where stage 1 and the head buffers go. In f2
+       group 0's buffer entries (x = 721 um) and head (3,946 um) make a
+       3.2 mm one-cycle path through the load multiplexer.
+     - high
+     - The four head registers are placed at the centre, 600 um wide; the
+       first stage stands over each partition's pins, and the placer puts
+       the second stage between.
+     - Run f8. The distance table is not written.
+   * - F4
+     - With the partition pins at x = 939 to 5,326 um, a register serving
+       all four groups is 2.05 mm or more from one. In f2 ``command_seen[1]``
+       and ``threshold_copy_q[0]`` are 4.1 mm from group 0's registers, and
+       ``stop_req[0]`` is 3.9 mm from the snapshot.
+     - medium
+     - Open. The stop and restart requests are asynchronous to the group
+       and bounded at 3.5 ns at the top; no register was added.
+     - ``bench_slow_stop_cycles`` (13 in run r13, goal 24).
+   * - F5
+     - The sequencer and ring-core reset regions each clear registers at all
+       four partitions, so their nets cross the strip. In f2,
+       ``core_region[8]`` clears ``u_stop_ack_sync`` 4.3 mm away, and 1,310
+       clear pins lie 1.5 mm or more from their register, with recovery
+       required in one 7.0 ns cycle.
+     - medium
+     - Open. The per-tree recovery and removal report (``make
+       reset-timing``) shows the margin.
+     - Recovery and removal at both corners in sign-off.
+   * - F6
+     - No script places a clock root. In f2 the ``core_clk`` mux is 1.8 mm
+       from its pin (t5: at the pin). Section 2.3 describes a trunk that
+       nothing builds, and t5's tree put 25 to 27 ``sg13g2_buf_16`` in
+       series on each partition's ``core_clk``. Nothing equalizes
+       ``scan_clk`` to partition pins 0.44 to 2.29 mm away (2.2).
+     - medium
+     - ``core_clk`` runs on two hand-built trunks with eight leaves
+       (``top_clock_trunk.tcl``), and the mux stands at the pin. The
+       ``scan_clk`` distribution of 2.2 is not built at the top.
+     - On f3's placement the trunk gave 2.83 to 3.08 ns flat at slow with
+       0.43 ns of skew (stock tree: 4.23 to 4.51, 0.90).
+   * - F7
+     - The SRAMs now block Metal3 in the upper 119 to 137 um of the band
+       from x = 1,038 to 4,393 um, where the most nets cross. The cuts
+       under the SRAMs reach 0.71 in f2 and 0.81 in f3 (t5: 0.75).
+     - medium
+     - The region SRAMs went back to a partition half from the centre, the
+       log SRAMs beside them.
+     - Global route: f3 (four SRAMs at the centre) 18,960 overflowing
+       tracks, f7 (log SRAMs at the ends) 3,100, f8 (log SRAMs beside the
+       region SRAMs) 732.
+   * - F8
+     - t5 ended its tree at 47.4 %, under the 48 % floor. The band is still
+       sized from e3, whose repair buffers this floorplan aims to remove.
+     - medium
+     - None needed at f8: 668,421 um2 after the tree, 49.0 %.
+     - Utilization of the final top by ``scripts/utilization.py``.
+   * - F9
+     - The chains are stitched before the final placement moves the cells,
+       so in f2 they carry 364 mm of wire (169 links over 500 um).
+     - medium
+     - Open. Stitching after the final global placement left the scan
+       data pins unconstrained in that session's timing (FLW-0906, run f7)
+       and was taken back.
+     - The run's ``scan_chains`` report and the scan shift simulation.
+   * - F10
+     - The channels are 40.32 um, wider than the 40 um in the requirements.
+     - medium
+     - 39.84 um (83 sites); the row of partitions ends 1.76 um short of
+       the core's east edge.
+     - ``scripts/check_floorplan.py`` held at 40 um.
+   * - F11
+     - The first f2 run, with fences, diverged (GPL-0305) because each
+       19,758 um2 fence was charged with the 93,732 um2 channel blockages
+       (-5.96 %). Section 8 still describes fences, and section 2 has two
+       "Other clock paths" headings.
+     - low
+     - Fences removed; section 8 and section 2 corrected.
+     - Runs f7 and f8.
+
+The following were found sound. The 100 sample nets and ``grp_clk`` run
+straight to the partition pins with no top cell, and the partition's own
+constraints time these pins with the same 7.45 and 5.2 ns, so it meets the
+3.15 and 0.9 ns budget alone. The ring's 20 ns holds with the ring node
+anywhere in the strip, the pin sides meet the requirements, and the grid
+reaches the rows over the partition pins on Metal1, TopMetal1 and TopMetal2.
