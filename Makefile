@@ -322,6 +322,42 @@ utilization:
 	  --figures $(UTILIZATION_OUT)/$(TOP).txt || status=1; \
 	exit $$status
 
+# Reset trees of the partition alone, the top alone and flat, from the same
+# sign-off runs as flat timing. The top alone reads the partition's Liberty
+# view, in whose path % stands for slow, fast or typ. Each level gets one
+# table, and the target fails if a session or a table does.
+RESET_GROUP_RUN  ?= $(FLAT_GROUP_RUN)
+RESET_TOP_RUN    ?= $(FLAT_TOP_RUN)
+RESET_GROUP_VIEW ?= $(call results,$(GROUP))/mds_group_%.lib
+RESET_LEVELS     ?= group top flat
+RESET_MODES      ?= func shift
+RESET_CORNERS    ?= slow fast typical
+RESET_THREADS    ?= 4
+RESET_OUT        ?= $(BUILD)/reset_timing
+
+.PHONY: reset-timing
+reset-timing:
+	@mkdir -p $(RESET_OUT)
+	@status=0; \
+	for level in $(RESET_LEVELS); do \
+	  for mode in $(RESET_MODES); do for corner in $(RESET_CORNERS); do \
+	    section=$(RESET_OUT)/$$level-$$mode-$$corner; \
+	    rm -f $$section.txt; \
+	    LEVEL=$$level MODE=$$mode CORNER=$$corner FIGURES=$$section.txt \
+	    GROUP_NETLIST=$(RESET_GROUP_RUN)/layout/final.v GROUP_SPEF=$(RESET_GROUP_RUN)/parasitics/%.spef \
+	    TOP_NETLIST=$(RESET_TOP_RUN)/layout/final.v TOP_SPEF=$(RESET_TOP_RUN)/parasitics/%.spef \
+	    GROUP_VIEW=$(RESET_GROUP_VIEW) \
+	    sta -no_splash -threads $(RESET_THREADS) -exit $(CURDIR)/scripts/reset_timing.tcl \
+	      > $$section.log 2>&1 || status=1; \
+	  done; done; \
+	  rm -f $(RESET_OUT)/$$level.txt; \
+	  LEVEL=$$level TABLE=$(RESET_OUT)/$$level.txt SECTIONS=$(RESET_OUT) \
+	  MODES="$(RESET_MODES)" CORNERS="$(RESET_CORNERS)" \
+	  sta -no_splash -exit $(CURDIR)/scripts/reset_timing.tcl > $(RESET_OUT)/$$level.log 2>&1 || status=1; \
+	  tail -n 2 $(RESET_OUT)/$$level.txt; \
+	done; \
+	exit $$status
+
 # ============================================================================
 # Full sign-off, outside CI
 # ============================================================================
