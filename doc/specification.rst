@@ -115,9 +115,17 @@ corner, so the read line has four cells more than the group line.
 2.3 Other clock paths
 ---------------------
 
-``core_clk`` enters at the north centre and is carried along the strip by a
-hand-built trunk to each partition's ``core_clk`` pin and to the top's
-registers, 4.6 ns or less at the slow corner. ``ring_clk`` enters at the west
+``core_clk`` enters at the north centre and is carried along the strip by
+two hand-built trunks of ``sg13g2_buf_16``, each a binary tree over the
+band's length with eight leaves 678 um apart and a repeater at most every
+500 um. The first runs from the port to the partitions' ``core_clk`` pins,
+each pin driven by a chain of seven buffers that stands in for the top
+registers' leaf trees. The second runs from the top's clock mux, which
+stands at the pin, to the leaves, where the tree builder grows the trees of
+the top's registers, gates and SRAMs, the registers behind three buffers
+more than the gated branches. The target is 4.6 ns or less from the pin to
+every ``core_clk`` flop of both levels at the slow corner, with 0.6 ns of
+skew or less. ``ring_clk`` enters at the west
 edge and is padded to about 4.0 ns, so that scan shift skew across all trees
 stays within 0.6 ns.
 
