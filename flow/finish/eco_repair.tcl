@@ -12,23 +12,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# The SRAM pins are held here to 80 % of their slow corner limits (64 fF on
-# the outputs, 0.595 ns on the inputs), because each round's new route
-# brought other pins over the limits (run r15: 41, 9 and 10 pins in the
-# first three rounds)
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "mds_group"} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
-    set pin [get_pins -quiet [$iterm getName]]
-    if {$pin eq ""} continue
-    if {[$iterm isOutputSignal]} {
-      set_max_capacitance 0.051 $pin
-    } elseif {[$iterm isInputSignal]} {
-      set_max_transition 0.476 $pin
-    }
-  }
-}
 set out   [open $::env(REPORTS_DIR)/5_4_eco_figures.txt w]
 define_process_corner -ext_model_index 0 rcx
 
@@ -86,6 +69,19 @@ for {set round 0} {$round <= $rounds} {incr round} {
     set iterm [$block findITerm [get_full_name $pin]]
     if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} continue
     if {[lsearch -exact $macro_misses $pin] < 0} { lappend macro_misses $pin }
+  }
+
+  # SRAM inputs are also buffered from 80 % of their slow corner limit
+  # (0.595 ns), because each round's new route brought other pins over it
+  # (run r15: 41, 9 and 10 pins in its first three rounds)
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "mds_group"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+      set pin [get_pins -quiet [$iterm getName]]
+      if {$pin eq "" || [get_property $pin slew_max] <= 0.476} continue
+      if {[lsearch -exact $macro_misses $pin] < 0} { lappend macro_misses $pin }
+    }
   }
 
   # Drivers over the fanout limit in any mode. Functional mode holds
