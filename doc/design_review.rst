@@ -96,8 +96,10 @@ says whether that test or run exists and passes today.
      - high
      - Every tree built to about 4.0 ns, the ring tree padded, ``scan_clk``
        balanced to every mux (specification 2.2 and 2.3).
-     - Project flat skew script in ``shift`` at both corners and sign-off's
-       clocks check (after clock tree synthesis; not yet run).
+     - Project flat skew script in ``shift`` at both corners (``make
+       flat-timing`` on t6 with r16) and sign-off's clocks check: the
+       partition's ``scan_clk`` port skew is within the bar in r16 and the
+       top's in t6 (runs records 2.24 and 2.26).
    * - R10
      - A 210 um top band gives 37 % utilization; a 165 um band leaves too
        little room under the log SRAMs.
@@ -123,7 +125,8 @@ says whether that test or run exists and passes today.
      - The top grid was named on TopMetal2 only.
      - low
      - Top grid on Metal1, Metal5 and TopMetal1 as well, joined by TopMetal2.
-     - Sign-off grid and IR checks at the top (not yet run).
+     - Sign-off grid check at the top, passed in t6; IR drop of t6 in the
+       run records (2.26).
 
 2. Later findings
 =================
@@ -221,22 +224,23 @@ column says, and the run named covers it.
        the top SRAMs over the partitions' west halves took 119 to 137 um of
        its 332 um there, one of them at the centre.
      - high
-     - Every top SRAM against the north edge, the region SRAMs 950 um either
-       side of the centre, cells spread at a placement density of 0.52, and
-       less of Metal3 and Metal5 held back in global route (specification
-       8).
-     - Global route of runs e1 (4,227 overflowing tracks) and e3 (996) on
-       the partition of run r10, and of run t5 (3,516) on r12. t5's
-       detailed route and sign-off have not been run to the end.
+     - Every top SRAM against the north edge, the region SRAMs a partition
+       half from the centre and the log SRAMs beside them, the sample buses
+       without top buffers, and the registers with a fixed partner placed
+       beside it by script (specification 8, review section 4).
+     - Global route of t5 (3,516 overflowing tracks), trials f3, f7 and f8,
+       and t6 (527), whose detailed route ended with no violation. The
+       top's setup still misses (t6: -3.39 ns).
    * - L2
      - In shift the partition's read side was clocked 3.3 ns ahead of its
        group side (``scan_clk`` port skew 3.33 ns, event output hold
        -2.65 ns, run r10), because only the group side has a delay line.
      - high
-     - In shift the read side's scan clock passes a delay line of its own,
-       equal to the group's (specification 2.1).
-     - Sign-off clocks and slack in ``shift`` at the partition, run r12:
-       port skew 2.09 ns and output hold -1.50 ns, both still over.
+     - In shift the read side's scan clock passes a delay line of six
+       cells, sized from r13's clock arrivals (specification 2.2).
+     - Sign-off clocks and slack in ``shift`` at the partition: port skew
+       2.09 ns and output hold -1.50 ns in r12, both within their bars in
+       r15 and r16.
    * - L3
      - The flow timed routed blocks 1.5 to 1.7 ns better than sign-off
        (runs r10 and r12). With both corners loaded, the ECO's extraction
@@ -253,9 +257,9 @@ column says, and the run named covers it.
        ``core_clk`` reached the top's flops at 5.4 to 6.4 ns (run e1, at
        placement) against 4.6 ns or less.
      - medium
-     - Buffer distance of 500 um at the top, which gave 3.8 to 4.6 ns at
-       placement. The hand-built trunk of the plan is not built.
-     - Flat timing of the top's full run (``make flat-timing``).
+     - Two hand-built trunks with eight leaves (``top_clock_trunk.tcl``,
+       specification 2.3).
+     - Flat timing of t6 with r16 (``make flat-timing``, run records 2.26).
 
 4. Review of the data-flow floorplan
 ====================================

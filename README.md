@@ -15,18 +15,16 @@ SRAMs, the record output, the defect log in two 256x32 two-port SRAMs, the
 ring node and the clock and reset controller. The core clock is 143 MHz
 (7.0 ns); each group clock stops and restarts on its own.
 
-![mds_top of run t5 after placement: four partitions in a row under the top band, the four top SRAMs against the north edge](runs/pictures/t5_top_place.png)
+![mds_top of run t6 after routing: four partitions in a row under the top band, the region SRAMs a partition half from the centre and the log SRAMs beside them](runs/pictures/t6_final.png)
 
 The design is **not signed off**. Both levels have been through the full
-flow to GDS and a full `signoff run` (partition r12, top t4 on the older
-partition r10, both SIGNOFF FAIL); every miss stands in `signoff/pending`
-with its figure and cause, and in `runs/README.rst`. Since t4 the top's
-floorplan has been redesigned so that its band routes (global route from
-32,920 overflowing tracks to 3,516), and the partition has been rebuilt
-in its freeze outline, where it routes clean. The top of that floorplan
-(run t5, on r12) has reached global route but not yet detailed route, and
-the partition's ECO that meets setup at sign-off's parasitics (run r13)
-has no top built on it yet. The RTL is frozen (below).
+flow to GDS and a full `signoff run`: the partition r16 and the top t6
+on r16's views, both SIGNOFF FAIL. Every miss stands in `signoff/pending`
+with its figure and cause, and in `runs/README.rst`. The partition has
+only its electrical check open (one reset net's slew and one output's
+load). The top now routes with no violation, but it misses setup by
+3.39 ns at the slow corner, and its slews, loads, clock slews and a few
+antennas and shift hold paths are open.
 
 ## Documents
 
@@ -86,24 +84,22 @@ Build results go to `build/`, which may be a link to a cache folder.
 
 ## RTL freeze
 
-The RTL is frozen at 52d097d. Since then one RTL change was made for a
-failing sign-off check: in shift the partition's read side takes
-`scan_clk` through a delay line of its own (a2c53cb, `scan_clk` port
-skew 3.33 ns in run r10). An RTL change needs a reason from a report, a
-review or a failing test. The outlines follow from the measured cell
-area (`scripts/utilization.py`: standard cells without fill and decap
-over core area less macros, and at the top less partitions and
-channels).
+The RTL is frozen at 52d097d. Since then three RTL changes were made, each
+for a failing check: in shift the partition's read side takes `scan_clk`
+through a delay line of its own (a2c53cb, then six cells in 213b86e,
+`scan_clk` port skew 3.33 ns in r10 and 2.11 ns in r13), and every clock
+gate of the partition and the ring node's read-data gate open while their
+region's clear is asserted, with the datapath clears falling once after
+`rst_n` (213b86e, gate simulation from one `rst_n` pulse failed 10 of 18
+items). An RTL change needs a reason from a report, a review or a failing
+test. The outlines follow from the measured cell area
+(`scripts/utilization.py`: standard cells without fill and decap over core
+area less macros, and at the top less partitions and channels).
 
 | Level | Basis | Outline | Die area | Utilization measured |
 |---|---|---|---|---|
-| `mds_group` (52 %) | 422,314 um2, run r10 | 1,325.28 x 774.90 um | 1,026,959 um2 | 51.93 % (run r12, final) |
-| `mds_top` (50 %, sized for 48.5 %) | 661,231 um2, run e3 after the tree | 5,430.72 x 1,108.08 um | 6,017,700 um2 | 47.4 % (run t5 after the tree) |
-
-The top was sized again after freeze, for the partition's new outline
-and because its band did not route (design review L1). It
-was sized for the low side of 50 +- 2 to leave the band room, and t5's
-tree came out 2.3 % smaller than e3's, so it reads 47.4 %.
+| `mds_group` (52 %) | 422,314 um2, run r10 | 1,325.28 x 774.90 um | 1,026,959 um2 | 50.5 % (run r15 after the tree) |
+| `mds_top` (50 %, sized for 48.5 %) | 661,231 um2, run e3 after the tree | 5,430.72 x 1,108.08 um | 6,017,700 um2 | 48.2 % (run t6 after the tree) |
 
 ## Targets and results
 
@@ -114,30 +110,31 @@ before routing use placement parasitics and are estimates.
 
 | Target | Required | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Samples per core cycle, all groups | 16 | 16.0 | sign-off of r10 (RTL of 52d097d) | met |
-| Samples per `grp_clk` cycle, one group | 4 | 4.0 | sign-off of r10 (RTL of 52d097d) | met |
-| Record burst | 1 per 4 `core_clk` cycles | 1 per 3 | sign-off of r10 (RTL of 52d097d) | met |
-| Group stop, from the ring request | 24 core cycles or less | 7 (13 at 43 MHz) | sign-off of r10 (RTL of 52d097d) | met |
-| Group restart | 32 `grp_clk` cycles or less | 13 (11 at 43 MHz) | sign-off of r10 (RTL of 52d097d) | met |
-| Mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | 70cfa98, CI | met |
-| Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 70cfa98, CI | met |
-| Coverage, both levels (in CI) | 90 % lines and branches | 98.9 / 98.6 % (partition), 99.2 / 98.6 % (top) | 70cfa98, CI | met |
+| Samples per core cycle, all groups | 16 | 16.0 | sign-off of r16 (RTL of 213b86e) | met |
+| Samples per `grp_clk` cycle, one group | 4 | 4.0 | sign-off of r16 | met |
+| Record burst | 1 per 4 `core_clk` cycles | 1 per 3 | sign-off of r16 | met |
+| Group stop, from the ring request | 24 core cycles or less | 7 (14 at 43 MHz) | sign-off of r16 | met |
+| Group restart | 32 `grp_clk` cycles or less | 13 (11 at 43 MHz) | sign-off of r16 | met |
+| Mutants, both levels | 85 % of 30, 70 % of 20 | passed (2 survivors listed in the run's notes) | 213b86e, CI; r16 | met |
+| Coverage, both levels (in CI) | 90 % lines and branches | passed | 213b86e, CI | met |
+| Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r16; t6 | met |
 | No clock phase shorter than half a period in stop and restart | none | none in 22.1 M phases on 320 nets (zero-delay simulation) | 7aa0ce4, `tests/clockphase` | met |
-| Scan shift through every chain | pass | 4 partition chains (final r10), 20 top chains with 17,271 flops (final t4 with r10) | d092620, `tests/scan` | met |
-| No unknown control output after reset (four-state) | pass | pass | CI of 70cfa98 | met |
-| Partition cells (planned 15,000) | 30,000 or less | 23,907 final | 70235c8, run r12 | limit met, plan missed by 59 % |
-| Partition setup, sign-off extraction | 0 or better | -1.296 ns (15 endpoints) in r12; met in r13's sign-off (26 checks pass; shift misses, 4 SRAM pins and record remain) | 70235c8, r12; 1eec446, r13 | open |
-| Partition hold, func | 0 or better | met at both corners | 70235c8, r12 | met |
-| Partition shift hold and scan_clk port skew | 0 or better, 1.2 ns | -1.50 ns output hold, 2.09 ns port skew (r10: -2.65, 3.33) | 70235c8, r12 | open |
-| `grp_clk` insertion, pin to flops | 3.5 to 4.6 ns | 3.94 to 4.55 ns after routing (flow extraction) | d32f0f1, run r9 | met (estimate) |
-| Skew within `grp_clk` | 0.6 ns or less | within the limit in the sign-off's clock check in func | 70235c8, r12 | met |
-| Partition utilization | 52 % +- 2 | 51.93 % | 70235c8, r12 | met |
-| Partition DRC, LVS, antennas | clean | clean | 70235c8, r12 | met |
-| Partition static IR drop | 3 % per rail | passed (ideal supplies at its pins) | 70235c8, r12 | met |
-| Top setup, sign-off extraction | 0 or better | -5.53 ns (1,336 endpoints) on t4's unclean route; -2.18 ns after t5's tree (flow estimate) | a7dcf28, t4; dd2ac3b, t5 | open |
-| Top global route overflow | 0 | 3,516 (t4: 32,920) | dd2ac3b, run t5 | open |
-| Top utilization | 50 % +- 2 | 47.4 % after the tree | dd2ac3b, run t5 | open |
-| `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 5.55 to 7.38 ns, 1.84 ns (stock tree, unclean route) | d092620, t4 with r10, `make flat-timing` | open |
-| `grp_clk` insertion through the top (flat) | 3.5 to 4.6 ns | 4.08 to 4.67 ns, skew 0.571 ns | t4 with r10, `make flat-timing` | open |
-| `scan_clk` skew in shift (flat) | 0.6 ns or less | 6.3 ns | t4 with r10, `make flat-timing` | open |
-| Full `signoff run` | SIGNOFF PASS | partition FAIL (23 checks pass; setup, SRAM pin limits, shift misses, record); top FAIL (19 checks pass; rtl and record fail, ten checks open on their rows, the DRC deck timed out after 180 minutes) | 70235c8, r12; a7dcf28, t4 | open |
+| Scan shift through every chain | pass | 4 partition chains (final r10), 20 top chains with 17,271 flops (final t4 with r10); not run on r16 and t6 | d092620, `tests/scan` | open |
+| No unknown control output after reset (four-state) | pass | pass | CI of 213b86e | met |
+| Partition cells (planned 15,000) | 30,000 or less | 19,365 at synthesis | 213b86e, r16 | met |
+| Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.091 ns setup, +0.027 ns hold; shift met | 8e20d04, r16 | met |
+| Partition `scan_clk` port skew in shift | 1.2 ns | within the bar (2.11 ns in r13) | r16 | met |
+| Partition slew, load, fanout | Liberty's limits | one reset net 2.89 ns against 2.51, one output 302 fF against 300; SRAM pins and fanout met | r16 | open |
+| Partition recovery / removal, every reset tree | 0 or better | +0.215 ns (slow) / +0.225 ns (fast), shift held | r16, `make reset-timing` | met |
+| Partition utilization | 52 % +- 2 | 50.5 % after the tree | r15 | met |
+| Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean | r16 | met |
+| Top global route overflow | 0 | 527 (t5: 3,516, t4: 32,920); detailed route ended with no violation | 6c104d0, t6 | met after detailed route |
+| Top setup, sign-off extraction | 0 or better | -3.394 ns, 1,251 endpoints (t4: -5.53 ns) | 6c104d0, t6 | open |
+| Top hold, every mode | 0 or better | func met; shift -0.105 ns (scan_in[19]) and ring output hold -0.162 ns | t6 | open |
+| Top recovery / removal, every reset tree | 0 or better | see runs/README.rst 2.27 | t6, `make reset-timing` | see there |
+| Top slew, load, fanout | Liberty's limits | 325 slews (worst 12.98 ns), 32 loads (425 fF), 13 clock buffers over fanout 8 | t6 | open |
+| Top clock slew | 150 ps at typical | 414 ps, 22 pins | t6 | open |
+| Top antennas | none | 7 nets (t4: 225) | t6 | open |
+| Top utilization | 50 % +- 2 | 48.2 % after the tree | t6 | met |
+| `core_clk`, `grp_clk`, `scan_clk` insertion and skew (flat) | see specification 2 | see runs/README.rst 2.26 | t6 with r16, `make flat-timing` | see there |
+| Full `signoff run` | SIGNOFF PASS | partition FAIL (28 checks pass, electrical open); top FAIL (see runs/README.rst 2.26) | r16; t6 | open |
