@@ -3,6 +3,49 @@
 # ----------------------------------------------------------------------------
 
 # ============================================================================
+# Rows under the top SRAMs
+# ============================================================================
+
+# The tap step's row cut left 15 to 17 rows whole under each top SRAM, which
+# stand flush with the core's top, and the grid's Metal1 rails then crossed
+# the SRAMs' own Metal1 (run t6: 33,092 and 24,378 faults at their edges in
+# LVS). Each such row is cut here, before the grid, at the SRAM and its
+# keep-out.
+set block  [ord::get_db_block]
+set margin [expr {int($::env(MACRO_KEEPOUT) * [$block getDbUnitsPerMicron])}]
+set cut    0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "mds_group"} continue
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMax] <= [$box yMin] - $margin || [$bounds yMin] >= [$box yMax] + $margin} continue
+    if {[$bounds xMax] <= $x0 || [$bounds xMin] >= $x1} continue
+    set name   [$row getName]
+    set site   [$row getSite]
+    set width  [$site getWidth]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] origin_x origin_y
+    set end    [$bounds xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x0 - $origin_x) / $width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $width
+    }
+    set east_x [expr {$origin_x + int(ceil(double($x1 - $origin_x) / $width)) * $width}]
+    set east_sites [expr {($end - $east_x) / $width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orient HORIZONTAL $east_sites $width
+    }
+    incr cut
+  }
+}
+utl::info FLW 942 "$cut rows cut under the top SRAMs"
+
+# ============================================================================
 # Rows in the channels
 # ============================================================================
 
@@ -12,7 +55,6 @@
 # connectivity check fails once the partitions stand flush with the core's
 # edges. The channels get their rows back under a hard placement blockage,
 # so that they carry stripes and rails but no cells.
-set block [ord::get_db_block]
 set rows  [$block getRows]
 set site  [[lindex $rows 0] getSite]
 set row_height [$site getHeight]
