@@ -131,10 +131,12 @@ before routing use placement parasitics and are estimates.
 | Top global route overflow | 0 | 527 (t5: 3,516, t4: 32,920); detailed route ended with no violation | 6c104d0, t6 | met after detailed route |
 | Top setup, sign-off extraction | 0 or better | -3.394 ns, 1,251 endpoints (t4: -5.53 ns) | 6c104d0, t6 | open |
 | Top hold, every mode | 0 or better | func met; shift -0.105 ns (scan_in[19]) and ring output hold -0.162 ns | t6 | open |
-| Top recovery / removal, every reset tree | 0 or better | see runs/README.rst 2.27 | t6, `make reset-timing` | see there |
+| Top and flat recovery / removal, every reset tree | 0 or better | top +0.500 / +0.206 ns, flat +0.118 / +0.206 ns (t4: -0.374 / -0.017), shift held | t6 with r16, `make reset-timing` | met |
 | Top slew, load, fanout | Liberty's limits | 325 slews (worst 12.98 ns), 32 loads (425 fF), 13 clock buffers over fanout 8 | t6 | open |
 | Top clock slew | 150 ps at typical | 414 ps, 22 pins | t6 | open |
 | Top antennas | none | 7 nets (t4: 225) | t6 | open |
 | Top utilization | 50 % +- 2 | 48.2 % after the tree | t6 | met |
-| `core_clk`, `grp_clk`, `scan_clk` insertion and skew (flat) | see specification 2 | see runs/README.rst 2.26 | t6 with r16, `make flat-timing` | see there |
+| `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.49 to 3.30 ns, skew 0.811 ns slow / 0.490 fast (t4: 5.55 to 7.38, 1.84) | t6 with r16, `make flat-timing` | open (skew) |
+| `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 3.89 to 4.59 ns, skew 0.690 ns slow | t6 with r16, `make flat-timing` | open (skew) |
+| `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.455 ns, scan in shift 3.556 ns (slow) | t6 with r16, `make flat-timing` | open |
 | Full `signoff run` | SIGNOFF PASS | partition FAIL (28 checks pass, electrical open); top FAIL (see runs/README.rst 2.26) | r16; t6 | open |
