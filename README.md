@@ -23,8 +23,10 @@ on r16's views, both SIGNOFF FAIL. Every miss stands in `signoff/pending`
 with its figure and cause, and in `runs/README.rst`. The partition has
 only its electrical check open (one reset net's slew and one output's
 load). The top now routes with no violation, but it misses setup by
-3.39 ns at the slow corner, and its slews, loads, clock slews and a few
-antennas and shift hold paths are open.
+3.39 ns at the slow corner, its slews, loads, clock slews and a few
+antennas and shift hold paths are open, and the grid's Metal1 rails cross
+its SRAMs (45,940 DRC items and the LVS faults at their edges), which
+1c1b287 fixes at the floorplan but no top has yet been run with.
 
 ## Documents
 
@@ -56,8 +58,8 @@ partition flow through global placement (which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the floorplan and scan check
 `scripts/check_floorplan.py`, and `signoff run --early` at both levels. It
-took 8.5 minutes on 15 cores from a clean checkout of 823db67 with an empty
-HOME.
+took 10 minutes on 15 cores, shared with a sign-off run, from a clean
+checkout of ab4426a with an empty HOME.
 
 `make signoff` builds both levels from the checkout to GDS, runs the
 sign-off command on each, and then the project's own checks: flat timing,
@@ -135,6 +137,7 @@ before routing use placement parasitics and are estimates.
 | Top slew, load, fanout | Liberty's limits | 325 slews (worst 12.98 ns), 32 loads (425 fF), 13 clock buffers over fanout 8 | t6 | open |
 | Top clock slew | 150 ps at typical | 414 ps, 22 pins | t6 | open |
 | Top antennas | none | 7 nets (t4: 225) | t6 | open |
+| Top DRC and LVS | clean | 45,940 Metal1 items and the LVS faults, all at the SRAMs' edges (rails of uncut rows; fixed at the floorplan in 1c1b287, not run); two DRC decks unfinished | t6 | open |
 | Top utilization | 50 % +- 2 | 48.2 % after the tree | t6 | met |
 | `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.49 to 3.30 ns, skew 0.811 ns slow / 0.490 fast (t4: 5.55 to 7.38, 1.84) | t6 with r16, `make flat-timing` | open (skew) |
 | `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 3.89 to 4.59 ns, skew 0.690 ns slow | t6 with r16, `make flat-timing` | open (skew) |
