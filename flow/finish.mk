@@ -12,6 +12,13 @@ include $(FINISH_DIR)$(MDS_LEVEL)/config.mk
 # ============================================================================
 
 export SETUP_SLACK_MARGIN = 0.05
+# Repair works from estimates of the nets that it changes, and sign-off
+# extracts them: run r16's repair left a reset net at 2.89 ns against a
+# limit of 2.51 and an output at 302 fF against 300, so repair aims 10 %
+# under both limits.
+export SLEW_MARGIN        = 10
+export CAP_MARGIN         = 10
+export ECO_GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
 # Each round is a global and detailed route of the whole level
 export ECO_ROUNDS         = 4
 

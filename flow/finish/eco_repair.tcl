@@ -110,11 +110,22 @@ for {set round 0} {$round <= $rounds} {incr round} {
     if {$clocked} continue
     lappend fanout_misses $loads
   }
-  puts $out [format "round %d macro pins over %d, drivers over fanout %d" $round \
-    [llength $macro_misses] [llength $fanout_misses]]
+  # Pins over their slew or load limit anywhere, which repair_design
+  # mends. Run r16 ended its rounds with setup, hold, macro pins and fanout
+  # clean, while sign-off found a reset net at 2.89 ns against 2.51 and an
+  # output at 302 fF against 300: its rounds had not counted them.
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set electrical_misses 0
+  foreach line [split $report "\n"] {
+    if {[string match "*(VIOLATED)" $line]} { incr electrical_misses }
+  }
+  puts $out [format "round %d macro pins over %d, drivers over fanout %d, slew and load misses %d" \
+    $round [llength $macro_misses] [llength $fanout_misses] $electrical_misses]
   flush $out
   if {$worst_setup >= 0.0 && $worst_hold >= 0.0 && [llength $macro_misses] == 0 && \
-        [llength $fanout_misses] == 0} break
+        [llength $fanout_misses] == 0 && $electrical_misses == 0} break
   if {$round == $rounds} break
 
   # Each such driver gets a buffer for every 8 of its loads
@@ -205,8 +216,9 @@ for {set round 0} {$round <= $rounds} {incr round} {
   }
   source $::env(FASTROUTE_TCL)
   pin_access
+  # The top keeps its overflow, as in its global route step
   global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt \
-    -congestion_iterations 30 -verbose
+    {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco.log -or_seed 1 -verbose 1
   for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {

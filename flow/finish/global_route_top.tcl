@@ -1,22 +1,56 @@
 # ----------------------------------------------------------------------------
-# global_route_top.tcl  Global route of the top with its overflow left in
+# global_route_top.tcl  Global route of the top, repaired against its wires
 # ----------------------------------------------------------------------------
 
-# The stock step routes the nets that its power recovery changed with
+# The stock step routes the nets that its repair changed with
 # global_route -end_incremental, which stops on any overflow (GRT-0116)
 # even where the first route was allowed to keep it. The top's band
-# overflows, so its step is this one: the route, the guides and the
-# database, without the incremental steps.
+# overflows, so its step is this one.
+#
+# Run t6 repaired only against placement parasitics. Its slow-corner setup
+# went from -1.35 ns after placement to -2.45 ns at global route and
+# -3.39 ns at sign-off, with 325 slew misses: drivers sized for the
+# placement's straight wires drove routes that go round the SRAMs and the
+# crowded centre (a buf_1 on 187 fF at a 1.18 ns slew, an inv_1 on 345 fF
+# at 2.16 ns). Here the design is therefore repaired once against the
+# global route's parasitics, legalized, and routed again from the start.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
+proc route_globally {stem} {
+  global_route -congestion_report_file $::env(REPORTS_DIR)/$stem.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  foreach corner $::env(CORNERS) {
+    utl::info FLW 990 [format "%s %s: setup %.3f ns, tns %.1f ns, hold %.3f ns" $stem $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner]]
+  }
+}
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+pin_access
+route_globally congestion_first
+
+if {$::env(TOP_GRT_REPAIR)} {
+  # Functional mode holds scan_mode low, which makes the shift-only
+  # selects constant, and repair then leaves their nets alone: in t6 one
+  # such net drove 36 regional clears at a 12.98 ns slew. The select is
+  # freed for repair_design, as in the ECO's fanout split.
+  unset_case_analysis [get_ports scan_mode]
+  repair_design_helper
+  set_case_analysis 0 [get_ports scan_mode]
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+  detailed_placement
+  check_placement -verbose
+  # The cells that repair added or moved change the nets' pins, so the
+  # whole design is routed again rather than incrementally
+  pin_access
+  route_globally congestion
+}
+
 report_worst_slack -max
 report_worst_slack -min
 

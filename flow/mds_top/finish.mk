@@ -13,6 +13,10 @@
 # wires over the partitions.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/../finish/clear_ndr.tcl
+export ECO_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
+# Repair against the global route's parasitics, then route again
+# (global_route_top.tcl)
+export TOP_GRT_REPAIR = 1
 
 # Bounded, so that a route that does not converge still ends in time for
 # sign-off, which then lists what is left. On run e3's global route the
