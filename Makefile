@@ -359,6 +359,41 @@ reset-timing:
 	exit $$status
 
 # ============================================================================
+# Reset and clock-stop timing hand-off
+# ============================================================================
+
+# doc/reset_timing.rst is written from the reset tables of make reset-timing,
+# the stop path timed flat here at both corners, the top sign-off run's
+# bench logs and the clock phase check. TIMING_RESET may list several
+# reset-timing folders, and each level's table is taken from the first that
+# holds it. The target fails when an input is missing or a figure misses.
+TIMING_GROUP_RUN  ?= $(FLAT_GROUP_RUN)
+TIMING_TOP_RUN    ?= $(FLAT_TOP_RUN)
+TIMING_RESET      ?= $(RESET_OUT)
+TIMING_CLOCKPHASE ?= $(BUILD)/clockphase
+TIMING_THREADS    ?= 4
+TIMING_OUT        ?= $(BUILD)/timing_handoff
+TIMING_DOC        ?= $(CURDIR)/doc/reset_timing.rst
+
+.PHONY: timing-handoff
+timing-handoff:
+	@mkdir -p $(TIMING_OUT)
+	@status=0; \
+	for corner in slow fast; do \
+	  rm -f $(TIMING_OUT)/stop-$$corner.txt; \
+	  CORNER=$$corner FIGURES=$(TIMING_OUT)/stop-$$corner.txt \
+	  GROUP_NETLIST=$(TIMING_GROUP_RUN)/layout/final.v GROUP_SPEF=$(TIMING_GROUP_RUN)/parasitics/%.spef \
+	  TOP_NETLIST=$(TIMING_TOP_RUN)/layout/final.v TOP_SPEF=$(TIMING_TOP_RUN)/parasitics/%.spef \
+	  sta -no_splash -threads $(TIMING_THREADS) -exit $(CURDIR)/scripts/clock_stop_timing.tcl \
+	    > $(TIMING_OUT)/stop-$$corner.log 2>&1 || status=1; \
+	  tail -n 1 $(TIMING_OUT)/stop-$$corner.txt | sed "s/^/stop path $$corner: /"; \
+	done; \
+	$(PYTHON) $(CURDIR)/scripts/timing_handoff.py --group-run $(TIMING_GROUP_RUN) --top-run $(TIMING_TOP_RUN) \
+	  --reset $(TIMING_RESET) --stop $(TIMING_OUT) --clockphase $(TIMING_CLOCKPHASE) \
+	  --out $(TIMING_DOC) || status=1; \
+	exit $$status
+
+# ============================================================================
 # Full sign-off, outside CI
 # ============================================================================
 
@@ -382,3 +417,55 @@ signoff: final-views-group final-top
 	$(MAKE) --no-print-directory -C tests/clockphase BUILD=$(BUILD)/clockphase || status=1; \
 	$(MAKE) --no-print-directory -C tests/fourstate BUILD=$(BUILD)/fourstate || status=1; \
 	exit $$status
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# GDS, LEF, Liberty and SPEF of three corners, netlist and the SDC of each
+# mode, for both levels, copied from the routed databases into $(HANDOFF)
+# with a manifest. Each SDC is written from the project's constraints and
+# then read alone in a second session, whose timing figures must match.
+HANDOFF ?= $(BUILD)/handoff
+
+# A mode reads the SDC files that the level's sign-off configuration lists
+# for it, because shift adds its own.
+mode_sdc    = $(addprefix $(CURDIR)/,$(shell $(PYTHON) -c "import tomllib; \
+                modes = tomllib.load(open('signoff/$(1).toml', 'rb'))['mode']; \
+                print(' '.join(sum([mode['sdc'] for mode in modes if mode['name'] == '$(2)'], [])))"))
+handoff_sdc = $(call finish,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl \
+                HANDOFF_MODE=$(2) HANDOFF_SDC_FILES="$(call mode_sdc,$(1),$(2))" CORNERS="slow typ fast"
+
+.PHONY: handoff
+handoff: $(call stamps,$(GROUP))/final_views.done $(call stamps,$(TOP))/final_views.done
+	rm -rf $(HANDOFF)
+	rm -f $(foreach level,$(GROUP) $(TOP),$(call reports,$(level))/7_handoff_*.txt \
+	  $(call results,$(level))/$(level)_func.sdc $(call results,$(level))/$(level)_shift.sdc)
+	$(call handoff_sdc,$(GROUP),func) RUN_LOG_NAME_STEM=7_handoff_func
+	$(call handoff_sdc,$(GROUP),func) RUN_LOG_NAME_STEM=7_handoff_func_readback HANDOFF_READBACK=1
+	$(call handoff_sdc,$(GROUP),shift) RUN_LOG_NAME_STEM=7_handoff_shift
+	$(call handoff_sdc,$(GROUP),shift) RUN_LOG_NAME_STEM=7_handoff_shift_readback HANDOFF_READBACK=1
+	$(call handoff_sdc,$(TOP),func) RUN_LOG_NAME_STEM=7_handoff_func
+	$(call handoff_sdc,$(TOP),func) RUN_LOG_NAME_STEM=7_handoff_func_readback HANDOFF_READBACK=1
+	$(call handoff_sdc,$(TOP),shift) RUN_LOG_NAME_STEM=7_handoff_shift
+	$(call handoff_sdc,$(TOP),shift) RUN_LOG_NAME_STEM=7_handoff_shift_readback HANDOFF_READBACK=1
+	$(PYTHON) $(CURDIR)/scripts/handoff.py --build $(BUILD) --out $(HANDOFF)
+
+# ============================================================================
+# Integration tables
+# ============================================================================
+
+# Pin and supply tables of doc/integration.rst, from the partition's LEF
+# abstract and the top's routed DEF. The run names are written into the
+# tables' notes, so they must be given.
+PIN_GROUP_LEF ?= $(call results,$(GROUP))/$(GROUP).lef
+PIN_TOP_DEF   ?= $(call results,$(TOP))/6_final.def
+
+.PHONY: integration-tables
+integration-tables:
+	@test -n "$(PIN_GROUP_RUN)" && test -n "$(PIN_TOP_RUN)" \
+	  || { echo "integration-tables: set PIN_GROUP_RUN and PIN_TOP_RUN"; exit 1; }
+	$(PYTHON) scripts/pin_table.py --level $(GROUP) --lef $(PIN_GROUP_LEF) \
+	  --run $(PIN_GROUP_RUN) --doc doc/integration.rst
+	$(PYTHON) scripts/pin_table.py --level $(TOP) --def $(PIN_TOP_DEF) \
+	  --run $(PIN_TOP_RUN) --placed $(GROUP) --doc doc/integration.rst
