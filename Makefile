@@ -322,6 +322,29 @@ utilization:
 	  --figures $(UTILIZATION_OUT)/$(TOP).txt || status=1; \
 	exit $$status
 
+# Register distances of the placed top, at the slow corner with placement
+# parasitics. Another database, such as an earlier run's, can be given.
+DISTANCE_SRAMS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+DISTANCE_DB      ?= $(call results,$(TOP))/6_final.odb
+DISTANCE_SDC     ?= $(CURDIR)/constraints/$(TOP).sdc
+DISTANCE_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $(DISTANCE_SRAMS)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+                    $(DISTANCE_SRAMS)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+                    $(call results,$(GROUP))/$(GROUP)_slow.lib
+DISTANCE_THREADS ?= 2
+DISTANCE_OUT     ?= $(BUILD)/distance
+
+.PHONY: distance-table
+distance-table:
+	@mkdir -p $(DISTANCE_OUT)
+	@status=0; \
+	DATABASE=$(DISTANCE_DB) SDC=$(DISTANCE_SDC) LIBERTY="$(DISTANCE_LIBERTY)" \
+	TABLE=$(DISTANCE_OUT)/$(TOP).txt \
+	openroad -no_splash -threads $(DISTANCE_THREADS) -exit $(CURDIR)/scripts/distance_table.tcl \
+	  > $(DISTANCE_OUT)/$(TOP).log 2>&1 || status=1; \
+	tail -n 2 $(DISTANCE_OUT)/$(TOP).txt; \
+	exit $$status
+
 # Reset trees of the partition alone, the top alone and flat, from the same
 # sign-off runs as flat timing. The top alone reads the partition's Liberty
 # view, in whose path % stands for slow, fast or typ. Each level gets one
