@@ -19,6 +19,7 @@ export SETUP_SLACK_MARGIN = 0.05
 export SLEW_MARGIN        = 10
 export CAP_MARGIN         = 10
 export ECO_GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
+export ECO_ANTENNA_PASSES    = 3
 # Each round is a global and detailed route of the whole level
 export ECO_ROUNDS         = 4
 

@@ -221,7 +221,7 @@ for {set round 0} {$round <= $rounds} {incr round} {
     {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco.log -or_seed 1 -verbose 1
-  for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+  for {set pass 0} {$pass < $::env(ECO_ANTENNA_PASSES) && [check_antennas]} {incr pass} {
     repair_antennas
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
       -output_maze $::env(RESULTS_DIR)/maze_eco.log -or_seed 1 -verbose 1

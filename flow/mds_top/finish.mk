@@ -31,3 +31,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 # Each round is a full global and detailed route of the top, about 40
 # minutes, so the first routed top only reports its timing
 export ECO_ROUNDS = 0
+# After an antenna repair on the top's overflowing guides the router
+# stopped with DRT-0352 (run t7e), and the clean route before it was lost,
+# so the ECO's route keeps the router's own antenna avoidance only
+export ECO_ANTENNA_PASSES = 0
