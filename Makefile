@@ -439,6 +439,7 @@ signoff: final-views-group final-top
 	  PARTITION_ODB=$(FINAL_GROUP_DB) BUILD=$(BUILD)/scan/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory -C tests/clockphase BUILD=$(BUILD)/clockphase || status=1; \
 	$(MAKE) --no-print-directory -C tests/fourstate BUILD=$(BUILD)/fourstate || status=1; \
+	$(MAKE) --no-print-directory -C tests/topbench BUILD=$(BUILD)/topbench || status=1; \
 	exit $$status
 
 # ============================================================================

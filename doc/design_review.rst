@@ -199,7 +199,10 @@ the state of the design that answers it.
        outcome when it fails (specification 4.5).
      - Seen in a bench trial with unequal group periods; the trial is not a
        sign-off run, because it fails by design. At 7.04 ns against 7.0 ns
-       the case passes.
+       the case passes. The bound is 342 positions (integration notes,
+       section 10): bench run ``review``, case ``lag``, has group 0 lead by
+       342 positions (348 measured) and trail by 338, with every record and
+       history entry matching and no event dropped.
 
 3. Findings from layout
 =======================
@@ -260,6 +263,31 @@ column says, and the run named covers it.
      - Two hand-built trunks with eight leaves (``top_clock_trunk.tcl``,
        specification 2.3).
      - Flat timing of t6 with r16 (``make flat-timing``, run records 2.26).
+   * - L5
+     - After the last sample every group writes an idle marker, and all
+       four carry one key. The merge breaks ties towards the lower group
+       for marker heads as well as events, so it takes group 0's marker
+       and waits for good on groups 1 to 3, and a region that only the idle
+       markers close never comes out (case ``idle_end``: 1 record of 2).
+       Section 5.3 of the specification lets a marker head pass an empty
+       member whose last key is not before its own.
+     - high
+     - Open. The RTL of the correlator's merge is not yet changed; in a
+       scratch copy, letting a marker head pass such a member made the
+       case and every sign-off run pass.
+     - ``make -C tests/topbench`` (run ``idle_end``), which fails on the
+       present RTL. It is kept out of the sign-off runs, because the
+       mutant check needs every run to pass.
+   * - L6
+     - Beyond the bound of S6, a group whose FIFO is full writes its idle
+       marker with the key of the event held in its slot, and nothing
+       follows it, so the merge waits for good with no event dropped. The
+       specification expects events to be dropped and counted there.
+     - medium
+     - Open. The specification's marker-key rule for a full FIFO needs a
+       decision before the RTL changes.
+     - Seen in a bench trial at 1,000 positions with the fix of L5 applied
+       in a scratch copy; not a bench run.
 
 4. Review of the data-flow floorplan
 ====================================

@@ -13,9 +13,9 @@ import numpy as np
 
 from detector import detect
 from formats import (CLASS_DROPOUT, CLASS_OTHER, CLASS_SCRATCH, GROUPS,
-                     TRACKS_PER_GROUP, Config, detector_fill, detector_latency,
-                     history_check_word)
-from positions import POSITION_MODULUS, wrap
+                     MARKER_INTERVAL, SEGMENT_LENGTH, TRACKS_PER_GROUP, Config,
+                     detector_fill, detector_latency, history_check_word)
+from positions import POSITION_MODULUS, earlier, is_after, wrap
 from scenario import Case, GroupStop
 from tape import Tape, bus_word
 
@@ -734,6 +734,118 @@ def build_rules():
 
 
 # ----------------------------------------------------------------------------
+# Case: lag
+# ----------------------------------------------------------------------------
+
+# Group 0 runs LAG positions ahead of the others up to LAG_TURN, pauses for
+# 2 LAG cycles and then runs LAG positions behind them. LAG is the largest
+# position difference that the event FIFOs absorb. A word of the leading
+# group waits for LAG positions, one marker interval and the crossing, and
+# its FIFO holds the markers of that wait and the four events of one
+# four-track dropout: (16 - 4) x 32 - 32 - 10 = 342.
+FIFO_WORDS = 16
+DROPOUT_EVENTS = 4
+CROSSING_CYCLES = 10
+LAG_WAIT = MARKER_INTERVAL + CROSSING_CYCLES
+LAG = (FIFO_WORDS - DROPOUT_EVENTS) * MARKER_INTERVAL - LAG_WAIT
+LAG_LENGTH = 4096
+LAG_TURN = 2048
+LAG_SPACING = 400
+LAG_TRACKS = [
+    (0, 1, 2, 3), (3, 4, 5), (4, 5, 6, 7), (7, 8, 9), (8, 9, 10, 11),
+    (11, 12, 13), (12, 13, 14, 15), (1, 2, 3, 4), (8, 9, 10, 11),
+]
+
+
+def lag_defects():
+    """Runs at least LAG_SPACING apart, so that no wait of one group spans
+    two of them, each inside one segment, so that none writes cont pieces."""
+    rng = random.Random(342)
+    defects = []
+    start = 300
+    for index in range(len(LAG_TRACKS)):
+        tracks = LAG_TRACKS[index]
+        length = rng.randint(16, 120)
+        offset = start % SEGMENT_LENGTH
+        if offset < 8 or offset + length + 8 > SEGMENT_LENGTH:
+            start = (start // SEGMENT_LENGTH + 1) * SEGMENT_LENGTH + 8
+        defects.append(Defect(tracks, start, length, lane_class(tracks), kind="weak",
+                              seed=500 + index))
+        start += LAG_SPACING
+    assert defects[-1].last < LAG_LENGTH - 300
+    return defects
+
+
+def lag_valid():
+    lead = np.concatenate((np.ones(LAG_TURN, dtype=bool), np.zeros(2 * LAG, dtype=bool),
+                           np.ones(LAG_LENGTH - LAG_TURN, dtype=bool)))
+    trail = np.concatenate((np.zeros(LAG, dtype=bool), np.ones(LAG_LENGTH, dtype=bool),
+                            np.zeros(LAG, dtype=bool)))
+    return [lead] + [trail.copy() for _ in range(GROUPS - 1)]
+
+
+def waiting_words(outcome):
+    """Most words of one group written and not yet past the keys of every
+    other group, each key seen CROSSING_CYCLES after it was written. A model
+    estimate of the FIFO filling."""
+    crossing = CROSSING_CYCLES
+    streams = [result.words for result in outcome.groups]
+    most = (0, 0)
+    for group, words in enumerate(streams):
+        for cycle, _ in words:
+            frontiers = []
+            for other, other_words in enumerate(streams):
+                if other == group:
+                    continue
+                seen = [word.key for written, word in other_words if written <= cycle - crossing]
+                if seen:
+                    frontiers.append(seen[-1])
+            if not frontiers:
+                continue
+            frontier = frontiers[0]
+            for key in frontiers[1:]:
+                frontier = earlier(frontier, key)
+            written = [word for written, word in words if written <= cycle]
+            held = 0
+            for index, word in enumerate(written):
+                if is_after(word.key, frontier):
+                    held = len(written) - index
+                    break
+            most = max(most, (held, group))
+    return most
+
+
+def build_lag():
+    base = Tape(LAG_LENGTH, seed=9)
+    valid = lag_valid()
+    return settle("lag", base, lag_defects(),
+                  lambda tape: Case("lag", tape, CONFIG, valid))
+
+
+# ----------------------------------------------------------------------------
+# Case: idle_end
+# ----------------------------------------------------------------------------
+
+# The last run ends within one marker interval and the close gap of the last
+# processed position, so its region closes only on the idle markers that
+# every group writes after the last line. Those markers carry equal keys.
+IDLE_END_LENGTH = 1024
+
+
+def build_idle_end():
+    last = IDLE_END_LENGTH - 1 - detector_latency(CONFIG.depth)
+    periodic = last - (last + 1) % MARKER_INTERVAL
+    end = periodic - 6
+    assert end + CONFIG.close_gap >= periodic + 1 and end + CONFIG.close_gap < last + 1
+    defects = [
+        Defect((5, 6, 7), 300, 40, CLASS_DROPOUT, kind="weak", seed=61),
+        Defect((9, 10, 11), end - 29, 30, CLASS_DROPOUT, kind="weak", seed=62),
+    ]
+    return settle("idle_end", Tape(IDLE_END_LENGTH, seed=10), defects,
+                  lambda tape: Case("idle_end", tape, CONFIG))
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -768,6 +880,8 @@ def main():
         "dense": build_dense(),
         "burst": build_burst(),
         "overflow": build_overflow(),
+        "lag": build_lag(),
+        "idle_end": build_idle_end(),
     }
 
     for name, (case, outcome, defects) in results.items():
@@ -798,6 +912,10 @@ def main():
         if name == "burst":
             lines.append(f"burst: longest run of records closed together "
                          f"{longest_burst(outcome)}")
+        if name == "lag":
+            held, group = waiting_words(outcome)
+            lines.append(f"lag: group 0 leads by {LAG} and then trails by {LAG}, at most {held} "
+                         f"words of group {group} wait on the other groups")
         problems += [f"{name}: {text}" for text in found]
         if not found:
             vectors = write_case(case, outcome)

@@ -18,6 +18,22 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # ============================================================================
+# Benches
+# ============================================================================
+
+# The partition's own FIFO words and read data, which the top bench sees only
+# through the intake and the ring.
+[[extra_bench]]
+top      = "mds_group_port_tb"
+files    = ["tb/mds_group_port_tb.sv"]
+plusargs = ["+test=ports"]
+
+# The run detector's fill counter needs no test of its count order. With
+# bit 1 of its adder input inverted it walks each aligned block of four as
+# 4k, 4k+3, 4k+2, 4k+1 and still reaches 4k+4 in four steps, so it meets
+# the even end count 2N + 4 at the same step and that mutant is equivalent.
+
+# ============================================================================
 # Modes
 # ============================================================================
 

@@ -258,10 +258,9 @@
 
   localparam int EVENT_FIGURE_OPEN  = 0;
   localparam int EVENT_FIGURE_CLOSE = 1;
-  localparam int EVENT_LOSS         = 2;
-  localparam int EVENT_STOP         = 3;
-  localparam int EVENT_START        = 4;
-  localparam int EVENT_OPEN         = 5;
+  localparam int EVENT_STOP         = 2;
+  localparam int EVENT_START        = 3;
+  localparam int EVENT_OPEN         = 4;
 
   real figure_samples = 0.0;
   real figure_group = 0.0;
@@ -278,10 +277,37 @@
     events++;
   endtask
 
-  // The case's stop and restart positions are the samples driven when the
-  // command takes effect, so its frame is started that many ring cycles
-  // earlier. Each stop holds every bus for 30 cycles from the command on, so
-  // that the last sample taken before the stop is known exactly.
+  // The buses are held from the stop position until 30 cycles after the
+  // stop command, so the count read in the hold is every sample that the
+  // group takes before it stops. The read closes the group's loss window.
+  task automatic workload_stop(input int g, input string what);
+    logic [31:0] value;
+    longint      late;
+
+    hold_buses();
+    late = bus_count[g] - base_index[g] - longint'(case_stop(g));
+    group_read_running(g, ITEM_PROCESSED, value);
+    if (window_open[g]) begin
+      $display("%s: group %0d took %0d of %0d samples driven up to its stop", what, g,
+               value - window_processed[g], bus_count[g] - window_bus[g]);
+      if (longint'(value - window_processed[g]) != bus_count[g] - window_bus[g]) begin
+        fail($sformatf("%s: group %0d took %0d samples up to its stop where %0d were driven", what, g,
+                       value - window_processed[g], bus_count[g] - window_bus[g]));
+      end
+    end
+    pause_on_write = 30;
+    command(4'b0001 << g, 4'b0000);
+    window_open[g]    = 1'b0;
+    stop_processed[g] = value;
+    release_buses();
+    $display("%s: stop of group %0d took effect %0d samples after its position", what, g, late);
+    if (late < 0 || late > 12) begin
+      fail($sformatf("%s: stop of group %0d took effect %0d samples after its position", what, g, late));
+    end
+  endtask
+
+  // The case's restart positions are the samples driven when the command
+  // takes effect, so its frame is started that many ring cycles earlier.
   task automatic stream_workload(input bit figures, input int limit, input string what);
     longint last_restart;
     longint lead;
@@ -302,10 +328,8 @@
     last_restart = 0;
     for (int h = 0; h < GROUPS; h++) begin
       lead = 220000 / grp_period_ps[h] - 1;
-      add_event(0, h, EVENT_OPEN);
       if (case_stop(h) != 32'hFFFF_FFFF) begin
-        add_event(longint'(case_stop(h)) - 300, h, EVENT_LOSS);
-        add_event(longint'(case_stop(h)) - lead, h, EVENT_STOP);
+        add_event(longint'(case_stop(h)), h, EVENT_STOP);
       end
       if (case_restart(h) != 32'hFFFF_FFFF) begin
         add_event(longint'(case_restart(h)) - lead, h, EVENT_START);
@@ -333,7 +357,13 @@
       end
     end
 
-    // stream
+    // stream, each loss window from the bases
+    for (int h = 0; h < GROUPS; h++) begin
+      window_bus[h]       = base_index[h];
+      window_invalid[h]   = invalid_count[h];
+      window_processed[h] = base_processed[h];
+      window_open[h]      = 1'b1;
+    end
     stream_vectors(limit);
     for (int i = 0; i < events; i++) begin
       g = event_group[i];
@@ -361,6 +391,9 @@
             rate = (cycles > 0) ? 4.0 * real'(samples) / real'(cycles) : 0.0;
             $display("%s: group %0d took %0d samples in %0d cycles with samples, all groups running, %0d held",
                      what, h, samples, cycles, invalid);
+            if (samples != cycles) begin
+              fail($sformatf("%s: group %0d took %0d samples where %0d were driven", what, h, samples, cycles));
+            end
             if (cycles < 500) begin
               fail($sformatf("%s: throughput window of group %0d is only %0d cycles", what, h, cycles));
             end
@@ -370,21 +403,8 @@
           figure_samples = total;
           figure_group   = lowest;
         end
-        EVENT_LOSS: begin
-          if (window_open[g]) begin
-            close_loss_window(g, what);
-          end
-        end
         EVENT_STOP: begin
-          pause_on_write = 30;
-          command(4'b0001 << g, 4'b0000);
-          window_open[g] = 1'b0;
-          stop_processed[g] = base_processed[g] + 32'(bus_count[g] - base_index[g]);
-          late = edge_bus[g] - base_index[g] - longint'(case_stop(g));
-          $display("%s: stop of group %0d took effect %0d samples after its position", what, g, late);
-          if (late < 0 || late > 12) begin
-            fail($sformatf("%s: stop of group %0d took effect %0d samples after its position", what, g, late));
-          end
+          workload_stop(g, what);
         end
         EVENT_START: begin
           restart_start(g);
@@ -403,6 +423,13 @@
     end
     wait_vectors_done();
     stream_idle();
+
+    // the last stretch of every running group
+    for (int h = 0; h < GROUPS; h++) begin
+      if (window_open[h]) begin
+        close_loss_window(h, what);
+      end
+    end
   endtask
 
   // Stop latencies, and restart latencies if asked, of every group on clean
@@ -1490,6 +1517,10 @@
     expect_counters(case_records, "R4");
     expect_no_drops("R4");
 
+    // S6: group 0 leads the others by the largest position difference that
+    // the event FIFOs absorb, pauses, and then trails them by as much
+    review_lag();
+
     // R2 and R12: restarts with rec_ready low on clean samples give no record
     restart_all("R2");
     least = got_count;
@@ -1518,6 +1549,49 @@
     review_config_write(2);
     stream_idle();
     review_run_rules(1);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Position difference between groups
+  // ----------------------------------------------------------------------------
+
+  function automatic longint case_position(input int g);
+    return bus_count[g] - base_index[g];
+  endfunction
+
+  // The lead is measured when group 0 pauses and the trail when group 1 has
+  // driven its last sample. Both include the drift of the bench's unequal
+  // group clock periods.
+  task automatic review_lag();
+    longint last;
+    longint lead;
+    longint trail;
+
+    restart_case("lag", 1'b0);
+    last = 0;
+    for (int i = 0; i < case_cycles; i++) begin
+      last += stream_mem[STREAM_DEPTH + i][24];
+    end
+    stream_vectors(0);
+    while (drive_index[0] < 2 || samp_valid[0]) begin
+      group_edges(0, 1);
+    end
+    lead = 0;
+    for (int h = 1; h < GROUPS; h++) begin
+      lead = (case_position(0) - case_position(h) > lead) ? case_position(0) - case_position(h) : lead;
+    end
+    while (case_position(1) < last) begin
+      group_edges(1, 1);
+    end
+    trail = case_position(1) - case_position(0);
+    $display("S6: group 0 led the others by up to %0d positions and trailed group 1 by %0d", lead, trail);
+    wait_vectors_done();
+    stream_idle();
+    wait_records(case_records, 200.0, 1.0);
+    compare_records(0, case_records, "S6");
+    expect_counters(case_records, "S6");
+    expect_no_drops("S6");
+    check_history(1000, "S6");
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1909,17 +1983,22 @@
 
     // With scan_en low the FIFO read side also runs on scan_clk, so a
     // running group keeps writing past the 16 words that the FIFO holds, at
-    // least its periodic markers.
-    command(4'b0000, 4'b0001);
-    wait_groups(4'b0001, 4'b0000, "scan mode, group 0 started");
+    // least its periodic markers. Each partition has its own read side
+    // delay line, so every group is checked.
+    command(4'b0000, 4'b1111);
+    wait_groups(4'b1111, 4'b0000, "scan mode, groups started");
     stream_clean(100, 0);
-    repeat (1200) @(posedge scan_clk);
-    group_read_running(0, ITEM_WRITTEN, value);
-    stream_idle();
-    if (value < 32'd32) begin
-      fail($sformatf("scan mode: group 0 wrote %0d FIFO words in 1,200 scan_clk cycles", value));
+    repeat (800) @(posedge scan_clk);
+    hold_buses();
+    for (int g = 0; g < GROUPS; g++) begin
+      group_read_running(g, ITEM_WRITTEN, value);
+      if (value < 32'd32) begin
+        fail($sformatf("scan mode: group %0d wrote %0d FIFO words in 800 scan_clk cycles", g, value));
+      end
+      $display("scan mode: group %0d wrote %0d FIFO words in 800 scan_clk cycles", g, value);
     end
-    $display("scan mode: group 0 wrote %0d FIFO words in 1,200 scan_clk cycles", value);
+    release_buses();
+    stream_idle();
 
     scan_mode = 1'b0;
     reset_pulse(100.0);
@@ -1951,6 +2030,25 @@
     ring_in        = '0;
     ring_last_byte = ring_cycle;
     expect_reg(REG_CLOSE_CFG, CLOSE_DEFAULT, "frame from ring edge 1 after the release, write in bytes 3 to 8");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Idle markers of equal keys
+  // ----------------------------------------------------------------------------
+
+  // The last region of the case closes only on the idle markers that every
+  // group writes after the last line, and all of them carry one key. The
+  // RTL takes only group 0's marker (1 record of 2), so this run is kept out
+  // of the sign-off runs and started by tests/topbench until it is fixed.
+  task automatic run_idle_end();
+    settle_access("power-up");
+    restart_case("idle_end", 1'b0);
+    stream_vectors(0);
+    wait_vectors_done();
+    stream_idle();
+    wait_records(case_records, 50.0, 1.0);
+    compare_records(0, case_records, "idle markers of equal keys");
+    expect_counters(case_records, "idle markers of equal keys");
   endtask
 
   // ----------------------------------------------------------------------------

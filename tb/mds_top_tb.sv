@@ -261,7 +261,7 @@ module mds_top_tb;
     reset_pulse(RESET_MIN_NS);
 
     case (test_name)
-      "workload", "slow_clock", "resets", "reset_min", "backpressure", "log_race", "review", "stop_order", "wrap", "ring_release": begin
+      "workload", "slow_clock", "resets", "reset_min", "backpressure", "log_race", "review", "stop_order", "wrap", "ring_release", "idle_end": begin
         run_started = 1'b1;
       end
       default: begin
@@ -349,6 +349,14 @@ module mds_top_tb;
     wait (run_started);
     if (test_name == "wrap") begin
       run_wrap();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "idle_end") begin
+      run_idle_end();
       finish_run();
     end
   end

@@ -1,0 +1,406 @@
+// ----------------------------------------------------------------------------
+// mds_group_port_tb.sv  Partition bench of FIFO words and read port
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module mds_group_port_tb;
+
+  // ----------------------------------------------------------------------------
+  // Constants
+  // ----------------------------------------------------------------------------
+
+  // The partition's built survivor depth
+  localparam int         SURVIVOR_DEPTH = 12;
+  localparam int         LATENCY        = SURVIVOR_DEPTH + 5;
+  localparam int         FILL           = 2 * SURVIVOR_DEPTH + 5;
+  localparam int         WORD_DEPTH     = 64;
+
+  localparam logic [1:0] PERIODIC       = 2'd0;
+  localparam logic [1:0] IDLE           = 2'd1;
+  localparam logic [1:0] START          = 2'd2;
+  localparam logic [1:0] STOP           = 2'd3;
+
+  localparam int         ITEM_PROCESSED = 'h000;
+  localparam int         ITEM_POSITION  = 'h001;
+  localparam int         ITEM_STATUS    = 'h004;
+
+  // ----------------------------------------------------------------------------
+  // Ports and clocks
+  // ----------------------------------------------------------------------------
+
+  logic        grp_clk = 1'b0;
+  logic [23:0] samp_data = '0;
+  logic        samp_valid = 1'b0;
+  logic        core_clk = 1'b0;
+  logic        scan_clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic [42:0] evt_data;
+  logic        evt_valid;
+  logic        evt_ready = 1'b1;
+  logic        stop_req = 1'b1;
+  logic        grp_reset_req = 1'b1;
+  logic        stop_ack;
+  logic        group_ready;
+  logic [4:0]  cfg_threshold = 5'd0;
+  logic [3:0]  cfg_min_len = 4'd2;
+  logic        rd_req = 1'b0;
+  logic [10:0] rd_addr = '0;
+  logic        rd_ack;
+  logic [31:0] rd_data;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [3:0]  scan_in = '0;
+  logic [3:0]  scan_out;
+
+  real grp_half_ns = 3.5;
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      grp_half_ns = period_ns / 2.0;
+    end
+    #1.1;
+    forever begin
+      grp_clk = ~grp_clk;
+      #(grp_half_ns);
+    end
+  end
+
+  // core_clk runs at 7.0 ns on its own phase
+  initial begin
+    #2.9;
+    forever begin
+      core_clk = ~core_clk;
+      #3.5;
+    end
+  end
+
+  initial begin
+    #0.5;
+    forever begin
+      scan_clk = ~scan_clk;
+      #20.0;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Design
+  // ----------------------------------------------------------------------------
+
+  mds_group dut (
+    .grp_clk       (grp_clk),
+    .samp_data     (samp_data),
+    .samp_valid    (samp_valid),
+    .core_clk      (core_clk),
+    .scan_clk      (scan_clk),
+    .rst_n         (rst_n),
+    .evt_data      (evt_data),
+    .evt_valid     (evt_valid),
+    .evt_ready     (evt_ready),
+    .stop_req      (stop_req),
+    .grp_reset_req (grp_reset_req),
+    .stop_ack      (stop_ack),
+    .group_ready   (group_ready),
+    .cfg_threshold (cfg_threshold),
+    .cfg_min_len   (cfg_min_len),
+    .rd_req        (rd_req),
+    .rd_addr       (rd_addr),
+    .rd_ack        (rd_ack),
+    .rd_data       (rd_data),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Verdict
+  // ----------------------------------------------------------------------------
+
+  int errors = 0;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 40) begin
+      $display("error: %0.1f ns: %s", $realtime, text);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #50000;
+    fail("watchdog: run still going after 50 us");
+    finish_run();
+  end
+
+  // ----------------------------------------------------------------------------
+  // Sample bus
+  // ----------------------------------------------------------------------------
+
+  // Ideal PR4 samples from random bits, with zero runs cut at two
+  logic [1:0] last_bits [4] = '{2'b00, 2'b00, 2'b00, 2'b00};
+  int         zero_run [4] = '{0, 0, 0, 0};
+  int         drive_count = 0;
+  longint     bus_count = 0;
+
+  function automatic logic [23:0] clean_word();
+    logic [23:0] word;
+    int          bit_value;
+    int          level;
+    word = '0;
+    for (int t = 0; t < 4; t++) begin
+      bit_value = $urandom_range(0, 1);
+      if (zero_run[t] >= 2) begin
+        bit_value = 1 - last_bits[t][1];
+      end
+      level = 16 * (bit_value - last_bits[t][1]);
+      zero_run[t] = (level == 0) ? zero_run[t] + 1 : 0;
+      last_bits[t] = {last_bits[t][0], bit_value[0]};
+      word[6*t +: 6] = level[5:0];
+    end
+    return word;
+  endfunction
+
+  always @(negedge grp_clk) begin
+    if (drive_count > 0) begin
+      samp_valid = 1'b1;
+      samp_data  = clean_word();
+      drive_count--;
+    end else begin
+      samp_valid = 1'b0;
+      samp_data  = '0;
+    end
+  end
+
+  always @(posedge grp_clk) begin
+    if (!rst_n) begin
+      bus_count = 0;
+    end else if (samp_valid) begin
+      bus_count++;
+    end
+  end
+
+  task automatic drive(input int samples, input int idle_cycles);
+    drive_count = samples;
+    while (drive_count > 0) begin
+      @(posedge grp_clk);
+    end
+    repeat (idle_cycles) @(posedge grp_clk);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // FIFO words
+  // ----------------------------------------------------------------------------
+
+  // evt_ready is held high, so a word shown at a falling edge is taken at the
+  // next rising edge.
+  logic [42:0] words [WORD_DEPTH];
+  int          word_count = 0;
+
+  always @(negedge core_clk) begin
+    if (rst_n && evt_valid === 1'b1) begin
+      if (word_count < WORD_DEPTH) begin
+        words[word_count] = evt_data;
+      end
+      word_count++;
+    end
+  end
+
+  function automatic string word_text(input logic [42:0] word);
+    if (!word[42]) begin
+      return $sformatf("event of track %0d from %0d", word[41:40], word[39:16]);
+    end
+    return $sformatf("marker type %0d key %0d offset %0d", word[41:40], word[39:16], word[15:0]);
+  endfunction
+
+  logic [42:0] expected [WORD_DEPTH];
+  int          expected_count = 0;
+
+  function automatic void expect_marker(input logic [1:0] kind, input longint key, input int offset);
+    expected[expected_count] = {1'b1, kind, 24'(key), 16'(offset)};
+    expected_count++;
+  endfunction
+
+  // Periodic markers of the next steps, step n taking position n. Its output
+  // position q is n - LATENCY, examined from step FILL on.
+  longint steps = 0;
+
+  function automatic void expect_steps(input longint samples);
+    for (longint n = steps; n < steps + samples; n++) begin
+      if (n >= FILL && (n - LATENCY) % 32 == 31) begin
+        expect_marker(PERIODIC, n - LATENCY, 0);
+      end
+    end
+    steps += samples;
+  endfunction
+
+  function automatic longint last_processed();
+    return steps - 1 - LATENCY;
+  endfunction
+
+  task automatic compare_words(input string what);
+    int shown;
+    shown = 0;
+    for (int i = 0; i < expected_count && i < word_count; i++) begin
+      if (words[i] !== expected[i] && shown < 5) begin
+        fail($sformatf("%s: word %0d is %s, expected %s", what, i, word_text(words[i]), word_text(expected[i])));
+        shown++;
+      end
+    end
+    if (word_count != expected_count) begin
+      fail($sformatf("%s: %0d words came out, expected %0d", what, word_count, expected_count));
+    end
+    $display("%s: %0d FIFO words compared", what, word_count);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Read port
+  // ----------------------------------------------------------------------------
+
+  task automatic group_read(input int item, output logic [31:0] value);
+    logic ack_before;
+    int   cycles;
+    rd_addr = 11'(item);
+    #40;
+    ack_before = rd_ack;
+    rd_req = ~rd_req;
+    cycles = 0;
+    while (rd_ack === ack_before && cycles < 20) begin
+      @(negedge grp_clk);
+      cycles++;
+    end
+    if (rd_ack === ack_before) begin
+      fail($sformatf("read of %h not answered in 20 grp_clk cycles", item));
+    end
+    value = rd_data;
+  endtask
+
+  task automatic expect_read(input int item, input logic [31:0] expected_value, input string what);
+    logic [31:0] value;
+    group_read(item, value);
+    if (value !== expected_value) begin
+      fail($sformatf("%s: item %h reads %h, expected %h", what, item, value, expected_value));
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Group control
+  // ----------------------------------------------------------------------------
+
+  // Both levels fall together, as the top's sequencer drops them
+  task automatic start_group();
+    int cycles;
+    @(posedge core_clk);
+    stop_req      = 1'b0;
+    grp_reset_req = 1'b0;
+    cycles = 0;
+    while (group_ready !== 1'b1 && cycles < 100) begin
+      @(posedge grp_clk);
+      cycles++;
+    end
+    if (group_ready !== 1'b1) begin
+      fail("no group_ready within 100 grp_clk cycles of the start");
+    end
+  endtask
+
+  task automatic stop_group();
+    int cycles;
+    @(posedge core_clk);
+    stop_req = 1'b1;
+    cycles = 0;
+    while (stop_ack !== 1'b1 && cycles < 100) begin
+      @(posedge grp_clk);
+      cycles++;
+    end
+    if (stop_ack !== 1'b1) begin
+      fail("no stop_ack within 100 grp_clk cycles of the stop");
+    end
+    @(posedge core_clk);
+    grp_reset_req = 1'b1;
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run
+  // ----------------------------------------------------------------------------
+
+  // Threshold 0 flags no sample, so every word is a marker and its key and
+  // offset follow from the steps alone.
+  task automatic run_ports();
+    longint position_read;
+
+    #1;
+    rst_n = 1'b0;
+    #100;
+    rst_n = 1'b1;
+    repeat (8) @(posedge grp_clk);
+    if (rd_data !== 32'h0 || evt_valid !== 1'b0) begin
+      fail($sformatf("after rst_n: rd_data %h, evt_valid %b", rd_data, evt_valid));
+    end
+
+    // start marker at the bus position, 0 here
+    start_group();
+    expect_marker(START, 0, 1);
+
+    // periodic markers while samples flow, one idle marker per idle stretch
+    drive(300, 40);
+    expect_steps(300);
+    expect_marker(IDLE, last_processed(), 0);
+    expect_read(ITEM_STATUS, 32'h1, "running");
+    expect_read(ITEM_PROCESSED, 32'(steps), "processed samples");
+    position_read = bus_count;
+    expect_read(ITEM_POSITION, 32'(position_read), "position");
+
+    drive(100, 20);
+    drive(1, 40);
+    expect_steps(101);
+    expect_marker(IDLE, last_processed(), 0);
+
+    stop_group();
+    expect_marker(STOP, last_processed(), 0);
+    repeat (20) @(posedge core_clk);
+    compare_words("markers of one start, samples, idle stretches and a stop");
+
+    // rd_data still holds the position read while running. rst_n clears it
+    // at once, ahead of the next grp_clk edge.
+    if (rd_data !== 32'(position_read)) begin
+      fail($sformatf("stopped: rd_data %h, the position read was %h", rd_data, position_read));
+    end
+    @(posedge grp_clk);
+    #0.5;
+    rst_n = 1'b0;
+    #0.5;
+    if (rd_data !== 32'h0) begin
+      fail($sformatf("rd_data %h 0.5 ns after rst_n fell", rd_data));
+    end
+    #100;
+    rst_n = 1'b1;
+    repeat (8) @(posedge grp_clk);
+    if (rd_data !== 32'h0 || evt_valid !== 1'b0) begin
+      fail($sformatf("after the second rst_n: rd_data %h, evt_valid %b", rd_data, evt_valid));
+    end
+  endtask
+
+  initial begin
+    string test_name;
+    test_name = "ports";
+    void'($value$plusargs("test=%s", test_name));
+    $display("run %s", test_name);
+    if (test_name == "ports") begin
+      run_ports();
+    end else begin
+      fail($sformatf("unknown test %s", test_name));
+    end
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------------
+# Makefile  Top testbench runs outside the sign-off runs
+# ----------------------------------------------------------------------------
+
+ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BUILD    ?= $(ROOT)/build/topbench
+PDK_ROOT ?= /opt/pdk
+THREADS  ?= 4
+
+CELLS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAMS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT      := $(CELLS)/sg13g2_udp.v \
+            $(CELLS)/sg13g2_stdcell.v \
+            $(SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+            $(SRAMS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+            $(SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+            $(SRAMS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+RTL      := $(addprefix $(ROOT)/,$(shell python3 -c \
+              "import json; print(' '.join(json.load(open('$(ROOT)/designs/mds_top.json'))['files']))"))
+
+# idle_end fails on the present RTL (1 record of 2) and is listed as a
+# miss. wrap takes about ten minutes and is given by hand (TESTS=wrap).
+TESTS    ?= idle_end
+
+define KIT_WAIVER
+`verilator_config
+lint_off -file "$(PDK_ROOT)/*"
+endef
+
+.PHONY: topbench
+
+# Every run must end with BENCH PASS
+topbench: $(BUILD)/sim/Vmds_top_tb
+	@status=0; for test in $(TESTS); do \
+	  log=$(BUILD)/$$test.log; \
+	  ( cd $(ROOT) && $(BUILD)/sim/Vmds_top_tb +test=$$test +period_ns=7.0 > $$log 2>&1 ); \
+	  if grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "topbench $$test: pass"; \
+	  else \
+	    echo "topbench $$test: FAIL, $$(grep -m1 'error\|FAIL' $$log)"; status=1; \
+	  fi; \
+	done; exit $$status
+
+$(BUILD)/sim/Vmds_top_tb: $(RTL) $(wildcard $(ROOT)/tb/*) | $(BUILD)/kit.vlt
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-SPECIFYIGN -DFUNCTIONAL \
+	  --x-initial unique --x-assign unique \
+	  --top-module mds_top_tb -Mdir $(BUILD)/sim -I$(ROOT)/tb \
+	  $(BUILD)/kit.vlt $(ROOT)/tb/mds_top_tb.sv $(RTL) $(KIT) > $(BUILD)/verilator.log 2>&1 \
+	  || { tail -40 $(BUILD)/verilator.log; exit 1; }
+
+$(BUILD):
+	mkdir -p $@
+
+$(BUILD)/kit.vlt: | $(BUILD)
+	$(file > $@,$(KIT_WAIVER))

@@ -84,6 +84,7 @@ check and the four-state simulation. It takes hours and runs outside CI.
 | `make -C tests/scan` | scan shift simulation through every chain (`LEVEL=mds_top` for the top with the partition's netlist) |
 | `make -C tests/clockphase` | clock high and low phases at every gate, mux and delay cell while groups stop and restart |
 | `make -C tests/fourstate` | four-state Icarus simulation of the top |
+| `make -C tests/topbench` | top testbench runs kept out of the sign-off runs: `idle_end` (fails on the present RTL, a listed miss), and `wrap` by hand (`TESTS=wrap`, about ten minutes) |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
