@@ -15,18 +15,33 @@ SRAMs, the record output, the defect log in two 256x32 two-port SRAMs, the
 ring node and the clock and reset controller. The core clock is 143 MHz
 (7.0 ns); each group clock stops and restarts on its own.
 
-![mds_top of run t6 after routing: four partitions in a row under the top band, the region SRAMs a partition half from the centre and the log SRAMs beside them](runs/pictures/t6_final.png)
+![mds_top of run t7 after routing: four partitions in a row under the top band, the region SRAMs a partition half from the centre and the log SRAMs beside them](runs/pictures/t7_final.png)
 
 The design is **not signed off**. Both levels have been through the full
-flow to GDS and a full `signoff run`: the partition r16 and the top t6
-on r16's views, both SIGNOFF FAIL. Every miss stands in `signoff/pending`
-with its figure and cause, and in `runs/README.rst`. The partition has
-only its electrical check open (one reset net's slew and one output's
-load). The top now routes with no violation, but it misses setup by
-3.39 ns at the slow corner, its slews, loads, clock slews and a few
-antennas and shift hold paths are open, and the grid's Metal1 rails cross
-its SRAMs (45,940 DRC items and the LVS faults at their edges), which
-1c1b287 fixes at the floorplan but no top has yet been run with.
+flow to GDS and a full `signoff run`: the partition r16 and the top t7 on
+r16's views, neither with SIGNOFF PASS. Release 1.0 (see the end of this
+file) is made from these databases. Every miss stands in `signoff/pending`
+with its figure and cause, and in `runs/README.rst`.
+
+What is closed: function, gate simulation, coverage and mutants at both
+levels; the partition's timing, DRC, LVS, antennas and IR drop; the top's
+routing, LVS and IR drop; every reset tree's recovery and removal, alone
+and flat; the group stop and restart bounds; and the insertion delays of
+`core_clk` and `grp_clk`. What is open:
+
+* the top misses setup by 3.14 ns at the slow corner on 1,271 endpoints,
+  paths that cross the band between the correlator's intake entries, its
+  heads and the merger, which no register stage yet breaks;
+* slews, loads and fanout at the top (81 pins over their slew limit), one
+  top antenna net, 20 clock pins over the clock slew limit, and small
+  shift hold misses at the top's ports;
+* the partition's electrical check: one reset net at 2.89 ns against
+  2.51 and one output at 302 fF against 300, after three attempts;
+* flat clock skew over 0.6 ns in every domain but the fast corner's
+  `core_clk` and `grp_clk`;
+* a merge fault found by the bench: idle markers of equal keys are taken
+  towards the lower group only, so a region that only they close never
+  comes out (`make -C tests/topbench`, design review L5).
 
 ## Documents
 
@@ -104,8 +119,8 @@ area less macros, and at the top less partitions and channels).
 
 | Level | Basis | Outline | Die area | Utilization measured |
 |---|---|---|---|---|
-| `mds_group` (52 %) | 422,314 um2, run r10 | 1,325.28 x 774.90 um | 1,026,959 um2 | 50.5 % (run r15 after the tree) |
-| `mds_top` (50 %, sized for 48.5 %) | 661,231 um2, run e3 after the tree | 5,430.72 x 1,108.08 um | 6,017,700 um2 | 48.2 % (run t6 after the tree) |
+| `mds_group` (52 %) | 422,314 um2, run r10 | 1,325.28 x 774.90 um | 1,026,959 um2 | 51.0 % (run r16, final) |
+| `mds_top` (50 %, sized for 48.5 %) | 661,231 um2, run e3 after the tree | 5,430.72 x 1,108.08 um | 6,017,700 um2 | 48.9 % (run t7, final) |
 
 ## Targets and results
 
@@ -120,30 +135,32 @@ before routing use placement parasitics and are estimates.
 | Samples per `grp_clk` cycle, one group | 4 | 4.0 | sign-off of r16 | met |
 | Record burst | 1 per 4 `core_clk` cycles | 1 per 3 | sign-off of r16 | met |
 | Group stop, from the ring request | 24 core cycles or less | 7 (14 at 43 MHz) | sign-off of r16 | met |
-| Group restart | 32 `grp_clk` cycles or less | 13 (11 at 43 MHz) | sign-off of r16 | met |
+| Group restart | 32 `grp_clk` cycles or less | 13 (11 at 50 and 43 MHz, the worse of both) | sign-off of r16 | met |
+| Position difference between groups that the FIFOs absorb | stated and tested | 342 samples, bench case `lag` (348 measured) | 6faabe4, CI | met |
+| Records when every group ends on idle markers of equal keys | every record | 1 of 2 (`make -C tests/topbench`, run `idle_end`) | 6faabe4 | open |
 | Mutants, both levels | 85 % of 30, 70 % of 20 | passed (2 survivors listed in the run's notes) | 213b86e, CI; r16 | met |
 | Coverage, both levels (in CI) | 90 % lines and branches | passed | 213b86e, CI | met |
-| Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r16; t6 | met |
+| Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r16; t7 | met |
 | No clock phase shorter than half a period in stop and restart | none | none in 22.1 M phases on 320 nets (zero-delay simulation) | 7aa0ce4, `tests/clockphase` | met |
-| Scan shift through every chain | pass | 4 partition chains (final r10), 20 top chains with 17,271 flops (final t4 with r10); not run on r16 and t6 | d092620, `tests/scan` | open |
+| Scan shift through every chain | pass | 4 partition chains on r16's final netlist, 20 top chains with 17,271 flops on t7's with r16's | `tests/scan`, r16; t7 | met |
 | No unknown control output after reset (four-state) | pass | pass | CI of 213b86e | met |
 | Partition cells (planned 15,000) | 30,000 or less | 19,365 at synthesis | 213b86e, r16 | met |
 | Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.091 ns setup, +0.027 ns hold; shift met | 8e20d04, r16 | met |
 | Partition `scan_clk` port skew in shift | 1.2 ns | within the bar (2.11 ns in r13) | r16 | met |
-| Partition slew, load, fanout | Liberty's limits | one reset net 2.89 ns against 2.51, one output 302 fF against 300; SRAM pins and fanout met | r16 | open |
+| Partition slew, load, fanout | Liberty's limits | one reset net 2.89 ns against 2.51, one output 302 fF against 300; SRAM pins and fanout met. Two more attempts (r17, r18) did not improve it | r16 | open |
 | Partition recovery / removal, every reset tree | 0 or better | +0.215 ns (slow) / +0.225 ns (fast), shift held | r16, `make reset-timing` | met |
 | Partition utilization | 52 % +- 2 | 50.5 % after the tree | r15 | met |
 | Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean | r16 | met |
-| Top global route overflow | 0 | 527 (t5: 3,516, t4: 32,920); detailed route ended with no violation | 6c104d0, t6 | met after detailed route |
-| Top setup, sign-off extraction | 0 or better | -3.394 ns, 1,251 endpoints (t4: -5.53 ns) | 6c104d0, t6 | open |
-| Top hold, every mode | 0 or better | func met; shift -0.105 ns (scan_in[19]) and ring output hold -0.162 ns | t6 | open |
-| Top and flat recovery / removal, every reset tree | 0 or better | top +0.500 / +0.206 ns, flat +0.118 / +0.206 ns (t4: -0.374 / -0.017), shift held | t6 with r16, `make reset-timing` | met |
-| Top slew, load, fanout | Liberty's limits | 325 slews (worst 12.98 ns), 32 loads (425 fF), 13 clock buffers over fanout 8 | t6 | open |
-| Top clock slew | 150 ps at typical | 414 ps, 22 pins | t6 | open |
-| Top antennas | none | 7 nets (t4: 225) | t6 | open |
-| Top DRC and LVS | clean | 45,940 Metal1 items and the LVS faults, all at the SRAMs' edges (rails of uncut rows; fixed at the floorplan in 1c1b287, not run); two DRC decks unfinished | t6 | open |
-| Top utilization | 50 % +- 2 | 48.2 % after the tree | t6 | met |
-| `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.49 to 3.30 ns, skew 0.811 ns slow / 0.490 fast (t4: 5.55 to 7.38, 1.84) | t6 with r16, `make flat-timing` | open (skew) |
-| `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 3.89 to 4.59 ns, skew 0.690 ns slow | t6 with r16, `make flat-timing` | open (skew) |
-| `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.455 ns, scan in shift 3.556 ns (slow) | t6 with r16, `make flat-timing` | open |
+| Top global route overflow | 0 | 631 (t6: 527, t5: 3,516, t4: 32,920); detailed route ended with no violation | f8c8237, t7 | met after detailed route |
+| Top setup, sign-off extraction | 0 or better | -3.137 ns, 1,271 endpoints (t6: -3.394, t4: -5.53); shift -3.05 ns from `ring_in_frame` to the log SRAMs | f8c8237, t7 | open |
+| Top hold, every mode | 0 or better | func met; shift -0.098 ns (scan_in[19]) and ring output hold -0.087 ns (fast) | t7 | open |
+| Top and flat recovery / removal, every reset tree | 0 or better | top +0.618 / +0.269 ns, flat +0.215 / +0.269 ns (t4: -0.374 / -0.017), shift held | t7 with r16, `make reset-timing` | met |
+| Top slew, load, fanout | Liberty's limits | 81 slews (worst 5.28 ns), 34 loads (424 fF), 9 drivers over fanout 8 (t6: 325, 32, 13) | t7 | open |
+| Top clock slew | 150 ps at typical | 446 ps, 20 pins | t7 | open |
+| Top antennas | none | 1 net, ratio 253 against 200 (t6: 7, t4: 225) | t7 | open |
+| Top DRC and LVS | clean | LVS passes; the back-end, front-end and well decks find nothing (t6: 45,940 Metal1 items at the SRAMs); DRC_VERDICT | t7 | DRC_STATE |
+| Top utilization | 50 % +- 2 | 48.9 % final, `make utilization` | t7 | met |
+| `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.50 to 3.35 ns, skew 0.850 ns slow / 0.507 fast (t4: 5.55 to 7.38, 1.84) | t7 with r16, `make flat-timing` | open (skew) |
+| `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 3.86 to 4.55 ns, skew 0.690 ns slow / 0.335 fast | t7 with r16, `make flat-timing` | open (skew) |
+| `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.295 / 0.730 ns, scan in shift 3.291 / 1.387 ns (slow / fast) | t7 with r16, `make flat-timing` | open |
 | Full `signoff run` | SIGNOFF PASS | partition FAIL (28 checks pass, electrical open); top FAIL (see runs/README.rst 2.26) | r16; t6 | open |
