@@ -154,7 +154,7 @@ before routing use placement parasitics and are estimates.
 | Top global route overflow | 0 | 631 (t6: 527, t5: 3,516, t4: 32,920); detailed route ended with no violation | f8c8237, t7 | met after detailed route |
 | Top setup, sign-off extraction | 0 or better | -3.137 ns, 1,271 endpoints (t6: -3.394, t4: -5.53); shift -3.05 ns from `ring_in_frame` to the log SRAMs | f8c8237, t7 | open |
 | Top hold, every mode | 0 or better | func met; shift -0.098 ns (scan_in[19]) and ring output hold -0.087 ns (fast) | t7 | open |
-| Top and flat recovery / removal, every reset tree | 0 or better | top +0.618 / +0.269 ns, flat +0.215 / +0.269 ns (t4: -0.374 / -0.017), shift held | t7 with r16, `make reset-timing` | met |
+| Top and flat recovery / removal, every reset tree | 0 or better | top +0.618 / +0.269 ns, flat +0.215 / +0.225 ns (t4: -0.374 / -0.017), shift held | t7 with r16, `make reset-timing` | met |
 | Top slew, load, fanout | Liberty's limits | 81 slews (worst 5.28 ns), 34 loads (424 fF), 9 drivers over fanout 8 (t6: 325, 32, 13) | t7 | open |
 | Top clock slew | 150 ps at typical | 446 ps, 20 pins | t7 | open |
 | Top antennas | none | 1 net, ratio 253 against 200 (t6: 7, t4: 225) | t7 | open |
