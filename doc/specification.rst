@@ -406,10 +406,12 @@ group can write at most one word a cycle, and the intake takes one word in
 every 4 ``core_clk`` cycles at worst, so 16 words hold the longest wait with
 room for a four-track dropout. The argument assumes that the four groups take samples
 at the same mean rate, as they do when they read one tape, so that their
-positions stay within about one marker interval of each other. A group whose
-clock runs slower for long, by more than the FIFO's slack of about one
-marker interval, makes the merge wait on it until the faster groups' FIFOs
-fill and their events are dropped and counted.
+positions stay within 342 samples of each other: a word waits for the
+position difference, one marker interval and about 10 cycles of crossing,
+while the FIFO holds one marker every 32 samples and the four events of a
+four-track dropout, so (16 - 4) x 32 - 32 - 10 = 342. A group whose clock
+runs slower for long, by more than that, makes the merge wait on it until
+the faster groups' FIFOs fill and their events are dropped and counted.
 
 4.6 Read port
 -------------
