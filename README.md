@@ -74,13 +74,14 @@ partition flow through global placement (which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the floorplan and scan check
 `scripts/check_floorplan.py`, and `signoff run --early` at both levels. It
-took 10 minutes on 15 cores, shared with a sign-off run, from a clean
-checkout of ab4426a with an empty HOME.
+took 12 minutes on 15 cores, shared with sign-off runs and an ECO, from a
+clean checkout of c77a727 with an empty HOME.
 
 `make signoff` builds both levels from the checkout to GDS, runs the
 sign-off command on each, and then the project's own checks: flat timing,
 utilization, the scan shift simulation of both levels, the clock phase
-check and the four-state simulation. It takes hours and runs outside CI.
+check, the four-state simulation and the top testbench runs kept out of
+the sign-off runs (`tests/topbench`). It takes hours and runs outside CI.
 
 ## Make targets
 
@@ -158,9 +159,35 @@ before routing use placement parasitics and are estimates.
 | Top slew, load, fanout | Liberty's limits | 81 slews (worst 5.28 ns), 34 loads (424 fF), 9 drivers over fanout 8 (t6: 325, 32, 13) | t7 | open |
 | Top clock slew | 150 ps at typical | 446 ps, 20 pins | t7 | open |
 | Top antennas | none | 1 net, ratio 253 against 200 (t6: 7, t4: 225) | t7 | open |
-| Top DRC and LVS | clean | LVS passes; the back-end, front-end and well decks find nothing (t6: 45,940 Metal1 items at the SRAMs); DRC_VERDICT | t7 | DRC_STATE |
+| Top DRC and LVS | clean | LVS passes; DRC passes in the release run (the kit's decks find nothing; t6: 45,940 Metal1 items at the SRAMs). The kit's extra rules, which a release of this size leaves out, were still running in the recorded run at landing | t7, release run | met |
 | Top utilization | 50 % +- 2 | 48.9 % final, `make utilization` | t7 | met |
 | `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.50 to 3.35 ns, skew 0.850 ns slow / 0.507 fast (t4: 5.55 to 7.38, 1.84) | t7 with r16, `make flat-timing` | open (skew) |
 | `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 3.86 to 4.55 ns, skew 0.690 ns slow / 0.335 fast | t7 with r16, `make flat-timing` | open (skew) |
 | `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.295 / 0.730 ns, scan in shift 3.291 / 1.387 ns (slow / fast) | t7 with r16, `make flat-timing` | open |
-| Full `signoff run` | SIGNOFF PASS | partition FAIL (28 checks pass, electrical open); top FAIL (see runs/README.rst 2.26) | r16; t6 | open |
+| Full `signoff run` | SIGNOFF PASS | partition FAIL (28 checks pass, electrical open); top FAIL in the release run (24 pass; open: setup, electrical, clock slew, one antenna net, the partition level) | r16; t7, release runs from 6faabe4 | open |
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It is made from the best routed
+databases, the partition r16 (8e20d04) and the top t7 (f8c8237 on r16's
+views), and it is **not signed off**. The RTL, testbench, constraints and
+flow of the release commit are those of 6faabe4; later commits change
+documents and records only.
+
+`signoff run --release` was run at both levels from a clean checkout of
+6faabe4 with the release databases:
+
+| Level | Verdict | Passed | Failed |
+|---|---|---|---|
+| `mds_group` (r16) | SIGNOFF FAIL | 28 checks | electrical (one reset net's slew, one output's load); record (the new workload run takes 40,522 cycles where r16's record has 39,661) |
+| `mds_top` (t7) | SIGNOFF FAIL | 24 checks, DRC and LVS among them | slack, electrical, clocks, antenna (one net), levels (the partition's verdict), record (no top row had been recorded yet); DRC only on its pending row, which is now removed |
+
+`make handoff` builds the hand-off views of both levels from these
+databases into `build/handoff/` with a manifest (runs/excerpts/
+handoff_r16_t7.txt, from a clean checkout of c77a727): GDS, LEF, netlist,
+Liberty and SPEF at three corners, and an SDC of each mode. The top's
+Liberty and SPEF rest on the partition's timing model and abstract and are
+marked as estimates. `doc/reset_timing.rst` gives the reset and
+clock-stop timing of t7's sign-off run at both corners, and
+`doc/integration.rst` the integration datasheet.
+
