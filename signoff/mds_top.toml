@@ -23,6 +23,19 @@ gds  = "build/mds_group/results/ihp-sg13g2/mds_group/base/6_final.gds"
 lib  = { slow    = "build/mds_group/results/ihp-sg13g2/mds_group/base/mds_group_slow.lib", typical = "build/mds_group/results/ihp-sg13g2/mds_group/base/mds_group_typ.lib", fast    = "build/mds_group/results/ihp-sg13g2/mds_group/base/mds_group_fast.lib" }
 
 # ============================================================================
+# Mutants
+# ============================================================================
+
+# Survivors of the top's draw (release run from 6faabe4), with what is known
+# of each. 9: the SRAM clock gate's enable stuck at 1 only adds clock edges
+# with A_MEN low, which leave the array and A_DOUT alone, so it is
+# equivalent by argument (not proved by the tool). 105: command_count_q
+# alternating 0 and 3 is equivalent under the ring's frame spacing of 7
+# ring_clk cycles or more, an argument on timing and not a proof. 21, 91
+# and 108 change only when FIFO words or markers are merged, not the
+# records, and no test catches them yet.
+
+# ============================================================================
 # Modes
 # ============================================================================
 
