@@ -5,10 +5,11 @@
 /^clockphase net / {
   net = $3
   phases[net] += $5
+  # A run prints -0.001 for a phase kind that it never completed
   if ($5 > 0) {
-    if (!(net in high) || $7 < high[net]) high[net] = $7
-    if (!(net in low) || $9 < low[net]) low[net] = $9
-    if (!(net in half) || $11 < half[net]) half[net] = $11
+    if ($7 >= 0 && (!(net in high) || $7 < high[net])) high[net] = $7
+    if ($9 >= 0 && (!(net in low) || $9 < low[net])) low[net] = $9
+    if ($11 >= 0 && (!(net in half) || $11 < half[net])) half[net] = $11
   }
   short[net] += $13
 }

@@ -142,7 +142,7 @@ before routing use placement parasitics and are estimates.
 | Mutants, both levels | 85 % of 30, 70 % of 20 | passed (2 survivors listed in the run's notes) | 213b86e, CI; r16 | met |
 | Coverage, both levels (in CI) | 90 % lines and branches | passed | 213b86e, CI | met |
 | Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r16; t7 | met |
-| No clock phase shorter than half a period in stop and restart | none | none in 22.1 M phases on 320 nets (zero-delay simulation) | 7aa0ce4, `tests/clockphase` | met |
+| No clock phase shorter than half a period in stop and restart | none | none in 24.0 M phases on 344 nets (zero-delay simulation) | 6faabe4, `tests/clockphase` | met |
 | Scan shift through every chain | pass | 4 partition chains on r16's final netlist, 20 top chains with 17,271 flops on t7's with r16's | `tests/scan`, r16; t7 | met |
 | No unknown control output after reset (four-state) | pass | pass | CI of 213b86e | met |
 | Partition cells (planned 15,000) | 30,000 or less | 19,365 at synthesis | 213b86e, r16 | met |
