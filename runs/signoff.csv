@@ -1,5 +1,5 @@
 name,figure,value
-mds_group,bench_cycles,39661
+mds_group,bench_cycles,40522
 mds_group,bench_group_samples_per_cycle,4
 mds_group,bench_record_cycles,3
 mds_group,bench_restart_cycles,13
@@ -15,7 +15,7 @@ mds_group,exceptions,19
 mds_group,hold_slack_ns,0.026871
 mds_group,max_delays_ns,50.5
 mds_group,period_ns,7
-mds_group,power_mw,19.3197
+mds_group,power_mw,19.0605
 mds_group,setup_slack_ns,0.090558
 mds_group,synth_cells,19365
 mds_group,timed_endpoints,12476

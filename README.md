@@ -164,7 +164,7 @@ before routing use placement parasitics and are estimates.
 | `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.50 to 3.35 ns, skew 0.850 ns slow / 0.507 fast (t4: 5.55 to 7.38, 1.84) | t7 with r16, `make flat-timing` | open (skew) |
 | `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 3.86 to 4.55 ns, skew 0.690 ns slow / 0.335 fast | t7 with r16, `make flat-timing` | open (skew) |
 | `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.295 / 0.730 ns, scan in shift 3.291 / 1.387 ns (slow / fast) | t7 with r16, `make flat-timing` | open |
-| Full `signoff run` | SIGNOFF PASS | partition FAIL (28 checks pass, electrical open); top FAIL in the release run (24 pass; open: setup, electrical, clock slew, one antenna net, the partition level) | r16; t7, release runs from 6faabe4 | open |
+| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF OPEN (r16b: 28 checks pass, electrical open and pending); top FAIL in the release run (24 pass; open: setup, electrical, clock slew, one antenna net, the partition level) | r16; t7, release runs from 6faabe4 | open |
 
 ## Release 1.0
 
@@ -179,7 +179,7 @@ documents and records only.
 
 | Level | Verdict | Passed | Failed |
 |---|---|---|---|
-| `mds_group` (r16) | SIGNOFF FAIL | 28 checks | electrical (one reset net's slew, one output's load); record (the new workload run takes 40,522 cycles where r16's record has 39,661) |
+| `mds_group` (r16) | SIGNOFF FAIL | 28 checks | electrical (one reset net's slew, one output's load); record (the new workload run takes 40,522 cycles where r16's record had 39,661; recorded again in r16b, which ended SIGNOFF OPEN with only the electrical item open) |
 | `mds_top` (t7) | SIGNOFF FAIL | 24 checks, DRC and LVS among them | slack, electrical, clocks, antenna (one net), levels (the partition's verdict), record (no top row had been recorded yet); DRC only on its pending row, which is now removed |
 
 `make handoff` builds the hand-off views of both levels from these
