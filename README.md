@@ -139,7 +139,7 @@ before routing use placement parasitics and are estimates.
 | Group restart | 32 `grp_clk` cycles or less | 13 (11 at 50 and 43 MHz, the worse of both) | sign-off of r16 | met |
 | Position difference between groups that the FIFOs absorb | stated and tested | 342 samples, bench case `lag` (348 measured) | 6faabe4, CI | met |
 | Records when every group ends on idle markers of equal keys | every record | 1 of 2 (`make -C tests/topbench`, run `idle_end`) | 6faabe4 | open |
-| Mutants, both levels | 85 % of 30, 70 % of 20 | passed (2 survivors listed in the run's notes) | 213b86e, CI; r16 | met |
+| Mutants, both levels | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20 (the design's bench alone 26 of 30; survivor 20 argued equivalent in `signoff/mds_group.toml`); top 28 of 30 and 17 of 20 (survivors listed in `signoff/mds_top.toml`, three without a test) | 6faabe4, r16b; release run of t7 | met |
 | Coverage, both levels (in CI) | 90 % lines and branches | passed | 213b86e, CI | met |
 | Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r16; t7 | met |
 | No clock phase shorter than half a period in stop and restart | none | none in 24.0 M phases on 344 nets (zero-delay simulation) | 6faabe4, `tests/clockphase` | met |
