@@ -159,7 +159,7 @@ before routing use placement parasitics and are estimates.
 | Top slew, load, fanout | Liberty's limits | 81 slews (worst 5.28 ns), 34 loads (424 fF), 9 drivers over fanout 8 (t6: 325, 32, 13) | t7 | open |
 | Top clock slew | 150 ps at typical | 446 ps, 20 pins | t7 | open |
 | Top antennas | none | 1 net, ratio 253 against 200 (t6: 7, t4: 225) | t7 | open |
-| Top DRC and LVS | clean | LVS passes; DRC passes in the release run (the kit's decks find nothing; t6: 45,940 Metal1 items at the SRAMs). The kit's extra rules, which a release of this size leaves out, were still running in the recorded run at landing | t7, release run | met |
+| Top DRC and LVS | clean | LVS passes, and the kit's decks find nothing, its extra rules included (t6: 45,940 Metal1 items at the SRAMs) | t7, recorded and release runs | met |
 | Top utilization | 50 % +- 2 | 48.9 % final, `make utilization` | t7 | met |
 | `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.50 to 3.35 ns, skew 0.850 ns slow / 0.507 fast (t4: 5.55 to 7.38, 1.84) | t7 with r16, `make flat-timing` | open (skew) |
 | `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 3.86 to 4.55 ns, skew 0.690 ns slow / 0.335 fast | t7 with r16, `make flat-timing` | open (skew) |
