@@ -88,7 +88,8 @@
    "+test=log_race",
    "+test=review",
    "+test=stop_order",
-   "+test=ring_release"
+   "+test=ring_release",
+   "+test=idle_end"
   ]
  },
  "spec": "doc/specification.rst",

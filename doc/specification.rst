@@ -484,7 +484,9 @@ indirect read registers (interface description). A write to any register
 toggles a write strobe, and ``core_clk`` takes a copy of the configuration
 and the command on the synchronized strobe. Two writes are at least 7
 ring cycles apart (six bytes and an idle cycle), so the registers are stable
-while the copy is taken.
+while the copy is taken. The correlator and the region merger each register
+``close_gap`` once more beside their own logic, so a new gap acts in both
+one ``core_clk`` cycle after the copy.
 
 Group reads are issued by the ring node on the read port of the addressed
 group. A group that is not running is not accessed: the read is answered at

@@ -343,8 +343,14 @@ module mds_correlator #(
       outsider[g]          = head_valid[g] && !member[g];
       candidate[g]         = head_valid[g] && member[g];
       merge_take[g]        = candidate[g];
+      // A marker head passes an empty member whose last key equals its
+      // own (specification 5.3), so members that go idle with one key do
+      // not wait on each other. An empty member with a later key, or a
+      // higher group and the same key, never blocks; one with an earlier
+      // key always does.
       for (int j = 0; j < 4; j++) begin
-        if ((j != g) && member[j] && !beats[g][j]) begin
+        if ((j != g) && member[j] && !beats[g][j]
+            && !(head_marker[g] && !head_valid[j] && (frontier[j] == frontier[g]))) begin
           merge_take[g] = 1'b0;
         end
       end
@@ -601,8 +607,23 @@ module mds_correlator #(
   logic        middle_before_upper;
 
   // A gap of 0 acts as 1, because a cont piece's successor starts one past
-  // its end and would otherwise find its region closed.
-  assign gap          = (close_gap == 8'd0) ? 24'd1 : {16'd0, close_gap};
+  // its end and would otherwise find its region closed. The gap is taken
+  // into a local register beside its adders, because the ring node's core
+  // copy stands across the band (run t7: 3.08 ns of setup missed on that
+  // wire). close_gap changes only on a configuration write, so the register
+  // only delays a new gap by one core_clk cycle, in step with the region
+  // merger's own copy.
+  logic [7:0] gap_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_q <= 8'd1;
+    end else begin
+      gap_q <= (close_gap == 8'd0) ? 8'd1 : close_gap;
+    end
+  end
+
+  assign gap          = {16'd0, gap_q};
   assign row_track    = lookup_begin ? {source_group, source_word[41:40]} : lookup_track;
   assign row_position = {1'b0, row_track[1:0]};
   assign rows_load    = lookup_begin || (lookup_valid && (lookup_step == 2'd0));

@@ -955,8 +955,21 @@ module mds_region_merger (
   logic        head_from_write;
   logic [23:0] gap;
 
-  // A close gap of 0 acts as 1, as in the correlator's join test
-  assign gap             = (close_gap == 8'd0) ? 24'd1 : {16'd0, close_gap};
+  // A close gap of 0 acts as 1, as in the correlator's join test. As there,
+  // the gap is taken into a local register beside the closing test, one
+  // core_clk cycle after the ring node's copy (run t7: 2.24 ns of setup
+  // missed on that wire); close_gap changes only on a configuration write.
+  logic [7:0] gap_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_q <= 8'd1;
+    end else begin
+      gap_q <= (close_gap == 8'd0) ? 8'd1 : close_gap;
+    end
+  end
+
+  assign gap             = {16'd0, gap_q};
   assign head_write      = sram_write && op_at_head;
   assign head_extend     = head_write && fold_survivor_event;
   assign head_from_write = (head_write && !fold_survivor_event) || head_refresh;

@@ -125,4 +125,11 @@ export TOP_TRUNK_PIN_DELAY      = 7
 # stand at half density, so less of those layers is kept back for pin
 # access than in the partition. Metal5 carries no cell pins.
 export ROUTING_ADJUSTMENTS  = 0.50 0.20 0.05 0.05
+
+# Wire capacitance in pF/um for every estimate, fitted to sign-off's
+# extraction of t7's routed top (set_rc.tcl). The signal and clock values
+# are per um of the placement's Steiner length.
+export WIRE_CAPACITANCE        = Metal2 1.98E-04 Metal3 2.38E-04 Metal4 1.88E-04 Metal5 2.56E-04
+export WIRE_CAPACITANCE_SIGNAL = 2.51E-04
+export WIRE_CAPACITANCE_CLOCK  = 2.10E-04
 export PICTURE_UM_PER_PIXEL = 3

@@ -14,3 +14,22 @@ set_layer_rc -via Via3    -resistance 20.0E-3
 set_layer_rc -via Via4    -resistance 20.0E-3
 set_layer_rc -via TopVia1 -resistance 4.0E-3
 set_layer_rc -via TopVia2 -resistance 2.2E-3
+
+# ============================================================================
+# Wire capacitance from sign-off's extraction
+# ============================================================================
+
+# The platform's capacitance table reads low against the kit's extraction
+# in the top's crowded band. On t7's routed top, a fit of 13,555 nets
+# (median error 7 %) gave Metal5 0.256 fF/um against the table's 0.086 and
+# Metal3 0.238 against 0.183, so repair at global route saw long nets at
+# half their load and left weak drivers on them. Placement estimates read
+# 1.45 times low on both signal and clock nets. A level that sets
+# WIRE_CAPACITANCE (layer and pF/um pairs) takes these values instead.
+if {[info exists ::env(WIRE_CAPACITANCE)] && $::env(WIRE_CAPACITANCE) ne ""} {
+  foreach {layer capacitance} $::env(WIRE_CAPACITANCE) {
+    set_layer_rc -layer $layer -capacitance $capacitance
+  }
+  set_wire_rc -signal -resistance 2.07259E-03 -capacitance $::env(WIRE_CAPACITANCE_SIGNAL)
+  set_wire_rc -clock  -resistance 2.48603E-03 -capacitance $::env(WIRE_CAPACITANCE_CLOCK)
+}
