@@ -345,6 +345,22 @@ distance-table:
 	tail -n 2 $(DISTANCE_OUT)/$(TOP).txt; \
 	exit $$status
 
+# Wire capacitance per layer of a routed top, fitted to sign-off's
+# extraction (the values of WIRE_CAPACITANCE in flow/mds_top/config.mk)
+WIRE_DB   ?= $(call results,$(TOP))/6_final.odb
+WIRE_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef
+WIRE_OUT  ?= $(BUILD)/wire_capacitance
+
+.PHONY: wire-capacitance
+wire-capacitance:
+	@mkdir -p $(WIRE_OUT)
+	DATABASE=$(WIRE_DB) SDC=$(DISTANCE_SDC) LIBERTY="$(DISTANCE_LIBERTY)" SPEF=$(WIRE_SPEF) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SET_RC=$(CURDIR)/flow/scripts/set_rc.tcl \
+	TABLE=$(WIRE_OUT)/nets.tsv DEF=$(WIRE_OUT)/routed.def \
+	openroad -no_splash -threads 2 -exit $(CURDIR)/scripts/wire_capacitance.tcl > $(WIRE_OUT)/nets.log 2>&1
+	$(PYTHON) scripts/wire_capacitance.py $(WIRE_OUT)/nets.tsv $(WIRE_OUT)/routed.def > $(WIRE_OUT)/fit.txt
+	@cat $(WIRE_OUT)/fit.txt
+
 # Reset trees of the partition alone, the top alone and flat, from the same
 # sign-off runs as flat timing. The top alone reads the partition's Liberty
 # view, in whose path % stands for slow, fast or typ. Each level gets one

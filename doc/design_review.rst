@@ -272,12 +272,12 @@ column says, and the run named covers it.
        Section 5.3 of the specification lets a marker head pass an empty
        member whose last key is not before its own.
      - high
-     - Open. The RTL of the correlator's merge is not yet changed; in a
-       scratch copy, letting a marker head pass such a member made the
-       case and every sign-off run pass.
-     - ``make -C tests/topbench`` (run ``idle_end``), which fails on the
-       present RTL. It is kept out of the sign-off runs, because the
-       mutant check needs every run to pass.
+     - The merge lets a marker head pass an empty member whose last key
+       equals its own (ef0939d). Keys that differ keep the order of
+       events.
+     - Bench run ``idle_end``, now one of the sign-off runs: 2 records of
+       2, and every other run passes (``signoff run --only design,bench``
+       on ef0939d's RTL, 19 of 19 items).
    * - L6
      - Beyond the bound of S6, a group whose FIFO is full writes its idle
        marker with the key of the event held in its slot, and nothing
