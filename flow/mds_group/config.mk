@@ -50,3 +50,15 @@ export SCAN_CHAINS = 0 1 2 3
 
 export PLACE_DENSITY        = 0.60
 export PICTURE_UM_PER_PIXEL = 2
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Wire capacitance in pF/um for every estimate, fitted to sign-off's
+# extraction of r16's routed partition (make wire-capacitance). Metal5
+# reads 2.4 times the platform's value, and run r16's two electrical misses
+# sat on nets that the estimates put under their limits.
+export WIRE_CAPACITANCE        = Metal2 1.63E-04 Metal3 1.89E-04 Metal4 1.40E-04 Metal5 2.04E-04
+export WIRE_CAPACITANCE_SIGNAL = 1.87E-04
+export WIRE_CAPACITANCE_CLOCK  = 1.54E-04
