@@ -137,6 +137,10 @@ $(call stamps,$(1))/final_views.done: $(call stamps,$(1))/final.done
 	  RUN_LOG_NAME_STEM=6_views_fast CORNERS=fast
 	$(call finish,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/finish/final_views.tcl \
 	  RUN_LOG_NAME_STEM=6_views_typ CORNERS=typ
+	for corner in slow fast typ; do \
+	  $(call finish,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/finish/final_views.tcl \
+	    RUN_LOG_NAME_STEM=6_views_shift_$$$$corner CORNERS=$$$$corner VIEW_MODE=shift || exit 1; \
+	done
 	cp $$< $$@
 
 $(call stamps,$(1))/views.done: $(call stamps,$(1))/views.hash $(call stamps,$(1))/cts.done

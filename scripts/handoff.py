@@ -74,6 +74,8 @@ def views(level):
     yield "lef", "-", f"{level}.lef", f"{level}.lef"
     for corner in CORNERS:
         yield "liberty", corner, f"{level}_{corner}.lib", f"{level}_{corner}.lib"
+    for corner in CORNERS:
+        yield "liberty-shift", corner, f"{level}_shift_{corner}.lib", f"{level}_shift_{corner}.lib"
     yield "netlist", "-", "6_final.v", f"{level}.v"
     for corner in CORNERS:
         yield "spef", corner, f"6_final_{corner}.spef", f"{level}_{corner}.spef"
@@ -90,7 +92,7 @@ def content_faults(level, view, key, text):
     elif view == "lef":
         if f"MACRO {level}\n" not in text:
             faults.append(f"no MACRO {level}")
-    elif view == "liberty":
+    elif view in ("liberty", "liberty-shift"):
         voltage, temperature = CORNER_PVT[key]
         if f'cell ("{level}")' not in text:
             faults.append(f"no cell {level}")
@@ -125,7 +127,7 @@ def content_faults(level, view, key, text):
 # its netlist and parasitics. The partition's views come from its own
 # layout, so none of them is an estimate.
 def estimate(level, view, key):
-    if level == "mds_top" and view == "liberty":
+    if level == "mds_top" and view in ("liberty", "liberty-shift"):
         return ("timing through each partition is the partition's timing model "
                 f"mds_group_{key}.lib, not its netlist and parasitics")
     if level == "mds_top" and view == "spef":
@@ -138,7 +140,9 @@ def notes(level, view, key):
     found = []
     if view == "liberty":
         found.append("mode func as the flow reads it (scan_en free), no input driving cell")
-    if view == "liberty" and key == "fast":
+    if view == "liberty-shift":
+        found.append("mode shift as sign-off reads it (scan_clk only), no input driving cell")
+    if view in ("liberty", "liberty-shift") and key == "fast":
         found.append("SRAM fast model at 1.32 V and -55 C, cells at -40 C")
     if view == "spef" and key != "typ":
         found.append(f"nominal extraction rules with capacitance scaled by {SPEF_SCALE[key]}")
