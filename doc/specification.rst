@@ -511,9 +511,12 @@ empty member's last key is before its key, because the order of a marker
 and an event with equal keys changes nothing; otherwise members that go
 idle with equal keys would wait on each other. A start marker of a non-member is
 taken at once. Taking a marker updates the member's key and watermark.
-Taking an event passes it to the correlator. The merged stream enters a
-queue of four entries, so markers pass while the next event is looked up,
-and the intake sustains one event every three ``core_clk`` cycles.
+Taking an event passes it to the correlator. The choice is registered and
+the word is taken in the next cycle, in which no choice is made, so the
+merge takes at most one word every two ``core_clk`` cycles. The merged
+stream enters a queue of four entries, so markers pass while the next event
+is looked up, and the intake sustains one event every three ``core_clk``
+cycles.
 
 The merge never waits on a group that can send nothing: a member's next
 marker follows within 32 steps, and a stopped group leaves the merge with its

@@ -320,6 +320,7 @@ module mds_correlator #(
   logic [3:0]      outsider;
   logic [3:0]      candidate;
   logic [3:0]      merge_take;
+  logic [3:0]      decide;
   logic [3:0]      outsider_take;
   logic            take_any;
   logic [1:0]      taken_group;
@@ -359,17 +360,29 @@ module mds_correlator #(
     // A group outside the merge is served first, lowest group first
     outsider_take = outsider & ~(outsider - 4'd1);
 
-    if (!queue_room) begin
-      take = 4'd0;
+    if (!queue_room || (take != 4'd0)) begin
+      decide = 4'd0;
     end else if (outsider != 4'd0) begin
-      take = outsider_take;
+      decide = outsider_take;
     end else begin
-      take = merge_take;
+      decide = merge_take;
     end
-
-    take_any    = (take != 4'd0);
-    taken_group = take[3] ? 2'd3 : take[2] ? 2'd2 : take[1] ? 2'd1 : 2'd0;
   end
+
+  // The decision is registered and acts in the next cycle, in which the
+  // frontiers that it compared are still those of the decision, so no
+  // decision is made then. The merge takes at most one word every two
+  // cycles, and the compare no longer shares a cycle with the head load.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take <= 4'd0;
+    end else begin
+      take <= decide;
+    end
+  end
+
+  assign take_any    = (take != 4'd0);
+  assign taken_group = take[3] ? 2'd3 : take[2] ? 2'd2 : take[1] ? 2'd1 : 2'd0;
 
   // Words of a group outside the merge other than its start marker are dropped
   assign push       = take_any && (member[taken_group] || head_start_marker[taken_group]);
