@@ -127,9 +127,10 @@ export TOP_TRUNK_PIN_DELAY      = 7
 export ROUTING_ADJUSTMENTS  = 0.50 0.20 0.05 0.05
 
 # Wire capacitance in pF/um for every estimate, fitted to sign-off's
-# extraction of t7's routed top (set_rc.tcl). The signal and clock values
-# are per um of the placement's Steiner length.
+# extraction of t7's routed top (set_rc.tcl). The signal value is per um
+# of the placement's Steiner length. Clock wires keep the platform's value:
+# with the fitted 2.10E-04 the tree builder's clock net repair tried to
+# buffer a hand-built trunk net, which is dont_touch (ODB-0372, run t8).
 export WIRE_CAPACITANCE        = Metal2 1.98E-04 Metal3 2.38E-04 Metal4 1.88E-04 Metal5 2.56E-04
 export WIRE_CAPACITANCE_SIGNAL = 2.51E-04
-export WIRE_CAPACITANCE_CLOCK  = 2.10E-04
 export PICTURE_UM_PER_PIXEL = 3

@@ -31,5 +31,7 @@ if {[info exists ::env(WIRE_CAPACITANCE)] && $::env(WIRE_CAPACITANCE) ne ""} {
     set_layer_rc -layer $layer -capacitance $capacitance
   }
   set_wire_rc -signal -resistance 2.07259E-03 -capacitance $::env(WIRE_CAPACITANCE_SIGNAL)
-  set_wire_rc -clock  -resistance 2.48603E-03 -capacitance $::env(WIRE_CAPACITANCE_CLOCK)
+  if {[info exists ::env(WIRE_CAPACITANCE_CLOCK)] && $::env(WIRE_CAPACITANCE_CLOCK) ne ""} {
+    set_wire_rc -clock -resistance 2.48603E-03 -capacitance $::env(WIRE_CAPACITANCE_CLOCK)
+  }
 }
