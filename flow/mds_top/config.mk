@@ -117,6 +117,13 @@ export CTS_ARGS                 = -sink_clustering_enable -repair_clock_nets \
 export TOP_TRUNK_REGISTER_DELAY = 3
 export TOP_TRUNK_PIN_DELAY      = 7
 
+# Timing repair after the tree and at global route leaves out rebuffering.
+# With the fitted wire capacitance it strung up to 50 sg13g2_buf_1 in one
+# chain along the long nets from gap_q to the correlator's rows (run t9,
+# 3 ns of one path, -5.81 ns after the tree). repair_design buffers those
+# nets with large repeaters ahead of it.
+export SETUP_MOVE_SEQUENCE      = unbuffer,sizeup,swap,clone,split
+
 # ============================================================================
 # Routing
 # ============================================================================
