@@ -89,7 +89,8 @@
    "+test=review",
    "+test=stop_order",
    "+test=ring_release",
-   "+test=idle_end"
+   "+test=idle_end",
+   "+test=intake"
   ]
  },
  "spec": "doc/specification.rst",

@@ -846,6 +846,94 @@ def build_idle_end():
 
 
 # ----------------------------------------------------------------------------
+# Case: intake
+# ----------------------------------------------------------------------------
+
+# Group 2 starts INTAKE_LEAD lines before the others and keeps that lead, so
+# its intake head buffer stays full while the merge waits on the other
+# groups. Meanwhile its runs on tracks 8 and 10 come every 10 positions and
+# each makes a region of its own, so that a word lost or doubled in the head
+# buffer moves a record.
+#
+# From INTAKE_PAUSE the other groups hold valid low, and group 2 fills its
+# FIFO with markers. Its last two runs, on track 11 and then on track 8,
+# stay in their slots, and group 2 goes idle. Its idle marker is the first
+# word written once the FIFO drains, with key end(track 11) and watermark
+# start(track 11), and the runs on track 5 that end before it close only on
+# that watermark. Both last runs end within the close gap of the last
+# processed position, so their regions stay open with any FIFO timing, and
+# the merge then waits on group 2.
+INTAKE_LEAD = 80
+INTAKE_PAUSE = 800
+INTAKE_HELD = 760
+INTAKE_IDLE = 60
+INTAKE_LANES = ((8, 120), (10, 130))
+INTAKE_LANE_PITCH = 20
+INTAKE_HELD_PITCH = 30
+INTAKE_RUN = 3
+
+
+def intake_runs(last_processed):
+    runs = []
+    for track, first in INTAKE_LANES:
+        while first + INTAKE_RUN < INTAKE_PAUSE - 100:
+            if first % SEGMENT_LENGTH + INTAKE_RUN <= SEGMENT_LENGTH:
+                runs.append(Run(track, first, first + INTAKE_RUN - 1))
+            first += INTAKE_LANE_PITCH
+
+    # regions of group 1 that wait on the watermark of group 2
+    track_11_end = last_processed - 10
+    track_8_end = last_processed - 5
+    first = INTAKE_PAUSE + 400
+    while first + INTAKE_RUN - 1 <= track_11_end - 80:
+        runs.append(Run(5, first, first + INTAKE_RUN - 1))
+        first += INTAKE_HELD_PITCH
+
+    # last runs of group 2, held in the slots of tracks 3 and 0
+    runs.append(Run(11, track_11_end - INTAKE_RUN + 1, track_11_end))
+    runs.append(Run(8, track_8_end - INTAKE_RUN + 1, track_8_end))
+    return runs
+
+
+def intake_valid():
+    held_end = INTAKE_PAUSE + INTAKE_HELD
+    others_end = held_end + INTAKE_IDLE
+    trailing = np.concatenate((np.zeros(INTAKE_LEAD, dtype=bool),
+                               np.ones(INTAKE_PAUSE - INTAKE_LEAD, dtype=bool),
+                               np.zeros(others_end - INTAKE_PAUSE, dtype=bool),
+                               np.ones(INTAKE_LEAD + INTAKE_HELD + 2 * MARKER_INTERVAL
+                                       + detector_latency(CONFIG.depth), dtype=bool)))
+    leading = np.concatenate((np.ones(held_end, dtype=bool),
+                              np.zeros(len(trailing) - held_end, dtype=bool)))
+    return [trailing, trailing.copy(), leading, trailing.copy()]
+
+
+def build_intake():
+    valid = intake_valid()
+    length = max(int(pattern.sum()) for pattern in valid)
+    last_processed = INTAKE_PAUSE + INTAKE_HELD - 1 - detector_latency(CONFIG.depth)
+    runs = intake_runs(last_processed)
+    tape = Tape(length, seed=11)
+    for number, run in enumerate(runs):
+        tape.add_weak_run((run.track,), run.first, run.last, seed=1100 + number)
+    case = Case("intake", tape, CONFIG, valid)
+    outcome = case.run(*NOMINAL_TIMING)
+
+    # one record for each run but the two last ones, which stay open
+    problems = []
+    if outcome.hazards:
+        problems.append(f"hazards {outcome.hazards[:4]}")
+    if len(outcome.records) != len(runs) - 2:
+        problems.append(f"{len(outcome.records)} records from {len(runs)} runs")
+    if any(bin(record.tracks).count("1") != 1 or record.length != INTAKE_RUN
+           for record in outcome.records):
+        problems.append("a record holds more than one run")
+    if outcome.top.open_at_end != 2 or not outcome.top.stuck:
+        problems.append("the last two regions do not stay open")
+    return case, outcome, problems
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -929,6 +1017,16 @@ def main():
         summaries.append(summary_line("rules", case, outcome, vectors))
         second = "/".join(str(result.second_entries) for result in outcome.groups)
         lines.append(f"rules: events written into a slot holding one {second}")
+
+    # The intake case ends with two regions open and the merge waiting on
+    # group 2, on purpose, so it has its own checks.
+    case, outcome, found = build_intake()
+    problems += [f"intake: {text}" for text in found]
+    if not found:
+        vectors = write_case(case, outcome)
+        summaries.append(summary_line("intake", case, outcome, vectors))
+        lines.append(f"intake: {len(outcome.records)} records, "
+                     f"{outcome.top.open_at_end} regions open at the end")
 
     # The wrap case is checked against its own run from position 0, since
     # its defects are placed on the tape before the offset.

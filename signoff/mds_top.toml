@@ -31,9 +31,17 @@ lib  = { slow    = "build/mds_group/results/ihp-sg13g2/mds_group/base/mds_group_
 # with A_MEN low, which leave the array and A_DOUT alone, so it is
 # equivalent by argument (not proved by the tool). 105: command_count_q
 # alternating 0 and 3 is equivalent under the ring's frame spacing of 7
-# ring_clk cycles or more, an argument on timing and not a proof. 21, 91
-# and 108 change only when FIFO words or markers are merged, not the
-# records, and no test catches them yet.
+# ring_clk cycles or more, an argument on timing and not a proof. 21 and
+# 108 are caught by the bench run intake. 91 (group 0's evt_valid held low
+# for one cycle after each word taken while the next is already shown) is
+# equivalent since the merge decision is registered, by argument: the merge
+# takes at most one word of a group every second cycle, a word read at
+# cycle c reaches the head buffer at c + 2 and can be taken at c + 4 at the
+# earliest, and the next word, read at c + 2, arrives at c + 4 in time for
+# that head load, so the head contents and take cycles do not change. Two
+# reads in consecutive cycles need two free credits while words are shown,
+# which happens only just after the FIFO was empty, so it cannot fill in
+# that window and its drops, words and markers do not change either.
 
 # ============================================================================
 # Modes

@@ -2037,9 +2037,7 @@
   // ----------------------------------------------------------------------------
 
   // The last region of the case closes only on the idle markers that every
-  // group writes after the last line, and all of them carry one key. The
-  // RTL takes only group 0's marker (1 record of 2), so this run is kept out
-  // of the sign-off runs and started by tests/topbench until it is fixed.
+  // group writes after the last line, and all of them carry one key.
   task automatic run_idle_end();
     settle_access("power-up");
     restart_case("idle_end", 1'b0);
@@ -2049,6 +2047,29 @@
     wait_records(case_records, 50.0, 1.0);
     compare_records(0, case_records, "idle markers of equal keys");
     expect_counters(case_records, "idle markers of equal keys");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Intake head buffer and held slots
+  // ----------------------------------------------------------------------------
+
+  // Group 2 leads the others, so its intake head buffer stays full, and
+  // each of its events is a record of its own. Later it fills its FIFO
+  // while the others wait, and its idle marker leaves with two events still
+  // in the slots. That marker's watermark alone releases the last regions
+  // of group 1, and two regions stay open because the merge then waits on
+  // group 2.
+  task automatic run_intake();
+    watchdog_us = 100.0;
+    settle_access("power-up");
+    restart_case("intake", 1'b0);
+    stream_vectors(0);
+    wait_vectors_done();
+    stream_idle();
+    wait_records(case_records, 30.0, 1.0);
+    compare_records(0, case_records, "group 2 ahead");
+    expect_counters(case_records, "group 2 ahead");
+    expect_no_drops("group 2 ahead");
   endtask
 
   // ----------------------------------------------------------------------------

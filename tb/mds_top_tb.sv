@@ -261,7 +261,8 @@ module mds_top_tb;
     reset_pulse(RESET_MIN_NS);
 
     case (test_name)
-      "workload", "slow_clock", "resets", "reset_min", "backpressure", "log_race", "review", "stop_order", "wrap", "ring_release", "idle_end": begin
+      "workload", "slow_clock", "resets", "reset_min", "backpressure", "log_race", "review", "stop_order", "wrap", "ring_release", "idle_end",
+      "intake": begin
         run_started = 1'b1;
       end
       default: begin
@@ -357,6 +358,14 @@ module mds_top_tb;
     wait (run_started);
     if (test_name == "idle_end") begin
       run_idle_end();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "intake") begin
+      run_intake();
       finish_run();
     end
   end

@@ -18,9 +18,8 @@ KIT      := $(CELLS)/sg13g2_udp.v \
 RTL      := $(addprefix $(ROOT)/,$(shell python3 -c \
               "import json; print(' '.join(json.load(open('$(ROOT)/designs/mds_top.json'))['files']))"))
 
-# idle_end fails on the present RTL (1 record of 2) and is listed as a
-# miss. wrap takes about ten minutes and is given by hand (TESTS=wrap).
-TESTS    ?= idle_end
+# wrap takes about ten minutes and is given by hand (TESTS=wrap)
+TESTS    ?= idle_end intake
 
 define KIT_WAIVER
 `verilator_config
