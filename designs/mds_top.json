@@ -90,7 +90,8 @@
    "+test=stop_order",
    "+test=ring_release",
    "+test=idle_end",
-   "+test=intake"
+   "+test=intake",
+   "+test=drain"
   ]
  },
  "spec": "doc/specification.rst",

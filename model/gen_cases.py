@@ -934,6 +934,54 @@ def build_intake():
 
 
 # ----------------------------------------------------------------------------
+# Case: drain
+# ----------------------------------------------------------------------------
+
+# The other groups start LAG lines after group 0, so group 0 leads by the
+# largest position difference that its FIFO holds. Every dropout covers
+# tracks 0 to 3, and they come one per wait of LAG + LAG_WAIT positions, so
+# group 0 writes the four events that the bound leaves room for in each
+# wait. After DRAIN_TURN positions group 0 takes a sample on every other
+# line for 2 LAG lines and goes on writing while the others catch up and its
+# FIFO drains. The wider dropouts give the other groups their events at the
+# same keys, so the merge takes up to 16 events from one tape position.
+DRAIN_LENGTH = 2400
+DRAIN_TURN = 1536
+DRAIN_FIRST = 320
+DRAIN_PITCH = LAG + LAG_WAIT
+DRAIN_RUN = 20
+DRAIN_TRACKS = (tuple(range(4)), tuple(range(8)), tuple(range(16)),
+                tuple(range(6)), tuple(range(12)), tuple(range(4)))
+
+
+def drain_valid():
+    halves = np.tile(np.array([True, False]), LAG)
+    leading = np.concatenate((np.ones(DRAIN_TURN, dtype=bool), halves,
+                              np.ones(DRAIN_LENGTH - DRAIN_TURN - LAG, dtype=bool)))
+    trailing = np.concatenate((np.zeros(LAG, dtype=bool), np.ones(DRAIN_LENGTH, dtype=bool)))
+    return [leading] + [trailing.copy() for _ in range(GROUPS - 1)]
+
+
+def drain_defects():
+    """Dropouts that stay inside one segment, so each track writes one event."""
+    defects = []
+    start = DRAIN_FIRST
+    while start + DRAIN_RUN + 140 <= DRAIN_LENGTH:
+        assert start % SEGMENT_LENGTH + DRAIN_RUN + 8 <= SEGMENT_LENGTH
+        tracks = DRAIN_TRACKS[len(defects) % len(DRAIN_TRACKS)]
+        defects.append(Defect(tracks, start, DRAIN_RUN, CLASS_DROPOUT, kind="weak",
+                              seed=1300 + len(defects)))
+        start += DRAIN_PITCH
+    return defects
+
+
+def build_drain():
+    valid = drain_valid()
+    return settle("drain", Tape(DRAIN_LENGTH, seed=12), drain_defects(),
+                  lambda tape: Case("drain", tape, CONFIG, valid))
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -970,6 +1018,7 @@ def main():
         "overflow": build_overflow(),
         "lag": build_lag(),
         "idle_end": build_idle_end(),
+        "drain": build_drain(),
     }
 
     for name, (case, outcome, defects) in results.items():
@@ -1004,6 +1053,10 @@ def main():
             held, group = waiting_words(outcome)
             lines.append(f"lag: group 0 leads by {LAG} and then trails by {LAG}, at most {held} "
                          f"words of group {group} wait on the other groups")
+        if name == "drain":
+            held, group = waiting_words(outcome)
+            lines.append(f"drain: group 0 leads by {LAG} with a dropout every {DRAIN_PITCH} "
+                         f"positions, at most {held} words of group {group} wait on the others")
         problems += [f"{name}: {text}" for text in found]
         if not found:
             vectors = write_case(case, outcome)

@@ -2073,6 +2073,93 @@
   endtask
 
   // ----------------------------------------------------------------------------
+  // Event FIFO filled and drained
+  // ----------------------------------------------------------------------------
+
+  // Group 0 leads the others by the case's lead and fills its FIFO while the
+  // merge waits on them, then takes a sample every other line and goes on
+  // writing while its FIFO drains. All group clocks get one period here, so
+  // that the lead is the case's own and not the drift of the bench's
+  // unequal periods.
+  task automatic run_drain();
+    logic [31:0] written_base [GROUPS];
+    logic [31:0] value;
+    logic [31:0] expected_words;
+    longint      lead;
+    longint      most;
+    longint      least;
+    longint      driven;
+    longint      wanted;
+
+    watchdog_us = 100.0;
+    for (int g = 0; g < GROUPS; g++) begin
+      grp_period_ps[g] = 7000;
+    end
+    settle_access("power-up");
+    restart_case("drain", 1'b0);
+    for (int g = 0; g < GROUPS; g++) begin
+      group_read_running(g, ITEM_WRITTEN, written_base[g]);
+    end
+
+    // stream and measure the lead
+    stream_vectors(0);
+    most = 0;
+    while (drive_index[0] < drive_length[0]) begin
+      group_edges(0, 1);
+      least = case_position(0);
+      for (int h = 1; h < GROUPS; h++) begin
+        least = (case_position(h) < least) ? case_position(h) : least;
+      end
+      lead = case_position(0) - least;
+      most = (lead > most) ? lead : most;
+    end
+    wanted = 0;
+    while (wanted < case_cycles && !stream_mem[STREAM_DEPTH + wanted][24]) begin
+      wanted++;
+    end
+    $display("drain: group 0 led the others by up to %0d positions", most);
+    if (most != wanted) begin
+      fail($sformatf("drain: group 0 led by up to %0d positions, the case sets %0d", most, wanted));
+    end
+    wait_vectors_done();
+    stream_idle();
+    wait_records(case_records, 50.0, 1.0);
+
+    // records and counters
+    compare_records(0, case_records, "drain");
+    expect_counters(case_records, "drain");
+
+    // dropped events, samples taken and words written
+    for (int g = 0; g < GROUPS; g++) begin
+      group_read_running(g, ITEM_DROPPED, value);
+      $display("drain: group %0d dropped %0d events", g, value);
+      if (value !== 32'h0) begin
+        fail($sformatf("drain: group %0d dropped %0d events", g, value));
+      end
+
+      driven = 0;
+      for (int i = 0; i < case_cycles; i++) begin
+        driven += stream_mem[g * STREAM_DEPTH + i][24];
+      end
+      group_read_running(g, ITEM_PROCESSED, value);
+      if (longint'(value - base_processed[g]) != driven) begin
+        fail($sformatf("drain: group %0d took %0d samples, %0d were driven", g,
+                       value - base_processed[g], driven));
+      end
+
+      // The idle stretch of groups 1 to 3 at the start began when they
+      // became ready, so its idle marker was written before the base count
+      // was read. The model counts that marker from the first line.
+      expected_words = meta[20 + g] - ((g == 0) ? 32'd0 : 32'd1);
+      group_read_running(g, ITEM_WRITTEN, value);
+      if (value - written_base[g] !== expected_words) begin
+        fail($sformatf("drain: group %0d wrote %0d FIFO words during the case, expected %0d", g,
+                       value - written_base[g], expected_words));
+      end
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Position wrap
   // ----------------------------------------------------------------------------
 
