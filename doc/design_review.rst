@@ -288,6 +288,42 @@ column says, and the run named covers it.
        decision before the RTL changes.
      - Seen in a bench trial at 1,000 positions with the fix of L5 applied
        in a scratch copy; not a bench run.
+   * - L7
+     - The platform's wire capacitance reads low against the kit's
+       extraction: on t7's routed top Metal5 carries 0.256 fF/um against
+       the table's 0.086, and the placement estimate is 1.45 times low.
+       Repair at every stage saw long nets at half their load, so t7 met
+       sign-off with weak drivers on 200 fF nets and 0.65 ns less setup
+       than its global route showed.
+     - high
+     - Each level's flow takes wire capacitance fitted to its extraction
+       (``make wire-capacitance``, ``WIRE_CAPACITANCE``). The top's timing
+       repair then strung buffer chains along long nets (t9), so it leaves
+       out rebuffering.
+     - Run records 2.32 and 2.33 (t10 on the top, r19 on the partition).
+   * - L8
+     - The merge compared the four 24-bit frontiers, chose a head and
+       loaded the next head's key into the frontier in one cycle: 6.2 ns
+       of logic at the slow corner before any wire, -3.14 ns at sign-off
+       on t7 with 450 endpoints in that loop.
+     - high
+     - The choice is registered and the word taken in the next cycle, so
+       the merge takes at most one word every two cycles (6629abf,
+       specification 5.3).
+     - Every top bench run, with unchanged figures; runs ``intake`` and
+       ``drain``; run t10.
+   * - L9
+     - Specification 5.3 has the intake sustain one event every three
+       ``core_clk`` cycles. Dropouts on all 16 tracks at equal positions
+       lose events at the group FIFOs when they come every 52 to 63 or 69
+       to 73 positions (0.22 to 0.31 events a cycle), on the RTL before
+       L8's change as well, with counts that move with the clock phase.
+     - medium
+     - Open, cause not found. Listed in signoff/pending
+       (``intake_event_rate``).
+     - Run ``burst16`` (``make -C tests/topbench``), which fails, and a
+       bench sweep of 52 to 74 positions at three clock phases on both
+       RTLs.
 
 4. Review of the data-flow floorplan
 ====================================

@@ -982,6 +982,48 @@ def build_drain():
 
 
 # ----------------------------------------------------------------------------
+# Case: burst16
+# ----------------------------------------------------------------------------
+
+# Every group takes a sample on every line, so all four stay at one position,
+# and every dropout covers the 16 tracks. The merge then gets 16 events of
+# one key at once, four from each FIFO. Each segment from the second on holds
+# four of them, BURST16_PITCH positions apart, and none crosses a segment
+# end, so every track writes one event for each.
+BURST16_LENGTH = 3072
+BURST16_SEGMENTS = 10
+BURST16_PITCH = 57
+BURST16_OFFSET = 8
+BURST16_RUN = 20
+BURST16_TRACKS = tuple(range(GROUPS * TRACKS_PER_GROUP))
+
+
+def burst16_defects():
+    defects = []
+    for segment in range(1, BURST16_SEGMENTS + 1):
+        start = SEGMENT_LENGTH * segment + BURST16_OFFSET
+        while start + BURST16_RUN + 8 <= SEGMENT_LENGTH * (segment + 1):
+            defects.append(Defect(BURST16_TRACKS, start, BURST16_RUN, CLASS_DROPOUT,
+                                  kind="weak", seed=1600 + len(defects)))
+            start += BURST16_PITCH
+    assert defects[-1].last + 140 <= BURST16_LENGTH
+    return defects
+
+
+def build_burst16():
+    return settle("burst16", Tape(BURST16_LENGTH, seed=16), burst16_defects(),
+                  lambda tape: Case("burst16", tape, CONFIG))
+
+
+def burst16_rates(defects):
+    """Events per core_clk cycle asked of the intake within a segment's
+    dropouts and over a whole segment, with one position per cycle."""
+    events = len(BURST16_TRACKS)
+    per_segment = events * len(defects) / BURST16_SEGMENTS
+    return events / BURST16_PITCH, per_segment / SEGMENT_LENGTH
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -1019,6 +1061,7 @@ def main():
         "lag": build_lag(),
         "idle_end": build_idle_end(),
         "drain": build_drain(),
+        "burst16": build_burst16(),
     }
 
     for name, (case, outcome, defects) in results.items():
@@ -1057,6 +1100,11 @@ def main():
             held, group = waiting_words(outcome)
             lines.append(f"drain: group 0 leads by {LAG} with a dropout every {DRAIN_PITCH} "
                          f"positions, at most {held} words of group {group} wait on the others")
+        if name == "burst16":
+            within, average = burst16_rates(defects)
+            lines.append(f"burst16: 16 events every {BURST16_PITCH} positions, {within:.3f} "
+                         f"events a cycle within a segment's dropouts and {average:.3f} over "
+                         f"the segment")
         problems += [f"{name}: {text}" for text in found]
         if not found:
             vectors = write_case(case, outcome)

@@ -2160,6 +2160,48 @@
   endtask
 
   // ----------------------------------------------------------------------------
+  // All-track dropouts at one position
+  // ----------------------------------------------------------------------------
+
+  // Every group takes a sample on every line and every dropout covers the 16
+  // tracks, so the intake gets four events of one key from each FIFO at
+  // once. All group clocks get one period, so that the groups stay at one
+  // position.
+  task automatic run_burst16();
+    logic [31:0] value;
+    longint      driven;
+
+    watchdog_us = 100.0;
+    for (int g = 0; g < GROUPS; g++) begin
+      grp_period_ps[g] = 7000;
+    end
+    settle_access("power-up");
+    restart_case("burst16", 1'b0);
+    stream_vectors(0);
+    wait_vectors_done();
+    stream_idle();
+    wait_records(case_records, 30.0, 1.0);
+
+    // records and counters
+    compare_records(0, case_records, "burst16");
+    expect_counters(case_records, "burst16");
+    expect_no_drops("burst16");
+
+    // samples taken
+    for (int g = 0; g < GROUPS; g++) begin
+      driven = 0;
+      for (int i = 0; i < case_cycles; i++) begin
+        driven += stream_mem[g * STREAM_DEPTH + i][24];
+      end
+      group_read_running(g, ITEM_PROCESSED, value);
+      if (longint'(value - base_processed[g]) != driven) begin
+        fail($sformatf("burst16: group %0d took %0d samples, %0d were driven", g,
+                       value - base_processed[g], driven));
+      end
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Position wrap
   // ----------------------------------------------------------------------------
 

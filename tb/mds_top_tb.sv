@@ -262,7 +262,7 @@ module mds_top_tb;
 
     case (test_name)
       "workload", "slow_clock", "resets", "reset_min", "backpressure", "log_race", "review", "stop_order", "wrap", "ring_release", "idle_end",
-      "intake", "drain": begin
+      "intake", "drain", "burst16": begin
         run_started = 1'b1;
       end
       default: begin
@@ -374,6 +374,14 @@ module mds_top_tb;
     wait (run_started);
     if (test_name == "drain") begin
       run_drain();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "burst16") begin
+      run_burst16();
       finish_run();
     end
   end
