@@ -26,9 +26,22 @@ set_layer_rc -via TopVia2 -resistance 2.2E-3
 # half their load and left weak drivers on them. Placement estimates read
 # 1.45 times low on both signal and clock nets. A level that sets
 # WIRE_CAPACITANCE (layer and pF/um pairs) takes these values instead.
+#
+# set_layer_rc with -capacitance alone sets the layer's resistance to zero,
+# so each layer takes its resistance from the platform's table again (runs
+# t10 and r19 were estimated without wire resistance, and t10's final IR
+# report stopped on PSM-0021).
 if {[info exists ::env(WIRE_CAPACITANCE)] && $::env(WIRE_CAPACITANCE) ne ""} {
+  set platform [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set layer_resistance [dict create]
+  foreach line [split [read $platform] "\n"] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+)} $line -> layer resistance]} {
+      dict set layer_resistance $layer $resistance
+    }
+  }
+  close $platform
   foreach {layer capacitance} $::env(WIRE_CAPACITANCE) {
-    set_layer_rc -layer $layer -capacitance $capacitance
+    set_layer_rc -layer $layer -resistance [dict get $layer_resistance $layer] -capacitance $capacitance
   }
   set_wire_rc -signal -resistance 2.07259E-03 -capacitance $::env(WIRE_CAPACITANCE_SIGNAL)
   if {[info exists ::env(WIRE_CAPACITANCE_CLOCK)] && $::env(WIRE_CAPACITANCE_CLOCK) ne ""} {
