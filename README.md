@@ -15,33 +15,38 @@ SRAMs, the record output, the defect log in two 256x32 two-port SRAMs, the
 ring node and the clock and reset controller. The core clock is 143 MHz
 (7.0 ns); each group clock stops and restarts on its own.
 
-![mds_top of run t7 after routing: four partitions in a row under the top band, the region SRAMs a partition half from the centre and the log SRAMs beside them](runs/pictures/t7_final.png)
+![mds_top of run t10 after routing: four partitions in a row under the top band, the region SRAMs a partition half from the centre and the log SRAMs beside them](runs/pictures/t10_final.png)
 
-The design is **not signed off**. Both levels have been through the full
-flow to GDS and a full `signoff run`: the partition r16 and the top t7 on
-r16's views, neither with SIGNOFF PASS. Release 1.0 (see the end of this
-file) is made from these databases. Every miss stands in `signoff/pending`
-with its figure and cause, and in `runs/README.rst`.
+The design is **not signed off**. The best routed databases are the
+partition r16 and the top t10 on r16's views (RTL of b9b7d83, routed with
+that commit's flow and finished with 396ee24's). Neither level reaches
+SIGNOFF PASS. Release 1.0 (see the end of this file) was made from r16 and
+the earlier top t7. Every miss stands in `signoff/pending` with its figure
+and cause, and in `runs/README.rst`.
 
 What is closed: function, gate simulation, coverage and mutants at both
 levels; the partition's timing, DRC, LVS, antennas and IR drop; the top's
-routing, LVS and IR drop; every reset tree's recovery and removal, alone
-and flat; the group stop and restart bounds; and the insertion delays of
-`core_clk` and `grp_clk`. What is open:
+routing, LVS, IR drop and shift setup; every reset tree's recovery and
+removal, alone and flat; the group stop and restart bounds; the insertion
+delays of `core_clk` and `grp_clk`; and the merge of idle markers of equal
+keys (`idle_end`). What is open:
 
-* the top misses setup by 3.14 ns at the slow corner on 1,271 endpoints,
-  paths that cross the band between the correlator's intake entries, its
-  heads and the merger, which no register stage yet breaks;
-* slews, loads and fanout at the top (81 pins over their slew limit), one
-  top antenna net, 20 clock pins over the clock slew limit, and small
-  shift hold misses at the top's ports;
+* the top misses setup by 1.71 ns at the slow corner on 98 endpoints
+  (t7: 3.14 ns on 1,271): the merger's writes to region_b 1.9 mm away, the
+  correlator's item registers and the merger's clock gate enables;
+* at the top in shift, the ring output registers are clocked 1.6 ns ahead
+  of the other `scan_clk` port registers, so port skew (1.63 ns) and
+  output hold (-0.71 ns) miss, and functional hold misses by 0.032 ns on
+  two SRAM data pins at the fast corner;
+* five slews, one load and five fanouts at the top, six clock pins at
+  224 ps against 150, and one antenna net;
 * the partition's electrical check: one reset net at 2.89 ns against
-  2.51 and one output at 302 fF against 300, after three attempts;
+  2.51 and one output at 302 fF against 300, after four attempts;
 * flat clock skew over 0.6 ns in every domain but the fast corner's
   `core_clk` and `grp_clk`;
-* a merge fault found by the bench: idle markers of equal keys are taken
-  towards the lower group only, so a region that only they close never
-  comes out (`make -C tests/topbench`, design review L5).
+* the intake does not sustain one event every three core cycles for
+  dropouts on all 16 tracks (`make -C tests/topbench`, run `burst16`,
+  design review L9).
 
 ## Documents
 
@@ -95,33 +100,45 @@ the sign-off runs (`tests/topbench`). It takes hours and runs outside CI.
 | `ci`, `ci-flow` | the CI steps above, and their flow part alone |
 | `signoff` | the full run described above |
 | `flat-timing`, `utilization` | flat timing across both levels from the sign-off runs' netlists and parasitics, every mode, both corners; utilization by the plan's definition with the outline that meets it |
-| `handoff` | hand-off views of both levels from the routed databases, in `build/handoff/`: GDS, LEF, netlist, Liberty and SPEF at the slow, typical and fast corners, and a standalone SDC of each mode, which is read back alone and must time the design as its sources do. `MANIFEST.tsv` and `MANIFEST.txt` give each file's source database, checkout and sha256, and mark the top's views that rest on the partition's timing model or abstract as estimates. A missing or empty view fails the target |
+| `handoff` | hand-off views of both levels from the routed databases, in `build/handoff/`: GDS, LEF, netlist, Liberty of mode `func` and of mode `shift` and SPEF at the slow, typical and fast corners, and a standalone SDC of each mode, which is read back alone and must time the design as its sources do. `MANIFEST.tsv` and `MANIFEST.txt` give each file's source database, checkout and sha256, and mark the top's views that rest on the partition's timing model or abstract as estimates. A missing or empty view fails the target |
 | `timing-handoff` | writes `doc/reset_timing.rst` from the `reset-timing` tables, the stop path timed flat at both corners, the top sign-off run's bench logs and the clock phase check; the runs are `TIMING_GROUP_RUN` and `TIMING_TOP_RUN` |
 | `make -C tests/scan` | scan shift simulation through every chain (`LEVEL=mds_top` for the top with the partition's netlist) |
 | `make -C tests/clockphase` | clock high and low phases at every gate, mux and delay cell while groups stop and restart |
 | `make -C tests/fourstate` | four-state Icarus simulation of the top |
-| `make -C tests/topbench` | top testbench runs kept out of the sign-off runs: `idle_end` (fails on the present RTL, a listed miss), and `wrap` by hand (`TESTS=wrap`, about ten minutes) |
+| `make -C tests/topbench` | top testbench runs outside the sign-off command: `idle_end`, `intake` and `drain` (also sign-off runs), `burst16` (fails, a listed miss, design review L9), and `wrap` by hand (`TESTS=wrap`, about ten minutes) |
+| `wire-capacitance` | the wire capacitance of each layer fitted to sign-off's extraction of a routed level (`WIRE_DB`, `WIRE_SPEF`), against the platform's table; the source of each level's `WIRE_CAPACITANCE` |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
 ## RTL freeze
 
-The RTL is frozen at 52d097d. Since then three RTL changes were made, each
-for a failing check: in shift the partition's read side takes `scan_clk`
-through a delay line of its own (a2c53cb, then six cells in 213b86e,
-`scan_clk` port skew 3.33 ns in r10 and 2.11 ns in r13), and every clock
-gate of the partition and the ring node's read-data gate open while their
-region's clear is asserted, with the datapath clears falling once after
-`rst_n` (213b86e, gate simulation from one `rst_n` pulse failed 10 of 18
-items). An RTL change needs a reason from a report, a review or a failing
-test. The outlines follow from the measured cell area
+The RTL is frozen at 52d097d. Since then these RTL changes were made, each
+for a failing check, test or report:
+
+* in shift the partition's read side takes `scan_clk` through a delay line
+  of its own (a2c53cb, then six cells in 213b86e, `scan_clk` port skew
+  3.33 ns in r10 and 2.11 ns in r13);
+* every clock gate of the partition and the ring node's read-data gate open
+  while their region's clear is asserted, with the datapath clears falling
+  once after `rst_n` (213b86e, gate simulation from one `rst_n` pulse
+  failed 10 of 18 items);
+* the correlator's merge lets a marker head pass an empty member of equal
+  key (ef0939d, run `idle_end` gave 1 record of 2), and the correlator and
+  the region merger register `close_gap` beside their adders (ef0939d, t7
+  missed 3.08 ns on that wire);
+* the merge decision is registered, so the frontier compare and the head
+  load no longer share a cycle (6629abf, t7 missed 3.14 ns in that loop).
+
+An RTL change needs a reason from a report, a review or a failing test.
+
+The outlines follow from the measured cell area
 (`scripts/utilization.py`: standard cells without fill and decap over core
 area less macros, and at the top less partitions and channels).
 
 | Level | Basis | Outline | Die area | Utilization measured |
 |---|---|---|---|---|
 | `mds_group` (52 %) | 422,314 um2, run r10 | 1,325.28 x 774.90 um | 1,026,959 um2 | 51.0 % (run r16, final) |
-| `mds_top` (50 %, sized for 48.5 %) | 661,231 um2, run e3 after the tree | 5,430.72 x 1,108.08 um | 6,017,700 um2 | 48.9 % (run t7, final) |
+| `mds_top` (50 %, sized for 48.5 %) | 661,231 um2, run e3 after the tree | 5,430.72 x 1,108.08 um | 6,017,700 um2 | 49.2 % (run t10, final; t7: 48.9 %) |
 
 ## Targets and results
 
@@ -138,12 +155,13 @@ before routing use placement parasitics and are estimates.
 | Group stop, from the ring request | 24 core cycles or less | 7 (14 at 43 MHz) | sign-off of r16 | met |
 | Group restart | 32 `grp_clk` cycles or less | 13 (11 at 50 and 43 MHz, the worse of both) | sign-off of r16 | met |
 | Position difference between groups that the FIFOs absorb | stated and tested | 342 samples, bench case `lag` (348 measured) | 6faabe4, CI | met |
-| Records when every group ends on idle markers of equal keys | every record | 1 of 2 (`make -C tests/topbench`, run `idle_end`) | 6faabe4 | open |
-| Mutants, both levels | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20 (the design's bench alone 26 of 30; survivor 20 argued equivalent in `signoff/mds_group.toml`); top 28 of 30 and 17 of 20 (survivors listed in `signoff/mds_top.toml`, three without a test) | 6faabe4, r16b; release run of t7 | met |
+| Records when every group ends on idle markers of equal keys | every record | 2 of 2, run `idle_end` (6faabe4: 1 of 2) | ef0939d, sign-off bench of t10 | met |
+| Events at the intake, one every three core cycles (specification 5.3) | no event lost | run `burst16` (all-track dropouts every 57 positions) loses 4 events, on the RTL before 6629abf too at other clock phases; run `drain` at the 342-position bound loses none | 8d3531c, `make -C tests/topbench` | open |
+| Mutants, both levels | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20 (the design's bench alone 26 of 30; survivor 20 argued equivalent in `signoff/mds_group.toml`); top 29 of 30 and 18 of 20 (survivors 9, 91 and 105, each argued equivalent in `signoff/mds_top.toml`) | 8d3531c, r16c; 396ee24, t10 | met |
 | Coverage, both levels (in CI) | 90 % lines and branches | passed | 213b86e, CI | met |
-| Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r16; t7 | met |
+| Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r16c; t10 | met |
 | No clock phase shorter than half a period in stop and restart | none | none in 24.0 M phases on 344 nets (zero-delay simulation) | 6faabe4, `tests/clockphase` | met |
-| Scan shift through every chain | pass | 4 partition chains on r16's final netlist, 20 top chains with 17,271 flops on t7's with r16's | `tests/scan`, r16; t7 | met |
+| Scan shift through every chain | pass | 4 partition chains on r16's final netlist, 20 top chains with 17,291 flops on t10's with r16's | `tests/scan`, r16; t10 | met |
 | No unknown control output after reset (four-state) | pass | pass | CI of 213b86e | met |
 | Partition cells (planned 15,000) | 30,000 or less | 19,365 at synthesis | 213b86e, r16 | met |
 | Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.091 ns setup, +0.027 ns hold; shift met | 8e20d04, r16 | met |
@@ -152,19 +170,20 @@ before routing use placement parasitics and are estimates.
 | Partition recovery / removal, every reset tree | 0 or better | +0.215 ns (slow) / +0.225 ns (fast), shift held | r16, `make reset-timing` | met |
 | Partition utilization | 52 % +- 2 | 50.5 % after the tree | r15 | met |
 | Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean | r16 | met |
-| Top global route overflow | 0 | 631 (t6: 527, t5: 3,516, t4: 32,920); detailed route ended with no violation | f8c8237, t7 | met after detailed route |
-| Top setup, sign-off extraction | 0 or better | -3.137 ns, 1,271 endpoints (t6: -3.394, t4: -5.53); shift -3.05 ns from `ring_in_frame` to the log SRAMs | f8c8237, t7 | open |
-| Top hold, every mode | 0 or better | func met; shift -0.098 ns (scan_in[19]) and ring output hold -0.087 ns (fast) | t7 | open |
-| Top and flat recovery / removal, every reset tree | 0 or better | top +0.618 / +0.269 ns, flat +0.215 / +0.225 ns (t4: -0.374 / -0.017), shift held | t7 with r16, `make reset-timing` | met |
-| Top slew, load, fanout | Liberty's limits | 81 slews (worst 5.28 ns), 34 loads (424 fF), 9 drivers over fanout 8 (t6: 325, 32, 13) | t7 | open |
-| Top clock slew | 150 ps at typical | 446 ps, 20 pins | t7 | open |
-| Top antennas | none | 1 net, ratio 253 against 200 (t6: 7, t4: 225) | t7 | open |
-| Top DRC and LVS | clean | LVS passes, and the kit's decks find nothing, its extra rules included (t6: 45,940 Metal1 items at the SRAMs) | t7, recorded and release runs | met |
-| Top utilization | 50 % +- 2 | 48.9 % final, `make utilization` | t7 | met |
-| `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.50 to 3.35 ns, skew 0.850 ns slow / 0.507 fast (t4: 5.55 to 7.38, 1.84) | t7 with r16, `make flat-timing` | open (skew) |
-| `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 3.86 to 4.55 ns, skew 0.690 ns slow / 0.335 fast | t7 with r16, `make flat-timing` | open (skew) |
-| `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.295 / 0.730 ns, scan in shift 3.291 / 1.387 ns (slow / fast) | t7 with r16, `make flat-timing` | open |
-| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF OPEN (r16b: 28 checks pass, electrical open and pending); top FAIL in the release run (24 pass; open: setup, electrical, clock slew, one antenna net, the partition level) | r16; t7, release runs from 6faabe4 | open |
+| Top global route overflow | 0 | 267 (t7: 631, t5: 3,516, t4: 32,920); detailed route ended with no violation | b9b7d83, t10 | met after detailed route |
+| Top setup, sign-off extraction | 0 or better | -1.707 ns, 98 endpoints, TNS -38.1 ns (t7: -3.137 ns, 1,271, -1,531); shift met (+2.794 ns; t7: -3.05) | 396ee24, t10 | open |
+| Top hold, every mode | 0 or better | func -0.032 ns at fast on 2 SRAM data pins; shift -0.089 ns (scan_in[17]) and ring output hold -0.710 ns (9 ports; t7: -0.087) | t10 | open |
+| Top `scan_clk` port skew in shift | 1.2 ns | 1.633 ns, the ring output registers 1.6 ns early (t7: within) | t10 | open |
+| Top and flat recovery / removal, every reset tree | 0 or better | top +1.362 / +0.257 ns, flat +0.215 / +0.225 ns (t7: top +0.618 / +0.269, t4: -0.374 / -0.017), shift held | t10 with r16, `make reset-timing` | met |
+| Top slew, load, fanout | Liberty's limits | 5 slews (clock gate enables, worst 4.73 ns), 1 load (309 fF), 5 drivers over fanout 8 (t7: 81, 34, 9) | t10 | open |
+| Top clock slew | 150 ps at typical | 224 ps, 6 pins (t7: 446 ps, 20) | t10 | open |
+| Top antennas | none | 1 net, ratio 266 against 200 (t7: 1 at 253, t4: 225) | t10 | open |
+| Top DRC and LVS | clean | LVS passes on t10; t10's DRC with the kit's extra rules was still running at this commit (t7: every deck clean, its extra rules included) | t10; t7, recorded run | open (t10's DRC) |
+| Top utilization | 50 % +- 2 | 49.2 % final, `make utilization` (t7: 48.9 %) | t10 | met |
+| `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.43 to 3.35 ns, skew 0.925 ns slow / 0.489 fast (t7: 0.850 / 0.507, t4: 5.55 to 7.38, 1.84) | t10 with r16, `make flat-timing` | open (skew) |
+| `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 3.86 to 4.55 ns, skew 0.690 ns slow / 0.335 fast | t10 with r16, `make flat-timing` | open (skew) |
+| `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.036 / 0.640 ns, scan in shift 2.974 / 1.381 ns (slow / fast; t7: 1.295 / 0.730 and 3.291 / 1.387) | t10 with r16, `make flat-timing` | open |
+| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF OPEN (r16c: 28 checks pass, electrical open and pending); top: the run without DRC and mutants passes 23 checks, open: slack, electrical, clocks, antenna, levels (the partition's verdict) | r16c from 8d3531c; t10 from 396ee24 | open |
 
 ## Release 1.0
 
@@ -187,7 +206,19 @@ databases into `build/handoff/` with a manifest (runs/excerpts/
 handoff_r16_t7.txt, from a clean checkout of c77a727): GDS, LEF, netlist,
 Liberty and SPEF at three corners, and an SDC of each mode. The top's
 Liberty and SPEF rest on the partition's timing model and abstract and are
-marked as estimates. `doc/reset_timing.rst` gives the reset and
-clock-stop timing of t7's sign-off run at both corners, and
+marked as estimates. In the release commit, `doc/reset_timing.rst` gives
+the reset and clock-stop timing of t7's sign-off run at both corners, and
 `doc/integration.rst` the integration datasheet.
+
+## Since release 1.0
+
+The top was built again as t10 on r16's views, with the RTL changes listed
+under RTL freeze and the estimates' wire capacitance fitted to the
+extraction (`make wire-capacitance`, runs/README.rst 2.32 and 2.33). It is
+the best top so far and is **not signed off**, and no release has been
+made from it. `make handoff` builds the views of r16 and t10, now with
+Liberty of mode `shift` at each corner (runs/excerpts/handoff_r16_t10.txt).
+`doc/reset_timing.rst` and the run-dependent tables of
+`doc/integration.rst` were written again from t10's sign-off run. A fourth
+hardening of the partition (r19) did not improve on r16 (2.34).
 
