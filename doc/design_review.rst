@@ -300,7 +300,8 @@ column says, and the run named covers it.
        (``make wire-capacitance``, ``WIRE_CAPACITANCE``). The top's timing
        repair then strung buffer chains along long nets (t9), so it leaves
        out rebuffering.
-     - Run records 2.32 and 2.33 (t10 on the top, r19 on the partition).
+     - Run records 2.32, 2.33 (t10 on the top) and 2.34 (r19 on the
+       partition).
    * - L8
      - The merge compared the four 24-bit frontiers, chose a head and
        loaded the next head's key into the frontier in one cycle: 6.2 ns
