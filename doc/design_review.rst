@@ -362,7 +362,8 @@ covers it are listed in the following table.
      - Setup after the tree: -1.840 ns in run f8, against -2.179 ns in t5.
        ``make distance-table`` on the routed t7: 1,097 of 9,836 data
        endpoints start 1.5 mm or more away (t6: 1,108), 397 of them inside
-       the merger and 196 inside the correlator. Still open.
+       the merger and 196 inside the correlator; on t10, 1,184 of 9,864,
+       386 and 339. Still open.
    * - F2
      - No script holds the SRAM read registers within 50 um of the pins
        (about 1 ns left after the 5.3 ns read). In f2 none of region_a's 64
@@ -372,8 +373,8 @@ covers it are listed in the following table.
      - The registers that each SRAM's outputs load and that drive its
        inputs are placed under its pin edge, and the record registers under
        the record pins, by ``top_regions.tcl``.
-     - ``make distance-table`` on t7: all 159 read registers within 50 um
-       (median 11 um). The log's shared write address and pending
+     - ``make distance-table`` on t7 and t10: all 159 read registers
+       within 50 um (median 11 um, largest 26 um on t10). The log's shared write address and pending
        registers stand 3.1 mm from ``u_log_low``, and ``op_last`` 1.5 mm
        from region_b.
    * - F3
@@ -386,7 +387,8 @@ covers it are listed in the following table.
        first stage stands over each partition's pins, and the placer puts
        the second stage between.
      - Run f8, and ``make distance-table`` on t7 (196 correlator
-       endpoints 1.5 mm or more from their start, up to 2.6 mm).
+       endpoints 1.5 mm or more from their start, up to 2.6 mm) and t10
+       (339, up to 2.8 mm).
    * - F4
      - With the partition pins at x = 939 to 5,326 um, a register serving
        all four groups is 2.05 mm or more from one. In f2 ``command_seen[1]``
