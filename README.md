@@ -166,7 +166,7 @@ before routing use placement parasitics and are estimates.
 | Partition cells (planned 15,000) | 30,000 or less | 19,365 at synthesis | 213b86e, r16 | met |
 | Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.091 ns setup, +0.027 ns hold; shift met | 8e20d04, r16 | met |
 | Partition `scan_clk` port skew in shift | 1.2 ns | within the bar (2.11 ns in r13) | r16 | met |
-| Partition slew, load, fanout | Liberty's limits | one reset net 2.89 ns against 2.51, one output 302 fF against 300; SRAM pins and fanout met. Two more attempts (r17, r18) did not improve it | r16 | open |
+| Partition slew, load, fanout | Liberty's limits | one reset net 2.89 ns against 2.51, one output 302 fF against 300; SRAM pins and fanout met. Three more attempts (r17, r18, and r19 with the fitted wire capacitance) did not improve it | r16; r16c | open |
 | Partition recovery / removal, every reset tree | 0 or better | +0.215 ns (slow) / +0.225 ns (fast), shift held | r16, `make reset-timing` | met |
 | Partition utilization | 52 % +- 2 | 50.5 % after the tree | r15 | met |
 | Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean | r16 | met |
