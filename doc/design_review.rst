@@ -320,11 +320,21 @@ column says, and the run named covers it.
        to 73 positions (0.22 to 0.31 events a cycle), on the RTL before
        L8's change as well, with counts that move with the clock phase.
      - medium
-     - Open, cause not found. Listed in signoff/pending
-       (``intake_event_rate``).
-     - Run ``burst16`` (``make -C tests/topbench``), which fails, and a
-       bench sweep of 52 to 74 positions at three clock phases on both
-       RTLs.
+     - Open. The region merger takes 5 cycles, not 3, for an extend of
+       the region at the close pointer (the head's fold holds the next
+       event for a cycle and its refresh for one more), and each close
+       restarts the lookup. A dropout whose region is the oldest open one
+       then needs 73 to 90 cycles for its 16 events against the 57 that
+       the case leaves, and the backlog reaches the event slots. The fix
+       (free that extend at its write step, and restart the lookup only
+       for a closed slot among the event's rows) is not made, and
+       specification 4.5, 5.3 and 5.5 need one consistent worst case.
+       Listed in signoff/pending (``intake_event_rate``).
+     - Run ``burst16`` (``make -C tests/topbench``), which fails, a bench
+       sweep of 52 to 74 positions at three clock phases on both RTLs,
+       and a probe of every stage in a scratch copy of the RTL (merger
+       busy first at position 319, a FIFO full at 875, the first drop at
+       1,325).
 
 4. Review of the data-flow floorplan
 ====================================

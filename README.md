@@ -156,7 +156,7 @@ before routing use placement parasitics and are estimates.
 | Group restart | 32 `grp_clk` cycles or less | 13 (11 at 50 and 43 MHz, the worse of both) | sign-off of r16 | met |
 | Position difference between groups that the FIFOs absorb | stated and tested | 342 samples, bench case `lag` (348 measured) | 6faabe4, CI | met |
 | Records when every group ends on idle markers of equal keys | every record | 2 of 2, run `idle_end` (6faabe4: 1 of 2) | ef0939d, sign-off bench of t10 | met |
-| Events at the intake, one every three core cycles (specification 5.3) | no event lost | run `burst16` (all-track dropouts every 57 positions) loses 4 events, on the RTL before 6629abf too at other clock phases; run `drain` at the 342-position bound loses none | 8d3531c, `make -C tests/topbench` | open |
+| Events at the intake, one every three core cycles (specification 5.3) | no event lost | run `burst16` (all-track dropouts every 57 positions) loses 4 events, on the RTL before 6629abf too at other clock phases, because the merger takes 5 cycles to extend the oldest region (design review L9); run `drain` at the 342-position bound loses none | 8d3531c, `make -C tests/topbench` | open |
 | Mutants, both levels | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20 (the design's bench alone 26 of 30; survivor 20 argued equivalent in `signoff/mds_group.toml`); top 29 of 30 and 18 of 20 (survivors 9, 91 and 105, each argued equivalent in `signoff/mds_top.toml`) | 8d3531c, r16c; 396ee24, t10 | met |
 | Coverage, both levels (in CI) | 90 % lines and branches | passed | 213b86e, CI | met |
 | Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r16c; t10 | met |
