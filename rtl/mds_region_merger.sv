@@ -206,6 +206,14 @@ module mds_region_merger (
   logic [4:0]        head_track_count;
   logic              head_closable;
 
+  // copy of the write data for the slot at the close pointer
+  logic [23:0]       written_start;
+  logic [23:0]       written_end;
+  logic [15:0]       written_tracks;
+  logic [4:0]        written_minimum;
+  logic              written_trunc;
+  logic              written_saturated;
+
   // next live slot after the close pointer
   logic [31:0]       block_live;
   logic [7:0]        next_slot;
@@ -232,7 +240,6 @@ module mds_region_merger (
   logic op_free;
   logic op_last;
   logic head_write;
-  logic head_extend;
   logic accept;
   logic accept_marker;
   logic accept_event;
@@ -246,9 +253,7 @@ module mds_region_merger (
   assign head_settled = !fetch_busy && !fetch_land && !head_refresh && (table_empty || !head_closable);
   assign settled      = head_settled && !marker_applied;
 
-  // An extend of the region at the close pointer holds the next event for a
-  // cycle, so that the region register keeps the folded value for the head.
-  assign op_free     = op_idle || (op_last && !head_extend);
+  assign op_free     = op_idle || op_last;
   assign event_ready = op_free && head_settled && ((item_regions != 2'd0) || !table_full);
   assign item_ready  = item_marker ? ((item_marker_type != MARKER_START) || settled) : event_ready;
 
@@ -904,7 +909,7 @@ module mds_region_merger (
       read_issued  <= fetch_read || sram_read;
       fetch_busy   <= fetch_read;
       fetch_land   <= fetch_busy;
-      head_refresh <= head_extend;
+      head_refresh <= head_write;
     end
   end
 
@@ -945,14 +950,13 @@ module mds_region_merger (
   // ==========================================================================
   // Region at the close pointer
   // ==========================================================================
-  // Loaded when a fetch lands, and from the region register whenever an
-  // operation writes the slot at the close pointer (an open into an empty
-  // table, or a survivor that is the oldest region). An extend writes the
-  // fold output, so the head takes it from the region register one cycle
-  // later, which keeps the fold off the closing test.
+  // Loaded when a fetch lands, and one cycle after an operation writes the
+  // slot at the close pointer (an open into an empty table, or a survivor
+  // that is the oldest region). The write step keeps its own copy of the
+  // write data for the head, so the fold stays off the closing test and the
+  // region register is free for the next event in that step.
 
   logic        head_load;
-  logic        head_from_write;
   logic [23:0] gap;
 
   // A close gap of 0 acts as 1, as in the correlator's join test. As there,
@@ -971,9 +975,35 @@ module mds_region_merger (
 
   assign gap             = {16'd0, gap_q};
   assign head_write      = sram_write && op_at_head;
-  assign head_extend     = head_write && fold_survivor_event;
-  assign head_from_write = (head_write && !fold_survivor_event) || head_refresh;
-  assign head_load       = fetch_land || head_from_write;
+  assign head_load       = fetch_land || head_refresh;
+
+  // Write data copy
+  logic written_clk;
+
+  mds_clock_gate u_written_gate (
+    .clk         (clk),
+    .enable      (head_write),
+    .test_enable (scan_en),
+    .gated_clk   (written_clk)
+  );
+
+  always_ff @(posedge written_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_start     <= 24'd0;
+      written_end       <= 24'd0;
+      written_tracks    <= 16'd0;
+      written_minimum   <= 5'd0;
+      written_trunc     <= 1'b0;
+      written_saturated <= 1'b0;
+    end else begin
+      written_start     <= write_fields[94:71];
+      written_end       <= write_fields[70:47];
+      written_tracks    <= write_fields[46:31];
+      written_minimum   <= write_fields[30:26];
+      written_trunc     <= write_fields[25];
+      written_saturated <= write_fields[24];
+    end
+  end
 
   // Closing test per source
   // The end plus the gap must precede the watermark, so the watermark less
@@ -1003,15 +1033,15 @@ module mds_region_merger (
 
   logic [95:0] marks;
   logic [3:0]  passed_read;
-  logic [3:0]  passed_region;
+  logic [3:0]  passed_written;
   logic [3:0]  passed_held;
   logic [3:0]  group_passed;
 
-  assign marks         = {watermark[3], watermark[2], watermark[1], watermark[0]};
-  assign passed_read   = groups_passed(read_a[39:16], marks, member, gap);
-  assign passed_region = groups_passed(region_end, marks, member, gap);
-  assign passed_held   = groups_passed(head_end, marks, member, gap);
-  assign group_passed  = fetch_land ? passed_read : head_from_write ? passed_region : passed_held;
+  assign marks          = {watermark[3], watermark[2], watermark[1], watermark[0]};
+  assign passed_read    = groups_passed(read_a[39:16], marks, member, gap);
+  assign passed_written = groups_passed(written_end, marks, member, gap);
+  assign passed_held    = groups_passed(head_end, marks, member, gap);
+  assign group_passed   = fetch_land ? passed_read : head_refresh ? passed_written : passed_held;
 
   // Head register
   logic head_clk;
@@ -1041,13 +1071,13 @@ module mds_region_merger (
       head_length      <= region_length(read_a[54:40], read_a[30:16], read_b[57]);
       head_track_count <= track_count(read_a[15:0]);
     end else begin
-      head_start       <= region_start;
-      head_end         <= region_end;
-      head_tracks      <= region_tracks;
-      head_minimum     <= region_minimum;
-      head_trunc       <= region_trunc;
-      head_length      <= region_length(region_start[14:0], region_end[14:0], region_saturated);
-      head_track_count <= track_count(region_tracks);
+      head_start       <= written_start;
+      head_end         <= written_end;
+      head_tracks      <= written_tracks;
+      head_minimum     <= written_minimum;
+      head_trunc       <= written_trunc;
+      head_length      <= region_length(written_start[14:0], written_end[14:0], written_saturated);
+      head_track_count <= track_count(written_tracks);
     end
   end
 

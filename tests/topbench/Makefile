@@ -18,8 +18,7 @@ KIT      := $(CELLS)/sg13g2_udp.v \
 RTL      := $(addprefix $(ROOT)/,$(shell python3 -c \
               "import json; print(' '.join(json.load(open('$(ROOT)/designs/mds_top.json'))['files']))"))
 
-# wrap takes about ten minutes and is given by hand (TESTS=wrap). burst16
-# is a known miss: events are dropped at the group FIFOs.
+# wrap takes about ten minutes and is given by hand (TESTS=wrap)
 TESTS    ?= idle_end intake drain burst16
 
 define KIT_WAIVER
