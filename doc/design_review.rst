@@ -316,25 +316,22 @@ column says, and the run named covers it.
    * - L9
      - Specification 5.3 has the intake sustain one event every three
        ``core_clk`` cycles. Dropouts on all 16 tracks at equal positions
-       lose events at the group FIFOs when they come every 52 to 63 or 69
+       lost events at the group FIFOs when they came every 52 to 63 or 69
        to 73 positions (0.22 to 0.31 events a cycle), on the RTL before
-       L8's change as well, with counts that move with the clock phase.
+       L8's change as well. The region merger took 5 cycles, not 3, to
+       extend the region at the close pointer, because the head was loaded
+       from the region register a cycle later and held the next event, so
+       a dropout whose region is the oldest needed 73 to 90 cycles for its
+       16 events against 57.
      - medium
-     - Open. The region merger takes 5 cycles, not 3, for an extend of
-       the region at the close pointer (the head's fold holds the next
-       event for a cycle and its refresh for one more), and each close
-       restarts the lookup. A dropout whose region is the oldest open one
-       then needs 73 to 90 cycles for its 16 events against the 57 that
-       the case leaves, and the backlog reaches the event slots. The fix
-       (free that extend at its write step, and restart the lookup only
-       for a closed slot among the event's rows) is not made, and
-       specification 4.5, 5.3 and 5.5 need one consistent worst case.
-       Listed in signoff/pending (``intake_event_rate``).
-     - Run ``burst16`` (``make -C tests/topbench``), which fails, a bench
-       sweep of 52 to 74 positions at three clock phases on both RTLs,
-       and a probe of every stage in a scratch copy of the RTL (merger
-       busy first at position 319, a FIFO full at 875, the first drop at
-       1,325).
+     - The write step keeps a copy of the data written to the slot at the
+       close pointer, and the head loads from it a cycle later, so that
+       extend frees the merger at its write step (5d578cf). No layout
+       carries it yet: t10 is built on b9b7d83.
+     - Run ``burst16`` (``make -C tests/topbench``) now passes, as do 69
+       runs at spacings of 52 to 74 positions and three clock phases (41
+       of them failed before), and every sign-off bench run with unchanged
+       figures.
 
 4. Review of the data-flow floorplan
 ====================================

@@ -44,9 +44,8 @@ keys (`idle_end`). What is open:
   2.51 and one output at 302 fF against 300, after four attempts;
 * flat clock skew over 0.6 ns in every domain but the fast corner's
   `core_clk` and `grp_clk`;
-* the intake does not sustain one event every three core cycles for
-  dropouts on all 16 tracks (`make -C tests/topbench`, run `burst16`,
-  design review L9).
+* the merger's fix for dropouts on all 16 tracks (design review L9) is in
+  the RTL but in no layout yet, since t10 is built on b9b7d83.
 
 ## Documents
 
@@ -105,7 +104,7 @@ the sign-off runs (`tests/topbench`). It takes hours and runs outside CI.
 | `make -C tests/scan` | scan shift simulation through every chain (`LEVEL=mds_top` for the top with the partition's netlist) |
 | `make -C tests/clockphase` | clock high and low phases at every gate, mux and delay cell while groups stop and restart |
 | `make -C tests/fourstate` | four-state Icarus simulation of the top |
-| `make -C tests/topbench` | top testbench runs outside the sign-off command: `idle_end`, `intake` and `drain` (also sign-off runs), `burst16` (fails, a listed miss, design review L9), and `wrap` by hand (`TESTS=wrap`, about ten minutes) |
+| `make -C tests/topbench` | top testbench runs outside the sign-off command: `idle_end`, `intake` and `drain` (also sign-off runs), `burst16` (design review L9), and `wrap` by hand (`TESTS=wrap`, about ten minutes) |
 | `wire-capacitance` | the wire capacitance of each layer fitted to sign-off's extraction of a routed level (`WIRE_DB`, `WIRE_SPEF`), against the platform's table; the source of each level's `WIRE_CAPACITANCE` |
 
 Build results go to `build/`, which may be a link to a cache folder.
@@ -128,6 +127,9 @@ for a failing check, test or report:
   missed 3.08 ns on that wire);
 * the merge decision is registered, so the frontier compare and the head
   load no longer share a cycle (6629abf, t7 missed 3.14 ns in that loop).
+* the region merger keeps a copy of the data written to the slot at the
+  close pointer, so an extend of the oldest region frees it at its write
+  step (5d578cf, run `burst16` lost 4 events); no layout carries this yet.
 
 An RTL change needs a reason from a report, a review or a failing test.
 
@@ -156,7 +158,7 @@ before routing use placement parasitics and are estimates.
 | Group restart | 32 `grp_clk` cycles or less | 13 (11 at 50 and 43 MHz, the worse of both) | sign-off of r16 | met |
 | Position difference between groups that the FIFOs absorb | stated and tested | 342 samples, bench case `lag` (348 measured) | 6faabe4, CI | met |
 | Records when every group ends on idle markers of equal keys | every record | 2 of 2, run `idle_end` (6faabe4: 1 of 2) | ef0939d, sign-off bench of t10 | met |
-| Events at the intake, one every three core cycles (specification 5.3) | no event lost | run `burst16` (all-track dropouts every 57 positions) loses 4 events, on the RTL before 6629abf too at other clock phases, because the merger takes 5 cycles to extend the oldest region (design review L9); run `drain` at the 342-position bound loses none | 8d3531c, `make -C tests/topbench` | open |
+| Events at the intake, one every three core cycles (specification 5.3) | no event lost | run `burst16` (all-track dropouts every 57 positions) passes since the merger's extend of the oldest region frees it at its write step (5d578cf, design review L9; it lost 4 events before, on the RTL before 6629abf too at other clock phases); run `drain` at the 342-position bound loses none | 5d578cf, `make -C tests/topbench`; no layout yet | met in RTL |
 | Mutants, both levels | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20 (the design's bench alone 26 of 30; survivor 20 argued equivalent in `signoff/mds_group.toml`); top 29 of 30 and 18 of 20 (survivors 9, 91 and 105, each argued equivalent in `signoff/mds_top.toml`) | 8d3531c, r16c; 396ee24, t10 | met |
 | Coverage, both levels (in CI) | 90 % lines and branches | passed | 213b86e, CI | met |
 | Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r16c; t10 | met |
