@@ -20,13 +20,15 @@ ring node and the clock and reset controller. The core clock is 143 MHz
 The design is **not signed off**. The best routed databases are the
 partition r16 and the top t10 on r16's views (RTL of b9b7d83, routed with
 that commit's flow and finished with 396ee24's). Neither level reaches
-SIGNOFF PASS. Release 1.0 (see the end of this file) was made from r16 and
-the earlier top t7. Every miss stands in `signoff/pending` with its figure
+SIGNOFF PASS: the partition's run ends SIGNOFF OPEN and the top's
+recorded run of t10 SIGNOFF OPEN, with every failed check on the pending
+list. Release 1.0 (see the end of this file) was made from r16 and the
+earlier top t7. Every miss stands in `signoff/pending` with its figure
 and cause, and in `runs/README.rst`.
 
 What is closed: function, gate simulation, coverage and mutants at both
 levels; the partition's timing, DRC, LVS, antennas and IR drop; the top's
-routing, LVS, IR drop and shift setup; every reset tree's recovery and
+routing, DRC, LVS, IR drop and shift setup; every reset tree's recovery and
 removal, alone and flat; the group stop and restart bounds; the insertion
 delays of `core_clk` and `grp_clk`; and the merge of idle markers of equal
 keys (`idle_end`). What is open:
@@ -180,12 +182,12 @@ before routing use placement parasitics and are estimates.
 | Top slew, load, fanout | Liberty's limits | 5 slews (clock gate enables, worst 4.73 ns), 1 load (309 fF), 5 drivers over fanout 8 (t7: 81, 34, 9) | t10 | open |
 | Top clock slew | 150 ps at typical | 224 ps, 6 pins (t7: 446 ps, 20) | t10 | open |
 | Top antennas | none | 1 net, ratio 266 against 200 (t7: 1 at 253, t4: 225) | t10 | open |
-| Top DRC and LVS | clean | LVS passes on t10; t10's DRC with the kit's extra rules was still running at this commit (t7: every deck clean, its extra rules included) | t10; t7, recorded run | open (t10's DRC) |
+| Top DRC and LVS | clean | LVS passes, and the kit's decks find nothing, its extra rules included (123 minutes) | 396ee24, t10 recorded run | met |
 | Top utilization | 50 % +- 2 | 49.2 % final, `make utilization` (t7: 48.9 %) | t10 | met |
 | `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.43 to 3.35 ns, skew 0.925 ns slow / 0.489 fast (t7: 0.850 / 0.507, t4: 5.55 to 7.38, 1.84) | t10 with r16, `make flat-timing` | open (skew) |
 | `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 3.86 to 4.55 ns, skew 0.690 ns slow / 0.335 fast | t10 with r16, `make flat-timing` | open (skew) |
 | `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.036 / 0.640 ns, scan in shift 2.974 / 1.381 ns (slow / fast; t7: 1.295 / 0.730 and 3.291 / 1.387) | t10 with r16, `make flat-timing` | open |
-| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF OPEN (r16c: 28 checks pass, electrical open and pending); top: the run without DRC and mutants passes 23 checks, open: slack, electrical, clocks, antenna, levels (the partition's verdict) | r16c from 8d3531c; t10 from 396ee24 | open |
+| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF OPEN (r16c: 28 checks pass, electrical open and pending); top SIGNOFF OPEN (t10 recorded run: 25 checks pass, DRC and mutants among them; open and pending: slack, electrical, clocks, antenna, levels, the last on the partition's verdict; t7: FAIL) | r16c from 8d3531c; t10 from 396ee24 | open |
 
 ## Release 1.0
 
