@@ -56,9 +56,29 @@ module mds_clock_reset #(
     .clk_out (core_clk_root)
   );
 
+  // In shift, scan_clk reaches the ring node's port registers through the
+  // ring_clk tree, which is about 1.6 ns shorter at the slow corner than the
+  // core_clk trunk that clocks the other scan port registers (run t10: ring
+  // output registers at 3.20 ns against a mean of 4.83, port skew 1.633 ns and
+  // output hold -0.710 ns at ring_out in shift). Two delay cells (about
+  // 0.7 ns each at slow, 0.3 ns at fast) on the scan side of the ring mux
+  // close that gap in shift only; the functional ring_clk path is unchanged.
+  localparam int RING_SCAN_DELAY_CELLS = 2;
+
+  logic [RING_SCAN_DELAY_CELLS:0] ring_scan_tap;
+
+  assign ring_scan_tap[0] = scan_clk;
+
+  for (genvar i = 0; i < RING_SCAN_DELAY_CELLS; i++) begin : g_ring_scan_delay
+    mds_delay_cell u_delay_cell (
+      .a (ring_scan_tap[i]),
+      .y (ring_scan_tap[i+1])
+    );
+  end
+
   mds_clock_mux u_ring_clock_mux (
     .clk0    (ring_clk),
-    .clk1    (scan_clk),
+    .clk1    (ring_scan_tap[RING_SCAN_DELAY_CELLS]),
     .select  (scan_mode),
     .clk_out (ring_clk_root)
   );

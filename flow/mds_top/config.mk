@@ -112,6 +112,9 @@ export CTS_BUF_DISTANCE     = 500
 # registers match them to the gated registers, and seven ahead of each
 # partition pin match the partition's own 0.6 ns read tree to the top's.
 export PRE_CTS_TCL              = $(FLOW_SCRIPTS)/top_pre_cts.tcl
+export POST_CTS_TCL             = $(FLOW_SCRIPTS)/top_post_cts.tcl
+export TOP_POST_CTS_SLEW_MARGIN = 10
+export TOP_POST_CTS_CAP_MARGIN  = 10
 export CTS_ARGS                 = -sink_clustering_enable -repair_clock_nets \
                                   -sink_clustering_size 8 -distance_between_buffers 500
 export TOP_TRUNK_REGISTER_DELAY = 3
