@@ -82,7 +82,7 @@ TOPCTL_KIT := $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v \
   $(KIT_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 ring_node:   TOPCTL_RTL := $(RTL)/mds_ring_node.sv $(RTL)/mds_clock_gate.sv $(RTL)/mds_sync.sv
-clock_reset: TOPCTL_RTL := $(RTL)/mds_clock_reset.sv $(RTL)/mds_clock_mux.sv $(RTL)/mds_reset_sync.sv $(RTL)/mds_sync.sv
+clock_reset: TOPCTL_RTL := $(RTL)/mds_clock_reset.sv $(RTL)/mds_clock_mux.sv $(RTL)/mds_delay_cell.sv $(RTL)/mds_reset_sync.sv $(RTL)/mds_sync.sv
 defect_log:  TOPCTL_RTL := $(RTL)/mds_defect_log.sv $(RTL)/mds_sram_2p.sv $(RTL)/mds_clock_gate.sv $(RTL)/mds_sync.sv
 top_ring:    TOPCTL_RTL := $(addprefix $(ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/designs/mds_top.json'))['files']))"))
 
