@@ -118,8 +118,18 @@ for {set round 0} {$round <= $rounds} {incr round} {
   report_check_types -max_slew -max_capacitance -violators
   set report [sta::redirect_string_end]
   set electrical_misses 0
+  set electrical_nets {}
   foreach line [split $report "\n"] {
-    if {[string match "*(VIOLATED)" $line]} { incr electrical_misses }
+    if {![string match "*(VIOLATED)" $line]} continue
+    incr electrical_misses
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} continue
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set name [get_full_name [get_nets -of_objects $pin]]
+    if {[lsearch -exact $electrical_nets $name] < 0} { lappend electrical_nets $name }
   }
   puts $out [format "round %d macro pins over %d, drivers over fanout %d, slew and load misses %d" \
     $round [llength $macro_misses] [llength $fanout_misses] $electrical_misses]
@@ -162,6 +172,36 @@ for {set round 0} {$round <= $rounds} {incr round} {
     incr buffered
   }
   utl::info FLW 973 "round $round: $buffered macro pins buffered"
+
+  # Nets over a slew or load limit in the extraction get a buffer beside
+  # their driver, which then drives only the stub to it. repair_design
+  # below estimates these nets from placement and saw them under their
+  # limits: r16 and r20 each ended their rounds with the same kind of net
+  # over (r20: a summarizer o21ai_1 at 2.97 ns against 2.51 at slow, found
+  # by every round and never mended).
+  set driven 0
+  foreach name $electrical_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::warn FLW 978 "net $name not found in the database, left to repair_design"
+      continue
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      utl::warn FLW 976 "no standard cell drives $name, left to repair_design"
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set buffer electrical_buffer_${round}_$driven
+    insert_buffer -buffer_cell $pin_buffer_cell -net $name \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    incr driven
+  }
+  utl::info FLW 977 "round $round: $driven nets over a slew or load limit buffered at their driver"
 
   # The placement estimate puts the SRAM input nets at three times their
   # extracted delay, so repair_timing, which estimates every net it
