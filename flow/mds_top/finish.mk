@@ -35,3 +35,10 @@ export ECO_ROUNDS = 0
 # stopped with DRT-0352 (run t7e), and the clean route before it was lost,
 # so the ECO's route keeps the router's own antenna avoidance only
 export ECO_ANTENNA_PASSES = 0
+
+# ============================================================================
+# Final database
+# ============================================================================
+
+# Kept cells that the tree builder cloned get their supply pins
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/../finish/final_supply_top.tcl
