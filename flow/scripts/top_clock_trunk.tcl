@@ -284,6 +284,59 @@ if {$driven != [llength $pins]} {
 }
 
 # ============================================================================
+# Ring clock mux, one copy a leaf
+# ============================================================================
+
+# The ring clock reaches registers along the whole band: the read address
+# registers over each partition, the ring node and the log SRAMs' read
+# side. The tree builder clones a clock mux whose sinks lie far apart, and
+# builds a tree below the clone only if it finds the clone's net. On run
+# t10 it found it through scan_clk. On t12 the clone's scan input lay
+# behind the ring's scan delay cells, which it skips as nets of one sink,
+# so 147 ring registers hung on repair buffers with no tree (fanout 61,
+# clock slew 352 ps, ring_clk port skew 1.664 ns). The mux is therefore
+# copied here once for each leaf that holds its loads, as the clock gates
+# are above, and every copy's net is given to the tree builder below.
+set ring_mux [$block findInst u_clock_reset.u_ring_clock_mux.u_mux]
+if {$ring_mux eq "NULL"} {
+  utl::error FLW 981 "no ring clock mux"
+}
+set ring_root [[$ring_mux findITerm X] getNet]
+set groups {}
+foreach load [$ring_root getITerms] {
+  if {![$load isInputSignal]} continue
+  set box [[$load getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  dict lappend groups [leaf_of $x] [list $load $x $y]
+}
+lassign [$ring_mux getLocation] mux_x mux_y
+set home [leaf_of [expr {$mux_x / double($dbu)}]]
+set copies 0
+dict for {leaf members} $groups {
+  if {$leaf == $home} continue
+  set copy [odb::dbInst_create $block [$ring_mux getMaster] [$ring_mux getName]_leaf$leaf]
+  set net [odb::dbNet_create $block [$ring_root getName]_leaf$leaf]
+  $net setSigType CLOCK
+  foreach pin [$ring_mux getITerms] {
+    if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+    [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+  }
+  [$copy findITerm X] connect $net
+  foreach member $members {
+    set load [lindex $member 0]
+    $load disconnect
+    $load connect $net
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+  $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $copy setPlacementStatus PLACED
+  incr copies
+}
+utl::info FLW 980 "ring clock mux copied for $copies more leaves"
+
+# ============================================================================
 # Legal sites and kept trunk
 # ============================================================================
 
