@@ -376,6 +376,9 @@ RESET_LEVELS     ?= group top flat
 RESET_MODES      ?= func shift
 RESET_CORNERS    ?= slow fast typical
 RESET_THREADS    ?= 4
+# A session that runs longer fails (t12's top in shift had not ended after
+# two hours); its section is then missing and the level's summary fails
+RESET_TIME_LIMIT ?= 1800
 RESET_OUT        ?= $(BUILD)/reset_timing
 
 .PHONY: reset-timing
@@ -390,8 +393,8 @@ reset-timing:
 	    GROUP_NETLIST=$(RESET_GROUP_RUN)/layout/final.v GROUP_SPEF=$(RESET_GROUP_RUN)/parasitics/%.spef \
 	    TOP_NETLIST=$(RESET_TOP_RUN)/layout/final.v TOP_SPEF=$(RESET_TOP_RUN)/parasitics/%.spef \
 	    GROUP_VIEW=$(RESET_GROUP_VIEW) \
-	    sta -no_splash -threads $(RESET_THREADS) -exit $(CURDIR)/scripts/reset_timing.tcl \
-	      > $$section.log 2>&1 || status=1; \
+	    timeout $(RESET_TIME_LIMIT) sta -no_splash -threads $(RESET_THREADS) -exit $(CURDIR)/scripts/reset_timing.tcl \
+	      > $$section.log 2>&1 || { echo "reset-timing: session failed or ran over $(RESET_TIME_LIMIT) s" >> $$section.log; status=1; }; \
 	  done; done; \
 	  rm -f $(RESET_OUT)/$$level.txt; \
 	  LEVEL=$$level TABLE=$(RESET_OUT)/$$level.txt SECTIONS=$(RESET_OUT) \
