@@ -326,12 +326,28 @@ column says, and the run named covers it.
      - medium
      - The write step keeps a copy of the data written to the slot at the
        close pointer, and the head loads from it a cycle later, so that
-       extend frees the merger at its write step (5d578cf). No layout
-       carries it yet: t10 is built on b9b7d83.
+       extend frees the merger at its write step (5d578cf). Runs t12
+       (7993664) and t13 (ded2639) are the first layouts that carry it.
      - Run ``burst16`` (``make -C tests/topbench``) now passes, as do 69
        runs at spacings of 52 to 74 positions and three clock phases (41
        of them failed before), and every sign-off bench run with unchanged
        figures.
+   * - L10
+     - In shift the ring node's port registers take ``scan_clk`` through
+       the ``ring_clk`` tree, which nothing balances against the
+       ``core_clk`` trunk that clocks the other scan port registers: on
+       t10 the ring output registers were 1.6 ns early (port skew 1.633
+       ns, output hold -0.710 ns at ``ring_out``).
+     - medium
+     - Two delay cells on the scan input of the ring clock mux (7993664),
+       and the ring mux copied once for each leaf that holds its loads
+       (ded2639), since the tree builder's own clone of the mux lay behind
+       the delay cells and got no tree (t12). Open: on t13 the delay
+       cells drive the mux copies across the band and add about 3 ns
+       where 1.4 were planned, and the ring output registers are 2.2 ns
+       late.
+     - Runs t12 and t13 (run record 2.35 and 2.37); the output hold
+       misses are gone, the port skew is not.
 
 4. Review of the data-flow floorplan
 ====================================

@@ -15,39 +15,41 @@ SRAMs, the record output, the defect log in two 256x32 two-port SRAMs, the
 ring node and the clock and reset controller. The core clock is 143 MHz
 (7.0 ns); each group clock stops and restarts on its own.
 
-![mds_top of run t10 after routing: four partitions in a row under the top band, the region SRAMs a partition half from the centre and the log SRAMs beside them](runs/pictures/t10_final.png)
+![mds_top of run t13 after routing: four partitions in a row under the top band, the region SRAMs a partition half from the centre and the log SRAMs beside them](runs/pictures/t13_final.png)
 
 The design is **not signed off**. The best routed databases are the
-partition r16 and the top t10 on r16's views (RTL of b9b7d83, routed with
-that commit's flow and finished with 396ee24's). Neither level reaches
-SIGNOFF PASS: the partition's run ends SIGNOFF OPEN and the top's
-recorded run of t10 SIGNOFF OPEN, with every failed check on the pending
-list. Release 1.0 (see the end of this file) was made from r16 and the
+partition r21 (ebdb997) and the top t13 (ded2639) on the views of the
+partition r16, the first top that carries every RTL change below. Neither
+level reaches SIGNOFF PASS: the partition's recorded run of r21 ends
+SIGNOFF OPEN with one item open, and the top's runs of t12 and t13 end
+with every failed check on the pending list (runs/README.rst 2.35 to
+2.37). Release 1.0 (see the end of this file) was made from r16 and the
 earlier top t7. Every miss stands in `signoff/pending` with its figure
 and cause, and in `runs/README.rst`.
 
 What is closed: function, gate simulation, coverage and mutants at both
 levels; the partition's timing, DRC, LVS, antennas and IR drop; the top's
-routing, DRC, LVS, IR drop and shift setup; every reset tree's recovery and
-removal, alone and flat; the group stop and restart bounds; the insertion
-delays of `core_clk` and `grp_clk`; and the merge of idle markers of equal
-keys (`idle_end`). What is open:
+routing, DRC, LVS, antennas, IR drop, shift setup and output hold; every
+reset tree's recovery and removal, alone and flat; the group stop and
+restart bounds; the insertion delays of `core_clk` and `grp_clk`; the
+merge of idle markers of equal keys (`idle_end`); and no event lost at the
+intake's rate (`burst16`). What is open:
 
-* the top misses setup by 1.71 ns at the slow corner on 98 endpoints
-  (t7: 3.14 ns on 1,271): the merger's writes to region_b 1.9 mm away, the
-  correlator's item registers and the merger's clock gate enables;
-* at the top in shift, the ring output registers are clocked 1.6 ns ahead
-  of the other `scan_clk` port registers, so port skew (1.63 ns) and
-  output hold (-0.71 ns) miss, and functional hold misses by 0.032 ns on
-  two SRAM data pins at the fast corner;
-* five slews, one load and five fanouts at the top, six clock pins at
-  224 ps against 150, and one antenna net;
-* the partition's electrical check: one reset net at 2.89 ns against
-  2.51 and one output at 302 fF against 300, after four attempts;
-* flat clock skew over 0.6 ns in every domain but the fast corner's
-  `core_clk` and `grp_clk`;
-* the merger's fix for dropouts on all 16 tracks (design review L9) is in
-  the RTL but in no layout yet, since t10 is built on b9b7d83.
+* the top misses setup by 1.27 ns at the slow corner on 346 endpoints
+  (t10: 1.71 ns on 98, t7: 3.14 ns on 1,271): the merger's
+  `close_pointer` to `next_found`, its writes to region_b 1.9 mm away and
+  the correlator's compare chains;
+* at the top in shift, the ring output registers are clocked 2.2 ns after
+  the mean of the other `scan_clk` port registers (t10: 1.6 ns before),
+  because the ring's new scan delay cells drive the ring mux's copies
+  across the band; shift hold misses by 0.197 ns at the fast corner and
+  functional hold by 0.065 ns on one log SRAM data pin;
+* one SRAM input slew, eight clock tree roots over fanout 8 and four clock
+  pins at 235 ps against 150 at the top;
+* the partition's electrical check: one SRAM output at 70.5 fF against 64
+  in r21, after six hardenings that each ended with one or two such pins;
+* flat clock skew over 0.6 ns at the slow corner in every domain, and a
+  flat shift hold miss of 2.95 ns between the ring and the rest.
 
 ## Documents
 
@@ -130,7 +132,10 @@ for a failing check, test or report:
   load no longer share a cycle (6629abf, t7 missed 3.14 ns in that loop).
 * the region merger keeps a copy of the data written to the slot at the
   close pointer, so an extend of the oldest region frees it at its write
-  step (5d578cf, run `burst16` lost 4 events); no layout carries this yet.
+  step (5d578cf, run `burst16` lost 4 events); runs t12 and t13 carry it;
+* two delay cells on the scan input of the ring clock mux (7993664, t10's
+  ring output registers 1.6 ns ahead of the other `scan_clk` port
+  registers, output hold -0.710 ns); on t13 they overshoot, 2.2 ns late.
 
 An RTL change needs a reason from a report, a review or a failing test.
 
@@ -159,7 +164,7 @@ before routing use placement parasitics and are estimates.
 | Group restart | 32 `grp_clk` cycles or less | 13 (11 at 50 and 43 MHz, the worse of both) | sign-off of r16 | met |
 | Position difference between groups that the FIFOs absorb | stated and tested | 342 samples, bench case `lag` (348 measured) | 6faabe4, CI | met |
 | Records when every group ends on idle markers of equal keys | every record | 2 of 2, run `idle_end` (6faabe4: 1 of 2) | ef0939d, sign-off bench of t10 | met |
-| Events at the intake, one every three core cycles (specification 5.3) | no event lost | run `burst16` (all-track dropouts every 57 positions) passes since the merger's extend of the oldest region frees it at its write step (5d578cf, design review L9; it lost 4 events before, on the RTL before 6629abf too at other clock phases); run `drain` at the 342-position bound loses none | 5d578cf, `make -C tests/topbench`; no layout yet | met in RTL |
+| Events at the intake, one every three core cycles (specification 5.3) | no event lost | run `burst16` (all-track dropouts every 57 positions) passes since the merger's extend of the oldest region frees it at its write step (5d578cf, design review L9; it lost 4 events before, on the RTL before 6629abf too at other clock phases); run `drain` at the 342-position bound loses none | 5d578cf, `make -C tests/topbench`; in the layouts of t12 and t13 | met |
 | Mutants, both levels | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20 (the design's bench alone 26 of 30; survivor 20 argued equivalent in `signoff/mds_group.toml`); top 29 of 30 and 18 of 20 (survivors 9, 91 and 105, each argued equivalent in `signoff/mds_top.toml`) | 8d3531c, r16c; 396ee24, t10 | met |
 | Coverage, both levels (in CI) | 90 % lines and branches | passed | 213b86e, CI | met |
 | Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r16c; t10 | met |
@@ -167,25 +172,25 @@ before routing use placement parasitics and are estimates.
 | Scan shift through every chain | pass | 4 partition chains on r16's final netlist, 20 top chains with 17,291 flops on t10's with r16's | `tests/scan`, r16; t10 | met |
 | No unknown control output after reset (four-state) | pass | pass | CI of 213b86e | met |
 | Partition cells (planned 15,000) | 30,000 or less | 19,365 at synthesis | 213b86e, r16 | met |
-| Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.091 ns setup, +0.027 ns hold; shift met | 8e20d04, r16 | met |
+| Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.150 ns setup, +0.047 ns hold; shift met (r16: +0.091, +0.027) | ebdb997, r21 | met |
 | Partition `scan_clk` port skew in shift | 1.2 ns | within the bar (2.11 ns in r13) | r16 | met |
-| Partition slew, load, fanout | Liberty's limits | one reset net 2.89 ns against 2.51, one output 302 fF against 300; SRAM pins and fanout met. Three more attempts (r17, r18, and r19 with the fitted wire capacitance) did not improve it | r16; r16c | open |
+| Partition slew, load, fanout | Liberty's limits | one SRAM output, `u_summarizer.u_sram1` A_DOUT[16], at 70.5 fF against 64; every other pin met. Six hardenings each ended with one or two pins over (r16: a reset net at 2.89 ns and an output at 302 fF; r20: one net at 2.97 ns), since every ECO round routes the block again | ebdb997, r21 | open |
 | Partition recovery / removal, every reset tree | 0 or better | +0.215 ns (slow) / +0.225 ns (fast), shift held | r16, `make reset-timing` | met |
 | Partition utilization | 52 % +- 2 | 50.5 % after the tree | r15 | met |
-| Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean | r16 | met |
-| Top global route overflow | 0 | 267 (t7: 631, t5: 3,516, t4: 32,920); detailed route ended with no violation | b9b7d83, t10 | met after detailed route |
-| Top setup, sign-off extraction | 0 or better | -1.707 ns, 98 endpoints, TNS -38.1 ns (t7: -3.137 ns, 1,271, -1,531); shift met (+2.794 ns; t7: -3.05) | 396ee24, t10 | open |
-| Top hold, every mode | 0 or better | func -0.032 ns at fast on 2 SRAM data pins; shift -0.089 ns (scan_in[17]) and ring output hold -0.710 ns (9 ports; t7: -0.087) | t10 | open |
-| Top `scan_clk` port skew in shift | 1.2 ns | 1.633 ns, the ring output registers 1.6 ns early (t7: within) | t10 | open |
-| Top and flat recovery / removal, every reset tree | 0 or better | top +1.362 / +0.257 ns, flat +0.215 / +0.225 ns (t7: top +0.618 / +0.269, t4: -0.374 / -0.017), shift held | t10 with r16, `make reset-timing` | met |
-| Top slew, load, fanout | Liberty's limits | 5 slews (clock gate enables, worst 4.73 ns), 1 load (309 fF), 5 drivers over fanout 8 (t7: 81, 34, 9) | t10 | open |
-| Top clock slew | 150 ps at typical | 224 ps, 6 pins (t7: 446 ps, 20) | t10 | open |
-| Top antennas | none | 1 net, ratio 266 against 200 (t7: 1 at 253, t4: 225) | t10 | open |
+| Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean, IR drop 0.12 % | ebdb997, r21 | met |
+| Top global route overflow | 0 | 732 (t10: 267, t7: 631, t4: 32,920); detailed route ended with no violation | ded2639, t13 | met after detailed route |
+| Top setup, sign-off extraction | 0 or better | -1.271 ns, 346 endpoints, TNS -111.8 ns (t12: -1.476, 285; t10: -1.707 ns, 98, -38.1; t7: -3.137 ns, 1,271); shift met (+3.632 ns) | ded2639, t13 | open |
+| Top hold, every mode | 0 or better | func -0.065 ns at fast on 1 log SRAM data pin; shift -0.197 ns at fast on 2 ring read address scan inputs; ring output hold in shift met (t10: -0.710 ns) | t13 | open |
+| Top `scan_clk` and `ring_clk` port skew | 1.2 ns | `scan_clk` in shift 2.200 ns, the ring output registers 2.2 ns late (t10: 1.633 ns, 1.6 ns early); `ring_clk` met (t12: 1.664 ns) | t13 | open |
+| Top and flat recovery / removal, every reset tree | 0 or better | top +1.085 / +0.251 ns (t10: +1.362 / +0.257), flat with r16 +0.215 / +0.225 ns (t10), shift held | t13 with r16, `make reset-timing` (flat on t10) | met |
+| Top slew, load, fanout | Liberty's limits | 1 slew (an SRAM data input, 0.700 ns against 0.595), no load, 8 clock tree roots over fanout 8 (up to 32) (t10: 5, 1, 5; t7: 81, 34, 9) | t13 | open |
+| Top clock slew | 150 ps at typical | 235 ps, 4 pins (t12: 352 ps, 146; t10: 224 ps, 6) | t13 | open |
+| Top antennas | none | none (t10: 1 net at 266) | t12, t13 | met |
 | Top DRC and LVS | clean | LVS passes, and the kit's decks find nothing, its extra rules included (123 minutes) | 396ee24, t10 recorded run | met |
 | Top utilization | 50 % +- 2 | 49.2 % final, `make utilization` (t7: 48.9 %) | t10 | met |
-| `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.43 to 3.35 ns, skew 0.925 ns slow / 0.489 fast (t7: 0.850 / 0.507, t4: 5.55 to 7.38, 1.84) | t10 with r16, `make flat-timing` | open (skew) |
-| `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 3.86 to 4.55 ns, skew 0.690 ns slow / 0.335 fast | t10 with r16, `make flat-timing` | open (skew) |
-| `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.036 / 0.640 ns, scan in shift 2.974 / 1.381 ns (slow / fast; t7: 1.295 / 0.730 and 3.291 / 1.387) | t10 with r16, `make flat-timing` | open |
+| `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.44 to 3.15 ns, skew 0.707 ns slow / 0.398 fast (t10: 0.925 / 0.489, t4: 5.55 to 7.38, 1.84) | t13 with r16, `make flat-timing` | open (skew) |
+| `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 3.86 to 4.55 ns, skew 0.690 ns slow / 0.335 fast | t13 with r16, `make flat-timing` | open (skew) |
+| `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.050 / 0.499 ns, scan in shift 3.214 / 1.345 ns (slow / fast; t10: 1.036 / 0.640 and 2.974 / 1.381); flat shift hold -2.947 ns (t10: -1.509) | t13 with r16, `make flat-timing` | open |
 | Full `signoff run` | SIGNOFF PASS | partition SIGNOFF OPEN (r16c: 28 checks pass, electrical open and pending); top SIGNOFF OPEN (t10 recorded run: 25 checks pass, DRC and mutants among them; open and pending: slack, electrical, clocks, antenna, levels, the last on the partition's verdict; t7: FAIL) | r16c from 8d3531c; t10 from 396ee24 | open |
 
 ## Release 1.0
