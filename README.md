@@ -146,7 +146,7 @@ area less macros, and at the top less partitions and channels).
 | Level | Basis | Outline | Die area | Utilization measured |
 |---|---|---|---|---|
 | `mds_group` (52 %) | 422,314 um2, run r10 | 1,325.28 x 774.90 um | 1,026,959 um2 | 51.0 % (run r16, final) |
-| `mds_top` (50 %, sized for 48.5 %) | 661,231 um2, run e3 after the tree | 5,430.72 x 1,108.08 um | 6,017,700 um2 | 49.2 % (run t10, final; t7: 48.9 %) |
+| `mds_top` (50 %, sized for 48.5 %) | 661,231 um2, run e3 after the tree | 5,430.72 x 1,108.08 um | 6,017,700 um2 | 50.3 % (run t13, final; t10: 49.2 %) |
 
 ## Targets and results
 
@@ -165,11 +165,11 @@ before routing use placement parasitics and are estimates.
 | Position difference between groups that the FIFOs absorb | stated and tested | 342 samples, bench case `lag` (348 measured) | 6faabe4, CI | met |
 | Records when every group ends on idle markers of equal keys | every record | 2 of 2, run `idle_end` (6faabe4: 1 of 2) | ef0939d, sign-off bench of t10 | met |
 | Events at the intake, one every three core cycles (specification 5.3) | no event lost | run `burst16` (all-track dropouts every 57 positions) passes since the merger's extend of the oldest region frees it at its write step (5d578cf, design review L9; it lost 4 events before, on the RTL before 6629abf too at other clock phases); run `drain` at the 342-position bound loses none | 5d578cf, `make -C tests/topbench`; in the layouts of t12 and t13 | met |
-| Mutants, both levels | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20 (the design's bench alone 26 of 30; survivor 20 argued equivalent in `signoff/mds_group.toml`); top 29 of 30 and 18 of 20 (survivors 9, 91 and 105, each argued equivalent in `signoff/mds_top.toml`) | 8d3531c, r16c; 396ee24, t10 | met |
+| Mutants, both levels | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20 (the design's bench alone 26 of 30; survivor 20 argued equivalent in `signoff/mds_group.toml`); top 29 of 30 and 18 of 20 (survivors 9, 91 and 105, each argued equivalent in `signoff/mds_top.toml`) | ebdb997, r21; 99b5ccc, t12 recorded run | met |
 | Coverage, both levels (in CI) | 90 % lines and branches | passed | 213b86e, CI | met |
-| Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r16c; t10 | met |
+| Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r21; t12 and t13 | met |
 | No clock phase shorter than half a period in stop and restart | none | none in 24.0 M phases on 344 nets (zero-delay simulation) | 6faabe4, `tests/clockphase` | met |
-| Scan shift through every chain | pass | 4 partition chains on r16's final netlist, 20 top chains with 17,291 flops on t10's with r16's | `tests/scan`, r16; t10 | met |
+| Scan shift through every chain | pass | 4 partition chains on r16's final netlist, 20 top chains with 17,362 flops on t13's with r16's (t12: pass) | `tests/scan`, r16; t13 | met |
 | No unknown control output after reset (four-state) | pass | pass | CI of 213b86e | met |
 | Partition cells (planned 15,000) | 30,000 or less | 19,365 at synthesis | 213b86e, r16 | met |
 | Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.150 ns setup, +0.047 ns hold; shift met (r16: +0.091, +0.027) | ebdb997, r21 | met |
@@ -182,16 +182,16 @@ before routing use placement parasitics and are estimates.
 | Top setup, sign-off extraction | 0 or better | -1.271 ns, 346 endpoints, TNS -111.8 ns (t12: -1.476, 285; t10: -1.707 ns, 98, -38.1; t7: -3.137 ns, 1,271); shift met (+3.632 ns) | ded2639, t13 | open |
 | Top hold, every mode | 0 or better | func -0.065 ns at fast on 1 log SRAM data pin; shift -0.197 ns at fast on 2 ring read address scan inputs; ring output hold in shift met (t10: -0.710 ns) | t13 | open |
 | Top `scan_clk` and `ring_clk` port skew | 1.2 ns | `scan_clk` in shift 2.200 ns, the ring output registers 2.2 ns late (t10: 1.633 ns, 1.6 ns early); `ring_clk` met (t12: 1.664 ns) | t13 | open |
-| Top and flat recovery / removal, every reset tree | 0 or better | top +1.085 / +0.251 ns (t10: +1.362 / +0.257), flat with r16 +0.215 / +0.225 ns (t10), shift held | t13 with r16, `make reset-timing` (flat on t10) | met |
+| Top and flat recovery / removal, every reset tree | 0 or better | top +1.085 / +0.251 ns, flat +0.215 / +0.225 ns (t10: top +1.362 / +0.257; t4: -0.374 / -0.017), shift held | t13 with r16, `make reset-timing` | met |
 | Top slew, load, fanout | Liberty's limits | 1 slew (an SRAM data input, 0.700 ns against 0.595), no load, 8 clock tree roots over fanout 8 (up to 32) (t10: 5, 1, 5; t7: 81, 34, 9) | t13 | open |
 | Top clock slew | 150 ps at typical | 235 ps, 4 pins (t12: 352 ps, 146; t10: 224 ps, 6) | t13 | open |
 | Top antennas | none | none (t10: 1 net at 266) | t12, t13 | met |
-| Top DRC and LVS | clean | LVS passes, and the kit's decks find nothing, its extra rules included (123 minutes) | 396ee24, t10 recorded run | met |
-| Top utilization | 50 % +- 2 | 49.2 % final, `make utilization` (t7: 48.9 %) | t10 | met |
+| Top DRC and LVS | clean | LVS passes on t12 and t13; the kit's decks find nothing on t12, its extra rules included (143 minutes) | 99b5ccc, t12 recorded run; t13 | met |
+| Top utilization | 50 % +- 2 | 50.3 % final, `make utilization` (t12: 50.2 %, t10: 49.2 %) | t13 | met |
 | `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.44 to 3.15 ns, skew 0.707 ns slow / 0.398 fast (t10: 0.925 / 0.489, t4: 5.55 to 7.38, 1.84) | t13 with r16, `make flat-timing` | open (skew) |
 | `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 3.86 to 4.55 ns, skew 0.690 ns slow / 0.335 fast | t13 with r16, `make flat-timing` | open (skew) |
 | `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.050 / 0.499 ns, scan in shift 3.214 / 1.345 ns (slow / fast; t10: 1.036 / 0.640 and 2.974 / 1.381); flat shift hold -2.947 ns (t10: -1.509) | t13 with r16, `make flat-timing` | open |
-| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF OPEN (r16c: 28 checks pass, electrical open and pending); top SIGNOFF OPEN (t10 recorded run: 25 checks pass, DRC and mutants among them; open and pending: slack, electrical, clocks, antenna, levels, the last on the partition's verdict; t7: FAIL) | r16c from 8d3531c; t10 from 396ee24 | open |
+| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF OPEN (r21: 28 checks pass, electrical open and pending); top SIGNOFF OPEN (t12 recorded run: 26 checks pass, DRC, mutants and antennas among them; open and pending: slack, electrical, clocks and levels, the last on the partition's verdict). t13's run of every check but DRC, mutants and record: 24 pass, the same four open | ebdb997, r21; 99b5ccc, t12; ded2639, t13 | open |
 
 ## Release 1.0
 
@@ -222,11 +222,16 @@ the reset and clock-stop timing of t7's sign-off run at both corners, and
 
 The top was built again as t10 on r16's views, with the RTL changes listed
 under RTL freeze and the estimates' wire capacitance fitted to the
-extraction (`make wire-capacitance`, runs/README.rst 2.32 and 2.33). It is
-the best top so far and is **not signed off**, and no release has been
-made from it. `make handoff` builds the views of r16 and t10, now with
-Liberty of mode `shift` at each corner (runs/excerpts/handoff_r16_t10.txt).
+extraction (`make wire-capacitance`, runs/README.rst 2.32 and 2.33), then
+as t12 and t13 with the merger fix, the wire resistance back in every
+estimate, a repair after the tree for the cloned clock gates' enables, and
+one ring clock mux a leaf (2.35, 2.37). t13 is the best top so far and is
+**not signed off**, and no release has been made from it. `make handoff`
+builds the views of r16 and t10, with Liberty of mode `shift` at each
+corner (runs/excerpts/handoff_r16_t10.txt); it was not run on t13.
 `doc/reset_timing.rst` and the run-dependent tables of
-`doc/integration.rst` were written again from t10's sign-off run. A fourth
-hardening of the partition (r19) did not improve on r16 (2.34).
+`doc/integration.rst` were written from t10's sign-off run and not again.
+The partition was hardened three more times: r19 did not improve on r16
+(2.34), and r20 and r21 each ended with one kind of pin over a limit
+(2.36).
 
