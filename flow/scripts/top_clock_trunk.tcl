@@ -312,9 +312,18 @@ foreach load [$ring_root getITerms] {
 }
 lassign [$ring_mux getLocation] mux_x mux_y
 set home [leaf_of [expr {$mux_x / double($dbu)}]]
+# The ring's scan delay line, first cell first
+set ring_delay {}
+for {set stage 0} {[set cell [$block findInst "u_clock_reset.g_ring_scan_delay\\\[$stage\\\].u_delay_cell.u_cell"]] ne "NULL"} {incr stage} {
+  lappend ring_delay $cell
+}
+if {[llength $ring_delay] == 0} {
+  utl::error FLW 982 "no ring scan delay cell"
+}
 set copies 0
 dict for {leaf members} $groups {
   if {$leaf == $home} continue
+  set delay_copies {}
   set copy [odb::dbInst_create $block [$ring_mux getMaster] [$ring_mux getName]_leaf$leaf]
   set net [odb::dbNet_create $block [$ring_root getName]_leaf$leaf]
   $net setSigType CLOCK
@@ -323,6 +332,23 @@ dict for {leaf members} $groups {
     [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
   }
   [$copy findITerm X] connect $net
+  # Each copy takes scan_clk through delay cells of its own beside it, so
+  # that the delay line drives only its mux and the scan_clk tree reaches
+  # each leaf's delay line as one of its sinks
+  set scan_net [[[lindex $ring_delay 0] findITerm A] getNet]
+  set previous $scan_net
+  foreach cell $ring_delay stage {0 1 2 3 4 5 6 7} {
+    if {$cell eq ""} break
+    set delay [odb::dbInst_create $block [$cell getMaster] [$cell getName]_leaf$leaf]
+    [$delay findITerm A] connect $previous
+    set tap [odb::dbNet_create $block ring_scan_delay_leaf${leaf}_$stage]
+    $tap setSigType CLOCK
+    [$delay findITerm X] connect $tap
+    set previous $tap
+    lappend delay_copies $delay
+  }
+  [$copy findITerm A1] disconnect
+  [$copy findITerm A1] connect $previous
   foreach member $members {
     set load [lindex $member 0]
     $load disconnect
@@ -332,6 +358,10 @@ dict for {leaf members} $groups {
   set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
   $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $copy setPlacementStatus PLACED
+  foreach delay $delay_copies {
+    $delay setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $delay setPlacementStatus PLACED
+  }
   incr copies
 }
 utl::info FLW 980 "ring clock mux copied for $copies more leaves"
