@@ -21,9 +21,9 @@ The design is **not signed off**. The best routed databases are the
 partition r21 (ebdb997) and the top t13 (ded2639) on the views of the
 partition r16, the first top that carries every RTL change below. Neither
 level reaches SIGNOFF PASS: the partition's recorded run of r21 ends
-SIGNOFF OPEN with one item open, and the top's runs of t12 and t13 end
-with every failed check on the pending list (runs/README.rst 2.35 to
-2.37). Release 1.0 (see the end of this file) was made from r16 and the
+SIGNOFF OPEN with one item open, and the top's recorded run of t13
+SIGNOFF OPEN with every failed check on the pending list (runs/README.rst
+2.35 to 2.37). Release 1.0 (see the end of this file) was made from r16 and the
 earlier top t7. Every miss stands in `signoff/pending` with its figure
 and cause, and in `runs/README.rst`.
 
@@ -166,7 +166,7 @@ before routing use placement parasitics and are estimates.
 | Position difference between groups that the FIFOs absorb | stated and tested | 342 samples, bench case `lag` (348 measured) | 6faabe4, CI | met |
 | Records when every group ends on idle markers of equal keys | every record | 2 of 2, run `idle_end` (6faabe4: 1 of 2) | ef0939d, sign-off bench of t10 | met |
 | Events at the intake, one every three core cycles (specification 5.3) | no event lost | run `burst16` (all-track dropouts every 57 positions) passes since the merger's extend of the oldest region frees it at its write step (5d578cf, design review L9; it lost 4 events before, on the RTL before 6629abf too at other clock phases); run `drain` at the 342-position bound loses none | 5d578cf, `make -C tests/topbench`; in the layouts of t12 and t13 | met |
-| Mutants, both levels | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20 (the design's bench alone 26 of 30; survivor 20 argued equivalent in `signoff/mds_group.toml`); top 29 of 30 and 18 of 20 (survivors 9, 91 and 105, each argued equivalent in `signoff/mds_top.toml`) | ebdb997, r21; 99b5ccc, t12 recorded run | met |
+| Mutants, both levels | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20 (the design's bench alone 26 of 30; survivor 20 argued equivalent in `signoff/mds_group.toml`); top 29 of 30 and 18 of 20 (survivors 9, 91 and 105, each argued equivalent in `signoff/mds_top.toml`) | ebdb997, r21; 1887339, t13 recorded run | met |
 | Coverage, both levels (in CI) | 90 % lines and branches | passed | 213b86e, CI | met |
 | Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r21; t12 and t13 | met |
 | No clock phase shorter than half a period in stop and restart | none | none in 24.0 M phases on 344 nets (zero-delay simulation) | 6faabe4, `tests/clockphase` | met |
@@ -187,12 +187,12 @@ before routing use placement parasitics and are estimates.
 | Top slew, load, fanout | Liberty's limits | 1 slew (an SRAM data input, 0.700 ns against 0.595), no load, 8 clock tree roots over fanout 8 (up to 32) (t10: 5, 1, 5; t7: 81, 34, 9) | t13 | open |
 | Top clock slew | 150 ps at typical | 235 ps, 4 pins (t12: 352 ps, 146; t10: 224 ps, 6) | t13 | open |
 | Top antennas | none | none (t10: 1 net at 266) | t12, t13 | met |
-| Top DRC and LVS | clean | LVS passes on t12 and t13; the kit's decks find nothing on t12, its extra rules included (143 minutes) | 99b5ccc, t12 recorded run; t13 | met |
+| Top DRC and LVS | clean | LVS passes, and the kit's decks find nothing, its extra rules included (130 minutes; t12: the same in 143) | 1887339, t13 recorded run | met |
 | Top utilization | 50 % +- 2 | 50.3 % final, `make utilization` (t12: 50.2 %, t10: 49.2 %) | t13 | met |
 | `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.44 to 3.15 ns, skew 0.707 ns slow / 0.398 fast (t10: 0.925 / 0.489, t4: 5.55 to 7.38, 1.84) | t13 with r16, `make flat-timing` | open (skew) |
 | `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 3.86 to 4.55 ns, skew 0.690 ns slow / 0.335 fast | t13 with r16, `make flat-timing` | open (skew) |
 | `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.050 / 0.499 ns, scan in shift 3.214 / 1.345 ns (slow / fast; t10: 1.036 / 0.640 and 2.974 / 1.381); flat shift hold -2.947 ns (t10: -1.509) | t13 with r16, `make flat-timing` | open |
-| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF OPEN (r21: 28 checks pass, electrical open and pending); top SIGNOFF OPEN (t12 recorded run: 26 checks pass, DRC, mutants and antennas among them; open and pending: slack, electrical, clocks and levels, the last on the partition's verdict). t13's run of every check but DRC, mutants and record: 24 pass, the same four open | ebdb997, r21; 99b5ccc, t12; ded2639, t13 | open |
+| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF OPEN (r21: 28 checks pass, electrical open and pending); top SIGNOFF OPEN (t13 recorded run: 26 checks pass, DRC, mutants, antennas and grid among them; open and pending: slack, electrical, clocks and levels, the last on the partition's verdict; t12 the same) | ebdb997, r21; 1887339, t13 | open |
 
 ## Release 1.0
 
