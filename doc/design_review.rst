@@ -342,12 +342,13 @@ column says, and the run named covers it.
      - Two delay cells on the scan input of the ring clock mux (7993664),
        and the ring mux copied once for each leaf that holds its loads
        (ded2639), since the tree builder's own clone of the mux lay behind
-       the delay cells and got no tree (t12). Open: on t13 the delay
-       cells drive the mux copies across the band and add about 3 ns
-       where 1.4 were planned, and the ring output registers are 2.2 ns
-       late.
-     - Runs t12 and t13 (run record 2.35 and 2.37); the output hold
-       misses are gone, the port skew is not.
+       the delay cells and got no tree (t12). On t13 the shared delay
+       cells drove the mux copies across the band and put the ring output
+       registers 2.2 ns late, so each copy now has delay cells of its own
+       beside it (3545bc2).
+     - Runs t12, t13 and t14 (run records 2.35, 2.37 and 2.38): on t14,
+       not yet signed off in full, the ``scan_clk`` port skew is 0.453
+       ns and the ``ring_clk`` one 0.801 ns, both within 1.2.
 
 4. Review of the data-flow floorplan
 ====================================

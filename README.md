@@ -43,7 +43,10 @@ intake's rate (`burst16`). What is open:
   the mean of the other `scan_clk` port registers (t10: 1.6 ns before),
   because the ring's new scan delay cells drive the ring mux's copies
   across the band; shift hold misses by 0.197 ns at the fast corner and
-  functional hold by 0.065 ns on one log SRAM data pin;
+  functional hold by 0.065 ns on one log SRAM data pin. t14 (3545bc2),
+  with delay cells beside each mux copy, brings every port skew within
+  its limit (`scan_clk` 0.453 ns), but has two antenna nets and was not
+  signed off in full (runs/README.rst 2.38);
 * one SRAM input slew, eight clock tree roots over fanout 8 and four clock
   pins at 235 ps against 150 at the top;
 * the partition's electrical check: one SRAM output at 70.5 fF against 64
