@@ -84,9 +84,9 @@ This runs the model tests, the unit benches, the four-state simulation,
 partition flow through global placement (which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the floorplan and scan check
-`scripts/check_floorplan.py`, and `signoff run --early` at both levels. It took 10 minutes on 15 cores, shared
-with two sign-off runs and a flow run, from a clean checkout of 7caafe5 with an
-empty HOME.
+`scripts/check_floorplan.py`, and `signoff run --early` at both levels. It took 7 minutes on 15 cores, shared
+with a sign-off run, from a clean checkout of e1885f2 with an empty HOME
+(10 minutes for 7caafe5, shared with two sign-off runs and a flow run).
 
 `make signoff` builds both levels from the checkout to GDS, runs the
 sign-off command on each, and then the project's own checks: flat timing,
