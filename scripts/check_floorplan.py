@@ -236,9 +236,9 @@ def check_top_macros(block, settings, found):
         if channel > 40.0:
             found.fault(f"channel of {channel:.2f} um between {west.getName()} and {east.getName()}")
 
-    # The region SRAMs stand on each side of the centre span, region_b
-    # mirrored (MY), the log SRAMs TOP_SRAM_SPACING outside partitions 1
-    # and 2, every one against the north edge of the core
+    # The region SRAMs stand over partition 1's west edge and partition 2's
+    # east edge, the log SRAMs TOP_SRAM_SPACING outside them, every one R0
+    # against the north edge of the core
     if len(partitions) != 4:
         return
     spacing = float(settings["TOP_SRAM_SPACING"])
@@ -252,21 +252,18 @@ def check_top_macros(block, settings, found):
         found.fault(f"top SRAMs found: {sorted(srams)}, the plan has four")
         return
     box = {part: inst.getBBox() for part, inst in srams.items()}
-    middle = um(block.getDieArea().xMin() + block.getDieArea().xMax(), dbu) / 2.0
-    half_span = float(settings["TOP_CENTRE_SPAN"]) / 2.0
     expected = {
-        "u_region_a": (um(box["u_region_a"].xMax(), dbu), middle - half_span),
-        "u_region_b": (um(box["u_region_b"].xMin(), dbu), middle + half_span),
-        "u_log_low": (um(box["u_log_low"].xMax(), dbu), um(partitions[1].getBBox().xMin(), dbu) - spacing),
-        "u_log_high": (um(box["u_log_high"].xMin(), dbu), um(partitions[2].getBBox().xMax(), dbu) + spacing),
+        "u_region_a": (um(box["u_region_a"].xMin(), dbu), um(partitions[1].getBBox().xMin(), dbu)),
+        "u_region_b": (um(box["u_region_b"].xMax(), dbu), um(partitions[2].getBBox().xMax(), dbu)),
+        "u_log_low": (um(box["u_log_low"].xMax(), dbu), um(box["u_region_a"].xMin(), dbu) - spacing),
+        "u_log_high": (um(box["u_log_high"].xMin(), dbu), um(box["u_region_b"].xMax(), dbu) + spacing),
     }
-    orientation = {"u_region_a": "R0", "u_region_b": "MY", "u_log_low": "R0", "u_log_high": "R0"}
     for part, (edge, planned) in expected.items():
         inst = srams[part]
         if abs(edge - planned) > tolerance:
             found.fault(f"{inst.getName()} has its edge at {edge:.2f} um, the plan has {planned:.2f}")
-        if inst.getOrient() != orientation[part]:
-            found.fault(f"{inst.getName()} is {inst.getOrient()}, the plan has {orientation[part]}")
+        if inst.getOrient() != "R0":
+            found.fault(f"{inst.getName()} is {inst.getOrient()}, the plan has R0")
         if abs(um(box[part].yMax(), dbu) - top) > tolerance:
             found.fault(f"{inst.getName()} top at {um(box[part].yMax(), dbu):.2f} um, the core's at {top:.2f}")
 

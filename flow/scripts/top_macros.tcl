@@ -35,27 +35,22 @@ set region_b [sram_of */u_region_b/*]
 
 # Every top SRAM stands against the north edge with its pins facing south,
 # so that the band keeps one straight run of logic and wires along the
-# partitions, past their event pins. The region SRAMs stand over partitions
-# 1 and 2 next to the centre, one on each side of the record output's
-# TOP_CENTRE_SPAN. On t10 and t11 they stood at partition 1's west edge and
-# partition 2's east edge, 1.9 mm apart, and the fold from region_a's read
-# registers to region_b's write data was the worst path left after the tree
-# (t11: -1.93 ns). Region B is mirrored (MY), so that the write data pins
-# it uses (63:33) face region A across the centre. The log SRAMs keep their
-# places, TOP_SRAM_SPACING outside partitions 1 and 2, next to the record
-# output and the ring node. At the strip's ends (run f7) their nets crossed
-# every cut and global route left 3,100 overflowing tracks, against 732
-# there (run f8).
+# partitions, past their event pins. The region SRAMs flank the merger a
+# partition half from the centre (west half of partition 1, east half of
+# partition 2), where fewer wires cross than at the centre. The log SRAMs
+# stand beside them, 40 um outside, next to the record output and the ring
+# node. At the strip's ends (run f7) their nets crossed every cut and
+# global route left 3,100 overflowing tracks, against 732 here (run f8).
 set spacing $::env(TOP_SRAM_SPACING)
 
-proc place_sram {sram x {orient R0}} {
+proc place_sram {sram x} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
   set site   [[[lindex [$block getRows] 0] getSite] getWidth]
   set master [[$block findInst $sram] getMaster]
   set x [expr {floor($x * $dbu / double($site)) * $site / double($dbu)}]
   set y [expr {[[$block getCoreArea] yMax] / double($dbu) - [$master getHeight] / double($dbu)}]
-  place_macro -macro_name $sram -location [list $x $y] -orientation $orient
+  place_macro -macro_name $sram -location [list $x $y] -orientation R0
   return [[$block findInst $sram] getBBox]
 }
 
@@ -76,12 +71,10 @@ proc block_sram {box} {
 
 set west_edge [expr {[[[$block findInst u_group1] getBBox] xMin] / double($dbu)}]
 set east_edge [expr {[[[$block findInst u_group2] getBBox] xMax] / double($dbu)}]
-set middle    [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2.0 / $dbu}]
-set half_span [expr {$::env(TOP_CENTRE_SPAN) / 2.0}]
-set box_a [place_sram $region_a [expr {$middle - $half_span - [width_of $region_a]}]]
-set box_b [place_sram $region_b [expr {$middle + $half_span}] MY]
-set box_low  [place_sram $log_low  [expr {$west_edge - $spacing - [width_of $log_low]}]]
-set box_high [place_sram $log_high [expr {$east_edge + $spacing}]]
+set box_a [place_sram $region_a $west_edge]
+set box_b [place_sram $region_b [expr {$east_edge - [width_of $region_b]}]]
+set box_low  [place_sram $log_low  [expr {[$box_a xMin] / double($dbu) - $spacing - [width_of $log_low]}]]
+set box_high [place_sram $log_high [expr {[$box_b xMax] / double($dbu) + $spacing}]]
 foreach box [list $box_a $box_b $box_low $box_high] {
   block_sram $box
 }
