@@ -84,6 +84,24 @@ for {set round 0} {$round <= $rounds} {incr round} {
     }
   }
 
+  # SRAM outputs likewise from 80 % of their load limit (64 fF), read from
+  # the slow corner's extraction. Each round routes the block again, and
+  # the last round only measures: run r21 ended with A_DOUT[16] of a
+  # summarizer SRAM at 70.5 fF, a single load 265 um from the pin, and 22
+  # outputs between 51 and 64 fF that any new route could bring over.
+  set slow_scene [sta::find_scene slow]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "mds_group"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+      set pin [get_pins -quiet [$iterm getName]]
+      if {$pin eq ""} continue
+      set net [get_nets -of_objects $pin]
+      if {[$net capacitance $slow_scene max] <= 0.0512e-12} continue
+      if {[lsearch -exact $macro_misses $pin] < 0} { lappend macro_misses $pin }
+    }
+  }
+
   # Drivers over the fanout limit in any mode. Functional mode holds
   # scan_mode low, which makes the shift-only reset select constant there,
   # so neither the flow's repair nor this timing saw its 13 loads (run r13,

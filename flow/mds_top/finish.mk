@@ -22,7 +22,10 @@ export TOP_GRT_REPAIR = 1
 # sign-off, which then lists what is left. On run e3's global route the
 # router's count fell to 105 after 7 passes and 49 after 17.
 export DETAILED_ROUTE_END_ITERATION = 30
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# Run t14's two repair passes left two correlator intake nets at antenna
+# ratios of 485 and 254 against 200, which the router's own check after the
+# second pass found too; further passes run only while a net is left.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 4
 
 # ============================================================================
 # ECO repair
