@@ -43,6 +43,36 @@ if {$::env(TOP_GRT_REPAIR)} {
   set_case_analysis 0 [get_ports scan_mode]
   repair_timing_helper -setup
   repair_timing_helper -hold
+
+  # SRAM inputs driven from afar get a buffer beside the pin. The global
+  # route's estimate put them under their slew limit, while sign-off's
+  # extraction of run t14 found region_a's A_DIN[43] at 0.816 ns against
+  # 0.595, driven by a buf_16 1.33 mm away, and two more pins over 1 mm
+  # away at 0.52 ns.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far_pins 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "mds_group"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+      set driver ""
+      foreach term [[$iterm getNet] getITerms] {
+        if {[$term isOutputSignal]} { set driver $term }
+      }
+      if {$driver eq ""} continue
+      lassign [$driver getAvgXY] found driver_x driver_y
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
+      if {$distance < $::env(TOP_SRAM_PIN_DISTANCE)} continue
+      set buffer sram_pin_buffer_$far_pins
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$iterm getName]] \
+        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+        -buffer_name $buffer -net_name ${buffer}_net
+      incr far_pins
+    }
+  }
+  utl::info FLW 981 "$far_pins SRAM inputs driven from $::env(TOP_SRAM_PIN_DISTANCE) um or more buffered at the pin"
   detailed_placement
   check_placement -verbose
   # The cells that repair added or moved change the nets' pins, so the

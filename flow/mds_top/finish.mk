@@ -17,6 +17,8 @@ export ECO_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
 # Repair against the global route's parasitics, then route again
 # (global_route_top.tcl)
 export TOP_GRT_REPAIR = 1
+# SRAM inputs whose driver stands this far away get a buffer at the pin
+export TOP_SRAM_PIN_DISTANCE = 500
 
 # Bounded, so that a route that does not converge still ends in time for
 # sign-off, which then lists what is left. On run e3's global route the
