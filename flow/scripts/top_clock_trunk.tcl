@@ -195,23 +195,18 @@ foreach iterm $sinks {
 }
 utl::info FLW 975 "$clones clock gates cloned to keep each gate under one leaf"
 
-# Registers of a leaf that holds fewer than one cluster would get no tree
-# and see the clock 0.5 ns early, so they join the next leaf inward
-foreach index [lsort -integer [lmap key [dict keys $leaf_sinks *,registers] {lindex [split $key ,] 0}]] {
-  set members [dict get $leaf_sinks $index,registers]
-  if {[llength $members] >= $cluster_size} continue
-  set inward [expr {$index < $leaf_count / 2 ? $index + 1 : $index - 1}]
-  dict lappend leaf_sinks $inward,registers {*}$members
-  dict unset leaf_sinks $index,registers
-}
-
 # Each leaf feeds its clock gates at once and its registers and SRAMs
 # through a delay chain, because a gated register sits behind the gate and
 # the gate's own tree. A leaf of 32 registers or fewer gets a tree one level
 # shallower, 0.25 ns sooner at the slow corner, and two more buffers.
+# A leaf of fewer registers than one cluster gets no tree at all, and two
+# more buffers again. Such registers used to join the next leaf inward,
+# which on run t14 left two reset release registers 780 um from that
+# leaf's buffer, at a clock slew of 192 ps against 150.
 set register_delay_buffers $::env(TOP_TRUNK_REGISTER_DELAY)
 set small_leaf             32
 set small_leaf_buffers     2
+set tiny_leaf_buffers      2
 set leaf_nets {}
 foreach end $leaf_ends {
   lassign $end x leaf
@@ -221,6 +216,8 @@ foreach end $leaf_ends {
     set count [llength [dict get $leaf_sinks $index,$kind]]
     if {$kind eq "gates"} {
       set stages 1
+    } elseif {$count < $cluster_size} {
+      set stages [expr {1 + $register_delay_buffers + $small_leaf_buffers + $tiny_leaf_buffers}]
     } elseif {$count <= $small_leaf} {
       set stages [expr {1 + $register_delay_buffers + $small_leaf_buffers}]
     } else {
