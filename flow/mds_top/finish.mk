@@ -17,6 +17,11 @@ export ECO_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
 # Repair against the global route's parasitics, then route again
 # (global_route_top.tcl)
 export TOP_GRT_REPAIR = 1
+# The hold repair at global route works from the router's estimates, which
+# sign-off's extraction undercut by up to 0.13 ns: with the margin of 0.05
+# ns, run t14 missed hold by 0.029 ns on region_b's data pins and by 0.083
+# ns from scan_in[17] in shift.
+export HOLD_SLACK_MARGIN = 0.15
 # SRAM inputs whose driver stands this far away get a buffer at the pin
 export TOP_SRAM_PIN_DISTANCE = 500
 
