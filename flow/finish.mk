@@ -18,10 +18,14 @@ export SETUP_SLACK_MARGIN = 0.05
 # under both limits.
 export SLEW_MARGIN        = 10
 export CAP_MARGIN         = 10
-export ECO_GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
+# A few overflowing tracks are left to detailed routing: run r22's third
+# round stopped on GRT-0116 with 4 of 605,199 Metal5 tracks over, as r19's
+# global route had stopped before it
+export ECO_GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 export ECO_ANTENNA_PASSES    = 3
 # Each round is a global and detailed route of the whole level
 export ECO_ROUNDS         = 4
+export ECO_FIRST_ROUND    ?= 0
 
 # ============================================================================
 # Fill

@@ -3,7 +3,15 @@
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_drt.odb 5_1_grt.sdc
+
+# A run stopped in a round can restart there from the database that the
+# round before it wrote, with ECO_FIRST_ROUND set to the stopped round
+set first_round $::env(ECO_FIRST_ROUND)
+if {$first_round > 0} {
+  load_design 5_2_route.odb 5_1_grt.sdc
+} else {
+  load_design 5_2_drt.odb 5_1_grt.sdc
+}
 set ::clock_tree_built 1
 read_sdc $::env(MDS_SDC)
 set_propagated_clock [all_clocks]
@@ -12,7 +20,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-set out   [open $::env(REPORTS_DIR)/5_4_eco_figures.txt w]
+set out   [open $::env(REPORTS_DIR)/5_4_eco_figures.txt [expr {$first_round > 0 ? "a" : "w"}]]
 define_process_corner -ext_model_index 0 rcx
 
 # ============================================================================
@@ -43,7 +51,7 @@ proc read_corner_parasitics {stem} {
   }
 }
 
-for {set round 0} {$round <= $rounds} {incr round} {
+for {set round $first_round} {$round <= $rounds} {incr round} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   read_corner_parasitics $::env(RESULTS_DIR)/5_4_eco
   set worst_hold 1.0
@@ -296,7 +304,7 @@ for {set round 0} {$round <= $rounds} {incr round} {
 }
 close $out
 
-if {![info exists written]} {
+if {![info exists written] && $first_round == 0} {
   file copy -force $::env(RESULTS_DIR)/5_2_drt.odb $::env(RESULTS_DIR)/5_2_route.odb
 }
 
