@@ -57,6 +57,28 @@ module mds_correlator #(
     return (difference != 24'd0) && !difference[23];
   endfunction
 
+  // The same test as !precedes(limit, start), written as a borrow over
+  // 4-bit groups. Synthesis turns the subtraction into a 24-stage ripple,
+  // which the join tests cannot afford in the order stage.
+  function automatic logic within_limit(input logic [23:0] limit, input logic [23:0] start);
+    logic [23:0] start_low;
+    logic [23:0] limit_low;
+    logic [5:0]  group_below;
+    logic [5:0]  group_equal;
+    logic        below;
+    start_low = {1'b0, start[22:0]};
+    limit_low = {1'b0, limit[22:0]};
+    for (int i = 0; i < 6; i++) begin
+      group_below[i] = start_low[4*i +: 4] < limit_low[4*i +: 4];
+      group_equal[i] = start_low[4*i +: 4] == limit_low[4*i +: 4];
+    end
+    below = 1'b0;
+    for (int i = 0; i < 6; i++) begin
+      below = group_below[i] || (group_equal[i] && below);
+    end
+    return (start == limit) || (start[23] ^ limit[23] ^ below);
+  endfunction
+
   // ==========================================================================
   // Declarations
   // ==========================================================================
@@ -752,54 +774,70 @@ module mds_correlator #(
   logic middle_linked;
 
   assign middle_linked = middle_cont && (lookup_start == middle_next);
-  assign join_lower    = lower_valid && !precedes(lower_limit, lookup_start);
-  assign join_middle   = middle_valid && (middle_linked || !precedes(middle_limit, lookup_start));
-  assign join_upper    = upper_valid && !precedes(upper_limit, lookup_start);
+  assign join_lower    = lower_valid && within_limit(lower_limit, lookup_start);
+  assign join_middle   = middle_valid && (middle_linked || within_limit(middle_limit, lookup_start));
+  assign join_upper    = upper_valid && within_limit(upper_limit, lookup_start);
 
-  // Distinct regions, oldest first from the close pointer
-  logic       distinct_lower;
-  logic       distinct_middle;
-  logic       distinct_upper;
-  logic       survive_lower;
-  logic       survive_middle;
+  // Distinct regions, oldest first from the close pointer. The outcome is
+  // formed for each of the eight join patterns and picked by the join
+  // tests, which arrive last.
+  logic [1:0] choice_regions [8];
+  logic [7:0] choice_survivor [8];
+  logic [7:0] choice_retire_first [8];
+  logic [7:0] choice_retire_second [8];
+  logic [2:0] joins;
   logic [1:0] order_regions;
   logic [7:0] order_survivor;
   logic [7:0] order_retire_first;
   logic [7:0] order_retire_second;
 
   always_comb begin
-    distinct_lower  = join_lower;
-    distinct_middle = join_middle && !(join_lower && same_lower_middle);
-    distinct_upper  = join_upper && !(join_lower && same_lower_upper)
-                                 && !(join_middle && same_middle_upper);
+    logic distinct_lower;
+    logic distinct_middle;
+    logic distinct_upper;
+    logic survive_lower;
+    logic survive_middle;
 
-    survive_lower  = distinct_lower && (!distinct_middle || lower_before_middle)
-                                    && (!distinct_upper || lower_before_upper);
-    survive_middle = distinct_middle && (!distinct_lower || middle_before_lower)
-                                     && (!distinct_upper || middle_before_upper);
+    for (int c = 0; c < 8; c++) begin
+      distinct_lower  = c[0];
+      distinct_middle = c[1] && !(c[0] && same_lower_middle);
+      distinct_upper  = c[2] && !(c[0] && same_lower_upper)
+                             && !(c[1] && same_middle_upper);
 
-    order_regions = 2'({1'b0, distinct_lower} + {1'b0, distinct_middle} + {1'b0, distinct_upper});
+      survive_lower  = distinct_lower && (!distinct_middle || lower_before_middle)
+                                      && (!distinct_upper || lower_before_upper);
+      survive_middle = distinct_middle && (!distinct_lower || middle_before_lower)
+                                       && (!distinct_upper || middle_before_upper);
 
-    if (survive_lower) begin
-      order_survivor = lower_slot;
-    end else if (survive_middle) begin
-      order_survivor = middle_slot;
-    end else begin
-      order_survivor = upper_slot;
-    end
+      choice_regions[c] = 2'({1'b0, distinct_lower} + {1'b0, distinct_middle} + {1'b0, distinct_upper});
 
-    // retired regions in track order, as the fold takes them
-    if (distinct_lower && !survive_lower) begin
-      order_retire_first  = lower_slot;
-      order_retire_second = (distinct_middle && !survive_middle) ? middle_slot : upper_slot;
-    end else if (distinct_middle && !survive_middle) begin
-      order_retire_first  = middle_slot;
-      order_retire_second = upper_slot;
-    end else begin
-      order_retire_first  = upper_slot;
-      order_retire_second = upper_slot;
+      if (survive_lower) begin
+        choice_survivor[c] = lower_slot;
+      end else if (survive_middle) begin
+        choice_survivor[c] = middle_slot;
+      end else begin
+        choice_survivor[c] = upper_slot;
+      end
+
+      // retired regions in track order, as the fold takes them
+      if (distinct_lower && !survive_lower) begin
+        choice_retire_first[c]  = lower_slot;
+        choice_retire_second[c] = (distinct_middle && !survive_middle) ? middle_slot : upper_slot;
+      end else if (distinct_middle && !survive_middle) begin
+        choice_retire_first[c]  = middle_slot;
+        choice_retire_second[c] = upper_slot;
+      end else begin
+        choice_retire_first[c]  = upper_slot;
+        choice_retire_second[c] = upper_slot;
+      end
     end
   end
+
+  assign joins               = {join_upper, join_middle, join_lower};
+  assign order_regions       = choice_regions[joins];
+  assign order_survivor      = choice_survivor[joins];
+  assign order_retire_first  = choice_retire_first[joins];
+  assign order_retire_second = choice_retire_second[joins];
 
   logic order_clk;
 
