@@ -758,15 +758,21 @@ module mds_region_merger (
   // ==========================================================================
   // Next live slot
   // ==========================================================================
-  // Block flags lag the live bits by one cycle, so a result is trusted two
-  // cycles after the last change of the live bits or the close pointer.
+  // Block flags and the first live slot of each block lag the live bits by
+  // one cycle. A close, the only user of the result, waits for two cycles
+  // after the last change of the live bits or the close pointer, so by then
+  // the lagged copies match the live bits and the result is exact.
+
+  logic [95:0] block_first;
 
   always_ff @(posedge clk or negedge table_rst_n) begin
     if (!table_rst_n) begin
-      block_live <= 32'd0;
+      block_live  <= 32'd0;
+      block_first <= 96'd0;
     end else begin
       for (int k = 0; k < 32; k++) begin
-        block_live[k] <= |live[8*k +: 8];
+        block_live[k]         <= |live[8*k +: 8];
+        block_first[3*k +: 3] <= first_of_eight(live[8*k +: 8]);
       end
     end
   end
@@ -776,16 +782,20 @@ module mds_region_merger (
   logic [7:0]  own_bits;
   logic [7:0]  own_upper;
   logic [31:0] blocks_upper;
+  logic [31:0] blocks_other;
+  logic [2:0]  own_first;
   logic [4:0]  chosen_block;
-  logic [7:0]  chosen_bits;
-  logic [7:0]  chosen_slot;
   logic [7:0]  search_slot;
   logic        search_found;
 
+  // The slot found in another block can never be the close pointer, so the
+  // compare with it is split into a test on the other blocks and one on the
+  // pointer's own block, and neither waits for the chosen block.
   always_comb begin
     pointer_block  = close_pointer[7:3];
     pointer_offset = close_pointer[2:0];
     own_bits       = live[{pointer_block, 3'b000} +: 8];
+    own_first      = block_first[3*pointer_block +: 3];
 
     for (int i = 0; i < 8; i++) begin
       own_upper[i] = own_bits[i] && (3'(i) > pointer_offset);
@@ -793,18 +803,17 @@ module mds_region_merger (
 
     for (int k = 0; k < 32; k++) begin
       blocks_upper[k] = block_live[k] && (5'(k) > pointer_block);
+      blocks_other[k] = block_live[k] && (5'(k) != pointer_block);
     end
 
     chosen_block = (blocks_upper != 32'd0) ? first_of_blocks(blocks_upper) : first_of_blocks(block_live);
-    chosen_bits  = live[{chosen_block, 3'b000} +: 8];
-    chosen_slot  = {chosen_block, first_of_eight(chosen_bits)};
 
     if (own_upper != 8'd0) begin
       search_slot  = {pointer_block, first_of_eight(own_upper)};
       search_found = 1'b1;
     end else begin
-      search_slot  = chosen_slot;
-      search_found = (block_live != 32'd0) && (chosen_slot != close_pointer[7:0]);
+      search_slot  = {chosen_block, block_first[3*chosen_block +: 3]};
+      search_found = (blocks_other != 32'd0) || (block_live[pointer_block] && (own_first != pointer_offset));
     end
   end
 
