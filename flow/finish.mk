@@ -18,10 +18,12 @@ export SETUP_SLACK_MARGIN = 0.05
 # under both limits.
 export SLEW_MARGIN        = 10
 export CAP_MARGIN         = 10
-# A few overflowing tracks are left to detailed routing: run r22's third
-# round stopped on GRT-0116 with 4 of 605,199 Metal5 tracks over, as r19's
-# global route had stopped before it
-export ECO_GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
+export ECO_GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
+# Metal5 is 15 % used in the partition. With its adjustment of 0.15, run
+# r22's third round stopped on GRT-0116 with 4 tracks over in a column of
+# gcells beside a summarizer SRAM, and on DRT-0352 when they were kept for
+# detailed routing, so the ECO's route gives Metal5 the top's 0.05.
+export ECO_ROUTING_ADJUSTMENTS ?= $(wordlist 1,3,$(ROUTING_ADJUSTMENTS)) 0.05
 export ECO_ANTENNA_PASSES    = 3
 # Each round is a global and detailed route of the whole level
 export ECO_ROUNDS         = 4

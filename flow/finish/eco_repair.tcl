@@ -281,6 +281,9 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
     }
   }
   source $::env(FASTROUTE_TCL)
+  foreach layer {Metal2 Metal3 Metal4 Metal5} adjustment $::env(ECO_ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   pin_access
   # The top keeps its overflow, as in its global route step
   global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt \
