@@ -13,11 +13,12 @@ import numpy as np
 
 from detector import detect
 from formats import (CLASS_DROPOUT, CLASS_OTHER, CLASS_SCRATCH, GROUPS,
-                     MARKER_INTERVAL, SEGMENT_LENGTH, TRACKS_PER_GROUP, Config,
-                     detector_fill, detector_latency, history_check_word)
+                     MARKER_INTERVAL, SEGMENT_LENGTH, TABLE_SLOTS, TRACKS_PER_GROUP,
+                     Config, detector_fill, detector_latency, history_check_word)
 from positions import POSITION_MODULUS, earlier, is_after, wrap
 from scenario import Case, GroupStop
 from tape import Tape, bus_word
+from top import Top
 
 CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
 NO_POSITION = 0xFFFFFFFF
@@ -1024,6 +1025,134 @@ def burst16_rates(defects):
 
 
 # ----------------------------------------------------------------------------
+# Case: gaps
+# ----------------------------------------------------------------------------
+
+# Every cluster opens eight regions in table order. Its head on track 0
+# comes first, then the regions on tracks 2, 4 and 6, which bridge runs on
+# tracks 1, 3 and 5 merge into the head, so that their slots are retired.
+# Four regions of their own follow on tracks 8, 10 and 12, one of these
+# tracks taking a second run more than the close gap after its first.
+#
+# Seven regions open ahead of the first cluster, so every head lies in the
+# last slot of a group of eight. Its close passes the three retired slots
+# and lands on the fourth slot of the next group, with the four regions of
+# its cluster still open there. The 33 clusters take the table once round,
+# so the close pointer enters every group of eight in this way, the last one
+# across the wrap from slot 255 to slot 3. The first of the seven is a run
+# on track 15 that holds the close pointer until it ends at 939, so the
+# clusters behind it close back to back, and the later ones one at a time.
+GAPS_LENGTH = 2700
+GAPS_HOLD = Run(15, 240, 939)
+GAPS_AHEAD_FIRST = 264
+GAPS_AHEAD_TRACKS = (0, 2, 4, 6, 8, 10)
+GAPS_PITCH = 64
+GAPS_CLUSTERS = 33
+GAPS_RETIRED = (2, 4, 6)
+GAPS_BRIDGES = (1, 3, 5)
+GAPS_OWN = (8, 10, 12)
+GAPS_CLUSTER_RECORDS = 5
+GAPS_BLOCK = 8
+
+
+class SlotTrace(Top):
+    """Region table that notes the slot of each close, the slot in use that
+    the close pointer moves to and the regions then open."""
+
+    def __init__(self, config):
+        super().__init__(config)
+        self.steps = []
+
+    def close(self, early):
+        slot = self.close_pointer
+        super().close(early)
+        if self.held:
+            still_open = sum(1 for region in self.table if region is not None and region.live)
+            self.steps.append((slot, self.close_pointer, still_open))
+
+
+def close_steps(case, outcome):
+    trace = SlotTrace(case.config)
+    trace.run([[word for _, word in result.words] for result in outcome.groups])
+    return trace.steps
+
+
+def gaps_cluster(rng, base):
+    head_last = base + rng.randint(3, 6)
+    runs = [Run(0, base, head_last)]
+    ends = [head_last]
+    for track in GAPS_RETIRED:
+        first = base + track // 2 + rng.randint(1, 4)
+        ends.append(max(ends[-1] + 1, first + rng.randint(2, 6)))
+        runs.append(Run(track, first, ends[-1]))
+
+    # each bridge starts within the close gap of both neighbours
+    bridge_last = ends[-1]
+    for index, track in enumerate(GAPS_BRIDGES):
+        first = min(ends[index + 1] + rng.randint(2, 10), ends[index] + CONFIG.close_gap - 2)
+        bridge_last = max(bridge_last + 1, first + rng.randint(3, 8))
+        runs.append(Run(track, first, bridge_last))
+
+    own = []
+    for track in GAPS_OWN:
+        first = base + rng.randint(8, 20)
+        own.append(Run(track, first, max(first + rng.randint(3, 20), ends[-1] + 1)))
+    again = rng.choice(own)
+    first = again.last + CONFIG.close_gap + 1 + rng.randint(0, 3)
+    own.append(Run(again.track, first, first + rng.randint(2, 6)))
+    assert own[-1].last < base + GAPS_PITCH
+    return runs + own
+
+
+def gaps_runs():
+    rng = random.Random(21)
+    runs = [GAPS_HOLD]
+    for index, track in enumerate(GAPS_AHEAD_TRACKS):
+        first = GAPS_AHEAD_FIRST + 3 * index
+        runs.append(Run(track, first, first + rng.randint(3, 8)))
+    for cluster in range(GAPS_CLUSTERS):
+        runs += gaps_cluster(rng, GAPS_AHEAD_FIRST + GAPS_PITCH * (cluster + 1))
+    assert max(run.last for run in runs) + 200 <= GAPS_LENGTH
+    return runs
+
+
+def build_gaps():
+    runs = gaps_runs()
+    tape = Tape(GAPS_LENGTH, seed=21)
+    for number, run in enumerate(runs):
+        tape.add_weak_run((run.track,), run.first, run.last, seed=2100 + number)
+    case = Case("gaps", tape, CONFIG)
+    outcome = case.run(*NOMINAL_TIMING)
+
+    problems = []
+    flagged, _ = rules_expected(runs, CONFIG.min_length)
+    for group, result in enumerate(outcome.groups):
+        for position, track, _ in result.flagged:
+            if position not in flagged.get(TRACKS_PER_GROUP * group + track, set()):
+                problems.append(f"stray flag on track {TRACKS_PER_GROUP * group + track} at {position}")
+    regions = 1 + len(GAPS_AHEAD_TRACKS) + GAPS_CLUSTER_RECORDS * GAPS_CLUSTERS
+    if len(outcome.records) != regions or any(record.early for record in outcome.records):
+        problems.append(f"{len(outcome.records)} records, {regions} regions expected, none early")
+
+    # closes that pass three retired slots into the fourth of the next group
+    entered = {following // GAPS_BLOCK for slot, following, _ in close_steps(case, outcome)
+               if following % GAPS_BLOCK == 3 and following == (slot + 4) % TABLE_SLOTS}
+    if len(entered) != TABLE_SLOTS // GAPS_BLOCK:
+        problems.append(f"{len(entered)} groups of eight slots entered past retired slots")
+    return case, outcome, problems
+
+
+def gaps_line(case, outcome):
+    steps = close_steps(case, outcome)
+    skips = sum(1 for slot, following, _ in steps
+                if following // GAPS_BLOCK != slot // GAPS_BLOCK
+                and following != (slot + 1) % TABLE_SLOTS)
+    most = max(still_open for _, _, still_open in steps)
+    return (f"gaps: {skips} closes pass retired slots into another group of eight, "
+            f"up to {most} regions open after a close")
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -1128,6 +1257,14 @@ def main():
         summaries.append(summary_line("intake", case, outcome, vectors))
         lines.append(f"intake: {len(outcome.records)} records, "
                      f"{outcome.top.open_at_end} regions open at the end")
+
+    case, outcome, found = build_gaps()
+    found += check_clean(case, outcome)
+    problems += [f"gaps: {text}" for text in found]
+    if not found:
+        vectors = write_case(case, outcome)
+        summaries.append(summary_line("gaps", case, outcome, vectors))
+        lines.append(gaps_line(case, outcome))
 
     # The wrap case is checked against its own run from position 0, since
     # its defects are placed on the tape before the offset.

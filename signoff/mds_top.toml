@@ -23,6 +23,18 @@ gds  = "build/mds_group/results/ihp-sg13g2/mds_group/base/6_final.gds"
 lib  = { slow    = "build/mds_group/results/ihp-sg13g2/mds_group/base/mds_group_slow.lib", typical = "build/mds_group/results/ihp-sg13g2/mds_group/base/mds_group_typ.lib", fast    = "build/mds_group/results/ihp-sg13g2/mds_group/base/mds_group_fast.lib" }
 
 # ============================================================================
+# Benches
+# ============================================================================
+
+# The design description holds twelve runs, the most that it may list, so
+# the top bench stands here once more for the run after them.
+[[extra_bench]]
+top      = "mds_top_tb"
+files    = ["tb/mds_top_tb.sv"]
+inc      = ["tb"]
+plusargs = ["+test=gaps"]
+
+# ============================================================================
 # Mutants
 # ============================================================================
 
@@ -31,17 +43,21 @@ lib  = { slow    = "build/mds_group/results/ihp-sg13g2/mds_group/base/mds_group_
 # with A_MEN low, which leave the array and A_DOUT alone, so it is
 # equivalent by argument (not proved by the tool). 105: command_count_q
 # alternating 0 and 3 is equivalent under the ring's frame spacing of 7
-# ring_clk cycles or more, an argument on timing and not a proof. 21 and
-# 108 are caught by the bench run intake. 91 (group 0's evt_valid held low
-# for one cycle after each word taken while the next is already shown) is
-# equivalent since the merge decision is registered, by argument: the merge
-# takes at most one word of a group every second cycle, a word read at
-# cycle c reaches the head buffer at c + 2 and can be taken at c + 4 at the
-# earliest, and the next word, read at c + 2, arrives at c + 4 in time for
-# that head load, so the head contents and take cycles do not change. Two
-# reads in consecutive cycles need two free credits while words are shown,
-# which happens only just after the FIFO was empty, so it cannot fill in
-# that window and its drops, words and markers do not change either.
+# ring_clk cycles or more, an argument on timing and not a proof. 21 and 108
+# are caught by the bench run intake. 3, bit 2 of the first live slot found
+# in one group of eight region slots stuck at 1
+# (u_region_merger.block_first, drawn since 1d5ffb3), is caught by the run
+# gaps above, whose closes pass retired slots into every group of eight. 91
+# (group 0's evt_valid held low for one cycle after each word taken while
+# the next is already shown) is equivalent since the merge decision is
+# registered, by argument: the merge takes at most one word of a group every
+# second cycle, a word read at cycle c reaches the head buffer at c + 2 and
+# can be taken at c + 4 at the earliest, and the next word, read at c + 2,
+# arrives at c + 4 in time for that head load, so the head contents and take
+# cycles do not change. Two reads in consecutive cycles need two free
+# credits while words are shown, which happens only just after the FIFO was
+# empty, so it cannot fill in that window and its drops, words and markers
+# do not change either.
 
 # ============================================================================
 # Modes

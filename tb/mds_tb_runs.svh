@@ -2202,6 +2202,27 @@
   endtask
 
   // ----------------------------------------------------------------------------
+  // Closes past retired slots
+  // ----------------------------------------------------------------------------
+
+  // Every cluster of the case merges three regions into its oldest, so the
+  // close of that region skips their slots, while four later regions of the
+  // cluster are open. A long run holds the first clusters, which then close
+  // back to back, and the table goes once round.
+  task automatic run_gaps();
+    watchdog_us = 100.0;
+    settle_access("power-up");
+    restart_case("gaps", 1'b0);
+    stream_vectors(0);
+    wait_vectors_done();
+    stream_idle();
+    wait_records(case_records, 30.0, 1.0);
+    compare_records(0, case_records, "gaps");
+    expect_counters(case_records, "gaps");
+    expect_no_drops("gaps");
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Position wrap
   // ----------------------------------------------------------------------------
 
