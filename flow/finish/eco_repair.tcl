@@ -79,34 +79,31 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
     if {[lsearch -exact $macro_misses $pin] < 0} { lappend macro_misses $pin }
   }
 
-  # SRAM inputs are also buffered from 80 % of their slow corner limit
-  # (0.595 ns), because each round's new route brought other pins over it
-  # (run r15: 41, 9 and 10 pins in its first three rounds)
+  # Every SRAM signal pin is given a buffer of its own beside it, unless a
+  # pin buffer alone already drives it or takes its output. Each round routes
+  # the block again and the last round only measures, so pins buffered only
+  # from 80 % of a limit still came out over it: r21 ended with an output at
+  # 70.5 fF against 64, and r22 with an input at 0.625 ns against 0.595,
+  # driven by a hold delay cell 81 um away that also drove two buffers.
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "mds_group"} continue
     foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      set others {}
+      foreach term [$net getITerms] {
+        if {$term ne $iterm} { lappend others $term }
+      }
+      set tied 0
+      foreach term $others {
+        if {[string match sg13g2_tie* [[[$term getInst] getMaster] getName]]} { set tied 1 }
+      }
+      if {$tied || [llength $others] == 0} continue
+      if {[llength $others] == 1 && [llength [$net getBTerms]] == 0 && \
+            [string match pin_buffer_* [[[lindex $others 0] getInst] getName]]} continue
       set pin [get_pins -quiet [$iterm getName]]
-      if {$pin eq "" || [get_property $pin slew_max] <= 0.476} continue
-      if {[lsearch -exact $macro_misses $pin] < 0} { lappend macro_misses $pin }
-    }
-  }
-
-  # SRAM outputs likewise from 80 % of their load limit (64 fF), read from
-  # the slow corner's extraction. Each round routes the block again, and
-  # the last round only measures: run r21 ended with A_DOUT[16] of a
-  # summarizer SRAM at 70.5 fF, a single load 265 um from the pin, and 22
-  # outputs between 51 and 64 fF that any new route could bring over.
-  set slow_scene [sta::find_scene slow]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "mds_group"} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
-      set pin [get_pins -quiet [$iterm getName]]
-      if {$pin eq ""} continue
-      set net [get_nets -of_objects $pin]
-      if {[$net capacitance $slow_scene max] <= 0.0512e-12} continue
-      if {[lsearch -exact $macro_misses $pin] < 0} { lappend macro_misses $pin }
+      if {$pin ne "" && [lsearch -exact $macro_misses $pin] < 0} { lappend macro_misses $pin }
     }
   }
 
