@@ -19,11 +19,12 @@ export SETUP_SLACK_MARGIN = 0.05
 export SLEW_MARGIN        = 10
 export CAP_MARGIN         = 10
 export ECO_GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
-# Metal5 is 15 % used in the partition. With its adjustment of 0.15, run
-# r22's third round stopped on GRT-0116 with 4 tracks over in a column of
-# gcells beside a summarizer SRAM, and on DRT-0352 when they were kept for
-# detailed routing, so the ECO's route gives Metal5 the top's 0.05.
-export ECO_ROUTING_ADJUSTMENTS ?= $(wordlist 1,3,$(ROUTING_ADJUSTMENTS)) 0.05
+# Metal5 is 15 % used in the partition, and the ECO's route gives it every
+# track. With an adjustment of 0.15, run r22's third round stopped on
+# GRT-0116 with 4 tracks over in a column of gcells at x 770 to 778 um
+# beside a summarizer SRAM (and on DRT-0352 when they were kept for
+# detailed routing); with 0.05, r23's first round stopped there with 2.
+export ECO_ROUTING_ADJUSTMENTS ?= $(wordlist 1,3,$(ROUTING_ADJUSTMENTS)) 0.0
 export ECO_ANTENNA_PASSES    = 3
 # Each round is a global and detailed route of the whole level
 export ECO_ROUNDS         = 4
