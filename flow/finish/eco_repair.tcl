@@ -101,7 +101,7 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
       }
       if {$tied || [llength $others] == 0} continue
       if {[llength $others] == 1 && [llength [$net getBTerms]] == 0 && \
-            [string match pin_buffer_* [[[lindex $others 0] getInst] getName]]} continue
+            [string match *pin_buffer_* [[[lindex $others 0] getInst] getName]]} continue
       set pin [get_pins -quiet [$iterm getName]]
       if {$pin ne "" && [lsearch -exact $macro_misses $pin] < 0} { lappend macro_misses $pin }
     }
