@@ -346,9 +346,11 @@ column says, and the run named covers it.
        cells drove the mux copies across the band and put the ring output
        registers 2.2 ns late, so each copy now has delay cells of its own
        beside it (3545bc2).
-     - Runs t12, t13 and t14 (run records 2.35, 2.37 and 2.38): on t14,
-       not yet signed off in full, the ``scan_clk`` port skew is 0.453
-       ns and the ``ring_clk`` one 0.801 ns, both within 1.2.
+     - Runs t12 to t16 (run records 2.35, 2.37, 2.38, 2.41 and 2.42):
+       in t15's recorded run, the first top placed afresh with the
+       delay cells beside each copy, the ``scan_clk`` port skew is 0.570
+       ns and the ``ring_clk`` one 0.865 ns, both within 1.2, and on t16
+       the clock check passes in full.
 
 4. Review of the data-flow floorplan
 ====================================
