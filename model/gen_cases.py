@@ -702,6 +702,13 @@ def rules_expected(runs, min_length):
     return flagged, kept
 
 
+def unexpected_flags(outcome, flagged):
+    return [f"stray flag on track {TRACKS_PER_GROUP * group + track} at {position}"
+            for group, result in enumerate(outcome.groups)
+            for position, track, _ in result.flagged
+            if position not in flagged.get(TRACKS_PER_GROUP * group + track, set())]
+
+
 def build_rules():
     tape = Tape(RULES_LENGTH, seed=8)
     runs = ordered_rules_runs(rules_runs())
@@ -709,12 +716,9 @@ def build_rules():
         tape.add_weak_run((run.track,), run.first, run.last, seed=900 + number)
     case = Case("rules", tape, RULES_CONFIG)
     outcome = case.run(*NOMINAL_TIMING)
-    problems = []
     flagged, kept = rules_expected(runs, RULES_CONFIG.min_length)
+    problems = unexpected_flags(outcome, flagged)
     for group, result in enumerate(outcome.groups):
-        for position, track, _ in result.flagged:
-            if position not in flagged.get(TRACKS_PER_GROUP * group + track, set()):
-                problems.append(f"stray flag on track {TRACKS_PER_GROUP * group + track} at {position}")
         seen = sum(1 for _ in result.flagged)
         wanted = sum(len(flagged.get(TRACKS_PER_GROUP * group + track, ()))
                      for track in range(TRACKS_PER_GROUP))
@@ -1124,12 +1128,8 @@ def build_gaps():
     case = Case("gaps", tape, CONFIG)
     outcome = case.run(*NOMINAL_TIMING)
 
-    problems = []
     flagged, _ = rules_expected(runs, CONFIG.min_length)
-    for group, result in enumerate(outcome.groups):
-        for position, track, _ in result.flagged:
-            if position not in flagged.get(TRACKS_PER_GROUP * group + track, set()):
-                problems.append(f"stray flag on track {TRACKS_PER_GROUP * group + track} at {position}")
+    problems = unexpected_flags(outcome, flagged)
     regions = 1 + len(GAPS_AHEAD_TRACKS) + GAPS_CLUSTER_RECORDS * GAPS_CLUSTERS
     if len(outcome.records) != regions or any(record.early for record in outcome.records):
         problems.append(f"{len(outcome.records)} records, {regions} regions expected, none early")
