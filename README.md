@@ -15,44 +15,45 @@ SRAMs, the record output, the defect log in two 256x32 two-port SRAMs, the
 ring node and the clock and reset controller. The core clock is 143 MHz
 (7.0 ns); each group clock stops and restarts on its own.
 
-![mds_top of run t13 after routing: four partitions in a row under the top band, the region SRAMs a partition half from the centre and the log SRAMs beside them](runs/pictures/t13_final.png)
+![mds_top of run t15 after routing: four partitions in a row under the top band, the region SRAMs a partition half from the centre and the log SRAMs beside them](runs/pictures/t15_final.png)
 
-The design is **not signed off**. The best routed databases are the
-partition r21 (ebdb997) and the top t13 (ded2639) on the views of the
-partition r16, the first top that carries every RTL change below. Neither
-level reaches SIGNOFF PASS: the partition's recorded run of r21 ends
-SIGNOFF OPEN with one item open, and the top's recorded run of t13
-SIGNOFF OPEN with every failed check on the pending list (runs/README.rst
-2.35 to 2.37). Release 1.0 (see the end of this file) was made from r16 and the
-earlier top t7. Every miss stands in `signoff/pending` with its figure
-and cause, and in `runs/README.rst`.
+The design is **not signed off**. The partition reaches SIGNOFF PASS in
+the recorded run of r23 (fb3ef90), the first hardening to do so; the top
+does not. The best top is t15 (8bd7f3f), built on the views of r21, whose
+recorded run ends SIGNOFF OPEN with every failed check on the pending
+list (runs/README.rst 2.39 to 2.42). r21, r22 and r23 have the same
+abstract, byte for byte, but no top has been signed off with r23's GDS
+yet, so t15's level check still reads r21's OPEN verdict; t16, finished
+again with r23's GDS, passes it in a run without DRC (2.42). Release
+1.0 (see the end of this file) was made from r16 and the earlier top t7.
+Every miss stands in `signoff/pending` with its figure and cause, and in
+`runs/README.rst`.
 
 What is closed: function, gate simulation, coverage and mutants at both
-levels; the partition's timing, DRC, LVS, antennas and IR drop; the top's
-routing, DRC, LVS, antennas, IR drop, shift setup and output hold; every
+levels; every check of the partition; the top's routing, DRC, LVS,
+antennas, IR drop, port skews, functional hold and shift setup; every
 reset tree's recovery and removal, alone and flat; the group stop and
-restart bounds; the insertion delays of `core_clk` and `grp_clk`; the
-merge of idle markers of equal keys (`idle_end`); and no event lost at the
-intake's rate (`burst16`). What is open:
+restart bounds; the insertion delay of `core_clk`; the merge of idle
+markers of equal keys (`idle_end`); and no event lost at the intake's
+rate (`burst16`). What is open:
 
-* the top misses setup by 1.27 ns at the slow corner on 346 endpoints
-  (t10: 1.71 ns on 98, t7: 3.14 ns on 1,271): the merger's
-  `close_pointer` to `next_found`, its writes to region_b 1.9 mm away and
-  the correlator's compare chains;
-* at the top in shift, the ring output registers are clocked 2.2 ns after
-  the mean of the other `scan_clk` port registers (t10: 1.6 ns before),
-  because the ring's new scan delay cells drive the ring mux's copies
-  across the band; shift hold misses by 0.197 ns at the fast corner and
-  functional hold by 0.065 ns on one log SRAM data pin. t14 (3545bc2),
-  with delay cells beside each mux copy, brings every port skew within
-  its limit (`scan_clk` 0.453 ns), but has two antenna nets and was not
-  signed off in full (runs/README.rst 2.38);
-* one SRAM input slew, eight clock tree roots over fanout 8 and four clock
-  pins at 235 ps against 150 at the top;
-* the partition's electrical check: one SRAM output at 70.5 fF against 64
-  in r21, after six hardenings that each ended with one or two such pins;
-* flat clock skew over 0.6 ns at the slow corner in every domain, and a
-  flat shift hold miss of 2.95 ns between the ring and the rest.
+* the top misses setup by 1.44 ns at the slow corner on 213 endpoints
+  (t13: 1.27 ns on 346): the correlator's `item_start` to
+  `item_retire_first` compare class, the merger's `close_pointer` to
+  `next_found` search and its `read_a` registers to region_b 1.9 mm
+  away. The first two are restructured in the RTL (1384a8a, 1d5ffb3),
+  but in t16, their only layout, both units' worst paths came out mostly
+  wire across the band, and setup at -2.93 ns;
+* at the top, shift hold misses by 0.069 ns from `scan_in[17]` and output
+  hold in shift by 0.023 ns at `ring_out_frame`;
+* at the top, two SRAM input slews, eight clock tree roots over fanout 8,
+  two clock pins at 304 ps against 150, and 100 sample inputs with no
+  buffer before the partitions' pins. t16 (1d5ffb3) passes the whole
+  clock check and has no fanout miss, and keeps one SRAM input slew and
+  two nets over 300 fF;
+* flat clock skew over 0.6 ns at the slow corner in every domain, the
+  `grp_clk` insertion up to 4.86 ns with r21's partition (limit 4.6), and
+  a flat shift hold miss of 2.00 ns between the ring and the rest.
 
 ## Documents
 
@@ -85,8 +86,8 @@ partition flow through global placement (which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the floorplan and scan check
 `scripts/check_floorplan.py`, and `signoff run --early` at both levels. It took 7 minutes on 15 cores, shared
-with a sign-off run, from a clean checkout of e1885f2 with an empty HOME
-(10 minutes for 7caafe5, shared with two sign-off runs and a flow run).
+with a sign-off run and a flow run, from a clean checkout of 5824d41 with an empty HOME
+(15 minutes for fed1c81, shared with three flow runs).
 
 `make signoff` builds both levels from the checkout to GDS, runs the
 sign-off command on each, and then the project's own checks: flat timing,
@@ -136,10 +137,21 @@ for a failing check, test or report:
   load no longer share a cycle (6629abf, t7 missed 3.14 ns in that loop).
 * the region merger keeps a copy of the data written to the slot at the
   close pointer, so an extend of the oldest region frees it at its write
-  step (5d578cf, run `burst16` lost 4 events); runs t12 and t13 carry it;
+  step (5d578cf, run `burst16` lost 4 events); runs t12 to t16 carry it;
 * two delay cells on the scan input of the ring clock mux (7993664, t10's
   ring output registers 1.6 ns ahead of the other `scan_clk` port
-  registers, output hold -0.710 ns); on t13 they overshoot, 2.2 ns late.
+  registers, output hold -0.710 ns); on t13 they overshoot, 2.2 ns late,
+  and from 3545bc2 on each copy of the mux has delay cells of its own;
+* the correlator's join tests are a borrow over 4-bit groups, and its
+  order outcome is formed for each join pattern and picked by the join
+  bits (1384a8a, t14 missed 1.24 ns on `item_start` to
+  `item_retire_first`; proved equivalent to the previous unit by Yosys);
+* the region merger's next live slot comes from a first-slot index of
+  each block, registered beside the block flags (1d5ffb3, t14 missed 1.30
+  ns on `close_pointer` to `next_found`; lockstep simulation against the
+  previous unit finds no difference at its ports). Only t16 carries
+  these two, and its worst paths in both units are mostly wire, so its
+  setup is worse (runs/README.rst 2.42).
 
 An RTL change needs a reason from a report, a review or a failing test.
 
@@ -150,7 +162,7 @@ area less macros, and at the top less partitions and channels).
 | Level | Basis | Outline | Die area | Utilization measured |
 |---|---|---|---|---|
 | `mds_group` (52 %) | 422,314 um2, run r10 | 1,325.28 x 774.90 um | 1,026,959 um2 | 51.0 % (run r16, final) |
-| `mds_top` (50 %, sized for 48.5 %) | 661,231 um2, run e3 after the tree | 5,430.72 x 1,108.08 um | 6,017,700 um2 | 50.3 % (run t13, final; t10: 49.2 %) |
+| `mds_top` (50 %, sized for 48.5 %) | 661,231 um2, run e3 after the tree | 5,430.72 x 1,108.08 um | 6,017,700 um2 | 50.6 % (run t15, final; t13: 50.3 %) |
 
 ## Targets and results
 
@@ -169,33 +181,33 @@ before routing use placement parasitics and are estimates.
 | Position difference between groups that the FIFOs absorb | stated and tested | 342 samples, bench case `lag` (348 measured) | 6faabe4, CI | met |
 | Records when every group ends on idle markers of equal keys | every record | 2 of 2, run `idle_end` (6faabe4: 1 of 2) | ef0939d, sign-off bench of t10 | met |
 | Events at the intake, one every three core cycles (specification 5.3) | no event lost | run `burst16` (all-track dropouts every 57 positions) passes since the merger's extend of the oldest region frees it at its write step (5d578cf, design review L9; it lost 4 events before, on the RTL before 6629abf too at other clock phases); run `drain` at the 342-position bound loses none | 5d578cf, `make -C tests/topbench`; in the layouts of t12 and t13 | met |
-| Mutants, both levels | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20 (the design's bench alone 26 of 30; survivor 20 argued equivalent in `signoff/mds_group.toml`); top 29 of 30 and 18 of 20 (survivors 9, 91 and 105, each argued equivalent in `signoff/mds_top.toml`) | ebdb997, r21; 1887339, t13 recorded run | met |
+| Mutants, both levels | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20 (the design's bench alone 26 of 30; survivor 20 argued equivalent in `signoff/mds_group.toml`); top 29 of 30 and 18 of 20 (survivors 9, 91 and 105, each argued equivalent in `signoff/mds_top.toml`; the survivor that 1d5ffb3 brought into the draw is caught by the new run `gaps`) | fb3ef90, r23; 8bd7f3f, t15 recorded run; fed1c81, `make ci-function-top` | met |
 | Coverage, both levels (in CI) | 90 % lines and branches | passed | 213b86e, CI | met |
-| Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r21; t12 and t13 | met |
+| Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r23; t15 | met |
 | No clock phase shorter than half a period in stop and restart | none | none in 24.0 M phases on 344 nets (zero-delay simulation) | 6faabe4, `tests/clockphase` | met |
-| Scan shift through every chain | pass | 4 partition chains on r16's final netlist, 20 top chains with 17,362 flops on t13's with r16's (t12: pass) | `tests/scan`, r16; t13 | met |
+| Scan shift through every chain | pass | 4 partition chains on r16's final netlist, 20 top chains on t15's with r21's (t13: 17,362 flops) | `tests/scan`, r16; t15 | met |
 | No unknown control output after reset (four-state) | pass | pass | CI of 213b86e | met |
 | Partition cells (planned 15,000) | 30,000 or less | 19,365 at synthesis | 213b86e, r16 | met |
-| Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.150 ns setup, +0.047 ns hold; shift met (r16: +0.091, +0.027) | ebdb997, r21 | met |
+| Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.079 ns setup, +0.048 ns hold; shift met (r22: +0.103, +0.031; r21: +0.150, +0.047) | fb3ef90, r23 | met |
 | Partition `scan_clk` port skew in shift | 1.2 ns | within the bar (2.11 ns in r13) | r16 | met |
-| Partition slew, load, fanout | Liberty's limits | one SRAM output, `u_summarizer.u_sram1` A_DOUT[16], at 70.5 fF against 64; every other pin met. Six hardenings each ended with one or two pins over (r16: a reset net at 2.89 ns and an output at 302 fF; r20: one net at 2.97 ns), since every ECO round routes the block again | ebdb997, r21 | open |
+| Partition slew, load, fanout | Liberty's limits | every pin met, with every SRAM signal pin behind a buffer of its own (r22: one SRAM input at 0.625 ns against 0.595; r21: one output at 70.5 fF against 64) | fb3ef90, r23 | met |
 | Partition recovery / removal, every reset tree | 0 or better | +0.215 ns (slow) / +0.225 ns (fast), shift held | r16, `make reset-timing` | met |
 | Partition utilization | 52 % +- 2 | 50.5 % after the tree | r15 | met |
-| Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean, IR drop 0.12 % | ebdb997, r21 | met |
-| Top global route overflow | 0 | 732 (t10: 267, t7: 631, t4: 32,920); detailed route ended with no violation | ded2639, t13 | met after detailed route |
-| Top setup, sign-off extraction | 0 or better | -1.271 ns, 346 endpoints, TNS -111.8 ns (t12: -1.476, 285; t10: -1.707 ns, 98, -38.1; t7: -3.137 ns, 1,271); shift met (+3.632 ns) | ded2639, t13 | open |
-| Top hold, every mode | 0 or better | func -0.065 ns at fast on 1 log SRAM data pin; shift -0.197 ns at fast on 2 ring read address scan inputs; ring output hold in shift met (t10: -0.710 ns) | t13 | open |
-| Top `scan_clk` and `ring_clk` port skew | 1.2 ns | `scan_clk` in shift 2.200 ns, the ring output registers 2.2 ns late (t10: 1.633 ns, 1.6 ns early); `ring_clk` met (t12: 1.664 ns) | t13 | open |
-| Top and flat recovery / removal, every reset tree | 0 or better | top +1.085 / +0.251 ns, flat +0.215 / +0.225 ns (t10: top +1.362 / +0.257; t4: -0.374 / -0.017), shift held | t13 with r16, `make reset-timing` | met |
-| Top slew, load, fanout | Liberty's limits | 1 slew (an SRAM data input, 0.700 ns against 0.595), no load, 8 clock tree roots over fanout 8 (up to 32) (t10: 5, 1, 5; t7: 81, 34, 9) | t13 | open |
-| Top clock slew | 150 ps at typical | 235 ps, 4 pins (t12: 352 ps, 146; t10: 224 ps, 6) | t13 | open |
-| Top antennas | none | none (t10: 1 net at 266) | t12, t13 | met |
-| Top DRC and LVS | clean | LVS passes, and the kit's decks find nothing, its extra rules included (130 minutes; t12: the same in 143) | 1887339, t13 recorded run | met |
-| Top utilization | 50 % +- 2 | 50.3 % final, `make utilization` (t12: 50.2 %, t10: 49.2 %) | t13 | met |
-| `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.44 to 3.15 ns, skew 0.707 ns slow / 0.398 fast (t10: 0.925 / 0.489, t4: 5.55 to 7.38, 1.84) | t13 with r16, `make flat-timing` | open (skew) |
-| `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 3.86 to 4.55 ns, skew 0.690 ns slow / 0.335 fast | t13 with r16, `make flat-timing` | open (skew) |
-| `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.050 / 0.499 ns, scan in shift 3.214 / 1.345 ns (slow / fast; t10: 1.036 / 0.640 and 2.974 / 1.381); flat shift hold -2.947 ns (t10: -1.509) | t13 with r16, `make flat-timing` | open |
-| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF OPEN (r21: 28 checks pass, electrical open and pending); top SIGNOFF OPEN (t13 recorded run: 26 checks pass, DRC, mutants, antennas and grid among them; open and pending: slack, electrical, clocks and levels, the last on the partition's verdict; t12 the same) | ebdb997, r21; 1887339, t13 | open |
+| Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean (DRC with the extra rules in 18 minutes), IR drop 0.12 % | fb3ef90, r23 | met |
+| Top global route overflow | 0 | 764 (t13: 732, t10: 267, t4: 32,920); detailed route ended with no violation | 8bd7f3f, t15 | met after detailed route |
+| Top setup, sign-off extraction | 0 or better | -1.437 ns, 213 endpoints, TNS -102.1 ns (t16: -2.931, 478; t13: -1.271, 346; t10: -1.707, 98; t7: -3.137, 1,271); shift met | 8bd7f3f, t15 | open |
+| Top hold, every mode | 0 or better | func met (+0.023 ns at fast); shift -0.069 ns at fast from `scan_in[17]`; output hold in shift -0.023 ns at `ring_out_frame` (t13: func -0.065, shift -0.197) | t15 | open |
+| Top `scan_clk` and `ring_clk` port skew | 1.2 ns | `scan_clk` in shift 0.570 ns, `ring_clk` 0.865 ns (t13: `scan_clk` 2.200 ns) | t15 | met |
+| Top and flat recovery / removal, every reset tree | 0 or better | top +1.378 / +0.261 ns, flat +1.378 / +0.223 ns (t13: top +1.085 / +0.251, flat +0.215 / +0.225), shift held | t15 with r21, `make reset-timing` | met |
+| Top slew, load, fanout | Liberty's limits | 2 slews (region_a data inputs, up to 0.968 ns against 0.595), no load, 8 clock tree roots over fanout 8 (up to 32); t16: 1 slew, 2 loads over 300 fF, no fanout miss (t13: 1, 0, 8) | t15; t16 | open |
+| Top clock slew | 150 ps at typical | 304 ps, 2 pins (t16: 64 ps, none over; t13: 235 ps, 4) | t15; t16 | open |
+| Top antennas | none | none, after up to four repair passes (t14: 2 nets) | t15, t16 | met |
+| Top DRC and LVS | clean | LVS passes, and the kit's decks find nothing, its extra rules included (111 minutes; t13: the same in 130) | t15 recorded run | met |
+| Top utilization | 50 % +- 2 | 50.6 % final, `make utilization` (t13: 50.3 %) | t15 | met |
+| `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.45 to 3.21 ns, skew 0.760 ns slow / 0.437 fast (t13: 0.707 / 0.398) | t15 with r21, `make flat-timing` | open (skew) |
+| `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 4.10 to 4.86 ns, skew 0.759 ns slow / 0.405 fast (t13 with r16: 3.86 to 4.55, 0.690) | t15 with r21, `make flat-timing` | open |
+| `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.146 / 0.550 ns, scan in shift 3.524 / 1.671 ns (slow / fast; t13: 1.050 / 0.499 and 3.214 / 1.345); flat shift hold -2.000 ns (t13: -2.947) | t15 with r21, `make flat-timing` | open |
+| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS (r23: every check passes); top SIGNOFF OPEN (t15 recorded run: 26 checks pass; open and pending: slack, electrical, clocks and levels, the last on r21's verdict) | fb3ef90, r23; 8bd7f3f, t15 | open (top) |
 
 ## Release 1.0
 
@@ -229,13 +241,16 @@ under RTL freeze and the estimates' wire capacitance fitted to the
 extraction (`make wire-capacitance`, runs/README.rst 2.32 and 2.33), then
 as t12 and t13 with the merger fix, the wire resistance back in every
 estimate, a repair after the tree for the cloned clock gates' enables, and
-one ring clock mux a leaf (2.35, 2.37). t13 is the best top so far and is
-**not signed off**, and no release has been made from it. `make handoff`
-builds the views of r16 and t10, with Liberty of mode `shift` at each
-corner (runs/excerpts/handoff_r16_t10.txt); it was not run on t13.
+one ring clock mux a leaf (2.35, 2.37), and as t15 on r21's views with the
+ring's scan delay beside each mux copy (2.41). t15 is the best top so far
+and is **not signed off**, and no release has been made from it. t16
+carries two RTL restructures and the tree and pin fixes that pass its
+clock check, but misses setup by more (2.42). `make handoff` builds the
+views of r16 and t10, with Liberty of mode `shift` at each corner
+(runs/excerpts/handoff_r16_t10.txt); it was not run on t15 or r23.
 `doc/reset_timing.rst` and the run-dependent tables of
 `doc/integration.rst` were written from t10's sign-off run and not again.
-The partition was hardened three more times: r19 did not improve on r16
-(2.34), and r20 and r21 each ended with one kind of pin over a limit
-(2.36).
-
+The partition was hardened five more times: r19 did not improve on r16
+(2.34), r20, r21 and r22 each ended with one SRAM pin or net over a limit
+(2.36, 2.39), and r23, with every SRAM pin behind a buffer of its own,
+passes every check (2.40).
