@@ -85,9 +85,9 @@ This runs the model tests, the unit benches, the four-state simulation,
 partition flow through global placement (which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the floorplan and scan check
-`scripts/check_floorplan.py`, and `signoff run --early` at both levels. It took 7 minutes on 15 cores, shared
-with a sign-off run and a flow run, from a clean checkout of 5824d41 with an empty HOME
-(15 minutes for fed1c81, shared with three flow runs).
+`scripts/check_floorplan.py`, and `signoff run --early` at both levels. It took 6 minutes on 15 cores
+from a clean checkout of a74bd45 with an empty HOME (15 minutes for
+fed1c81, shared with three flow runs).
 
 `make signoff` builds both levels from the checkout to GDS, runs the
 sign-off command on each, and then the project's own checks: flat timing,
