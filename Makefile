@@ -123,6 +123,7 @@ $(call stamps,$(1))/finish.hash: FORCE
 	$$(call content,$(call FINISH_IN,$(1)))
 
 $(call stamps,$(1))/eco.done: $(call stamps,$(1))/finish.hash $(call stamps,$(1))/route.done
+	$(call finish,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/finish/eco_shift_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
 	$(call finish,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/finish/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $$< $$@
 

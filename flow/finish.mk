@@ -29,6 +29,12 @@ export ECO_ANTENNA_PASSES    = 3
 # Each round is a global and detailed route of the whole level
 export ECO_ROUNDS         = 4
 export ECO_FIRST_ROUND    ?= 0
+# Every SRAM pin gets a buffer of its own (see eco_repair.tcl), unless a
+# level sets this to 0
+export ECO_PIN_BUFFER_ALL ?= 1
+# Hold misses of the shift mode are timed on the routed database and
+# repaired in round 0 (eco_shift_hold.tcl), where a level sets this to 1
+export ECO_SHIFT_HOLD     ?= 0
 
 # ============================================================================
 # Fill

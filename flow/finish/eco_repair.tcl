@@ -85,7 +85,10 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
   # from 80 % of a limit still came out over it: r21 ended with an output at
   # 70.5 fF against 64, and r22 with an input at 0.625 ns against 0.595,
   # driven by a hold delay cell 81 um away that also drove two buffers.
-  foreach inst [$block getInsts] {
+  # The top buffers only the pins that its extraction finds over a limit
+  # (ECO_PIN_BUFFER_ALL = 0): its SRAM pins are far fewer than the
+  # partition's, and the rows under them hold their interface registers.
+  foreach inst [expr {$::env(ECO_PIN_BUFFER_ALL) ? [$block getInsts] : {}}] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "mds_group"} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -243,10 +246,40 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
       dict set misses $name $hold
     }
   }
+  # Hold misses of the shift mode, which the functional constraints leave
+  # out (their scan inputs and outputs have no hold check), come from
+  # eco_shift_hold.tcl, timed on the routed database before round 0
+  if {$round == $first_round && [file exists $::env(REPORTS_DIR)/5_4_eco_shift_hold.txt]} {
+    set shift_file [open $::env(REPORTS_DIR)/5_4_eco_shift_hold.txt]
+    foreach line [split [read $shift_file] "\n"] {
+      if {[llength $line] != 2} continue
+      lassign $line name hold
+      if {![dict exists $misses $name] || $hold < [dict get $misses $name]} {
+        dict set misses $name $hold
+      }
+    }
+    close $shift_file
+  }
   dict for {name hold} $misses {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
     set count [expr {int(ceil(($hold_target - $hold) / $delay_ns))}]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      # An output port: the delay cells go between its driver and the port
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} continue
+      set paths [find_timing_paths -to [get_ports $name] -path_delay max]
+      if {[llength $paths] > 0 && [[lindex $paths 0] slack] * 1e9 < $count * 0.7 + 0.3} {
+        utl::warn FLW 971 "no setup room for $count delay cells at $name"
+        continue
+      }
+      for {set cell 0} {$cell < $count} {incr cell} {
+        set buffer hold_delay_${round}_$inserted
+        insert_buffer -buffer_cell $delay_cell -net [[$bterm getNet] getName] \
+          -buffer_name $buffer -net_name ${buffer}_net
+        incr inserted
+      }
+      continue
+    }
     if {[get_property $pin slack_max] < $count * 0.7 + 0.3} {
       utl::warn FLW 971 "no setup room for $count delay cells at $name"
       continue

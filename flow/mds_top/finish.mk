@@ -38,13 +38,23 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 4
 # ECO repair
 # ============================================================================
 
-# Each round is a full global and detailed route of the top, about 40
-# minutes, so the first routed top only reports its timing
-export ECO_ROUNDS = 0
-# After an antenna repair on the top's overflowing guides the router
-# stopped with DRT-0352 (run t7e), and the clean route before it was lost,
-# so the ECO's route keeps the router's own antenna avoidance only
-export ECO_ANTENNA_PASSES = 0
+# One round: every signal wire is removed and the top is routed again
+# (about an hour, against 1 h 45 min for the route stage with its four
+# antenna passes on run t16), and the second round only measures. Run t16
+# ended at sign-off with an SRAM input at 0.689 ns against 0.595, two nets
+# over 300 fF and single gates of 1.2 ns on wires across the band, which
+# the repair at global route had read under their limits, and with shift
+# hold misses that the functional constraints do not time.
+export ECO_ROUNDS = 1
+# Only the SRAM pins that the extraction finds over a limit get a buffer
+export ECO_PIN_BUFFER_ALL = 0
+export ECO_SHIFT_HOLD = 1
+# The route stage needed four antenna passes on t16 (257, 22, 5 and 2
+# nets), and its diodes stay in the design, so the ECO's new route runs
+# two. An antenna repair on overflowing guides once stopped the router
+# with DRT-0352 (run t7e), before the route stage kept its overflow for
+# detailed routing; t16's route stage ran its four passes without it.
+export ECO_ANTENNA_PASSES = 2
 
 # ============================================================================
 # Final database
