@@ -35,6 +35,11 @@ export ECO_PIN_BUFFER_ALL ?= 1
 # Hold misses of the shift mode are timed on the routed database and
 # repaired in round 0 (eco_shift_hold.tcl), where a level sets this to 1
 export ECO_SHIFT_HOLD     ?= 0
+# Drivers on a path that misses setup, whose wire reaches this far (um),
+# are strengthened, and wires to one load this long get a repeater
+# (eco_repair.tcl); 0 leaves them to timing repair
+export ECO_DRIVER_DISTANCE ?= 0
+export ECO_REPEAT_DISTANCE ?= 0
 
 # ============================================================================
 # Fill

@@ -51,6 +51,53 @@ proc read_corner_parasitics {stem} {
   }
 }
 
+# Drivers on a path that misses setup whose wire is long for them. The
+# top's timing repair leaves out rebuffering (SETUP_MOVE_SEQUENCE) and
+# sizes a cell only within its footprint, so a gate with no larger twin
+# keeps the wire that placement gave it. Run t16's worst correlator path
+# at sign-off had a nand3_1 on 142 fF (1.54 ns) and an a22oi_1 on 145 fF
+# (1.50 ns), and its merger path a buf_16 on 506 fF of one wire to a single
+# SRAM pin (0.86 ns more at the far end). A buffer of 4 or less on such a
+# wire becomes a buf_16, any other weak gate gets a buf_16 beside it that
+# drives the wire, and a wire to a single load that is longer still gets a
+# buf_16 at its middle. Returns {pin {kind distance master}} for each.
+proc weak_long_drivers {distance repeat} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set strong {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
+  set found [dict create]
+  set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set name [get_full_name $pin]
+      if {[dict exists $found $name]} continue
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      lassign [$iterm getAvgXY] found_xy x y
+      set far 0
+      set loads 0
+      foreach term [$net getITerms] {
+        if {$term eq $iterm} continue
+        incr loads
+        lassign [$term getAvgXY] found_xy load_x load_y
+        set far [expr {max($far, (abs($load_x - $x) + abs($load_y - $y)) / double($dbu))}]
+      }
+      incr loads [llength [$net getBTerms]]
+      set master [[$inst getMaster] getName]
+      set weak [expr {[lsearch -exact $strong $master] < 0}]
+      if {($far >= $repeat && $loads == 1) || ($far >= $distance && $weak)} {
+        dict set found $name [list $far $master $weak $loads]
+      }
+    }
+  }
+  return $found
+}
+
 for {set round $first_round} {$round <= $rounds} {incr round} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   read_corner_parasitics $::env(RESULTS_DIR)/5_4_eco
@@ -163,6 +210,68 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
   if {$worst_setup >= 0.0 && $worst_hold >= 0.0 && [llength $macro_misses] == 0 && \
         [llength $fanout_misses] == 0 && $electrical_misses == 0} break
   if {$round == $rounds} break
+
+  # Weak drivers on long wires, found before this round changes any net
+  set strengthened 0
+  set isolated 0
+  set repeated 0
+  if {$::env(ECO_DRIVER_DISTANCE) > 0} {
+    set weak_drivers [weak_long_drivers $::env(ECO_DRIVER_DISTANCE) $::env(ECO_REPEAT_DISTANCE)]
+    set kept {}
+    dict for {name found} $weak_drivers {
+      lassign $found far master weak loads
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} continue
+      set inst  [$iterm getInst]
+      set net   [$iterm getNet]
+      set net_name [$net getName]
+      if {$weak && [regexp {^sg13g2_buf_[124]$} $master]} {
+        replace_cell [get_cells [$inst getName]] sg13g2_buf_16
+        lappend kept [$inst getName]
+        incr strengthened
+      } elseif {$weak} {
+        lassign [$iterm getAvgXY] found_xy x y
+        set buffer driver_buffer_${round}_$isolated
+        insert_buffer -buffer_cell sg13g2_buf_16 -net $net_name \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name $buffer -net_name ${buffer}_net
+        incr isolated
+      }
+      # The buffer above drives the old net, whose one load may be far yet
+      if {$loads == 1 && $far >= $::env(ECO_REPEAT_DISTANCE)} {
+        set net  [$block findNet $net_name]
+        set load ""
+        foreach term [$net getITerms] {
+          if {[$term isInputSignal]} { set load $term }
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+          if {[$term isOutputSignal]} { set driver $term }
+        }
+        if {$load eq "" || $driver eq ""} continue
+        lassign [$driver getAvgXY] found_xy x0 y0
+        lassign [$load getAvgXY] found_xy x1 y1
+        set buffer repeat_buffer_${round}_$repeated
+        insert_buffer -buffer_cell sg13g2_buf_16 -net $net_name \
+          -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+          -buffer_name $buffer -net_name ${buffer}_net
+        incr repeated
+      }
+    }
+    # Timing repair below would take the new buffers out again, since the
+    # nets that they drive have no parasitics until the next extraction.
+    # A new buffer's name stands inside its net's module.
+    foreach inst [$block getInsts] {
+      if {[regexp "(^|/)(driver|repeat)_buffer_${round}_\\d+" [$inst getName]]} {
+        lappend kept [$inst getName]
+      }
+    }
+    foreach name $kept {
+      [$block findInst $name] setDoNotTouch 1
+    }
+    utl::info FLW 987 "[llength $kept] cells kept from timing repair"
+  }
+  utl::info FLW 986 "round $round: $strengthened weak buffers made buf_16, $isolated weak drivers given a buf_16, $repeated long wires given a repeater"
 
   # Each such driver gets a buffer for every 8 of its loads
   set split 0
