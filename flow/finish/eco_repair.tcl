@@ -429,8 +429,16 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
     {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco.log -or_seed 1 -verbose 1
+  # A level whose global route keeps its overflow keeps it in the antenna
+  # repair's new route too: without that, run t16e's ECO stopped in the
+  # detailed route after its first antenna repair (DRT-0352, route guides
+  # congested), as run t7e had
+  set antenna_args {}
+  if {[lsearch -exact $::env(ECO_GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0} {
+    lappend antenna_args -allow_congestion
+  }
   for {set pass 0} {$pass < $::env(ECO_ANTENNA_PASSES) && [check_antennas]} {incr pass} {
-    repair_antennas
+    repair_antennas {*}$antenna_args
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
       -output_maze $::env(RESULTS_DIR)/maze_eco.log -or_seed 1 -verbose 1
   }

@@ -53,10 +53,10 @@ export ECO_SHIFT_HOLD = 1
 export ECO_DRIVER_DISTANCE = 150
 export ECO_REPEAT_DISTANCE = 700
 # The route stage needed four antenna passes on t16 (257, 22, 5 and 2
-# nets), and its diodes stay in the design, so the ECO's new route runs
-# two. An antenna repair on overflowing guides once stopped the router
-# with DRT-0352 (run t7e), before the route stage kept its overflow for
-# detailed routing; t16's route stage ran its four passes without it.
+# nets), and its diodes stay in the design, yet the ECO's new route of
+# t16 found 99 nets over. Its antenna repair keeps the global route's
+# overflow (eco_repair.tcl), since without that the detailed route after
+# it stopped with DRT-0352 (runs t7e and t16e).
 export ECO_ANTENNA_PASSES = 2
 
 # ============================================================================
