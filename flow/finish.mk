@@ -39,6 +39,9 @@ export ECO_SHIFT_HOLD     ?= 0
 # are strengthened, and wires to one load this long get a repeater
 # (eco_repair.tcl); 0 leaves them to timing repair
 export ECO_DRIVER_DISTANCE ?= 0
+# Diodes at the pins of hardened partitions and at the gates that they
+# drive, in round 0 (eco_repair.tcl)
+export ECO_PARTITION_DIODES ?= 0
 export ECO_REPEAT_DISTANCE ?= 0
 
 # ============================================================================

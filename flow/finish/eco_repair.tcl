@@ -211,6 +211,55 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
         [llength $fanout_misses] == 0 && $electrical_misses == 0} break
   if {$round == $rounds} break
 
+  # Diodes at the partitions' edge. The partition's abstract has no antenna
+  # values, so the router's antenna check sees neither the gates inside a
+  # partition that a top wire reaches nor that a top gate driven by a
+  # partition output has no driver diffusion on its side. The kit's antenna
+  # deck, with a diode counted only where its area exceeds 0.16 um2, found
+  # 16 such nets in t16's GDS at ratios up to 497 against 200: partition
+  # inputs and the top gates on partition outputs. Each partition input on
+  # the band's side gets an sg13g2_antennanp beside its pin, and each gate
+  # that a partition output drives one beside the gate; detailed placement
+  # below makes them legal, and the round's route wires them.
+  if {$round == $first_round && $::env(ECO_PARTITION_DIODES)} {
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set diodes 0
+    foreach partition [$block getInsts] {
+      if {[[$partition getMaster] getName] ne "mds_group"} continue
+      set box [$partition getBBox]
+      set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach iterm [$partition getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        lassign [$iterm getAvgXY] found_xy x y
+        set places {}
+        if {[$iterm isInputSignal]} {
+          # The south edge's sample inputs come straight from their ports
+          # 7.56 um below, where no row stands
+          if {$y < $middle} continue
+          lappend places [list $x [expr {[$box yMax] + int(2 * $::env(MACRO_KEEPOUT) * $dbu)}]]
+        } elseif {[$iterm isOutputSignal]} {
+          foreach load [$net getITerms] {
+            if {$load eq $iterm || ![$load isInputSignal]} continue
+            if {[[[$load getInst] getMaster] isBlock]} continue
+            lassign [$load getAvgXY] found_xy load_x load_y
+            lappend places [list $load_x $load_y]
+          }
+        }
+        foreach place $places {
+          lassign $place place_x place_y
+          set diode [odb::dbInst_create $block $diode_master partition_diode_$diodes]
+          [$diode findITerm A] connect $net
+          $diode setLocation [expr {int($place_x)}] [expr {int($place_y)}]
+          $diode setPlacementStatus PLACED
+          incr diodes
+        }
+      }
+    }
+    global_connect
+    utl::info FLW 988 "round $round: $diodes diodes at the partitions' pins and at the gates that they drive"
+  }
+
   # Weak drivers on long wires, found before this round changes any net
   set strengthened 0
   set isolated 0

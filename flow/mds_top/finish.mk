@@ -49,6 +49,7 @@ export ECO_ROUNDS = 1
 # Only the SRAM pins that the extraction finds over a limit get a buffer
 export ECO_PIN_BUFFER_ALL = 0
 export ECO_SHIFT_HOLD = 1
+export ECO_PARTITION_DIODES = 1
 # 150 um of wire is about 30 fF; t16's worst nets reached 500 um and more
 export ECO_DRIVER_DISTANCE = 150
 export ECO_REPEAT_DISTANCE = 700
