@@ -327,6 +327,17 @@ utilization:
 	  --figures $(UTILIZATION_OUT)/$(TOP).txt || status=1; \
 	exit $$status
 
+# Antenna ratios of the top's GDS under a stricter reading of the kit's
+# deck, which also sees the nets across a partition's edge (about 20
+# minutes). Another GDS can be given.
+ANTENNA_GDS ?= $(call results,$(TOP))/6_final.gds
+ANTENNA_TOP ?= $(TOP)
+ANTENNA_OUT ?= $(BUILD)/antenna_strict
+
+.PHONY: antenna-strict
+antenna-strict:
+	$(PYTHON) scripts/antenna_strict.py $(ANTENNA_GDS) $(ANTENNA_TOP) --out $(ANTENNA_OUT)
+
 # Register distances of the placed top, at the slow corner with placement
 # parasitics. Another database, such as an earlier run's, can be given.
 DISTANCE_SRAMS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -464,6 +475,7 @@ signoff: final-views-group final-top
 	$(MAKE) --no-print-directory -C tests/clockphase BUILD=$(BUILD)/clockphase || status=1; \
 	$(MAKE) --no-print-directory -C tests/fourstate BUILD=$(BUILD)/fourstate || status=1; \
 	$(MAKE) --no-print-directory -C tests/topbench BUILD=$(BUILD)/topbench || status=1; \
+	$(MAKE) --no-print-directory antenna-strict || status=1; \
 	exit $$status
 
 # ============================================================================
