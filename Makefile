@@ -123,7 +123,10 @@ $(call stamps,$(1))/finish.hash: FORCE
 	$$(call content,$(call FINISH_IN,$(1)))
 
 $(call stamps,$(1))/eco.done: $(call stamps,$(1))/finish.hash $(call stamps,$(1))/route.done
-	$(call finish,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/finish/eco_shift_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
+	for corner in slow fast; do \
+	  $(call finish,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/finish/eco_shift_hold.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_shift_$$$$corner CORNERS=$$$$corner || exit 1; \
+	done
 	$(call finish,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/finish/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $$< $$@
 

@@ -406,17 +406,20 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
   }
   # Hold misses of the shift mode, which the functional constraints leave
   # out (their scan inputs and outputs have no hold check), come from
-  # eco_shift_hold.tcl, timed on the routed database before round 0
-  if {$round == $first_round && [file exists $::env(REPORTS_DIR)/5_4_eco_shift_hold.txt]} {
-    set shift_file [open $::env(REPORTS_DIR)/5_4_eco_shift_hold.txt]
-    foreach line [split [read $shift_file] "\n"] {
-      if {[llength $line] != 2} continue
-      lassign $line name hold
-      if {![dict exists $misses $name] || $hold < [dict get $misses $name]} {
-        dict set misses $name $hold
+  # eco_shift_hold.tcl, timed on the routed database before round 0, one
+  # file a corner
+  if {$round == $first_round} {
+    foreach found [glob -nocomplain $::env(REPORTS_DIR)/5_4_eco_shift_hold_*.txt] {
+      set shift_file [open $found]
+      foreach line [split [read $shift_file] "\n"] {
+        if {[llength $line] != 2} continue
+        lassign $line name hold
+        if {![dict exists $misses $name] || $hold < [dict get $misses $name]} {
+          dict set misses $name $hold
+        }
       }
+      close $shift_file
     }
-    close $shift_file
   }
   dict for {name hold} $misses {
     set count [expr {int(ceil(($hold_target - $hold) / $delay_ns))}]
