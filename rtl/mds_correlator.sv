@@ -706,16 +706,53 @@ module mds_correlator #(
   logic [7:0]  select_lower_slot;
   logic [7:0]  select_middle_slot;
   logic [7:0]  select_upper_slot;
-  logic [7:0]  age_lower;
-  logic [7:0]  age_middle;
-  logic [7:0]  age_upper;
 
   assign select_lower_slot  = window_slot[row_position];
   assign select_middle_slot = window_slot[row_position + 3'd1];
   assign select_upper_slot  = window_slot[row_position + 3'd2];
-  assign age_lower          = select_lower_slot - close_slot;
-  assign age_middle         = select_middle_slot - close_slot;
-  assign age_upper          = select_upper_slot - close_slot;
+
+  // The three rows around the track are rows track - 1, track and
+  // track + 1 of the index, where row -1 and row 16 read as slot 0. Their
+  // sameness and their order by age from the close pointer are formed for
+  // every track ahead of the select, so that the late track only steers a
+  // multiplexer into each of these registers. Run t16 missed setup by
+  // 3.09 ns after the tree from the queue's valid bits through the track
+  // select, the slot select, the age subtraction and the compare (9.0 ns
+  // of logic). Entry e of the extended rows is index row e - 1.
+  logic [7:0]  slot_ext [18];
+  logic [7:0]  age_ext [18];
+  logic [16:0] adjacent_same;
+  logic [16:0] adjacent_before;
+  logic [16:0] adjacent_after;
+  logic [15:0] skip_same;
+  logic [15:0] skip_before;
+  logic [4:0]  track_here;
+  logic [4:0]  track_next;
+
+  always_comb begin
+    slot_ext[0]  = 8'd0;
+    slot_ext[17] = 8'd0;
+    for (int r = 0; r < 16; r++) begin
+      slot_ext[r + 1] = index_slot[r];
+    end
+    for (int e = 0; e < 18; e++) begin
+      age_ext[e] = slot_ext[e] - close_slot;
+    end
+    // entries e and e + 1: same slot, e older, e + 1 older
+    for (int e = 0; e < 17; e++) begin
+      adjacent_same[e]   = slot_ext[e] == slot_ext[e + 1];
+      adjacent_before[e] = age_ext[e] < age_ext[e + 1];
+      adjacent_after[e]  = age_ext[e + 1] < age_ext[e];
+    end
+    // entries e and e + 2: same slot, e older
+    for (int e = 0; e < 16; e++) begin
+      skip_same[e]   = slot_ext[e] == slot_ext[e + 2];
+      skip_before[e] = age_ext[e] < age_ext[e + 2];
+    end
+  end
+
+  assign track_here = {1'b0, row_track};
+  assign track_next = track_here + 5'd1;
 
   mds_clock_gate u_rows_gate (
     .clk         (clk),
@@ -756,13 +793,13 @@ module mds_correlator #(
       upper_valid         <= window_valid[row_position + 3'd2];
       upper_slot          <= select_upper_slot;
       upper_limit         <= window_limit[row_position + 3'd2];
-      same_lower_middle   <= select_lower_slot == select_middle_slot;
-      same_lower_upper    <= select_lower_slot == select_upper_slot;
-      same_middle_upper   <= select_middle_slot == select_upper_slot;
-      lower_before_middle <= age_lower < age_middle;
-      lower_before_upper  <= age_lower < age_upper;
-      middle_before_lower <= age_middle < age_lower;
-      middle_before_upper <= age_middle < age_upper;
+      same_lower_middle   <= adjacent_same[track_here];
+      same_lower_upper    <= skip_same[row_track];
+      same_middle_upper   <= adjacent_same[track_next];
+      lower_before_middle <= adjacent_before[track_here];
+      lower_before_upper  <= skip_before[row_track];
+      middle_before_lower <= adjacent_after[track_here];
+      middle_before_upper <= adjacent_before[track_next];
     end
   end
 
