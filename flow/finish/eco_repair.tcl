@@ -256,8 +256,35 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
         }
       }
     }
+    # The SRAMs' inputs too: on t16e's GDS the same deck found two gates
+    # inside the low log SRAM at a ratio of 240 against 200. Each SRAM input
+    # driven from 50 um or more away gets a diode beside its pin, under the
+    # SRAM's pin edge.
+    set sram_diodes 0
+    foreach sram [$block getInsts] {
+      if {![[$sram getMaster] isBlock] || [[$sram getMaster] getName] eq "mds_group"} continue
+      set box [$sram getBBox]
+      foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+        set driver ""
+        foreach term [$net getITerms] {
+          if {[$term isOutputSignal]} { set driver $term }
+        }
+        if {$driver eq "" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [$iterm getAvgXY] found_xy x y
+        lassign [$driver getAvgXY] found_xy driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) < 50 * $dbu} continue
+        set diode [odb::dbInst_create $block $diode_master partition_diode_$diodes]
+        [$diode findITerm A] connect $net
+        $diode setLocation [expr {int($x)}] [expr {[$box yMin] - int(2 * $::env(MACRO_KEEPOUT) * $dbu)}]
+        $diode setPlacementStatus PLACED
+        incr diodes
+        incr sram_diodes
+      }
+    }
     global_connect
-    utl::info FLW 988 "round $round: $diodes diodes at the partitions' pins and at the gates that they drive"
+    utl::info FLW 988 "round $round: $diodes diodes at the partitions' pins, at the gates that they drive and at $sram_diodes SRAM inputs"
   }
 
   # Weak drivers on long wires, found before this round changes any net
