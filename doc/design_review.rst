@@ -351,6 +351,40 @@ column says, and the run named covers it.
        delay cells beside each copy, the ``scan_clk`` port skew is 0.570
        ns and the ``ring_clk`` one 0.865 ns, both within 1.2, and on t16
        the clock check passes in full.
+   * - L11
+     - A partition's abstract has no antenna values, so neither the
+       router's antenna check nor the sign-off command sees a gate inside a
+       partition that a top wire reaches, nor that a top gate driven by a
+       partition output has no driver diffusion on its side. The kit's
+       antenna deck, read strictly (a diode counts only above 0.16 um2,
+       ``make antenna-strict``), found 16 such nets in t16's GDS at ratios
+       up to 497 against 200, and two gates inside the low log SRAM at 240
+       in t16e's.
+     - high
+     - The top's ECO stage puts an ``sg13g2_antennanp`` beside each
+       partition input on the band's side and beside each gate that a
+       partition output drives (c2246f2, 587 diodes on t16), and beside
+       each SRAM input driven from 50 um or more away (f10e21f).
+       ``make antenna-strict`` is part of ``make signoff``.
+     - t16e (run record 2.44): 32 gates over 220 fell to 2, both inside
+       the log SRAM, which f10e21f covers; t19 (2.46) is the first run
+       with both.
+   * - L12
+     - The top's timing repair leaves out rebuffering (L7) and sizes a
+       cell only within its footprint, so a weak gate with no larger twin
+       keeps the wire that placement gave it: t16's worst correlator path
+       had a ``nand3_1`` on 142 fF (1.54 ns) and an ``a22oi_1`` on 145 fF
+       (1.50 ns), and its merger path a ``buf_16`` on 506 fF of one wire.
+       No ECO round ran on a top, since each is a full route.
+     - medium
+     - The top gets an ECO stage of one round (ac24f4f, 8f0caed): on the
+       paths that miss setup, a buffer of 4 or less on a wire of 150 um or
+       more becomes a ``buf_16``, another weak gate gets one beside it,
+       and a wire of 700 um or more to one load one at its middle; the
+       shift mode's hold misses are timed on the routed database and
+       mended in the same round.
+     - t16e (2.44): setup -2.931 to -2.730 ns, every slew, load and
+       fanout met, shift output hold met, shift hold -0.325 to -0.031 ns.
 
 4. Review of the data-flow floorplan
 ====================================
