@@ -15,8 +15,9 @@
 # session, t16e's round 0 did not list scan_in[17]'s first flop under the
 # 0.1 ns target, where sign-off had read t16 at -0.053 ns at the fast
 # corner, and t16e still missed it by 0.031 ns.
-set corner $::env(CORNERS)
-set found_file $::env(REPORTS_DIR)/5_4_eco_shift_hold_$corner.txt
+# The flow's read_liberty.tcl unsets a variable named corner, hence this name
+set shift_corner $::env(CORNERS)
+set found_file $::env(REPORTS_DIR)/5_4_eco_shift_hold_$shift_corner.txt
 set found [open $found_file w]
 if {!$::env(ECO_SHIFT_HOLD) || $::env(ECO_ROUNDS) == 0 || $::env(ECO_FIRST_ROUND) > 0} {
   close $found
@@ -34,11 +35,11 @@ set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set stem $::env(RESULTS_DIR)/5_4_eco_shift_$corner
+set stem $::env(RESULTS_DIR)/5_4_eco_shift_$shift_corner
 write_spef ${stem}_nominal.spef
-set scale [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
+set scale [dict get {slow 1.12 fast 0.88 typ 1.0} $shift_corner]
 exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" ${stem}_nominal.spef > $stem.spef
-read_spef -corner $corner $stem.spef
+read_spef -corner $shift_corner $stem.spef
 
 # The ECO's hold target
 set hold_target 0.1
@@ -56,4 +57,4 @@ dict for {name hold} $misses {
   puts $found [format "%s %.4f" $name $hold]
 }
 close $found
-utl::info FLW 985 "[dict size $misses] endpoints under a hold slack of $hold_target ns in shift at $corner"
+utl::info FLW 985 "[dict size $misses] endpoints under a hold slack of $hold_target ns in shift at $shift_corner"
