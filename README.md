@@ -15,45 +15,46 @@ SRAMs, the record output, the defect log in two 256x32 two-port SRAMs, the
 ring node and the clock and reset controller. The core clock is 143 MHz
 (7.0 ns); each group clock stops and restarts on its own.
 
-![mds_top of run t15 after routing: four partitions in a row under the top band, the region SRAMs a partition half from the centre and the log SRAMs beside them](runs/pictures/t15_final.png)
+![mds_top of run t16e after routing: four partitions in a row under the top band, the region SRAMs a partition half from the centre and the log SRAMs beside them](runs/pictures/t16e_final.png)
 
 The design is **not signed off**. The partition reaches SIGNOFF PASS in
-the recorded run of r23 (fb3ef90), the first hardening to do so; the top
-does not. The best top is t15 (8bd7f3f), built on the views of r21, whose
-recorded run ends SIGNOFF OPEN with every failed check on the pending
-list (runs/README.rst 2.39 to 2.42). r21, r22 and r23 have the same
-abstract, byte for byte, but no top has been signed off with r23's GDS
-yet, so t15's level check still reads r21's OPEN verdict; t16, finished
-again with r23's GDS, passes it in a run without DRC (2.42). Release
-1.0 (see the end of this file) was made from r16 and the earlier top t7.
-Every miss stands in `signoff/pending` with its figure and cause, and in
-`runs/README.rst`.
+the recorded run of r23 (fb3ef90). The top does not. The top of record is
+t16e: t16 (1d5ffb3, on r21's views, which have r23's abstract byte for
+byte), finished with r23's GDS and views and taken through the top's ECO
+stage (c2246f2). Its recorded run, from a clean checkout of bcca9ac,
+ends SIGNOFF OPEN with every failed check on the pending list
+(runs/README.rst 2.43 and 2.44). Release 1.0 (see the end of this file)
+was made from r16 and the earlier top t7. Every miss stands in
+`signoff/pending` with its figure and cause, and in `runs/README.rst`.
 
 What is closed: function, gate simulation, coverage and mutants at both
-levels; every check of the partition; the top's routing, DRC, LVS,
-antennas, IR drop, port skews, functional hold and shift setup; every
-reset tree's recovery and removal, alone and flat; the group stop and
-restart bounds; the insertion delay of `core_clk`; the merge of idle
-markers of equal keys (`idle_end`); and no event lost at the intake's
-rate (`burst16`). What is open:
+levels; every check of the partition; the top's routing, DRC, LVS, IR
+drop, port skews, clock slews, every slew, load and fanout limit,
+functional hold, output hold and shift setup, and its level check on a
+signed-off partition; every reset tree's recovery and removal, alone and
+flat; the group stop and restart bounds; the insertion delay of
+`core_clk`; the merge of idle markers of equal keys (`idle_end`); and no
+event lost at the intake's rate (`burst16`). What is open:
 
-* the top misses setup by 1.44 ns at the slow corner on 213 endpoints
-  (t13: 1.27 ns on 346): the correlator's `item_start` to
-  `item_retire_first` compare class, the merger's `close_pointer` to
-  `next_found` search and its `read_a` registers to region_b 1.9 mm
-  away. The first two are restructured in the RTL (1384a8a, 1d5ffb3),
-  but in t16, their only layout, both units' worst paths came out mostly
-  wire across the band, and setup at -2.93 ns;
-* at the top, shift hold misses by 0.069 ns from `scan_in[17]` and output
-  hold in shift by 0.023 ns at `ring_out_frame`;
-* at the top, two SRAM input slews, eight clock tree roots over fanout 8,
-  two clock pins at 304 ps against 150, and 100 sample inputs with no
-  buffer before the partitions' pins. t16 (1d5ffb3) passes the whole
-  clock check and has no fanout miss, and keeps one SRAM input slew and
-  two nets over 300 fF;
+* the top misses setup by 2.73 ns at the slow corner on 456 endpoints
+  (t15: 1.44 ns on 213): the correlator's row order registers behind
+  about 9 ns of logic, and the merger's `read_a` registers to region_b
+  and the `saturated` registers, whose logic t16's placer put at the
+  band's west end. The correlator's compares are formed ahead of the
+  track select since ff579a9, which no routed top carries yet; placed
+  with t16's flow it leaves the class and TNS at a sixth of t16's (t19,
+  runs/README.rst 2.45);
+* at the top, shift hold misses by 0.031 ns from `scan_in[17]` at the
+  fast corner;
+* at the top, 100 sample inputs with no buffer before the partitions'
+  pins, since the partitions stand on the core's south edge;
+* the top's utilization is 53.3 % against 50 +- 2 (t15: 50.6 %);
+* under the kit's antenna deck read strictly (`make antenna-strict`), two
+  gates inside the low log SRAM at a ratio of 240 against 200, which the
+  ECO of f10e21f covers; the sign-off command does not see these nets;
 * flat clock skew over 0.6 ns at the slow corner in every domain, the
-  `grp_clk` insertion up to 4.86 ns with r21's partition (limit 4.6), and
-  a flat shift hold miss of 2.00 ns between the ring and the rest.
+  `grp_clk` insertion up to 4.92 ns with r23's partition (limit 4.6), and
+  a flat shift hold miss of 1.97 ns between the ring and the rest.
 
 ## Documents
 
@@ -76,6 +77,17 @@ default `/opt/pdk`), Yosys with `read_slang`, OpenROAD, Verilator, Icarus
 Verilog, KLayout and Python 3 with pytest. `.ci/run` installs pytest when it
 is missing and stops when a tool is missing.
 
+The sign-off command reads a hardened partition as its abstract, which has
+no antenna values, so it does not see a net across the partition's edge
+that breaks the antenna rule in the GDS. `make antenna-strict` stands in
+for that item: it runs the kit's antenna deck, copied at run time with
+diodes counted only above 0.16 um2, on the top's GDS, and fails on any
+ratio over 220 (t16's GDS fails it on 16 nets). `scripts/unit_equiv.sh
+MODULE REVISION` proves a unit's RTL equivalent to the same unit at an
+earlier commit, register by register, for restructures that keep every
+register; it fails on a unit whose behaviour differs (the correlator
+against ef0939d).
+
 ## Test command
 
     make -j6 ci
@@ -92,7 +104,8 @@ fed1c81, shared with three flow runs).
 `make signoff` builds both levels from the checkout to GDS, runs the
 sign-off command on each, and then the project's own checks: flat timing,
 utilization, the scan shift simulation of both levels, the clock phase
-check, the four-state simulation and the top testbench runs kept out of
+check, the four-state simulation, the strict antenna deck on the top's GDS
+and the top testbench runs kept out of
 the sign-off runs (`tests/topbench`). It takes hours and runs outside CI.
 
 ## Make targets
@@ -102,10 +115,11 @@ the sign-off runs (`tests/topbench`). It takes hours and runs outside CI.
 | `synth-group`, `floorplan-group`, `gp-group`, `place-group` | partition stages, each rebuilt only when its inputs' content changes |
 | `cts-group`, `grt-group`, `route-group` | partition clock tree, global route and detailed route |
 | `eco-group`, `final-group`, `final-views-group` | routing ECO, fill, final report and GDS, and the hand-off views (LEF, Liberty of three corners, SPEF, netlist) of the routed partition |
-| `synth-top` ... `route-top`, `eco-top`, `final-top` | the same stages of the top on the partition's views |
+| `synth-top` ... `route-top`, `eco-top`, `final-top` | the same stages of the top on the partition's views; the top's ECO stage is one round that times the shift mode on the routed top, puts diodes at the partitions' and SRAMs' edges, strengthens weak drivers on long wires and routes the top again |
 | `check-group`, `check-top` | floorplan and scan check of the placed database |
 | `ci`, `ci-flow` | the CI steps above, and their flow part alone |
 | `signoff` | the full run described above |
+| `antenna-strict` | the kit's antenna deck read strictly on the top's GDS (`ANTENNA_GDS`), about 20 minutes; fails on a ratio over 220 |
 | `flat-timing`, `utilization` | flat timing across both levels from the sign-off runs' netlists and parasitics, every mode, both corners; utilization by the plan's definition with the outline that meets it |
 | `handoff` | hand-off views of both levels from the routed databases, in `build/handoff/`: GDS, LEF, netlist, Liberty of mode `func` and of mode `shift` and SPEF at the slow, typical and fast corners, and a standalone SDC of each mode, which is read back alone and must time the design as its sources do. `MANIFEST.tsv` and `MANIFEST.txt` give each file's source database, checkout and sha256, and mark the top's views that rest on the partition's timing model or abstract as estimates. A missing or empty view fails the target |
 | `timing-handoff` | writes `doc/reset_timing.rst` from the `reset-timing` tables, the stop path timed flat at both corners, the top sign-off run's bench logs and the clock phase check; the runs are `TIMING_GROUP_RUN` and `TIMING_TOP_RUN` |
@@ -149,9 +163,13 @@ for a failing check, test or report:
 * the region merger's next live slot comes from a first-slot index of
   each block, registered beside the block flags (1d5ffb3, t14 missed 1.30
   ns on `close_pointer` to `next_found`; lockstep simulation against the
-  previous unit finds no difference at its ports). Only t16 carries
-  these two, and its worst paths in both units are mostly wire, so its
-  setup is worse (runs/README.rst 2.42).
+  previous unit finds no difference at its ports). t16 and t16e carry
+  these two (runs/README.rst 2.42, 2.44);
+* the correlator's row order and sameness are formed for every track
+  ahead of the track select (ff579a9, t16 missed 3.09 ns after the tree on
+  `queue_valid` to `middle_before_upper`; `scripts/unit_equiv.sh` proves
+  the unit equivalent to 1d5ffb3's). No routed top carries it yet; placed
+  as t19 it removes the class (runs/README.rst 2.45).
 
 An RTL change needs a reason from a report, a review or a failing test.
 
@@ -162,7 +180,7 @@ area less macros, and at the top less partitions and channels).
 | Level | Basis | Outline | Die area | Utilization measured |
 |---|---|---|---|---|
 | `mds_group` (52 %) | 422,314 um2, run r10 | 1,325.28 x 774.90 um | 1,026,959 um2 | 51.0 % (run r16, final) |
-| `mds_top` (50 %, sized for 48.5 %) | 661,231 um2, run e3 after the tree | 5,430.72 x 1,108.08 um | 6,017,700 um2 | 50.6 % (run t15, final; t13: 50.3 %) |
+| `mds_top` (50 %, sized for 48.5 %) | 661,231 um2, run e3 after the tree | 5,430.72 x 1,108.08 um | 6,017,700 um2 | 53.3 % (run t16e, final; t16: 52.2 %; t15: 50.6 %), outside 50 +- 2 |
 
 ## Targets and results
 
@@ -181,11 +199,11 @@ before routing use placement parasitics and are estimates.
 | Position difference between groups that the FIFOs absorb | stated and tested | 342 samples, bench case `lag` (348 measured) | 6faabe4, CI | met |
 | Records when every group ends on idle markers of equal keys | every record | 2 of 2, run `idle_end` (6faabe4: 1 of 2) | ef0939d, sign-off bench of t10 | met |
 | Events at the intake, one every three core cycles (specification 5.3) | no event lost | run `burst16` (all-track dropouts every 57 positions) passes since the merger's extend of the oldest region frees it at its write step (5d578cf, design review L9; it lost 4 events before, on the RTL before 6629abf too at other clock phases); run `drain` at the 342-position bound loses none | 5d578cf, `make -C tests/topbench`; in the layouts of t12 and t13 | met |
-| Mutants, both levels | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20 (the design's bench alone 26 of 30; survivor 20 argued equivalent in `signoff/mds_group.toml`); top 29 of 30 and 18 of 20 (survivors 9, 91 and 105, each argued equivalent in `signoff/mds_top.toml`; the survivor that 1d5ffb3 brought into the draw is caught by the new run `gaps`) | fb3ef90, r23; 8bd7f3f, t15 recorded run; fed1c81, `make ci-function-top` | met |
+| Mutants, both levels | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20 (the design's bench alone 26 of 30; survivor 20 argued equivalent in `signoff/mds_group.toml`); top 29 of 30 and 18 of 20 (survivors 9, 91 and 105, each argued equivalent in `signoff/mds_top.toml`; the survivor that 1d5ffb3 brought into the draw is caught by the run `gaps`; the same with ff579a9's correlator, run t17_function) | fb3ef90, r23; bcca9ac, t16e recorded run | met |
 | Coverage, both levels (in CI) | 90 % lines and branches | passed | 213b86e, CI | met |
-| Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r23; t15 | met |
+| Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r23; t16e | met |
 | No clock phase shorter than half a period in stop and restart | none | none in 24.0 M phases on 344 nets (zero-delay simulation) | 6faabe4, `tests/clockphase` | met |
-| Scan shift through every chain | pass | 4 partition chains on r16's final netlist, 20 top chains on t15's with r21's (t13: 17,362 flops) | `tests/scan`, r16; t15 | met |
+| Scan shift through every chain | pass | 20 chains on t16e's final netlist with r23's (17,458 flops; 4 partition chains alone on r16's) | `tests/scan`, t16e with r23 | met |
 | No unknown control output after reset (four-state) | pass | pass | CI of 213b86e | met |
 | Partition cells (planned 15,000) | 30,000 or less | 19,365 at synthesis | 213b86e, r16 | met |
 | Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.079 ns setup, +0.048 ns hold; shift met (r22: +0.103, +0.031; r21: +0.150, +0.047) | fb3ef90, r23 | met |
@@ -194,20 +212,20 @@ before routing use placement parasitics and are estimates.
 | Partition recovery / removal, every reset tree | 0 or better | +0.215 ns (slow) / +0.225 ns (fast), shift held | r16, `make reset-timing` | met |
 | Partition utilization | 52 % +- 2 | 50.5 % after the tree | r15 | met |
 | Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean (DRC with the extra rules in 18 minutes), IR drop 0.12 % | fb3ef90, r23 | met |
-| Top global route overflow | 0 | 764 (t13: 732, t10: 267, t4: 32,920); detailed route ended with no violation | 8bd7f3f, t15 | met after detailed route |
-| Top setup, sign-off extraction | 0 or better | -1.437 ns, 213 endpoints, TNS -102.1 ns (t16: -2.931, 478; t13: -1.271, 346; t10: -1.707, 98; t7: -3.137, 1,271); shift met | 8bd7f3f, t15 | open |
-| Top hold, every mode | 0 or better | func met (+0.023 ns at fast); shift -0.069 ns at fast from `scan_in[17]`; output hold in shift -0.023 ns at `ring_out_frame` (t13: func -0.065, shift -0.197) | t15 | open |
-| Top `scan_clk` and `ring_clk` port skew | 1.2 ns | `scan_clk` in shift 0.570 ns, `ring_clk` 0.865 ns (t13: `scan_clk` 2.200 ns) | t15 | met |
-| Top and flat recovery / removal, every reset tree | 0 or better | top +1.378 / +0.261 ns, flat +1.378 / +0.223 ns (t13: top +1.085 / +0.251, flat +0.215 / +0.225), shift held | t15 with r21, `make reset-timing` | met |
-| Top slew, load, fanout | Liberty's limits | 2 slews (region_a data inputs, up to 0.968 ns against 0.595), no load, 8 clock tree roots over fanout 8 (up to 32); t16: 1 slew, 2 loads over 300 fF, no fanout miss (t13: 1, 0, 8) | t15; t16 | open |
-| Top clock slew | 150 ps at typical | 304 ps, 2 pins (t16: 64 ps, none over; t13: 235 ps, 4) | t15; t16 | open |
-| Top antennas | none | none, after up to four repair passes (t14: 2 nets) | t15, t16 | met |
-| Top DRC and LVS | clean | LVS passes, and the kit's decks find nothing, its extra rules included (111 minutes; t13: the same in 130) | t15 recorded run | met |
-| Top utilization | 50 % +- 2 | 50.6 % final, `make utilization` (t13: 50.3 %) | t15 | met |
-| `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.45 to 3.21 ns, skew 0.760 ns slow / 0.437 fast (t13: 0.707 / 0.398) | t15 with r21, `make flat-timing` | open (skew) |
-| `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 4.10 to 4.86 ns, skew 0.759 ns slow / 0.405 fast (t13 with r16: 3.86 to 4.55, 0.690) | t15 with r21, `make flat-timing` | open |
-| `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.146 / 0.550 ns, scan in shift 3.524 / 1.671 ns (slow / fast; t13: 1.050 / 0.499 and 3.214 / 1.345); flat shift hold -2.000 ns (t13: -2.947) | t15 with r21, `make flat-timing` | open |
-| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS (r23: every check passes); top SIGNOFF OPEN (t15 recorded run: 26 checks pass; open and pending: slack, electrical, clocks and levels, the last on r21's verdict) | fb3ef90, r23; 8bd7f3f, t15 | open (top) |
+| Top global route overflow | 0 | 699 at the route stage (t15: 764, t13: 732, t4: 32,920), 216 at the ECO's route; both detailed routes ended with no violation | 1d5ffb3, t16; c2246f2, t16e | met after detailed route |
+| Top setup, sign-off extraction | 0 or better | -2.730 ns, 456 endpoints, TNS -173.6 ns (t16: -2.931, 479; t15: -1.437, 213; t13: -1.271, 346; t7: -3.137, 1,271); shift met | c2246f2, t16e | open |
+| Top hold, every mode | 0 or better | func met (+0.113 ns at fast); output hold met in both modes; shift -0.031 ns at fast from `scan_in[17]` (t16: -0.325 from `scan_in[16]`, output hold in shift -0.037 on 4 ports) | t16e | open |
+| Top `scan_clk` and `ring_clk` port skew | 1.2 ns | `scan_clk` in shift 0.322 ns, `ring_clk` 0.847 ns, `core_clk` 0.085 ns against 0.5 (t15: `scan_clk` 0.570 ns, `ring_clk` 0.865 ns; t13: `scan_clk` 2.200 ns) | t16e | met |
+| Top and flat recovery / removal, every reset tree | 0 or better | top +0.369 / +0.230 ns, flat +0.369 / +0.221 ns, partition +1.657 / +0.221 (t15 with r21: top +1.378 / +0.261), shift held | t16e with r23, `make reset-timing` | met |
+| Top slew, load, fanout | Liberty's limits | every pin met (t16: 1 slew, 2 loads over 300 fF; t15: 2 slews, 8 fanout); 100 sample inputs with no buffer before the partitions' pins | t16e | open (port buffers) |
+| Top clock slew | 150 ps at typical | 68 ps (t16: 64 ps; t15: 304 ps, 2 pins) | t16e | met |
+| Top antennas | none | none by the sign-off command; the kit's deck read strictly (`make antenna-strict`): 2 gates inside the low log SRAM at 240 (t16: 32 gates on 16 nets across the partitions' edges, up to 497) | t16e | open (strict deck) |
+| Top DRC and LVS | clean | LVS passes, and the kit's decks find nothing, its extra rules included (95 minutes; t16: 92; t15: 111) | bcca9ac, t16e recorded run | met |
+| Top utilization | 50 % +- 2 | 53.3 % final, `make utilization` (t16: 52.2 %; t15: 50.6 %): placement and route repair buffers, and the ECO's 587 diodes, strengthened drivers and hold cells (+15,100 um2) | t16e | open |
+| `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.49 to 3.17 ns, skew 0.687 ns slow / 0.281 fast (t15 with r21: 0.760 / 0.437) | t16e with r23, `make flat-timing` | open (skew) |
+| `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 4.13 to 4.92 ns, skew 0.786 ns slow / 0.413 fast, inside the partition's gated trees of r23 (r21: 4.10 to 4.86, 0.759) | t16e with r23, `make flat-timing` | open |
+| `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.146 / 0.537 ns, scan in shift 3.394 / 1.606 ns (slow / fast; t15: 1.146 / 0.550 and 3.524 / 1.671); flat shift hold -1.972 ns (t15: -2.000) | t16e with r23, `make flat-timing` | open |
+| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS (r23: every check passes); top SIGNOFF OPEN (t16e recorded run: open and pending: slack, electrical) | fb3ef90, r23; bcca9ac, t16e | open (top) |
 
 ## Release 1.0
 
@@ -241,16 +259,20 @@ under RTL freeze and the estimates' wire capacitance fitted to the
 extraction (`make wire-capacitance`, runs/README.rst 2.32 and 2.33), then
 as t12 and t13 with the merger fix, the wire resistance back in every
 estimate, a repair after the tree for the cloned clock gates' enables, and
-one ring clock mux a leaf (2.35, 2.37), and as t15 on r21's views with the
-ring's scan delay beside each mux copy (2.41). t15 is the best top so far
-and is **not signed off**, and no release has been made from it. t16
-carries two RTL restructures and the tree and pin fixes that pass its
-clock check, but misses setup by more (2.42). `make handoff` builds the
-views of r16 and t10, with Liberty of mode `shift` at each corner
-(runs/excerpts/handoff_r16_t10.txt); it was not run on t15 or r23.
-`doc/reset_timing.rst` and the run-dependent tables of
-`doc/integration.rst` were written from t10's sign-off run and not again.
-The partition was hardened five more times: r19 did not improve on r16
-(2.34), r20, r21 and r22 each ended with one SRAM pin or net over a limit
-(2.36, 2.39), and r23, with every SRAM pin behind a buffer of its own,
-passes every check (2.40).
+one ring clock mux a leaf (2.35, 2.37), as t15 on r21's views with the
+ring's scan delay beside each mux copy (2.41), and as t16 with two RTL
+restructures and the tree and pin fixes that pass its clock check (2.42).
+t16, finished with r23's GDS and views, is the first top recorded on a
+signed-off partition (2.43). It was then taken through the top's new ECO
+stage as t16e (2.44), which cleared every slew, load, fanout and output
+hold miss and most of the shift hold, and took setup from -2.93 to
+-2.73 ns; t16e is the top of record and is **not signed off**, and no
+release has been made from it. t15 keeps the best setup (-1.44 ns) but
+misses the clock, electrical and level checks. `make handoff` builds the
+views of r23 and t16e, with Liberty of mode `shift` at each corner
+(runs/excerpts/handoff_r23_t16e.txt). `doc/reset_timing.rst` and the
+run-dependent tables of `doc/integration.rst` are written from the
+sign-off runs of r23 and t16e. The partition was hardened five more times:
+r19 did not improve on r16 (2.34), r20, r21 and r22 each ended with one
+SRAM pin or net over a limit (2.36, 2.39), and r23, with every SRAM pin
+behind a buffer of its own, passes every check (2.40).
