@@ -41,17 +41,18 @@ event lost at the intake's rate (`burst16`). What is open:
   about 9 ns of logic, and the merger's `read_a` registers to region_b
   and the `saturated` registers, whose logic t16's placer put at the
   band's west end. The correlator's compares are formed ahead of the
-  track select since ff579a9, which no routed top carries yet; placed
-  with t16's flow it leaves the class and TNS at a sixth of t16's (t19,
-  runs/README.rst 2.45);
+  track select since ff579a9, which no recorded top carries yet; placed
+  with t16's flow (t19) it removes that class, and TNS after placement
+  repair is a sixth of t16's (runs/README.rst 2.45);
 * at the top, shift hold misses by 0.031 ns from `scan_in[17]` at the
   fast corner;
 * at the top, 100 sample inputs with no buffer before the partitions'
   pins, since the partitions stand on the core's south edge;
 * the top's utilization is 53.3 % against 50 +- 2 (t15: 50.6 %);
 * under the kit's antenna deck read strictly (`make antenna-strict`), two
-  gates inside the low log SRAM at a ratio of 240 against 200, which the
-  ECO of f10e21f covers; the sign-off command does not see these nets;
+  gates inside the low log SRAM at a ratio of 240 against 200, for which
+  the ECO now adds diodes at the SRAM inputs (f10e21f); the sign-off
+  command does not see these nets;
 * flat clock skew over 0.6 ns at the slow corner in every domain, the
   `grp_clk` insertion up to 4.92 ns with r23's partition (limit 4.6), and
   a flat shift hold miss of 1.97 ns between the ring and the rest.
