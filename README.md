@@ -269,7 +269,11 @@ stage as t16e (2.44), which cleared every slew, load, fanout and output
 hold miss and most of the shift hold, and took setup from -2.93 to
 -2.73 ns; t16e is the top of record and is **not signed off**, and no
 release has been made from it. t15 keeps the best setup (-1.44 ns) but
-misses the clock, electrical and level checks. `make handoff` builds the
+misses the clock, electrical and level checks. t19, the first top with
+ff579a9's correlator, was routed with the ECO stage's later fixes; its
+TNS is under half of t16's at every stage, but the merger's fold leaves
+it 0.18 ns worse at the worst path after routing, and its ECO had not
+ended when these records were written (2.46). `make handoff` builds the
 views of r23 and t16e, with Liberty of mode `shift` at each corner
 (runs/excerpts/handoff_r23_t16e.txt). `doc/reset_timing.rst` and the
 run-dependent tables of `doc/integration.rst` are written from the
