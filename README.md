@@ -98,9 +98,9 @@ This runs the model tests, the unit benches, the four-state simulation,
 partition flow through global placement (which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the floorplan and scan check
-`scripts/check_floorplan.py`, and `signoff run --early` at both levels. It took 6 minutes on 15 cores
-from a clean checkout of a74bd45 with an empty HOME (15 minutes for
-fed1c81, shared with three flow runs).
+`scripts/check_floorplan.py`, and `signoff run --early` at both levels. It took 7 minutes on 15 cores
+from a clean checkout of 527cc89 with an empty HOME, on a machine shared
+with a flow run (a74bd45: 6 minutes).
 
 `make signoff` builds both levels from the checkout to GDS, runs the
 sign-off command on each, and then the project's own checks: flat timing,
