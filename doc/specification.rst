@@ -742,9 +742,14 @@ global placement, and are then released to the placer's legalization:
 The rest of the band's logic is placed by the placer at a density of 0.52.
 The second intake stage lies between the first stage and the centre.
 
-The sample buses and ``grp_clk`` run straight from their south pins to
-the partition pins above them, without a top buffer, because the 7.56 um
-strip under the partitions has no row and no free track.
+Each sample bit runs from its south pin through one ``sg13g2_buf_2`` to
+the partition pin straight above it. The buffers stand in a row of their
+own under the partitions (y 3.78 to 7.56 um, the partitions from 8.40 um),
+which holds nothing else, and neither they nor their nets are repaired.
+The row is laid after the power grid, with its rails joined to the grid in
+the channels (``flow/scripts/top_south_row.tcl``). ``grp_clk`` runs straight
+from its south pin to the partition's pin, where the partition's tree
+starts.
 
 A cut-line count of the band (``scripts/cut_lines.py``) gives the signal
 nets that cross each vertical line every 250 um against the horizontal

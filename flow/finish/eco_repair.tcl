@@ -234,8 +234,8 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
         lassign [$iterm getAvgXY] found_xy x y
         set places {}
         if {[$iterm isInputSignal]} {
-          # The south edge's sample inputs come straight from their ports
-          # 7.56 um below, where no row stands
+          # The south edge's sample inputs come from their buffers a few
+          # microns below (top_south_row.tcl)
           if {$y < $middle} continue
           lappend places [list $x [expr {[$box yMax] + int(2 * $::env(MACRO_KEEPOUT) * $dbu)}]]
         } elseif {[$iterm isOutputSignal]} {

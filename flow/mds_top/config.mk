@@ -50,23 +50,26 @@ MACRO_FAST_LIBS        = $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib \
 # Floorplan
 # ============================================================================
 
-# The partitions stand flush with the core's west and south edges as the
-# rows snap it (x 4.32, y 7.56 um), 39.84 um apart (83 tracks), within the
-# requirements' 40 um channel, 1.76 um short of the core's east edge. The
-# band above them holds the top SRAMs and
-# is sized for 48.5 % from the top's cell area after the tree in run e3
-# (661,200 um2), the low side of 50 +- 2, to leave the band room to route.
+# The partitions stand flush with the core's west edge as the rows snap it
+# (x 4.32 um), 39.84 um apart (83 tracks), within the requirements' 40 um
+# channel, 1.76 um short of the core's east edge. Under them the core keeps
+# one row (y 3.78 to 7.56 um) for the sample inputs' buffers, and they stand
+# two tracks above it (y 8.40 um, top_south_row.tcl). The band above them
+# holds the top SRAMs and is sized for 48.5 % from the top's cell area after
+# the tree in run e3 (661,200 um2), the low side of 50 +- 2, to leave the
+# band room to route.
 export OUTLINE_WIDTH  = 5430.72
 export OUTLINE_HEIGHT = 1108.08
 export CORE_INSET     = 4
+export CORE_SOUTH     = 3.78
 export DIE_AREA  = 0 0 $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT)
-export CORE_AREA = $(CORE_INSET) $(CORE_INSET) \
+export CORE_AREA = $(CORE_INSET) $(CORE_SOUTH) \
                    $(shell $(PYTHON_EXE) -c 'print($(OUTLINE_WIDTH) - $(CORE_INSET))') \
                    $(shell $(PYTHON_EXE) -c 'print($(OUTLINE_HEIGHT) - $(CORE_INSET))')
 
 export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/top_macros.tcl
 export PARTITION_X          = 4.32 1369.44 2734.56 4099.68
-export PARTITION_Y          = 7.56
+export PARTITION_Y          = 8.40
 export MACRO_KEEPOUT        = 4
 # Registers with a fixed partner stand beside it (top_regions.tcl): those
 # of each partition over its north pins, the SRAMs' interface registers
@@ -80,6 +83,7 @@ export TOP_HEAD_SPAN         = 600
 export POST_MACRO_PLACE_TCL  = $(FLOW_SCRIPTS)/top_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_release.tcl
 export PDN_TCL              = $(FLOW_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL         = $(FLOW_SCRIPTS)/top_south_row.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export SUPPLY_PIN_LAYER     = TopMetal2
 

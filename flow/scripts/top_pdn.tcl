@@ -46,6 +46,23 @@ foreach inst [$block getInsts] {
 utl::info FLW 942 "$cut rows cut under the top SRAMs"
 
 # ============================================================================
+# Row under the partitions
+# ============================================================================
+
+# The core's lowest row, under the partitions, is laid after the grid
+# (top_south_row.tcl), since the grid's TopMetal1 can reach no rail there
+# and the grid generator stops on it (PDN-0179). The pieces that the row
+# cut left of it in the channels go too.
+set south_pieces 0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == [[$block getCoreArea] yMin]} {
+    odb::dbRow_destroy $row
+    incr south_pieces
+  }
+}
+utl::info FLW 944 "$south_pieces row pieces at the core's south edge removed"
+
+# ============================================================================
 # Rows in the channels
 # ============================================================================
 
@@ -83,14 +100,17 @@ foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
     if {$y < $y_high} continue
     set y
   }]]
-  set step [expr {int(ceil(double($y_low - $core_y) / $row_height))}]
+  # From the row that holds the partitions' south edge, so that the
+  # channel's rails meet the south row's (top_south_row.tcl)
+  set step [expr {int(floor(double($y_low - $core_y) / $row_height))}]
+  set first_y [expr {$core_y + $step * $row_height}]
   while {$core_y + ($step + 1) * $row_height <= $band_row} {
     set orient [expr {($step - $first_step) % 2 == 0 ? $first_orient : $other_orient}]
     odb::dbRow_create $block channel_row_${channel}_$step $site $x0 \
       [expr {$core_y + $step * $row_height}] $orient HORIZONTAL $sites $site_width
     incr step
   }
-  odb::dbBlockage_create $block $x0 $y_low [expr {$x0 + $sites * $site_width}] $y_high
+  odb::dbBlockage_create $block $x0 $first_y [expr {$x0 + $sites * $site_width}] $y_high
   incr channel
 }
 utl::info FLW 941 "rows and placement blockages in $channel channels"

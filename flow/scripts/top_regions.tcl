@@ -14,7 +14,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # Each sample bit runs straight from its south pin to the partition pin
 # above it. Run t5 put an input buffer on each in the band, 780 um up, so
 # that 200 nets climbed the channels and ran along the 7.56 um strip under
-# the partitions, where no track is free.
+# the partitions, where no track is free. The tap step gives each its
+# buffer in the row under the partitions (top_south_row.tcl).
 set feedthrough 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^samp[0-3]_} [$bterm getName]]} continue
