@@ -258,12 +258,15 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
     }
     # The SRAMs' inputs too: on t16e's GDS the same deck found two gates
     # inside the low log SRAM at a ratio of 240 against 200. Each SRAM input
-    # driven from 50 um or more away gets a diode beside its pin, under the
-    # SRAM's pin edge.
-    set sram_diodes 0
+    # driven from 50 um or more away is buffered beside its pin by the macro
+    # pin step below, so that only a short wire reaches the SRAM's gate and
+    # the long one ends at a cell whose antenna the router sees. A diode
+    # beside the pin instead (t19e) left two such inputs over their slew
+    # limit, at 0.82 ns against 0.595, with the diode's load added after the
+    # round had read the pins' slews.
+    set sram_buffers 0
     foreach sram [$block getInsts] {
       if {![[$sram getMaster] isBlock] || [[$sram getMaster] getName] eq "mds_group"} continue
-      set box [$sram getBBox]
       foreach iterm [$sram getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
@@ -275,16 +278,16 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
         lassign [$iterm getAvgXY] found_xy x y
         lassign [$driver getAvgXY] found_xy driver_x driver_y
         if {abs($driver_x - $x) + abs($driver_y - $y) < 50 * $dbu} continue
-        set diode [odb::dbInst_create $block $diode_master partition_diode_$diodes]
-        [$diode findITerm A] connect $net
-        $diode setLocation [expr {int($x)}] [expr {[$box yMin] - int(2 * $::env(MACRO_KEEPOUT) * $dbu)}]
-        $diode setPlacementStatus PLACED
-        incr diodes
-        incr sram_diodes
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin eq ""} {
+          utl::error FLW 989 "SRAM pin [$iterm getName] not found in the timer"
+        }
+        if {[lsearch -exact $macro_misses $pin] < 0} { lappend macro_misses $pin }
+        incr sram_buffers
       }
     }
     global_connect
-    utl::info FLW 988 "round $round: $diodes diodes at the partitions' pins, at the gates that they drive and at $sram_diodes SRAM inputs"
+    utl::info FLW 988 "round $round: $diodes diodes at the partitions' pins and at the gates that they drive, $sram_buffers SRAM inputs to be buffered"
   }
 
   # Weak drivers on long wires, found before this round changes any net
