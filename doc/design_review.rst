@@ -364,11 +364,13 @@ column says, and the run named covers it.
      - The top's ECO stage puts an ``sg13g2_antennanp`` beside each
        partition input on the band's side and beside each gate that a
        partition output drives (c2246f2, 587 diodes on t16), and beside
-       each SRAM input driven from 50 um or more away (f10e21f).
+       each SRAM input driven from 50 um or more away (f10e21f; since
+       5177cbf a buffer beside such an input instead, since the
+       diode's load broke two pins' slew limit in t19e).
        ``make antenna-strict`` is part of ``make signoff``.
      - t16e (run record 2.44): 32 gates over 220 fell to 2, both inside
-       the log SRAM, which f10e21f covers; t19 (2.46) is the first run
-       with both.
+       the log SRAM, which f10e21f covers; t19e (2.47), with both, passes
+       the strict deck with no item.
    * - L12
      - The top's timing repair leaves out rebuffering (L7) and sizes a
        cell only within its footprint, so a weak gate with no larger twin
@@ -385,6 +387,8 @@ column says, and the run named covers it.
        mended in the same round.
      - t16e (2.44): setup -2.931 to -2.730 ns, every slew, load and
        fanout met, shift output hold met, shift hold -0.325 to -0.031 ns.
+       t19e (2.47): setup -3.106 to -2.321 ns (TNS -106.7 to -39.3),
+       every hold met, shift hold +0.010 ns at fast.
 
 4. Review of the data-flow floorplan
 ====================================

@@ -15,47 +15,46 @@ SRAMs, the record output, the defect log in two 256x32 two-port SRAMs, the
 ring node and the clock and reset controller. The core clock is 143 MHz
 (7.0 ns); each group clock stops and restarts on its own.
 
-![mds_top of run t16e after routing: four partitions in a row under the top band, the region SRAMs a partition half from the centre and the log SRAMs beside them](runs/pictures/t16e_final.png)
+![mds_top of run t19e after routing: four partitions in a row under the top band, the region SRAMs a partition half from the centre and the log SRAMs beside them](runs/pictures/t19e_final.png)
 
 The design is **not signed off**. The partition reaches SIGNOFF PASS in
-the recorded run of r23 (fb3ef90). The top does not. The top of record is
-t16e: t16 (1d5ffb3, on r21's views, which have r23's abstract byte for
-byte), finished with r23's GDS and views and taken through the top's ECO
-stage (c2246f2). Its recorded run, from a clean checkout of bcca9ac,
-ends SIGNOFF OPEN with every failed check on the pending list
-(runs/README.rst 2.43 and 2.44). Release 1.0 (see the end of this file)
-was made from r16 and the earlier top t7. Every miss stands in
+the recorded runs of r23 (fb3ef90), from clean checkouts of 3978117 and
+5488686. The top does not. The top of record is t19e: t19 (ff579a9's RTL
+on r23's views and GDS) taken through the top's ECO stage with the flow of
+b032407. Its recorded run, from a clean checkout of 244be64, ends
+SIGNOFF OPEN, 28 checks passed, with slack and electrical open and on
+the pending list (runs/README.rst 2.47). Release 1.0 (see the end of this
+file) was made from r16 and the earlier top t7. Every miss stands in
 `signoff/pending` with its figure and cause, and in `runs/README.rst`.
 
 What is closed: function, gate simulation, coverage and mutants at both
 levels; every check of the partition; the top's routing, DRC, LVS, IR
-drop, port skews, clock slews, every slew, load and fanout limit,
-functional hold, output hold and shift setup, and its level check on a
-signed-off partition; every reset tree's recovery and removal, alone and
-flat; the group stop and restart bounds; the insertion delay of
-`core_clk`; the merge of idle markers of equal keys (`idle_end`); and no
-event lost at the intake's rate (`burst16`). What is open:
+drop, port skews, clock slews, antennas (the strict deck too), loads and
+fanout, every hold of every mode, and its level check on a signed-off
+partition; every reset tree's recovery and removal, alone and flat; the
+group stop and restart bounds; the insertion delay of `core_clk`; the
+merge of idle markers of equal keys (`idle_end`); and no event lost at
+the intake's rate (`burst16`). What is open:
 
-* the top misses setup by 2.73 ns at the slow corner on 456 endpoints
-  (t15: 1.44 ns on 213): the correlator's row order registers behind
-  about 9 ns of logic, and the merger's `read_a` registers to region_b
-  and the `saturated` registers, whose logic t16's placer put at the
-  band's west end. The correlator's compares are formed ahead of the
-  track select since ff579a9, which no recorded top carries yet; placed
-  with t16's flow (t19) it removes that class, and TNS after placement
-  repair is a sixth of t16's (runs/README.rst 2.45);
-* at the top, shift hold misses by 0.031 ns from `scan_in[17]` at the
-  fast corner;
+* the top misses setup by 2.32 ns at the slow corner on 146 endpoints
+  (t16e: 2.73 ns on 456): the merger's fold from its `read_a` registers
+  through the region compare and span check into the `saturated`
+  registers and region_b, about 20 levels of logic, the partitions' marks
+  into `head_closable`, and the correlator's row limits;
 * at the top, 100 sample inputs with no buffer before the partitions'
-  pins, since the partitions stand on the core's south edge;
-* the top's utilization is 53.3 % against 50 +- 2 (t15: 50.6 %);
-* under the kit's antenna deck read strictly (`make antenna-strict`), two
-  gates inside the low log SRAM at a ratio of 240 against 200, for which
-  the ECO now adds diodes at the SRAM inputs (f10e21f); the sign-off
-  command does not see these nets;
-* flat clock skew over 0.6 ns at the slow corner in every domain, the
-  `grp_clk` insertion up to 4.92 ns with r23's partition (limit 4.6), and
-  a flat shift hold miss of 1.97 ns between the ring and the rest.
+  pins, since in t19e the partitions stand on the core's south edge. The
+  flow since cb88454 lays a row under them with a buffer at each. In
+  t20r, t20's routed database finished without the ECO, the sign-off
+  command's port buffer item passes (runs/README.rst 2.49);
+* at the top, two SRAM inputs over their slew limit (0.825 and 0.819 ns
+  against 0.595), each beside one of the ECO's diodes; the ECO now buffers
+  such inputs beside the pin instead (5177cbf), which no finished
+  top carries yet;
+* the top's utilization is 54.1 % against 50 +- 2 (t16e: 53.3 %);
+* flat clock skew over 0.6 ns at the slow corner in every domain (the
+  ring's 2.05 ns), the `grp_clk` insertion up to 4.92 ns with r23's
+  partition (limit 4.6), and a flat shift hold miss of 2.06 ns between
+  the ring and the rest.
 
 ## Documents
 
@@ -83,7 +82,7 @@ no antenna values, so it does not see a net across the partition's edge
 that breaks the antenna rule in the GDS. `make antenna-strict` stands in
 for that item: it runs the kit's antenna deck, copied at run time with
 diodes counted only above 0.16 um2, on the top's GDS, and fails on any
-ratio over 220 (t16's GDS fails it on 16 nets). `scripts/unit_equiv.sh
+ratio over 220 (t16's GDS fails it on 16 nets; t19e's passes). `scripts/unit_equiv.sh
 MODULE REVISION` proves a unit's RTL equivalent to the same unit at an
 earlier commit, register by register, for restructures that keep every
 register; it fails on a unit whose behaviour differs (the correlator
@@ -98,9 +97,9 @@ This runs the model tests, the unit benches, the four-state simulation,
 partition flow through global placement (which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the floorplan and scan check
-`scripts/check_floorplan.py`, and `signoff run --early` at both levels. It took 7 minutes on 15 cores
-from a clean checkout of 527cc89 with an empty HOME, on a machine shared
-with a flow run (a74bd45: 6 minutes).
+`scripts/check_floorplan.py`, and `signoff run --early` at both levels. It took 12 minutes on 15 cores
+from a clean checkout of 5177cbf with an empty HOME, on a machine shared
+with two DRC runs (527cc89: 7 minutes).
 
 `make signoff` builds both levels from the checkout to GDS, runs the
 sign-off command on each, and then the project's own checks: flat timing,
@@ -116,7 +115,7 @@ the sign-off runs (`tests/topbench`). It takes hours and runs outside CI.
 | `synth-group`, `floorplan-group`, `gp-group`, `place-group` | partition stages, each rebuilt only when its inputs' content changes |
 | `cts-group`, `grt-group`, `route-group` | partition clock tree, global route and detailed route |
 | `eco-group`, `final-group`, `final-views-group` | routing ECO, fill, final report and GDS, and the hand-off views (LEF, Liberty of three corners, SPEF, netlist) of the routed partition |
-| `synth-top` ... `route-top`, `eco-top`, `final-top` | the same stages of the top on the partition's views; the top's ECO stage is one round that times the shift mode on the routed top, puts diodes at the partitions' and SRAMs' edges, strengthens weak drivers on long wires and routes the top again |
+| `synth-top` ... `route-top`, `eco-top`, `final-top` | the same stages of the top on the partition's views; the top's ECO stage is one round that times the shift mode on the routed top, puts diodes at the partitions' edges, buffers far-driven SRAM inputs beside their pins, strengthens weak drivers on long wires and routes the top again |
 | `check-group`, `check-top` | floorplan and scan check of the placed database |
 | `ci`, `ci-flow` | the CI steps above, and their flow part alone |
 | `signoff` | the full run described above |
@@ -169,8 +168,8 @@ for a failing check, test or report:
 * the correlator's row order and sameness are formed for every track
   ahead of the track select (ff579a9, t16 missed 3.09 ns after the tree on
   `queue_valid` to `middle_before_upper`; `scripts/unit_equiv.sh` proves
-  the unit equivalent to 1d5ffb3's). No routed top carries it yet; placed
-  as t19 it removes the class (runs/README.rst 2.45).
+  the unit equivalent to 1d5ffb3's). t19e carries it, and the class is
+  gone from its sign-off run (runs/README.rst 2.45, 2.47).
 
 An RTL change needs a reason from a report, a review or a failing test.
 
@@ -181,7 +180,7 @@ area less macros, and at the top less partitions and channels).
 | Level | Basis | Outline | Die area | Utilization measured |
 |---|---|---|---|---|
 | `mds_group` (52 %) | 422,314 um2, run r10 | 1,325.28 x 774.90 um | 1,026,959 um2 | 51.0 % (run r16, final) |
-| `mds_top` (50 %, sized for 48.5 %) | 661,231 um2, run e3 after the tree | 5,430.72 x 1,108.08 um | 6,017,700 um2 | 53.3 % (run t16e, final; t16: 52.2 %; t15: 50.6 %), outside 50 +- 2 |
+| `mds_top` (50 %, sized for 48.5 %) | 661,231 um2, run e3 after the tree | 5,430.72 x 1,108.08 um | 6,017,700 um2 | 54.1 % (run t19e, final; t16e: 53.3 %; t15: 50.6 %), outside 50 +- 2 |
 
 ## Targets and results
 
@@ -200,11 +199,11 @@ before routing use placement parasitics and are estimates.
 | Position difference between groups that the FIFOs absorb | stated and tested | 342 samples, bench case `lag` (348 measured) | 6faabe4, CI | met |
 | Records when every group ends on idle markers of equal keys | every record | 2 of 2, run `idle_end` (6faabe4: 1 of 2) | ef0939d, sign-off bench of t10 | met |
 | Events at the intake, one every three core cycles (specification 5.3) | no event lost | run `burst16` (all-track dropouts every 57 positions) passes since the merger's extend of the oldest region frees it at its write step (5d578cf, design review L9; it lost 4 events before, on the RTL before 6629abf too at other clock phases); run `drain` at the 342-position bound loses none | 5d578cf, `make -C tests/topbench`; in the layouts of t12 and t13 | met |
-| Mutants, both levels | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20 (the design's bench alone 26 of 30; survivor 20 argued equivalent in `signoff/mds_group.toml`); top 29 of 30 and 18 of 20 (survivors 9, 91 and 105, each argued equivalent in `signoff/mds_top.toml`; the survivor that 1d5ffb3 brought into the draw is caught by the run `gaps`; the same with ff579a9's correlator, run t17_function) | fb3ef90, r23; bcca9ac, t16e recorded run | met |
+| Mutants, both levels | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20 (the design's bench alone 26 of 30; survivor 20 argued equivalent in `signoff/mds_group.toml`); top 29 of 30 and 18 of 20 (survivors 9, 91 and 105, each argued equivalent in `signoff/mds_top.toml`; the survivor that 1d5ffb3 brought into the draw is caught by the run `gaps`; the same with ff579a9's correlator, run t17_function) | fb3ef90, r23; 244be64, t19e recorded run | met |
 | Coverage, both levels (in CI) | 90 % lines and branches | passed | 213b86e, CI | met |
-| Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r23; t16e | met |
+| Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r23; t19e | met |
 | No clock phase shorter than half a period in stop and restart | none | none in 24.0 M phases on 344 nets (zero-delay simulation) | 6faabe4, `tests/clockphase` | met |
-| Scan shift through every chain | pass | 20 chains on t16e's final netlist with r23's (17,458 flops; 4 partition chains alone on r16's) | `tests/scan`, t16e with r23 | met |
+| Scan shift through every chain | pass | 20 chains on t19e's final netlist with r23's (17,458 flops; 4 partition chains alone on r16's) | `tests/scan`, t19e with r23 | met |
 | No unknown control output after reset (four-state) | pass | pass | CI of 213b86e | met |
 | Partition cells (planned 15,000) | 30,000 or less | 19,365 at synthesis | 213b86e, r16 | met |
 | Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.079 ns setup, +0.048 ns hold; shift met (r22: +0.103, +0.031; r21: +0.150, +0.047) | fb3ef90, r23 | met |
@@ -213,20 +212,20 @@ before routing use placement parasitics and are estimates.
 | Partition recovery / removal, every reset tree | 0 or better | +0.215 ns (slow) / +0.225 ns (fast), shift held | r16, `make reset-timing` | met |
 | Partition utilization | 52 % +- 2 | 50.5 % after the tree | r15 | met |
 | Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean (DRC with the extra rules in 18 minutes), IR drop 0.12 % | fb3ef90, r23 | met |
-| Top global route overflow | 0 | 699 at the route stage (t15: 764, t13: 732, t4: 32,920), 216 at the ECO's route; both detailed routes ended with no violation | 1d5ffb3, t16; c2246f2, t16e | met after detailed route |
-| Top setup, sign-off extraction | 0 or better | -2.730 ns, 456 endpoints, TNS -173.6 ns (t16: -2.931, 479; t15: -1.437, 213; t13: -1.271, 346; t7: -3.137, 1,271); shift met | c2246f2, t16e | open |
-| Top hold, every mode | 0 or better | func met (+0.113 ns at fast); output hold met in both modes; shift -0.031 ns at fast from `scan_in[17]` (t16: -0.325 from `scan_in[16]`, output hold in shift -0.037 on 4 ports) | t16e | open |
-| Top `scan_clk` and `ring_clk` port skew | 1.2 ns | `scan_clk` in shift 0.322 ns, `ring_clk` 0.847 ns, `core_clk` 0.085 ns against 0.5 (t15: `scan_clk` 0.570 ns, `ring_clk` 0.865 ns; t13: `scan_clk` 2.200 ns) | t16e | met |
-| Top and flat recovery / removal, every reset tree | 0 or better | top +0.369 / +0.230 ns, flat +0.369 / +0.221 ns, partition +1.657 / +0.221 (t15 with r21: top +1.378 / +0.261), shift held | t16e with r23, `make reset-timing` | met |
-| Top slew, load, fanout | Liberty's limits | every pin met (t16: 1 slew, 2 loads over 300 fF; t15: 2 slews, 8 fanout); 100 sample inputs with no buffer before the partitions' pins | t16e | open (port buffers) |
-| Top clock slew | 150 ps at typical | 68 ps (t16: 64 ps; t15: 304 ps, 2 pins) | t16e | met |
-| Top antennas | none | none by the sign-off command; the kit's deck read strictly (`make antenna-strict`): 2 gates inside the low log SRAM at 240 (t16: 32 gates on 16 nets across the partitions' edges, up to 497) | t16e | open (strict deck) |
-| Top DRC and LVS | clean | LVS passes, and the kit's decks find nothing, its extra rules included (95 minutes; t16: 92; t15: 111) | bcca9ac, t16e recorded run | met |
-| Top utilization | 50 % +- 2 | 53.3 % final, `make utilization` (t16: 52.2 %; t15: 50.6 %): placement and route repair buffers, and the ECO's 587 diodes, strengthened drivers and hold cells (+15,100 um2) | t16e | open |
-| `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.49 to 3.17 ns, skew 0.687 ns slow / 0.281 fast (t15 with r21: 0.760 / 0.437) | t16e with r23, `make flat-timing` | open (skew) |
-| `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 4.13 to 4.92 ns, skew 0.786 ns slow / 0.413 fast, inside the partition's gated trees of r23 (r21: 4.10 to 4.86, 0.759) | t16e with r23, `make flat-timing` | open |
-| `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.146 / 0.537 ns, scan in shift 3.394 / 1.606 ns (slow / fast; t15: 1.146 / 0.550 and 3.524 / 1.671); flat shift hold -1.972 ns (t15: -2.000) | t16e with r23, `make flat-timing` | open |
-| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS (r23: every check passes); top SIGNOFF OPEN (t16e recorded run: open and pending: slack, electrical) | fb3ef90, r23; bcca9ac, t16e | open (top) |
+| Top global route overflow | 0 | 1,080 at the route stage (t16: 699, t4: 32,920), 533 at the ECO's route; the route stage ended with 8 violations at its bound of 30 passes, the ECO's route with none | ff579a9, t19; b032407, t19e | met after detailed route |
+| Top setup, sign-off extraction | 0 or better | -2.321 ns, 146 endpoints, TNS -39.3 ns (t16e: -2.730, 456; t15: -1.437, 213; t13: -1.271, 346; t7: -3.137, 1,271); shift met | b032407, t19e | open |
+| Top hold, every mode | 0 or better | func met (+0.098 ns at fast); output hold met in both modes; shift met, +0.010 ns at fast (t16e: -0.031 from `scan_in[17]`; t16: -0.325) | t19e | met |
+| Top `scan_clk` and `ring_clk` port skew | 1.2 ns | `scan_clk` in shift 0.530 ns, `ring_clk` 1.018 ns, `core_clk` 0.078 ns against 0.5 (t16e: `scan_clk` 0.322 ns, `ring_clk` 0.847 ns; t13: `scan_clk` 2.200 ns) | t19e | met |
+| Top and flat recovery / removal, every reset tree | 0 or better | top +1.157 / +0.264 ns, flat +1.157 / +0.221 ns, partition +1.657 / +0.221 (t16e: top +0.369 / +0.230), shift held | t19e with r23, `make reset-timing` | met |
+| Top slew, load, fanout | Liberty's limits | 2 SRAM inputs over their slew limit (0.825 and 0.819 ns against 0.595), every load and fanout met (t16e: every pin met); 100 sample inputs with no buffer before the partitions' pins (t20r: every port buffered) | t19e; cb88454, t20r | open |
+| Top clock slew | 150 ps at typical | 94 ps (t16e: 68 ps; t15: 304 ps, 2 pins) | t19e | met |
+| Top antennas | none | none by the sign-off command, and none under the kit's deck read strictly (`make antenna-strict`; t16e: 2 gates inside the low log SRAM at 240; t16: 32 gates on 16 nets across the partitions' edges, up to 497) | t19e | met |
+| Top DRC and LVS | clean | LVS passes, and the kit's decks find nothing, its extra rules included (92 minutes; t16e: 95) | 244be64, t19e recorded run | met |
+| Top utilization | 50 % +- 2 | 54.1 % final, `make utilization` (t16e: 53.3 %; t15: 50.6 %): placement and route repair buffers, and the ECO's 694 diodes, strengthened drivers and hold cells | t19e | open |
+| `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.50 to 3.21 ns, skew 0.709 ns slow / 0.342 fast (t16e: 0.687 / 0.281) | t19e with r23, `make flat-timing` | open (skew) |
+| `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 4.13 to 4.92 ns, skew 0.786 ns slow / 0.413 fast, inside the partition's gated trees of r23 (r21: 4.10 to 4.86, 0.759) | t19e with r23, `make flat-timing` | open |
+| `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 2.054 / 0.868 ns, scan in shift 3.805 / 1.788 ns (slow / fast; t16e: 1.146 / 0.537 and 3.394 / 1.606); flat shift hold -2.059 ns (t16e: -1.972) | t19e with r23, `make flat-timing` | open |
+| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS (r23: every check passes, recorded again from 5488686); top SIGNOFF OPEN (t19e recorded run: open and pending: slack, electrical; 28 checks pass) | fb3ef90, r23; 244be64, t19e | open (top) |
 
 ## Release 1.0
 
@@ -267,17 +266,20 @@ t16, finished with r23's GDS and views, is the first top recorded on a
 signed-off partition (2.43). It was then taken through the top's new ECO
 stage as t16e (2.44), which cleared every slew, load, fanout and output
 hold miss and most of the shift hold, and took setup from -2.93 to
--2.73 ns; t16e is the top of record and is **not signed off**, and no
-release has been made from it. t15 keeps the best setup (-1.44 ns) but
-misses the clock, electrical and level checks. t19, the first top with
-ff579a9's correlator, was routed with the ECO stage's later fixes; its
-TNS is under half of t16's at every stage, but the merger's fold leaves
-it 0.18 ns worse at the worst path after routing, and its ECO had not
-ended when these records were written (2.46). `make handoff` builds the
-views of r23 and t16e, with Liberty of mode `shift` at each corner
-(runs/excerpts/handoff_r23_t16e.txt). `doc/reset_timing.rst` and the
-run-dependent tables of `doc/integration.rst` are written from the
-sign-off runs of r23 and t16e. The partition was hardened five more times:
+-2.73 ns. t15 keeps the best setup (-1.44 ns) but misses the clock,
+electrical and level checks. t19, the first top with ff579a9's
+correlator, was routed with the ECO stage's later fixes (2.46) and taken
+through the ECO stage as t19e (2.47), which took setup to -2.32 ns on 146
+endpoints and met every hold and the strict antenna deck; t19e is the top
+of record and is **not signed off**, and no release has been made from
+it. Its level check needed the partition's run made again on the
+current RTL (2.48). t20 (2.49) lays a row under the partitions for the
+sample inputs' buffers; it was routed, and its ECO, with SRAM inputs
+buffered instead of given diodes, did not end in its session. `make
+handoff` builds the views of r23 and t19e, with Liberty of mode `shift`
+at each corner (runs/excerpts/handoff_r23_t19e.txt, from a clean checkout
+of 244be64). `doc/reset_timing.rst` and the run-dependent tables of
+`doc/integration.rst` are written from the sign-off runs of r23 and t19e. The partition was hardened five more times:
 r19 did not improve on r16 (2.34), r20, r21 and r22 each ended with one
 SRAM pin or net over a limit (2.36, 2.39), and r23, with every SRAM pin
 behind a buffer of its own, passes every check (2.40).
