@@ -190,13 +190,17 @@ if {$buffers != 100} {
 
 # Hard placement blockages over the rest of the row keep other cells out.
 # One over the buffers too fails the detailed placer's check that they
-# stand in rows (DPL-0004).
+# stand in rows (DPL-0004). The gaps between neighbouring buffers (0.48 um)
+# stay open for filler cells: t20r, blocked there too, had no filler
+# between them, and the kit's deck found 80 pSD.b notches (0.31 um) in
+# those gaps.
+set min_blocked [expr {int(10.0 * $dbu)}]
 set gap_x $row_x
 set blockages 0
 foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
                 [lmap inst [$block getInsts] { if {![string match sample_buffer_* [$inst getName]]} continue; set inst }]] {
   set box [$inst getBBox]
-  if {[$box xMin] > $gap_x} {
+  if {[$box xMin] - $gap_x >= $min_blocked} {
     odb::dbBlockage_create $block $gap_x $row_y [$box xMin] [expr {$row_y + $row_height}]
     incr blockages
   }
