@@ -45,7 +45,10 @@ the intake's rate (`burst16`). What is open:
   pins, since in t19e the partitions stand on the core's south edge. The
   flow since cb88454 lays a row under them with a buffer at each. In
   t20r, t20's routed database finished without the ECO, the sign-off
-  command's port buffer item passes (runs/README.rst 2.49);
+  command's port buffer item passes, and the kit's DRC deck finds 80
+  pSD notches in the 0.48 um gaps between neighbouring buffers, which
+  the row's blockages kept free of filler; 1830822 leaves those gaps
+  open, which no run has checked yet (runs/README.rst 2.49);
 * at the top, two SRAM inputs over their slew limit (0.825 and 0.819 ns
   against 0.595), each beside one of the ECO's diodes; the ECO now buffers
   such inputs beside the pin instead (5177cbf), which no finished
@@ -99,7 +102,7 @@ endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the floorplan and scan check
 `scripts/check_floorplan.py`, and `signoff run --early` at both levels. It took 12 minutes on 15 cores
 from a clean checkout of 5177cbf with an empty HOME, on a machine shared
-with two DRC runs (527cc89: 7 minutes).
+with two DRC runs, and 7 minutes from one of b9d7bae.
 
 `make signoff` builds both levels from the checkout to GDS, runs the
 sign-off command on each, and then the project's own checks: flat timing,
