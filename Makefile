@@ -128,6 +128,7 @@ $(call stamps,$(1))/eco.done: $(call stamps,$(1))/finish.hash $(call stamps,$(1)
 	    RUN_LOG_NAME_STEM=5_4_eco_shift_$$$$corner CORNERS=$$$$corner || exit 1; \
 	done
 	$(call finish,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/finish/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call finish,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/finish/eco_clean.tcl RUN_LOG_NAME_STEM=5_5_clean
 	cp $$< $$@
 
 $(call stamps,$(1))/final.done: $(call stamps,$(1))/eco.done
