@@ -18,6 +18,22 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
+# Open the row under the partitions
+# Its blockages keep placement out of the row, but repair puts buffers on
+# long wires where the global route runs, and some of those routes run
+# along the row under a partition. With the row blocked, the legalizer
+# found no site for 32 such buffers within its reach in a trial of the
+# merger and correlator changes (DPL-0036, the buffers at y 3.78 um under
+# partitions 0 and 1), and with the row open the same trial legalized and
+# routed.
+set block [ord::get_db_block]
+set partition_bottom [[[$block findInst u_group0] getBBox] yMin]
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] yMax] <= $partition_bottom} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 proc route_globally {stem} {
   global_route -congestion_report_file $::env(REPORTS_DIR)/$stem.rpt \
     {*}$::env(GLOBAL_ROUTE_ARGS)
