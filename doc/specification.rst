@@ -545,8 +545,8 @@ every track entry that pointed to a retired region points to the survivor.
 
 Open regions are held in a circular table of 256 slots, in the order of
 their opening, spread over the two 256x64 SRAMs at the same address, with a
-live bit per slot in flops. Each slot holds the fields in the following
-table.
+live bit and a length-saturated bit per slot in flops. Each slot holds the
+fields in the following table.
 
 =========  =======  ======================================================
 SRAM       Bits     Field
@@ -556,7 +556,6 @@ region A   39:16    end
 region A   15:0     tracks
 region B   63:59    minimum
 region B   58       trunc
-region B   57       length saturated
 region B   56:41    flagged samples, saturated at 65,535
 region B   40:33    events, saturated at 255
 =========  =======  ======================================================
@@ -564,7 +563,12 @@ region B   40:33    events, saturated at 255
 An event uses at most four SRAM cycles: one write to open a region, a read
 and a write to extend one, and two or three reads and one write to merge.
 A region's length is saturated at 32,767 when an event would make end -
-start + 1 larger, and it then stays saturated.
+start + 1 larger, and it then stays saturated. Once saturated, a region
+keeps its start. The fold that extends or merges a region does not test
+its new span. The span is tested in the cycle after the write, which sets
+the slot's saturated bit, and a read of the slot takes that bit with the
+data. A later fold of the same operation tests the span of the region
+that it holds.
 
 A ``close_gap`` of 0 acts as 1, because the successor of a cont piece
 starts right after its end, where a gap of 0 would already close the

@@ -48,8 +48,10 @@ module mds_region_merger (
   localparam logic [14:0] LENGTH_LIMIT = 15'd32767;
 
   // Prefix forms of the sum and the compare for the fold and the closing
-  // test. The mapper turns plain adders and compares into ripple chains when
-  // the clock allows it, and keeps part of the depth of these forms.
+  // test. The mapper relaxes every cone of the module towards its slowest
+  // path, turning plain adders and compares into ripple chains, and keeps
+  // part of the depth of these forms. A deep cone anywhere in the module
+  // therefore also slows the fold and the closing test.
   function automatic logic [24:0] prefix_sum(input logic [23:0] a, input logic [23:0] b, input logic carry_in);
     logic [23:0] generate_bits;
     logic [23:0] propagate_bits;
@@ -103,17 +105,32 @@ module mds_region_merger (
     return !(same_top && low[0]) && (same_top ? !low[1] : low[1]);
   endfunction
 
+  // Bits where a + 1 and b disagree, in 15 and in 9 bits, without a carry
+  // chain. The carry that b needs into each bit must be the one that a
+  // produces below it.
+  function automatic logic [14:0] increment_misses(input logic [14:0] a, input logic [14:0] b);
+    return (a ^ b) ^ {a[13:0] & ~b[13:0], 1'b1};
+  endfunction
+
+  function automatic logic [8:0] increment_misses_upper(input logic [8:0] a, input logic [8:0] b);
+    return (a ^ b) ^ {a[7:0] & ~b[7:0], 1'b1};
+  endfunction
+
   // The span last - first reaches 32,767 when its upper nine bits are not
   // zero or its lower fifteen are all ones. Both are tested on the halves of
   // the operands, so no borrow runs through all 24 bits.
   function automatic logic long_span(input logic [23:0] first, input logic [23:0] last);
-    logic borrow;
-    logic upper_differs;
-    logic lower_full;
-    borrow        = last[14:0] < first[14:0];
-    upper_differs = borrow ? (last[23:15] != first[23:15] + 9'd1) : (last[23:15] != first[23:15]);
-    lower_full    = (last[14:0] + 15'd1) == first[14:0];
-    return upper_differs || lower_full;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [1:0] lower;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic       upper_same;
+    logic       upper_next;
+    logic       lower_full;
+    lower      = compare_low({8'd0, last[14:0]}, {8'd0, first[14:0]});
+    upper_same = last[23:15] == first[23:15];
+    upper_next = increment_misses_upper(first[23:15], last[23:15]) == 9'd0;
+    lower_full = increment_misses(last[14:0], first[14:0]) == 15'd0;
+    return (lower[1] ? !upper_next : !upper_same) || lower_full;
   endfunction
 
   function automatic logic [4:0] track_count(input logic [15:0] tracks);
@@ -125,26 +142,39 @@ module mds_region_merger (
     return count;
   endfunction
 
+  // Lowest set bit, as a tree of pairs. Every node takes its lower half when
+  // that holds a set bit or the upper half holds none, so no set bit gives 0.
   function automatic logic [2:0] first_of_eight(input logic [7:0] bits);
-    logic [2:0] index;
-    index = 3'd0;
-    for (int i = 7; i >= 0; i--) begin
-      if (bits[i]) begin
-        index = 3'(i);
+    logic [7:0] found;
+    logic [2:0] index [8];
+    found = bits;
+    for (int i = 0; i < 8; i++) begin
+      index[i] = 3'd0;
+    end
+    for (int level = 0; level < 3; level++) begin
+      for (int i = 0; i < (4 >> level); i++) begin
+        index[i] = (found[2*i] || !found[2*i + 1]) ? index[2*i] : (index[2*i + 1] | (3'd1 << level));
+        found[i] = found[2*i] || found[2*i + 1];
       end
     end
-    return index;
+    return index[0];
   endfunction
 
-  function automatic logic [4:0] first_of_blocks(input logic [31:0] bits);
-    logic [4:0] index;
-    index = 5'd0;
-    for (int i = 31; i >= 0; i--) begin
-      if (bits[i]) begin
-        index = 5'(i);
+  // Lowest set block and its first live slot, as a tree of pairs
+  function automatic logic [7:0] first_slot(input logic [31:0] blocks, input logic [95:0] firsts);
+    logic [31:0] found;
+    logic [7:0]  slot [32];
+    found = blocks;
+    for (int k = 0; k < 32; k++) begin
+      slot[k] = {5'(k), firsts[3*k +: 3]};
+    end
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < (16 >> level); i++) begin
+        slot[i]  = (found[2*i] || !found[2*i + 1]) ? slot[2*i] : slot[2*i + 1];
+        found[i] = found[2*i] || found[2*i + 1];
       end
     end
-    return index;
+    return slot[0];
   endfunction
 
   // ==========================================================================
@@ -154,6 +184,7 @@ module mds_region_merger (
   // group membership and watermarks, in merged order
   logic [3:0]        member;
   logic [23:0]       watermark [4];
+  logic [15:0]       watermark_upper_less [4];
   logic              marker_applied;
 
   // table pointers, with a wrap bit
@@ -190,11 +221,23 @@ module mds_region_merger (
   logic              region_saturated;
   logic [15:0]       region_flagged;
   logic [7:0]        region_events;
+  logic              region_unchecked;
 
-  // read data registered at the macros
+  // read data registered at the macros, with the slot's saturated flag
   logic [63:0]       read_a;
+  // bit 57 is not used
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:33]      read_b;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic              read_issued;
+  logic [7:0]        read_slot;
+  logic              read_saturated;
+
+  // saturated flag of each slot, set one cycle after the slot is written
+  logic [255:0]      slot_saturated;
+  logic [7:0]        written_slot;
+  logic              written_fresh;
+  logic              written_long;
 
   // region at the close pointer
   logic [23:0]       head_start;
@@ -213,6 +256,7 @@ module mds_region_merger (
   logic [4:0]        written_minimum;
   logic              written_trunc;
   logic              written_saturated;
+  logic              written_unchecked;
 
   // next live slot after the close pointer
   logic [31:0]       block_live;
@@ -267,9 +311,18 @@ module mds_region_merger (
   // Markers
   // ==========================================================================
 
+  // Each group also keeps the upper part of its watermark less one, for the
+  // closing test
+  logic [23:0] marker_mark;
+  logic [15:0] marker_upper_less;
+
+  assign marker_mark       = item_key + 24'd1 - {8'd0, item_offset};
+  assign marker_upper_less = 16'((item_key + 24'hffff01 - {8'd0, item_offset}) >> 8);
+
   for (genvar g = 0; g < 4; g++) begin : group_state
     logic        watermark_clk;
     logic [23:0] mark;
+    logic [15:0] upper_less;
     logic        joined;
 
     mds_clock_gate u_watermark_gate (
@@ -281,9 +334,11 @@ module mds_region_merger (
 
     always_ff @(posedge watermark_clk or negedge rst_n) begin
       if (!rst_n) begin
-        mark <= 24'd0;
+        mark       <= 24'd0;
+        upper_less <= 16'hffff;
       end else begin
-        mark <= item_key + 24'd1 - {8'd0, item_offset};
+        mark       <= marker_mark;
+        upper_less <= marker_upper_less;
       end
     end
 
@@ -299,8 +354,9 @@ module mds_region_merger (
       end
     end
 
-    assign watermark[g] = mark;
-    assign member[g]    = joined;
+    assign watermark[g]            = mark;
+    assign watermark_upper_less[g] = upper_less;
+    assign member[g]               = joined;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -426,7 +482,6 @@ module mds_region_merger (
   logic [15:0] left_tracks;
   logic [4:0]  left_minimum;
   logic        left_trunc;
-  logic        left_saturated;
   logic [15:0] left_flagged;
   logic [7:0]  left_events;
 
@@ -435,13 +490,15 @@ module mds_region_merger (
   logic [15:0] right_tracks;
   logic [4:0]  right_minimum;
   logic        right_trunc;
-  logic        right_saturated;
   logic [15:0] right_flagged;
   logic [7:0]  right_events;
 
+  logic        read_long;
+  logic        region_long;
+  logic        left_long;
+  logic        right_long;
   logic        take_right_start;
   logic        take_right_end;
-  logic        span_long;
   logic [16:0] flagged_sum;
   logic [8:0]  events_sum;
 
@@ -453,6 +510,7 @@ module mds_region_merger (
   logic        folded_saturated;
   logic [15:0] folded_flagged;
   logic [7:0]  folded_events;
+  logic        folded_unchecked;
 
   // Operands
   // Each select drives a 16-bit slice of the fields from its own flip-flop,
@@ -460,22 +518,25 @@ module mds_region_merger (
   // keep attribute stops the synthesis from merging the copies.
   localparam int SLICES = 6;
 
-  logic [94:0]       region_fields;
-  logic [94:0]       read_fields;
-  logic [94:0]       event_fields;
-  logic [94:0]       left_fields;
-  logic [94:0]       right_fields;
+  logic [95:0]       region_fields;
+  logic [95:0]       read_fields;
+  logic [95:0]       event_fields;
+  // The flags of the operands are not selected here, see the fold
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [95:0]       left_fields;
+  logic [95:0]       right_fields;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [SLICES-1:0] left_from_read;
   logic [SLICES-1:0] right_from_event;
 
   assign region_fields = {region_start, region_end, region_tracks, region_minimum, region_trunc,
-                          region_saturated, region_flagged, region_events};
-  assign read_fields   = {read_a, read_b};
-  assign event_fields  = {op_start, op_end, op_tracks, op_minimum, op_trunc, 1'b0, op_flagged, 8'd1};
+                          region_saturated, region_flagged, region_events, region_unchecked};
+  assign read_fields   = {read_a, read_b[63:58], 1'b0, read_b[56:33], 1'b0};
+  assign event_fields  = {op_start, op_end, op_tracks, op_minimum, op_trunc, 1'b0, op_flagged, 8'd1, 1'b0};
 
   for (genvar k = 0; k < SLICES; k++) begin : operand_select
     localparam int LOW  = 16 * k;
-    localparam int HIGH = (16 * k + 15 < 94) ? 16 * k + 15 : 94;
+    localparam int HIGH = 16 * k + 15;
 
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
@@ -492,22 +553,26 @@ module mds_region_merger (
     assign right_fields[HIGH:LOW] = right_from_event[k] ? event_fields[HIGH:LOW] : read_fields[HIGH:LOW];
   end
 
-  assign {left_start, left_end, left_tracks, left_minimum, left_trunc, left_saturated, left_flagged,
-          left_events} = left_fields;
-  assign {right_start, right_end, right_tracks, right_minimum, right_trunc, right_saturated, right_flagged,
-          right_events} = right_fields;
+  assign {left_start, left_end, left_tracks, left_minimum, left_trunc} = left_fields[95:26];
+  assign {left_flagged, left_events}                                 = left_fields[24:1];
+  assign {right_start, right_end, right_tracks, right_minimum, right_trunc} = right_fields[95:26];
+  assign {right_flagged, right_events}                                      = right_fields[24:1];
 
-  // Fold, with the four possible spans checked in parallel
+  // Fold
+  // The span of the folded region is not checked in the fold. Its start and
+  // end are kept, so the check is made when the region is next used: it is
+  // saturated when its flag is set, or when it is unchecked and its span is
+  // long. A region read from the table comes with its slot's flag, which is
+  // checked in the cycle after each write, so no span is checked on the
+  // read data.
+  assign read_long   = read_saturated;
+  assign region_long = region_saturated || (region_unchecked && long_span(region_start, region_end));
+
   always_comb begin
-    take_right_start = !left_saturated && precedes(right_start, left_start);
+    left_long        = left_from_read[1] ? read_long : region_long;
+    right_long       = !right_from_event[1] && read_long;
+    take_right_start = !left_long && precedes(right_start, left_start);
     take_right_end   = precedes(left_end, right_end);
-
-    case ({take_right_end, take_right_start})
-      2'b00:   span_long = long_span(left_start, left_end);
-      2'b01:   span_long = long_span(right_start, left_end);
-      2'b10:   span_long = long_span(left_start, right_end);
-      default: span_long = long_span(right_start, right_end);
-    endcase
 
     flagged_sum = 17'(prefix_sum({8'd0, left_flagged}, {8'd0, right_flagged}, 1'b0));
     events_sum  = 9'(prefix_sum({16'd0, left_events}, {16'd0, right_events}, 1'b0));
@@ -517,9 +582,10 @@ module mds_region_merger (
     folded_tracks    = left_tracks | right_tracks;
     folded_minimum   = (right_minimum < left_minimum) ? right_minimum : left_minimum;
     folded_trunc     = left_trunc | right_trunc;
-    folded_saturated = left_saturated | right_saturated | span_long;
+    folded_saturated = left_long | right_long;
     folded_flagged   = flagged_sum[16] ? 16'hffff : flagged_sum[15:0];
     folded_events    = events_sum[8] ? 8'hff : events_sum[7:0];
+    folded_unchecked = 1'b1;
   end
 
   // Region register
@@ -545,6 +611,7 @@ module mds_region_merger (
       region_saturated <= 1'b0;
       region_flagged   <= 16'd0;
       region_events    <= 8'd0;
+      region_unchecked <= 1'b0;
     end else if (accept_event) begin
       region_start     <= item_start;
       region_end       <= item_end;
@@ -554,15 +621,17 @@ module mds_region_merger (
       region_saturated <= 1'b0;
       region_flagged   <= {7'd0, item_length} + 16'd1;
       region_events    <= 8'd1;
+      region_unchecked <= 1'b0;
     end else if (load_survivor) begin
       region_start     <= read_a[63:40];
       region_end       <= read_a[39:16];
       region_tracks    <= read_a[15:0];
       region_minimum   <= read_b[63:59];
       region_trunc     <= read_b[58];
-      region_saturated <= read_b[57];
+      region_saturated <= read_saturated;
       region_flagged   <= read_b[56:41];
       region_events    <= read_b[40:33];
+      region_unchecked <= 1'b0;
     end else begin
       region_start     <= folded_start;
       region_end       <= folded_end;
@@ -572,6 +641,7 @@ module mds_region_merger (
       region_saturated <= folded_saturated;
       region_flagged   <= folded_flagged;
       region_events    <= folded_events;
+      region_unchecked <= folded_unchecked;
     end
   end
 
@@ -784,7 +854,6 @@ module mds_region_merger (
   logic [31:0] blocks_upper;
   logic [31:0] blocks_other;
   logic [2:0]  own_first;
-  logic [4:0]  chosen_block;
   logic [7:0]  search_slot;
   logic        search_found;
 
@@ -806,13 +875,11 @@ module mds_region_merger (
       blocks_other[k] = block_live[k] && (5'(k) != pointer_block);
     end
 
-    chosen_block = (blocks_upper != 32'd0) ? first_of_blocks(blocks_upper) : first_of_blocks(block_live);
-
     if (own_upper != 8'd0) begin
       search_slot  = {pointer_block, first_of_eight(own_upper)};
       search_found = 1'b1;
     end else begin
-      search_slot  = {chosen_block, block_first[3*chosen_block +: 3]};
+      search_slot  = (blocks_upper != 32'd0) ? first_slot(blocks_upper, block_first) : first_slot(block_live, block_first);
       search_found = (blocks_other != 32'd0) || (block_live[pointer_block] && (own_first != pointer_offset));
     end
   end
@@ -844,7 +911,8 @@ module mds_region_merger (
   logic [63:0] sram_write_a;
   logic [63:0] sram_write_b;
   logic [63:0] sram_read_a;
-  // Region B holds its fields in bits 63:33, the rest is written as zero
+  // Region B holds its fields in bits 63:58 and 56:33, the rest is written
+  // as zero
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] sram_read_b;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -852,16 +920,32 @@ module mds_region_merger (
   assign sram_enable  = fetch_read || sram_read || sram_write;
 
   // Write data, the fold output for an extend
-  logic [94:0]       folded_fields;
-  logic [94:0]       write_fields;
+  logic [95:0]       folded_fields;
+  // The flags are held in flops, not in the table
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [95:0]       write_fields;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [SLICES-1:0] write_folded;
 
+  // The counts of an extend are summed from the read data and the event
+  // alone, without the operand selects, so that the sum can be placed beside
+  // region B. In that step they equal the folded counts.
+  logic [16:0] extend_flagged_sum;
+  logic [8:0]  extend_events_sum;
+  logic [15:0] extend_flagged;
+  logic [7:0]  extend_events;
+
+  assign extend_flagged_sum = 17'(prefix_sum({8'd0, read_b[56:41]}, {8'd0, op_flagged}, 1'b0));
+  assign extend_events_sum  = {1'b0, read_b[40:33]} + 9'd1;
+  assign extend_flagged     = extend_flagged_sum[16] ? 16'hffff : extend_flagged_sum[15:0];
+  assign extend_events      = extend_events_sum[8] ? 8'hff : extend_events_sum[7:0];
+
   assign folded_fields = {folded_start, folded_end, folded_tracks, folded_minimum, folded_trunc,
-                          folded_saturated, folded_flagged, folded_events};
+                          folded_saturated, extend_flagged, extend_events, folded_unchecked};
 
   for (genvar k = 0; k < SLICES; k++) begin : write_select
     localparam int LOW  = 16 * k;
-    localparam int HIGH = (16 * k + 15 < 94) ? 16 * k + 15 : 94;
+    localparam int HIGH = 16 * k + 15;
 
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
@@ -875,8 +959,8 @@ module mds_region_merger (
     assign write_fields[HIGH:LOW] = write_folded[k] ? folded_fields[HIGH:LOW] : region_fields[HIGH:LOW];
   end
 
-  assign sram_write_a = write_fields[94:31];
-  assign sram_write_b = {write_fields[30:0], 33'd0};
+  assign sram_write_a = write_fields[95:32];
+  assign sram_write_b = {write_fields[31:26], 1'b0, write_fields[24:1], 33'd0};
 
   always_comb begin
     if (fetch_read) begin
@@ -956,17 +1040,45 @@ module mds_region_merger (
     end
   end
 
+  // Saturated flag of the slot read, looked up in the cycle after the read
+  // is issued so that it lands with the read data. A write is checked by the
+  // end of the next cycle, and a read is issued at least one cycle after the
+  // last write to its slot, so the flag always belongs to the data read.
+  // The slot register takes the address that a read would use in every
+  // cycle, a fetch when idle and the step's slot otherwise, so the close
+  // decision stays off it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_slot <= 8'd0;
+    end else if (op_idle) begin
+      read_slot <= next_slot;
+    end else if (op_first) begin
+      read_slot <= op_survivor;
+    end else if (op_second) begin
+      read_slot <= op_retire_first;
+    end else begin
+      read_slot <= op_retire_second;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_saturated <= 1'b0;
+    end else if (read_issued) begin
+      read_saturated <= slot_saturated[read_slot];
+    end
+  end
+
   // ==========================================================================
   // Region at the close pointer
   // ==========================================================================
   // Loaded when a fetch lands, and one cycle after an operation writes the
   // slot at the close pointer (an open into an empty table, or a survivor
-  // that is the oldest region). The write step keeps its own copy of the
-  // write data for the head, so the fold stays off the closing test and the
-  // region register is free for the next event in that step.
+  // that is the oldest region). Every write keeps a copy of its data, for the
+  // head and for the slot's saturated flag, so the fold stays off the closing
+  // test and the region register is free for the next event in that step.
 
   logic        head_load;
-  logic [23:0] gap;
 
   // A close gap of 0 acts as 1, as in the correlator's join test. As there,
   // the gap is taken into a local register beside the closing test, one
@@ -982,16 +1094,30 @@ module mds_region_merger (
     end
   end
 
-  assign gap             = {16'd0, gap_q};
   assign head_write      = sram_write && op_at_head;
   assign head_load       = fetch_land || head_refresh;
 
   // Write data copy
-  logic written_clk;
+  // The copy has its own operand select, so that it can be placed beside the
+  // fold rather than at the end of the write data wires to region B.
+  logic        written_clk;
+  logic        written_folded;
+  logic [71:0] written_fields;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_folded <= 1'b0;
+    end else begin
+      written_folded <= step_next[FLAG_FOLD_SURVIVOR];
+    end
+  end
+
+  assign written_fields = written_folded ? {folded_fields[95:25], folded_unchecked}
+                                         : {region_fields[95:25], region_unchecked};
 
   mds_clock_gate u_written_gate (
     .clk         (clk),
-    .enable      (head_write),
+    .enable      (sram_write),
     .test_enable (scan_en),
     .gated_clk   (written_clk)
   );
@@ -1004,33 +1130,73 @@ module mds_region_merger (
       written_minimum   <= 5'd0;
       written_trunc     <= 1'b0;
       written_saturated <= 1'b0;
+      written_unchecked <= 1'b0;
+      written_slot      <= 8'd0;
     end else begin
-      written_start     <= write_fields[94:71];
-      written_end       <= write_fields[70:47];
-      written_tracks    <= write_fields[46:31];
-      written_minimum   <= write_fields[30:26];
-      written_trunc     <= write_fields[25];
-      written_saturated <= write_fields[24];
+      written_start     <= written_fields[71:48];
+      written_end       <= written_fields[47:24];
+      written_tracks    <= written_fields[23:8];
+      written_minimum   <= written_fields[7:3];
+      written_trunc     <= written_fields[2];
+      written_saturated <= written_fields[1];
+      written_unchecked <= written_fields[0];
+      written_slot      <= op_survivor;
     end
   end
 
-  // Closing test per source
-  // The end plus the gap must precede the watermark, so the watermark less
-  // the end, the gap and one must lie in 0 .. 2^23-2. The three operands are
-  // reduced by a carry-save row ahead of a single prefix sum.
-  function automatic logic [3:0] groups_passed(input logic [23:0] last, input logic [95:0] marks,
-                                               input logic [3:0] members, input logic [23:0] margin);
-    logic [23:0] mark;
-    logic [23:0] save_sum;
-    logic [23:0] save_carry;
-    logic [23:0] difference_less;
-    logic [3:0]  passed;
+  // Saturated flag of each slot, from the span of the copy
+  assign written_long = written_saturated || (written_unchecked && long_span(written_start, written_end));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_fresh <= 1'b0;
+    end else begin
+      written_fresh <= sram_write;
+    end
+  end
+
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
+      slot_saturated <= 256'd0;
+    end else if (written_fresh) begin
+      slot_saturated[written_slot] <= written_long;
+    end
+  end
+
+  // Closing test
+  // The end plus the gap must precede the watermark, that is the end must
+  // precede the watermark less the gap. Only the lower byte of the watermark
+  // is reduced by the gap. Its borrow picks the compare of the upper parts
+  // with the watermark or with its upper part less one, both registers, so
+  // no borrow runs from the gap through the compare.
+  function automatic logic group_passed_one(input logic [23:0] last, input logic [23:0] mark,
+                                            input logic [15:0] upper_less, input logic [7:0] gap);
+    logic [8:0] lower;
+    logic [1:0] upper_held;
+    logic [1:0] upper_less_one;
+    logic [1:0] upper;
+    logic [1:0] low;
+    logic       top;
+    logic       less;
+    logic       equal;
+    logic       same_top;
+    lower          = {1'b0, mark[7:0]} - {1'b0, gap};
+    upper_held     = compare_low({8'd0, mark[22:8]}, {8'd0, last[22:8]});
+    upper_less_one = compare_low({8'd0, upper_less[14:0]}, {8'd0, last[22:8]});
+    low            = compare_low({15'd0, lower[7:0]}, {15'd0, last[7:0]});
+    upper          = lower[8] ? upper_less_one : upper_held;
+    top            = lower[8] ? upper_less[15] : mark[23];
+    less           = upper[1] || (upper[0] && low[1]);
+    equal          = upper[0] && low[0];
+    same_top       = last[23] == top;
+    return !(same_top && equal) && (same_top ? !less : less);
+  endfunction
+
+  function automatic logic [3:0] groups_passed(input logic [23:0] last, input logic [3:0] members,
+                                               input logic [7:0] gap);
+    logic [3:0] passed;
     for (int g = 0; g < 4; g++) begin
-      mark            = marks[24*g +: 24];
-      save_sum        = mark ^ ~last ^ ~margin;
-      save_carry      = {(mark[22:0] & ~last[22:0]) | (mark[22:0] & ~margin[22:0]) | (~last[22:0] & ~margin[22:0]), 1'b0};
-      difference_less = 24'(prefix_sum(save_sum, save_carry, 1'b1));
-      passed[g]       = !members[g] || (!difference_less[23] && (difference_less[22:0] != 23'h7fffff));
+      passed[g] = !members[g] || group_passed_one(last, watermark[g], watermark_upper_less[g], gap);
     end
     return passed;
   endfunction
@@ -1040,17 +1206,12 @@ module mds_region_merger (
     return saturated ? LENGTH_LIMIT : (last - first + 15'd1);
   endfunction
 
-  logic [95:0] marks;
-  logic [3:0]  passed_read;
-  logic [3:0]  passed_written;
-  logic [3:0]  passed_held;
+  logic [23:0] closing_end;
   logic [3:0]  group_passed;
 
-  assign marks          = {watermark[3], watermark[2], watermark[1], watermark[0]};
-  assign passed_read    = groups_passed(read_a[39:16], marks, member, gap);
-  assign passed_written = groups_passed(written_end, marks, member, gap);
-  assign passed_held    = groups_passed(head_end, marks, member, gap);
-  assign group_passed   = fetch_land ? passed_read : head_refresh ? passed_written : passed_held;
+  // end of the region at the head in the next cycle
+  assign closing_end    = fetch_land ? read_a[39:16] : head_refresh ? written_end : head_end;
+  assign group_passed   = groups_passed(closing_end, member, gap_q);
 
   // Head register
   logic head_clk;
@@ -1077,7 +1238,8 @@ module mds_region_merger (
       head_tracks      <= read_a[15:0];
       head_minimum     <= read_b[63:59];
       head_trunc       <= read_b[58];
-      head_length      <= region_length(read_a[54:40], read_a[30:16], read_b[57]);
+      head_length      <= region_length(read_a[54:40], read_a[30:16],
+                                        read_saturated);
       head_track_count <= track_count(read_a[15:0]);
     end else begin
       head_start       <= written_start;
@@ -1085,7 +1247,7 @@ module mds_region_merger (
       head_tracks      <= written_tracks;
       head_minimum     <= written_minimum;
       head_trunc       <= written_trunc;
-      head_length      <= region_length(written_start[14:0], written_end[14:0], written_saturated);
+      head_length      <= region_length(written_start[14:0], written_end[14:0], written_long);
       head_track_count <= track_count(written_tracks);
     end
   end
