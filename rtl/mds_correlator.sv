@@ -612,27 +612,28 @@ module mds_correlator #(
   end
 
   // Row selection
-  // The row registers take each row's end plus the close gap, the slot
-  // compares and the age order, so that the next stage holds only the join
-  // compares and the choice of survivor. A close restarts the lookup here,
-  // so the ages never go stale.
+  // The row registers take each row's end, the start less the close gap,
+  // the slot compares and the age order, so that the next stage holds only
+  // the join compares and the choice of survivor. A close restarts the
+  // lookup here, so the ages never go stale.
   logic [3:0]  row_track;
   logic        rows_load;
   logic        rows_clk;
   logic [2:0]  row_position;
-  logic [23:0] gap;
+  logic [23:0] row_lowest;
 
+  logic [23:0] lowest_end;
   logic        lower_valid;
   logic [7:0]  lower_slot;
-  logic [23:0] lower_limit;
+  logic [23:0] lower_end;
   logic        middle_valid;
   logic [7:0]  middle_slot;
-  logic [23:0] middle_limit;
+  logic [23:0] middle_end;
   logic [23:0] middle_next;
   logic        middle_cont;
   logic        upper_valid;
   logic [7:0]  upper_slot;
-  logic [23:0] upper_limit;
+  logic [23:0] upper_end;
   logic        same_lower_middle;
   logic        same_lower_upper;
   logic        same_middle_upper;
@@ -643,11 +644,11 @@ module mds_correlator #(
 
   // A gap of 0 acts as 1, because a cont piece's successor starts one past
   // its end and would otherwise find its region closed. The gap is taken
-  // into a local register beside its adders, because the ring node's core
-  // copy stands across the band (run t7: 3.08 ns of setup missed on that
-  // wire). close_gap changes only on a configuration write, so the register
-  // only delays a new gap by one core_clk cycle, in step with the region
-  // merger's own copy.
+  // into a local register beside its subtractors, because the ring node's
+  // core copy stands across the band (run t7: 3.08 ns of setup missed on
+  // that wire). close_gap changes only on a configuration write, so the
+  // register only delays a new gap by one core_clk cycle, in step with the
+  // region merger's own copy.
   logic [7:0] gap_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -658,29 +659,80 @@ module mds_correlator #(
     end
   end
 
-  assign gap          = {16'd0, gap_q};
-  assign row_track    = lookup_begin ? {source_group, source_word[41:40]} : lookup_track;
+  // The row track equals the lookup's track, or the first queued event's
+  // track, in every cycle that loads the rows. It holds while a lookup runs
+  // or an event waits for one, and otherwise takes the track of the word
+  // being pushed. Once the looked-up event is taken it moves to the next
+  // queued event, or to the word being pushed. The take depends on
+  // item_ready, which arrives late from the region merger, so only the take
+  // is registered and the track after it is prepared beside the held one.
+  logic [3:0] push_track;
+  logic [3:0] next_track;
+  logic [3:0] held_track;
+  logic [3:0] after_track;
+  logic       event_taken;
+
+  always_comb begin
+    push_track = {push_group, push_word[41:40]};
+    next_track = push_track;
+    for (int q = QUEUE_DEPTH - 1; q >= 1; q--) begin
+      if (queue_event[q]) begin
+        next_track = {queue_group[q], queue_word[q][41:40]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_track  <= 4'd0;
+      after_track <= 4'd0;
+      event_taken <= 1'b0;
+    end else begin
+      held_track  <= (lookup_valid || event_queued) ? row_track : push_track;
+      after_track <= next_track;
+      event_taken <= accept_event;
+    end
+  end
+
+  assign row_track    = event_taken ? after_track : held_track;
   assign row_position = {1'b0, row_track[1:0]};
   assign rows_load    = lookup_begin || (lookup_valid && (lookup_step == 2'd0));
 
-  // Each row's end plus the gap and plus one are formed ahead of the select,
-  // so that the late track only steers multiplexers into these registers
-  logic [23:0] index_limit [16];
+  // The gap is taken off the start instead of added to every row's end, so
+  // the row select carries no adder (run t19e: -1.08 ns from gap_q through
+  // the sums and the select into the row limits). The start less the gap,
+  // the lowest end that still joins, is formed for every queue entry ahead
+  // of the source select. It is loaded with the rows, so both sides of
+  // each compare see the same gap. The queue also serves the reload after
+  // a close, because the looked-up event stays the first event in the
+  // queue until it is taken. Only markers ahead of it leave, and pushes go
+  // behind it.
+  logic [23:0] queue_lowest [QUEUE_DEPTH];
+
+  always_comb begin
+    for (int q = 0; q < QUEUE_DEPTH; q++) begin
+      queue_lowest[q] = queue_word[q][39:16] - {16'd0, gap_q};
+    end
+  end
+
+  assign row_lowest = queue_lowest[lookup_source];
+
+  // Each row's end plus one is formed ahead of the select, so that the late
+  // track only steers multiplexers into these registers
   logic [23:0] index_next [16];
 
   always_comb begin
     for (int r = 0; r < 16; r++) begin
-      index_limit[r] = index_end[r] + gap;
-      index_next[r]  = index_end[r] + 24'd1;
+      index_next[r] = index_end[r] + 24'd1;
     end
   end
 
   // The six rows around the event's group, from the last track of the group
   // below to the first track of the group above. A row past either end of
-  // the index reads as empty, with a limit equal to the gap.
+  // the index reads as empty.
   logic [5:0]       window_valid;
   logic [7:0]       window_slot [6];
-  logic [23:0]      window_limit [6];
+  logic [23:0]      window_end [6];
   logic [23:0]      window_next [6];
   logic [5:0]       window_cont;
 
@@ -688,14 +740,14 @@ module mds_correlator #(
     for (int k = 0; k < 6; k++) begin
       window_valid[k] = 1'b0;
       window_slot[k]  = 8'd0;
-      window_limit[k] = gap;
+      window_end[k]   = 24'd0;
       window_next[k]  = 24'd1;
       window_cont[k]  = 1'b0;
       for (int g = 0; g < 4; g++) begin
         if ((row_track[3:2] == 2'(g)) && (4 * g + k >= 1) && (4 * g + k <= 16)) begin
           window_valid[k] = index_valid[4 * g + k - 1];
           window_slot[k]  = index_slot[4 * g + k - 1];
-          window_limit[k] = index_limit[4 * g + k - 1];
+          window_end[k]   = index_end[4 * g + k - 1];
           window_next[k]  = index_next[4 * g + k - 1];
           window_cont[k]  = index_cont[4 * g + k - 1];
         end
@@ -763,17 +815,18 @@ module mds_correlator #(
 
   always_ff @(posedge rows_clk or negedge rst_n) begin
     if (!rst_n) begin
+      lowest_end          <= 24'd0;
       lower_valid         <= 1'b0;
       lower_slot          <= 8'd0;
-      lower_limit         <= 24'd0;
+      lower_end           <= 24'd0;
       middle_valid        <= 1'b0;
       middle_slot         <= 8'd0;
-      middle_limit        <= 24'd0;
+      middle_end          <= 24'd0;
       middle_next         <= 24'd0;
       middle_cont         <= 1'b0;
       upper_valid         <= 1'b0;
       upper_slot          <= 8'd0;
-      upper_limit         <= 24'd0;
+      upper_end           <= 24'd0;
       same_lower_middle   <= 1'b0;
       same_lower_upper    <= 1'b0;
       same_middle_upper   <= 1'b0;
@@ -782,17 +835,18 @@ module mds_correlator #(
       middle_before_lower <= 1'b0;
       middle_before_upper <= 1'b0;
     end else begin
+      lowest_end          <= row_lowest;
       lower_valid         <= window_valid[row_position];
       lower_slot          <= select_lower_slot;
-      lower_limit         <= window_limit[row_position];
+      lower_end           <= window_end[row_position];
       middle_valid        <= window_valid[row_position + 3'd1];
       middle_slot         <= select_middle_slot;
-      middle_limit        <= window_limit[row_position + 3'd1];
+      middle_end          <= window_end[row_position + 3'd1];
       middle_next         <= window_next[row_position + 3'd1];
       middle_cont         <= window_cont[row_position + 3'd1];
       upper_valid         <= window_valid[row_position + 3'd2];
       upper_slot          <= select_upper_slot;
-      upper_limit         <= window_limit[row_position + 3'd2];
+      upper_end           <= window_end[row_position + 3'd2];
       same_lower_middle   <= adjacent_same[track_here];
       same_lower_upper    <= skip_same[row_track];
       same_middle_upper   <= adjacent_same[track_next];
@@ -803,17 +857,18 @@ module mds_correlator #(
     end
   end
 
-  // Join tests: the start is not after the row's end plus the close gap, or
-  // the track's last piece was cont and this one starts right after it
+  // Join tests: the start less the close gap is not after the row's end, or
+  // the track's last piece was cont and this one starts right after it.
+  // In modulo 2^24 order this is the start not after the end plus the gap.
   logic join_lower;
   logic join_middle;
   logic join_upper;
   logic middle_linked;
 
   assign middle_linked = middle_cont && (lookup_start == middle_next);
-  assign join_lower    = lower_valid && within_limit(lower_limit, lookup_start);
-  assign join_middle   = middle_valid && (middle_linked || within_limit(middle_limit, lookup_start));
-  assign join_upper    = upper_valid && within_limit(upper_limit, lookup_start);
+  assign join_lower    = lower_valid && within_limit(lower_end, lowest_end);
+  assign join_middle   = middle_valid && (middle_linked || within_limit(middle_end, lowest_end));
+  assign join_upper    = upper_valid && within_limit(upper_end, lowest_end);
 
   // Distinct regions, oldest first from the close pointer. The outcome is
   // formed for each of the eight join patterns and picked by the join
