@@ -370,7 +370,8 @@ column says, and the run named covers it.
        ``make antenna-strict`` is part of ``make signoff``.
      - t16e (run record 2.44): 32 gates over 220 fell to 2, both inside
        the log SRAM, which f10e21f covers; t19e (2.47), with both, passes
-       the strict deck with no item.
+       the strict deck with no item, and so does t21e (2.50), with the
+       buffers at far SRAM inputs, which meets every slew limit.
    * - L12
      - The top's timing repair leaves out rebuffering (L7) and sizes a
        cell only within its footprint, so a weak gate with no larger twin
@@ -388,7 +389,11 @@ column says, and the run named covers it.
      - t16e (2.44): setup -2.931 to -2.730 ns, every slew, load and
        fanout met, shift output hold met, shift hold -0.325 to -0.031 ns.
        t19e (2.47): setup -3.106 to -2.321 ns (TNS -106.7 to -39.3),
-       every hold met, shift hold +0.010 ns at fast.
+       every hold met, shift hold +0.010 ns at fast. t21e (2.50): setup
+       -2.746 to -2.654 ns (TNS -197.5 to -59.6), every hold met, shift
+       hold +0.076 ns at fast; its last step routes again the nets that
+       the ECO's route left in violation (three shorts) and repairs the
+       last antenna net (57b7e91).
 
 4. Review of the data-flow floorplan
 ====================================

@@ -15,48 +15,44 @@ SRAMs, the record output, the defect log in two 256x32 two-port SRAMs, the
 ring node and the clock and reset controller. The core clock is 143 MHz
 (7.0 ns); each group clock stops and restarts on its own.
 
-![mds_top of run t19e after routing: four partitions in a row under the top band, the region SRAMs a partition half from the centre and the log SRAMs beside them](runs/pictures/t19e_final.png)
+![mds_top of run t21e after routing: four partitions in a row under the top band, the region SRAMs a partition half from the centre and the log SRAMs beside them](runs/pictures/t21e_final.png)
 
 The design is **not signed off**. The partition reaches SIGNOFF PASS in
 the recorded runs of r23 (fb3ef90), from clean checkouts of 3978117 and
-5488686. The top does not. The top of record is t19e: t19 (ff579a9's RTL
-on r23's views and GDS) taken through the top's ECO stage with the flow of
-b032407. Its recorded run, from a clean checkout of 244be64, ends
-SIGNOFF OPEN, 28 checks passed, with slack and electrical open and on
-the pending list (runs/README.rst 2.47). Release 1.0 (see the end of this
-file) was made from r16 and the earlier top t7. Every miss stands in
-`signoff/pending` with its figure and cause, and in `runs/README.rst`.
+5488686. The top does not. The top of record is t21e: t20 (ff579a9's RTL
+on r23's views and GDS, with a row of sample input buffers under the
+partitions, cb88454) taken through the top's ECO stage and its last
+clean-up step with the flow of 57b7e91. Its recorded run, from a clean
+checkout of 6241e51, ends SIGNOFF OPEN, 29 checks passed, with slack
+alone open and on the pending list (runs/README.rst 2.50). Release 1.0
+(see the end of this file) was made from r16 and the earlier top t7.
+Every miss stands in `signoff/pending` with its figure and cause, and in
+`runs/README.rst`.
 
 What is closed: function, gate simulation, coverage and mutants at both
 levels; every check of the partition; the top's routing, DRC, LVS, IR
-drop, port skews, clock slews, antennas (the strict deck too), loads and
-fanout, every hold of every mode, and its level check on a signed-off
-partition; every reset tree's recovery and removal, alone and flat; the
-group stop and restart bounds; the insertion delay of `core_clk`; the
-merge of idle markers of equal keys (`idle_end`); and no event lost at
-the intake's rate (`burst16`). What is open:
+drop, port skews, clock slews, antennas (the strict deck too), slews,
+loads and fanout at every corner, a buffer at every port, every hold of
+every mode, and its level check on a signed-off partition; every reset
+tree's recovery and removal, alone and flat; the group stop and restart
+bounds; the insertion delay of `core_clk`; the merge of idle markers of
+equal keys (`idle_end`); and no event lost at the intake's rate
+(`burst16`). What is open:
 
-* the top misses setup by 2.32 ns at the slow corner on 146 endpoints
-  (t16e: 2.73 ns on 456): the merger's fold from its `read_a` registers
+* the top misses setup by 2.65 ns at the slow corner on 207 endpoints
+  (t19e: 2.32 ns on 146): the merger's fold from its `read_a` registers
   through the region compare and span check into the `saturated`
-  registers and region_b, about 20 levels of logic, the partitions' marks
-  into `head_closable`, and the correlator's row limits;
-* at the top, 100 sample inputs with no buffer before the partitions'
-  pins, since in t19e the partitions stand on the core's south edge. The
-  flow since cb88454 lays a row under them with a buffer at each. In
-  t20r, t20's routed database finished without the ECO, the sign-off
-  command's port buffer item passes, and the kit's DRC deck finds 80
-  pSD notches in the 0.48 um gaps between neighbouring buffers, which
-  the row's blockages kept free of filler; 1830822 leaves those gaps
-  open, which no run has checked yet (runs/README.rst 2.49);
-* at the top, two SRAM inputs over their slew limit (0.825 and 0.819 ns
-  against 0.595), each beside one of the ECO's diodes; the ECO now buffers
-  such inputs beside the pin instead (5177cbf), which no finished
-  top carries yet;
-* the top's utilization is 54.1 % against 50 +- 2 (t16e: 53.3 %);
+  registers and region_b, about 20 levels of logic, the correlator's
+  intake heads, and the head's end into `head_closable`.
+  The merger's span check after the write and the correlator's gap
+  taken off the start (4a7e937, 37e4545) took the top after its tree
+  from -3.20 to -1.63 ns in a trial, t22, which stops at global route
+  (-2.85 ns after repair); no routed top carries them yet
+  (runs/README.rst 2.51);
+* the top's utilization is 53.5 % against 50 +- 2 (t19e: 54.1 %);
 * flat clock skew over 0.6 ns at the slow corner in every domain (the
-  ring's 2.05 ns), the `grp_clk` insertion up to 4.92 ns with r23's
-  partition (limit 4.6), and a flat shift hold miss of 2.06 ns between
+  ring's 1.61 ns), the `grp_clk` insertion up to 4.92 ns with r23's
+  partition (limit 4.6), and a flat shift hold miss of 2.01 ns between
   the ring and the rest.
 
 ## Documents
@@ -85,7 +81,7 @@ no antenna values, so it does not see a net across the partition's edge
 that breaks the antenna rule in the GDS. `make antenna-strict` stands in
 for that item: it runs the kit's antenna deck, copied at run time with
 diodes counted only above 0.16 um2, on the top's GDS, and fails on any
-ratio over 220 (t16's GDS fails it on 16 nets; t19e's passes). `scripts/unit_equiv.sh
+ratio over 220 (t16's GDS fails it on 16 nets; t19e's and t21e's pass). `scripts/unit_equiv.sh
 MODULE REVISION` proves a unit's RTL equivalent to the same unit at an
 earlier commit, register by register, for restructures that keep every
 register; it fails on a unit whose behaviour differs (the correlator
@@ -172,7 +168,17 @@ for a failing check, test or report:
   ahead of the track select (ff579a9, t16 missed 3.09 ns after the tree on
   `queue_valid` to `middle_before_upper`; `scripts/unit_equiv.sh` proves
   the unit equivalent to 1d5ffb3's). t19e carries it, and the class is
-  gone from its sign-off run (runs/README.rst 2.45, 2.47).
+  gone from its sign-off run (runs/README.rst 2.45, 2.47);
+* the region merger checks a fold's span in the cycle after its write,
+  into a saturated flop of the slot, and its closing test takes one
+  compare per group (4a7e937, t21e missed 2.65 ns on `read_a` into the
+  `saturated` registers and 1.52 ns into `head_closable`); the
+  correlator takes the close gap off the event's start and holds the row
+  track in registers (37e4545, t19e missed 1.08 ns from `gap_q` into
+  the row limits). Both keep their unit's ports cycle-exact with the
+  previous unit in side-by-side simulation of every top testbench run
+  and of long-region runs. No routed top carries them yet (runs/README.rst
+  2.51).
 
 An RTL change needs a reason from a report, a review or a failing test.
 
@@ -183,7 +189,7 @@ area less macros, and at the top less partitions and channels).
 | Level | Basis | Outline | Die area | Utilization measured |
 |---|---|---|---|---|
 | `mds_group` (52 %) | 422,314 um2, run r10 | 1,325.28 x 774.90 um | 1,026,959 um2 | 51.0 % (run r16, final) |
-| `mds_top` (50 %, sized for 48.5 %) | 661,231 um2, run e3 after the tree | 5,430.72 x 1,108.08 um | 6,017,700 um2 | 54.1 % (run t19e, final; t16e: 53.3 %; t15: 50.6 %), outside 50 +- 2 |
+| `mds_top` (50 %, sized for 48.5 %) | 661,231 um2, run e3 after the tree | 5,430.72 x 1,108.08 um | 6,017,700 um2 | 53.5 % (run t21e, final; t19e: 54.1 %; t15: 50.6 %), outside 50 +- 2 |
 
 ## Targets and results
 
@@ -202,11 +208,11 @@ before routing use placement parasitics and are estimates.
 | Position difference between groups that the FIFOs absorb | stated and tested | 342 samples, bench case `lag` (348 measured) | 6faabe4, CI | met |
 | Records when every group ends on idle markers of equal keys | every record | 2 of 2, run `idle_end` (6faabe4: 1 of 2) | ef0939d, sign-off bench of t10 | met |
 | Events at the intake, one every three core cycles (specification 5.3) | no event lost | run `burst16` (all-track dropouts every 57 positions) passes since the merger's extend of the oldest region frees it at its write step (5d578cf, design review L9; it lost 4 events before, on the RTL before 6629abf too at other clock phases); run `drain` at the 342-position bound loses none | 5d578cf, `make -C tests/topbench`; in the layouts of t12 and t13 | met |
-| Mutants, both levels | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20 (the design's bench alone 26 of 30; survivor 20 argued equivalent in `signoff/mds_group.toml`); top 29 of 30 and 18 of 20 (survivors 9, 91 and 105, each argued equivalent in `signoff/mds_top.toml`; the survivor that 1d5ffb3 brought into the draw is caught by the run `gaps`; the same with ff579a9's correlator, run t17_function) | fb3ef90, r23; 244be64, t19e recorded run | met |
+| Mutants, both levels | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20 (the design's bench alone 26 of 30; survivor 20 argued equivalent in `signoff/mds_group.toml`); top 29 of 30 and 18 of 20 (survivors 9, 91 and 105, each argued equivalent in `signoff/mds_top.toml`; the survivor that 1d5ffb3 brought into the draw is caught by the run `gaps`; the same with ff579a9's correlator, run t17_function) | fb3ef90, r23; 6241e51, t21e recorded run | met |
 | Coverage, both levels (in CI) | 90 % lines and branches | passed | 213b86e, CI | met |
-| Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r23; t19e | met |
+| Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r23; t21e | met |
 | No clock phase shorter than half a period in stop and restart | none | none in 24.0 M phases on 344 nets (zero-delay simulation) | 6faabe4, `tests/clockphase` | met |
-| Scan shift through every chain | pass | 20 chains on t19e's final netlist with r23's (17,458 flops; 4 partition chains alone on r16's) | `tests/scan`, t19e with r23 | met |
+| Scan shift through every chain | pass | 20 chains on t21e's final netlist with r23's (17,458 flops; 4 partition chains alone on r16's) | `tests/scan`, t21e with r23 | met |
 | No unknown control output after reset (four-state) | pass | pass | CI of 213b86e | met |
 | Partition cells (planned 15,000) | 30,000 or less | 19,365 at synthesis | 213b86e, r16 | met |
 | Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.079 ns setup, +0.048 ns hold; shift met (r22: +0.103, +0.031; r21: +0.150, +0.047) | fb3ef90, r23 | met |
@@ -215,20 +221,20 @@ before routing use placement parasitics and are estimates.
 | Partition recovery / removal, every reset tree | 0 or better | +0.215 ns (slow) / +0.225 ns (fast), shift held | r16, `make reset-timing` | met |
 | Partition utilization | 52 % +- 2 | 50.5 % after the tree | r15 | met |
 | Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean (DRC with the extra rules in 18 minutes), IR drop 0.12 % | fb3ef90, r23 | met |
-| Top global route overflow | 0 | 1,080 at the route stage (t16: 699, t4: 32,920), 533 at the ECO's route; the route stage ended with 8 violations at its bound of 30 passes, the ECO's route with none | ff579a9, t19; b032407, t19e | met after detailed route |
-| Top setup, sign-off extraction | 0 or better | -2.321 ns, 146 endpoints, TNS -39.3 ns (t16e: -2.730, 456; t15: -1.437, 213; t13: -1.271, 346; t7: -3.137, 1,271); shift met | b032407, t19e | open |
-| Top hold, every mode | 0 or better | func met (+0.098 ns at fast); output hold met in both modes; shift met, +0.010 ns at fast (t16e: -0.031 from `scan_in[17]`; t16: -0.325) | t19e | met |
-| Top `scan_clk` and `ring_clk` port skew | 1.2 ns | `scan_clk` in shift 0.530 ns, `ring_clk` 1.018 ns, `core_clk` 0.078 ns against 0.5 (t16e: `scan_clk` 0.322 ns, `ring_clk` 0.847 ns; t13: `scan_clk` 2.200 ns) | t19e | met |
-| Top and flat recovery / removal, every reset tree | 0 or better | top +1.157 / +0.264 ns, flat +1.157 / +0.221 ns, partition +1.657 / +0.221 (t16e: top +0.369 / +0.230), shift held | t19e with r23, `make reset-timing` | met |
-| Top slew, load, fanout | Liberty's limits | 2 SRAM inputs over their slew limit (0.825 and 0.819 ns against 0.595), every load and fanout met (t16e: every pin met); 100 sample inputs with no buffer before the partitions' pins (t20r: every port buffered) | t19e; cb88454, t20r | open |
-| Top clock slew | 150 ps at typical | 94 ps (t16e: 68 ps; t15: 304 ps, 2 pins) | t19e | met |
-| Top antennas | none | none by the sign-off command, and none under the kit's deck read strictly (`make antenna-strict`; t16e: 2 gates inside the low log SRAM at 240; t16: 32 gates on 16 nets across the partitions' edges, up to 497) | t19e | met |
-| Top DRC and LVS | clean | LVS passes, and the kit's decks find nothing, its extra rules included (92 minutes; t16e: 95) | 244be64, t19e recorded run | met |
-| Top utilization | 50 % +- 2 | 54.1 % final, `make utilization` (t16e: 53.3 %; t15: 50.6 %): placement and route repair buffers, and the ECO's 694 diodes, strengthened drivers and hold cells | t19e | open |
-| `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.50 to 3.21 ns, skew 0.709 ns slow / 0.342 fast (t16e: 0.687 / 0.281) | t19e with r23, `make flat-timing` | open (skew) |
-| `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 4.13 to 4.92 ns, skew 0.786 ns slow / 0.413 fast, inside the partition's gated trees of r23 (r21: 4.10 to 4.86, 0.759) | t19e with r23, `make flat-timing` | open |
-| `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 2.054 / 0.868 ns, scan in shift 3.805 / 1.788 ns (slow / fast; t16e: 1.146 / 0.537 and 3.394 / 1.606); flat shift hold -2.059 ns (t16e: -1.972) | t19e with r23, `make flat-timing` | open |
-| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS (r23: every check passes, recorded again from 5488686); top SIGNOFF OPEN (t19e recorded run: open and pending: slack, electrical; 28 checks pass) | fb3ef90, r23; 244be64, t19e | open (top) |
+| Top global route overflow | 0 | 1,237 at t20's route stage (t19: 1,080; t4: 32,920), 540 at t21e's ECO route; t20's route stage ended with 10 violations at its bound of 30 passes, and the ECO's route with three shorts and one antenna net, which its last step cleared | cb88454, t20; 57b7e91, t21e | met after detailed route |
+| Top setup, sign-off extraction | 0 or better | -2.654 ns, 207 endpoints, TNS -59.6 ns (t19e: -2.321, 146; t16e: -2.730, 456; t15: -1.437, 213; t7: -3.137, 1,271); shift met | 57b7e91, t21e | open |
+| Top hold, every mode | 0 or better | func met (+0.091 ns at fast); output hold met in both modes; shift met, +0.076 ns at fast (t19e: +0.010; t16e: -0.031 from `scan_in[17]`) | t21e | met |
+| Top `scan_clk` and `ring_clk` port skew | 1.2 ns | `scan_clk` in shift 0.481 ns, `ring_clk` 0.943 ns, `core_clk` 0.107 ns against 0.5 (t19e: 0.530, 1.018 and 0.078 ns; t13: `scan_clk` 2.200 ns) | t21e | met |
+| Top and flat recovery / removal, every reset tree | 0 or better | top +1.141 / +0.190 ns, flat +1.141 / +0.190 ns, partition +1.657 / +0.221 (t19e: top +1.157 / +0.264), shift held | t21e with r23, `make reset-timing` | met |
+| Top slew, load, fanout | Liberty's limits | every pin met at every corner (worst SRAM input 0.478 ns against 0.595; t19e: 2 SRAM inputs over), and every port meets a buffer (t19e: 100 sample inputs without one) | t21e | met |
+| Top clock slew | 150 ps at typical | 81 ps (t19e: 94 ps; t15: 304 ps, 2 pins) | t21e | met |
+| Top antennas | none | none by the sign-off command, and none under the kit's deck read strictly (`make antenna-strict`; t16e: 2 gates inside the low log SRAM at 240; t16: 32 gates on 16 nets across the partitions' edges, up to 497) | t21e | met |
+| Top DRC and LVS | clean | LVS passes, and the kit's decks find nothing, its extra rules included (94 minutes; t19e: 92; t20r, before the row's gaps were opened: 80 pSD.b notches) | 6241e51, t21e recorded run | met |
+| Top utilization | 50 % +- 2 | 53.5 % final, `make utilization` (t19e: 54.1 %; t15: 50.6 %): placement and route repair buffers, and the ECO's 613 diodes, 99 SRAM input buffers, strengthened drivers and hold cells | t21e | open |
+| `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.47 to 3.13 ns, skew 0.664 ns slow / 0.328 fast (t19e: 0.709 / 0.342) | t21e with r23, `make flat-timing` | open (skew) |
+| `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 4.13 to 4.92 ns, skew 0.786 ns slow / 0.413 fast, inside the partition's gated trees of r23 (r21: 4.10 to 4.86, 0.759) | t21e with r23, `make flat-timing` | open |
+| `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.613 / 0.728 ns, scan in shift 3.475 / 1.652 ns (slow / fast; t19e: 2.054 / 0.868 and 3.805 / 1.788); flat shift hold -2.012 ns (t19e: -2.059) | t21e with r23, `make flat-timing` | open |
+| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS (r23: every check passes, recorded again from 5488686); top SIGNOFF OPEN (t21e recorded run: open and pending: slack; 29 checks pass) | fb3ef90, r23; 6241e51, t21e | open (top) |
 
 ## Release 1.0
 
@@ -273,16 +279,20 @@ hold miss and most of the shift hold, and took setup from -2.93 to
 electrical and level checks. t19, the first top with ff579a9's
 correlator, was routed with the ECO stage's later fixes (2.46) and taken
 through the ECO stage as t19e (2.47), which took setup to -2.32 ns on 146
-endpoints and met every hold and the strict antenna deck; t19e is the top
-of record and is **not signed off**, and no release has been made from
-it. Its level check needed the partition's run made again on the
-current RTL (2.48). t20 (2.49) lays a row under the partitions for the
-sample inputs' buffers; it was routed, and its ECO, with SRAM inputs
-buffered instead of given diodes, did not end in its session. `make
-handoff` builds the views of r23 and t19e, with Liberty of mode `shift`
-at each corner (runs/excerpts/handoff_r23_t19e.txt, from a clean checkout
-of 244be64). `doc/reset_timing.rst` and the run-dependent tables of
-`doc/integration.rst` are written from the sign-off runs of r23 and t19e. The partition was hardened five more times:
+endpoints and met every hold and the strict antenna deck. Its level check
+needed the partition's run made again on the current RTL (2.48). t20
+(2.49) lays a row under the partitions for the sample inputs' buffers,
+and t21e (2.50), t20's route taken through the ECO stage, with SRAM
+inputs buffered instead of given diodes and a last step that routes
+again the nets left in violation, meets every check but setup (-2.65 ns
+on 207 endpoints); t21e is the top of record and is **not signed off**,
+and no release has been made from it. t22 (2.51) tries the merger and
+correlator changes listed under RTL freeze, which no routed top carries
+yet. `make handoff` builds the views of r23 and t21e, with Liberty of
+mode `shift` at each corner (runs/excerpts/handoff_r23_t21e.txt, from a
+clean checkout of 6241e51). `doc/reset_timing.rst` and the
+run-dependent tables of `doc/integration.rst` are written from the
+sign-off runs of r23 and t21e. The partition was hardened five more times:
 r19 did not improve on r16 (2.34), r20, r21 and r22 each ended with one
 SRAM pin or net over a limit (2.36, 2.39), and r23, with every SRAM pin
 behind a buffer of its own, passes every check (2.40).
