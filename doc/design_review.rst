@@ -534,3 +534,81 @@ constraints time these pins with the same 7.45 and 5.2 ns, so it meets the
 3.15 and 0.9 ns budget alone. The ring's 20 ns holds with the ring node
 anywhere in the strip, the pin sides meet the requirements, and the grid
 reaches the rows over the partition pins on Metal1, TopMetal1 and TopMetal2.
+
+5. Review of the band's west end
+================================
+
+t22's detailed route did not converge, and every violation it kept lay at
+x 900 to 1300 um, between partition 0's north pins and the low log SRAM
+over them (runs/README.rst 2.52). Two changes were reviewed against the
+requirements before the runs that judged them: an exclusive placement
+region holding the correlator and the record output at the centre for
+global placement, and the low log SRAM moved to the core's west edge. The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The region keeps the merger out of the centre, between its two
+       region SRAMs, which hold one 128-bit entry under one enable and
+       address, so each merger cycle spans 1.83 mm at least, and the
+       merger's own SRAM registers inside the region lose their logic.
+     - high
+     - The region was dropped. The placer also stopped on it (GPL-0301),
+       charging it with 402,187 um2 of fixed area at any width, as in F11.
+     - t23f's first placement; runs/README.rst 2.52.
+   * - W2
+     - 1,830 um at the centre holds the correlator at 0.53 to 0.61 with
+       its pin padding and repair, over the placement density of 0.52, and
+       the width was not derived from the units' area.
+     - high
+     - Dropped with W1. Placing the correlator's or the merger's registers
+       on a grid between the region SRAMs instead packed their wires there
+       (cut ratios 1.12 and 1.14).
+     - Runs t23f and t23m.
+   * - W3
+     - The region takes in the intakes' second stages and credit logic, so
+       partition 3's first stage would stand 1.4 to 1.7 mm from its
+       second, over the 1.5 mm a stage, and the ring node's and the reset
+       regions' placed registers at the centre would lose their logic.
+     - medium
+     - Dropped with W1.
+     - None needed.
+   * - W4
+     - The low log SRAM's new place conforms to the plan (each SRAM over the
+       west half of its partition), but the overflow moves rather than
+       goes away: 1,470 of t24a's 1,884 lie at x 1300 to 1700 um under
+       region A's west end, and 411 at x 3300 to 4000 um under region B,
+       which stands over partition 2's pins.
+     - medium
+     - Open. Region B over partition 2's west half put the centre under
+       region B and began placement at -5.606 ns (t24b).
+     - Detailed route of t24a; runs/README.rst 2.52.
+   * - W5
+     - The ring's input path from ``ring_in_frame`` through the ring node
+       to the low log SRAM's read address crosses the strip twice, and its
+       slack after the tree fell from +1.957 ns (t22) to +0.960 ns of 20.
+     - medium
+     - Open.
+     - Setup of ``ring_clk`` in t24a's sign-off run.
+   * - W6
+     - The log's write data, address and enable now reach the low log SRAM
+       2.0 to 2.7 mm from the record output, and its address register
+       stands under the high log SRAM, 3.3 to 4.9 mm away.
+     - low
+     - Open. No log write path was among the worst after the tree.
+     - Setup in t24a's sign-off run.
+   * - W7
+     - The specification's floorplan section and row F7 still describe the
+       low log SRAM beside region A.
+     - low
+     - The specification's floorplan section corrected. F7 stays as the
+       record of runs f7 and f8.
+     - The specification.

@@ -727,8 +727,10 @@ along the partitions and their event pins. The region SRAMs flank the
 merger a partition half from the centre, over the west edge of partition 1
 and the east edge of partition 2, because the centre is where most of the
 band's wires cross and an SRAM there takes 40 % of the band's Metal3. The
-log SRAMs stand 40 um outside them, next to the record output that writes
-them and the ring node that reads them.
+high log SRAM stands 40 um east of region B, next to the ring node that
+reads it. The low log SRAM stands at the core's west edge, over the west
+half of partition 0, so that the band over that partition's north pins
+keeps its full height.
 
 Registers with a fixed partner are placed beside it by script before
 global placement, and are then released to the placer's legalization:

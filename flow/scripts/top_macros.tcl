@@ -37,10 +37,14 @@ set region_b [sram_of */u_region_b/*]
 # so that the band keeps one straight run of logic and wires along the
 # partitions, past their event pins. The region SRAMs flank the merger a
 # partition half from the centre (west half of partition 1, east half of
-# partition 2), where fewer wires cross than at the centre. The log SRAMs
-# stand beside them, 40 um outside, next to the record output and the ring
-# node. At the strip's ends (run f7) their nets crossed every cut and
-# global route left 3,100 overflowing tracks, against 732 here (run f8).
+# partition 2), where fewer wires cross than at the centre. The high log
+# SRAM stands 40 um east of region B, next to the ring node. The low one
+# stands at the core's west edge, over partition 0's west half: 40 um west
+# of region A it covered partition 0's north pins, and t22's global route
+# overflowed 2,282 times and its detailed route kept every violation in
+# the 184 um of band left between them (x 900 to 1300 um). At both ends
+# (run f7) the log nets crossed every cut and global route left 3,100
+# overflowing tracks, against 732 beside the region SRAMs (run f8).
 set spacing $::env(TOP_SRAM_SPACING)
 
 proc place_sram {sram x} {
@@ -73,7 +77,7 @@ set west_edge [expr {[[[$block findInst u_group1] getBBox] xMin] / double($dbu)}
 set east_edge [expr {[[[$block findInst u_group2] getBBox] xMax] / double($dbu)}]
 set box_a [place_sram $region_a $west_edge]
 set box_b [place_sram $region_b [expr {$east_edge - [width_of $region_b]}]]
-set box_low  [place_sram $log_low  [expr {[$box_a xMin] / double($dbu) - $spacing - [width_of $log_low]}]]
+set box_low  [place_sram $log_low  [expr {[[$block getCoreArea] xMin] / double($dbu)}]]
 set box_high [place_sram $log_high [expr {[$box_b xMax] / double($dbu) + $spacing}]]
 foreach box [list $box_a $box_b $box_low $box_high] {
   block_sram $box
