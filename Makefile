@@ -123,6 +123,8 @@ $(call stamps,$(1))/finish.hash: FORCE
 	$$(call content,$(call FINISH_IN,$(1)))
 
 $(call stamps,$(1))/eco.done: $(call stamps,$(1))/finish.hash $(call stamps,$(1))/route.done
+	$(if $(filter $(TOP),$(1)),$(call finish,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/finish/eco_clock_pads_top.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_pads)
 	for corner in slow fast; do \
 	  $(call finish,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/finish/eco_shift_hold.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco_shift_$$$$corner CORNERS=$$$$corner || exit 1; \

@@ -125,9 +125,15 @@ stands at the pin, to the leaves, where the tree builder grows the trees of
 the top's registers, gates and SRAMs, the registers behind three buffers
 more than the gated branches. The target is 4.6 ns or less from the pin to
 every ``core_clk`` flop of both levels at the slow corner, with 0.6 ns of
-skew or less. ``ring_clk`` enters at the west
-edge and is padded to about 4.0 ns, so that scan shift skew across all trees
-stays within 0.6 ns.
+skew or less.
+
+``ring_clk`` enters at the west edge. Its scan mux has a copy for each
+ungated leaf, and those copies drive fewer buffer levels than the gated
+branch, so on the routed top each leaf net's registers get delay cells of
+their own up to the latest leaf (about 3.9 ns), which also brings the ring
+closer to the other trees in ``shift``. A ``core_clk`` SRAM clock pin that
+comes more than 0.15 ns ahead of the top's first register gets buffers up
+to that margin, and never past the register.
 
 Every domain has clock gates. Clock gates, clock muxes, delay cells,
 synchronizers and SRAMs are instantiated through wrapper modules only

@@ -1,0 +1,107 @@
+# ----------------------------------------------------------------------------
+# eco_clock_pads_top.tcl  Clock delay pads on the routed top
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_drt.odb 5_1_grt.sdc
+set ::clock_tree_built 1
+read_sdc $::env(MDS_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match {*_pad_[0-9]*} [$inst getName]]} {
+    utl::info FLW 942 "pads already in the database"
+    exit
+  }
+}
+
+# The round of the ECO stage that follows removes every signal wire and
+# routes the block again, so the pads are timed with placement estimates,
+# as the tree was built
+estimate_parasitics -placement
+
+# Clock pins of a clock's registers, or of its macros alone (1), or both (2)
+proc sink_arrivals {clock {macros 0}} {
+  set found [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    if {$macros < 2 && [[[$iterm getInst] getMaster] isBlock] != $macros} continue
+    dict set found $pin [get_property $pin arrival_max_rise]
+  }
+  return $found
+}
+
+set delay_cell  sg13g2_dlygate4sd3_1
+set buffer_cell sg13g2_buf_2
+set padded 0
+
+# ============================================================================
+# ring_clk leaves
+# ============================================================================
+
+# ring_clk leaves the clock controller through one scan mux for the gated
+# registers and a copy of it for each ungated leaf. The copies drive one to
+# three buffer levels and the gated branch six or more, so flat timing of
+# t21e read 2.06 to 3.67 ns at slow (1.61 ns of skew, against 0.6). The
+# registers of each leaf net get delay cells of their own, up to the
+# latest leaf before the pads, in passes that time the tree again. The
+# ring's registers cross to the other clocks through synchronizers only.
+for {set pass 0} {$pass < 8} {incr pass} {
+  set leaves [dict create]
+  set latest [dict create]
+  dict for {pin arrival} [sink_arrivals ring_clk 2] {
+    set net [[[sta::sta_to_db_pin $pin] getNet] getName]
+    dict lappend leaves $net $pin
+    if {![dict exists $latest $net] || $arrival > [dict get $latest $net]} {
+      dict set latest $net $arrival
+    }
+  }
+  if {$pass == 0} {
+    set target [tcl::mathfunc::max {*}[dict values $latest]]
+  }
+  utl::info FLW 943 [format "ring_clk pass %d: %d leaf nets, latest registers %.3f to %.3f ns" \
+    $pass [dict size $latest] [tcl::mathfunc::min {*}[dict values $latest]] \
+    [tcl::mathfunc::max {*}[dict values $latest]]]
+  set inserted 0
+  dict for {net arrival} $latest {
+    set pad [expr {$target - $arrival}]
+    if {$pad < 0.1} continue
+    set buffer ring_pad_$padded
+    insert_buffer -buffer_cell [expr {$pad > 0.9 ? $delay_cell : $buffer_cell}] \
+      -load_pins [dict get $leaves $net] -buffer_name $buffer -net_name ${buffer}_net
+    incr padded
+    incr inserted
+  }
+  if {$inserted == 0} break
+  estimate_parasitics -placement
+}
+
+# ============================================================================
+# SRAM clock pins of core_clk
+# ============================================================================
+
+# Two SRAM clock pins hang on the first level of their leaf trees, 0.13 ns
+# ahead of the earliest register (t21e), and set core_clk's flat skew. Each
+# SRAM pin earlier than the top's earliest register gets buffers up to it,
+# never past it, since an SRAM's clock must not be later than its capture
+# registers.
+set first [tcl::mathfunc::min {*}[dict values [sink_arrivals core_clk]]]
+set sram_pads 0
+dict for {pin arrival} [sink_arrivals core_clk 1] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName] eq "mds_group"} continue
+  for {set step 0} {$step < 4 && [get_property $pin arrival_max_rise] < $first - 0.15} {incr step} {
+    set buffer sram_pad_$sram_pads
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name $buffer -net_name ${buffer}_net
+    incr sram_pads
+    estimate_parasitics -placement
+  }
+  utl::info FLW 944 [format "%s: %.3f ns, now %.3f against the first register at %.3f" \
+    [get_full_name $pin] $arrival [get_property $pin arrival_max_rise] $first]
+}
+
+utl::info FLW 945 "$padded ring_clk pads, $sram_pads SRAM clock pads"
+detailed_placement
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/5_2_drt.odb
