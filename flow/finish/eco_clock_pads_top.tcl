@@ -28,6 +28,8 @@ proc sink_arrivals {clock {macros 0}} {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL"} continue
     if {$macros < 2 && [[[$iterm getInst] getMaster] isBlock] != $macros} continue
+    # A macro's pins are all listed with any of its clocks
+    if {$clock ni [lmap reaching [get_property $pin clocks] { get_full_name $reaching }]} continue
     dict set found $pin [get_property $pin arrival_max_rise]
   }
   return $found
