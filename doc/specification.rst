@@ -132,8 +132,8 @@ ungated leaf, and those copies drive fewer buffer levels than the gated
 branch, so on the routed top each leaf net's registers get delay cells of
 their own up to the latest leaf (about 3.9 ns), which also brings the ring
 closer to the other trees in ``shift``. A ``core_clk`` SRAM clock pin that
-comes more than 0.15 ns ahead of the top's first register gets buffers up
-to that margin, and never past the register.
+comes more than a buffer's delay (0.1 ns) ahead of the top's first register
+gets buffers, so that it comes no later than that register.
 
 Every domain has clock gates. Clock gates, clock muxes, delay cells,
 synchronizers and SRAMs are instantiated through wrapper modules only

@@ -86,14 +86,16 @@ for {set pass 0} {$pass < 8} {incr pass} {
 
 # Two SRAM clock pins hang on the first level of their leaf trees, 0.13 ns
 # ahead of the earliest register (t21e), and set core_clk's flat skew. Each
-# SRAM pin earlier than the top's earliest register gets buffers up to it,
-# never past it, since an SRAM's clock must not be later than its capture
-# registers.
+# SRAM pin more than a buffer (about 0.1 ns) ahead of the top's earliest
+# register gets buffers, so that it comes no later than that register,
+# since an SRAM's clock must not be later than its capture registers. With
+# a margin of 0.15 ns, t21p left u_log_high 0.116 ns ahead in placement
+# estimates, and the flat skew at sign-off stayed 0.662 ns from 2.474 ns.
 set first [tcl::mathfunc::min {*}[dict values [sink_arrivals core_clk]]]
 set sram_pads 0
 dict for {pin arrival} [sink_arrivals core_clk 1] {
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName] eq "mds_group"} continue
-  for {set step 0} {$step < 4 && [get_property $pin arrival_max_rise] < $first - 0.15} {incr step} {
+  for {set step 0} {$step < 4 && [get_property $pin arrival_max_rise] < $first - 0.1} {incr step} {
     set buffer sram_pad_$sram_pads
     insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name $buffer -net_name ${buffer}_net
     incr sram_pads
