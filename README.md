@@ -18,8 +18,8 @@ ring node and the clock and reset controller. The core clock is 143 MHz
 ![mds_top of run t21e after routing: four partitions in a row under the top band, the region SRAMs a partition half from the centre and the log SRAMs beside them](runs/pictures/t21e_final.png)
 
 The design is **not signed off**. The partition reaches SIGNOFF PASS in
-the recorded runs of r23 (fb3ef90), from clean checkouts of 3978117 and
-5488686. The top does not. The top of record is t21e: t20 (ff579a9's RTL
+the recorded runs of r23 (fb3ef90), from clean checkouts of 3978117,
+5488686 and a82c3e7 (the last on the current RTL). The top does not. The top of record is t21e: t20 (ff579a9's RTL
 on r23's views and GDS, with a row of sample input buffers under the
 partitions, cb88454) taken through the top's ECO stage and its last
 clean-up step with the flow of 57b7e91. Its recorded run, from a clean
@@ -48,12 +48,20 @@ equal keys (`idle_end`); and no event lost at the intake's rate
   taken off the start (4a7e937, 37e4545) took the top after its tree
   from -3.20 to -1.63 ns in a trial, t22, which stops at global route
   (-2.85 ns after repair); no routed top carries them yet
-  (runs/README.rst 2.51);
+  (runs/README.rst 2.51). With the low log SRAM moved off partition 0's
+  north pins (e92aeb9), t24a's global route overflows 1,884 times
+  (t22: 2,282) at -2.64 ns, but its detailed route stopped converging at
+  95 violations under region A's west end (2.52);
 * the top's utilization is 53.5 % against 50 +- 2 (t19e: 54.1 %);
 * flat clock skew over 0.6 ns at the slow corner in every domain (the
   ring's 1.61 ns), the `grp_clk` insertion up to 4.92 ns with r23's
   partition (limit 4.6), and a flat shift hold miss of 2.01 ns between
-  the ring and the rest.
+  the ring and the rest. The top ECO stage's clock pads (93c9550,
+  c951ca0, 991f525), put on t21e's routed database as the trial t21p,
+  bring the ring's flat skew to 0.36 ns and the shift skew and hold to
+  2.56 and -1.20 ns, but t21p misses hold by up to 0.17 ns at a log
+  SRAM's read port, because its pads came after the ECO's hold repair
+  (2.53).
 
 ## Documents
 
@@ -233,7 +241,7 @@ before routing use placement parasitics and are estimates.
 | Top utilization | 50 % +- 2 | 53.5 % final, `make utilization` (t19e: 54.1 %; t15: 50.6 %): placement and route repair buffers, and the ECO's 613 diodes, 99 SRAM input buffers, strengthened drivers and hold cells | t21e | open |
 | `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.47 to 3.13 ns, skew 0.664 ns slow / 0.328 fast (t19e: 0.709 / 0.342) | t21e with r23, `make flat-timing` | open (skew) |
 | `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 4.13 to 4.92 ns, skew 0.786 ns slow / 0.413 fast, inside the partition's gated trees of r23 (r21: 4.10 to 4.86, 0.759) | t21e with r23, `make flat-timing` | open |
-| `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.613 / 0.728 ns, scan in shift 3.475 / 1.652 ns (slow / fast; t19e: 2.054 / 0.868 and 3.805 / 1.788); flat shift hold -2.012 ns (t19e: -2.059) | t21e with r23, `make flat-timing` | open |
+| `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.613 / 0.728 ns, scan in shift 3.475 / 1.652 ns (slow / fast; t19e: 2.054 / 0.868 and 3.805 / 1.788); flat shift hold -2.012 ns (t19e: -2.059). Trial t21p, t21e with the ECO's clock pads: ring 0.358 / 0.193 ns, scan in shift 2.560 / 1.184 ns, shift hold -1.202 ns | t21e with r23, `make flat-timing`; t21p, 6241e51 with c951ca0's pads | open (ring met on t21p) |
 | Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS (r23: every check passes, recorded again from 5488686); top SIGNOFF OPEN (t21e recorded run: open and pending: slack; 29 checks pass) | fb3ef90, r23; 6241e51, t21e | open (top) |
 
 ## Release 1.0
@@ -288,7 +296,10 @@ again the nets left in violation, meets every check but setup (-2.65 ns
 on 207 endpoints); t21e is the top of record and is **not signed off**,
 and no release has been made from it. t22 (2.51) tries the merger and
 correlator changes listed under RTL freeze, which no routed top carries
-yet. `make handoff` builds the views of r23 and t21e, with Liberty of
+yet. t24a (2.52) moves the low log SRAM to the core's west edge, which
+lowers the global route's overflow, and its detailed route was stopped
+after 18 passes. The ECO stage's clock pads (2.53) were judged on t21e's
+routed database as t21p, recorded from a clean checkout of 6241e51. `make handoff` builds the views of r23 and t21e, with Liberty of
 mode `shift` at each corner (runs/excerpts/handoff_r23_t21e.txt, from a
 clean checkout of 6241e51). `doc/reset_timing.rst` and the
 run-dependent tables of `doc/integration.rst` are written from the
