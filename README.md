@@ -106,7 +106,7 @@ endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the floorplan and scan check
 `scripts/check_floorplan.py`, and `signoff run --early` at both levels. It took 12 minutes on 15 cores
 from a clean checkout of 5177cbf with an empty HOME, on a machine shared
-with two DRC runs, and 7 minutes from one of e933b70 (6 min 52 s).
+with two DRC runs, and 8 minutes from one of 96d2b96 (7 min 57 s).
 
 `make signoff` builds both levels from the checkout to GDS, runs the
 sign-off command on each, and then the project's own checks: flat timing,
@@ -242,7 +242,7 @@ before routing use placement parasitics and are estimates.
 | `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.47 to 3.13 ns, skew 0.664 ns slow / 0.328 fast (t19e: 0.709 / 0.342) | t21e with r23, `make flat-timing` | open (skew) |
 | `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 4.13 to 4.92 ns, skew 0.786 ns slow / 0.413 fast, inside the partition's gated trees of r23 (r21: 4.10 to 4.86, 0.759) | t21e with r23, `make flat-timing` | open |
 | `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.613 / 0.728 ns, scan in shift 3.475 / 1.652 ns (slow / fast; t19e: 2.054 / 0.868 and 3.805 / 1.788); flat shift hold -2.012 ns (t19e: -2.059). Trial t21p, t21e with the ECO's clock pads: ring 0.358 / 0.193 ns, scan in shift 2.560 / 1.184 ns, shift hold -1.202 ns | t21e with r23, `make flat-timing`; t21p, 6241e51 with c951ca0's pads | open (ring met on t21p) |
-| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS (r23: every check passes, recorded again from 5488686); top SIGNOFF OPEN (t21e recorded run: open and pending: slack; 29 checks pass) | fb3ef90, r23; 6241e51, t21e | open (top) |
+| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS (r23: every check passes, recorded again from 5488686 and a82c3e7); top SIGNOFF OPEN (t21e recorded run: open and pending: slack; 29 checks pass) | fb3ef90, r23; 6241e51, t21e | open (top) |
 
 ## Release 1.0
 
