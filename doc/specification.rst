@@ -751,7 +751,12 @@ global placement, and are then released to the placer's legalization:
 * at the centre, 600 um wide: the four intake head registers, which draw
   the head buffers and the merge logic there.
 
-The rest of the band's logic is placed by the placer at a density of 0.52.
+The rest of the band's logic is placed by the placer at a density of 0.60,
+which keeps the correlator and the merger between the region SRAMs and
+under them rather than past region A's west end. Each top SRAM's Metal4
+supply pins are crossed by Metal5 straps 24 um apart, and the band's
+signals use the Metal5 between them. The global route keeps no Metal5
+back for pin access, since no cell pin is on it.
 The second intake stage lies between the first stage and the centre.
 
 Each sample bit runs from its south pin through one ``sg13g2_buf_2`` to

@@ -97,9 +97,12 @@ export SCAN_CHAINS = 16 17 18 19
 # Placement
 # ============================================================================
 
-# Cells spread over the whole band at its utilization. At 0.60 the placer
-# packed them into the middle 4.5 mm and left the ends empty (run e1).
-export PLACE_DENSITY        = 0.52
+# The correlator and the merger fill the band from region A to region B at
+# this density. At 0.52 the correlator spread past region A's west end
+# (421 of its nets across x 1500 um in run t24a) and the detailed route
+# did not converge there. At 0.60 it keeps to the centre (1 net at x 250
+# um, against 99, in run t24c).
+export PLACE_DENSITY        = 0.60
 
 # ============================================================================
 # Clock tree
@@ -137,8 +140,11 @@ export SETUP_MOVE_SEQUENCE      = unbuffer,sizeup,swap,clone,split
 
 # The band's wires run along the strip on Metal3 and Metal5, and its cells
 # stand at half density, so less of those layers is kept back for pin
-# access than in the partition. Metal5 carries no cell pins.
-export ROUTING_ADJUSTMENTS  = 0.50 0.20 0.05 0.05
+# access than in the partition. Metal5 carries no cell pins and nothing is
+# kept back on it, as in the ECO's route. With 0.05 there, the global
+# route's second pass after repair detoured nets by millimetres round the
+# overflow under region A (runs t24c and t25a: -5.85 ns from -1.38 ns).
+export ROUTING_ADJUSTMENTS  = 0.50 0.20 0.05 0.00
 
 # Wire capacitance in pF/um for every estimate, fitted to sign-off's
 # extraction of t7's routed top (set_rc.tcl). The signal value is per um

@@ -157,12 +157,15 @@ add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 # ============================================================================
 
 # The SRAM supplies are upright Metal4 pins, crossed here by Metal5 straps
-# that the TopMetal1 stripes then reach.
+# that the TopMetal1 stripes then reach. The band's signals run on the
+# same Metal5 over the SRAMs, so the straps stand 24 um apart, five or six
+# pairs to an SRAM, which leaves 20 um more of Metal5 to the band than at
+# 12 um. The top's drop was 0.25 % with 12 um (run t21p).
 define_pdn_grid -name sram_grid -macro \
   -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} \
   -grid_over_pg_pins -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
 
-add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.00 -pitch 12.00 -offset 3.00
+add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.00 -pitch 24.00 -offset 3.00
 
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
