@@ -78,6 +78,12 @@ read_sdc $::env(MDS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The partition's padded grp_clk branches are trimmed on the built tree
+# ahead of the repair, so that hold is repaired against the final tree.
+if {$::env(DESIGN_NAME) eq "mds_group"} {
+  source $::env(FLOW_SCRIPTS)/group_clock_trim.tcl
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
