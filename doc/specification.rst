@@ -79,6 +79,15 @@ report of the partition. The partition's tree without the line measured 2.4 to
 3.3 ns and each delay cell about 0.69 ns at the slow corner (run r8 in the
 run records), so the line has two cells.
 
+The tree builder balances the gated branches against the ungated one by
+chains of delay buffers, and it overshoots: in run r23 the padded branches
+reached 0.33 ns past the latest register without padding at the tree stage,
+and the insertion read 4.13 to 4.92 ns at sign-off. After the tree, a step
+of the partition flow (``flow/scripts/group_clock_trim.tcl``) removes a
+delay buffer while the latest register below it is later than the latest
+unpadded register and the earliest below it stays no earlier than the
+clock's earliest.
+
 The read side of the partition (``core_clk`` branch) has no delay line in
 ``func``, because the top's trunk supplies that delay.
 
