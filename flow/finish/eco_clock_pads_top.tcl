@@ -15,6 +15,16 @@ foreach inst [$block getInsts] {
     exit
   }
 }
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+source $::env(FASTROUTE_TCL)
+foreach layer {Metal2 Metal3 Metal4 Metal5} adjustment $::env(ECO_ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental -allow_congestion
 
 # The round of the ECO stage that follows removes every signal wire and
 # routes the block again, so the pads are timed with placement estimates,
@@ -106,6 +116,49 @@ dict for {pin arrival} [sink_arrivals core_clk 1] {
 }
 
 utl::info FLW 945 "$padded ring_clk pads, $sram_pads SRAM clock pads"
+
+# ============================================================================
+# Pads legalized and routed
+# ============================================================================
+
+# The shift hold step that follows extracts this database, so the pads are
+# routed here. The other cells are locked while the pads are legalized:
+# in run t25b the neighbours that the legalizer moved left 599 nets whose
+# wires no longer met their pins, and the extraction wrote a net without
+# connections that the timer could not read (STA-1670).
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+
+set rerouted 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+utl::info FLW 946 "$rerouted nets of the pads routed again"
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/5_4_pads_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_pads_drc.rpt -verbose 1
+for {set pass 0} {$pass < 2 && [check_antennas]} {incr pass} {
+  repair_antennas -allow_congestion
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_pads_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_pads_antennas.log
 orfs_write_db $::env(RESULTS_DIR)/5_2_drt.odb
