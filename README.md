@@ -223,12 +223,12 @@ before routing use placement parasitics and are estimates.
 | Scan shift through every chain | pass | 20 chains on t21e's final netlist with r23's (17,458 flops; 4 partition chains alone on r16's) | `tests/scan`, t21e with r23 | met |
 | No unknown control output after reset (four-state) | pass | pass | CI of 213b86e | met |
 | Partition cells (planned 15,000) | 30,000 or less | 19,365 at synthesis | 213b86e, r16 | met |
-| Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.079 ns setup, +0.048 ns hold; shift met (r22: +0.103, +0.031; r21: +0.150, +0.047) | fb3ef90, r23 | met |
+| Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.005 ns setup, +0.050 ns hold; shift met (r23: +0.079, +0.048; r22: +0.103, +0.031) | 0a1c96e, r24 recorded run | met |
 | Partition `scan_clk` port skew in shift | 1.2 ns | within the bar (2.11 ns in r13) | r16 | met |
 | Partition slew, load, fanout | Liberty's limits | every pin met, with every SRAM signal pin behind a buffer of its own (r22: one SRAM input at 0.625 ns against 0.595; r21: one output at 70.5 fF against 64) | fb3ef90, r23 | met |
 | Partition recovery / removal, every reset tree | 0 or better | +0.215 ns (slow) / +0.225 ns (fast), shift held | r16, `make reset-timing` | met |
 | Partition utilization | 52 % +- 2 | 50.5 % after the tree | r15 | met |
-| Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean (DRC with the extra rules in 18 minutes), IR drop 0.12 % | fb3ef90, r23 | met |
+| Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean (DRC with the extra rules in 24 minutes), IR drop 0.12 % | 0a1c96e, r24 recorded run | met |
 | Top global route overflow | 0 | 1,237 at t20's route stage (t19: 1,080; t4: 32,920), 540 at t21e's ECO route; t20's route stage ended with 10 violations at its bound of 30 passes, and the ECO's route with three shorts and one antenna net, which its last step cleared | cb88454, t20; 57b7e91, t21e | met after detailed route |
 | Top setup, sign-off extraction | 0 or better | -2.654 ns, 207 endpoints, TNS -59.6 ns (t19e: -2.321, 146; t16e: -2.730, 456; t15: -1.437, 213; t7: -3.137, 1,271); shift met | 57b7e91, t21e | open |
 | Top hold, every mode | 0 or better | func met (+0.091 ns at fast); output hold met in both modes; shift met, +0.076 ns at fast (t19e: +0.010; t16e: -0.031 from `scan_in[17]`) | t21e | met |
@@ -240,9 +240,9 @@ before routing use placement parasitics and are estimates.
 | Top DRC and LVS | clean | LVS passes, and the kit's decks find nothing, its extra rules included (94 minutes; t19e: 92; t20r, before the row's gaps were opened: 80 pSD.b notches) | 6241e51, t21e recorded run | met |
 | Top utilization | 50 % +- 2 | 53.5 % final, `make utilization` (t19e: 54.1 %; t15: 50.6 %): placement and route repair buffers, and the ECO's 613 diodes, 99 SRAM input buffers, strengthened drivers and hold cells | t21e | open |
 | `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.47 to 3.13 ns, skew 0.664 ns slow / 0.328 fast (t19e: 0.709 / 0.342) | t21e with r23, `make flat-timing` | open (skew) |
-| `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 4.13 to 4.92 ns, skew 0.786 ns slow / 0.413 fast, inside the partition's gated trees of r23 (r21: 4.10 to 4.86, 0.759) | t21e with r23, `make flat-timing` | open |
+| `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 4.04 to 4.49 ns, skew 0.455 ns slow / 0.274 fast with r24's trimmed tree (r23: 4.13 to 4.92, 0.786 / 0.413); no top is built on r24 yet | t21e's top with r24, `make flat-timing` | met with r24, open at the top of record |
 | `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.613 / 0.728 ns, scan in shift 3.475 / 1.652 ns (slow / fast; t19e: 2.054 / 0.868 and 3.805 / 1.788); flat shift hold -2.012 ns (t19e: -2.059). Trial t21p, t21e with the ECO's clock pads: ring 0.358 / 0.193 ns, scan in shift 2.560 / 1.184 ns, shift hold -1.202 ns | t21e with r23, `make flat-timing`; t21p, 6241e51 with c951ca0's pads | open (ring met on t21p) |
-| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS (r23: every check passes, recorded again from 5488686 and a82c3e7); top SIGNOFF OPEN (t21e recorded run: open and pending: slack; 29 checks pass) | fb3ef90, r23; 6241e51, t21e | open (top) |
+| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS (r24, recorded from 0a1c96e; r23 recorded from 3978117, 5488686 and a82c3e7); top SIGNOFF OPEN (t21e recorded run: open and pending: slack; 29 checks pass) | 0a1c96e, r24; 6241e51, t21e | open (top) |
 
 ## Release 1.0
 
