@@ -81,8 +81,17 @@ for {set pass 0} {$pass < 8} {incr pass} {
     set pad [expr {$target - $arrival}]
     if {$pad < 0.1} continue
     set buffer ring_pad_$padded
-    insert_buffer -buffer_cell [expr {$pad > 0.9 ? $delay_cell : $buffer_cell}] \
-      -load_pins [dict get $leaves $net] -buffer_name $buffer -net_name ${buffer}_net
+    set loads  [dict get $leaves $net]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $loads -buffer_name $buffer -net_name ${buffer}_net
+    # A delay cell drives the buffer rather than the leaf's registers: in
+    # run t25p one that drove seven clock pins gave them a slew of 485 ps
+    # at typical, against 150
+    if {$pad > 0.9} {
+      set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+      set input  [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+      insert_buffer -buffer_cell $delay_cell -load_pins $input -buffer_name ${buffer}_delay \
+        -net_name ${buffer}_delay_net
+    }
     incr padded
     incr inserted
   }

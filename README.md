@@ -18,8 +18,10 @@ ring node and the clock and reset controller. The core clock is 143 MHz
 ![mds_top of run t21e after routing: four partitions in a row under the top band, the region SRAMs a partition half from the centre and the log SRAMs beside them](runs/pictures/t21e_final.png)
 
 The design is **not signed off**. The partition reaches SIGNOFF PASS in
-the recorded runs of r23 (fb3ef90), from clean checkouts of 3978117,
-5488686 and a82c3e7 (the last on the current RTL). The top does not. The top of record is t21e: t20 (ff579a9's RTL
+the recorded run of r24 (r23's placement with the `grp_clk` trim of
+2b20bfd), from a clean checkout of 0a1c96e, and before it in those of r23
+(fb3ef90) from 3978117, 5488686 and a82c3e7. The top does not, and no top
+is yet built on r24. The top of record is t21e: t20 (ff579a9's RTL
 on r23's views and GDS, with a row of sample input buffers under the
 partitions, cb88454) taken through the top's ECO stage and its last
 clean-up step with the flow of 57b7e91. Its recorded run, from a clean
