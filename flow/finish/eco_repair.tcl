@@ -42,8 +42,11 @@ set rounds      $::env(ECO_ROUNDS)
 # sign-off on run r12. Each corner now reads its own scaled copy of the
 # extraction, which gave sign-off's slow setup slack to the picosecond.
 set rc_scale [dict create slow 1.12 fast 0.88 typ 1.0]
-proc read_corner_parasitics {stem} {
-  write_spef $stem.spef
+# A round that has extracted in this session writes the file first
+proc read_corner_parasitics {stem {written 0}} {
+  if {!$written} {
+    write_spef $stem.spef
+  }
   foreach corner $::env(CORNERS) {
     set scale [dict get $::rc_scale $corner]
     exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $stem.spef > ${stem}_$corner.spef
@@ -98,9 +101,52 @@ proc weak_long_drivers {distance repeat} {
   return $found
 }
 
+# Routing of an incremental round (see below)
+set incremental [expr {[info exists ::env(ECO_INCREMENTAL)] && $::env(ECO_INCREMENTAL)}]
+# A level whose global route keeps its overflow keeps it in the ECO's
+# routes too: without that, run t16e's ECO stopped in the detailed route
+# after its first antenna repair (DRT-0352, route guides congested), as run
+# t7e had
+set congestion_args {}
+if {[lsearch -exact $::env(ECO_GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0} {
+  lappend congestion_args -allow_congestion
+}
+# Master, origin and orientation of a cell, and of each cell by name
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+}
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [cell_state $inst]
+  }
+  return $states
+}
+# The pins of each signal net by name
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set names [lmap iterm [$net getITerms] { $iterm getName }]
+    lappend names {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+set eco_dir [file dirname [file normalize [info script]]]
 for {set round $first_round} {$round <= $rounds} {incr round} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  read_corner_parasitics $::env(RESULTS_DIR)/5_4_eco
+  if {$incremental && $round < $rounds} {
+    # The round's database, as the round before wrote it (eco_extract.tcl)
+    set ::env(ECO_EXTRACT_DB) [expr {$round == 0 ? "5_2_drt.odb" : "5_2_route.odb"}]
+    set ::env(ECO_EXTRACT_SPEF) $::env(RESULTS_DIR)/5_4_eco.spef
+    exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+      $eco_dir/eco_extract.tcl > $::env(LOG_DIR)/5_4_eco_extract_$round.log 2>@1
+    read_corner_parasitics $::env(RESULTS_DIR)/5_4_eco 1
+  } else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    read_corner_parasitics $::env(RESULTS_DIR)/5_4_eco
+  }
   set worst_hold 1.0
   set worst_setup 1.0
   foreach corner $::env(CORNERS) {
@@ -210,6 +256,19 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
   if {$worst_setup >= 0.0 && $worst_hold >= 0.0 && [llength $macro_misses] == 0 && \
         [llength $fanout_misses] == 0 && $electrical_misses == 0} break
   if {$round == $rounds} break
+
+  # An incremental round keeps the routed wires of every net that it does
+  # not change (ECO_INCREMENTAL = 1): the global router tracks the edits
+  # from here on, and only the changed nets are routed again below
+  if {$incremental} {
+    set before [cell_states]
+    set pins_before [net_pins]
+    source $::env(FASTROUTE_TCL)
+    foreach layer {Metal2 Metal3 Metal4 Metal5} adjustment $::env(ECO_ROUTING_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental {*}$congestion_args
+  }
 
   # Diodes at the partitions' edge. The partition's abstract has no antenna
   # values, so the router's antenna check sees neither the gates inside a
@@ -487,40 +546,86 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
   repair_timing_helper -setup
   repair_timing_helper -hold
   utl::info FLW 972 "round $round: $inserted delay cells"
-  detailed_placement
-  check_placement -verbose
-
-  # A detailed route of the changed nets alone, in a new session on the
-  # routed database, routed every net again over the old wires (145,000
-  # violations after the first pass). Every signal wire is therefore
-  # removed and the block is routed again from a new global route.
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  if {$incremental} {
+    # Only new and changed cells move: the others are locked while the
+    # placement is legalized
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst] && \
+            [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
     }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    # A net is routed again when its pins changed or one of its cells is
+    # new, resized or moved
+    set changed_cells [dict create]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
+        dict set changed_cells $name 1
+      }
+    }
+    set pins_after [net_pins]
+    set rerouted 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set name [$net getName]
+      set changed [expr {![dict exists $pins_before $name] || \
+                           [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+      if {!$changed} {
+        foreach iterm [$net getITerms] {
+          if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+            set changed 1
+            break
+          }
+        }
+      }
+      if {!$changed} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+    utl::info FLW 970 "round $round: [dict size $changed_cells] new or changed cells, $rerouted nets routed again"
+    global_route -end_incremental {*}$congestion_args \
+      -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+  } else {
+    detailed_placement
+    check_placement -verbose
+
+    # A detailed route of the changed nets alone, in a new session on the
+    # routed database, without an incremental global route, routed every net
+    # again over the old wires (145,000 violations after the first pass).
+    # Every signal wire is therefore removed and the block is routed again
+    # from a new global route.
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    source $::env(FASTROUTE_TCL)
+    foreach layer {Metal2 Metal3 Metal4 Metal5} adjustment $::env(ECO_ROUTING_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    pin_access
+    # The top keeps its overflow, as in its global route step
+    global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt \
+      {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
   }
-  source $::env(FASTROUTE_TCL)
-  foreach layer {Metal2 Metal3 Metal4 Metal5} adjustment $::env(ECO_ROUTING_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  pin_access
-  # The top keeps its overflow, as in its global route step
-  global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt \
-    {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco.log -or_seed 1 -verbose 1
-  # A level whose global route keeps its overflow keeps it in the antenna
-  # repair's new route too: without that, run t16e's ECO stopped in the
-  # detailed route after its first antenna repair (DRT-0352, route guides
-  # congested), as run t7e had
-  set antenna_args {}
-  if {[lsearch -exact $::env(ECO_GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0} {
-    lappend antenna_args -allow_congestion
-  }
   for {set pass 0} {$pass < $::env(ECO_ANTENNA_PASSES) && [check_antennas]} {incr pass} {
-    repair_antennas {*}$antenna_args
+    repair_antennas {*}$congestion_args
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
       -output_maze $::env(RESULTS_DIR)/maze_eco.log -or_seed 1 -verbose 1
   }

@@ -38,14 +38,18 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 4
 # ECO repair
 # ============================================================================
 
-# One round: every signal wire is removed and the top is routed again
-# (about an hour, against 1 h 45 min for the route stage with its four
-# antenna passes on run t16), and the second round only measures. Run t16
+# One round, and the second round only measures. Run t16
 # ended at sign-off with an SRAM input at 0.689 ns against 0.595, two nets
 # over 300 fF and single gates of 1.2 ns on wires across the band, which
 # the repair at global route had read under their limits, and with shift
 # hold misses that the functional constraints do not time.
 export ECO_ROUNDS = 1
+# The round routes again only the nets that it changes, and keeps the other
+# wires (eco_repair.tcl). Removing every wire and routing the top again
+# took about an hour on run t16, and on run t25b over two hours before its
+# antenna repair: one detailed route pass of 55 minutes ran on a single
+# thread in the correlator under region A's east end.
+export ECO_INCREMENTAL = 1
 # Only the SRAM pins that the extraction finds over a limit get a buffer
 export ECO_PIN_BUFFER_ALL = 0
 export ECO_SHIFT_HOLD = 1
