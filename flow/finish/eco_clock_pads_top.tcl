@@ -47,6 +47,7 @@ proc sink_arrivals {clock {macros 0}} {
 
 set delay_cell  sg13g2_dlygate4sd3_1
 set buffer_cell sg13g2_buf_2
+set leaf_cell   sg13g2_buf_16
 set padded 0
 
 # ============================================================================
@@ -82,7 +83,18 @@ for {set pass 0} {$pass < 8} {incr pass} {
     if {$pad < 0.1} continue
     set buffer ring_pad_$padded
     set loads  [dict get $leaves $net]
-    insert_buffer -buffer_cell $buffer_cell -load_pins $loads -buffer_name $buffer -net_name ${buffer}_net
+    # The first pad of a leaf drives its registers and is as strong as the
+    # tree's own leaf buffers, and later passes go in front of it. In run
+    # t26p a chain of buf_2 pads, the last one driving a leaf that spans
+    # 450 um, gave 23 ring clock pins up to 275 ps of slew at typical.
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+    if {[string match *ring_pad_* [get_full_name $driver]]} {
+      set loads [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+      set cell  $buffer_cell
+    } else {
+      set cell  $leaf_cell
+    }
+    insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $buffer -net_name ${buffer}_net
     # A delay cell drives the buffer rather than the leaf's registers: in
     # run t25p one that drove seven clock pins gave them a slew of 485 ps
     # at typical, against 150
