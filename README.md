@@ -20,8 +20,9 @@ ring node and the clock and reset controller. The core clock is 143 MHz
 The design is **not signed off**. The partition reaches SIGNOFF PASS in
 the recorded run of r24 (r23's placement with the `grp_clk` trim of
 2b20bfd), from a clean checkout of 0a1c96e, and before it in those of r23
-(fb3ef90) from 3978117, 5488686 and a82c3e7. The top does not, and no top
-is yet built on r24. The top of record is t21e: t20 (ff579a9's RTL
+(fb3ef90) from 3978117, 5488686 and a82c3e7. The top does not. The first
+top on r24, t26, has been routed but had not ended its ECO stage when this
+was written (runs/README.rst 2.57). The top of record is t21e: t20 (ff579a9's RTL
 on r23's views and GDS, with a row of sample input buffers under the
 partitions, cb88454) taken through the top's ECO stage and its last
 clean-up step with the flow of 57b7e91. Its recorded run, from a clean
@@ -45,25 +46,28 @@ equal keys (`idle_end`); and no event lost at the intake's rate
   endpoints: the merger's fold from its `read_a` registers through the
   region compare and span check into the `saturated` registers, the
   correlator's intake heads, and the head's end into `head_closable`.
-  The current RTL (4a7e937, 37e4545) takes those out. Its top t25b, placed
-  at a density of 0.60 with the band given all of Metal5 (18ee4d3), is
-  the first on this RTL whose detailed route converged (7 violations on
-  one net after 30 passes, against t24a's stop at 239). Its ECO stage had
-  not ended when this was written. Read by the sign-off command after
-  the ECO's clock pads but before its repair (t25p, checks without DRC),
-  it misses setup by 1.00 ns on 96 endpoints (the merger's close pointer
-  into the correlator's order flags), hold by 0.18 ns at a log SRAM's
-  read address, and the clock slew limit on 21 ring clock pins behind the
-  pads' delay cells (runs/README.rst 2.54, 2.56);
-* the top's utilization is 53.5 % against 50 +- 2 (t25p: 52.1 % before
-  its ECO);
+  The current RTL (4a7e937, 37e4545) takes those out. On it, t25b (r23)
+  and t26 (r24) routed with their route stages ending at 7 and 48
+  violations on one net each, where a long link climbs to Metal5 over
+  region A and shorts to the SRAM's supply pins. Read by the sign-off
+  command after the ECO's clock pads but before its repair (t26p, checks
+  without DRC), t26 misses setup by 1.87 ns on 118 endpoints (the
+  merger's close pointer into the correlator's row registers; t25p: 1.00
+  ns), hold by 0.14 ns at a log SRAM's read address, and the clock slew
+  limit on 23 ring clock pins behind chains of weak pads, which 4291855
+  makes strong (runs/README.rst 2.54, 2.56, 2.57). 873ab35 makes the
+  ECO's round route again only the nets that it changes, but a detailed
+  route pass in the correlator under region A still runs for over an
+  hour on one thread;
+* the top's utilization is 53.5 % against 50 +- 2 (t25p: 52.1 %, t26p:
+  52.2 %, before their ECO);
 * flat clock skew over 0.6 ns at the slow corner (t21e's ring 1.61 ns),
   and a flat shift hold miss of 2.01 ns between the ring and the rest. On
   t25p the ECO's pads bring the ring to 0.42 ns, the shift skew and hold
-  to 2.53 and -1.40 ns, and `core_clk` stays at 0.65 ns. r24's trimmed
-  partition tree brings `grp_clk` to 4.04 to 4.49 ns and 0.46 ns of skew
-  (limits 4.6 and 0.6; r23: 4.92 and 0.79), but no top is built on r24
-  yet (2.55).
+  to 2.53 and -1.40 ns, and `core_clk` stays at 0.65 ns. t26p, on r24,
+  is the first top with `grp_clk` inside its limits (4.04 to 4.49 ns, 0.46
+  ns of skew; limits 4.6 and 0.6), with the ring at 0.53 ns, `core_clk`
+  at 0.78 ns, and the shift skew and hold at 2.30 and -1.34 ns (2.57).
 
 ## Documents
 
@@ -231,19 +235,19 @@ before routing use placement parasitics and are estimates.
 | Partition recovery / removal, every reset tree | 0 or better | +0.215 ns (slow) / +0.225 ns (fast), shift held | r16, `make reset-timing` | met |
 | Partition utilization | 52 % +- 2 | 50.5 % after the tree | r15 | met |
 | Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean (DRC with the extra rules in 24 minutes), IR drop 0.12 % | 0a1c96e, r24 recorded run | met |
-| Top global route overflow | 0 | 1,237 at t20's route stage (t19: 1,080; t4: 32,920), 540 at t21e's ECO route; t20's route stage ended with 10 violations at its bound of 30 passes, and the ECO's route with three shorts and one antenna net, which its last step cleared; current RTL: 824 at t25b's global route (t24a: 1,884), whose route stage ended at 7 violations on one net | cb88454, t20; 57b7e91, t21e; 18ee4d3, t25b | met after detailed route |
-| Top setup, sign-off extraction | 0 or better | -2.654 ns, 207 endpoints, TNS -59.6 ns (t19e: -2.321, 146; t16e: -2.730, 456; t15: -1.437, 213; t7: -3.137, 1,271); shift met; current RTL before its ECO's repair: -1.004 ns, 96 endpoints, TNS -17.7 (t25p, checks without DRC) | 57b7e91, t21e; c90dc54, t25p quick run | open |
+| Top global route overflow | 0 | 1,237 at t20's route stage (t19: 1,080; t4: 32,920), 540 at t21e's ECO route; t20's route stage ended with 10 violations at its bound of 30 passes, and the ECO's route with three shorts and one antenna net, which its last step cleared; current RTL: 824 at t25b's global route (t24a: 1,884), whose route stage ended at 7 violations on one net; 921 at t26's (r24), whose route stage ended at 48 violations on one net | cb88454, t20; 57b7e91, t21e; 18ee4d3, t25b; 873ab35, t26 | met after detailed route |
+| Top setup, sign-off extraction | 0 or better | -2.654 ns, 207 endpoints, TNS -59.6 ns (t19e: -2.321, 146; t16e: -2.730, 456; t15: -1.437, 213; t7: -3.137, 1,271); shift met; current RTL before its ECO's repair: -1.004 ns, 96 endpoints, TNS -17.7 (t25p, checks without DRC); on r24: -1.867 ns, 118 endpoints, TNS -12.6 (t26p, checks without DRC) | 57b7e91, t21e; c90dc54, t25p quick run; 873ab35, t26p quick run | open |
 | Top hold, every mode | 0 or better | func met (+0.091 ns at fast); output hold met in both modes; shift met, +0.076 ns at fast (t19e: +0.010; t16e: -0.031 from `scan_in[17]`) | t21e | met |
 | Top `scan_clk` and `ring_clk` port skew | 1.2 ns | `scan_clk` in shift 0.481 ns, `ring_clk` 0.943 ns, `core_clk` 0.107 ns against 0.5 (t19e: 0.530, 1.018 and 0.078 ns; t13: `scan_clk` 2.200 ns) | t21e | met |
 | Top and flat recovery / removal, every reset tree | 0 or better | top +1.141 / +0.190 ns, flat +1.141 / +0.190 ns, partition +1.657 / +0.221 (t19e: top +1.157 / +0.264), shift held | t21e with r23, `make reset-timing` | met |
 | Top slew, load, fanout | Liberty's limits | every pin met at every corner (worst SRAM input 0.478 ns against 0.595; t19e: 2 SRAM inputs over), and every port meets a buffer (t19e: 100 sample inputs without one) | t21e | met |
-| Top clock slew | 150 ps at typical | 81 ps (t19e: 94 ps; t15: 304 ps, 2 pins) | t21e | met |
-| Top antennas | none | none by the sign-off command, and none under the kit's deck read strictly (`make antenna-strict`; t16e: 2 gates inside the low log SRAM at 240; t16: 32 gates on 16 nets across the partitions' edges, up to 497); t25p, without the ECO's diodes at the partitions' pins: 4 gates over 220 under the strict deck (up to 321) | t21e | met |
+| Top clock slew | 150 ps at typical | 81 ps (t19e: 94 ps; t15: 304 ps, 2 pins); current RTL with the ECO's pads: 275 ps on 23 ring pins behind chains of buf_2 pads (t26p; t25p: 485 ps on 21 behind delay cells), which 4291855 replaces by a buf_16 at each leaf | t21e; t26p quick run | met |
+| Top antennas | none | none by the sign-off command, and none under the kit's deck read strictly (`make antenna-strict`; t16e: 2 gates inside the low log SRAM at 240; t16: 32 gates on 16 nets across the partitions' edges, up to 497); t25p, without the ECO's diodes at the partitions' pins: 4 gates over 220 under the strict deck (up to 321); t26p, before the ECO's antenna passes: 2 merger nets at 213 and 289 by the sign-off command | t21e; t26p quick run | met |
 | Top DRC and LVS | clean | LVS passes, and the kit's decks find nothing, its extra rules included (94 minutes; t19e: 92; t20r, before the row's gaps were opened: 80 pSD.b notches) | 6241e51, t21e recorded run | met |
-| Top utilization | 50 % +- 2 | 53.5 % final, `make utilization` (t19e: 54.1 %; t15: 50.6 %): placement and route repair buffers, and the ECO's 613 diodes, 99 SRAM input buffers, strengthened drivers and hold cells; t25p 52.1 % before its ECO | t21e | open |
-| `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.47 to 3.13 ns, skew 0.664 ns slow / 0.328 fast (t19e: 0.709 / 0.342) | t21e with r23, `make flat-timing` | open (skew) |
-| `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 4.04 to 4.49 ns, skew 0.455 ns slow / 0.274 fast with r24's trimmed tree (r23: 4.13 to 4.92, 0.786 / 0.413); no top is built on r24 yet | t21e's top with r24, `make flat-timing` | met with r24, open at the top of record |
-| `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.613 / 0.728 ns, scan in shift 3.475 / 1.652 ns (slow / fast; t19e: 2.054 / 0.868 and 3.805 / 1.788); flat shift hold -2.012 ns (t19e: -2.059). Trial t21p, t21e with the ECO's clock pads: ring 0.358 / 0.193 ns, scan in shift 2.560 / 1.184 ns, shift hold -1.202 ns; t25p, current RTL with the ECO's pads in place: ring 0.419 / 0.121 ns, scan in shift 2.526 / 1.172 ns, shift hold -1.395 ns | t21e with r23, `make flat-timing`; t21p, 6241e51 with c951ca0's pads; t25p with r23 | open (ring met on t21p) |
+| Top utilization | 50 % +- 2 | 53.5 % final, `make utilization` (t19e: 54.1 %; t15: 50.6 %): placement and route repair buffers, and the ECO's 613 diodes, 99 SRAM input buffers, strengthened drivers and hold cells; t25p 52.1 % and t26p 52.2 % before their ECO | t21e; t26p | open |
+| `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.47 to 3.13 ns, skew 0.664 ns slow / 0.328 fast (t19e: 0.709 / 0.342); t26p on r24: 2.40 to 3.18 ns, 0.777 / 0.389 | t21e with r23, `make flat-timing`; t26p with r24 | open (skew) |
+| `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 4.04 to 4.49 ns, skew 0.455 ns slow / 0.274 fast with r24's trimmed tree (r23: 4.13 to 4.92, 0.786 / 0.413); t26p, the first top built on r24, gives the same | t21e's top with r24, `make flat-timing`; t26p with r24 | met on t26p, open at the top of record |
+| `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.613 / 0.728 ns, scan in shift 3.475 / 1.652 ns (slow / fast; t19e: 2.054 / 0.868 and 3.805 / 1.788); flat shift hold -2.012 ns (t19e: -2.059). Trial t21p, t21e with the ECO's clock pads: ring 0.358 / 0.193 ns, scan in shift 2.560 / 1.184 ns, shift hold -1.202 ns; t25p, current RTL with the ECO's pads in place: ring 0.419 / 0.121 ns, scan in shift 2.526 / 1.172 ns, shift hold -1.395 ns; t26p on r24: ring 0.526 / 0.175 ns, scan in shift 2.301 / 0.974 ns, shift hold -1.340 / -0.591 ns | t21e with r23, `make flat-timing`; t21p, 6241e51 with c951ca0's pads; t25p with r23; t26p with r24 | open (ring met on t21p) |
 | Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS (r24, recorded from 0a1c96e; r23 recorded from 3978117, 5488686 and a82c3e7); top SIGNOFF OPEN (t21e recorded run: open and pending: slack; 29 checks pass) | 0a1c96e, r24; 6241e51, t21e | open (top) |
 
 ## Release 1.0
