@@ -226,7 +226,7 @@ before routing use placement parasitics and are estimates.
 | Coverage, both levels (in CI) | 90 % lines and branches | passed | 213b86e, CI | met |
 | Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r23; t21e | met |
 | No clock phase shorter than half a period in stop and restart | none | none in 24.0 M phases on 344 nets (zero-delay simulation) | 6faabe4, `tests/clockphase` | met |
-| Scan shift through every chain | pass | 20 chains on t21e's final netlist with r23's (17,458 flops; 4 partition chains alone on r16's) | `tests/scan`, t21e with r23 | met |
+| Scan shift through every chain | pass | 20 chains on t21e's final netlist with r23's (17,458 flops; 4 partition chains alone on r16's); 20 chains on t26p's with r24's | `tests/scan`, t21e with r23; t26p with r24 | met |
 | No unknown control output after reset (four-state) | pass | pass | CI of 213b86e | met |
 | Partition cells (planned 15,000) | 30,000 or less | 19,365 at synthesis | 213b86e, r16 | met |
 | Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.005 ns setup, +0.050 ns hold; shift met (r23: +0.079, +0.048; r22: +0.103, +0.031) | 0a1c96e, r24 recorded run | met |
