@@ -44,12 +44,14 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 4
 # the repair at global route had read under their limits, and with shift
 # hold misses that the functional constraints do not time.
 export ECO_ROUNDS = 1
-# The round routes again only the nets that it changes, and keeps the other
-# wires (eco_repair.tcl). Removing every wire and routing the top again
-# took about an hour on run t16, and on run t25b over two hours before its
-# antenna repair: one detailed route pass of 55 minutes ran on a single
-# thread in the correlator under region A's east end.
-export ECO_INCREMENTAL = 1
+# Every signal wire is removed and the top is routed again. The
+# incremental round of eco_repair.tcl, which routes again only the nets
+# that it changes, made things worse on trial t25e: the global router took
+# the changed nets round the band's congestion (partition output
+# rd_data[27] went from 767 to 4,326 um of wire), and the round that
+# followed read -4.348 ns at slow with 112 slew and load misses, against
+# -1.004 ns before the repair.
+export ECO_INCREMENTAL = 0
 # Only the SRAM pins that the extraction finds over a limit get a buffer
 export ECO_PIN_BUFFER_ALL = 0
 export ECO_SHIFT_HOLD = 1

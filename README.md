@@ -55,10 +55,12 @@ equal keys (`idle_end`); and no event lost at the intake's rate
   merger's close pointer into the correlator's row registers; t25p: 1.00
   ns), hold by 0.14 ns at a log SRAM's read address, and the clock slew
   limit on 23 ring clock pins behind chains of weak pads, which 4291855
-  makes strong (runs/README.rst 2.54, 2.56, 2.57). 873ab35 makes the
-  ECO's round route again only the nets that it changes, but a detailed
-  route pass in the correlator under region A still runs for over an
-  hour on one thread;
+  makes strong (runs/README.rst 2.54, 2.56, 2.57). Every ECO route of
+  these tops has spent an hour or more on one thread in one detailed
+  route pass in the correlator's cells under region A. An incremental
+  ECO round (873ab35, trial t25e) did not avoid that, and its global
+  router took changed nets round the band's congestion (-4.35 ns after
+  the round), so the top's ECO routes every net again;
 * the top's utilization is 53.5 % against 50 +- 2 (t25p: 52.1 %, t26p:
   52.2 %, before their ECO);
 * flat clock skew over 0.6 ns at the slow corner (t21e's ring 1.61 ns),
