@@ -244,7 +244,7 @@ before routing use placement parasitics and are estimates.
 | Top and flat recovery / removal, every reset tree | 0 or better | top +1.141 / +0.190 ns, flat +1.141 / +0.190 ns, partition +1.657 / +0.221 (t19e: top +1.157 / +0.264), shift held | t21e with r23, `make reset-timing` | met |
 | Top slew, load, fanout | Liberty's limits | every pin met at every corner (worst SRAM input 0.478 ns against 0.595; t19e: 2 SRAM inputs over), and every port meets a buffer (t19e: 100 sample inputs without one) | t21e | met |
 | Top clock slew | 150 ps at typical | 81 ps (t19e: 94 ps; t15: 304 ps, 2 pins); current RTL with the ECO's pads: 275 ps on 23 ring pins behind chains of buf_2 pads (t26p; t25p: 485 ps on 21 behind delay cells), which 4291855 replaces by a buf_16 at each leaf | t21e; t26p quick run | met |
-| Top antennas | none | none by the sign-off command, and none under the kit's deck read strictly (`make antenna-strict`; t16e: 2 gates inside the low log SRAM at 240; t16: 32 gates on 16 nets across the partitions' edges, up to 497); t25p, without the ECO's diodes at the partitions' pins: 4 gates over 220 under the strict deck (up to 321); t26p, before the ECO's antenna passes: 2 merger nets at 213 and 289 by the sign-off command | t21e; t26p quick run | met |
+| Top antennas | none | none by the sign-off command, and none under the kit's deck read strictly (`make antenna-strict`; t16e: 2 gates inside the low log SRAM at 240; t16: 32 gates on 16 nets across the partitions' edges, up to 497); t25p, without the ECO's diodes at the partitions' pins: 4 gates over 220 under the strict deck (up to 321); t26p, before the ECO's antenna passes: 2 merger nets at 213 and 289 by the sign-off command, and 12 gates over 220 (up to 677) under the strict deck | t21e; t26p quick run | met |
 | Top DRC and LVS | clean | LVS passes, and the kit's decks find nothing, its extra rules included (94 minutes; t19e: 92; t20r, before the row's gaps were opened: 80 pSD.b notches) | 6241e51, t21e recorded run | met |
 | Top utilization | 50 % +- 2 | 53.5 % final, `make utilization` (t19e: 54.1 %; t15: 50.6 %): placement and route repair buffers, and the ECO's 613 diodes, 99 SRAM input buffers, strengthened drivers and hold cells; t25p 52.1 % and t26p 52.2 % before their ECO | t21e; t26p | open |
 | `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.47 to 3.13 ns, skew 0.664 ns slow / 0.328 fast (t19e: 0.709 / 0.342); t26p on r24: 2.40 to 3.18 ns, 0.777 / 0.389 | t21e with r23, `make flat-timing`; t26p with r24 | open (skew) |
