@@ -55,9 +55,11 @@ equal keys (`idle_end`); and no event lost at the intake's rate
   merger's close pointer into the correlator's row registers; t25p: 1.00
   ns), hold by 0.14 ns at a log SRAM's read address, and the clock slew
   limit on 23 ring clock pins behind chains of weak pads, which 4291855
-  makes strong (runs/README.rst 2.54, 2.56, 2.57). Every ECO route of
-  these tops has spent an hour or more on one thread in one detailed
-  route pass in the correlator's cells under region A. An incremental
+  makes strong (runs/README.rst 2.54, 2.56, 2.57). Every route of these
+  tops has spent an hour or more on one thread in one detailed route pass
+  under region A, where the global router, which keeps its overflow,
+  leads a few nets through gcells without any capacity at the SRAM's
+  south edge (2.57). An incremental
   ECO round (873ab35, trial t25e) did not avoid that, and its global
   router took changed nets round the band's congestion (-4.35 ns after
   the round), so the top's ECO routes every net again;
