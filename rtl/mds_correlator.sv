@@ -38,6 +38,7 @@ module mds_correlator #(
   // table state from the region merger
   input  logic [7:0]   open_slot,
   input  logic [7:0]   close_slot,
+  input  logic [7:0]   close_step_slot,
   input  logic         close_strobe
 );
 
@@ -516,6 +517,7 @@ module mds_correlator #(
 
   logic [15:0]       index_valid;
   logic [7:0]        index_slot [16];
+  logic [15:0]       index_wrap;
   logic [23:0]       index_end [16];
   logic [15:0]       index_cont;
 
@@ -612,24 +614,24 @@ module mds_correlator #(
   end
 
   // Row selection
-  // The row registers take each row's end, the start less the close gap,
-  // the slot compares and the age order, so that the next stage holds only
-  // the join compares and the choice of survivor. A close restarts the
-  // lookup here, so the ages never go stale.
+  // The row registers take each row's end, the start less the close gap
+  // and less one, the slot compares and the age order, so that the next
+  // stage holds only the join compares and the choice of survivor. A close
+  // restarts the lookup here, so the ages never go stale.
   logic [3:0]  row_track;
   logic        rows_load;
   logic        rows_clk;
-  logic [2:0]  row_position;
   logic [23:0] row_lowest;
+  logic [23:0] row_before;
 
   logic [23:0] lowest_end;
+  logic [23:0] start_before;
   logic        lower_valid;
   logic [7:0]  lower_slot;
   logic [23:0] lower_end;
   logic        middle_valid;
   logic [7:0]  middle_slot;
   logic [23:0] middle_end;
-  logic [23:0] middle_next;
   logic        middle_cont;
   logic        upper_valid;
   logic [7:0]  upper_slot;
@@ -695,7 +697,6 @@ module mds_correlator #(
   end
 
   assign row_track    = event_taken ? after_track : held_track;
-  assign row_position = {1'b0, row_track[1:0]};
   assign rows_load    = lookup_begin || (lookup_valid && (lookup_step == 2'd0));
 
   // The gap is taken off the start instead of added to every row's end, so
@@ -706,105 +707,125 @@ module mds_correlator #(
   // each compare see the same gap. The queue also serves the reload after
   // a close, because the looked-up event stays the first event in the
   // queue until it is taken. Only markers ahead of it leave, and pushes go
-  // behind it.
+  // behind it. The start less one, which a cont piece's end must equal for
+  // the link, is formed in the same way, so the rows carry no incrementer.
   logic [23:0] queue_lowest [QUEUE_DEPTH];
+  logic [23:0] queue_before [QUEUE_DEPTH];
 
   always_comb begin
     for (int q = 0; q < QUEUE_DEPTH; q++) begin
       queue_lowest[q] = queue_word[q][39:16] - {16'd0, gap_q};
+      queue_before[q] = queue_word[q][39:16] - 24'd1;
     end
   end
 
   assign row_lowest = queue_lowest[lookup_source];
-
-  // Each row's end plus one is formed ahead of the select, so that the late
-  // track only steers multiplexers into these registers
-  logic [23:0] index_next [16];
-
-  always_comb begin
-    for (int r = 0; r < 16; r++) begin
-      index_next[r] = index_end[r] + 24'd1;
-    end
-  end
-
-  // The six rows around the event's group, from the last track of the group
-  // below to the first track of the group above. A row past either end of
-  // the index reads as empty.
-  logic [5:0]       window_valid;
-  logic [7:0]       window_slot [6];
-  logic [23:0]      window_end [6];
-  logic [23:0]      window_next [6];
-  logic [5:0]       window_cont;
-
-  always_comb begin
-    for (int k = 0; k < 6; k++) begin
-      window_valid[k] = 1'b0;
-      window_slot[k]  = 8'd0;
-      window_end[k]   = 24'd0;
-      window_next[k]  = 24'd1;
-      window_cont[k]  = 1'b0;
-      for (int g = 0; g < 4; g++) begin
-        if ((row_track[3:2] == 2'(g)) && (4 * g + k >= 1) && (4 * g + k <= 16)) begin
-          window_valid[k] = index_valid[4 * g + k - 1];
-          window_slot[k]  = index_slot[4 * g + k - 1];
-          window_end[k]   = index_end[4 * g + k - 1];
-          window_next[k]  = index_next[4 * g + k - 1];
-          window_cont[k]  = index_cont[4 * g + k - 1];
-        end
-      end
-    end
-  end
-
-  logic [7:0]  select_lower_slot;
-  logic [7:0]  select_middle_slot;
-  logic [7:0]  select_upper_slot;
-
-  assign select_lower_slot  = window_slot[row_position];
-  assign select_middle_slot = window_slot[row_position + 3'd1];
-  assign select_upper_slot  = window_slot[row_position + 3'd2];
+  assign row_before = queue_before[lookup_source];
 
   // The three rows around the track are rows track - 1, track and
   // track + 1 of the index, where row -1 and row 16 read as slot 0. Their
   // sameness and their order by age from the close pointer are formed for
-  // every track ahead of the select, so that the late track only steers a
-  // multiplexer into each of these registers. Run t16 missed setup by
-  // 3.09 ns after the tree from the queue's valid bits through the track
-  // select, the slot select, the age subtraction and the compare (9.0 ns
-  // of logic). Entry e of the extended rows is index row e - 1.
+  // every track ahead of the select. A slot's age is its distance after the
+  // close pointer, so the ages sort like the slots with a wrap bit on top,
+  // set for a slot below the pointer. The index keeps that bit, which takes
+  // the age subtraction and the merger's pointer off this stage (run t26:
+  // -1.72 ns from close_pointer through the ages into these registers).
+  // Entry e of the extended rows is index row e - 1.
   logic [7:0]  slot_ext [18];
-  logic [7:0]  age_ext [18];
+  logic [8:0]  rank_ext [18];
+  logic        zero_wrap;
   logic [16:0] adjacent_same;
   logic [16:0] adjacent_before;
   logic [16:0] adjacent_after;
   logic [15:0] skip_same;
   logic [15:0] skip_before;
-  logic [4:0]  track_here;
-  logic [4:0]  track_next;
+
+  // Wrap bit of slot 0, which the rows past either end read as, kept like
+  // those of the index
+  always_ff @(posedge clk or negedge index_rst_n) begin
+    if (!index_rst_n) begin
+      zero_wrap <= 1'b0;
+    end else if (close_strobe) begin
+      zero_wrap <= (close_step_slot != 8'd0);
+    end
+  end
 
   always_comb begin
     slot_ext[0]  = 8'd0;
     slot_ext[17] = 8'd0;
+    rank_ext[0]  = {zero_wrap, 8'd0};
+    rank_ext[17] = {zero_wrap, 8'd0};
     for (int r = 0; r < 16; r++) begin
       slot_ext[r + 1] = index_slot[r];
-    end
-    for (int e = 0; e < 18; e++) begin
-      age_ext[e] = slot_ext[e] - close_slot;
+      rank_ext[r + 1] = {index_wrap[r], index_slot[r]};
     end
     // entries e and e + 1: same slot, e older, e + 1 older
     for (int e = 0; e < 17; e++) begin
       adjacent_same[e]   = slot_ext[e] == slot_ext[e + 1];
-      adjacent_before[e] = age_ext[e] < age_ext[e + 1];
-      adjacent_after[e]  = age_ext[e + 1] < age_ext[e];
+      adjacent_before[e] = rank_ext[e] < rank_ext[e + 1];
+      adjacent_after[e]  = rank_ext[e + 1] < rank_ext[e];
     end
     // entries e and e + 2: same slot, e older
     for (int e = 0; e < 16; e++) begin
       skip_same[e]   = slot_ext[e] == slot_ext[e + 2];
-      skip_before[e] = age_ext[e] < age_ext[e + 2];
+      skip_before[e] = rank_ext[e] < rank_ext[e + 2];
     end
   end
 
-  assign track_here = {1'b0, row_track};
-  assign track_next = track_here + 5'd1;
+  // The rows are picked for both candidate tracks, the held one and the one
+  // after a take, so that the take steers only the last multiplexer into
+  // the row registers and the track selects start at registers.
+  localparam int ROW_BITS = 107;
+
+  logic [3:0]          candidate_track [2];
+  logic [ROW_BITS-1:0] candidate_rows [2];
+
+  assign candidate_track[0] = held_track;
+  assign candidate_track[1] = after_track;
+
+  // The six rows around the track's group, from the last track of the
+  // group below to the first track of the group above. A row past either
+  // end of the index reads as empty.
+  logic [5:0]       window_valid [2];
+  logic [7:0]       window_slot [2][6];
+  logic [23:0]      window_end [2][6];
+  logic [5:0]       window_cont [2];
+
+  always_comb begin
+    logic [2:0] position;
+    logic [4:0] here;
+    logic [4:0] next;
+
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 0; k < 6; k++) begin
+        window_valid[c][k] = 1'b0;
+        window_slot[c][k]  = 8'd0;
+        window_end[c][k]   = 24'd0;
+        window_cont[c][k]  = 1'b0;
+        for (int g = 0; g < 4; g++) begin
+          if ((candidate_track[c][3:2] == 2'(g)) && (4 * g + k >= 1) && (4 * g + k <= 16)) begin
+            window_valid[c][k] = index_valid[4 * g + k - 1];
+            window_slot[c][k]  = index_slot[4 * g + k - 1];
+            window_end[c][k]   = index_end[4 * g + k - 1];
+            window_cont[c][k]  = index_cont[4 * g + k - 1];
+          end
+        end
+      end
+
+      position = {1'b0, candidate_track[c][1:0]};
+      here     = {1'b0, candidate_track[c]};
+      next     = here + 5'd1;
+
+      candidate_rows[c] = {window_valid[c][position], window_slot[c][position], window_end[c][position],
+                           window_valid[c][position + 3'd1], window_slot[c][position + 3'd1],
+                           window_end[c][position + 3'd1], window_cont[c][position + 3'd1],
+                           window_valid[c][position + 3'd2], window_slot[c][position + 3'd2],
+                           window_end[c][position + 3'd2],
+                           adjacent_same[here], skip_same[candidate_track[c]], adjacent_same[next],
+                           adjacent_before[here], skip_before[candidate_track[c]],
+                           adjacent_after[here], adjacent_before[next]};
+    end
+  end
 
   mds_clock_gate u_rows_gate (
     .clk         (clk),
@@ -816,13 +837,13 @@ module mds_correlator #(
   always_ff @(posedge rows_clk or negedge rst_n) begin
     if (!rst_n) begin
       lowest_end          <= 24'd0;
+      start_before        <= 24'd0;
       lower_valid         <= 1'b0;
       lower_slot          <= 8'd0;
       lower_end           <= 24'd0;
       middle_valid        <= 1'b0;
       middle_slot         <= 8'd0;
       middle_end          <= 24'd0;
-      middle_next         <= 24'd0;
       middle_cont         <= 1'b0;
       upper_valid         <= 1'b0;
       upper_slot          <= 8'd0;
@@ -836,24 +857,13 @@ module mds_correlator #(
       middle_before_upper <= 1'b0;
     end else begin
       lowest_end          <= row_lowest;
-      lower_valid         <= window_valid[row_position];
-      lower_slot          <= select_lower_slot;
-      lower_end           <= window_end[row_position];
-      middle_valid        <= window_valid[row_position + 3'd1];
-      middle_slot         <= select_middle_slot;
-      middle_end          <= window_end[row_position + 3'd1];
-      middle_next         <= window_next[row_position + 3'd1];
-      middle_cont         <= window_cont[row_position + 3'd1];
-      upper_valid         <= window_valid[row_position + 3'd2];
-      upper_slot          <= select_upper_slot;
-      upper_end           <= window_end[row_position + 3'd2];
-      same_lower_middle   <= adjacent_same[track_here];
-      same_lower_upper    <= skip_same[row_track];
-      same_middle_upper   <= adjacent_same[track_next];
-      lower_before_middle <= adjacent_before[track_here];
-      lower_before_upper  <= skip_before[row_track];
-      middle_before_lower <= adjacent_after[track_here];
-      middle_before_upper <= adjacent_before[track_next];
+      start_before        <= row_before;
+      {lower_valid, lower_slot, lower_end,
+       middle_valid, middle_slot, middle_end, middle_cont,
+       upper_valid, upper_slot, upper_end,
+       same_lower_middle, same_lower_upper, same_middle_upper,
+       lower_before_middle, lower_before_upper, middle_before_lower,
+       middle_before_upper} <= candidate_rows[event_taken];
     end
   end
 
@@ -865,7 +875,7 @@ module mds_correlator #(
   logic join_upper;
   logic middle_linked;
 
-  assign middle_linked = middle_cont && (lookup_start == middle_next);
+  assign middle_linked = middle_cont && (middle_end == start_before);
   assign join_lower    = lower_valid && within_limit(lower_end, lowest_end);
   assign join_middle   = middle_valid && (middle_linked || within_limit(middle_end, lowest_end));
   assign join_upper    = upper_valid && within_limit(upper_end, lowest_end);
@@ -983,10 +993,17 @@ module mds_correlator #(
   // every row that points to the closed slot.
 
   logic [7:0] survivor_slot;
+  logic       survivor_wrap;
+  logic       survivor_step_wrap;
 
-  assign survivor_slot = (item_regions == 2'd0) ? open_slot : item_survivor;
+  assign survivor_slot      = (item_regions == 2'd0) ? open_slot : item_survivor;
+  assign survivor_wrap      = survivor_slot < close_slot;
+  assign survivor_step_wrap = survivor_slot < close_step_slot;
 
   for (genvar r = 0; r < 16; r++) begin : row
+    logic        track_hit;
+    logic        retire_hit;
+    logic        close_hit;
     logic        own_track;
     logic        retired;
     logic        closed;
@@ -994,14 +1011,20 @@ module mds_correlator #(
     logic        last_clk;
     logic        valid;
     logic [7:0]  slot;
+    logic        wrap;
+    logic        wrap_event;
+    logic        wrap_idle;
     logic [23:0] last_end;
     logic        cont;
 
-    assign own_track = accept_event && (lookup_track == 4'(r));
-    assign retired   = accept_event && index_valid[r] && item_regions[1]
-                       && ((index_slot[r] == item_retire_first)
-                        || ((item_regions == 2'd3) && (index_slot[r] == item_retire_second)));
-    assign closed    = close_strobe && index_valid[r] && (index_slot[r] == close_slot);
+    assign track_hit  = lookup_track == 4'(r);
+    assign retire_hit = index_valid[r] && item_regions[1]
+                        && ((index_slot[r] == item_retire_first)
+                         || ((item_regions == 2'd3) && (index_slot[r] == item_retire_second)));
+    assign close_hit  = index_valid[r] && (index_slot[r] == close_slot);
+    assign own_track  = accept_event && track_hit;
+    assign retired    = accept_event && retire_hit;
+    assign closed     = close_strobe && close_hit;
 
     // Slot and valid bit; a closed row takes a slot that is never read
     mds_clock_gate u_pointer_gate (
@@ -1018,6 +1041,21 @@ module mds_correlator #(
       end else begin
         valid <= own_track || retired;
         slot  <= survivor_slot;
+      end
+    end
+
+    // Wrap bit, set while the slot is below the close pointer. It is formed
+    // from the next slot and the next pointer, and the late event accept and
+    // close strobe steer only the last multiplexers. Its reset value holds
+    // because the index and the merger's table leave reset in one cycle.
+    assign wrap_event = close_strobe ? survivor_step_wrap : survivor_wrap;
+    assign wrap_idle  = close_strobe ? (close_hit ? survivor_step_wrap : (slot < close_step_slot)) : wrap;
+
+    always_ff @(posedge clk or negedge index_rst_n) begin
+      if (!index_rst_n) begin
+        wrap <= 1'b0;
+      end else begin
+        wrap <= (accept_event && (track_hit || retire_hit)) ? wrap_event : wrap_idle;
       end
     end
 
@@ -1041,6 +1079,7 @@ module mds_correlator #(
 
     assign index_valid[r] = valid;
     assign index_slot[r]  = slot;
+    assign index_wrap[r]  = wrap;
     assign index_end[r]   = last_end;
     assign index_cont[r]  = cont;
   end

@@ -35,6 +35,7 @@ module mds_region_merger (
   // table state seen by the correlator
   output logic [7:0]  open_slot,
   output logic [7:0]  close_slot,
+  output logic [7:0]  close_step_slot,
   output logic        close_strobe,
 
   output logic        record_valid,
@@ -745,6 +746,8 @@ module mds_region_merger (
   assign close_step = next_found ? {close_pointer[8] ^ (next_slot < close_pointer[7:0]), next_slot} : open_pointer;
   assign open_next  = open_moves ? open_step : open_pointer;
   assign close_next = close_now ? close_step : close_pointer;
+
+  assign close_step_slot = close_step[7:0];
 
   // The full and empty flags are registered, so that the close pointer,
   // which fans out to the whole live table, stays off the close decision.

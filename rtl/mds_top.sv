@@ -245,6 +245,7 @@ module mds_top (
   logic        item_trunc;
   logic [7:0]  open_slot;
   logic [7:0]  close_slot;
+  logic [7:0]  close_step_slot;
   logic        close_strobe;
 
   mds_correlator #(
@@ -279,6 +280,7 @@ module mds_top (
     .item_trunc         (item_trunc),
     .open_slot          (open_slot),
     .close_slot         (close_slot),
+    .close_step_slot    (close_step_slot),
     .close_strobe       (close_strobe)
   );
 
@@ -324,6 +326,7 @@ module mds_top (
     .item_trunc         (item_trunc),
     .open_slot          (open_slot),
     .close_slot         (close_slot),
+    .close_step_slot    (close_step_slot),
     .close_strobe       (close_strobe),
     .record_valid       (record_valid),
     .record_data        (record_data),
