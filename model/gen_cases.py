@@ -1153,6 +1153,64 @@ def gaps_line(case, outcome):
 
 
 # ----------------------------------------------------------------------------
+# Case: merge_wait
+# ----------------------------------------------------------------------------
+
+# The bench holds rec_ready low while this case streams. The regions on
+# track 8 come first, and the first three of them close and fill the record
+# path, so the close of the fourth (MERGE_WAIT_HELD) has to wait for the
+# record port. Its close is due only on group 3's periodic marker at 447,
+# because the run on track 12 holds that group's watermark at its start
+# until then. By that marker the regions on tracks 3 and 1 are open, in that
+# order, and the run on track 2 follows it and joins both, so that its event
+# waits on the held close with the region of track 1 to retire. The close
+# restarts its lookup when the bench raises rec_ready.
+MERGE_WAIT_LENGTH = 768
+MERGE_WAIT_AHEAD = (Run(8, 262, 266), Run(8, 290, 294), Run(8, 318, 322))
+MERGE_WAIT_HELD = Run(8, 350, 356)
+MERGE_WAIT_HOLD = Run(12, 365, 420)
+MERGE_WAIT_OLDER = Run(3, 400, 425)
+MERGE_WAIT_RETIRED = Run(1, 405, 430)
+MERGE_WAIT_JOIN = Run(2, 430, 460)
+MERGE_WAIT_MARKER = 447
+
+
+def merge_wait_runs():
+    return list(MERGE_WAIT_AHEAD) + [MERGE_WAIT_HELD, MERGE_WAIT_HOLD, MERGE_WAIT_OLDER,
+                                     MERGE_WAIT_RETIRED, MERGE_WAIT_JOIN]
+
+
+def build_merge_wait():
+    runs = merge_wait_runs()
+    tape = Tape(MERGE_WAIT_LENGTH, seed=31)
+    for number, run in enumerate(runs):
+        tape.add_weak_run((run.track,), run.first, run.last, seed=3100 + number)
+    case = Case("merge_wait", tape, CONFIG)
+    outcome = case.run(*NOMINAL_TIMING)
+
+    flagged, _ = rules_expected(runs, CONFIG.min_length)
+    problems = unexpected_flags(outcome, flagged)
+
+    # the held close is due on the marker and not before it
+    gap = CONFIG.close_gap
+    hold, held = MERGE_WAIT_HOLD, MERGE_WAIT_HELD
+    if not (hold.first <= held.last + gap < MERGE_WAIT_MARKER + 1):
+        problems.append("the run on track 12 does not hold the fourth close to the marker")
+    if not (MERGE_WAIT_RETIRED.last < MERGE_WAIT_MARKER < MERGE_WAIT_JOIN.last):
+        problems.append("the marker does not fall between the retired region and the join")
+    if MERGE_WAIT_JOIN.first > hold.last + gap:
+        problems.append("track 12 closes while the join waits")
+
+    # one record for tracks 1 to 3, after the held close and track 12
+    masks = [record.tracks for record in outcome.records]
+    wanted = [1 << 8] * 4 + [1 << 12, 0b1110]
+    if masks != wanted or any(record.early for record in outcome.records):
+        problems.append(f"records of tracks {[hex(mask) for mask in masks]}, "
+                        f"expected {[hex(mask) for mask in wanted]}, none early")
+    return case, outcome, problems
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -1265,6 +1323,13 @@ def main():
         vectors = write_case(case, outcome)
         summaries.append(summary_line("gaps", case, outcome, vectors))
         lines.append(gaps_line(case, outcome))
+
+    case, outcome, found = build_merge_wait()
+    found += check_clean(case, outcome)
+    problems += [f"merge_wait: {text}" for text in found]
+    if not found:
+        vectors = write_case(case, outcome)
+        summaries.append(summary_line("merge_wait", case, outcome, vectors))
 
     # The wrap case is checked against its own run from position 0, since
     # its defects are placed on the tape before the offset.

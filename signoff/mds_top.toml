@@ -27,12 +27,12 @@ lib  = { slow    = "build/mds_group/results/ihp-sg13g2/mds_group/base/mds_group_
 # ============================================================================
 
 # The design description holds twelve runs, the most that it may list, so
-# the top bench stands here once more for the run after them.
+# the top bench stands here once more for the runs after them.
 [[extra_bench]]
 top      = "mds_top_tb"
 files    = ["tb/mds_top_tb.sv"]
 inc      = ["tb"]
-plusargs = ["+test=gaps"]
+plusargs = ["+test=gaps", "+test=merge_wait"]
 
 # ============================================================================
 # Mutants

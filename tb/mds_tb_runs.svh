@@ -2223,6 +2223,36 @@
   endtask
 
   // ----------------------------------------------------------------------------
+  // Merge held behind a waiting close
+  // ----------------------------------------------------------------------------
+
+  // rec_ready stays low while the case streams, so the first regions fill the
+  // record path and the next close waits. The event of track 2, which joins
+  // the regions of tracks 1 and 3, waits behind that close until rec_ready
+  // rises. The close then changes the table under the waiting event, which
+  // must still merge both regions into one record.
+  task automatic run_merge_wait();
+    watchdog_us = 100.0;
+    settle_access("power-up");
+    restart_case("merge_wait", 1'b0);
+    ready_mode = READY_LOW;
+    stream_vectors(0);
+    wait_vectors_done();
+    stream_idle();
+    #2000;
+    if (rec_valid !== 1'b1 || got_count != 0) begin
+      fail($sformatf("merge wait: rec_valid %b with %0d records taken while rec_ready is low",
+                     rec_valid, got_count));
+    end
+
+    ready_mode = READY_HIGH;
+    wait_records(case_records, 30.0, 1.0);
+    compare_records(0, case_records, "merge wait");
+    expect_counters(case_records, "merge wait");
+    expect_no_drops("merge wait");
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Position wrap
   // ----------------------------------------------------------------------------
 

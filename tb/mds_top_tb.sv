@@ -262,7 +262,7 @@ module mds_top_tb;
 
     case (test_name)
       "workload", "slow_clock", "resets", "reset_min", "backpressure", "log_race", "review", "stop_order", "wrap", "ring_release", "idle_end",
-      "intake", "drain", "burst16", "gaps": begin
+      "intake", "drain", "burst16", "gaps", "merge_wait": begin
         run_started = 1'b1;
       end
       default: begin
@@ -390,6 +390,14 @@ module mds_top_tb;
     wait (run_started);
     if (test_name == "gaps") begin
       run_gaps();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "merge_wait") begin
+      run_merge_wait();
       finish_run();
     end
   end

@@ -19,7 +19,7 @@ RTL      := $(addprefix $(ROOT)/,$(shell python3 -c \
               "import json; print(' '.join(json.load(open('$(ROOT)/designs/mds_top.json'))['files']))"))
 
 # wrap takes about ten minutes and is given by hand (TESTS=wrap)
-TESTS    ?= idle_end intake drain burst16 gaps
+TESTS    ?= idle_end intake drain burst16 gaps merge_wait
 
 define KIT_WAIVER
 `verilator_config

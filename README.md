@@ -144,7 +144,7 @@ the sign-off runs (`tests/topbench`). It takes hours and runs outside CI.
 | `make -C tests/scan` | scan shift simulation through every chain (`LEVEL=mds_top` for the top with the partition's netlist) |
 | `make -C tests/clockphase` | clock high and low phases at every gate, mux and delay cell while groups stop and restart |
 | `make -C tests/fourstate` | four-state Icarus simulation of the top |
-| `make -C tests/topbench` | top testbench runs outside the sign-off command: `idle_end`, `intake`, `drain` and `gaps` (also sign-off runs, `gaps` as an extra bench), `burst16` (design review L9), and `wrap` by hand (`TESTS=wrap`, about ten minutes) |
+| `make -C tests/topbench` | top testbench runs outside the sign-off command: `idle_end`, `intake`, `drain`, `gaps` and `merge_wait` (also sign-off runs, the last two as an extra bench), `burst16` (design review L9), and `wrap` by hand (`TESTS=wrap`, about ten minutes) |
 | `wire-capacitance` | the wire capacitance of each layer fitted to sign-off's extraction of a routed level (`WIRE_DB`, `WIRE_SPEF`), against the platform's table; the source of each level's `WIRE_CAPACITANCE` |
 
 Build results go to `build/`, which may be a link to a cache folder.
