@@ -41,9 +41,15 @@ plusargs = ["+test=gaps", "+test=merge_wait"]
 # Survivors of the top's draw (release run from 6faabe4), with what is known
 # of each. 9: the SRAM clock gate's enable stuck at 1 only adds clock edges
 # with A_MEN low, which leave the array and A_DOUT alone, so it is
-# equivalent by argument (not proved by the tool). 105: command_count_q
+# equivalent by argument (not proved by the tool). 105 (106 since the
+# correlator's row stage of 56590a1): command_count_q
 # alternating 0 and 3 is equivalent under the ring's frame spacing of 7
-# ring_clk cycles or more, an argument on timing and not a proof. 21 and 108
+# ring_clk cycles or more, an argument on timing and not a proof. 22 (drawn
+# since 56590a1), the merger's saturated event count of an extended region
+# read as 0xFE: the events field of region B is read only into the fold and
+# extend sums, whose results go back only into region B's write data, and
+# no record field, head register or ring register carries it, so it is
+# equivalent at the ports by argument. 21 and 108
 # are caught by the bench run intake. 3, bit 2 of the first live slot found
 # in one group of eight region slots stuck at 1
 # (u_region_merger.block_first, drawn since 1d5ffb3), is caught by the run

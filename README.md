@@ -21,8 +21,9 @@ The design is **not signed off**. The partition reaches SIGNOFF PASS in
 the recorded run of r24 (r23's placement with the `grp_clk` trim of
 2b20bfd), from a clean checkout of 0a1c96e, and before it in those of r23
 (fb3ef90) from 3978117, 5488686 and a82c3e7. The top does not. The first
-top on r24, t26, has been routed but had not ended its ECO stage when this
-was written (runs/README.rst 2.57). The top of record is t21e: t20 (ff579a9's RTL
+top on r24, t26, was routed, but its ECO round was stopped, and t27, the
+first top on the current RTL, had reached its detailed route when this was
+written (runs/README.rst 2.57, 2.58). The top of record is t21e: t20 (ff579a9's RTL
 on r23's views and GDS, with a row of sample input buffers under the
 partitions, cb88454) taken through the top's ECO stage and its last
 clean-up step with the flow of 57b7e91. Its recorded run, from a clean
@@ -46,7 +47,7 @@ equal keys (`idle_end`); and no event lost at the intake's rate
   endpoints: the merger's fold from its `read_a` registers through the
   region compare and span check into the `saturated` registers, the
   correlator's intake heads, and the head's end into `head_closable`.
-  The current RTL (4a7e937, 37e4545) takes those out. On it, t25b (r23)
+  The RTL of 4a7e937 and 37e4545 takes those out. On it, t25b (r23)
   and t26 (r24) routed with their route stages ending at 7 and 48
   violations on one net each, where a long link climbs to Metal5 over
   region A and shorts to the SRAM's supply pins. Read by the sign-off
@@ -62,7 +63,10 @@ equal keys (`idle_end`); and no event lost at the intake's rate
   south edge (2.57). An incremental
   ECO round (873ab35, trial t25e) did not avoid that, and its global
   router took changed nets round the band's congestion (-4.35 ns after
-  the round), so the top's ECO routes every net again;
+  the round), so the top's ECO routes every net again. The current RTL
+  (56590a1) takes the close pointer out of the correlator's row stage:
+  its first top, t27 (r24), reads -1.125 ns after repair at global route
+  with 149 overflowing tracks, against t26's -1.976 ns and 921 (2.58);
 * the top's utilization is 53.5 % against 50 +- 2 (t25p: 52.1 %, t26p:
   52.2 %, before their ECO);
 * flat clock skew over 0.6 ns at the slow corner (t21e's ring 1.61 ns),
@@ -227,7 +231,7 @@ before routing use placement parasitics and are estimates.
 | Position difference between groups that the FIFOs absorb | stated and tested | 342 samples, bench case `lag` (348 measured) | 6faabe4, CI | met |
 | Records when every group ends on idle markers of equal keys | every record | 2 of 2, run `idle_end` (6faabe4: 1 of 2) | ef0939d, sign-off bench of t10 | met |
 | Events at the intake, one every three core cycles (specification 5.3) | no event lost | run `burst16` (all-track dropouts every 57 positions) passes since the merger's extend of the oldest region frees it at its write step (5d578cf, design review L9; it lost 4 events before, on the RTL before 6629abf too at other clock phases); run `drain` at the 342-position bound loses none | 5d578cf, `make -C tests/topbench`; in the layouts of t12 and t13 | met |
-| Mutants, both levels | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20 (the design's bench alone 26 of 30; survivor 20 argued equivalent in `signoff/mds_group.toml`); top 29 of 30 and 18 of 20 (survivors 9, 91 and 105, each argued equivalent in `signoff/mds_top.toml`; the survivor that 1d5ffb3 brought into the draw is caught by the run `gaps`; the same with ff579a9's correlator, run t17_function) | fb3ef90, r23; 6241e51, t21e recorded run | met |
+| Mutants, both levels | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20 (the design's bench alone 26 of 30; survivor 20 argued equivalent in `signoff/mds_group.toml`); top 29 of 30 and 18 of 20 (survivors 9, 91 and 105, each argued equivalent in `signoff/mds_top.toml`; the survivor that 1d5ffb3 brought into the draw is caught by the run `gaps`; the same with ff579a9's correlator, run t17_function); with 56590a1's correlator row stage, 28 of 30 and 18 of 20 (survivors 9, 22, 91 and 106, argued equivalent there; control mutant 94, which survived the design's bench, is caught by the run `merge_wait` of the extra bench, so the design's bench alone gives 17 of 20) | fb3ef90, r23; 6241e51, t21e recorded run; d2a80cc, `make ci-function-top` | met |
 | Coverage, both levels (in CI) | 90 % lines and branches | passed | 213b86e, CI | met |
 | Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r23; t21e | met |
 | No clock phase shorter than half a period in stop and restart | none | none in 24.0 M phases on 344 nets (zero-delay simulation) | 6faabe4, `tests/clockphase` | met |
