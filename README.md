@@ -120,8 +120,9 @@ endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the floorplan and scan check
 `scripts/check_floorplan.py`, and `signoff run --early` at both levels. It took 12 minutes on 15 cores
 from a clean checkout of 5177cbf with an empty HOME, on a machine shared
-with two DRC runs, 7 minutes from one of 7bb59f1 (6 min 48 s), and 8 minutes
-from one of 3fab228 (7 min 50 s).
+with two DRC runs, 7 minutes from one of 7bb59f1 (6 min 48 s), 8 minutes
+from one of 3fab228 (7 min 50 s), and 13 minutes from one of e975a15 beside
+a 14-thread detailed route.
 
 `make signoff` builds both levels from the checkout to GDS, runs the
 sign-off command on each, and then the project's own checks: flat timing,
