@@ -22,8 +22,8 @@ the recorded run of r24 (r23's placement with the `grp_clk` trim of
 2b20bfd), from a clean checkout of 0a1c96e, and before it in those of r23
 (fb3ef90) from 3978117, 5488686 and a82c3e7. The top does not. The first
 top on r24, t26, was routed, but its ECO round was stopped, and t27, the
-first top on the current RTL, had reached its detailed route when this was
-written (runs/README.rst 2.57, 2.58). The top of record is t21e: t20 (ff579a9's RTL
+first top on the current RTL, ended this working session at 62 violations
+after 13 of its 30 detailed route passes (runs/README.rst 2.57, 2.58). The top of record is t21e: t20 (ff579a9's RTL
 on r23's views and GDS, with a row of sample input buffers under the
 partitions, cb88454) taken through the top's ECO stage and its last
 clean-up step with the flow of 57b7e91. Its recorded run, from a clean
