@@ -34,9 +34,38 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# Gcells without capacity that carry a net. Over an SRAM, Metal2 to Metal4
+# belong to the macro and Metal5 to the grid's straps and their vias, so a
+# gcell that straddles an SRAM's edge has no track at all. The router puts
+# nets there only where it keeps overflow, and the detailed route then
+# shorts them to the supply and runs for hours on one thread: every net
+# that t25b's, t26's and t27's routes left unfinished was one of these.
+proc zero_capacity_nets {report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set gcells 0
+  set nets {}
+  foreach item [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+    if {![regexp {capacity:0 usage:} $item]} continue
+    incr gcells
+    foreach {- net} [regexp -all -inline {net:(\S+)} $item] {
+      if {$net ni $nets} { lappend nets $net }
+    }
+  }
+  utl::info FLW 991 "$gcells gcells without capacity carry [llength $nets] nets [lrange $nets 0 9]"
+  return $gcells
+}
+
 proc route_globally {stem} {
+  file delete -force $::env(REPORTS_DIR)/$stem.rpt
   global_route -congestion_report_file $::env(REPORTS_DIR)/$stem.rpt \
     {*}$::env(GLOBAL_ROUTE_ARGS)
+  if {[file exists $::env(REPORTS_DIR)/$stem.rpt]} {
+    zero_capacity_nets $::env(REPORTS_DIR)/$stem.rpt
+  } else {
+    utl::info FLW 991 "0 gcells without capacity carry 0 nets (no overflow, no congestion report)"
+  }
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
   foreach corner $::env(CORNERS) {

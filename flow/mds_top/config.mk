@@ -81,6 +81,11 @@ export TOP_REGION_HEIGHT     = 40
 export TOP_CENTRE_SPAN       = 300
 export TOP_HEAD_SPAN         = 600
 export POST_MACRO_PLACE_TCL  = $(FLOW_SCRIPTS)/top_regions.tcl
+# The rows beside each top SRAM, over its height, hold no cells
+# (top_pockets.tcl): cells there drew the global route over the SRAM's
+# corner, where no track is free.
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/top_pockets.tcl
+export TOP_SRAM_POCKET       = 30
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_release.tcl
 export PDN_TCL              = $(FLOW_SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL         = $(FLOW_SCRIPTS)/top_south_row.tcl
