@@ -100,8 +100,8 @@ says whether that test or run exists and passes today.
        flat-timing`` on t6 with r16) and sign-off's clocks check: the
        partition's ``scan_clk`` port skew is within the bar in r16 and the
        top's in t6 (runs records 2.24 and 2.26). Flat shift skew is still
-       over: 2.301 ns slow and 0.974 ns fast on t26p with r24 (runs records
-       2.57), against 3.475 and 1.652 on t21e.
+       over: 2.305 ns slow and 0.998 ns fast on t28 with r24 (runs records
+       2.59; t26p: 2.301 and 0.974), against 3.475 and 1.652 on t21e.
    * - R10
      - A 210 um top band gives 37 % utilization; a 165 um band leaves too
        little room under the log SRAMs.
@@ -128,7 +128,7 @@ says whether that test or run exists and passes today.
      - low
      - Top grid on Metal1, Metal5 and TopMetal1 as well, joined by TopMetal2.
      - Sign-off grid check at the top, passed in t6 and in every top since,
-       t26p last (IR drop 0.25 %, runs records 2.57); IR drop of t6 in the
+       t28 last (IR drop 0.25 %, runs records 2.59); IR drop of t6 in the
        run records (2.26).
 
 2. Later findings
@@ -240,7 +240,11 @@ column says, and the run named covers it.
        and t26 (global route 824 and 921 overflowing tracks) ended their
        route stages with 7 and 48 violations on one net each, beside region
        A's supply pins; t26p misses setup by 1.867 ns (runs records 2.54 and
-       2.57).
+       2.57). Those nets ran through gcells without capacity at an SRAM's
+       corner; with no cells in the pockets beside the top SRAMs
+       (a6495e1), t28's global route kept 12 overflowing tracks and none
+       of those gcells, its route stages ended clean, and it misses setup
+       by 0.329 ns (runs records 2.59).
    * - L2
      - In shift the partition's read side was clocked 3.3 ns ahead of its
        group side (``scan_clk`` port skew 3.33 ns, event output hold
@@ -251,8 +255,8 @@ column says, and the run named covers it.
      - Sign-off clocks and slack in ``shift`` at the partition: port skew
        2.09 ns and output hold -1.50 ns in r12, both within their bars in
        r15 and r16, and in r24's recorded run. Flat shift hold across the
-       levels still misses on t26p with r24 (-1.340 ns slow, runs records
-       2.57).
+       levels still misses on t28 with r24 (-1.298 ns slow, runs records
+       2.59; t26p: -1.340).
    * - L3
      - The flow timed routed blocks 1.5 to 1.7 ns better than sign-off
        (runs r10 and r12). With both corners loaded, the ECO's extraction
@@ -272,8 +276,8 @@ column says, and the run named covers it.
      - Two hand-built trunks with eight leaves (``top_clock_trunk.tcl``,
        specification 2.3).
      - Flat timing of t6 with r16 (``make flat-timing``, run records 2.26),
-       and of t26p with r24: insertion 2.40 to 3.18 ns (limit 4.6), skew
-       0.777 ns slow against 0.6 (runs records 2.57).
+       and of t28 with r24: insertion at most 3.04 ns (limit 4.6), skew
+       0.643 ns slow against 0.6 (runs records 2.59; t26p: 0.777).
    * - L5
      - After the last sample every group writes an idle marker, and all
        four carry one key. The merge breaks ties towards the lower group
