@@ -15,23 +15,23 @@ SRAMs, the record output, the defect log in two 256x32 two-port SRAMs, the
 ring node and the clock and reset controller. The core clock is 143 MHz
 (7.0 ns); each group clock stops and restarts on its own.
 
-![mds_top of run t21e after routing: four partitions in a row under the top band, the region SRAMs a partition half from the centre and the log SRAMs beside them](runs/pictures/t21e_final.png)
+![mds_top of run t28 after routing: four partitions in a row under the top band, the SRAMs along the north edge with free pockets beside them, and the band's wires on Metal3 and Metal5](runs/pictures/t28_final.png)
 
 The design is **not signed off**. The partition reaches SIGNOFF PASS in
 the recorded run of r24 (r23's placement with the `grp_clk` trim of
-2b20bfd), from a clean checkout of 0a1c96e, and before it in those of r23
-(fb3ef90) from 3978117, 5488686 and a82c3e7. The top does not. The first
-top on r24, t26, was routed, but its ECO round was stopped, and t27, the
-first top on the current RTL, ended this working session at 62 violations
-after 13 of its 30 detailed route passes (runs/README.rst 2.57, 2.58). The top of record is t21e: t20 (ff579a9's RTL
-on r23's views and GDS, with a row of sample input buffers under the
-partitions, cb88454) taken through the top's ECO stage and its last
-clean-up step with the flow of 57b7e91. Its recorded run, from a clean
-checkout of 6241e51, ends SIGNOFF OPEN, 29 checks passed, with slack
-alone open and on the pending list (runs/README.rst 2.50). Release 1.0
-(see the end of this file) was made from r16 and the earlier top t7.
-Every miss stands in `signoff/pending` with its figure and cause, and in
-`runs/README.rst`.
+2b20bfd), from a clean checkout of 7c52d74 (before it from 0a1c96e, and
+r23 from 3978117, 5488686 and a82c3e7). The top does not. The top of
+record is t28: the current RTL (56590a1) on r24's views and GDS, with no
+cells in the pockets beside the top SRAMs (a6495e1), through the whole
+flow, ECO stage included. Its recorded run, from a clean checkout of
+d464b43 (`signoff/s13/t28r`), had not ended when this stop landed: the
+kit's DRC decks were still running after 114 minutes, and the checks
+after them (levels, goals, faults and record) had not run, so
+runs/signoff.csv keeps t21e's row. Of its other checks 26 pass and
+slack alone is open, on the pending list, as in its run without DRC
+(runs/README.rst 2.59). Release 1.0 (see the end of
+this file) was made from r16 and the earlier top t7. Every miss stands
+in `signoff/pending` with its figure and cause, and in `runs/README.rst`.
 
 What is closed: function, gate simulation, coverage and mutants at both
 levels; every check of the partition; the top's routing, DRC, LVS, IR
@@ -39,43 +39,28 @@ drop, port skews, clock slews, antennas (the strict deck too), slews,
 loads and fanout at every corner, a buffer at every port, every hold of
 every mode, and its level check on a signed-off partition; every reset
 tree's recovery and removal, alone and flat; the group stop and restart
-bounds; the insertion delay of `core_clk`; the merge of idle markers of
-equal keys (`idle_end`); and no event lost at the intake's rate
-(`burst16`). What is open:
+bounds; the insertion delay of `core_clk` and `grp_clk`, and the skew of
+`grp_clk` and `ring_clk`; the merge of idle markers of equal keys
+(`idle_end`); and no event lost at the intake's rate (`burst16`). What
+is open:
 
-* the top of record misses setup by 2.65 ns at the slow corner on 207
-  endpoints: the merger's fold from its `read_a` registers through the
-  region compare and span check into the `saturated` registers, the
-  correlator's intake heads, and the head's end into `head_closable`.
-  The RTL of 4a7e937 and 37e4545 takes those out. On it, t25b (r23)
-  and t26 (r24) routed with their route stages ending at 7 and 48
-  violations on one net each, where a long link climbs to Metal5 over
-  region A and shorts to the SRAM's supply pins. Read by the sign-off
-  command after the ECO's clock pads but before its repair (t26p, checks
-  without DRC), t26 misses setup by 1.87 ns on 118 endpoints (the
-  merger's close pointer into the correlator's row registers; t25p: 1.00
-  ns), hold by 0.14 ns at a log SRAM's read address, and the clock slew
-  limit on 23 ring clock pins behind chains of weak pads, which 4291855
-  makes strong (runs/README.rst 2.54, 2.56, 2.57). Every route of these
-  tops has spent an hour or more on one thread in one detailed route pass
-  under region A, where the global router, which keeps its overflow,
-  leads a few nets through gcells without any capacity at the SRAM's
-  south edge (2.57). An incremental
-  ECO round (873ab35, trial t25e) did not avoid that, and its global
-  router took changed nets round the band's congestion (-4.35 ns after
-  the round), so the top's ECO routes every net again. The current RTL
-  (56590a1) takes the close pointer out of the correlator's row stage:
-  its first top, t27 (r24), reads -1.125 ns after repair at global route
-  with 149 overflowing tracks, against t26's -1.976 ns and 921 (2.58);
-* the top's utilization is 53.5 % against 50 +- 2 (t25p: 52.1 %, t26p:
-  52.2 %, before their ECO);
-* flat clock skew over 0.6 ns at the slow corner (t21e's ring 1.61 ns),
-  and a flat shift hold miss of 2.01 ns between the ring and the rest. On
-  t25p the ECO's pads bring the ring to 0.42 ns, the shift skew and hold
-  to 2.53 and -1.40 ns, and `core_clk` stays at 0.65 ns. t26p, on r24,
-  is the first top with `grp_clk` inside its limits (4.04 to 4.49 ns, 0.46
-  ns of skew; limits 4.6 and 0.6), with the ring at 0.53 ns, `core_clk`
-  at 0.78 ns, and the shift skew and hold at 2.30 and -1.34 ns (2.57).
+* t28 misses setup by 0.33 ns at the slow corner on 58 endpoints (TNS
+  -6.60 ns; t21e, the top of record before it: -2.654 ns on 207): the
+  merger's `written_end` into `head_length` (-0.33) and `slot_saturated`
+  (-0.17), the correlator's intake heads into `take` (-0.11) and one
+  data pin of region B (-0.06). Every one is launched from a gated branch
+  of `core_clk` and captured on another trunk branch, and the 5 % derate
+  on about 2.2 ns of clock path that the two do not share costs about
+  0.25 ns of it (2.59). The routes of the tops before t28 spent hours
+  on one thread where the global router had led nets through gcells
+  without any capacity at an SRAM's corner; t28's pockets removed those,
+  and its route stage ended clean in 45 minutes;
+* the top's utilization is 52.15 % against 50 +- 2 (t21e: 53.5 %),
+  with the ECO's 590 diodes, 107 SRAM input buffers and 321 hold
+  buffers;
+* flat clock skew of `core_clk` is 0.643 ns at the slow corner against
+  0.6 (0.281 at fast), and in shift `scan_clk` has 2.305 ns of skew and
+  flat shift hold misses by 1.298 ns between the ring and the rest.
 
 ## Documents
 
@@ -103,7 +88,7 @@ no antenna values, so it does not see a net across the partition's edge
 that breaks the antenna rule in the GDS. `make antenna-strict` stands in
 for that item: it runs the kit's antenna deck, copied at run time with
 diodes counted only above 0.16 um2, on the top's GDS, and fails on any
-ratio over 220 (t16's GDS fails it on 16 nets; t19e's and t21e's pass). `scripts/unit_equiv.sh
+ratio over 220 (t16's GDS fails it on 16 nets; t19e's, t21e's and t28's pass). `scripts/unit_equiv.sh
 MODULE REVISION` proves a unit's RTL equivalent to the same unit at an
 earlier commit, register by register, for restructures that keep every
 register; it fails on a unit whose behaviour differs (the correlator
@@ -121,8 +106,9 @@ unconnected supply), the floorplan and scan check
 `scripts/check_floorplan.py`, and `signoff run --early` at both levels. It took 12 minutes on 15 cores
 from a clean checkout of 5177cbf with an empty HOME, on a machine shared
 with two DRC runs, 7 minutes from one of 7bb59f1 (6 min 48 s), 8 minutes
-from one of 3fab228 (7 min 50 s), and 13 minutes from one of e975a15 beside
-a 14-thread detailed route.
+from one of 3fab228 (7 min 50 s), 13 minutes from one of e975a15 beside
+a 14-thread detailed route, and 12 minutes from one of d464b43 beside a
+sign-off run (12 min 10 s).
 
 `make signoff` builds both levels from the checkout to GDS, runs the
 sign-off command on each, and then the project's own checks: flat timing,
@@ -236,7 +222,7 @@ before routing use placement parasitics and are estimates.
 | Coverage, both levels (in CI) | 90 % lines and branches | passed | 213b86e, CI | met |
 | Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r23; t21e | met |
 | No clock phase shorter than half a period in stop and restart | none | none in 24.0 M phases on 344 nets (zero-delay simulation) | 6faabe4, `tests/clockphase` | met |
-| Scan shift through every chain | pass | 20 chains on t21e's final netlist with r23's (17,458 flops; 4 partition chains alone on r16's); 20 chains on t26p's with r24's | `tests/scan`, t21e with r23; t26p with r24 | met |
+| Scan shift through every chain | pass | 20 chains on t28's final netlist with r24's (t21e with r23, t26p with r24: pass; 4 partition chains alone on r16's) | `tests/scan`, t28 with r24 | met |
 | No unknown control output after reset (four-state) | pass | pass | CI of 213b86e | met |
 | Partition cells (planned 15,000) | 30,000 or less | 19,365 at synthesis | 213b86e, r16 | met |
 | Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.005 ns setup, +0.050 ns hold; shift met (r23: +0.079, +0.048; r22: +0.103, +0.031) | 0a1c96e, r24 recorded run | met |
@@ -245,20 +231,20 @@ before routing use placement parasitics and are estimates.
 | Partition recovery / removal, every reset tree | 0 or better | +0.215 ns (slow) / +0.225 ns (fast), shift held | r16, `make reset-timing` | met |
 | Partition utilization | 52 % +- 2 | 50.5 % after the tree | r15 | met |
 | Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean (DRC with the extra rules in 24 minutes), IR drop 0.12 % | 0a1c96e, r24 recorded run | met |
-| Top global route overflow | 0 | 1,237 at t20's route stage (t19: 1,080; t4: 32,920), 540 at t21e's ECO route; t20's route stage ended with 10 violations at its bound of 30 passes, and the ECO's route with three shorts and one antenna net, which its last step cleared; current RTL: 824 at t25b's global route (t24a: 1,884), whose route stage ended at 7 violations on one net; 921 at t26's (r24), whose route stage ended at 48 violations on one net | cb88454, t20; 57b7e91, t21e; 18ee4d3, t25b; 873ab35, t26 | met after detailed route |
-| Top setup, sign-off extraction | 0 or better | -2.654 ns, 207 endpoints, TNS -59.6 ns (t19e: -2.321, 146; t16e: -2.730, 456; t15: -1.437, 213; t7: -3.137, 1,271); shift met; current RTL before its ECO's repair: -1.004 ns, 96 endpoints, TNS -17.7 (t25p, checks without DRC); on r24: -1.867 ns, 118 endpoints, TNS -12.6 (t26p, checks without DRC) | 57b7e91, t21e; c90dc54, t25p quick run; 873ab35, t26p quick run | open |
-| Top hold, every mode | 0 or better | func met (+0.091 ns at fast); output hold met in both modes; shift met, +0.076 ns at fast (t19e: +0.010; t16e: -0.031 from `scan_in[17]`) | t21e | met |
+| Top global route overflow | 0 | 12 tracks after repair at t28's global route (one track each in one gcell column) and no net through a gcell without capacity, with the pockets beside the top SRAMs (t27: 149 and 14 gcells; t26: 921 and 53; t20: 1,237; t4: 32,920); t28's route stage ended with no violation after 6 passes and 2 antenna repairs, in 45 minutes, and its ECO's route the same | a6495e1, t28 | met after detailed route |
+| Top setup, sign-off extraction | 0 or better | -0.329 ns, 58 endpoints, TNS -6.60 ns (t21e: -2.654, 207, TNS -59.6; t19e: -2.321; t7: -3.137); shift met (+3.454 ns) | d464b43, t28 recorded run | open |
+| Top hold, every mode | 0 or better | func met (+0.108 ns at fast); shift met, +0.039 ns at fast (t21e: +0.076) | t28 | met |
 | Top `scan_clk` and `ring_clk` port skew | 1.2 ns | `scan_clk` in shift 0.481 ns, `ring_clk` 0.943 ns, `core_clk` 0.107 ns against 0.5 (t19e: 0.530, 1.018 and 0.078 ns; t13: `scan_clk` 2.200 ns) | t21e | met |
-| Top and flat recovery / removal, every reset tree | 0 or better | top +1.141 / +0.190 ns, flat +1.141 / +0.190 ns, partition +1.657 / +0.221 (t19e: top +1.157 / +0.264), shift held | t21e with r23, `make reset-timing` | met |
-| Top slew, load, fanout | Liberty's limits | every pin met at every corner (worst SRAM input 0.478 ns against 0.595; t19e: 2 SRAM inputs over), and every port meets a buffer (t19e: 100 sample inputs without one) | t21e | met |
-| Top clock slew | 150 ps at typical | 81 ps (t19e: 94 ps; t15: 304 ps, 2 pins); current RTL with the ECO's pads: 275 ps on 23 ring pins behind chains of buf_2 pads (t26p; t25p: 485 ps on 21 behind delay cells), which 4291855 replaces by a buf_16 at each leaf | t21e; t26p quick run | met |
-| Top antennas | none | none by the sign-off command, and none under the kit's deck read strictly (`make antenna-strict`; t16e: 2 gates inside the low log SRAM at 240; t16: 32 gates on 16 nets across the partitions' edges, up to 497); t25p, without the ECO's diodes at the partitions' pins: 4 gates over 220 under the strict deck (up to 321); t26p, before the ECO's antenna passes: 2 merger nets at 213 and 289 by the sign-off command, and 12 gates over 220 (up to 677) under the strict deck | t21e; t26p quick run | met |
-| Top DRC and LVS | clean | LVS passes, and the kit's decks find nothing, its extra rules included (94 minutes; t19e: 92; t20r, before the row's gaps were opened: 80 pSD.b notches) | 6241e51, t21e recorded run | met |
-| Top utilization | 50 % +- 2 | 53.5 % final, `make utilization` (t19e: 54.1 %; t15: 50.6 %): placement and route repair buffers, and the ECO's 613 diodes, 99 SRAM input buffers, strengthened drivers and hold cells; t25p 52.1 % and t26p 52.2 % before their ECO | t21e; t26p | open |
-| `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.47 to 3.13 ns, skew 0.664 ns slow / 0.328 fast (t19e: 0.709 / 0.342); t26p on r24: 2.40 to 3.18 ns, 0.777 / 0.389 | t21e with r23, `make flat-timing`; t26p with r24 | open (skew) |
-| `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 4.04 to 4.49 ns, skew 0.455 ns slow / 0.274 fast with r24's trimmed tree (r23: 4.13 to 4.92, 0.786 / 0.413); t26p, the first top built on r24, gives the same | t21e's top with r24, `make flat-timing`; t26p with r24 | met on t26p, open at the top of record |
-| `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 1.613 / 0.728 ns, scan in shift 3.475 / 1.652 ns (slow / fast; t19e: 2.054 / 0.868 and 3.805 / 1.788); flat shift hold -2.012 ns (t19e: -2.059). Trial t21p, t21e with the ECO's clock pads: ring 0.358 / 0.193 ns, scan in shift 2.560 / 1.184 ns, shift hold -1.202 ns; t25p, current RTL with the ECO's pads in place: ring 0.419 / 0.121 ns, scan in shift 2.526 / 1.172 ns, shift hold -1.395 ns; t26p on r24: ring 0.526 / 0.175 ns, scan in shift 2.301 / 0.974 ns, shift hold -1.340 / -0.591 ns | t21e with r23, `make flat-timing`; t21p, 6241e51 with c951ca0's pads; t25p with r23; t26p with r24 | open (ring met on t21p) |
-| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS (r24, recorded from 0a1c96e; r23 recorded from 3978117, 5488686 and a82c3e7); top SIGNOFF OPEN (t21e recorded run: open and pending: slack; 29 checks pass) | 0a1c96e, r24; 6241e51, t21e | open (top) |
+| Top and flat recovery / removal, every reset tree | 0 or better | top +1.836 / +0.233 ns, flat and partition +1.532 / +0.223 ns (recovery at slow / removal at fast), shift held, no miss at any of the three corners (t21e: top +1.141 / +0.190 ns, flat the same) | t28 with r24, `make reset-timing` | met |
+| Top slew, load, fanout | Liberty's limits | every pin met at every corner, and every port meets a buffer (t21e the same) | t28 | met |
+| Top clock slew | 150 ps at typical | 81 ps, with 4291855's buf_16 at each ring leaf (t21e: 81 ps; t26p before it: 275 ps on 23 ring pins) | t28 | met |
+| Top antennas | none | none by the sign-off command; the kit's deck read strictly (`make antenna-strict`): none (t21e: none; t26p, before the ECO's antenna passes: 12 gates over 220) | t28 | met |
+| Top DRC and LVS | clean | LVS passes; the kit's decks, its extra rules included: not ended on t28 after 114 minutes when this stop landed (t21e: nothing found, 94 minutes) | d464b43, t28 recorded run; 6241e51, t21e | open (not judged on t28) |
+| Top utilization | 50 % +- 2 | 52.15 % final, `make utilization` (722,129 um2 of cells; t21e: 53.5 %; t19e: 54.1 %; t15: 50.6 %): placement and route repair buffers, and the ECO's 590 diodes, 107 SRAM input buffers and 321 hold buffers | t28 | open |
+| `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | at most 3.04 ns, skew 0.643 ns slow / 0.281 fast (t21e: 2.47 to 3.13 ns, 0.664 / 0.328; t26p: 0.777 / 0.389) | t28 with r24, `make flat-timing` | open (skew) |
+| `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 4.04 to 4.49 ns, skew 0.455 ns slow / 0.274 fast with r24's trimmed tree (r23: 4.13 to 4.92, 0.786 / 0.413) | t28 with r24, `make flat-timing` | met |
+| `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 0.401 / 0.118 ns (t21e: 1.613 / 0.728); scan in shift 2.305 / 0.998 ns (t21e: 3.475 / 1.652); flat shift hold -1.298 / -0.632 ns (t21e: -2.012) | t28 with r24, `make flat-timing` | open (scan) |
+| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS (r24, recorded from 7c52d74; before from 0a1c96e); top not signed off: t28's recorded run had not ended (26 checks passed and slack open, DRC and the checks after it still running); t21e's: SIGNOFF OPEN, slack | 7c52d74, r24; d464b43, t28 | open (top) |
 
 ## Release 1.0
 
@@ -322,4 +308,11 @@ run-dependent tables of `doc/integration.rst` are written from the
 sign-off runs of r23 and t21e. The partition was hardened five more times:
 r19 did not improve on r16 (2.34), r20, r21 and r22 each ended with one
 SRAM pin or net over a limit (2.36, 2.39), and r23, with every SRAM pin
-behind a buffer of its own, passes every check (2.40).
+behind a buffer of its own, passes every check (2.40). r24 (2.55) trims the
+partition's `grp_clk` tree and is signed off. t28 (2.59), the current
+RTL (56590a1) on r24 with no cells beside the top SRAMs (a6495e1), is
+the first top since t21e to go through the whole flow and replaces it
+as the top of record; it is **not signed off** (setup -0.329 ns). The
+views of `make handoff`, `doc/reset_timing.rst` and the run-dependent
+tables of `doc/integration.rst` still come from r23 and t21e; they were
+not written again from r24 and t28.
