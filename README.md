@@ -34,10 +34,12 @@ this file) was made from r16 and the earlier top t7. Every miss stands
 in `signoff/pending` with its figure and cause, and in `runs/README.rst`.
 
 What is closed: function, gate simulation, coverage and mutants at both
-levels; every check of the partition; the top's routing, DRC, LVS, IR
-drop, port skews, clock slews, antennas (the strict deck too), slews,
-loads and fanout at every corner, a buffer at every port, every hold of
-every mode, and its level check on a signed-off partition; every reset
+levels; every check of the partition; the top's routing, LVS, IR drop,
+port skews, clock slews, antennas (the strict deck too), slews, loads and
+fanout at every corner, a buffer at every port and every hold of every
+mode, on t28; its DRC and level check on t21e (on t28 the DRC decks had
+not ended at this stop, and the level check, which failed on r24's older
+run, waits on r24's new one); every reset
 tree's recovery and removal, alone and flat; the group stop and restart
 bounds; the insertion delay of `core_clk` and `grp_clk`, and the skew of
 `grp_clk` and `ring_clk`; the merge of idle markers of equal keys
