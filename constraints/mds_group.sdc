@@ -109,7 +109,7 @@ if {$mode eq "func"} {
   # Asynchronous ports. A zero delay on core_clk gives each of them a clock,
   # and the maximum delays among the exceptions below bound them.
   set async_inputs  [get_ports {rst_n stop_req grp_reset_req cfg_threshold* cfg_min_len* rd_req rd_addr*}]
-  set async_outputs [get_ports {stop_ack group_ready rd_ack rd_data*}]
+  set async_outputs [get_ports {stop_ack group_ready stop_done rd_ack rd_data*}]
   set_input_delay  -clock core_clk 0.0 $async_inputs
   set_output_delay -clock core_clk 0.0 $async_outputs
 

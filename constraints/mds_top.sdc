@@ -170,7 +170,7 @@ if {$mode eq "func"} {
   foreach group $groups {
     set group_inputs  [get_pins "u_group$group/stop_req u_group$group/grp_reset_req u_group$group/cfg_*
                                  u_group$group/rd_req u_group$group/rd_addr* u_group$group/rst_n"]
-    set group_outputs [get_pins "u_group$group/stop_ack u_group$group/group_ready u_group$group/rd_ack u_group$group/rd_data*"]
+    set group_outputs [get_pins "u_group$group/stop_ack u_group$group/group_ready u_group$group/stop_done u_group$group/rd_ack u_group$group/rd_data*"]
     set_max_delay $crossing_in -ignore_clock_latency -to $group_inputs
     set_false_path -hold -to $group_inputs
     set_max_delay $crossing_out -ignore_clock_latency -through $group_outputs

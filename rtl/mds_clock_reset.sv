@@ -42,7 +42,8 @@ module mds_clock_reset #(
   output logic [3:0] stop_req,
   output logic [3:0] grp_reset_req,
   input  logic [3:0] stop_ack,
-  input  logic [3:0] group_ready
+  input  logic [3:0] group_ready,
+  input  logic [3:0] stop_done
 );
 
   // ----------------------------------------------------------------------------
@@ -189,14 +190,27 @@ module mds_clock_reset #(
 
   logic [3:0] stop_ack_sync;
   logic [3:0] group_ready_sync;
+  logic [3:0] stop_done_sync;
 
+  // Cleared to the levels that the groups hold in reset
   mds_sync #(
-    .WIDTH (4)
+    .WIDTH (4),
+    .CLEAR (4'hf)
   ) u_stop_ack_sync (
     .clk   (core_clk_root),
     .rst_n (sequencer_rst_n),
     .d     (stop_ack),
     .q     (stop_ack_sync)
+  );
+
+  mds_sync #(
+    .WIDTH (4),
+    .CLEAR (4'hf)
+  ) u_stop_done_sync (
+    .clk   (core_clk_root),
+    .rst_n (sequencer_rst_n),
+    .d     (stop_done),
+    .q     (stop_done_sync)
   );
 
   mds_sync #(
@@ -355,7 +369,8 @@ module mds_clock_reset #(
 
   assign stop_req      = stop_req_q;
   assign grp_reset_req = reset_req_q;
-  assign group_stopped = stop_req_q & reset_req_q;
+  // A group reads as stopped once it owes no marker, so its clock may stop
+  assign group_stopped = stop_req_q & reset_req_q & stop_done_sync;
   assign group_running = ~stop_req_q & ~starting_q;
   assign cfg_freeze    = starting_q | hold_start_q;
 

@@ -21,6 +21,8 @@ module mds_event_fifo (
   input  logic         start,
   input  logic         flush,
   input  logic [23:0]  bus_position,
+  input  logic         stopped,
+  output logic         stop_done,
 
   output logic [42:0]  evt_data,
   output logic         evt_valid,
@@ -48,6 +50,7 @@ module mds_event_fifo (
   logic       write_slot;
   logic [3:0] take_slot;
   logic       start_pending_q;
+  logic       late_stop_q;
 
   // ----------------------------------------------------------------------------
   // Event slots
@@ -234,6 +237,13 @@ module mds_event_fifo (
   logic       due_q;
   logic       due_idle_q;
   logic       stop_pending_q;
+  logic       collapse;
+
+  // A stop whose flush comes while a start marker waits is kept apart and
+  // written after that start marker. A further restart while both still
+  // wait drops that run's start and stop markers, since the run wrote no
+  // event, and its start marker takes the new key.
+  assign collapse = start && start_pending_q && !write_start;
 
   assign periodic_due = examine && (&position[4:0]);
   assign idle_due     = running && !taken && idle_q == 6'(IDLE_CYCLES - 1);
@@ -244,6 +254,7 @@ module mds_event_fifo (
       due_q           <= 1'b0;
       due_idle_q      <= 1'b0;
       stop_pending_q  <= 1'b0;
+      late_stop_q     <= 1'b0;
       start_pending_q <= 1'b0;
     end else begin
       if (!running || taken) begin
@@ -259,7 +270,10 @@ module mds_event_fifo (
         due_q <= 1'b0;
       end
 
-      stop_pending_q  <= flush || (stop_pending_q && !write_stop);
+      stop_pending_q  <= (flush && (!start_pending_q || write_start)) ||
+                         (stop_pending_q && !write_stop) ||
+                         (late_stop_q && write_start);
+      late_stop_q     <= ((flush && start_pending_q) || late_stop_q) && !write_start && !collapse;
       start_pending_q <= start || (start_pending_q && !write_start);
     end
   end
@@ -574,6 +588,23 @@ module mds_event_fifo (
     end
   end
 
+  // ----------------------------------------------------------------------------
+  // Stop done
+  // ----------------------------------------------------------------------------
+
+  // High once the stopped group owes no marker and the last word has left
+  // the stage, so the read side can drain it with grp_clk stopped
+  logic stop_done_q;
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      stop_done_q <= 1'b1;
+    end else begin
+      stop_done_q <= stopped && !stop_pending_q && !late_stop_q && !start_pending_q && !stage_valid_q;
+    end
+  end
+
+  assign stop_done     = stop_done_q;
   assign written_count = written_q;
   assign dropped_count = dropped_q;
 

@@ -246,13 +246,23 @@ module mds_group_clocking #(
   logic stop_sync;
   logic reset_sync;
 
+  // The requests clear to the levels that the top drives from rst_n, so a
+  // start that comes before the group leaves reset is seen as a fall
   mds_sync #(
-    .WIDTH (3)
+    .WIDTH (2),
+    .CLEAR (2'b11)
   ) u_request_sync (
     .clk   (ungated_clk),
     .rst_n (control_rst_n),
-    .d     ({rd_req, grp_reset_req, stop_req}),
-    .q     ({read_toggle, reset_sync, stop_sync})
+    .d     ({grp_reset_req, stop_req}),
+    .q     ({reset_sync, stop_sync})
+  );
+
+  mds_sync u_read_sync (
+    .clk   (ungated_clk),
+    .rst_n (control_rst_n),
+    .d     (rd_req),
+    .q     (read_toggle)
   );
 
   // ----------------------------------------------------------------------------
@@ -287,8 +297,7 @@ module mds_group_clocking #(
   logic       restart;
   logic       leave_stop;
 
-  // A restart is the fall of the synchronized stop request, so the low levels
-  // seen right after rst_n never start a group.
+  // A restart is the fall of the synchronized stop request
   assign restart    = stop_previous_q && !stop_sync;
   assign leave_stop = (state_q == HALTED || state_q == STOPPED) && restart;
 
@@ -342,7 +351,7 @@ module mds_group_clocking #(
     if (!control_rst_n) begin
       state_q         <= HALTED;
       count_q         <= '0;
-      stop_previous_q <= 1'b0;
+      stop_previous_q <= 1'b1;
       gate_enable_q   <= 1'b0;
       group_ready_q   <= 1'b0;
       stop_ack_q      <= 1'b1;

@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 
 module mds_sync #(
-  parameter int WIDTH = 1
+  parameter int               WIDTH = 1,
+  parameter logic [WIDTH-1:0] CLEAR = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -16,8 +17,8 @@ module mds_sync #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1_q <= '0;
-      stage2_q <= '0;
+      stage1_q <= CLEAR;
+      stage2_q <= CLEAR;
     end else begin
       stage1_q <= d;
       stage2_q <= stage1_q;

@@ -65,6 +65,7 @@ module mds_top (
   logic [3:0] grp_reset_req;
   logic [3:0] stop_ack;
   logic [3:0] group_ready;
+  logic [3:0] stop_done;
 
   mds_clock_reset #(
     .INTAKE_STAGES (INTAKE_STAGES)
@@ -97,7 +98,8 @@ module mds_top (
     .stop_req         (stop_req),
     .grp_reset_req    (grp_reset_req),
     .stop_ack         (stop_ack),
-    .group_ready      (group_ready)
+    .group_ready      (group_ready),
+    .stop_done        (stop_done)
   );
 
   // ----------------------------------------------------------------------------
@@ -128,6 +130,7 @@ module mds_top (
     .grp_reset_req (grp_reset_req[0]),
     .stop_ack      (stop_ack[0]),
     .group_ready   (group_ready[0]),
+    .stop_done     (stop_done[0]),
     .cfg_threshold (cfg_threshold[4:0]),
     .cfg_min_len   (cfg_min_len[3:0]),
     .rd_req        (rd_req[0]),
@@ -154,6 +157,7 @@ module mds_top (
     .grp_reset_req (grp_reset_req[1]),
     .stop_ack      (stop_ack[1]),
     .group_ready   (group_ready[1]),
+    .stop_done     (stop_done[1]),
     .cfg_threshold (cfg_threshold[9:5]),
     .cfg_min_len   (cfg_min_len[7:4]),
     .rd_req        (rd_req[1]),
@@ -180,6 +184,7 @@ module mds_top (
     .grp_reset_req (grp_reset_req[2]),
     .stop_ack      (stop_ack[2]),
     .group_ready   (group_ready[2]),
+    .stop_done     (stop_done[2]),
     .cfg_threshold (cfg_threshold[14:10]),
     .cfg_min_len   (cfg_min_len[11:8]),
     .rd_req        (rd_req[2]),
@@ -206,6 +211,7 @@ module mds_top (
     .grp_reset_req (grp_reset_req[3]),
     .stop_ack      (stop_ack[3]),
     .group_ready   (group_ready[3]),
+    .stop_done     (stop_done[3]),
     .cfg_threshold (cfg_threshold[19:15]),
     .cfg_min_len   (cfg_min_len[15:12]),
     .rd_req        (rd_req[3]),

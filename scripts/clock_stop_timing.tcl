@@ -130,7 +130,7 @@ foreach partition $partitions {
   set_disable_timing -from A1 -to X $muxes
 }
 foreach partition $partitions {
-  set outputs [get_pins "$partition/stop_ack $partition/group_ready $partition/rd_ack $partition/rd_data*"]
+  set outputs [get_pins "$partition/stop_ack $partition/group_ready $partition/stop_done $partition/rd_ack $partition/rd_data*"]
   set_max_delay $fast_period -ignore_clock_latency -through $outputs
   set_max_delay $fast_period -ignore_clock_latency -from [get_ports rst_n] -through [get_pins $partition/rst_n]
 }

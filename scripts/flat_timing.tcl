@@ -226,7 +226,7 @@ if {$mode eq "func"} {
   # is clock latency and the path crosses both levels, so both bounds are
   # one grp_clk period, the sum of the two levels' 3.5 ns shares.
   foreach partition $partitions {
-    set outputs [get_pins "$partition/stop_ack $partition/group_ready $partition/rd_ack $partition/rd_data*"]
+    set outputs [get_pins "$partition/stop_ack $partition/group_ready $partition/stop_done $partition/rd_ack $partition/rd_data*"]
     set_max_delay $fast_period -ignore_clock_latency -through $outputs
     set_max_delay $fast_period -ignore_clock_latency -from [get_ports rst_n] -through [get_pins $partition/rst_n]
   }

@@ -93,7 +93,7 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_defect_log.write_gray_q", "u_group*.group_ready", "u_group*.rd_ack", "u_group*.stop_ack", "u_ring_node.snapshot_ack_q", "u_ring_node.snapshot_req_q", "u_ring_node.write_strobe_q"]
+from   = ["u_defect_log.write_gray_q", "u_group*.group_ready", "u_group*.rd_ack", "u_group*.stop_ack", "u_group*.stop_done", "u_ring_node.snapshot_ack_q", "u_ring_node.snapshot_req_q", "u_ring_node.write_strobe_q"]
 reason = "the log's Gray write pointer, the partitions' status levels and read acknowledge toggles, and the ring node's snapshot handshake and write strobe"
 
 [[crossing]]

@@ -42,6 +42,7 @@ module mds_group_port_tb;
   logic        grp_reset_req = 1'b1;
   logic        stop_ack;
   logic        group_ready;
+  logic        stop_done;
   logic [4:0]  cfg_threshold = 5'd0;
   logic [3:0]  cfg_min_len = 4'd2;
   logic        rd_req = 1'b0;
@@ -102,6 +103,7 @@ module mds_group_port_tb;
     .grp_reset_req (grp_reset_req),
     .stop_ack      (stop_ack),
     .group_ready   (group_ready),
+    .stop_done     (stop_done),
     .cfg_threshold (cfg_threshold),
     .cfg_min_len   (cfg_min_len),
     .rd_req        (rd_req),

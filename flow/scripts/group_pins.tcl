@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 
 set north [ports_matching {
   rst_n core_clk scan_clk scan_mode scan_en scan_in* scan_out*
-  stop_req grp_reset_req stop_ack group_ready cfg_threshold* cfg_min_len*
+  stop_req grp_reset_req stop_ack group_ready stop_done cfg_threshold* cfg_min_len*
   evt_ready evt_valid evt_data* rd_req rd_ack rd_addr* rd_data*
 }]
 set west  [expr {$sram_east + $::env(MACRO_KEEPOUT) + 20}]

@@ -144,7 +144,7 @@ for {set group 0} {$group < 4} {incr group} {
   set members [list \
     "^u_correlator/intake\\\[$group\\\]\\.(stage\\\[0\\\]|credits_used|ready)" \
     "^u_ring_node/(g_group_copy|read_address)\\\[$group\\\]\\." \
-    "^u_clock_reset\\.(stop_req|grp_reset_req|u_group_ready_sync\\.\[a-z0-9_\]+|u_stop_ack_sync\\.\[a-z0-9_\]+)\\\[$group\\\]"]
+    "^u_clock_reset\\.(stop_req|grp_reset_req|u_group_ready_sync\\.\[a-z0-9_\]+|u_stop_ack_sync\\.\[a-z0-9_\]+|u_stop_done_sync\\.\[a-z0-9_\]+)\\\[$group\\\]"]
   set partition [$block findInst u_group$group]
 
   set low  1e12

@@ -107,7 +107,8 @@ module mds_clock_reset_tb;
     .stop_req         (stop_req),
     .grp_reset_req    (grp_reset_req),
     .stop_ack         (stop_ack),
-    .group_ready      (group_ready)
+    .group_ready      (group_ready),
+    .stop_done        (stop_ack)
   );
 
   logic [18:0] core_resets;

@@ -54,6 +54,7 @@ module mds_group_tb #(
   logic        grp_reset_req = 1'b1;
   logic        stop_ack;
   logic        group_ready;
+  logic        stop_done;
   logic [4:0]  cfg_threshold = 5'd8;
   logic [3:0]  cfg_min_len   = 4'd2;
   logic        rd_req        = 1'b0;
@@ -81,6 +82,7 @@ module mds_group_tb #(
     .grp_reset_req (grp_reset_req),
     .stop_ack      (stop_ack),
     .group_ready   (group_ready),
+    .stop_done     (stop_done),
     .cfg_threshold (cfg_threshold),
     .cfg_min_len   (cfg_min_len),
     .rd_req        (rd_req),
@@ -713,6 +715,7 @@ module mds_group_tb #(
   logic        replay_grp_reset_req = 1'b1;
   logic        replay_stop_ack;
   logic        replay_group_ready;
+  logic        replay_stop_done;
   logic [4:0]  replay_threshold     = 5'd8;
   logic [3:0]  replay_min_length    = 4'd2;
   logic        replay_rd_ack;
@@ -735,6 +738,7 @@ module mds_group_tb #(
     .grp_reset_req (replay_grp_reset_req),
     .stop_ack      (replay_stop_ack),
     .group_ready   (replay_group_ready),
+    .stop_done     (replay_stop_done),
     .cfg_threshold (replay_threshold),
     .cfg_min_len   (replay_min_length),
     .rd_req        (1'b0),
