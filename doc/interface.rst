@@ -91,6 +91,7 @@ stop_req           in    1      core_clk    level, synchronized inside
 grp_reset_req      in    1      core_clk    level, synchronized inside
 stop_ack           out   1      grp_clk     level, the gated clock has stopped
 group_ready        out   1      grp_clk     level, the group takes samples
+stop_done          out   1      grp_clk     level, the stopped group owes no marker
 cfg_threshold      in    5      core_clk    held, captured at restart
 cfg_min_len        in    4      core_clk    held, captured at restart
 rd_req             in    1      ring_clk    toggle, a new read
@@ -165,8 +166,9 @@ Address  Name             Type  Fields
 =======  ===============  ====  ===============================================================
 0x00     ID               RO    0x4D445301
 0x01     COMMAND          WO    bits 3:0 stop groups, bits 7:4 start groups (one bit a group)
-0x02     STATUS           RO    bits 3:0 running, 7:4 stopped, 11:8 read busy,
-                                bit 12 log overrun since the last read of LOG_STATUS
+0x02     STATUS           RO    bits 3:0 running, 7:4 stopped with every marker written,
+                                11:8 read busy, bit 12 log overrun since the last read of
+                                LOG_STATUS
 0x03     DETECT_CFG       RW    bits 4:0 threshold (reset 8), bits 11:8 minimum run length
                                 (reset 2)
 0x04     CLOSE_CFG        RW    bits 7:0 close gap (reset 16)

@@ -408,7 +408,10 @@ with key and watermark both equal to the bus position P0 at that moment.
 Until the run detector has processed its first sample after the fill, the
 last processed position q is taken as P0 - 1. The
 stop marker is written after the stop flush, once every slot is empty, with
-key q and watermark q + 1.
+key q and watermark q + 1. A stop whose flush comes while the start marker
+still waits is written after that start marker. A restart while both still
+wait removes the two, because their run wrote no event, and the waiting
+start marker takes the new P0.
 
 The FIFO holds 16 words in flops, with Gray-coded pointers crossing each way
 through two-stage synchronizers. The read side presents its head on
@@ -447,13 +450,18 @@ later. The group address space is in the interface description.
 
 The group controller runs on the ungated branch. After ``rst_n`` the group is
 stopped and held in soft reset. It acts on the synchronized levels
-``stop_req`` and ``grp_reset_req`` as follows.
+``stop_req`` and ``grp_reset_req`` as follows. Their synchronizers clear to
+1, the levels that the top drives from ``rst_n``, so a start that falls
+before the group leaves reset is taken once it does.
 
 1. Running, ``stop_req`` rises. From the next cycle no sample is taken. The
    run detector flushes its open runs into their slots with trunc = 1 (one
    cycle), the stop gate is disabled, and ``stop_ack`` rises two cycles
    later, once the gated clock has stopped. The FIFO writer, on the ungated
-   clock, then empties the slots and writes the stop marker.
+   clock, then empties the slots and writes the stop marker. ``stop_done``
+   rises once the group owes no marker and the last word has entered the
+   FIFO, and falls at the next restart. From then the top drains the FIFO
+   without ``grp_clk``.
 2. ``grp_reset_req`` rises. The datapath regional reset registers clear the
    datapath. Samples in the detector pipeline are discarded.
 3. ``stop_req`` and ``grp_reset_req`` fall together. The group enables the
@@ -484,8 +492,10 @@ running     0             0                 stop command: ``stop_req`` rises, to
 stopping    1             0                 ``stop_ack`` seen: ``grp_reset_req`` rises, to stopped
 ==========  ============  ================  ========================================
 
-A command that does not fit the state (a start while running, a stop while
-stopped) is ignored. A stop command received while starting, or a start
+A group reads as stopped in STATUS only in state stopped with its
+``stop_done`` seen, so that the firmware knows when ``grp_clk<g>`` may stop.
+A start command does not wait for ``stop_done``. A command that does not
+fit the state (a start while running, a stop while stopped) is ignored. A stop command received while starting, or a start
 command received while stopping, is held and carried out when the state is
 reached. The group's core copy of ``cfg_threshold`` and ``cfg_min_len`` is
 frozen from the start command until ``group_ready`` is seen.
