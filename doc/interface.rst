@@ -140,8 +140,9 @@ Byte   Content
 2..5   data, least significant byte first
 =====  ==========================================================
 
-A frame with another node address, or shorter than six bytes, passes
-unchanged. A longer frame is taken from its first six bytes, and the rest
+A frame with another node address, or a write frame shorter than six
+bytes, passes unchanged. A read frame to this node that is shorter than six
+bytes may have bytes 2 to 4 replaced, and has no other effect. A longer frame is taken from its first six bytes, and the rest
 pass unchanged. In a read frame addressed to this block, the node replaces
 bytes 2 to 5 by the register's value as they pass. A write takes effect at
 the ``ring_clk`` edge that registers byte 5. Reads and writes of one register
@@ -159,7 +160,8 @@ remaining bytes pass unchanged.
 -------------
 
 The registers are given in the following table. Writes to read-only
-registers and to unlisted addresses are ignored; unlisted addresses read 0.
+registers and to unlisted addresses are ignored, and unlisted addresses
+read 0. Write-only registers and the bits outside the fields read 0.
 
 =======  ===============  ====  ===============================================================
 Address  Name             Type  Fields
@@ -177,21 +179,33 @@ Address  Name             Type  Fields
 0x06     SCRATCH_CFG      RW    bits 15:0 minimum length (reset 1024), bits 19:16 maximum
                                 tracks (reset 2)
 0x08     GROUP_READ       WO    bits 10:0 group address, bits 13:12 group; starts a read
-0x09     GROUP_DATA       RO    data of the last group read
-0x0A     GROUP_STATUS     RO    bit 0 busy, bit 1 answered while the group was stopped
-0x0C     LOG_STATUS       RO    bits 8:0 unread entries (0 to 248), bits 31:16 overrun count
+0x09     GROUP_DATA       RO    data of the last group read completed (reset 0)
+0x0A     GROUP_STATUS     RO    bit 0 busy, bit 1 the last read completed was answered while
+                                the group was not running (reset 0)
+0x0C     LOG_STATUS       RO    bits 8:0 unread entries (0 to 248), bits 31:16 overruns since
+                                ``rst_n``, saturating at 65,535
 0x0D     LOG_DATA_LO      RO    record bits 31:0 of the oldest unread entry
 0x0E     LOG_DATA_HI      RO    record bits 63:32; the read consumes the entry
 0x10     RECORD_COUNT     RO    records emitted since ``rst_n``
 0x11     EARLY_COUNT      RO    regions closed early since ``rst_n``
 =======  ===============  ====  ===============================================================
 
+Neither STATUS bit of a group is set while its start or stop is in flight.
+STATUS, RECORD_COUNT and EARLY_COUNT are copies of a core snapshot that
+crosses to ``ring_clk`` through a request and acknowledge handshake, with a
+two-stage synchronizer each way. A snapshot reaches the ring registers
+within 4 ``ring_clk`` periods, and the next is taken within 4 ``core_clk``
+periods after that, so the value read at byte 2 of a frame lags the core by
+less than 8 ``ring_clk`` plus 4 ``core_clk`` periods (348 ns at 25 MHz and
+143 MHz).
+
 3.3 Commands and ordering
 -------------------------
 
 A COMMAND write carries out, for each group, the stop or start that its bits
 request (specification, section 5.1). Setting both bits of one group is a
-stop followed by a start. Commands and sequences in flight meet as follows.
+stop followed by a start. While the group's start is in flight, the group
+stops once ready and then starts again. Commands and sequences in flight meet as follows.
 
 * A stop or start that does not fit the group's state is ignored.
 * A start command while the stop is in flight is carried out once the group

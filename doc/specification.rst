@@ -167,7 +167,9 @@ The group position is the count of valid samples on the group's bus since
 ``rst_n``, 24 bits wide, wrapping modulo 2\ :sup:`24`. It is counted on the
 ungated branch, so it keeps counting while the group is stopped, and all four
 groups stay aligned as long as the read channel delivers every tape sample on
-every group. The first valid sample after ``rst_n`` has position 0.
+every group. The first valid sample after the group domain leaves reset
+(registered on the fourth ``grp_clk`` edge after ``rst_n`` rises) has
+position 0.
 
 Positions are compared modulo 2\ :sup:`24`: a is before b when (b - a) mod
 2\ :sup:`24` lies in 1 to 2\ :sup:`23` - 1. Every comparison in the design
@@ -357,7 +359,9 @@ the 9-bit length field never overflows.
 
 For each track and each 256-sample segment (positions 256 s to 256 s + 255),
 the summarizer counts the flagged samples, keeps the lowest reliability and
-the offset within the segment of the first run start. It writes the four
+the offset within the segment of the first run start. After a restart it
+takes the samples from the first step after the F unflagged steps. The
+minimum covers every sample that it takes, flagged or not. It writes the four
 summaries of a segment when the segment's last sample has been processed,
 into address s mod 256 of both SRAMs, tracks 0 and 1 into SRAM 0 and tracks
 2 and 3 into SRAM 1, so that the history holds the last 256 segments
@@ -390,12 +394,16 @@ kept. Two entries carry the segment end, where the writer needs up to five
 cycles for a marker and four cont pieces while further runs can end. On every ungated cycle, the
 FIFO writer puts at most one word into the asynchronous FIFO, when it is not
 full. A due marker goes first. Otherwise the writer takes the slots round
-robin, starting after the track it wrote last.
+robin, starting after the track it wrote last. After ``rst_n`` the writer
+starts at track 0. The pointer is kept across stops.
 
 A periodic marker is due after each step whose output position q satisfies
 q mod 32 = 31, once the first F steps after the datapath reset have passed.
 An idle marker is due once in each stretch of 32 or more consecutive
-running cycles without a taken sample, after its 32nd cycle. A later due marker replaces one not yet written. A marker's key and
+running cycles without a taken sample, after its 32nd cycle. A later due
+marker replaces one not yet written. A marker still due at a stop is
+written before the stop marker. One still due while a start marker waits is
+written after it, with key and watermark computed then. A marker's key and
 watermark are computed in the cycle it is written:
 
 * key = the lower of the last processed position q and the ends of the
@@ -405,10 +413,11 @@ watermark are computed in the cycle it is written:
 
 The start marker is written when the group becomes ready after a restart,
 with key and watermark both equal to the bus position P0 at that moment.
-Until the run detector has processed its first sample after the fill, the
-last processed position q is taken as P0 - 1. The
-stop marker is written after the stop flush, once every slot is empty, with
-key q and watermark q + 1. A stop whose flush comes while the start marker
+Until the run detector has processed its first sample after the fill (the
+F unflagged steps of section 4.3), the last processed position q is taken
+as P0 - 1. The stop marker is written after the stop flush, once every slot
+is empty, with key q and watermark q + 1. A stop marker written after the
+restart has key P0 and watermark P0 + 1. A stop whose flush comes while the start marker
 still waits is written after that start marker. A restart while both still
 wait removes the two, because their run wrote no event, and the waiting
 start marker takes the new P0.
@@ -468,7 +477,9 @@ before the group leaves reset is taken once it does.
    stop gate, holds the datapath regional resets for 4 more gated cycles by a
    counter on the ungated branch, captures ``cfg_threshold`` and
    ``cfg_min_len``, writes the start marker and raises ``group_ready``.
-   ``stop_ack`` falls. Samples are taken from the next cycle.
+   ``stop_ack`` falls. Samples are taken from the next cycle. The first
+   sample taken has position P0, or P0 + 1 when the bus carried a valid
+   sample in the cycle before ``group_ready`` rose.
 
 ``group_ready`` falls when ``stop_req`` rises again.
 
@@ -603,17 +614,17 @@ Retired slots at the close pointer are skipped. Closes wait while the record
 output cannot take a record. An event can be taken in the cycle after a
 marker, before the close that the marker made due is issued. The records do
 not change, because an event never joins a region that is already due to
-close. When the table holds 256 regions and an event
-must open another, the region at the close pointer is closed first with
-early = 1.
+close. When the 256 slots from the close pointer to the open pointer are
+in use, retired slots included, and an event must open another region, the
+region at the close pointer is closed first with early = 1.
 
 A closed region of n tracks and length l is classified as follows:
 
 * dropout (1) when n is at least ``dropout_tracks`` and l at most
   ``dropout_length``
-* scratch (2) when n is at most ``scratch_tracks`` and l at least
-  ``scratch_length``
-* other (0) otherwise
+* otherwise scratch (2) when n is at most ``scratch_tracks`` and l at
+  least ``scratch_length``
+* otherwise other (0)
 
 5.6 Record output
 -----------------

@@ -215,7 +215,7 @@ before routing use placement parasitics and are estimates.
 | Samples per core cycle, all groups | 16 | 16.0 | sign-off of r16 (RTL of 213b86e) | met |
 | Samples per `grp_clk` cycle, one group | 4 | 4.0 | sign-off of r16 | met |
 | Record burst | 1 per 4 `core_clk` cycles | 1 per 3 | sign-off of r16 | met |
-| Group stop, from the ring request | 24 core cycles or less | 7 (14 at 43 MHz) | sign-off of r16 | met |
+| Group stop, from the ring request | 24 core cycles or less, to the gated clock | 7 (14 at 43 MHz), to the first `grp_clk` edge that takes no sample, about two `grp_clk` cycles before the gate closes | sign-off of r16 | met |
 | Group restart | 32 `grp_clk` cycles or less | 13 (11 at 50 and 43 MHz, the worse of both) | sign-off of r16 | met |
 | Position difference between groups that the FIFOs absorb | stated and tested | 342 samples, bench case `lag` (348 measured) | 6faabe4, CI | met |
 | Records when every group ends on idle markers of equal keys | every record | 2 of 2, run `idle_end` (6faabe4: 1 of 2) | ef0939d, sign-off bench of t10 | met |
