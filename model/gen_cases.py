@@ -1211,6 +1211,136 @@ def build_merge_wait():
 
 
 # ----------------------------------------------------------------------------
+# Case: close_burst
+# ----------------------------------------------------------------------------
+
+# A run on track 15 opens the oldest region and holds the close pointer for
+# 4,200 positions, while short runs on the even tracks 0 to 12 open regions
+# behind it, one every CLOSE_BURST_PITCH positions, which become due. When
+# the long run ends they close back to back. From CLOSE_BURST_DENSE on a
+# short run comes every CLOSE_BURST_DENSE_PITCH positions, so that events
+# keep arriving on all four groups through that burst of closes. No track
+# takes a second run within the close gap, and no two even tracks touch, so
+# every short run is a region of its own.
+CLOSE_BURST_LENGTH = 6200
+CLOSE_BURST_HOLD = Run(15, 300, 4499)
+CLOSE_BURST_FIRST = 530
+CLOSE_BURST_PITCH = 20
+CLOSE_BURST_DENSE = 4400
+CLOSE_BURST_DENSE_PITCH = 5
+CLOSE_BURST_DENSE_LAST = 5800
+CLOSE_BURST_TRACKS = (0, 2, 4, 6, 8, 10, 12)
+CLOSE_BURST_RUN = 3
+
+
+def close_burst_runs():
+    starts = list(range(CLOSE_BURST_FIRST, CLOSE_BURST_DENSE, CLOSE_BURST_PITCH))
+    starts += list(range(CLOSE_BURST_DENSE, CLOSE_BURST_DENSE_LAST, CLOSE_BURST_DENSE_PITCH))
+    runs = [CLOSE_BURST_HOLD]
+    for index, first in enumerate(starts):
+        offset = first % SEGMENT_LENGTH
+        if offset + CLOSE_BURST_RUN > SEGMENT_LENGTH:
+            first += SEGMENT_LENGTH - offset
+        track = CLOSE_BURST_TRACKS[index % len(CLOSE_BURST_TRACKS)]
+        runs.append(Run(track, first, first + CLOSE_BURST_RUN - 1))
+    return runs
+
+
+def build_close_burst():
+    runs = close_burst_runs()
+    tape = Tape(CLOSE_BURST_LENGTH, seed=43)
+    for number, run in enumerate(runs):
+        tape.add_weak_run((run.track,), run.first, run.last, seed=4100 + number)
+    case = Case("close_burst", tape, CONFIG)
+    outcome = case.run(*NOMINAL_TIMING)
+
+    flagged, _ = rules_expected(runs, CONFIG.min_length)
+    problems = unexpected_flags(outcome, flagged)
+    if len(outcome.records) != len(runs) or any(record.early for record in outcome.records):
+        problems.append(f"{len(outcome.records)} records from {len(runs)} runs, none early expected")
+    hold = CLOSE_BURST_HOLD
+    if outcome.records and (outcome.records[0].start, outcome.records[0].length) != (
+            hold.first, hold.last - hold.first + 1):
+        problems.append("the run on track 15 is not the first record")
+    return case, outcome, problems
+
+
+def close_burst_line(outcome):
+    """Regions open behind the long one when it closes, which the close burst
+    then takes out back to back."""
+    top = outcome.top
+    first_close = top.closes[0][0]
+    behind = sum(1 for index, _ in top.openings if index <= first_close) - 1
+    burst = sum(1 for index, _ in top.closes if index == first_close)
+    return (f"close_burst: {behind} regions open behind the long one, {burst} close "
+            f"with it, one short run every {CLOSE_BURST_DENSE_PITCH} positions from "
+            f"{CLOSE_BURST_DENSE}")
+
+
+# ----------------------------------------------------------------------------
+# Cases: dropout_train and intake_rate
+# ----------------------------------------------------------------------------
+
+# Dropouts on all 16 tracks from one position, every pitch positions with no
+# rest. Each track's run is a weak run of its own length, 8 to 20 samples,
+# inside one segment, so every track writes one event with its own end for
+# each dropout. The groups stay at one position, so the intake is asked for
+# 16 events every pitch core_clk cycles. dropout_train runs at a pitch of
+# 57; intake_rate at 48, one event every three cycles, the intake's
+# specified rate.
+TRAIN_TRACKS = GROUPS * TRACKS_PER_GROUP
+TRAIN_FIRST = 256
+TRAIN_SHORTEST = 8
+TRAIN_LONGEST = 20
+TRAIN_TAIL = 160
+
+
+def train_defects(pitch, count, seed):
+    rng = random.Random(seed)
+    defects = []
+    start = TRAIN_FIRST
+    for _ in range(count):
+        offset = start % SEGMENT_LENGTH
+        room = SEGMENT_LENGTH - offset
+        first = start
+        if room < TRAIN_SHORTEST:
+            first = start - (TRAIN_SHORTEST - room)
+            room = TRAIN_SHORTEST
+        for track in range(TRAIN_TRACKS):
+            length = rng.randint(TRAIN_SHORTEST, min(TRAIN_LONGEST, room))
+            defects.append(Defect((track,), first, length, CLASS_DROPOUT, kind="weak",
+                                  seed=seed + len(defects)))
+        start += pitch
+    return defects
+
+
+def build_train(name, pitch, count, seed):
+    """One dropout record of all 16 tracks for each dropout. A flag may reach
+    a sample or two ahead of a weak run, where the tape's own bits meet it."""
+    defects = train_defects(pitch, count, seed)
+    length = defects[-1].last + TRAIN_TAIL
+    case, outcome, defects = settle(name, Tape(length, seed=seed), defects,
+                                    lambda tape: Case(name, tape, CONFIG), check_intent=False)
+    starts = sorted({defect.start for defect in defects})
+    records = outcome.records
+    if (len(records) != len(starts)
+            or any(not 0 <= start - record.start <= 2 or record.tracks != (1 << TRAIN_TRACKS) - 1
+                   or record.kind != CLASS_DROPOUT or record.early
+                   for start, record in zip(starts, records))):
+        raise SystemExit(f"{name}: {len(records)} records do not match {len(starts)} dropouts")
+    return case, outcome, defects
+
+
+def train_line(name, defects):
+    starts = sorted({defect.start for defect in defects})
+    pitches = [later - earlier for earlier, later in zip(starts, starts[1:])]
+    span = starts[-1] - starts[0]
+    rate = TRAIN_TRACKS * (len(starts) - 1) / span
+    return (f"{name}: {len(starts)} dropouts of 16 tracks, pitch {min(pitches)} to "
+            f"{max(pitches)}, {rate:.3f} events a cycle over {span} positions")
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -1249,6 +1379,8 @@ def main():
         "idle_end": build_idle_end(),
         "drain": build_drain(),
         "burst16": build_burst16(),
+        "dropout_train": build_train("dropout_train", 57, 158, 5700),
+        "intake_rate": build_train("intake_rate", 48, 128, 4800),
     }
 
     for name, (case, outcome, defects) in results.items():
@@ -1287,6 +1419,8 @@ def main():
             held, group = waiting_words(outcome)
             lines.append(f"drain: group 0 leads by {LAG} with a dropout every {DRAIN_PITCH} "
                          f"positions, at most {held} words of group {group} wait on the others")
+        if name in ("dropout_train", "intake_rate"):
+            lines.append(train_line(name, defects))
         if name == "burst16":
             within, average = burst16_rates(defects)
             lines.append(f"burst16: 16 events every {BURST16_PITCH} positions, {within:.3f} "
@@ -1330,6 +1464,14 @@ def main():
     if not found:
         vectors = write_case(case, outcome)
         summaries.append(summary_line("merge_wait", case, outcome, vectors))
+
+    case, outcome, found = build_close_burst()
+    found += check_clean(case, outcome)
+    problems += [f"close_burst: {text}" for text in found]
+    if not found:
+        vectors = write_case(case, outcome)
+        summaries.append(summary_line("close_burst", case, outcome, vectors))
+        lines.append(close_burst_line(outcome))
 
     # The wrap case is checked against its own run from position 0, since
     # its defects are placed on the tape before the offset.
