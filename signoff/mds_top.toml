@@ -32,7 +32,7 @@ lib  = { slow    = "build/mds_group/results/ihp-sg13g2/mds_group/base/mds_group_
 top      = "mds_top_tb"
 files    = ["tb/mds_top_tb.sv"]
 inc      = ["tb"]
-plusargs = ["+test=gaps", "+test=merge_wait"]
+plusargs = ["+test=gaps", "+test=merge_wait", "+test=close_burst", "+test=dropout_train", "+test=intake_rate"]
 
 # ============================================================================
 # Mutants

@@ -227,6 +227,7 @@ module mds_top_tb;
   `include "mds_tb_stream.svh"
   `include "mds_tb_measure.svh"
   `include "mds_tb_runs.svh"
+  `include "mds_tb_limits.svh"
 
   // ----------------------------------------------------------------------------
   // Run selection
@@ -262,7 +263,7 @@ module mds_top_tb;
 
     case (test_name)
       "workload", "slow_clock", "resets", "reset_min", "backpressure", "log_race", "review", "stop_order", "wrap", "ring_release", "idle_end",
-      "intake", "drain", "burst16", "gaps", "merge_wait": begin
+      "intake", "drain", "burst16", "gaps", "merge_wait", "close_burst", "dropout_train", "intake_rate": begin
         run_started = 1'b1;
       end
       default: begin
@@ -398,6 +399,30 @@ module mds_top_tb;
     wait (run_started);
     if (test_name == "merge_wait") begin
       run_merge_wait();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "close_burst") begin
+      even_clock_case("close_burst");
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "dropout_train") begin
+      even_clock_case("dropout_train");
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "intake_rate") begin
+      even_clock_case("intake_rate");
       finish_run();
     end
   end
