@@ -32,7 +32,8 @@ lib  = { slow    = "build/mds_group/results/ihp-sg13g2/mds_group/base/mds_group_
 top      = "mds_top_tb"
 files    = ["tb/mds_top_tb.sv"]
 inc      = ["tb"]
-plusargs = ["+test=gaps", "+test=merge_wait", "+test=close_burst", "+test=dropout_train", "+test=intake_rate"]
+plusargs = ["+test=gaps", "+test=merge_wait", "+test=stop_full", "+test=clock_stop_full",
+            "+test=start_after_reset", "+test=close_burst", "+test=dropout_train", "+test=intake_rate"]
 
 # ============================================================================
 # Mutants

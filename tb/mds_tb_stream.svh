@@ -107,6 +107,7 @@
   logic [1:0]  pr4_bits [GROUPS][4];
   int          zero_run [GROUPS][4];
   int          zero_bits [GROUPS] = '{0, 0, 0, 0};
+  int          weak_bits [GROUPS] = '{0, 0, 0, 0};
 
   longint      bus_count [GROUPS] = '{0, 0, 0, 0};
   longint      invalid_count [GROUPS] = '{0, 0, 0, 0};
@@ -116,6 +117,11 @@
   // Ideal PR4 samples from random bits. Runs of zero samples are cut at two,
   // because a long run of zeros fits two bit sequences equally well and lowers
   // the reliability without any defect on the tape.
+  //
+  // While weak_bits counts down, the bits alternate in each interleave and
+  // the samples sit 5 inside their level of 16, as the model's weak runs do.
+  // Every competing path then ends 6 from the survivor, so the detector
+  // flags all of these samples but the last two on every track.
   function automatic logic [23:0] clean_word(input int g);
     logic [23:0] word;
     int          bit_value;
@@ -125,11 +131,14 @@
       bit_value = $urandom_range(0, 1);
       if (zero_bits[g] > 0) begin
         bit_value = 0;
-      end else if (zero_run[g][t] >= 2) begin
+      end else if (weak_bits[g] > 0 || zero_run[g][t] >= 2) begin
         bit_value = 1 - pr4_bits[g][t][1];
       end
       level = 16 * (bit_value - pr4_bits[g][t][1]);
       zero_run[g][t] = (level == 0) ? zero_run[g][t] + 1 : 0;
+      if (weak_bits[g] > 0 && zero_bits[g] == 0) begin
+        level = (level > 0) ? level - 5 : level + 5;
+      end
       if (noise[g] > 0) begin
         level = level + $urandom_range(0, 2 * noise[g]) - noise[g];
         level = (level > 31) ? 31 : (level < -32) ? -32 : level;
@@ -139,6 +148,9 @@
     end
     if (zero_bits[g] > 0) begin
       zero_bits[g]--;
+    end
+    if (weak_bits[g] > 0) begin
+      weak_bits[g]--;
     end
     return word;
   endfunction

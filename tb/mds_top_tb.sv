@@ -263,7 +263,8 @@ module mds_top_tb;
 
     case (test_name)
       "workload", "slow_clock", "resets", "reset_min", "backpressure", "log_race", "review", "stop_order", "wrap", "ring_release", "idle_end",
-      "intake", "drain", "burst16", "gaps", "merge_wait", "close_burst", "dropout_train", "intake_rate": begin
+      "intake", "drain", "burst16", "gaps", "merge_wait", "stop_full", "clock_stop_full", "start_after_reset",
+      "close_burst", "dropout_train", "intake_rate": begin
         run_started = 1'b1;
       end
       default: begin
@@ -399,6 +400,30 @@ module mds_top_tb;
     wait (run_started);
     if (test_name == "merge_wait") begin
       run_merge_wait();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "stop_full") begin
+      run_stop_full();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "clock_stop_full") begin
+      run_clock_stop_full();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "start_after_reset") begin
+      run_start_after_reset();
       finish_run();
     end
   end

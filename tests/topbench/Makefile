@@ -19,7 +19,8 @@ RTL      := $(addprefix $(ROOT)/,$(shell python3 -c \
               "import json; print(' '.join(json.load(open('$(ROOT)/designs/mds_top.json'))['files']))"))
 
 # wrap takes about ten minutes and is given by hand (TESTS=wrap)
-TESTS    ?= idle_end intake drain burst16 gaps merge_wait close_burst dropout_train intake_rate
+TESTS    ?= idle_end intake drain burst16 gaps merge_wait stop_full clock_stop_full \
+            start_after_reset close_burst dropout_train intake_rate
 
 define KIT_WAIVER
 `verilator_config
