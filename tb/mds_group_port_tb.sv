@@ -23,6 +23,7 @@ module mds_group_port_tb;
 
   localparam int         ITEM_PROCESSED = 'h000;
   localparam int         ITEM_POSITION  = 'h001;
+  localparam int         ITEM_WRITTEN   = 'h003;
   localparam int         ITEM_STATUS    = 'h004;
 
   // ----------------------------------------------------------------------------
@@ -204,13 +205,15 @@ module mds_group_port_tb;
   // FIFO words
   // ----------------------------------------------------------------------------
 
-  // evt_ready is held high, so a word shown at a falling edge is taken at the
-  // next rising edge.
+  // evt_ready follows ready_wanted at each falling edge, so a word shown
+  // there with evt_ready high is taken at the next rising edge.
   logic [42:0] words [WORD_DEPTH];
   int          word_count = 0;
+  bit          ready_wanted = 1'b1;
 
   always @(negedge core_clk) begin
-    if (rst_n && evt_valid === 1'b1) begin
+    evt_ready = ready_wanted;
+    if (rst_n && evt_valid === 1'b1 && evt_ready) begin
       if (word_count < WORD_DEPTH) begin
         words[word_count] = evt_data;
       end
@@ -300,32 +303,32 @@ module mds_group_port_tb;
   // ----------------------------------------------------------------------------
 
   // Both levels fall together, as the top's sequencer drops them
-  task automatic start_group();
+  task automatic start_group(input int limit = 100);
     int cycles;
     @(posedge core_clk);
     stop_req      = 1'b0;
     grp_reset_req = 1'b0;
     cycles = 0;
-    while (group_ready !== 1'b1 && cycles < 100) begin
+    while (group_ready !== 1'b1 && cycles < limit) begin
       @(posedge grp_clk);
       cycles++;
     end
     if (group_ready !== 1'b1) begin
-      fail("no group_ready within 100 grp_clk cycles of the start");
+      fail($sformatf("no group_ready within %0d grp_clk cycles of the start", limit));
     end
   endtask
 
-  task automatic stop_group();
+  task automatic stop_group(input int limit = 100);
     int cycles;
     @(posedge core_clk);
     stop_req = 1'b1;
     cycles = 0;
-    while (stop_ack !== 1'b1 && cycles < 100) begin
+    while (stop_ack !== 1'b1 && cycles < limit) begin
       @(posedge grp_clk);
       cycles++;
     end
     if (stop_ack !== 1'b1) begin
-      fail("no stop_ack within 100 grp_clk cycles of the stop");
+      fail($sformatf("no stop_ack within %0d grp_clk cycles of the stop", limit));
     end
     @(posedge core_clk);
     grp_reset_req = 1'b1;
@@ -392,6 +395,170 @@ module mds_group_port_tb;
     end
   endtask
 
+  // ----------------------------------------------------------------------------
+  // Stop, start and stop with the FIFO full
+  // ----------------------------------------------------------------------------
+
+  // evt_ready rises this long after the first stop, whatever the sequence
+  // is waiting for, so a group that holds stop_ack or group_ready until its
+  // stop marker is written cannot hold the run.
+  localparam real READY_DELAY_NS = 3000.0;
+  localparam int  SEQUENCE_LIMIT = 1000;
+  localparam int  FILL_SAMPLES   = 800;
+  localparam int  FULL_SAMPLES   = 100;
+
+  // Start and stop markers in the order they came out. A stop marker that
+  // waits for FIFO room may be written after the next start, when q has
+  // become that start's position less one, so its key may lie anywhere
+  // from the last processed position to there.
+  logic [1:0] marker_kind [8];
+  longint     marker_low [8];
+  longint     marker_high [8];
+  int         marker_offset [8];
+  int         marker_count = 0;
+
+  function automatic void expect_bracket(input logic [1:0] kind, input longint low, input longint high,
+                                         input int offset);
+    marker_kind[marker_count]   = kind;
+    marker_low[marker_count]    = low;
+    marker_high[marker_count]   = high;
+    marker_offset[marker_count] = offset;
+    marker_count++;
+  endfunction
+
+  task automatic compare_start_stop(input string what);
+    int count;
+    count = 0;
+    for (int i = 0; i < word_count && i < WORD_DEPTH; i++) begin
+      if (!words[i][42]) begin
+        fail($sformatf("%s: word %0d is an %s, threshold 0 flags no sample", what, i, word_text(words[i])));
+      end else if (words[i][41:40] == START || words[i][41:40] == STOP) begin
+        if (count >= marker_count) begin
+          fail($sformatf("%s: word %0d, %s, is one start or stop marker more than expected", what, i,
+                         word_text(words[i])));
+        end else if (words[i][41:40] != marker_kind[count] || longint'(words[i][39:16]) < marker_low[count]
+                     || longint'(words[i][39:16]) > marker_high[count]
+                     || int'(words[i][15:0]) != marker_offset[count]) begin
+          fail($sformatf("%s: word %0d is %s, expected marker type %0d key %0d to %0d offset %0d", what, i,
+                         word_text(words[i]), marker_kind[count], marker_low[count], marker_high[count],
+                         marker_offset[count]));
+        end
+        count++;
+      end
+    end
+    for (int i = count; i < marker_count; i++) begin
+      fail($sformatf("%s: marker type %0d key %0d to %0d offset %0d missing after %0d words", what,
+                     marker_kind[i], marker_low[i], marker_high[i], marker_offset[i], word_count));
+    end
+    $display("%s: %0d words, %0d of them start and stop markers", what, word_count, count);
+  endtask
+
+  // The group is started, fills its FIFO with markers while evt_ready is
+  // low, and is then stopped, started and stopped again. Its three markers
+  // of that sequence must follow the FIFO's contents in order.
+  task automatic run_stop_full();
+    logic [31:0] first_count;
+    logic [31:0] value;
+    longint      taken;
+
+    #1;
+    rst_n = 1'b0;
+    #100;
+    rst_n = 1'b1;
+    repeat (8) @(posedge grp_clk);
+    ready_wanted = 1'b0;
+    start_group();
+    expect_bracket(START, 0, 0, 1);
+
+    // markers fill the FIFO, whose written count then stands still
+    drive(FILL_SAMPLES, 0);
+    group_read(ITEM_WRITTEN, first_count);
+    drive(FULL_SAMPLES, 40);
+    group_read(ITEM_WRITTEN, value);
+    taken = FILL_SAMPLES + FULL_SAMPLES;
+    $display("stop_full: %0d words written, %0d after %0d more samples", first_count, value, FULL_SAMPLES);
+    if (value !== first_count) begin
+      fail($sformatf("stop_full: FIFO not full, %0d words written and then %0d", first_count, value));
+    end
+
+    // stop, start and stop as the top's sequencer drives them
+    fork
+      begin
+        #(READY_DELAY_NS);
+        ready_wanted = 1'b1;
+      end
+    join_none
+    stop_group(SEQUENCE_LIMIT);
+    start_group(SEQUENCE_LIMIT);
+    expect_bracket(STOP, taken - 1 - LATENCY, bus_count - 1, 0);
+    expect_bracket(START, bus_count, bus_count, 1);
+    stop_group(SEQUENCE_LIMIT);
+    expect_bracket(STOP, bus_count - 1, bus_count - 1, 0);
+    $display("stop_full: sequence done with evt_ready %b", ready_wanted);
+
+    wait (ready_wanted);
+    repeat (200) @(posedge core_clk);
+    compare_start_stop("stop_full");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Start right after rst_n
+  // ----------------------------------------------------------------------------
+
+  localparam int RESTART_BOUND = 32;
+  localparam int FIRST_SAMPLES = 20;
+
+  // stop_req and grp_reset_req stay high through rst_n and fall together
+  // delay core_clk edges after it rises, which rises phase_ns after a
+  // core_clk edge. The group must become ready within the restart bound,
+  // take samples and write its start marker at position 0.
+  task automatic reset_start(input int delay, input real phase_ns);
+    string       what;
+    int          cycles;
+    logic [31:0] value;
+
+    what = $sformatf("levels %0d core_clk cycles after rst_n, released %0.1f ns after core_clk", delay, phase_ns);
+    stop_req      = 1'b1;
+    grp_reset_req = 1'b1;
+    rst_n         = 1'b0;
+    #100;
+    @(posedge core_clk);
+    #(phase_ns);
+    word_count = 0;
+    rst_n = 1'b1;
+    repeat (delay) @(posedge core_clk);
+    stop_req      = 1'b0;
+    grp_reset_req = 1'b0;
+
+    cycles = 0;
+    while ((group_ready !== 1'b1 || stop_ack !== 1'b0) && cycles < RESTART_BOUND) begin
+      @(posedge grp_clk);
+      cycles++;
+    end
+    if (group_ready !== 1'b1 || stop_ack !== 1'b0) begin
+      fail($sformatf("%s: group_ready %b and stop_ack %b %0d grp_clk cycles after the levels fell", what,
+                     group_ready, stop_ack, cycles));
+      return;
+    end
+    drive(FIRST_SAMPLES, 4);
+    expect_read(ITEM_PROCESSED, 32'(FIRST_SAMPLES), what);
+    repeat (10) @(posedge core_clk);
+    if (word_count == 0 || words[0] !== {1'b1, START, 24'd0, 16'd1}) begin
+      fail($sformatf("%s: first FIFO word %s, expected the start marker at position 0", what,
+                     (word_count == 0) ? "missing" : word_text(words[0])));
+    end
+    $display("%s: ready %0d grp_clk cycles after the levels fell", what, cycles);
+  endtask
+
+  task automatic run_reset_start();
+    #1;
+    for (int delay = 0; delay <= 3; delay++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        reset_start(delay, 0.1 + 1.7 * phase);
+      end
+    end
+  endtask
+
   initial begin
     string test_name;
     test_name = "ports";
@@ -399,6 +566,10 @@ module mds_group_port_tb;
     $display("run %s", test_name);
     if (test_name == "ports") begin
       run_ports();
+    end else if (test_name == "stop_full") begin
+      run_stop_full();
+    end else if (test_name == "reset_start") begin
+      run_reset_start();
     end else begin
       fail($sformatf("unknown test %s", test_name));
     end
