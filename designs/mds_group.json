@@ -68,7 +68,10 @@
    "+test=log_race",
    "+test=review",
    "+test=stop_order",
-   "+test=ring_release"
+   "+test=ring_release",
+   "+test=stop_full",
+   "+test=clock_stop_full",
+   "+test=start_after_reset"
   ],
   "instance": "dut.u_group0"
  },
