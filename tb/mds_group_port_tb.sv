@@ -490,7 +490,8 @@ module mds_group_port_tb;
     join_none
     stop_group(SEQUENCE_LIMIT);
     start_group(SEQUENCE_LIMIT);
-    expect_bracket(STOP, taken - 1 - LATENCY, bus_count - 1, 0);
+    // written after the restart, the first stop marker takes key P0
+    expect_bracket(STOP, taken - 1 - LATENCY, bus_count, 0);
     expect_bracket(START, bus_count, bus_count, 1);
     stop_group(SEQUENCE_LIMIT);
     expect_bracket(STOP, bus_count - 1, bus_count - 1, 0);
