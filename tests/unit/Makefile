@@ -101,6 +101,43 @@ $(TOPCTL_BUILD)/kit.vlt: $(UNIT)/Makefile | $(TOPCTL_BUILD)
 	$(file > $@,$(TOPCTL_KIT_WAIVER))
 
 # ----------------------------------------------------------------------------
+# Top data path: correlator, region merger and record output
+# ----------------------------------------------------------------------------
+
+.PHONY: topcore intake_rate
+
+CORE_BUILD := $(BUILD)/core
+CORE_RTL   := $(addprefix $(RTL)/,mds_correlator.sv mds_region_merger.sv mds_record_output.sv \
+  mds_clock_gate.sv mds_sram_1p.sv)
+CORE_KIT   := $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v \
+  $(KIT_SRAMS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(KIT_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Event streams and records from the reference model
+topcore: $(CORE_BUILD)/kit.vlt
+	python3 $(UNIT)/topcore_vectors.py --out $(CORE_BUILD)/topcore_cases > $(CORE_BUILD)/topcore_cases.log
+	$(VERILATOR) -Wno-SPECIFYIGN -DFUNCTIONAL --top-module mds_top_core_tb -Mdir $(CORE_BUILD)/topcore \
+	  $< $(UNIT)/mds_top_core_tb.sv $(CORE_RTL) $(CORE_KIT) > $(CORE_BUILD)/topcore.log
+	$(CORE_BUILD)/topcore/Vmds_top_core_tb +cases=$(CORE_BUILD)/topcore_cases | tee $(CORE_BUILD)/topcore_run.log
+	grep -q "^[1-9][0-9]* passed, 0 failed" $(CORE_BUILD)/topcore_run.log
+
+# The groups' run detectors and event FIFOs in front, driven with
+# reliabilities, so that the FIFOs overflow when the merger falls behind
+intake_rate: $(CORE_BUILD)/kit.vlt
+	python3 $(UNIT)/intake_rate_vectors.py --out $(CORE_BUILD)/intake_rate_cases > $(CORE_BUILD)/intake_rate_cases.log
+	$(VERILATOR) -Wno-SPECIFYIGN -DFUNCTIONAL --top-module mds_intake_rate_tb -Mdir $(CORE_BUILD)/intake_rate \
+	  $< $(UNIT)/mds_intake_rate_tb.sv $(RTL)/mds_run_detector.sv $(RTL)/mds_event_fifo.sv $(RTL)/mds_sync.sv \
+	  $(CORE_RTL) $(CORE_KIT) > $(CORE_BUILD)/intake_rate.log
+	$(CORE_BUILD)/intake_rate/Vmds_intake_rate_tb +cases=$(CORE_BUILD)/intake_rate_cases | tee $(CORE_BUILD)/intake_rate_run.log
+	grep -q "^[1-9][0-9]* passed, 0 failed" $(CORE_BUILD)/intake_rate_run.log
+
+$(CORE_BUILD):
+	mkdir -p $@
+
+$(CORE_BUILD)/kit.vlt: $(UNIT)/Makefile | $(CORE_BUILD)
+	$(file > $@,$(TOPCTL_KIT_WAIVER))
+
+# ----------------------------------------------------------------------------
 # Group partition
 # ----------------------------------------------------------------------------
 

@@ -66,6 +66,7 @@ module mds_top_core_tb;
   logic        item_trunc;
   logic [7:0]  open_slot;
   logic [7:0]  close_slot;
+  logic [7:0]  close_step_slot;
   logic        close_strobe;
   logic        record_valid;
   logic [63:0] record_data;
@@ -101,6 +102,7 @@ module mds_top_core_tb;
     .item_trunc         (item_trunc),
     .open_slot          (open_slot),
     .close_slot         (close_slot),
+    .close_step_slot    (close_step_slot),
     .close_strobe       (close_strobe)
   );
 
@@ -133,6 +135,7 @@ module mds_top_core_tb;
     .item_trunc         (item_trunc),
     .open_slot          (open_slot),
     .close_slot         (close_slot),
+    .close_step_slot    (close_step_slot),
     .close_strobe       (close_strobe),
     .record_valid       (record_valid),
     .record_data        (record_data),
