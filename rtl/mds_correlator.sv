@@ -512,8 +512,10 @@ module mds_correlator #(
   // Join lookup
   // ==========================================================================
   // The first event in the queue is looked up while the merger works on
-  // earlier items. A close changes the track index and the region ages, so
-  // it restarts the lookup from the row selection.
+  // earlier items. A close during the lookup leaves it as it is. The merger
+  // closes only regions that every member's watermark has passed, and the
+  // event starts past its own group's watermark, so it joins none of them,
+  // and a close leaves the age order of the other slots as it was.
 
   logic [15:0]       index_valid;
   logic [7:0]        index_slot [16];
@@ -563,15 +565,11 @@ module mds_correlator #(
     end else begin
       if (lookup_begin) begin
         lookup_valid <= 1'b1;
-        lookup_step  <= close_strobe ? 2'd0 : 2'd1;
+        lookup_step  <= 2'd1;
       end else if (accept_event) begin
         lookup_valid <= 1'b0;
-      end else if (lookup_valid) begin
-        if (close_strobe) begin
-          lookup_step <= 2'd0;
-        end else if (lookup_step != 2'd2) begin
-          lookup_step <= lookup_step + 2'd1;
-        end
+      end else if (lookup_valid && (lookup_step != 2'd2)) begin
+        lookup_step <= lookup_step + 2'd1;
       end
     end
   end
@@ -616,8 +614,7 @@ module mds_correlator #(
   // Row selection
   // The row registers take each row's end, the start less the close gap
   // and less one, the slot compares and the age order, so that the next
-  // stage holds only the join compares and the choice of survivor. A close
-  // restarts the lookup here, so the ages never go stale.
+  // stage holds only the join compares and the choice of survivor.
   logic [3:0]  row_track;
   logic        rows_load;
   logic        rows_clk;
@@ -697,18 +694,16 @@ module mds_correlator #(
   end
 
   assign row_track    = event_taken ? after_track : held_track;
-  assign rows_load    = lookup_begin || (lookup_valid && (lookup_step == 2'd0));
+  assign rows_load    = lookup_begin;
 
   // The gap is taken off the start instead of added to every row's end, so
   // the row select carries no adder (run t19e: -1.08 ns from gap_q through
   // the sums and the select into the row limits). The start less the gap,
   // the lowest end that still joins, is formed for every queue entry ahead
   // of the source select. It is loaded with the rows, so both sides of
-  // each compare see the same gap. The queue also serves the reload after
-  // a close, because the looked-up event stays the first event in the
-  // queue until it is taken. Only markers ahead of it leave, and pushes go
-  // behind it. The start less one, which a cont piece's end must equal for
-  // the link, is formed in the same way, so the rows carry no incrementer.
+  // each compare see the same gap. The start less one, which a cont piece's
+  // end must equal for the link, is formed in the same way, so the rows
+  // carry no incrementer.
   logic [23:0] queue_lowest [QUEUE_DEPTH];
   logic [23:0] queue_before [QUEUE_DEPTH];
 

@@ -195,23 +195,37 @@ module mds_region_merger (
   logic              table_empty;
   logic              table_full;
 
-  // operation in progress
-  logic [2:0]        op_step;
-  logic              op_idle;
-  logic              op_first;
-  logic              op_second;
-  logic              retire_second_clear;
-  logic [1:0]        op_regions;
-  logic [7:0]        op_survivor;
-  logic [7:0]        op_retire_first;
-  logic [7:0]        op_retire_second;
-  logic [23:0]       op_start;
-  logic [23:0]       op_end;
-  logic [15:0]       op_tracks;
-  logic [4:0]        op_minimum;
-  logic              op_trunc;
-  logic [15:0]       op_flagged;
-  logic              op_at_head;
+  // issue stage: the event whose slots are being read
+  logic              issue_valid;
+  logic [1:0]        issue_regions;
+  logic [7:0]        issue_survivor;
+  logic [7:0]        issue_retire_first;
+  logic [7:0]        issue_retire_second;
+  logic              issue_forward_survivor;
+  logic              issue_forward_retire;
+  logic [23:0]       issue_start;
+  logic [23:0]       issue_end;
+  logic [15:0]       issue_tracks;
+  logic [4:0]        issue_minimum;
+  logic              issue_trunc;
+  logic [15:0]       issue_flagged;
+
+  // fold stage: the event being folded into the region register
+  logic              fold_valid;
+  logic [1:0]        fold_regions;
+  logic [7:0]        fold_survivor;
+  logic [7:0]        fold_retire_second;
+  logic              fold_forward_retire;
+  logic [23:0]       fold_start;
+  logic [23:0]       fold_end;
+  logic [15:0]       fold_tracks;
+  logic [4:0]        fold_minimum;
+  logic              fold_trunc;
+  logic [15:0]       fold_flagged;
+
+  // write stage: the folded region waits for a cycle without reads
+  logic              write_valid;
+  logic [7:0]        write_slot;
 
   // region being built, also the SRAM write data
   logic [23:0]       region_start;
@@ -223,6 +237,7 @@ module mds_region_merger (
   logic [15:0]       region_flagged;
   logic [7:0]        region_events;
   logic              region_unchecked;
+  logic              region_long;
 
   // read data registered at the macros, with the slot's saturated flag
   logic [63:0]       read_a;
@@ -238,7 +253,6 @@ module mds_region_merger (
   logic [255:0]      slot_saturated;
   logic [7:0]        written_slot;
   logic              written_fresh;
-  logic              written_long;
 
   // region at the close pointer
   logic [23:0]       head_start;
@@ -249,6 +263,8 @@ module mds_region_merger (
   logic [14:0]       head_length;
   logic [4:0]        head_track_count;
   logic              head_closable;
+  logic              head_valid;
+  logic              head_busy;
 
   // copy of the write data for the slot at the close pointer
   logic [23:0]       written_start;
@@ -257,14 +273,15 @@ module mds_region_merger (
   logic [4:0]        written_minimum;
   logic              written_trunc;
   logic              written_saturated;
-  logic              written_unchecked;
 
   // next live slot after the close pointer
   logic [31:0]       block_live;
   logic [7:0]        next_slot;
   logic              next_found;
-  logic [1:0]        search_stale;
+  logic [1:0]        close_stale;
+  logic [1:0]        open_stale;
 
+  logic              fetch_pending;
   logic              fetch_busy;
   logic              fetch_land;
   logic              head_refresh;
@@ -282,24 +299,24 @@ module mds_region_merger (
 
   logic head_settled;
   logic settled;
-  logic op_free;
-  logic op_last;
   logic head_write;
   logic accept;
   logic accept_marker;
   logic accept_event;
+  logic accept_allowed;
   logic event_ready;
   logic record_free;
 
-  // Closes go first. An event never joins a closable region, because its
-  // start is past its own group's watermark, so an event may pass a close
-  // that the last marker has just made due. A start marker or an early close
-  // may not, because both depend on which regions are still open.
-  assign head_settled = !fetch_busy && !fetch_land && !head_refresh && (table_empty || !head_closable);
+  // Events do not wait for due closes. An event never joins a closable
+  // region, because its start is past its own group's watermark, so it may
+  // pass any close that the markers before it have made due. A start marker
+  // or an early close may not, because both depend on which regions are
+  // still open.
+  assign head_settled = !fetch_busy && !fetch_land && !head_refresh && !fetch_pending
+                        && (table_empty || (head_valid && !head_busy && !head_closable));
   assign settled      = head_settled && !marker_applied;
 
-  assign op_free     = op_idle || op_last;
-  assign event_ready = op_free && head_settled && ((item_regions != 2'd0) || !table_full);
+  assign event_ready = accept_allowed && ((item_regions != 2'd0) || !table_full);
   assign item_ready  = item_marker ? ((item_marker_type != MARKER_START) || settled) : event_ready;
 
   assign accept        = item_valid && item_ready;
@@ -371,104 +388,238 @@ module mds_region_merger (
   // ==========================================================================
   // Operation sequence
   // ==========================================================================
-  // Reads in steps 1 to N (survivor, then retired slots). Each read is used two
-  // steps later. The event is folded in last, and the write follows. An
-  // extend writes the folded value in the step that folds it.
+  // An event is taken at most every third cycle. Its slots are read in the
+  // two cycles after it is taken (survivor, then first retired slot), and
+  // it is folded into the region register in the three cycles after that.
+  // The region is written in the first cycle after its fold in which the
+  // next event reads nothing, which is at the latest the first fold step of
+  // that event, so the events overlap and the SRAM needs no more than one
+  // access a cycle. A merge of three regions reads its second retired slot
+  // in its second fold step and folds for five steps, so the next event
+  // waits two more cycles.
 
-  logic       sram_read;
-  logic       sram_write;
-  logic       load_survivor;
-  logic       fold_read;
-  logic       fold_event;
-  logic       fold_survivor_event;
+  logic       retire_second_clear;
+  logic       read_survivor;
+  logic       read_retire_first;
+  logic       read_retire_second;
+  logic       issue_second;
+  logic       issue_moves;
+  logic [2:0] fold_step;
+  logic       fold_last;
+  logic       write_pending;
+  logic       write_pending_next;
+  logic       read_next;
+  logic       read_survivor_next;
+  logic       read_retire_first_next;
+  logic       read_retire_second_next;
+  logic       op_access;
+  logic       forward_survivor;
+  logic       forward_retire;
+  logic [7:0] survivor_slot;
 
-  // Step decode, registered from the next step so that the operand selects
-  // and the SRAM controls leave flip-flops
-  function automatic logic [9:0] step_decode(input logic [2:0] step, input logic [1:0] regions);
-    logic [2:0] write_step;
-    logic       last;
-    write_step = (regions == 2'd0) ? 3'd1 : (regions == 2'd1) ? 3'd3 : 3'({1'b0, regions} + 3'd4);
-    last       = (step != 3'd0) && (step == write_step);
-    return {step == 3'd0,
-            step == 3'd1,
-            step == 3'd2,
-            last,
-            (step != 3'd0) && (regions != 2'd0) && (step <= 3'({1'b0, regions})),
-            (regions == 2'd1) && (step == 3'd3),
-            regions[1] && (step == 3'd3),
-            regions[1] && (step >= 3'd4) && (step <= 3'({1'b0, regions} + 3'd2)),
-            regions[1] && (step == 3'({1'b0, regions} + 3'd3)),
-            (regions == 2'd3) && (step == 3'd1)};
-  endfunction
+  // The event in the fold stage writes its survivor after the reads of an
+  // event taken now. A slot that it writes is therefore not read: the
+  // survivor is taken from the region register as it stands, and a first
+  // retired slot is folded in from there.
+  assign survivor_slot    = (item_regions == 2'd0) ? open_pointer[7:0] : item_survivor;
+  assign forward_survivor = fold_valid && (item_survivor == fold_survivor);
+  assign forward_retire   = fold_valid && (item_retire_first == fold_survivor);
 
-  localparam int FLAG_FOLD_SURVIVOR = 4;
-  localparam int FLAG_FOLD_EVENT    = 1;
+  assign issue_moves = issue_valid && issue_second;
+  assign fold_last   = fold_valid && (fold_step == ((fold_regions == 2'd3) ? 3'd5 : 3'd3));
 
-  logic [2:0] step_advance;
-  logic [9:0] flags_accept;
-  logic [9:0] flags_advance;
-  logic [9:0] step_next;
-
-  assign step_advance  = (op_idle || op_last) ? 3'd0 : op_step + 3'd1;
-  assign flags_accept  = step_decode(3'd1, item_regions);
-  assign flags_advance = step_decode(step_advance, op_regions);
-  assign step_next     = accept_event ? flags_accept : flags_advance;
-  assign sram_write    = op_last;
+  assign read_survivor_next      = accept_event && (item_regions != 2'd0) && !forward_survivor;
+  assign read_retire_first_next  = issue_valid && !issue_second && issue_regions[1] && !issue_forward_retire;
+  assign read_retire_second_next = fold_valid && (fold_step == 3'd1) && (fold_regions == 2'd3);
+  assign read_next               = read_survivor_next || read_retire_first_next || read_retire_second_next;
+  assign write_pending_next      = (write_pending && !write_valid) || fold_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      op_step <= 3'd0;
-      {op_idle, op_first, op_second, op_last, sram_read, fold_survivor_event,
-       load_survivor, fold_read, fold_event, retire_second_clear} <= 10'b10_0000_0000;
+      accept_allowed      <= 1'b0;
+      issue_valid         <= 1'b0;
+      issue_second        <= 1'b0;
+      fold_valid          <= 1'b0;
+      fold_step           <= 3'd0;
+      write_pending       <= 1'b0;
+      write_valid         <= 1'b0;
+      read_survivor       <= 1'b0;
+      read_retire_first   <= 1'b0;
+      read_retire_second  <= 1'b0;
+      retire_second_clear <= 1'b0;
     end else begin
-      op_step <= accept_event ? 3'd1 : step_advance;
-      {op_idle, op_first, op_second, op_last, sram_read, fold_survivor_event,
-       load_survivor, fold_read, fold_event, retire_second_clear} <= step_next;
+      accept_allowed      <= !accept_event && !(issue_valid && !issue_second)
+                             && !(issue_moves && (issue_regions == 2'd3))
+                             && !(fold_valid && (fold_regions == 2'd3) && (fold_step == 3'd1));
+      issue_valid         <= accept_event || (issue_valid && !issue_second);
+      issue_second        <= issue_valid && !issue_second;
+      fold_valid          <= issue_moves || (fold_valid && !fold_last);
+      if (issue_moves) begin
+        fold_step <= 3'd1;
+      end else if (fold_valid) begin
+        fold_step <= fold_step + 3'd1;
+      end
+      write_pending       <= write_pending_next;
+      write_valid         <= write_pending_next && !read_next;
+      read_survivor       <= read_survivor_next;
+      read_retire_first   <= read_retire_first_next;
+      read_retire_second  <= read_retire_second_next;
+      retire_second_clear <= accept_event && (item_regions == 2'd3);
     end
   end
 
-  // Operation registers
-  // The close pointer cannot move while an operation runs, because a close
-  // waits for an idle sequence and excludes an accept. The survivor is
-  // compared with it once, at the accept, to keep the compare off the head
-  // load.
-  logic       op_clk;
-  logic [7:0] survivor_slot;
+  assign op_access = write_valid || read_survivor || read_retire_first || read_retire_second;
 
-  assign survivor_slot = (item_regions == 2'd0) ? open_pointer[7:0] : item_survivor;
+  // Issue stage registers
+  logic issue_clk;
 
-  mds_clock_gate u_op_gate (
+  mds_clock_gate u_issue_gate (
     .clk         (clk),
     .enable      (accept_event),
     .test_enable (scan_en),
-    .gated_clk   (op_clk)
+    .gated_clk   (issue_clk)
   );
 
-  always_ff @(posedge op_clk or negedge rst_n) begin
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
-      op_regions       <= 2'd0;
-      op_survivor      <= 8'd0;
-      op_retire_first  <= 8'd0;
-      op_retire_second <= 8'd0;
-      op_start         <= 24'd0;
-      op_end           <= 24'd0;
-      op_tracks        <= 16'd0;
-      op_minimum       <= 5'd0;
-      op_trunc         <= 1'b0;
-      op_flagged       <= 16'd0;
-      op_at_head       <= 1'b1;
+      issue_regions          <= 2'd0;
+      issue_survivor         <= 8'd0;
+      issue_retire_first     <= 8'd0;
+      issue_retire_second    <= 8'd0;
+      issue_forward_survivor <= 1'b0;
+      issue_forward_retire   <= 1'b0;
+      issue_start            <= 24'd0;
+      issue_end              <= 24'd0;
+      issue_tracks           <= 16'd0;
+      issue_minimum          <= 5'd0;
+      issue_trunc            <= 1'b0;
+      issue_flagged          <= 16'd0;
     end else begin
-      op_regions       <= item_regions;
-      op_survivor      <= survivor_slot;
-      op_retire_first  <= item_retire_first;
-      op_retire_second <= item_retire_second;
-      op_start         <= item_start;
-      op_end           <= item_end;
-      op_tracks        <= 16'd1 << item_track;
-      op_minimum       <= item_minimum;
-      op_trunc         <= item_trunc;
-      op_flagged       <= {7'd0, item_length} + 16'd1;
-      op_at_head       <= survivor_slot == close_pointer[7:0];
+      issue_regions          <= item_regions;
+      issue_survivor         <= survivor_slot;
+      issue_retire_first     <= item_retire_first;
+      issue_retire_second    <= item_retire_second;
+      issue_forward_survivor <= forward_survivor;
+      issue_forward_retire   <= forward_retire;
+      issue_start            <= item_start;
+      issue_end              <= item_end;
+      issue_tracks           <= 16'd1 << item_track;
+      issue_minimum          <= item_minimum;
+      issue_trunc            <= item_trunc;
+      issue_flagged          <= {7'd0, item_length} + 16'd1;
+    end
+  end
+
+  // Fold stage registers
+  logic fold_clk;
+
+  mds_clock_gate u_fold_gate (
+    .clk         (clk),
+    .enable      (issue_moves),
+    .test_enable (scan_en),
+    .gated_clk   (fold_clk)
+  );
+
+  always_ff @(posedge fold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fold_regions          <= 2'd0;
+      fold_survivor         <= 8'd0;
+      fold_retire_second    <= 8'd0;
+      fold_forward_retire   <= 1'b0;
+      fold_start            <= 24'd0;
+      fold_end              <= 24'd0;
+      fold_tracks           <= 16'd0;
+      fold_minimum          <= 5'd0;
+      fold_trunc            <= 1'b0;
+      fold_flagged          <= 16'd0;
+    end else begin
+      fold_regions          <= issue_regions;
+      fold_survivor         <= issue_survivor;
+      fold_retire_second    <= issue_retire_second;
+      fold_forward_retire   <= issue_forward_retire;
+      fold_start            <= issue_start;
+      fold_end              <= issue_end;
+      fold_tracks           <= issue_tracks;
+      fold_minimum          <= issue_minimum;
+      fold_trunc            <= issue_trunc;
+      fold_flagged          <= issue_flagged;
+    end
+  end
+
+  // Write stage slot
+  logic write_clk;
+
+  mds_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (fold_last),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot <= 8'd0;
+    end else begin
+      write_slot <= fold_survivor;
+    end
+  end
+
+  // Fold steps, registered from the event that folds in the next cycle
+  //   step 1   open: load the event; extend: fold the survivor and the event;
+  //            merge: load the survivor, or fold it into a forwarded first
+  //            retired region
+  //   step 2   merge: fold the first retired region
+  //   step 3   merge of two regions: fold the event
+  //   step 4   merge of three regions: fold the second retired region
+  //   step 5   merge of three regions: fold the event
+  logic       load_event;
+  logic       load_read;
+  logic       fold_read_event;
+  logic       fold_region_event;
+  logic       fold_region_read;
+  logic       fold_swap;
+  logic       next_load_event;
+  logic       next_load_read;
+  logic       next_read_event;
+  logic       next_region_event;
+  logic       next_region_read;
+  logic       next_swap;
+  logic [2:0] next_step;
+
+  assign next_step = fold_step + 3'd1;
+
+  always_comb begin
+    next_load_event   = 1'b0;
+    next_load_read    = 1'b0;
+    next_read_event   = 1'b0;
+    next_region_event = 1'b0;
+    next_region_read  = 1'b0;
+    next_swap         = 1'b0;
+    if (issue_moves) begin
+      if (issue_regions == 2'd0) begin
+        next_load_event = 1'b1;
+      end else if (issue_regions == 2'd1) begin
+        next_read_event   = !issue_forward_survivor;
+        next_region_event = issue_forward_survivor;
+      end else if (!issue_forward_survivor) begin
+        next_load_read   = !issue_forward_retire;
+        next_region_read = issue_forward_retire;
+        next_swap        = issue_forward_retire;
+      end
+    end else if (fold_valid && !fold_last) begin
+      next_region_read  = ((next_step == 3'd2) && fold_regions[1] && !fold_forward_retire)
+                          || ((next_step == 3'd4) && (fold_regions == 2'd3));
+      next_region_event = ((next_step == 3'd3) && (fold_regions == 2'd2))
+                          || ((next_step == 3'd5) && (fold_regions == 2'd3));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      {load_event, load_read, fold_read_event, fold_region_event, fold_region_read, fold_swap} <= 6'd0;
+    end else begin
+      {load_event, load_read, fold_read_event, fold_region_event, fold_region_read, fold_swap}
+        <= {next_load_event, next_load_read, next_read_event, next_region_event, next_region_read, next_swap};
     end
   end
 
@@ -495,7 +646,6 @@ module mds_region_merger (
   logic [7:0]  right_events;
 
   logic        read_long;
-  logic        region_long;
   logic        left_long;
   logic        right_long;
   logic        take_right_start;
@@ -533,7 +683,7 @@ module mds_region_merger (
   assign region_fields = {region_start, region_end, region_tracks, region_minimum, region_trunc,
                           region_saturated, region_flagged, region_events, region_unchecked};
   assign read_fields   = {read_a, read_b[63:58], 1'b0, read_b[56:33], 1'b0};
-  assign event_fields  = {op_start, op_end, op_tracks, op_minimum, op_trunc, 1'b0, op_flagged, 8'd1, 1'b0};
+  assign event_fields  = {fold_start, fold_end, fold_tracks, fold_minimum, fold_trunc, 1'b0, fold_flagged, 8'd1, 1'b0};
 
   for (genvar k = 0; k < SLICES; k++) begin : operand_select
     localparam int LOW  = 16 * k;
@@ -545,8 +695,8 @@ module mds_region_merger (
         left_from_read[k]   <= 1'b0;
         right_from_event[k] <= 1'b0;
       end else begin
-        left_from_read[k]   <= step_next[FLAG_FOLD_SURVIVOR];
-        right_from_event[k] <= step_next[FLAG_FOLD_SURVIVOR] || step_next[FLAG_FOLD_EVENT];
+        left_from_read[k]   <= next_read_event;
+        right_from_event[k] <= next_read_event || next_region_event;
       end
     end
 
@@ -563,16 +713,19 @@ module mds_region_merger (
   // The span of the folded region is not checked in the fold. Its start and
   // end are kept, so the check is made when the region is next used: it is
   // saturated when its flag is set, or when it is unchecked and its span is
-  // long. A region read from the table comes with its slot's flag, which is
-  // checked in the cycle after each write, so no span is checked on the
-  // read data.
+  // long. The write takes the checked flag into the slot's flag, so no span
+  // is checked on the read data.
   assign read_long   = read_saturated;
   assign region_long = region_saturated || (region_unchecked && long_span(region_start, region_end));
 
+  // A forwarded first retired region stands on the left of the survivor read
+  // from the table, so the fold that joins them keeps the start of the right
+  // operand when that one is saturated.
   always_comb begin
     left_long        = left_from_read[1] ? read_long : region_long;
     right_long       = !right_from_event[1] && read_long;
-    take_right_start = !left_long && precedes(right_start, left_start);
+    take_right_start = fold_swap ? (right_long || precedes(right_start, left_start))
+                                 : (!left_long && precedes(right_start, left_start));
     take_right_end   = precedes(left_end, right_end);
 
     flagged_sum = 17'(prefix_sum({8'd0, left_flagged}, {8'd0, right_flagged}, 1'b0));
@@ -593,7 +746,7 @@ module mds_region_merger (
   logic region_clk;
   logic region_load;
 
-  assign region_load = accept_event || load_survivor || fold_read || fold_event || fold_survivor_event;
+  assign region_load = load_event || load_read || fold_read_event || fold_region_event || fold_region_read;
 
   mds_clock_gate u_region_gate (
     .clk         (clk),
@@ -613,17 +766,17 @@ module mds_region_merger (
       region_flagged   <= 16'd0;
       region_events    <= 8'd0;
       region_unchecked <= 1'b0;
-    end else if (accept_event) begin
-      region_start     <= item_start;
-      region_end       <= item_end;
-      region_tracks    <= 16'd1 << item_track;
-      region_minimum   <= item_minimum;
-      region_trunc     <= item_trunc;
+    end else if (load_event) begin
+      region_start     <= fold_start;
+      region_end       <= fold_end;
+      region_tracks    <= fold_tracks;
+      region_minimum   <= fold_minimum;
+      region_trunc     <= fold_trunc;
       region_saturated <= 1'b0;
-      region_flagged   <= {7'd0, item_length} + 16'd1;
+      region_flagged   <= fold_flagged;
       region_events    <= 8'd1;
       region_unchecked <= 1'b0;
-    end else if (load_survivor) begin
+    end else if (load_read) begin
       region_start     <= read_a[63:40];
       region_end       <= read_a[39:16];
       region_tracks    <= read_a[15:0];
@@ -654,16 +807,60 @@ module mds_region_merger (
   logic close_early;
   logic close_now;
   logic fetch_read;
+  logic search_ready;
+  logic retire_blocks;
 
-  assign close_normal = op_idle && !table_empty && head_closable && !head_refresh
-                        && !fetch_busy && !fetch_land && (search_stale == 2'd0) && record_free;
+  // The next live slot is exact two cycles after the close pointer moves.
+  // After an open it is exact at once unless no other slot was live, and
+  // a slot retired by a merge never needs the wait: the merge's survivor is
+  // live and lies between the close pointer and the retired slot, unless it
+  // is the region at the close pointer, which is then busy and not closed.
+  assign search_ready = (close_stale == 2'd0) && !((open_stale != 2'd0) && !next_found);
 
-  assign close_early  = op_idle && table_full && item_valid && !item_marker && (item_regions == 2'd0)
-                        && settled && (search_stale == 2'd0) && record_free;
+  // The live bits have one clear, so a close waits while a merge may retire
+  // a slot: in the cycle that takes a merge and in the one after a merge of
+  // three regions.
+  assign retire_blocks = (accept_allowed && item_valid && !item_marker && item_regions[1]) || retire_second_clear;
+
+  // A region whose slot has a write pending is not closed, so a head read
+  // from the table before that write waits for the copy of the write.
+  assign close_normal = head_valid && !head_busy && head_closable && !head_refresh && !fetch_busy
+                        && !fetch_land && search_ready && !retire_blocks && record_free;
+
+  assign close_early  = table_full && item_valid && !item_marker && (item_regions == 2'd0)
+                        && settled && search_ready && !retire_second_clear && record_free;
 
   assign close_now    = close_normal || close_early;
   assign close_strobe = close_now;
-  assign fetch_read   = close_now && next_found;
+
+  // The next head is read in the cycle of its close when no operation holds
+  // the SRAM in that cycle, and otherwise in the next free cycle
+  assign fetch_read   = (close_now && next_found && !op_access) || (fetch_pending && !op_access);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_pending <= 1'b0;
+      head_valid    <= 1'b0;
+      head_busy     <= 1'b0;
+    end else begin
+      if (close_now) begin
+        fetch_pending <= next_found && op_access;
+      end else if (fetch_read || head_refresh) begin
+        fetch_pending <= 1'b0;
+      end
+
+      if (close_now) begin
+        head_valid <= 1'b0;
+      end else if (fetch_land || head_refresh) begin
+        head_valid <= 1'b1;
+      end
+
+      head_busy <= (accept_event && (survivor_slot == close_pointer[7:0]))
+                   || (issue_valid && (issue_survivor == close_pointer[7:0]))
+                   || (fold_valid && (fold_survivor == close_pointer[7:0]))
+                   || (write_pending && !write_valid && (write_slot == close_pointer[7:0]));
+    end
+  end
 
   // Record class
   logic [1:0] record_class;
@@ -811,7 +1008,7 @@ module mds_region_merger (
       clear_slot = item_retire_first;
     end else if (retire_second_clear) begin
       live_clear = 1'b1;
-      clear_slot = op_retire_second;
+      clear_slot = issue_retire_second;
     end
   end
 
@@ -832,9 +1029,8 @@ module mds_region_merger (
   // Next live slot
   // ==========================================================================
   // Block flags and the first live slot of each block lag the live bits by
-  // one cycle. A close, the only user of the result, waits for two cycles
-  // after the last change of the live bits or the close pointer, so by then
-  // the lagged copies match the live bits and the result is exact.
+  // one cycle, and the result is registered, so it lags the live bits and
+  // the close pointer by two cycles (see the closing conditions).
 
   logic [95:0] block_first;
 
@@ -899,9 +1095,11 @@ module mds_region_merger (
 
   always_ff @(posedge clk or negedge table_rst_n) begin
     if (!table_rst_n) begin
-      search_stale <= 2'd0;
+      close_stale <= 2'd0;
+      open_stale  <= 2'd0;
     end else begin
-      search_stale <= {search_stale[0], live_set || live_clear || close_now};
+      close_stale <= {close_stale[0], close_now};
+      open_stale  <= {open_stale[0], live_set};
     end
   end
 
@@ -920,62 +1118,26 @@ module mds_region_merger (
   logic [63:0] sram_read_b;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign sram_enable  = fetch_read || sram_read || sram_write;
+  logic        sram_write;
+  logic        sram_read;
+  logic [7:0]  fetch_slot;
 
-  // Write data, the fold output for an extend
-  logic [95:0]       folded_fields;
-  // The flags are held in flops, not in the table
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [95:0]       write_fields;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [SLICES-1:0] write_folded;
+  assign sram_write  = write_valid;
+  assign sram_read   = read_survivor || read_retire_first || read_retire_second;
+  assign sram_enable = op_access || fetch_read;
 
-  // The counts of an extend are summed from the read data and the event
-  // alone, without the operand selects, so that the sum can be placed beside
-  // region B. In that step they equal the folded counts.
-  logic [16:0] extend_flagged_sum;
-  logic [8:0]  extend_events_sum;
-  logic [15:0] extend_flagged;
-  logic [7:0]  extend_events;
+  // Write data, the region register
+  assign sram_write_a = region_fields[95:32];
+  assign sram_write_b = {region_fields[31:26], 1'b0, region_fields[24:1], 33'd0};
 
-  assign extend_flagged_sum = 17'(prefix_sum({8'd0, read_b[56:41]}, {8'd0, op_flagged}, 1'b0));
-  assign extend_events_sum  = {1'b0, read_b[40:33]} + 9'd1;
-  assign extend_flagged     = extend_flagged_sum[16] ? 16'hffff : extend_flagged_sum[15:0];
-  assign extend_events      = extend_events_sum[8] ? 8'hff : extend_events_sum[7:0];
-
-  assign folded_fields = {folded_start, folded_end, folded_tracks, folded_minimum, folded_trunc,
-                          folded_saturated, extend_flagged, extend_events, folded_unchecked};
-
-  for (genvar k = 0; k < SLICES; k++) begin : write_select
-    localparam int LOW  = 16 * k;
-    localparam int HIGH = 16 * k + 15;
-
-    (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        write_folded[k] <= 1'b0;
-      end else begin
-        write_folded[k] <= step_next[FLAG_FOLD_SURVIVOR];
-      end
-    end
-
-    assign write_fields[HIGH:LOW] = write_folded[k] ? folded_fields[HIGH:LOW] : region_fields[HIGH:LOW];
-  end
-
-  assign sram_write_a = write_fields[95:32];
-  assign sram_write_b = {write_fields[31:26], 1'b0, write_fields[24:1], 33'd0};
-
-  always_comb begin
-    if (fetch_read) begin
-      sram_addr = next_slot;
-    end else if (sram_write || op_first) begin
-      sram_addr = op_survivor;
-    end else if (op_second) begin
-      sram_addr = op_retire_first;
-    end else begin
-      sram_addr = op_retire_second;
-    end
-  end
+  // The address is chosen by registered flags alone. A cycle that no
+  // operation holds presents the fetch address, which a close uses or not.
+  assign fetch_slot = fetch_pending ? close_pointer[7:0] : next_slot;
+  assign sram_addr  = ({8{write_valid}} & write_slot)
+                    | ({8{read_survivor}} & issue_survivor)
+                    | ({8{read_retire_first}} & issue_retire_first)
+                    | ({8{read_retire_second}} & fold_retire_second)
+                    | ({8{!op_access}} & fetch_slot);
 
   mds_sram_1p u_region_a (
     .clk        (clk),
@@ -1047,20 +1209,11 @@ module mds_region_merger (
   // is issued so that it lands with the read data. A write is checked by the
   // end of the next cycle, and a read is issued at least one cycle after the
   // last write to its slot, so the flag always belongs to the data read.
-  // The slot register takes the address that a read would use in every
-  // cycle, a fetch when idle and the step's slot otherwise, so the close
-  // decision stays off it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_slot <= 8'd0;
-    end else if (op_idle) begin
-      read_slot <= next_slot;
-    end else if (op_first) begin
-      read_slot <= op_survivor;
-    end else if (op_second) begin
-      read_slot <= op_retire_first;
     end else begin
-      read_slot <= op_retire_second;
+      read_slot <= sram_addr;
     end
   end
 
@@ -1075,11 +1228,11 @@ module mds_region_merger (
   // ==========================================================================
   // Region at the close pointer
   // ==========================================================================
-  // Loaded when a fetch lands, and one cycle after an operation writes the
-  // slot at the close pointer (an open into an empty table, or a survivor
-  // that is the oldest region). Every write keeps a copy of its data, for the
-  // head and for the slot's saturated flag, so the fold stays off the closing
-  // test and the region register is free for the next event in that step.
+  // Loaded when a fetch lands, and one cycle after a write to the slot at
+  // the close pointer. Every write keeps a copy of its data, for the head and
+  // for the slot's saturated flag, so the region register is free for the
+  // next event in that step. The copy wins when both arrive together,
+  // because a fetch that lands with it was read before that write.
 
   logic        head_load;
 
@@ -1097,26 +1250,11 @@ module mds_region_merger (
     end
   end
 
-  assign head_write      = sram_write && op_at_head;
+  assign head_write      = sram_write && (write_slot == close_pointer[7:0]);
   assign head_load       = fetch_land || head_refresh;
 
-  // Write data copy
-  // The copy has its own operand select, so that it can be placed beside the
-  // fold rather than at the end of the write data wires to region B.
-  logic        written_clk;
-  logic        written_folded;
-  logic [71:0] written_fields;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      written_folded <= 1'b0;
-    end else begin
-      written_folded <= step_next[FLAG_FOLD_SURVIVOR];
-    end
-  end
-
-  assign written_fields = written_folded ? {folded_fields[95:25], folded_unchecked}
-                                         : {region_fields[95:25], region_unchecked};
+  // Write data copy, with the saturated flag of the region's span
+  logic written_clk;
 
   mds_clock_gate u_written_gate (
     .clk         (clk),
@@ -1133,22 +1271,17 @@ module mds_region_merger (
       written_minimum   <= 5'd0;
       written_trunc     <= 1'b0;
       written_saturated <= 1'b0;
-      written_unchecked <= 1'b0;
       written_slot      <= 8'd0;
     end else begin
-      written_start     <= written_fields[71:48];
-      written_end       <= written_fields[47:24];
-      written_tracks    <= written_fields[23:8];
-      written_minimum   <= written_fields[7:3];
-      written_trunc     <= written_fields[2];
-      written_saturated <= written_fields[1];
-      written_unchecked <= written_fields[0];
-      written_slot      <= op_survivor;
+      written_start     <= region_start;
+      written_end       <= region_end;
+      written_tracks    <= region_tracks;
+      written_minimum   <= region_minimum;
+      written_trunc     <= region_trunc;
+      written_saturated <= region_long;
+      written_slot      <= write_slot;
     end
   end
-
-  // Saturated flag of each slot, from the span of the copy
-  assign written_long = written_saturated || (written_unchecked && long_span(written_start, written_end));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1162,7 +1295,7 @@ module mds_region_merger (
     if (!table_rst_n) begin
       slot_saturated <= 256'd0;
     end else if (written_fresh) begin
-      slot_saturated[written_slot] <= written_long;
+      slot_saturated[written_slot] <= written_saturated;
     end
   end
 
@@ -1195,6 +1328,11 @@ module mds_region_merger (
     return !(same_top && equal) && (same_top ? !less : less);
   endfunction
 
+  function automatic logic [14:0] region_length(input logic [14:0] first, input logic [14:0] last,
+                                                input logic saturated);
+    return saturated ? LENGTH_LIMIT : (last - first + 15'd1);
+  endfunction
+
   function automatic logic [3:0] groups_passed(input logic [23:0] last, input logic [3:0] members,
                                                input logic [7:0] gap);
     logic [3:0] passed;
@@ -1204,16 +1342,11 @@ module mds_region_merger (
     return passed;
   endfunction
 
-  function automatic logic [14:0] region_length(input logic [14:0] first, input logic [14:0] last,
-                                                input logic saturated);
-    return saturated ? LENGTH_LIMIT : (last - first + 15'd1);
-  endfunction
-
   logic [23:0] closing_end;
   logic [3:0]  group_passed;
 
   // end of the region at the head in the next cycle
-  assign closing_end    = fetch_land ? read_a[39:16] : head_refresh ? written_end : head_end;
+  assign closing_end    = head_refresh ? written_end : fetch_land ? read_a[39:16] : head_end;
   assign group_passed   = groups_passed(closing_end, member, gap_q);
 
   // Head register
@@ -1235,7 +1368,15 @@ module mds_region_merger (
       head_trunc       <= 1'b0;
       head_length      <= 15'd0;
       head_track_count <= 5'd0;
-    end else if (fetch_land) begin
+    end else if (head_refresh) begin
+      head_start       <= written_start;
+      head_end         <= written_end;
+      head_tracks      <= written_tracks;
+      head_minimum     <= written_minimum;
+      head_trunc       <= written_trunc;
+      head_length      <= region_length(written_start[14:0], written_end[14:0], written_saturated);
+      head_track_count <= track_count(written_tracks);
+    end else begin
       head_start       <= read_a[63:40];
       head_end         <= read_a[39:16];
       head_tracks      <= read_a[15:0];
@@ -1244,14 +1385,6 @@ module mds_region_merger (
       head_length      <= region_length(read_a[54:40], read_a[30:16],
                                         read_saturated);
       head_track_count <= track_count(read_a[15:0]);
-    end else begin
-      head_start       <= written_start;
-      head_end         <= written_end;
-      head_tracks      <= written_tracks;
-      head_minimum     <= written_minimum;
-      head_trunc       <= written_trunc;
-      head_length      <= region_length(written_start[14:0], written_end[14:0], written_long);
-      head_track_count <= track_count(written_tracks);
     end
   end
 
