@@ -647,6 +647,8 @@ module mds_region_merger (
 
   logic        read_long;
   logic        left_long;
+  logic        keep_left;
+  logic        force_right;
   logic        right_long;
   logic        take_right_start;
   logic        take_right_end;
@@ -720,12 +722,14 @@ module mds_region_merger (
 
   // A forwarded first retired region stands on the left of the survivor read
   // from the table, so the fold that joins them keeps the start of the right
-  // operand when that one is saturated.
+  // operand when that one is saturated. Both terms are formed ahead of the
+  // start compare, which arrives last.
   always_comb begin
     left_long        = left_from_read[1] ? read_long : region_long;
     right_long       = !right_from_event[1] && read_long;
-    take_right_start = fold_swap ? (right_long || precedes(right_start, left_start))
-                                 : (!left_long && precedes(right_start, left_start));
+    keep_left        = left_from_read[1] ? read_long : (region_long && !fold_swap);
+    force_right      = fold_swap && read_long;
+    take_right_start = force_right || (!keep_left && precedes(right_start, left_start));
     take_right_end   = precedes(left_end, right_end);
 
     flagged_sum = 17'(prefix_sum({8'd0, left_flagged}, {8'd0, right_flagged}, 1'b0));
@@ -743,8 +747,43 @@ module mds_region_merger (
   end
 
   // Region register
-  logic region_clk;
-  logic region_load;
+  // Its input is picked by registered one-hot selects, one copy for each
+  // slice as for the operands, so no select is formed from two flags. The
+  // fold result passes a single multiplexer.
+  logic [95:0]       folded_fields;
+  logic [95:0]       loaded_fields;
+  logic [95:0]       region_next;
+  logic [SLICES-1:0] region_from_event;
+  logic [SLICES-1:0] region_from_read;
+  logic [SLICES-1:0] region_from_fold;
+  logic              region_clk;
+  logic              region_load;
+
+  assign folded_fields = {folded_start, folded_end, folded_tracks, folded_minimum, folded_trunc,
+                          folded_saturated, folded_flagged, folded_events, folded_unchecked};
+  assign loaded_fields = {read_a, read_b[63:58], read_saturated, read_b[56:33], 1'b0};
+
+  for (genvar k = 0; k < SLICES; k++) begin : region_select
+    localparam int LOW  = 16 * k;
+    localparam int HIGH = 16 * k + 15;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        region_from_event[k] <= 1'b0;
+        region_from_read[k]  <= 1'b0;
+        region_from_fold[k]  <= 1'b0;
+      end else begin
+        region_from_event[k] <= next_load_event;
+        region_from_read[k]  <= next_load_read;
+        region_from_fold[k]  <= next_read_event || next_region_event || next_region_read;
+      end
+    end
+
+    assign region_next[HIGH:LOW] = region_from_fold[k] ? folded_fields[HIGH:LOW]
+                                 : (({16{region_from_event[k]}} & event_fields[HIGH:LOW])
+                                  | ({16{region_from_read[k]}} & loaded_fields[HIGH:LOW]));
+  end
 
   assign region_load = load_event || load_read || fold_read_event || fold_region_event || fold_region_read;
 
@@ -766,36 +805,9 @@ module mds_region_merger (
       region_flagged   <= 16'd0;
       region_events    <= 8'd0;
       region_unchecked <= 1'b0;
-    end else if (load_event) begin
-      region_start     <= fold_start;
-      region_end       <= fold_end;
-      region_tracks    <= fold_tracks;
-      region_minimum   <= fold_minimum;
-      region_trunc     <= fold_trunc;
-      region_saturated <= 1'b0;
-      region_flagged   <= fold_flagged;
-      region_events    <= 8'd1;
-      region_unchecked <= 1'b0;
-    end else if (load_read) begin
-      region_start     <= read_a[63:40];
-      region_end       <= read_a[39:16];
-      region_tracks    <= read_a[15:0];
-      region_minimum   <= read_b[63:59];
-      region_trunc     <= read_b[58];
-      region_saturated <= read_saturated;
-      region_flagged   <= read_b[56:41];
-      region_events    <= read_b[40:33];
-      region_unchecked <= 1'b0;
     end else begin
-      region_start     <= folded_start;
-      region_end       <= folded_end;
-      region_tracks    <= folded_tracks;
-      region_minimum   <= folded_minimum;
-      region_trunc     <= folded_trunc;
-      region_saturated <= folded_saturated;
-      region_flagged   <= folded_flagged;
-      region_events    <= folded_events;
-      region_unchecked <= folded_unchecked;
+      {region_start, region_end, region_tracks, region_minimum, region_trunc,
+       region_saturated, region_flagged, region_events, region_unchecked} <= region_next;
     end
   end
 
@@ -1333,21 +1345,30 @@ module mds_region_merger (
     return saturated ? LENGTH_LIMIT : (last - first + 15'd1);
   endfunction
 
-  function automatic logic [3:0] groups_passed(input logic [23:0] last, input logic [3:0] members,
-                                               input logic [7:0] gap);
-    logic [3:0] passed;
-    for (int g = 0; g < 4; g++) begin
-      passed[g] = !members[g] || group_passed_one(last, watermark[g], watermark_upper_less[g], gap);
+  logic [3:0] group_passed;
+
+  // Each group's test picks the end of the head in the next cycle with its
+  // own copies of the head load flags, so that neither these nets nor the
+  // flags' nets to the head register need a long buffer chain
+  for (genvar g = 0; g < 4; g++) begin : closing
+    logic        refresh;
+    logic        land;
+    logic [23:0] last;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        refresh <= 1'b0;
+        land    <= 1'b0;
+      end else begin
+        refresh <= head_write;
+        land    <= fetch_busy;
+      end
     end
-    return passed;
-  endfunction
 
-  logic [23:0] closing_end;
-  logic [3:0]  group_passed;
-
-  // end of the region at the head in the next cycle
-  assign closing_end    = head_refresh ? written_end : fetch_land ? read_a[39:16] : head_end;
-  assign group_passed   = groups_passed(closing_end, member, gap_q);
+    assign last            = refresh ? written_end : land ? read_a[39:16] : head_end;
+    assign group_passed[g] = !member[g] || group_passed_one(last, watermark[g], watermark_upper_less[g], gap_q);
+  end
 
   // Head register
   logic head_clk;
