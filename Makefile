@@ -264,7 +264,7 @@ ci-model:
 	$(PYTHON) -m pytest -q model
 
 ci-unit:
-	$(MAKE) -C tests/unit sova topctl group BUILD=$(BUILD)/unit
+	$(MAKE) -C tests/unit sova topctl group topcore intake_rate BUILD=$(BUILD)/unit
 
 ci-fourstate:
 	$(MAKE) -C tests/fourstate BUILD=$(BUILD)/fourstate

@@ -129,7 +129,9 @@ intake_rate: $(CORE_BUILD)/kit.vlt
 	  $< $(UNIT)/mds_intake_rate_tb.sv $(RTL)/mds_run_detector.sv $(RTL)/mds_event_fifo.sv $(RTL)/mds_sync.sv \
 	  $(CORE_RTL) $(CORE_KIT) > $(CORE_BUILD)/intake_rate.log
 	$(CORE_BUILD)/intake_rate/Vmds_intake_rate_tb +cases=$(CORE_BUILD)/intake_rate_cases | tee $(CORE_BUILD)/intake_rate_run.log
+	python3 $(UNIT)/intake_rate_vectors.py --out $(CORE_BUILD)/intake_rate_cases --replay | tee $(CORE_BUILD)/intake_rate_replay.log
 	grep -q "^[1-9][0-9]* passed, 0 failed" $(CORE_BUILD)/intake_rate_run.log
+	grep -q "^[1-9][0-9]* passed, 0 failed" $(CORE_BUILD)/intake_rate_replay.log
 
 $(CORE_BUILD):
 	mkdir -p $@

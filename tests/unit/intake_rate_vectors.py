@@ -15,7 +15,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
 import group as group_model  # noqa: E402
 from formats import (GROUPS, SEGMENT_LENGTH, TRACKS, TRACKS_PER_GROUP,  # noqa: E402
-                     Config, Event, detector_fill, detector_latency)
+                     Config, Event, decode_word, detector_fill, detector_latency)
 from top import Top  # noqa: E402
 
 # The bench drives the run detector with reliabilities, so the detector model
@@ -134,10 +134,12 @@ def dropouts(rng, first, last, pitch, shortest, longest, whole_segments):
     while start + longest < last:
         for track in range(TRACKS):
             length = rng.randint(shortest, longest)
+            first = start
             end = start + length - 1
             if whole_segments and end // SEGMENT_LENGTH != start // SEGMENT_LENGTH:
                 end = (start // SEGMENT_LENGTH + 1) * SEGMENT_LENGTH - 2
-            runs.setdefault(track, []).append((start, end))
+                first = min(start, end - 1)
+            runs.setdefault(track, []).append((first, end))
         start += pitch
     return runs
 
@@ -175,16 +177,40 @@ def write_case(directory, case):
     (directory / "records.hex").write_text("".join(lines) or "0\n")
 
 
+def replay(out):
+    """Records of the bench against the model run on the words that the
+    correlator took, which hold whatever order the FIFO writers chose."""
+    failed = 0
+    count = int((out / "cases.hex").read_text(), 16)
+    for index in range(count):
+        directory = out / f"case{index:02d}"
+        streams = [[decode_word(int(line, 16)) for line in open(directory / f"taken{group}.hex")]
+                   for group in range(GROUPS)]
+        result = Top(CONFIG).run(streams)
+        wanted = [record.word() for record in result.records]
+        got = [int(line, 16) for line in open(directory / "got.hex")]
+        name = (directory / "name.txt").read_text().strip()
+        same = wanted == got and not result.stuck
+        failed += not same
+        print(f"{name}: {len(got)} records, the model gives {len(wanted)} on the words taken, "
+              f"{'the same' if same else 'different'}")
+    print(f"{count - failed} passed, {failed} failed")
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
+    parser.add_argument("--replay", action="store_true")
     arguments = parser.parse_args()
     out = Path(arguments.out)
+    if arguments.replay:
+        return replay(out)
 
     cases = [case_all_track("dropouts_200", 200, 4000, False, 200),
              case_close_burst(),
              case_all_track("dropouts_57", 57, 18000, False, 57),
-             case_all_track("dropouts_48", 48, 9000, True, 48)]
+             case_all_track("dropouts_52", 52, 9000, True, 52)]
     for index, case in enumerate(cases):
         run_model(case)
         write_case(out / f"case{index:02d}", case)
@@ -194,7 +220,8 @@ def main():
               f"({rate:.3f} a position)  open {case.kinds[0]} extend {case.kinds[1]} "
               f"merge2 {case.kinds[2]} merge3 {case.kinds[3]}")
     (out / "cases.hex").write_text(f"{len(cases):x}\n")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

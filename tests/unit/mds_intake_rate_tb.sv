@@ -141,6 +141,7 @@ module mds_intake_rate_tb;
     logic [3:0]   event_write;
     logic [159:0] event_data;
     int           cycle;
+    int           full_cycles;
 
     // Position c - LATENCY is examined in group cycle c, as behind the
     // detector of the partition
@@ -161,6 +162,16 @@ module mds_intake_rate_tb;
     end
 
     assign groups_done[g] = running && (cycle > data_cycles + 40);
+
+    // cycles in which the writer finds the FIFO full, so that it holds its
+    // slots and may take them in another order than with room
+    always @(posedge group_clk[g]) begin
+      if (!running) begin
+        full_cycles <= 0;
+      end else if (u_event_fifo.fifo_full) begin
+        full_cycles <= full_cycles + 1;
+      end
+    end
 
     mds_run_detector #(
       .SURVIVOR_DEPTH (SURVIVOR_DEPTH)
@@ -335,6 +346,8 @@ module mds_intake_rate_tb;
   // ==========================================================================
 
   int core_cycle;
+  int taken_file [4];
+  int record_file;
   int received;
   int logged;
   int mismatches;
@@ -375,6 +388,17 @@ module mds_intake_rate_tb;
       end
       if (close_strobe) begin
         closes <= closes + 1;
+      end
+
+      // words taken from each FIFO and the records, for a replay through
+      // the model that is exact whatever order the writers chose
+      for (int g = 0; g < 4; g++) begin
+        if (group_evt_valid[g] && group_evt_ready[g]) begin
+          $fdisplay(taken_file[g], "%011x", group_evt_data[43*g +: 43]);
+        end
+      end
+      if (rec_valid) begin
+        $fdisplay(record_file, "%016x", rec_data);
       end
 
       // longest stretch without an event accept while the correlator holds
@@ -420,6 +444,10 @@ module mds_intake_rate_tb;
     bit done;
 
     load_case(directory);
+    for (int g = 0; g < 4; g++) begin
+      taken_file[g] = $fopen($sformatf("%s/taken%0d.hex", directory, g), "w");
+    end
+    record_file = $fopen({directory, "/got.hex"}, "w");
 
     running = 1'b0;
     rst_n   = 1'b0;
@@ -438,6 +466,11 @@ module mds_intake_rate_tb;
       done  = (quiet >= QUIET_CYCLES);
     end
 
+    for (int g = 0; g < 4; g++) begin
+      $fclose(taken_file[g]);
+    end
+    $fclose(record_file);
+
     dropped  = 0;
     accepted = 0;
     words    = 0;
@@ -449,6 +482,8 @@ module mds_intake_rate_tb;
       accepted += accepted_kinds[k];
     end
 
+    $display("%s: FIFO full in %0d/%0d/%0d/%0d group cycles", case_name,
+             groups[0].full_cycles, groups[1].full_cycles, groups[2].full_cycles, groups[3].full_cycles);
     $display("%s: dropped %0d/%0d/%0d/%0d, events accepted %0d of %0d (open %0d, extend %0d, merge2 %0d, merge3 %0d)",
              case_name, dropped_count[0], dropped_count[1], dropped_count[2], dropped_count[3],
              accepted, expected_events[0] + expected_events[1] + expected_events[2] + expected_events[3],

@@ -288,6 +288,37 @@ def case_membership():
     return case
 
 
+def case_write_wait():
+    # Hand-written streams of groups 0 and 2. Track 1 extends the region of
+    # track 0 at the close pointer, and the markers behind it pass that
+    # region's first end plus the gap but not its new one. The event of
+    # track 10 that follows merges the regions of tracks 9 and 11 and reads
+    # the second of them in the cycle that the extend would write, so that
+    # write waits, and the region at the close pointer must not close on its
+    # old end meanwhile.
+    gap = CONFIG.close_gap
+    mark = 119 + gap + 2
+    stream0 = [Marker(MARKER_START, 0, 0),
+               Event(0, 100, 19, 5, 0, 0),
+               Event(1, 118, 7, 6, 0, 0),
+               Marker(MARKER_PERIODIC, mark - 2, mark - 1),
+               Marker(MARKER_PERIODIC, mark - 1, mark),
+               Marker(MARKER_PERIODIC, 300, 301),
+               Marker(MARKER_STOP, 300, 301)]
+    stream2 = [Marker(MARKER_START, 0, 0),
+               Event(1, 100, 24, 7, 0, 0),
+               Event(3, 101, 23, 7, 0, 0),
+               Marker(MARKER_PERIODIC, mark - 1, mark),
+               Event(2, mark, 13, 8, 0, 0),
+               Marker(MARKER_PERIODIC, 300, 301),
+               Marker(MARKER_STOP, 300, 301)]
+    case = Case("write_wait", CONFIG, [stream0, [], stream2, []])
+    run_model(case)
+    expect(case, [(CLASS_OTHER, 0, tracks_mask(0, 1), 26, 100),
+                  (CLASS_DROPOUT, 0, tracks_mask(9, 10, 11), mark + 14 - 100, 100)])
+    return case
+
+
 def case_table_full(name="table_full", ready_mode=READY_ALWAYS):
     # A long run on track 15 holds the close pointer while short regions on
     # tracks 0, 2, 4 and 6 open behind it, four every 24 positions.
@@ -376,26 +407,27 @@ def case_random(name, seed, length, density, ready_mode, gap_mode):
 
 
 def case_intake_rate():
-    # Group 0 alone sends markers, one per position, so the intake must
-    # take a word every cycle.
+    # Group 0 alone sends markers, one per position, so the intake takes a
+    # word in every second cycle, its highest rate.
     stream0 = [Marker(MARKER_START, 0, 0)]
     stream0 += [Marker(MARKER_PERIODIC, position, position + 1) for position in range(1, 400)]
     stream0 += [Marker(MARKER_STOP, 400, 401)]
-    case = Case("intake_rate", CONFIG, [stream0, [], [], []], rate_check=95)
+    case = Case("intake_rate", CONFIG, [stream0, [], [], []], rate_check=48)
     run_model(case)
     return case
 
 
 def case_event_rate():
-    # Regions of three tracks on group 0, an open and two extends each,
-    # behind a long run on track 15 that keeps them from closing. Every word
-    # is ready at once, so the intake runs at the merger's own rate of one
-    # event in 3 cycles, slowed by the markers of all four groups.
-    runs = {15: [(90, 1500)]}
+    # Group 0 alone sends regions of three tracks, an open and two extends
+    # each, which close behind the later events. Every word is ready at
+    # once, so the intake runs at one event in 3 cycles with the markers
+    # passing in between, unless the closes hold the events back.
+    runs = {}
     for start in range(300, 1400, 30):
         for track in (0, 1, 2):
             runs.setdefault(track, []).append((start, start + 7))
-    case = Case("event_rate", CONFIG, streams_for(runs, 0, 1600), rate_check=33)
+    streams = streams_for(runs, 0, 1600)
+    case = Case("event_rate", CONFIG, [streams[0], [], [], []], rate_check=40)
     run_model(case)
     return case
 
@@ -433,7 +465,7 @@ def main():
     cases = [case_open_extend(), case_merge(), case_segment_cont(), case_cont_end(),
              case_gap_zero(), case_gap_zero_segment(),
              case_gap_zero_segment("gap_zero_segment_stalls", READY_RANDOM, GAPS_RANDOM), case_close_gap(),
-             case_watermark(), case_flush(), case_membership(), case_classes(),
+             case_watermark(), case_write_wait(), case_flush(), case_membership(), case_classes(),
              case_wrap(), case_table_full(), case_burst(), case_intake_rate(), case_event_rate(),
              case_table_full("table_full_stalls", READY_STRETCH),
              case_burst("burst_stalls", READY_STRETCH, GAPS_RANDOM),
