@@ -512,10 +512,11 @@ module mds_correlator #(
   // Join lookup
   // ==========================================================================
   // The first event in the queue is looked up while the merger works on
-  // earlier items. A close during the lookup leaves it as it is. The merger
-  // closes only regions that every member's watermark has passed, and the
-  // event starts past its own group's watermark, so it joins none of them,
-  // and a close leaves the age order of the other slots as it was.
+  // earlier items. A close during the lookup leaves it as it is. A normal
+  // close takes a region that every member's watermark has passed, which
+  // the event cannot join because it starts past its own group's watermark,
+  // and an early close comes only for an event that joins no region. Either
+  // leaves the age order of the other slots as it was.
 
   logic [15:0]       index_valid;
   logic [7:0]        index_slot [16];

@@ -1243,7 +1243,7 @@ module mds_region_merger (
   // Loaded when a fetch lands, and one cycle after a write to the slot at
   // the close pointer. Every write keeps a copy of its data, for the head and
   // for the slot's saturated flag, so the region register is free for the
-  // next event in that step. The copy wins when both arrive together,
+  // next event in that cycle. The copy wins when both arrive together,
   // because a fetch that lands with it was read before that write.
 
   logic        head_load;
