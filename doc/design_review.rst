@@ -341,12 +341,17 @@ column says, and the run named covers it.
      - medium
      - The write step keeps a copy of the data written to the slot at the
        close pointer, and the head loads from it a cycle later, so that
-       extend frees the merger at its write step (5d578cf). Runs t12
-       (7993664) and t13 (ded2639) are the first layouts that carry it.
-     - Run ``burst16`` (``make -C tests/topbench``) now passes, as do 69
-       runs at spacings of 52 to 74 positions and three clock phases (41
-       of them failed before), and every sign-off bench run with unchanged
-       figures.
+       extend frees the merger at its write step (5d578cf). The merger
+       takes an event every third cycle for an open, an extend or a merge
+       of two, and due closes no longer keep events out (509a619).
+     - Run ``intake_rate`` (all-track dropouts sustained every 48 positions,
+       one event every three cycles) misses: 26 of 2,048 events are dropped
+       (on 59ddf90: 496). The design sustains every 50 positions (one event
+       every 3.1 cycles) with no loss over 6,050 positions, because a
+       lookup takes three cycles and markers share the merge. Runs
+       ``dropout_train`` (every 57 positions, sustained) and ``close_burst``
+       pass. ``burst16`` rests between its four dropouts a segment and
+       asks 0.25 events a cycle on average, so it does not show the rate.
    * - L10
      - In shift the ring node's port registers take ``scan_clk`` through
        the ``ring_clk`` tree, which nothing balances against the

@@ -551,8 +551,12 @@ Taking an event passes it to the correlator. The choice is registered and
 the word is taken in the next cycle, in which no choice is made, so the
 merge takes at most one word every two ``core_clk`` cycles. The merged
 stream enters a queue of four entries, so markers pass while the next event
-is looked up, and the intake sustains one event every three ``core_clk``
-cycles.
+is looked up. A lookup takes three ``core_clk`` cycles and the merger takes
+an event in every third cycle, so the intake is to sustain one event every
+three ``core_clk`` cycles. Closes do not hold it up. With the markers of
+four groups in the same merge, all-track dropouts every 50 positions (one
+event every 3.1 cycles) are taken without loss, and every 48 positions
+(one every 3.0) some events are dropped at the group FIFOs.
 
 The merge never waits on a group that can send nothing: a member's next
 marker follows within 32 steps, and a stopped group leaves the merge with its
@@ -575,6 +579,10 @@ one, it extends it. With more, they are merged into the oldest (the one
 closest to the close pointer) and the others are retired. In every case the
 event's track then points to the surviving region with the event's end, and
 every track entry that pointed to a retired region points to the survivor.
+A close during a lookup does not restart it, because the event cannot join
+the region that is closed: a normal close takes a region that every
+member's watermark has passed, and an early close comes only for an event
+that joins no region.
 
 5.5 Region merger and classifier
 --------------------------------
@@ -596,25 +604,49 @@ region B   56:41    flagged samples, saturated at 65,535
 region B   40:33    events, saturated at 255
 =========  =======  ======================================================
 
-An event uses at most four SRAM cycles: one write to open a region, a read
-and a write to extend one, and two or three reads and one write to merge.
-A region's length is saturated at 32,767 when an event would make end -
-start + 1 larger, and it then stays saturated. Once saturated, a region
-keeps its start. The fold that extends or merges a region does not test
-its new span. The span is tested in the cycle after the write, which sets
-the slot's saturated bit, and a read of the slot takes that bit with the
-data. A later fold of the same operation tests the span of the region
-that it holds.
+The merger takes an event at most every third ``core_clk`` cycle, or
+every fifth after a merge of three regions. In the two cycles after the
+take it reads the survivor and then the first retired slot, and in the
+next three it folds the survivor, the retired regions and the event, in
+that order, into the region register. A merge of three reads its second
+retired slot in the second fold step and folds it and the event in the
+fourth and fifth. The SRAMs serve one access a cycle. The region is
+written in the first cycle after its fold in which the next event reads
+nothing, at the latest in that event's first fold step. The operations
+use the SRAM cycles given in the following table.
+
+==============  =====  ======
+Operation       Reads  Writes
+==============  =====  ======
+Open            0      1
+Extend          1      1
+Merge of two    2      1
+Merge of three  3      1
+==============  =====  ======
+
+A slot that the previous event has yet to write is not read. It is taken
+from the region register, as the survivor or as the first retired region,
+and a fold of a saturated survivor keeps the survivor's start. A region's
+length is saturated at 32,767 when an event would make end - start + 1
+larger, and it then stays saturated. Once saturated, a region keeps its
+start. The fold does not test the new span. The write stores the tested
+span as the slot's saturated bit one cycle later, and a read takes that bit
+with the data.
 
 A ``close_gap`` of 0 acts as 1, because the successor of a cont piece
 starts right after its end, where a gap of 0 would already close the
 region. The region at the close pointer is closed when no group is a member
 of the merge, or when every member's watermark is after its end + ``close_gap``.
 Retired slots at the close pointer are skipped. Closes wait while the record
-output cannot take a record. An event can be taken in the cycle after a
-marker, before the close that the marker made due is issued. The records do
-not change, because an event never joins a region that is already due to
-close. When the 256 slots from the close pointer to the open pointer are
+output cannot take a record, and issue at most one record every three
+cycles. Events do not wait for due closes, and closes run while operations
+are in flight. The records do not change, because an event never joins a
+region that is already due to close. The region at the close pointer is not
+closed while a write to its slot is pending, and the copy of that write
+reloads the head. The next head is read in the close's cycle when the SRAM
+is free, otherwise in the next free cycle. A close waits in the cycle that
+takes a merge and in the cycle after a merge of three is taken. Start
+markers and early closes wait until no close is due. When the 256 slots from the close pointer to the open pointer are
 in use, retired slots included, and an event must open another region, the
 region at the close pointer is closed first with early = 1.
 
