@@ -91,7 +91,7 @@
    "+test=ring_release",
    "+test=idle_end",
    "+test=intake",
-   "+test=drain"
+   "+test=intake_rate"
   ]
  },
  "spec": "doc/specification.rst",

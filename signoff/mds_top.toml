@@ -32,35 +32,34 @@ lib  = { slow    = "build/mds_group/results/ihp-sg13g2/mds_group/base/mds_group_
 top      = "mds_top_tb"
 files    = ["tb/mds_top_tb.sv"]
 inc      = ["tb"]
-plusargs = ["+test=gaps", "+test=merge_wait", "+test=stop_full", "+test=clock_stop_full",
-            "+test=start_after_reset", "+test=close_burst", "+test=dropout_train", "+test=intake_rate"]
+plusargs = ["+test=drain", "+test=gaps", "+test=merge_wait", "+test=stop_full", "+test=clock_stop_full",
+            "+test=start_after_reset", "+test=close_burst", "+test=dropout_train"]
 
 # ============================================================================
 # Mutants
 # ============================================================================
 
-# Survivors of the top's draw (release run from 6faabe4), with what is known
-# of each. 9: the SRAM clock gate's enable stuck at 1 only adds clock edges
-# with A_MEN low, which leave the array and A_DOUT alone, so it is
-# equivalent by argument (not proved by the tool). 105 (106 since the
-# correlator's row stage of 56590a1): command_count_q
-# alternating 0 and 3 is equivalent under the ring's frame spacing of 7
-# ring_clk cycles or more, an argument on timing and not a proof. 22 (drawn
-# since 56590a1), the merger's saturated event count of an extended region
-# read as 0xFE: the events field of region B is read only into the fold and
-# extend sums, whose results go back only into region B's write data, and
-# no record field, head register or ring register carries it, so it is
-# equivalent at the ports by argument. 21 and 108
-# are caught by the bench run intake. 3, bit 2 of the first live slot found
-# in one group of eight region slots stuck at 1
-# (u_region_merger.block_first, drawn since 1d5ffb3), is caught by the run
-# gaps above, whose closes pass retired slots into every group of eight. 91
-# (group 0's evt_valid held low for one cycle after each word taken while
-# the next is already shown) is equivalent since the merge decision is
-# registered, by argument: the merge takes at most one word of a group every
-# second cycle, a word read at cycle c reaches the head buffer at c + 2 and
-# can be taken at c + 4 at the earliest, and the next word, read at c + 2,
-# arrives at c + 4 in time for that head load, so the head contents and take
+# Survivors of the top's draw, with what is known of each, as drawn on the
+# RTL of 9d153b4 (trial run with drain in the design's bench and without
+# intake_rate). 9: the SRAM clock gate's enable stuck at 1 only adds clock
+# edges with A_MEN low, which leave the array and A_DOUT alone, so it is
+# equivalent by argument (not proved by the tool). 107 (105 and 106 in
+# earlier draws): command_count_q alternating 0 and 3 is equivalent under
+# the ring's frame spacing of 7 ring_clk cycles or more, an argument on
+# timing and not a proof. 106, the merger's head_busy taking a pending
+# write only in the cycle that writes it, lets the head close before the
+# write of its last event lands; the unit bench topcore catches it in its
+# case write_wait (run by hand on the mutant: 2 failures), and no top bench
+# run reaches that order yet. 94, the correlator's row 1 taking a retire
+# while the merged event is shown but not yet accepted, survived every run
+# of this draw (the run merge_wait caught it in the draw before the
+# merger's overlapped operations) and has no answer yet. 91 (group 0's
+# evt_valid held low for one cycle after each word taken while the next is
+# already shown) is equivalent since the merge decision is registered, by
+# argument: the merge takes at most one word of a group every second
+# cycle, a word read at cycle c reaches the head buffer at c + 2 and can be
+# taken at c + 4 at the earliest, and the next word, read at c + 2, arrives
+# at c + 4 in time for that head load, so the head contents and take
 # cycles do not change. Two reads in consecutive cycles need two free
 # credits while words are shown, which happens only just after the FIFO was
 # empty, so it cannot fill in that window and its drops, words and markers
