@@ -121,6 +121,9 @@ module mds_intake_rate_tb;
   logic [3:0]   group_evt_valid;
   logic [3:0]   group_evt_ready;
   logic [15:0]  dropped_count [4];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]   stop_done;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0]  written_count [4];
   logic [3:0]   groups_done;
   bit           running = 1'b0;
@@ -211,6 +214,8 @@ module mds_intake_rate_tb;
       .start         (start),
       .flush         (1'b0),
       .bus_position  (24'd0),
+      .stopped       (1'b0),
+      .stop_done     (stop_done[g]),
       .evt_data      (group_evt_data[43*g +: 43]),
       .evt_valid     (group_evt_valid[g]),
       .evt_ready     (group_evt_ready[g]),

@@ -191,6 +191,17 @@ for a failing check, test or report:
   previous unit in side-by-side simulation of every top testbench run
   and of long-region runs. No routed top carries them yet (runs/README.rst
   2.51).
+* the event FIFO keeps a stop that meets a pending start marker apart and
+  writes it after that marker, the group's request synchronizers clear to
+  the levels that the top drives from `rst_n`, and a new partition output
+  `stop_done` holds STATUS's stopped bit until the group owes no marker
+  (d30f6c9; runs `stop_full`, `start_after_reset` and `clock_stop_full`
+  and the partition bench's `stop_full` and `reset_start` failed);
+* the region merger overlaps its operations, so that it takes an event
+  every third cycle for an open, an extend or a merge of two and every
+  fifth after a merge of three, and events no longer wait for due closes
+  (509a619 and 1c80d99; runs `close_burst` and `dropout_train` dropped
+  101 and 287 events).
 
 An RTL change needs a reason from a report, a review or a failing test.
 
