@@ -14,7 +14,7 @@ import numpy as np
 from detector import detect
 from formats import (CLASS_DROPOUT, CLASS_OTHER, CLASS_SCRATCH, GROUPS,
                      MARKER_INTERVAL, SEGMENT_LENGTH, TABLE_SLOTS, TRACKS_PER_GROUP,
-                     Config, detector_fill, detector_latency, history_check_word)
+                     Config, Marker, detector_fill, detector_latency, history_check_word)
 from positions import POSITION_MODULUS, earlier, is_after, wrap
 from scenario import Case, GroupStop
 from tape import Tape, bus_word
@@ -1278,6 +1278,81 @@ def close_burst_line(outcome):
 
 
 # ----------------------------------------------------------------------------
+# Case: write_wait
+# ----------------------------------------------------------------------------
+
+# The run on track 3 extends the region of track 4, the only one open, so
+# its write goes to the slot at the close pointer. Group 0's next periodic
+# marker moves its watermark past the first end of that region plus the
+# gap, and the other groups' watermarks are past it already, but none is
+# past the new end. The run on track 0 that ends on that marker's position
+# is written after the marker and joins the regions of tracks 0 and 1, so
+# its two reads come while the extend waits to write. Groups 1 to 3 trail
+# group 0 by a few positions, so that the extend, the marker and the merge
+# are already in group 0's head buffer when the other groups' markers let
+# the merge go on, and leave the intake back to back.
+WRITE_WAIT_LENGTH = 900
+WRITE_WAIT_TRAIL = 8
+WRITE_WAIT_BASE = 512
+WRITE_WAIT_HEAD = Run(4, WRITE_WAIT_BASE + 20, WRITE_WAIT_BASE + 26)
+WRITE_WAIT_OLDER = Run(0, WRITE_WAIT_BASE + 25, WRITE_WAIT_BASE + 30)
+WRITE_WAIT_RETIRED = Run(1, WRITE_WAIT_BASE + 48, WRITE_WAIT_BASE + 51)
+WRITE_WAIT_EXTEND = Run(3, WRITE_WAIT_BASE + 36, WRITE_WAIT_BASE + 80)
+WRITE_WAIT_MERGE = Run(0, WRITE_WAIT_BASE + 44, WRITE_WAIT_BASE + 95)
+
+
+def write_wait_runs():
+    return [WRITE_WAIT_HEAD, WRITE_WAIT_OLDER, WRITE_WAIT_RETIRED, WRITE_WAIT_EXTEND,
+            WRITE_WAIT_MERGE]
+
+
+def write_wait_valid():
+    leading = np.concatenate((np.ones(WRITE_WAIT_LENGTH, dtype=bool),
+                              np.zeros(WRITE_WAIT_TRAIL, dtype=bool)))
+    trailing = np.concatenate((np.zeros(WRITE_WAIT_TRAIL, dtype=bool),
+                               np.ones(WRITE_WAIT_LENGTH, dtype=bool)))
+    return [leading] + [trailing.copy() for _ in range(GROUPS - 1)]
+
+
+def build_write_wait():
+    runs = write_wait_runs()
+    tape = Tape(WRITE_WAIT_LENGTH, seed=51)
+    for number, run in enumerate(runs):
+        tape.add_weak_run((run.track,), run.first, run.last, seed=5100 + number)
+    case = Case("write_wait", tape, CONFIG, write_wait_valid())
+    outcome = case.run(*NOMINAL_TIMING)
+
+    flagged, _ = rules_expected(runs, CONFIG.min_length)
+    problems = unexpected_flags(outcome, flagged)
+
+    # the extend, group 0's marker and the merge in turn
+    merged = outcome.top.merged
+    ends = [(group, None if isinstance(word, Marker) else word.end) for group, word in merged]
+    index = ends.index((0, wrap(WRITE_WAIT_EXTEND.last)))
+    group, marker = merged[index + 1]
+    if (group != 0 or not isinstance(marker, Marker)
+            or ends[index + 2] != (0, wrap(WRITE_WAIT_MERGE.last))):
+        problems.append("the extend, the marker and the merge do not follow each other")
+
+    # that marker makes the first end due and not the new one
+    gap = CONFIG.close_gap
+    for group in range(GROUPS):
+        last = [word for other, word in merged[:index + 2]
+                if other == group and isinstance(word, Marker)][-1]
+        if not is_after(last.watermark, wrap(WRITE_WAIT_HEAD.last + gap)):
+            problems.append(f"group {group} holds the first end of the head")
+        if is_after(last.watermark, wrap(WRITE_WAIT_EXTEND.last + gap)):
+            problems.append(f"group {group} passes the new end of the head")
+
+    masks = [record.tracks for record in outcome.records]
+    wanted = [(1 << 3) | (1 << 4), (1 << 0) | (1 << 1)]
+    if masks != wanted or any(record.early for record in outcome.records):
+        problems.append(f"records of tracks {[hex(mask) for mask in masks]}, "
+                        f"expected {[hex(mask) for mask in wanted]}, none early")
+    return case, outcome, problems
+
+
+# ----------------------------------------------------------------------------
 # Cases: dropout_train and intake_rate
 # ----------------------------------------------------------------------------
 
@@ -1472,6 +1547,14 @@ def main():
         vectors = write_case(case, outcome)
         summaries.append(summary_line("close_burst", case, outcome, vectors))
         lines.append(close_burst_line(outcome))
+
+    for name, build in (("write_wait", build_write_wait),):
+        case, outcome, found = build()
+        found += check_clean(case, outcome)
+        problems += [f"{name}: {text}" for text in found]
+        if not found:
+            vectors = write_case(case, outcome)
+            summaries.append(summary_line(name, case, outcome, vectors))
 
     # The wrap case is checked against its own run from position 0, since
     # its defects are placed on the tape before the offset.
