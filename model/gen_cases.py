@@ -1353,6 +1353,109 @@ def build_write_wait():
 
 
 # ----------------------------------------------------------------------------
+# Case: survivor_wrap
+# ----------------------------------------------------------------------------
+
+# Short runs on the even tracks open and close 255 regions, so that the run
+# on track 0 that follows opens the last slot of the table and stands at
+# the close pointer, and the later regions open across the wrap below it.
+# A merge of three on tracks 9 to 11 comes right before the second run on
+# track 0, which joins that region and the region of track 1, so this
+# event waits two cycles after its lookup before the merger takes it. The
+# run on track 2 comes next. It joins the same region through the row of
+# track 1 and the region of track 3, which is younger but lies in a lower
+# slot, so the survivor must be chosen by age from the close pointer with
+# the row of track 1 moved to the survivor. The region at the close pointer
+# cannot close while these events pass, because each of them joins it.
+SURVIVOR_WRAP_LENGTH = 2200
+SURVIVOR_WRAP_FILL_FIRST = 64
+SURVIVOR_WRAP_FILL_PITCH = 6
+SURVIVOR_WRAP_FILL_RUN = 3
+SURVIVOR_WRAP_FILL_TRACKS = (0, 2, 4, 6, 8, 10, 12, 14)
+SURVIVOR_WRAP_BASE = 1792
+SURVIVOR_WRAP_OLDEST = Run(0, SURVIVOR_WRAP_BASE + 10, SURVIVOR_WRAP_BASE + 16)
+SURVIVOR_WRAP_CENTRE = Run(10, SURVIVOR_WRAP_BASE + 14, SURVIVOR_WRAP_BASE + 18)
+SURVIVOR_WRAP_YOUNGER = Run(3, SURVIVOR_WRAP_BASE + 30, SURVIVOR_WRAP_BASE + 34)
+SURVIVOR_WRAP_RETIRED = Run(1, SURVIVOR_WRAP_BASE + 36, SURVIVOR_WRAP_BASE + 40)
+SURVIVOR_WRAP_SIDES = (Run(9, SURVIVOR_WRAP_BASE + 36, SURVIVOR_WRAP_BASE + 40),
+                       Run(11, SURVIVOR_WRAP_BASE + 37, SURVIVOR_WRAP_BASE + 41))
+SURVIVOR_WRAP_THREE = Run(10, SURVIVOR_WRAP_BASE + 28, SURVIVOR_WRAP_BASE + 50)
+SURVIVOR_WRAP_TWO = Run(0, SURVIVOR_WRAP_BASE + 26, SURVIVOR_WRAP_BASE + 52)
+SURVIVOR_WRAP_JOIN = Run(2, SURVIVOR_WRAP_BASE + 44, SURVIVOR_WRAP_BASE + 56)
+
+
+def survivor_wrap_runs():
+    runs = []
+    first = SURVIVOR_WRAP_FILL_FIRST
+    while len(runs) < TABLE_SLOTS - 1:
+        offset = first % SEGMENT_LENGTH
+        if offset + SURVIVOR_WRAP_FILL_RUN > SEGMENT_LENGTH:
+            first += SEGMENT_LENGTH - offset
+        track = SURVIVOR_WRAP_FILL_TRACKS[len(runs) % len(SURVIVOR_WRAP_FILL_TRACKS)]
+        runs.append(Run(track, first, first + SURVIVOR_WRAP_FILL_RUN - 1))
+        first += SURVIVOR_WRAP_FILL_PITCH
+    assert runs[-1].last + 3 * MARKER_INTERVAL < SURVIVOR_WRAP_BASE
+    runs += [SURVIVOR_WRAP_OLDEST, SURVIVOR_WRAP_CENTRE, SURVIVOR_WRAP_YOUNGER,
+             SURVIVOR_WRAP_RETIRED, *SURVIVOR_WRAP_SIDES, SURVIVOR_WRAP_THREE,
+             SURVIVOR_WRAP_TWO, SURVIVOR_WRAP_JOIN]
+    return runs
+
+
+class JoinTrace(Top):
+    """Region table that notes, for each event, its track and end, the close
+    pointer, the survivor and the slots that it retires."""
+
+    def __init__(self, config):
+        super().__init__(config)
+        self.joins = []
+
+    def correlate(self, group, event):
+        live = [slot for slot, region in enumerate(self.table)
+                if region is not None and region.live]
+        pointer = self.close_pointer
+        super().correlate(group, event)
+        track = TRACKS_PER_GROUP * group + event.track
+        retired = [slot for slot in live
+                   if self.table[slot] is not None and not self.table[slot].live]
+        self.joins.append((track, event.end, pointer, self.entries[track].slot, retired))
+
+
+def build_survivor_wrap():
+    runs = survivor_wrap_runs()
+    tape = Tape(SURVIVOR_WRAP_LENGTH, seed=61)
+    for number, run in enumerate(runs):
+        tape.add_weak_run((run.track,), run.first, run.last, seed=6100 + number)
+    case = Case("survivor_wrap", tape, CONFIG)
+    outcome = case.run(*NOMINAL_TIMING)
+
+    flagged, _ = rules_expected(runs, CONFIG.min_length)
+    problems = unexpected_flags(outcome, flagged)
+
+    # one record for each filling run and one for each merged group of runs
+    wanted = TABLE_SLOTS - 1 + 2
+    if len(outcome.records) != wanted or any(record.early for record in outcome.records):
+        problems.append(f"{len(outcome.records)} records, {wanted} expected, none early")
+
+    trace = JoinTrace(case.config)
+    trace.run([[word for _, word in result.words] for result in outcome.groups])
+    keys = [(track, end) for track, end, _, _, _ in trace.joins]
+    oldest = keys.index((SURVIVOR_WRAP_OLDEST.track, wrap(SURVIVOR_WRAP_OLDEST.last)))
+    three = keys.index((SURVIVOR_WRAP_THREE.track, wrap(SURVIVOR_WRAP_THREE.last)))
+    last = TABLE_SLOTS - 1
+    if trace.joins[oldest][2:4] != (last, last):
+        problems.append(f"the oldest region opens slot {trace.joins[oldest][3]}, not {last}")
+    if (keys[three + 1:three + 3] != [(run.track, wrap(run.last))
+                                      for run in (SURVIVOR_WRAP_TWO, SURVIVOR_WRAP_JOIN)]
+            or len(trace.joins[three][4]) != 2):
+        problems.append("the merge of three, the merge and the join do not follow each other")
+    for _, _, pointer, survivor, retired in trace.joins[three + 1:three + 3]:
+        if pointer != last or survivor != last or len(retired) != 1 or retired[0] >= last:
+            problems.append(f"survivor {survivor} and retired {retired} with the close pointer "
+                            f"at {pointer}")
+    return case, outcome, problems
+
+
+# ----------------------------------------------------------------------------
 # Cases: dropout_train and intake_rate
 # ----------------------------------------------------------------------------
 
@@ -1548,7 +1651,7 @@ def main():
         summaries.append(summary_line("close_burst", case, outcome, vectors))
         lines.append(close_burst_line(outcome))
 
-    for name, build in (("write_wait", build_write_wait),):
+    for name, build in (("write_wait", build_write_wait), ("survivor_wrap", build_survivor_wrap)):
         case, outcome, found = build()
         found += check_clean(case, outcome)
         problems += [f"{name}: {text}" for text in found]

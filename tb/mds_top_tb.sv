@@ -264,7 +264,7 @@ module mds_top_tb;
     case (test_name)
       "workload", "slow_clock", "resets", "reset_min", "backpressure", "log_race", "review", "stop_order", "wrap", "ring_release", "idle_end",
       "intake", "drain", "burst16", "gaps", "merge_wait", "stop_full", "clock_stop_full", "start_after_reset",
-      "close_burst", "dropout_train", "intake_rate", "write_wait": begin
+      "close_burst", "dropout_train", "intake_rate", "write_wait", "survivor_wrap": begin
         run_started = 1'b1;
       end
       default: begin
@@ -456,6 +456,14 @@ module mds_top_tb;
     wait (run_started);
     if (test_name == "write_wait") begin
       even_clock_case("write_wait");
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "survivor_wrap") begin
+      even_clock_case("survivor_wrap");
       finish_run();
     end
   end

@@ -137,7 +137,7 @@ the sign-off runs (`tests/topbench`). It takes hours and runs outside CI.
 | `make -C tests/scan` | scan shift simulation through every chain (`LEVEL=mds_top` for the top with the partition's netlist) |
 | `make -C tests/clockphase` | clock high and low phases at every gate, mux and delay cell while groups stop and restart |
 | `make -C tests/fourstate` | four-state Icarus simulation of the top |
-| `make -C tests/topbench` | top testbench runs outside the sign-off command: `idle_end`, `intake`, `drain`, `gaps`, `merge_wait`, `stop_full`, `clock_stop_full`, `start_after_reset`, `close_burst`, `dropout_train`, `intake_rate` and `write_wait` (also sign-off runs, from `gaps` on as an extra bench), `burst16` (design review L9), and `wrap` by hand (`TESTS=wrap`, about ten minutes); the runs from `stop_full` on are described in `tests/cases/README.rst` |
+| `make -C tests/topbench` | top testbench runs outside the sign-off command: `idle_end`, `intake`, `drain`, `gaps`, `merge_wait`, `stop_full`, `clock_stop_full`, `start_after_reset`, `close_burst`, `dropout_train`, `intake_rate`, `write_wait` and `survivor_wrap` (also sign-off runs, from `gaps` on as an extra bench), `burst16` (design review L9), and `wrap` by hand (`TESTS=wrap`, about ten minutes); the runs from `stop_full` on are described in `tests/cases/README.rst` |
 | `wire-capacitance` | the wire capacitance of each layer fitted to sign-off's extraction of a routed level (`WIRE_DB`, `WIRE_SPEF`), against the platform's table; the source of each level's `WIRE_CAPACITANCE` |
 
 Build results go to `build/`, which may be a link to a cache folder.
