@@ -48,13 +48,10 @@ plusargs = ["+test=drain", "+test=gaps", "+test=merge_wait", "+test=stop_full", 
 # earlier draws): command_count_q alternating 0 and 3 is equivalent under
 # the ring's frame spacing of 7 ring_clk cycles or more, an argument on
 # timing and not a proof. 106, the merger's head_busy taking a pending
-# write only in the cycle that writes it, lets the head close before the
-# write of its last event lands; the unit bench topcore catches it in its
-# case write_wait (run by hand on the mutant: 2 failures), and no top bench
-# run reaches that order yet. 94, the correlator's row 1 taking a retire
-# while the merged event is shown but not yet accepted, survived every run
-# of this draw (the run merge_wait caught it in the draw before the
-# merger's overlapped operations) and has no answer yet. 91 (group 0's
+# write only in the cycle that writes it, and 94, the correlator's row 1
+# taking a retire while the merged event is shown but not yet accepted,
+# survived that draw; the runs write_wait and survivor_wrap above were
+# added for them and fail on each mutant applied by hand. 91 (group 0's
 # evt_valid held low for one cycle after each word taken while the next is
 # already shown) is equivalent since the merge decision is registered, by
 # argument: the merge takes at most one word of a group every second
