@@ -39,7 +39,9 @@ sources = $(addprefix $(CURDIR)/,$(shell $(PYTHON) -c \
 # Stage inputs
 # ============================================================================
 
-SETTINGS   = flow/common.mk flow/$(1)/config.mk designs/$(1).json constraints/$(1).sdc
+# The design description enters through its file list alone, which the
+# source hashes name, so a change of its bench runs rebuilds nothing
+SETTINGS   = flow/common.mk flow/$(1)/config.mk constraints/$(1).sdc
 SYNTH_IN   = $(call SETTINGS,$(1)) $(call sources,$(1)) $(VIEWS_OF_$(1))
 # Each level reads the shared scripts and its own, not the other level's
 SCRIPTS_OF = $(filter-out $(if $(filter $(TOP),$(1)),flow/scripts/group_%,flow/scripts/top_%), \
