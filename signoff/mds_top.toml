@@ -41,17 +41,15 @@ plusargs = ["+test=drain", "+test=gaps", "+test=merge_wait", "+test=stop_full", 
 # ============================================================================
 
 # Survivors of the top's draw, with what is known of each, as drawn on the
-# RTL of 9d153b4 (trial run with drain in the design's bench and without
+# RTL of 8d057cc (trial run with drain in the design's bench and without
 # intake_rate). 9: the SRAM clock gate's enable stuck at 1 only adds clock
 # edges with A_MEN low, which leave the array and A_DOUT alone, so it is
 # equivalent by argument (not proved by the tool). 107 (105 and 106 in
 # earlier draws): command_count_q alternating 0 and 3 is equivalent under
 # the ring's frame spacing of 7 ring_clk cycles or more, an argument on
-# timing and not a proof. 106, the merger's head_busy taking a pending
-# write only in the cycle that writes it, and 94, the correlator's row 1
-# taking a retire while the merged event is shown but not yet accepted,
-# survived that draw; the runs write_wait and survivor_wrap above were
-# added for them and fail on each mutant applied by hand. 91 (group 0's
+# timing and not a proof. 106 (the merger's head_busy) and 94 (the
+# correlator's row 1 retire) are caught by the runs write_wait and
+# survivor_wrap above. 91 (group 0's
 # evt_valid held low for one cycle after each word taken while the next is
 # already shown) is equivalent since the merge decision is registered, by
 # argument: the merge takes at most one word of a group every second
