@@ -92,9 +92,15 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["grp_reset_req", "rd_req", "stop_req"]
+from   = ["grp_reset_req", "stop_req"]
 to     = ["u_clocking.u_request_sync.stage1_q"]
-reason = "request levels and the read request toggle from the top's core and ring domains"
+reason = "request levels from the top's core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rd_req"]
+to     = ["u_clocking.u_read_sync.stage1_q"]
+reason = "read request toggle from the top's ring domain"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -127,8 +133,8 @@ reason = "event FIFO words, read in the core_clk domain only behind the synchron
 
 [[crossing]]
 scheme = "other"
-from   = ["u_clocking.stop_ack", "u_clocking.group_ready", "u_regs.rd_ack"]
-to     = ["stop_ack", "group_ready", "rd_ack"]
+from   = ["u_clocking.stop_ack", "u_clocking.group_ready", "u_event_fifo.stop_done", "u_regs.rd_ack"]
+to     = ["stop_ack", "group_ready", "stop_done", "rd_ack"]
 reason = "status levels and the read acknowledge toggle, synchronized at the top in the core and ring domains"
 
 [[crossing]]
