@@ -32,6 +32,14 @@ plusargs = ["+test=ports", "+test=stop_full", "+test=reset_start"]
 # bit 1 of its adder input inverted it walks each aligned block of four as
 # 4k, 4k+3, 4k+2, 4k+1 and still reaches 4k+4 in four steps, so it meets
 # the even end count 2N + 4 at the same step and that mutant is equivalent.
+#
+# The synchronized grp_reset_req stuck at 0 keeps a stopped group in its
+# stopped state instead of the halted one, so the datapath's regional
+# resets are not held while it is stopped. The gated clock is off then,
+# and a restart from either state holds those resets for the same 4 gated
+# cycles and captures the configuration alike, so nothing differs at the
+# ports. The read port, on the gated clock, cannot show the soft reset bit
+# of a stopped group either. This is an argument, not a proof.
 
 # ============================================================================
 # Modes

@@ -17,52 +17,44 @@ ring node and the clock and reset controller. The core clock is 143 MHz
 
 ![mds_top of run t28 after routing: four partitions in a row under the top band, the SRAMs along the north edge with free pockets beside them, and the band's wires on Metal3 and Metal5](runs/pictures/t28_final.png)
 
-The design is **not signed off**. The partition reaches SIGNOFF PASS in
-the recorded run of r24 (r23's placement with the `grp_clk` trim of
-2b20bfd), from a clean checkout of 7c52d74 (before it from 0a1c96e, and
-r23 from 3978117, 5488686 and a82c3e7). The top does not. The top of
-record is t28: the current RTL (56590a1) on r24's views and GDS, with no
-cells in the pockets beside the top SRAMs (a6495e1), through the whole
-flow, ECO stage included. Its recorded run, from a clean checkout of
-d464b43 (`signoff/s13/t28r`), had not ended when this stop landed: the
-kit's DRC decks were still running after 114 minutes, and the checks
-after them (levels, goals, faults and record) had not run, so
-runs/signoff.csv keeps t21e's row. Of its other checks 26 pass and
-slack alone is open, on the pending list, as in its run without DRC
-(runs/README.rst 2.59). Release 1.0 (see the end of
-this file) was made from r16 and the earlier top t7. Every miss stands
-in `signoff/pending` with its figure and cause, and in `runs/README.rst`.
+The design is **not signed off**, and its layouts trail its RTL. The RTL
+was changed for five defects seen at the ports (d30f6c9: the stop marker
+that follows a pending start marker, starts that come before a group
+leaves reset, and the STATUS stopped bit, which now waits for the
+partition's new output `stop_done`; 509a619 and 1c80d99: the region
+merger takes an event every third cycle for an open, an extend or a merge
+of two, and events no longer wait for due closes). Both levels are
+therefore laid out again. The partition r25, on the mended RTL, ends SIGNOFF PASS in its
+recorded run from a clean checkout of 5326780 (setup +0.0004 ns, hold
++0.042 ns). The top has not yet been routed
+on the mended RTL. t29, its flow on r25's views, reaches global route
+with 1,583 tracks of overflow in the first pass (t28: 13) and -2.126 ns
+of setup, and a trial without the placement repair step overflows by
+5,505 tracks against 122 for the same trial with the merger and
+correlator of 59ddf90, because the new merger's cells spread over the
+whole band (t29, t29a and t29c, runs/README.rst 2.60). The
+last routed top, t28, was built on the RTL of 56590a1 and r24; its
+figures below are kept as the record of that layout and no longer
+describe the RTL. Release 1.0 (see the end of this file) was made from
+r16 and the earlier top t7. Every miss stands in `signoff/pending` with
+its figure and cause, and in `runs/README.rst`.
 
-What is closed: function, gate simulation, coverage and mutants at both
-levels; every check of the partition; the top's routing, LVS, IR drop,
-port skews, clock slews, antennas (the strict deck too), slews, loads and
-fanout at every corner, a buffer at every port and every hold of every
-mode, on t28; its DRC and level check on t21e (on t28 the DRC decks had
-not ended at this stop, and the level check, which failed on r24's older
-run, waits on r24's new one); every reset
-tree's recovery and removal, alone and flat; the group stop and restart
-bounds; the insertion delay of `core_clk` and `grp_clk`, and the skew of
-`grp_clk` and `ring_clk`; the merge of idle markers of equal keys
-(`idle_end`); and no event lost at the intake's rate (`burst16`). What
-is open:
+On the mended RTL, every run of the top's bench passes except
+`intake_rate`: all-track dropouts sustained every 48 positions, one event
+every three core cycles (specification 5.3), drop 26 of 2,048 events at
+the group FIFOs, and every 50 positions (one event every 3.1 cycles) none.
+That run fails the sign-off command's bench check and, since coverage and
+mutants need every run to pass, keeps those two checks from judging the
+top; a run of the command without it gives 99.4 % of lines, 99.0 % of
+branches, and 29 of 30 and 18 of 20 mutants. What is open besides:
 
-* t28 misses setup by 0.33 ns at the slow corner on 58 endpoints (TNS
-  -6.60 ns; t21e, the top of record before it: -2.654 ns on 207): the
-  merger's `written_end` into `head_length` (-0.33) and `slot_saturated`
-  (-0.17), the correlator's intake heads into `take` (-0.11) and one
-  data pin of region B (-0.06). Every one is launched from a gated branch
-  of `core_clk` and captured on another trunk branch, and the 5 % derate
-  on about 2.2 ns of clock path that the two do not share costs about
-  0.25 ns of it (2.59). The routes of the tops before t28 spent hours
-  on one thread where the global router had led nets through gcells
-  without any capacity at an SRAM's corner; t28's pockets removed those,
-  and its route stage ended clean in 45 minutes;
-* the top's utilization is 52.15 % against 50 +- 2 (t21e: 53.5 %),
-  with the ECO's 590 diodes, 107 SRAM input buffers and 321 hold
-  buffers;
-* flat clock skew of `core_clk` is 0.643 ns at the slow corner against
-  0.6 (0.281 at fast), and in shift `scan_clk` has 2.305 ns of skew and
-  flat shift hold misses by 1.298 ns between the ring and the rest.
+* the top's layout on the mended RTL, from its floorplan (above);
+* on t28 (old RTL): setup -0.329 ns at the slow corner on 58 endpoints,
+  launched from gated branches of `core_clk` and captured on other trunk
+  branches (2.59); utilization 52.15 % against 50 +- 2; flat `core_clk`
+  skew 0.643 ns at slow against 0.6, and in shift 2.305 ns of `scan_clk`
+  skew with flat shift hold missing by 1.298 ns between the ring and the
+  rest.
 
 ## Documents
 
@@ -137,7 +129,7 @@ the sign-off runs (`tests/topbench`). It takes hours and runs outside CI.
 | `make -C tests/scan` | scan shift simulation through every chain (`LEVEL=mds_top` for the top with the partition's netlist) |
 | `make -C tests/clockphase` | clock high and low phases at every gate, mux and delay cell while groups stop and restart |
 | `make -C tests/fourstate` | four-state Icarus simulation of the top |
-| `make -C tests/topbench` | top testbench runs outside the sign-off command: `idle_end`, `intake`, `drain`, `gaps`, `merge_wait`, `stop_full`, `clock_stop_full`, `start_after_reset`, `close_burst`, `dropout_train`, `intake_rate`, `write_wait` and `survivor_wrap` (also sign-off runs, from `gaps` on as an extra bench), `burst16` (design review L9), and `wrap` by hand (`TESTS=wrap`, about ten minutes); the runs from `stop_full` on are described in `tests/cases/README.rst` |
+| `make -C tests/topbench` | top testbench runs outside the sign-off command: `idle_end`, `intake`, `drain`, `gaps`, `merge_wait`, `stop_full`, `clock_stop_full`, `start_after_reset`, `close_burst`, `dropout_train`, `intake_rate`, `write_wait` and `survivor_wrap` (also sign-off runs: `idle_end`, `intake` and `intake_rate` in the design's bench, the others in the extra bench), `burst16` (design review L9), and `wrap` by hand (`TESTS=wrap`, about ten minutes); the runs from `stop_full` on are described in `tests/cases/README.rst` |
 | `wire-capacitance` | the wire capacitance of each layer fitted to sign-off's extraction of a routed level (`WIRE_DB`, `WIRE_SPEF`), against the platform's table; the source of each level's `WIRE_CAPACITANCE` |
 
 Build results go to `build/`, which may be a link to a cache folder.
@@ -238,12 +230,12 @@ before routing use placement parasitics and are estimates.
 | Scan shift through every chain | pass | 20 chains on t28's final netlist with r24's (t21e with r23, t26p with r24: pass; 4 partition chains alone on r16's) | `tests/scan`, t28 with r24 | met |
 | No unknown control output after reset (four-state) | pass | pass | CI of 213b86e | met |
 | Partition cells (planned 15,000) | 30,000 or less | 19,365 at synthesis | 213b86e, r16 | met |
-| Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.005 ns setup, +0.050 ns hold; shift met (r23: +0.079, +0.048; r22: +0.103, +0.031) | 0a1c96e, r24 recorded run | met |
+| Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.0004 ns setup, +0.042 ns hold; shift met (r24: +0.005, +0.050; r23: +0.079, +0.048) | 5326780, r25 recorded run | met |
 | Partition `scan_clk` port skew in shift | 1.2 ns | within the bar (2.11 ns in r13) | r16 | met |
 | Partition slew, load, fanout | Liberty's limits | every pin met, with every SRAM signal pin behind a buffer of its own (r22: one SRAM input at 0.625 ns against 0.595; r21: one output at 70.5 fF against 64) | fb3ef90, r23 | met |
 | Partition recovery / removal, every reset tree | 0 or better | +0.215 ns (slow) / +0.225 ns (fast), shift held | r16, `make reset-timing` | met |
 | Partition utilization | 52 % +- 2 | 50.5 % after the tree | r15 | met |
-| Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean (DRC with the extra rules in 24 minutes), IR drop 0.12 % | 0a1c96e, r24 recorded run | met |
+| Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean (DRC with the extra rules in 47 minutes beside the top's flow), IR drop 0.089 % (r24: 0.12 %) | 5326780, r25 recorded run | met |
 | Top global route overflow | 0 | 12 tracks after repair at t28's global route (one track each in one gcell column) and no net through a gcell without capacity, with the pockets beside the top SRAMs (t27: 149 and 14 gcells; t26: 921 and 53; t20: 1,237; t4: 32,920); t28's route stage ended with no violation after 6 passes and 2 antenna repairs, in 45 minutes, and its ECO's route the same | a6495e1, t28 | met after detailed route |
 | Top setup, sign-off extraction | 0 or better | -0.329 ns, 58 endpoints, TNS -6.60 ns (t21e: -2.654, 207, TNS -59.6; t19e: -2.321; t7: -3.137); shift met (+3.454 ns) | d464b43, t28 recorded run | open |
 | Top hold, every mode | 0 or better | func met (+0.108 ns at fast); shift met, +0.039 ns at fast (t21e: +0.076) | t28 | met |
@@ -257,7 +249,7 @@ before routing use placement parasitics and are estimates.
 | `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | at most 3.04 ns, skew 0.643 ns slow / 0.281 fast (t21e: 2.47 to 3.13 ns, 0.664 / 0.328; t26p: 0.777 / 0.389) | t28 with r24, `make flat-timing` | open (skew) |
 | `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 4.04 to 4.49 ns, skew 0.455 ns slow / 0.274 fast with r24's trimmed tree (r23: 4.13 to 4.92, 0.786 / 0.413) | t28 with r24, `make flat-timing` | met |
 | `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 0.401 / 0.118 ns (t21e: 1.613 / 0.728); scan in shift 2.305 / 0.998 ns (t21e: 3.475 / 1.652); flat shift hold -1.298 / -0.632 ns (t21e: -2.012) | t28 with r24, `make flat-timing` | open (scan) |
-| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS (r24, recorded from 7c52d74; before from 0a1c96e); top not signed off: t28's recorded run had not ended (26 checks passed and slack open, DRC and the checks after it still running); t21e's: SIGNOFF OPEN, slack | 7c52d74, r24; d464b43, t28 | open (top) |
+| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS on the mended RTL (r25, recorded from 5326780; r24 from 7c52d74 on the RTL before); top not laid out on the mended RTL; on the old RTL t28's recorded run had not ended (26 checks passed and slack open) and t21e's gave SIGNOFF OPEN, slack | 5326780, r25; d464b43, t28 | open (top) |
 
 ## Release 1.0
 
@@ -328,4 +320,7 @@ the first top since t21e to go through the whole flow and replaces it
 as the top of record; it is **not signed off** (setup -0.329 ns). The
 views of `make handoff`, `doc/reset_timing.rst` and the run-dependent
 tables of `doc/integration.rst` still come from r23 and t21e; they were
-not written again from r24 and t28.
+not written again from r24 and t28. The RTL was then mended for five
+defects at the ports (d30f6c9, 509a619, 1c80d99); r25, the partition on
+that RTL, is signed off, and t29, the top on it, reaches global route
+with 1,583 tracks of overflow (2.60).
