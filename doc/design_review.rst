@@ -346,9 +346,10 @@ column says, and the run named covers it.
        of two, and due closes no longer keep events out (509a619).
      - Run ``intake_rate`` (all-track dropouts sustained every 48 positions,
        one event every three cycles) misses: 26 of 2,048 events are dropped
-       (on 59ddf90: 496). The design sustains every 50 positions (one event
-       every 3.1 cycles) with no loss over 6,050 positions, because a
-       lookup takes three cycles and markers share the merge. Runs
+       (on 59ddf90: 496). The design sustains every 50 positions on
+       average (one event every 3.1 cycles) with no loss over 6,050
+       positions (run ``intake_margin``), because a lookup takes three
+       cycles and markers share the merge. Runs
        ``dropout_train`` (every 57 positions, sustained) and ``close_burst``
        pass. ``burst16`` rests between its four dropouts a segment and
        asks 0.25 events a cycle on average, so it does not show the rate.

@@ -1456,7 +1456,7 @@ def build_survivor_wrap():
 
 
 # ----------------------------------------------------------------------------
-# Cases: dropout_train and intake_rate
+# Cases: dropout_train, intake_rate and intake_margin
 # ----------------------------------------------------------------------------
 
 # Dropouts on all 16 tracks from one position, every pitch positions with no
@@ -1465,7 +1465,8 @@ def build_survivor_wrap():
 # each dropout. The groups stay at one position, so the intake is asked for
 # 16 events every pitch core_clk cycles. dropout_train runs at a pitch of
 # 57; intake_rate at 48, one event every three cycles, the intake's
-# specified rate.
+# specified rate; intake_margin at 50, the closest pitch that the merge
+# takes without a drop.
 TRAIN_TRACKS = GROUPS * TRACKS_PER_GROUP
 TRAIN_FIRST = 256
 TRAIN_SHORTEST = 8
@@ -1559,6 +1560,7 @@ def main():
         "burst16": build_burst16(),
         "dropout_train": build_train("dropout_train", 57, 158, 5700),
         "intake_rate": build_train("intake_rate", 48, 128, 4800),
+        "intake_margin": build_train("intake_margin", 50, 122, 4850),
     }
 
     for name, (case, outcome, defects) in results.items():
@@ -1597,7 +1599,7 @@ def main():
             held, group = waiting_words(outcome)
             lines.append(f"drain: group 0 leads by {LAG} with a dropout every {DRAIN_PITCH} "
                          f"positions, at most {held} words of group {group} wait on the others")
-        if name in ("dropout_train", "intake_rate"):
+        if name in ("dropout_train", "intake_rate", "intake_margin"):
             lines.append(train_line(name, defects))
         if name == "burst16":
             within, average = burst16_rates(defects)

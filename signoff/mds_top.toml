@@ -33,8 +33,8 @@ top      = "mds_top_tb"
 files    = ["tb/mds_top_tb.sv"]
 inc      = ["tb"]
 plusargs = ["+test=drain", "+test=gaps", "+test=merge_wait", "+test=stop_full", "+test=clock_stop_full",
-            "+test=start_after_reset", "+test=close_burst", "+test=dropout_train", "+test=write_wait",
-            "+test=survivor_wrap"]
+            "+test=start_after_reset", "+test=close_burst", "+test=dropout_train", "+test=intake_margin",
+            "+test=write_wait", "+test=survivor_wrap"]
 
 # ============================================================================
 # Mutants

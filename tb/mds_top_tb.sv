@@ -264,7 +264,7 @@ module mds_top_tb;
     case (test_name)
       "workload", "slow_clock", "resets", "reset_min", "backpressure", "log_race", "review", "stop_order", "wrap", "ring_release", "idle_end",
       "intake", "drain", "burst16", "gaps", "merge_wait", "stop_full", "clock_stop_full", "start_after_reset",
-      "close_burst", "dropout_train", "intake_rate", "write_wait", "survivor_wrap": begin
+      "close_burst", "dropout_train", "intake_rate", "intake_margin", "write_wait", "survivor_wrap": begin
         run_started = 1'b1;
       end
       default: begin
@@ -448,6 +448,14 @@ module mds_top_tb;
     wait (run_started);
     if (test_name == "intake_rate") begin
       even_clock_case("intake_rate");
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "intake_margin") begin
+      even_clock_case("intake_margin");
       finish_run();
     end
   end

@@ -20,7 +20,7 @@ RTL      := $(addprefix $(ROOT)/,$(shell python3 -c \
 
 # wrap takes about ten minutes and is given by hand (TESTS=wrap)
 TESTS    ?= idle_end intake drain burst16 gaps merge_wait stop_full clock_stop_full \
-            start_after_reset close_burst dropout_train intake_rate write_wait survivor_wrap
+            start_after_reset close_burst dropout_train intake_rate intake_margin write_wait survivor_wrap
 
 define KIT_WAIVER
 `verilator_config
