@@ -28,8 +28,8 @@ therefore laid out again. The partition r25, on the mended RTL, ends SIGNOFF PAS
 recorded run from a clean checkout of 5326780 (setup +0.0004 ns, hold
 +0.042 ns). The top has not yet been routed
 on the mended RTL. t29, its flow on r25's views, reaches global route
-with 1,583 tracks of overflow in the first pass (t28: 13) and -2.126 ns
-of setup, and a trial without the placement repair step overflows by
+with 1,583 tracks of overflow in the first pass (t28: 13) and 1,590 after
+repair (t28: 12), at -1.642 ns of setup, and a trial without the placement repair step overflows by
 5,505 tracks against 122 for the same trial with the merger and
 correlator of 59ddf90, because the new merger's cells spread over the
 whole band (t29, t29a and t29c, runs/README.rst 2.60). The
