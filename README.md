@@ -224,9 +224,9 @@ before routing use placement parasitics and are estimates.
 | Position difference between groups that the FIFOs absorb | stated and tested | 342 samples, bench case `lag` (348 measured) | 6faabe4, CI | met |
 | Records when every group ends on idle markers of equal keys | every record | 2 of 2, run `idle_end` (6faabe4: 1 of 2) | ef0939d, sign-off bench of t10 | met |
 | Events at the intake, one every three core cycles (specification 5.3) | no event lost | run `intake_rate` (all-track dropouts sustained every 48 positions, one event every three cycles) drops 26 of 2,048 events (59ddf90: 496); run `intake_margin`, the same dropouts every 50 positions on average (44 to 56, one event every 3.1 cycles), drops none over 6,050 positions; runs `dropout_train` (every 57 positions, sustained; 59ddf90 dropped 287) and `close_burst` (events every 5 positions through 220 closes; 59ddf90 dropped 101) pass | 1474a67 and later, `make -C tests/topbench` and the sign-off bench | open |
-| Mutants, both levels | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20 (the design's bench alone 26 of 30; survivor 20 argued equivalent in `signoff/mds_group.toml`); top 29 of 30 and 18 of 20 (survivors 9, 91 and 105, each argued equivalent in `signoff/mds_top.toml`; the survivor that 1d5ffb3 brought into the draw is caught by the run `gaps`; the same with ff579a9's correlator, run t17_function); with 56590a1's correlator row stage, 28 of 30 and 18 of 20 (survivors 9, 22, 91 and 106, argued equivalent there; control mutant 94, which survived the design's bench, is caught by the run `merge_wait` of the extra bench, so the design's bench alone gives 17 of 20) | fb3ef90, r23; 6241e51, t21e recorded run; d2a80cc, `make ci-function-top` | met |
-| Coverage, both levels (in CI) | 90 % lines and branches | passed | 213b86e, CI | met |
-| Gate simulation, one `rst_n` pulse from a random start | pass | pass at both levels | r23; t21e | met |
+| Mutants, both levels | 26 of 30, 14 of 20 | partition: passed in r25's recorded run (survivors 12 and 20, each argued equivalent in `signoff/mds_group.toml`); top: not judged by the command while `intake_rate` fails (pending); a trial run of the command without it on 8d057cc gives 29 of 30 and 18 of 20 (survivors 9, 91 and 107, each argued in `signoff/mds_top.toml`) | 5326780, r25 recorded run; 8d057cc, trial | met (partition), open (top) |
+| Coverage, both levels (in CI) | 90 % lines and branches | partition 99.0 % and 98.7 % (r25 recorded run); top not judged by the command while `intake_rate` fails, 99.4 % and 99.0 % in a trial run without it | 5326780, r25; 8d057cc, trial | met (partition), open (top) |
+| Gate simulation, one `rst_n` pulse from a random start | pass | partition pass (r25); top pass on t21e, not run on the mended RTL | 5326780, r25; t21e | met (partition), open (top) |
 | No clock phase shorter than half a period in stop and restart | none | none in 24.0 M phases on 344 nets (zero-delay simulation) | 6faabe4, `tests/clockphase` | met |
 | Scan shift through every chain | pass | 20 chains on t28's final netlist with r24's (t21e with r23, t26p with r24: pass; 4 partition chains alone on r16's) | `tests/scan`, t28 with r24 | met |
 | No unknown control output after reset (four-state) | pass | pass | CI of 213b86e | met |
