@@ -102,8 +102,9 @@ unconnected supply), the floorplan and scan check
 from a clean checkout of 5177cbf with an empty HOME, on a machine shared
 with two DRC runs, 7 minutes from one of 7bb59f1 (6 min 48 s), 8 minutes
 from one of 3fab228 (7 min 50 s), 13 minutes from one of e975a15 beside
-a 14-thread detailed route, and 12 minutes from one of d464b43 beside a
-sign-off run (12 min 10 s).
+a 14-thread detailed route, 12 minutes from one of d464b43 beside a
+sign-off run (12 min 10 s), and 13 minutes from one of 3ebbc22 beside the
+top's flow (12 min 42 s).
 
 `make signoff` builds both levels from the checkout to GDS, runs the
 sign-off command on each, and then the project's own checks: flat timing,
