@@ -80,6 +80,7 @@ export TOP_REGION_MARGIN     = 100
 export TOP_REGION_HEIGHT     = 40
 export TOP_CENTRE_SPAN       = 300
 export TOP_HEAD_SPAN         = 600
+export TOP_CLOSING_SPAN      = 300
 export POST_MACRO_PLACE_TCL  = $(FLOW_SCRIPTS)/top_regions.tcl
 # The rows beside each top SRAM, over its height, hold no cells
 # (top_pockets.tcl): cells there drew the global route over the SRAM's
@@ -149,7 +150,15 @@ export SETUP_MOVE_SEQUENCE      = unbuffer,sizeup,swap,clone,split
 # kept back on it, as in the ECO's route. With 0.05 there, the global
 # route's second pass after repair detoured nets by millimetres round the
 # overflow under region A (runs t24c and t25a: -5.85 ns from -1.38 ns).
-export ROUTING_ADJUSTMENTS  = 0.50 0.20 0.05 0.00
+# Under each top SRAM the band is 194 um high, and the global router
+# gives no track over the SRAM, Metal5 included. At region B's west end
+# about 830 nets of the merger, the ring node and the correlator cross
+# that cut in trial t30a, against about as many tracks of Metal3 and
+# Metal5, and with 0.20 on Metal3 its first global route overflowed by
+# 600 tracks, all at x 3,200 to 3,500 um; with 0.10 the same tree
+# overflowed by 115 (trial t30b). The adjustments are set with the
+# floorplan and kept in the database, so placement reads them too.
+export ROUTING_ADJUSTMENTS  = 0.50 0.10 0.05 0.00
 
 # Wire capacitance in pF/um for every estimate, fitted to sign-off's
 # extraction of t7's routed top (set_rc.tcl). The signal value is per um

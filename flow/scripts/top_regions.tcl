@@ -250,3 +250,40 @@ set rows [rows_between [expr {$band_bottom + $::env(TOP_REGION_HEIGHT)}] \
             [expr {$band_bottom + $::env(TOP_REGION_HEIGHT) + 60}] 1]
 set half [expr {int($::env(TOP_HEAD_SPAN) * $dbu / 2)}]
 place_near "intake head registers" $heads $rows [expr {$middle - $half}] [expr {$middle + $half}]
+
+# ============================================================================
+# Closing test east of region A
+# ============================================================================
+
+# The closing test compares the head's end with each group's watermark. Its
+# registers (the four groups' watermarks and membership, the head's and the
+# last write's end, the test's load flags) have few nets to the rest of
+# the merger, so the placer pushed them as one cluster west of region A,
+# 1 mm from the head register and the read data (x 650 to 930 um in run
+# t29), and every net between them ran under region A, where global route
+# then overflowed by 1,025 tracks. They are placed east of region A, where
+# the band has its full height, and fixed for global placement (trial
+# t30a: no overflow under region A).
+set region_a ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match */u_region_a/* [$inst getName]]} {
+    set region_a $inst
+  }
+}
+if {$region_a eq ""} {
+  utl::error FLW 959 "no region A SRAM"
+}
+set closing {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" || ![is_register $inst]} continue
+  if {![regexp {^u_region_merger/(group_state\[[0-3]\]\.|closing\[[0-3]\]\.|head_end\[|written_end\[)} \
+          [string map {\\ {}} [$inst getName]]]} continue
+  lappend closing $inst
+}
+set x0 [expr {[[$region_a getBBox] xMax] + \
+              int(($::env(MACRO_KEEPOUT) + $::env(TOP_SRAM_POCKET)) * $dbu)}]
+set x1 [expr {$x0 + int($::env(TOP_CLOSING_SPAN) * $dbu)}]
+set rows [rows_between [expr {$band_bottom + $::env(TOP_REGION_HEIGHT) + 60}] \
+            [expr {[$core yMax] / double($dbu) - 60}] 1]
+set middle [expr {($x0 + $x1) / 2}]
+place_near "closing test registers" [lmap inst $closing { list $middle $inst }] $rows $x0 $x1
