@@ -26,13 +26,14 @@ merger takes an event every third cycle for an open, an extend or a merge
 of two, and events no longer wait for due closes). Both levels are
 therefore laid out again. The partition r25, on the mended RTL, ends SIGNOFF PASS in its
 recorded run from a clean checkout of 5326780 (setup +0.0004 ns, hold
-+0.042 ns). The top has not yet been routed
-on the mended RTL. t29, its flow on r25's views, reaches global route
-with 1,583 tracks of overflow in the first pass (t28: 13) and 1,590 after
-repair (t28: 12), at -1.642 ns of setup, and a trial without the placement repair step overflows by
-5,505 tracks against 122 for the same trial with the merger and
-correlator of 59ddf90, because the new merger's cells spread over the
-whole band (t29, t29a and t29c, runs/README.rst 2.60). The
++0.042 ns). The top t30 (c532c21, on r25's views) is routed on the
+mended RTL but not yet through its ECO stage or sign-off: with the new
+merger's closing test placed east of region A and Metal3's global-route
+adjustment at 0.10, its global route keeps 65 tracks of overflow after
+repair (t29, before that change: 1,590; t28: 12) at -1.528 ns of setup,
+and its first detailed route ends with no violation; the antenna repair
+of its route stage was still routing when this stop landed
+(runs/README.rst 2.60 and 2.61). The
 last routed top, t28, was built on the RTL of 56590a1 and r24; its
 figures below are kept as the record of that layout and no longer
 describe the RTL. Release 1.0 (see the end of this file) was made from
@@ -49,7 +50,10 @@ mutants need every run to pass, keeps those two checks from judging the
 top; a run of the command without it gives 99.4 % of lines, 99.0 % of
 branches, and 29 of 30 and 18 of 20 mutants. What is open besides:
 
-* the top's layout on the mended RTL, from its floorplan (above);
+* the top's layout on the mended RTL: t30's route stage, its ECO stage
+  (setup -1.528 ns at global route, the correlator's intake heads and the
+  merger's next live slot), sign-off and the project's own scripts
+  (above);
 * on t28 (old RTL): setup -0.329 ns at the slow corner on 58 endpoints,
   launched from gated branches of `core_clk` and captured on other trunk
   branches (2.59); utilization 52.15 % against 50 +- 2; flat `core_clk`
@@ -238,7 +242,7 @@ before routing use placement parasitics and are estimates.
 | Partition recovery / removal, every reset tree | 0 or better | +0.215 ns (slow) / +0.225 ns (fast), shift held | r16, `make reset-timing` | met |
 | Partition utilization | 52 % +- 2 | 50.5 % after the tree | r15 | met |
 | Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean (DRC with the extra rules in 47 minutes beside the top's flow), IR drop 0.089 % (r24: 0.12 %) | 5326780, r25 recorded run | met |
-| Top global route overflow | 0 | 12 tracks after repair at t28's global route (one track each in one gcell column) and no net through a gcell without capacity, with the pockets beside the top SRAMs (t27: 149 and 14 gcells; t26: 921 and 53; t20: 1,237; t4: 32,920); t28's route stage ended with no violation after 6 passes and 2 antenna repairs, in 45 minutes, and its ECO's route the same | a6495e1, t28 | met after detailed route |
+| Top global route overflow | 0 | on the mended RTL, 65 tracks after repair at t30's global route, all at region B's west end, and no net through a gcell without capacity (t29: 1,590 and 126 gcells); t30's first detailed route ended with no violation after 14 passes in 92 minutes (its antenna repair's route had not ended when this stop landed); on the RTL before, t28: 12 tracks, route and ECO clean (t27: 149 and 14 gcells; t26: 921 and 53; t4: 32,920) | c532c21, t30; a6495e1, t28 | met after detailed route (t30's first route) |
 | Top setup, sign-off extraction | 0 or better | -0.329 ns, 58 endpoints, TNS -6.60 ns (t21e: -2.654, 207, TNS -59.6; t19e: -2.321; t7: -3.137); shift met (+3.454 ns) | d464b43, t28 recorded run | open |
 | Top hold, every mode | 0 or better | func met (+0.108 ns at fast); shift met, +0.039 ns at fast (t21e: +0.076) | t28 | met |
 | Top `scan_clk` and `ring_clk` port skew | 1.2 ns | `scan_clk` in shift 0.481 ns, `ring_clk` 0.943 ns, `core_clk` 0.107 ns against 0.5 (t19e: 0.530, 1.018 and 0.078 ns; t13: `scan_clk` 2.200 ns) | t21e | met |
@@ -325,4 +329,7 @@ tables of `doc/integration.rst` still come from r23 and t21e; they were
 not written again from r24 and t28. The RTL was then mended for five
 defects at the ports (d30f6c9, 509a619, 1c80d99); r25, the partition on
 that RTL, is signed off, and t29, the top on it, reaches global route
-with 1,583 tracks of overflow (2.60).
+with 1,583 tracks of overflow (2.60). t30 places the new merger's closing
+test east of region A and gives Metal3 more of its tracks in the global
+route (c532c21): 65 tracks over after repair, and a first detailed route
+with no violation (2.61).
