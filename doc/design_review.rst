@@ -248,8 +248,8 @@ column says, and the run named covers it.
        merger's closing test placed east of region A and Metal3's
        global-route adjustment at 0.10 (c532c21), t30's global route kept
        65 overflowing tracks at region B's west end and none of those
-       gcells, and its first detailed route ended with no violation
-       (runs records 2.61).
+       gcells, and its route stage ended with no violation (runs records
+       2.61).
    * - L2
      - In shift the partition's read side was clocked 3.3 ns ahead of its
        group side (``scan_clk`` port skew 3.33 ns, event output hold

@@ -31,9 +31,9 @@ mended RTL but not yet through its ECO stage or sign-off: with the new
 merger's closing test placed east of region A and Metal3's global-route
 adjustment at 0.10, its global route keeps 65 tracks of overflow after
 repair (t29, before that change: 1,590; t28: 12) at -1.528 ns of setup,
-and its first detailed route ends with no violation; the route after
-its antenna repair's second round had not ended when this stop landed
-(runs/README.rst 2.60 and 2.61). The
+and its route stage ends with no violation and 2 nets over the antenna
+rule, which the ECO stage's antenna passes take up; that stage had not
+ended when this stop landed (runs/README.rst 2.60 and 2.61). The
 last routed top, t28, was built on the RTL of 56590a1 and r24; its
 figures below are kept as the record of that layout and no longer
 describe the RTL. Release 1.0 (see the end of this file) was made from
@@ -50,7 +50,7 @@ mutants need every run to pass, keeps those two checks from judging the
 top; a run of the command without it gives 99.4 % of lines, 99.0 % of
 branches, and 29 of 30 and 18 of 20 mutants. What is open besides:
 
-* the top's layout on the mended RTL: t30's route stage, its ECO stage
+* the top's layout on the mended RTL: t30's ECO stage
   (setup -1.528 ns at global route, the correlator's intake heads and the
   merger's next live slot), sign-off and the project's own scripts
   (above);
@@ -243,7 +243,7 @@ before routing use placement parasitics and are estimates.
 | Partition recovery / removal, every reset tree | 0 or better | +0.215 ns (slow) / +0.225 ns (fast), shift held | r16, `make reset-timing` | met |
 | Partition utilization | 52 % +- 2 | 50.5 % after the tree | r15 | met |
 | Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean (DRC with the extra rules in 47 minutes beside the top's flow), IR drop 0.089 % (r24: 0.12 %) | 5326780, r25 recorded run | met |
-| Top global route overflow | 0 | on the mended RTL, 65 tracks after repair at t30's global route, all at region B's west end, and no net through a gcell without capacity (t29: 1,590 and 126 gcells); t30's first detailed route ended with no violation after 14 passes in 92 minutes (the route after its antenna repair's second round had not ended when this stop landed); on the RTL before, t28: 12 tracks, route and ECO clean (t27: 149 and 14 gcells; t26: 921 and 53; t4: 32,920) | c532c21, t30; a6495e1, t28 | met after detailed route (t30's first route) |
+| Top global route overflow | 0 | on the mended RTL, 65 tracks after repair at t30's global route, all at region B's west end, and no net through a gcell without capacity (t29: 1,590 and 126 gcells); t30's route stage ended with no violation in 192 minutes (first route 14 passes in 92 minutes, then three antenna repairs of 265, 27 and 2 nets, 2 nets left for the ECO stage); on the RTL before, t28: 12 tracks, route and ECO clean (t27: 149 and 14 gcells; t26: 921 and 53; t4: 32,920) | c532c21, t30; a6495e1, t28 | met after detailed route (t30's first route) |
 | Top setup, sign-off extraction | 0 or better | -0.329 ns, 58 endpoints, TNS -6.60 ns (t21e: -2.654, 207, TNS -59.6; t19e: -2.321; t7: -3.137); shift met (+3.454 ns) | d464b43, t28 recorded run | open |
 | Top hold, every mode | 0 or better | func met (+0.108 ns at fast); shift met, +0.039 ns at fast (t21e: +0.076) | t28 | met |
 | Top `scan_clk` and `ring_clk` port skew | 1.2 ns | `scan_clk` in shift 0.481 ns, `ring_clk` 0.943 ns, `core_clk` 0.107 ns against 0.5 (t19e: 0.530, 1.018 and 0.078 ns; t13: `scan_clk` 2.200 ns) | t21e | met |
