@@ -393,9 +393,13 @@ in the same cycle, so an event written into that slot in that cycle is
 kept. Two entries carry the segment end, where the writer needs up to five
 cycles for a marker and four cont pieces while further runs can end. On every ungated cycle, the
 FIFO writer puts at most one word into the asynchronous FIFO, when it is not
-full. A due marker goes first. Otherwise the writer takes the slots round
-robin, starting after the track it wrote last. After ``rst_n`` the writer
-starts at track 0. The pointer is kept across stops.
+full. A due marker goes first. Otherwise the writer takes the head entry that
+was written first. Of entries written in the same cycle, the one that ends
+first is taken first, and of two with the same end, the lower track's.
+Events reach the slots in the order of their ends, so each group's events
+enter the FIFO in that order, however many entries the slots hold, and the
+correlator's join test (5.4) sees every earlier event of a track before a
+later one of the next.
 
 A periodic marker is due after each step whose output position q satisfies
 q mod 32 = 31, once the first F steps after the datapath reset have passed.
@@ -550,13 +554,16 @@ taken at once. Taking a marker updates the member's key and watermark.
 Taking an event passes it to the correlator. The choice is registered and
 the word is taken in the next cycle, in which no choice is made, so the
 merge takes at most one word every two ``core_clk`` cycles. The merged
-stream enters a queue of four entries, so markers pass while the next event
-is looked up. A lookup takes three ``core_clk`` cycles and the merger takes
-an event in every third cycle, so the intake is to sustain one event every
-three ``core_clk`` cycles. Closes do not hold it up. With the markers of
-four groups in the same merge, all-track dropouts every 50 positions (one
-event every 3.1 cycles) are taken without loss, and every 48 positions
-(one every 3.0) some events are dropped at the group FIFOs.
+stream enters a queue of eight entries. The first event in the queue is
+looked up while the markers ahead of it pass, one a cycle. While events
+come, the merge is faster than the lookup and runs up to seven words ahead
+of it, so the markers that lie between two dropouts in key order are
+queued before the event after them is needed. A lookup takes three
+``core_clk`` cycles and the merger takes an event in every third cycle,
+so the intake sustains one event every three ``core_clk`` cycles. Closes
+do not hold it up. With the markers of four groups in the same merge,
+all-track dropouts every 48 positions (one event every 3.0 cycles) are
+taken without loss.
 
 The merge never waits on a group that can send nothing: a member's next
 marker follows within 32 steps, and a stopped group leaves the merge with its

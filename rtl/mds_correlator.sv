@@ -434,8 +434,11 @@ module mds_correlator #(
   // ==========================================================================
 
   // Markers pass through the queue one a cycle while the first event in it
-  // is looked up, so the queue holds a few markers ahead of that event.
-  localparam int QUEUE_DEPTH = 4;
+  // is looked up. With eight entries the merge runs far enough ahead of the
+  // lookup that the markers between two all-track dropouts are queued
+  // before the next event is needed, and the lookup does not wait on them.
+  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
 
   logic [QUEUE_DEPTH-1:0] queue_valid;
   logic [42:0]            queue_word [QUEUE_DEPTH];
@@ -541,16 +544,16 @@ module mds_correlator #(
 
   // First event in the queue
   logic [QUEUE_DEPTH-1:0] queue_event;
-  logic [1:0]             lookup_source;
+  logic [QUEUE_BITS-1:0]  lookup_source;
   logic                   event_queued;
 
   always_comb begin
-    lookup_source = 2'd0;
+    lookup_source = '0;
     event_queued  = 1'b0;
     for (int q = QUEUE_DEPTH - 1; q >= 0; q--) begin
       queue_event[q] = queue_valid[q] && !queue_word[q][42];
       if (queue_event[q]) begin
-        lookup_source = 2'(q);
+        lookup_source = QUEUE_BITS'(q);
         event_queued  = 1'b1;
       end
     end

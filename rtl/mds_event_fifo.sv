@@ -134,6 +134,7 @@ module mds_event_fifo (
   logic [23:0] age_next;
   logic [3:0]  cut;
   logic [3:0]  older [4];
+  logic [3:0]  oldest;
 
   for (genvar t = 0; t < 4; t++) begin : g_cut
     assign cut[t] = event_data[40*t+1];
@@ -283,12 +284,11 @@ module mds_event_fifo (
   // ----------------------------------------------------------------------------
 
   // A due marker goes first, then the stop marker once every slot is empty,
-  // then the start marker, then the slots round robin.
-  logic [1:0] last_q;
+  // then the start marker, then the slot whose head ends first. Events reach
+  // the slots in the order of their ends, so the heads are taken in that
+  // order and the group's events leave it in the order of their ends
+  // (specification 4.5), however many entries the slots hold.
   logic [1:0] chosen;
-  logic [7:0] doubled;
-  logic [2:0] rotated;
-  logic [1:0] first_candidate;
 
   assign write_due   = !fifo_full && due_q && !start_pending_q;
   assign write_stop  = !fifo_full && !write_due && stop_pending_q && occupied == 4'd0;
@@ -297,31 +297,18 @@ module mds_event_fifo (
 
   assign write_enable = write_due || write_stop || write_start || write_slot;
 
-  assign doubled = {occupied, occupied};
-  assign first_candidate = last_q + 2'd1;
-  assign rotated         = doubled[{1'b0, first_candidate} +: 3];
-
+  // The entry age order is total, so exactly one occupied head is the
+  // oldest whenever a slot is occupied (see the oldest heads below).
   always_comb begin
-    if (rotated[0]) begin
-      chosen = first_candidate;
-    end else if (rotated[1]) begin
-      chosen = last_q + 2'd2;
-    end else if (rotated[2]) begin
-      chosen = last_q + 2'd3;
-    end else begin
-      chosen = last_q;
+    chosen = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (oldest[i]) begin
+        chosen = 2'(i);
+      end
     end
   end
 
   assign take_slot = write_slot ? (4'd1 << chosen) : 4'd0;
-
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      last_q <= 2'd3;
-    end else if (write_slot) begin
-      last_q <= chosen;
-    end
-  end
 
   // ----------------------------------------------------------------------------
   // Marker key
@@ -329,7 +316,6 @@ module mds_event_fifo (
 
   // The oldest head has the lowest end of all held events. Its start and
   // length are staged, and the end is added in the write cycle.
-  logic [3:0]  oldest;
   logic [23:0] oldest_start;
   logic [8:0]  oldest_length;
   logic [23:0] key_base;
