@@ -554,9 +554,9 @@ taken at once. Taking a marker updates the member's key and watermark.
 Taking an event passes it to the correlator. The choice is registered and
 the word is taken in the next cycle, in which no choice is made, so the
 merge takes at most one word every two ``core_clk`` cycles. The merged
-stream enters a queue of eight entries. The first event in the queue is
+stream enters a queue of six entries. The first event in the queue is
 looked up while the markers ahead of it pass, one a cycle. While events
-come, the merge is faster than the lookup and runs up to seven words ahead
+come, the merge is faster than the lookup and runs up to five words ahead
 of it, so the markers that lie between two dropouts in key order are
 queued before the event after them is needed. A lookup takes three
 ``core_clk`` cycles and the merger takes an event in every third cycle,

@@ -52,12 +52,6 @@ module mds_correlator #(
   localparam logic [1:0] MARKER_START = 2'd2;
   localparam logic [1:0] MARKER_STOP  = 2'd3;
 
-  function automatic logic precedes(input logic [23:0] a, input logic [23:0] b);
-    logic [23:0] difference;
-    difference = b - a;
-    return (difference != 24'd0) && !difference[23];
-  endfunction
-
   // The same test as !precedes(limit, start), written as a borrow over
   // 4-bit groups. Synthesis turns the subtraction into a 24-stage ripple,
   // which the join tests cannot afford in the order stage.
@@ -78,6 +72,15 @@ module mds_correlator #(
       below = group_below[i] || (group_equal[i] && below);
     end
     return (start == limit) || (start[23] ^ limit[23] ^ below);
+  endfunction
+
+  // a before b in modulo 2^24 order, the complement of within_limit(a, b)
+  // above, which forms the borrow over 4-bit groups. The merge compares six
+  // frontier pairs in the cycle before take, and a plain subtraction gave a
+  // 24-stage ripple on that path (run t31: -1.70 ns into take after the
+  // tree).
+  function automatic logic precedes(input logic [23:0] a, input logic [23:0] b);
+    return !within_limit(a, b);
   endfunction
 
   // ==========================================================================
@@ -434,10 +437,10 @@ module mds_correlator #(
   // ==========================================================================
 
   // Markers pass through the queue one a cycle while the first event in it
-  // is looked up. With eight entries the merge runs far enough ahead of the
+  // is looked up. With six entries the merge runs far enough ahead of the
   // lookup that the markers between two all-track dropouts are queued
   // before the next event is needed, and the lookup does not wait on them.
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 6;
   localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
 
   logic [QUEUE_DEPTH-1:0] queue_valid;
