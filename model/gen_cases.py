@@ -543,8 +543,32 @@ def build_overflow():
     length = scratch_last + 500
     defects = [Defect((15,), 300, scratch_last - 300 + 1, CLASS_SCRATCH, kind="weak", seed=5)]
     defects += first_round + second_round
-    case = Case("overflow", apply_defects(Tape(length, seed=5), defects), CONFIG)
-    return case, case.run(*NOMINAL_TIMING), defects
+    for _ in range(ATTEMPTS):
+        case = Case("overflow", apply_defects(Tape(length, seed=5), defects), CONFIG)
+        outcome = case.run(*NOMINAL_TIMING)
+        merging = merging_defects(case, outcome, defects)
+        if not merging:
+            return case, outcome, defects
+        for index in merging:
+            defects[index] = replace(defects[index], seed=defects[index].seed + 7919)
+    raise SystemExit(f"overflow: no clean vectors after {ATTEMPTS} attempts")
+
+
+# A lane whose middle track is flagged a sample longer than both outer ones
+# opens a region on each outer track, and the middle event then merges them.
+# The retired slot is held until the close pointer passes it, so the table
+# fills one opening early. Such lanes are reseeded.
+def merging_defects(case, outcome, defects):
+    trace = JoinTrace(case.config)
+    trace.run([[word for _, word in result.words] for result in outcome.groups])
+    found = set()
+    for track, end, _, _, retired in trace.joins:
+        if not retired:
+            continue
+        for index, defect in enumerate(defects):
+            if track in defect.tracks and defect.start <= end <= defect.last + DEFECT_MARGIN:
+                found.add(index)
+    return found
 
 
 def overflow_drains(outcome):

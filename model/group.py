@@ -11,7 +11,7 @@ from formats import (Event, HistoryEntry, Marker, MARKER_IDLE, MARKER_INTERVAL,
                      MARKER_PERIODIC, MARKER_START, MARKER_STOP, IDLE_CYCLES,
                      RELIABILITY_MAX, SEGMENT_LENGTH, SLOT_ENTRIES, TRACKS_PER_GROUP,
                      detector_fill, detector_latency)
-from positions import earlier, wrap
+from positions import earlier, is_before, wrap
 
 # Detector outputs by input samples, so that repeated runs of one case with
 # other stop timing recompute only the periods that changed.
@@ -55,6 +55,27 @@ class Stop:
 
 
 # ----------------------------------------------------------------------------
+# Slot entries
+# ----------------------------------------------------------------------------
+
+
+@dataclass(frozen=True)
+class SlotEntry:
+    cycle: int
+    event: Event
+
+
+# The writer takes the head written first. Heads written in one cycle go by
+# end, and heads with one end by track.
+def written_before(first, second):
+    if first.cycle != second.cycle:
+        return first.cycle < second.cycle
+    if first.event.end != second.event.end:
+        return is_before(first.event.end, second.event.end)
+    return first.event.track < second.event.track
+
+
+# ----------------------------------------------------------------------------
 # Run detector and summarizer state of one track
 # ----------------------------------------------------------------------------
 
@@ -95,7 +116,6 @@ class Group:
         self.result = GroupResult()
         self.tracks = [TrackState() for _ in range(TRACKS_PER_GROUP)]
         self.slots = [[] for _ in range(TRACKS_PER_GROUP)]
-        self.last_written = TRACKS_PER_GROUP - 1
         self.last_position = wrap(self.start_position - 1)
 
     # Inputs for which the specification leaves the outcome open are reported
@@ -119,15 +139,16 @@ class Group:
             return
         if slot:
             self.result.second_entries += 1
-        slot.append(event)
+        slot.append(SlotEntry(cycle, event))
 
     def take_slot(self):
-        for index in range(1, TRACKS_PER_GROUP + 1):
-            track = (self.last_written + index) % TRACKS_PER_GROUP
-            if self.slots[track]:
-                self.last_written = track
-                return self.slots[track].pop(0)
-        return None
+        oldest = None
+        for track, slot in enumerate(self.slots):
+            if slot and (oldest is None or written_before(slot[0], self.slots[oldest][0])):
+                oldest = track
+        if oldest is None:
+            return None
+        return self.slots[oldest].pop(0).event
 
     def write_piece(self, cycle, track, state, end, cont, trunc):
         # A run that ends right at a segment end has an empty last piece.
@@ -218,7 +239,7 @@ class Group:
     # ------------------------------------------------------------------------
 
     def marker(self, kind):
-        held = [event for slot in self.slots for event in slot]
+        held = [entry.event for slot in self.slots for entry in slot]
         key = self.last_position
         for event in held:
             key = earlier(key, event.end)

@@ -13,7 +13,7 @@ from formats import (CLASS_DROPOUT, CLASS_OTHER, CLASS_SCRATCH, MARKER_IDLE,
                      MARKER_PERIODIC, MARKER_START, MARKER_STOP, Config, Event,
                      HistoryEntry, Marker, Record, decode_record, decode_word,
                      detector_fill, detector_latency)
-from group import Group, Stop
+from group import Group, SlotEntry, Stop
 from positions import POSITION_MODULUS, distance, earlier, is_after, is_before, later, wrap
 from scenario import Case
 from tape import Tape, ideal_levels, written_bits
@@ -165,25 +165,52 @@ def test_last_pieces_after_segment_end_take_second_entries():
     assert len(outcome.records) == 1
 
 
+def held_events(group, track):
+    return [entry.event for entry in group.slots[track]]
+
+
 def test_entry_taken_by_writer_frees_its_place():
     group = Group(CONFIG)
     first, second, third = piece(0, 10, 12), piece(0, 20, 22), piece(0, 30, 32)
-    group.slots[0] = [first, second]
+    group.slots[0] = [SlotEntry(12, first), SlotEntry(22, second)]
     assert group.take_slot() == first
-    group.write_slot(0, third)
-    assert group.slots[0] == [second, third]
+    group.write_slot(30, third)
+    assert held_events(group, 0) == [second, third]
     assert group.result.dropped == 0
-    group.write_slot(1, piece(0, 40, 42))
-    assert group.slots[0] == [second, third]
+    group.write_slot(31, piece(0, 40, 42))
+    assert held_events(group, 0) == [second, third]
     assert group.result.dropped == 1
 
 
-def test_writer_takes_slots_round_robin_oldest_first():
+# A dropout on all four tracks that ends at 7, a second piece on tracks 0
+# and 2 that ends at 19, and a later run on tracks 1 and 3. Taken track by
+# track in turn, the run on track 1 would leave before the piece on track 2
+# and join both regions.
+def test_writer_takes_head_written_first():
     group = Group(CONFIG)
-    group.slots = [[piece(0, 1, 2), piece(0, 5, 6)], [], [piece(2, 3, 4)], []]
-    group.last_written = 0
-    taken = [group.take_slot() for _ in range(4)]
-    assert taken == [piece(2, 3, 4), piece(0, 1, 2), piece(0, 5, 6), None]
+    dropout = [piece(track, 0, 7) for track in range(4)]
+    second = {track: piece(track, 16, 19) for track in (0, 2)}
+    later_run = {track: piece(track, 50, 59) for track in (1, 3)}
+    for track in range(4):
+        group.write_slot(7, dropout[track])
+    for track in (0, 2):
+        group.write_slot(19, second[track])
+    for track in (1, 3):
+        group.write_slot(59, later_run[track])
+    taken = [group.take_slot() for _ in range(9)]
+    assert taken == dropout + [second[0], second[2], later_run[1], later_run[3], None]
+
+
+def test_writer_orders_one_cycle_by_end_then_track():
+    group = Group(CONFIG)
+    top = POSITION_MODULUS - 1
+    group.write_slot(3, piece(3, top - 40, top - 30))
+    group.write_slot(4, piece(0, top - 6, 1))
+    group.write_slot(4, piece(1, top - 3, top))
+    group.write_slot(4, piece(2, top - 9, top - 2))
+    group.write_slot(4, piece(3, top - 4, top))
+    taken = [group.take_slot().track for _ in range(5)]
+    assert taken == [3, 2, 1, 3, 0]
 
 
 def test_stop_right_after_continued_piece_is_a_hazard():
@@ -215,7 +242,7 @@ def test_marker_key_from_held_events():
     group = Group(CONFIG)
     group.tracks[3].run_open = True
     group.tracks[3].piece_start = 97
-    group.slots = [[], [piece(1, 92, 99), piece(1, 90, 95)], [], []]
+    group.slots[1] = [SlotEntry(100, piece(1, 92, 99)), SlotEntry(101, piece(1, 90, 95))]
     group.last_position = 100
     marker = group.marker(MARKER_PERIODIC)
     assert (marker.key, marker.watermark) == (95, 90)
