@@ -252,7 +252,7 @@ def write_lines(path, values, digits):
             handle.write(f"{value:0{digits}x}\n")
 
 
-def write_case(case, outcome):
+def write_case(case, outcome, stalls=()):
     vectors = expected(case, outcome)
     directory = CASES_DIRECTORY / case.name
     if directory.exists():
@@ -285,6 +285,8 @@ def write_case(case, outcome):
         write_lines(directory / f"events_g{group}.hex", vectors["events"][group], 11)
     write_lines(directory / "records.hex", vectors["records"], 16)
     write_lines(directory / "history.hex", vectors["history"], 11)
+    if stalls:
+        write_lines(directory / "stalls.hex", [value for stall in stalls for value in stall], 8)
     return vectors
 
 
@@ -1544,6 +1546,153 @@ def train_line(name, defects):
 
 
 # ----------------------------------------------------------------------------
+# Case: join_order
+# ----------------------------------------------------------------------------
+
+# The bench holds rec_ready low over a window of lines for each group g in
+# turn. Inside it, runs of 4 samples on the even tracks of the three other
+# groups open more regions than the table holds. None of them can close
+# while the record port is stalled, so the table fills, the intake stops at
+# the next opening and the FIFO of group g fills with its markers. A
+# dropout on the four tracks of group g then finds that FIFO full, so each
+# of its slots takes a second event behind the dropout: a second piece on
+# tracks 0 and 2, and a later run on tracks 1 and 3 that starts more than
+# the close gap after both. The second pieces must leave the group before
+# the later runs. If the later run of track 1 comes first, the second piece
+# of track 2 joins it and the dropout into one region.
+JOIN_ORDER_FIRST = 400
+JOIN_ORDER_LEAD = 300
+JOIN_ORDER_FILLERS = 264
+JOIN_ORDER_SHORTEST_PITCH = 14
+JOIN_ORDER_LONGEST_PITCH = 17
+JOIN_ORDER_FILLER_RUN = 4
+JOIN_ORDER_WAIT = 1500
+JOIN_ORDER_RELEASE = 200
+JOIN_ORDER_DRAIN = 1200
+JOIN_ORDER_TAIL = 160
+JOIN_ORDER_SPAN = 60
+JOIN_ORDER_DROPOUT = (0, 7)
+JOIN_ORDER_SECOND = (16, 19)
+JOIN_ORDER_LATER = (50, 59)
+
+
+@dataclass(frozen=True)
+class Stall:
+    """Lines low to high - 1 with rec_ready low, the group whose FIFO fills
+    with markers in them, and the position of that group's dropout."""
+    low:      int
+    high:     int
+    group:    int
+    position: int
+
+
+def outside_segment_end(first, length):
+    offset = first % SEGMENT_LENGTH
+    if offset + length > SEGMENT_LENGTH:
+        return first + SEGMENT_LENGTH - offset
+    return first
+
+
+def join_order_runs():
+    rng = random.Random(33)
+    runs = []
+    stalls = []
+    low = JOIN_ORDER_FIRST
+    for group in range(GROUPS):
+        tracks = [TRACKS_PER_GROUP * other + lane for other in range(GROUPS) if other != group
+                  for lane in (0, 2)]
+        first = low + JOIN_ORDER_LEAD
+        for index in range(JOIN_ORDER_FILLERS):
+            first = outside_segment_end(first, JOIN_ORDER_FILLER_RUN)
+            runs.append(Run(tracks[index % len(tracks)], first, first + JOIN_ORDER_FILLER_RUN - 1))
+            first += rng.randint(JOIN_ORDER_SHORTEST_PITCH, JOIN_ORDER_LONGEST_PITCH)
+
+        position = outside_segment_end(runs[-1].last + JOIN_ORDER_WAIT, JOIN_ORDER_SPAN + 8)
+        base = TRACKS_PER_GROUP * group
+        for lane in range(TRACKS_PER_GROUP):
+            runs.append(Run(base + lane, position + JOIN_ORDER_DROPOUT[0],
+                            position + JOIN_ORDER_DROPOUT[1]))
+        for lane in (0, 2):
+            runs.append(Run(base + lane, position + JOIN_ORDER_SECOND[0],
+                            position + JOIN_ORDER_SECOND[1]))
+        for lane in (1, 3):
+            runs.append(Run(base + lane, position + JOIN_ORDER_LATER[0],
+                            position + JOIN_ORDER_LATER[1]))
+
+        high = position + JOIN_ORDER_RELEASE
+        stalls.append(Stall(low, high, group, position))
+        low = high + JOIN_ORDER_DRAIN
+    return runs, stalls
+
+
+def join_order_regions(runs, stalls):
+    """Expected records as (tracks, first, last): one for each filling run,
+    and for each group its dropout with the second pieces and the two later
+    runs apart."""
+    regions = []
+    for stall in stalls:
+        inside = [run for run in runs if stall.low <= run.first < stall.high]
+        base = TRACKS_PER_GROUP * stall.group
+        regions += [(1 << run.track, run.first, run.last) for run in inside
+                    if run.track // TRACKS_PER_GROUP != stall.group]
+        regions.append((0xF << base, stall.position + JOIN_ORDER_DROPOUT[0],
+                        stall.position + JOIN_ORDER_SECOND[1]))
+        regions += [(1 << (base + lane), stall.position + JOIN_ORDER_LATER[0],
+                     stall.position + JOIN_ORDER_LATER[1]) for lane in (1, 3)]
+    return regions
+
+
+# Flags may reach a few samples past a run, where the tape's own bits meet
+# it, and between the dropout and the second pieces of tracks 0 and 2. The
+# records show whether any of them matters.
+JOIN_ORDER_REACH = 8
+
+
+def build_join_order():
+    runs, stalls = join_order_runs()
+    length = stalls[-1].high + JOIN_ORDER_DRAIN + JOIN_ORDER_TAIL
+    tape = Tape(length, seed=33)
+    for number, run in enumerate(runs):
+        tape.add_weak_run((run.track,), run.first, run.last, seed=3300 + number)
+    case = Case("join_order", tape, CONFIG)
+    outcome = case.run(*NOMINAL_TIMING)
+
+    reach = [Run(run.track, run.first - JOIN_ORDER_REACH, run.last + JOIN_ORDER_REACH)
+             for run in runs]
+    flagged, _ = rules_expected(reach, CONFIG.min_length)
+    problems = unexpected_flags(outcome, flagged)
+
+    # more openings in each window than the table holds
+    for stall in stalls:
+        fillers = sum(1 for run in runs if stall.low <= run.first < stall.position
+                      and run.track // TRACKS_PER_GROUP != stall.group)
+        if fillers <= TABLE_SLOTS:
+            problems.append(f"{fillers} regions open in the window of group {stall.group}")
+        if stall.high - stall.position <= JOIN_ORDER_LATER[1]:
+            problems.append(f"rec_ready rises before the later runs of group {stall.group}")
+
+    # records in order of their first samples
+    regions = sorted(join_order_regions(runs, stalls), key=lambda region: region[1])
+    records = outcome.records
+    if len(records) != len(regions) or any(record.early for record in records):
+        problems.append(f"{len(records)} records, {len(regions)} regions expected, none early")
+    for record, (tracks, first, last) in zip(records, regions):
+        end = record.start + record.length - 1
+        if record.tracks != tracks or not first - 2 <= record.start <= first \
+                or not last <= end <= last + 2:
+            problems.append(f"record {record} where tracks {tracks:#x} from {first} to {last} "
+                            f"are expected")
+            break
+    return case, outcome, stalls, problems
+
+
+def join_order_line(stalls):
+    return "join_order: " + ", ".join(
+        f"group {stall.group} stalled from {stall.low} to {stall.high - 1}, "
+        f"dropout at {stall.position}" for stall in stalls)
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -1684,6 +1833,15 @@ def main():
         if not found:
             vectors = write_case(case, outcome)
             summaries.append(summary_line(name, case, outcome, vectors))
+
+    case, outcome, stalls, found = build_join_order()
+    found += check_clean(case, outcome)
+    problems += [f"join_order: {text}" for text in found]
+    if not found:
+        vectors = write_case(case, outcome, [(stall.low, stall.high, stall.group)
+                                             for stall in stalls])
+        summaries.append(summary_line("join_order", case, outcome, vectors))
+        lines.append(join_order_line(stalls))
 
     # The wrap case is checked against its own run from position 0, since
     # its defects are placed on the tape before the offset.

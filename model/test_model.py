@@ -512,7 +512,7 @@ def test_rules_case():
 
 
 def test_vectors_match_meta():
-    for case in ("workload", "review_r1", "dense", "burst", "overflow", "rules", "wrap"):
+    for case in ("workload", "review_r1", "dense", "burst", "overflow", "rules", "wrap", "join_order"):
         meta = read_hex(CASES / case / "meta.hex")
         assert len(meta) == 24
         assert len(read_hex(CASES / case / "records.hex")) == meta[1]

@@ -359,37 +359,79 @@
   endtask
 
   // ----------------------------------------------------------------------------
+  // Stall windows
+  // ----------------------------------------------------------------------------
+
+  // rec_ready is held low over each window of the case's lines, counted on
+  // group 0's bus. The group named by the window must have its FIFO full
+  // before the window ends, so its written-word count must stand still
+  // from STALL_FIRST_READ to STALL_LAST_READ lines before the end.
+  localparam int STALL_FIRST_READ = 600;
+  localparam int STALL_LAST_READ  = 250;
+
+  task automatic follow_stalls(input string what);
+    logic [31:0] first;
+    logic [31:0] last;
+    int          g;
+
+    for (int i = 0; i < case_stalls; i++) begin
+      g = stall_group[i];
+      wait_driven(0, stall_low[i]);
+      ready_mode = READY_LOW;
+      wait_driven(0, stall_high[i] - STALL_FIRST_READ);
+      group_read_running(g, ITEM_WRITTEN, first);
+      wait_driven(0, stall_high[i] - STALL_LAST_READ);
+      group_read_running(g, ITEM_WRITTEN, last);
+      wait_driven(0, stall_high[i]);
+      ready_mode = READY_HIGH;
+      $display("%s: rec_ready low from line %0d to %0d, group %0d wrote %0d words in its last %0d lines",
+               what, stall_low[i], stall_high[i] - 1, g, last - first, STALL_FIRST_READ - STALL_LAST_READ);
+      if (last != first) begin
+        fail($sformatf("%s: the FIFO of group %0d is not full before line %0d", what, g, stall_high[i]));
+      end
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Case runs
   // ----------------------------------------------------------------------------
 
   // Records, counters, samples taken and dropped events of a case streamed
   // whole with every group clock at 7.0 ns, so that the groups stay at one
-  // position.
-  task automatic even_clock_case(input string name);
+  // position. rec_ready follows the case's stall windows.
+  task automatic even_clock_case(input string name, input string what = "");
     logic [31:0] value;
     longint      driven;
 
-    watchdog_us = 200.0;
+    if (what == "") begin
+      what = name;
+    end
     for (int g = 0; g < GROUPS; g++) begin
       grp_period_ps[g] = 7000;
     end
     settle_access("power-up");
     restart_case(name, 1'b0);
+    watchdog_us = $realtime / 1000.0 + 200.0 + real'(case_cycles) * 0.007;
+    if (case_stalls > 0) begin
+      fork
+        follow_stalls(what);
+      join_none
+    end
     stream_vectors(0);
     wait_vectors_done();
     stream_idle();
     wait_records(case_records, 60.0, 1.0);
 
     // records and counters
-    compare_records(0, case_records, name);
-    expect_counters(case_records, name);
+    compare_records(0, case_records, what);
+    expect_counters(case_records, what);
 
     // dropped events and samples taken
     for (int g = 0; g < GROUPS; g++) begin
       group_read_running(g, ITEM_DROPPED, value);
-      $display("%s: group %0d dropped %0d events", name, g, value);
+      $display("%s: group %0d dropped %0d events", what, g, value);
       if (value !== 32'h0) begin
-        fail($sformatf("%s: group %0d dropped %0d events", name, g, value));
+        fail($sformatf("%s: group %0d dropped %0d events", what, g, value));
       end
       driven = 0;
       for (int i = 0; i < case_cycles; i++) begin
@@ -397,7 +439,7 @@
       end
       group_read_running(g, ITEM_PROCESSED, value);
       if (longint'(value - base_processed[g]) != driven) begin
-        fail($sformatf("%s: group %0d took %0d samples, %0d were driven", name, g,
+        fail($sformatf("%s: group %0d took %0d samples, %0d were driven", what, g,
                        value - base_processed[g], driven));
       end
     end

@@ -17,6 +17,14 @@
   int          case_history = 0;
   int          survivor_depth = 16;
 
+  // Windows of lines with rec_ready low, each with the group whose FIFO
+  // must fill in it
+  localparam int STALL_DEPTH = 16;
+  int          stall_low [STALL_DEPTH];
+  int          stall_high [STALL_DEPTH];
+  int          stall_group [STALL_DEPTH];
+  int          case_stalls = 0;
+
   function automatic bit file_exists(input string path);
     int fd;
     fd = $fopen(path, "r");
@@ -28,8 +36,12 @@
   endfunction
 
   task automatic load_case(input string name);
-    string folder;
-    string path;
+    string       folder;
+    string       path;
+    int          fd;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] group;
 
     folder = {case_root, "/", name, "/"};
     case_name = name;
@@ -81,8 +93,21 @@
       $readmemh(path, expect_history, 0, case_history - 1);
     end
 
-    $display("case %s: %0d cycles, %0d records, %0d history entries, survivor depth %0d",
-             name, case_cycles, case_records, case_history, survivor_depth);
+    case_stalls = 0;
+    path = {folder, "stalls.hex"};
+    if (file_exists(path)) begin
+      fd = $fopen(path, "r");
+      while (case_stalls < STALL_DEPTH && $fscanf(fd, "%h %h %h", low, high, group) == 3) begin
+        stall_low[case_stalls]   = int'(low);
+        stall_high[case_stalls]  = int'(high);
+        stall_group[case_stalls] = int'(group);
+        case_stalls++;
+      end
+      $fclose(fd);
+    end
+
+    $display("case %s: %0d cycles, %0d records, %0d history entries, survivor depth %0d, %0d stall windows",
+             name, case_cycles, case_records, case_history, survivor_depth, case_stalls);
   endtask
 
   function automatic logic [31:0] case_stop(input int g);

@@ -264,7 +264,8 @@ module mds_top_tb;
     case (test_name)
       "workload", "slow_clock", "resets", "reset_min", "backpressure", "log_race", "review", "stop_order", "wrap", "ring_release", "idle_end",
       "intake", "drain", "burst16", "gaps", "merge_wait", "stop_full", "clock_stop_full", "start_after_reset",
-      "close_burst", "dropout_train", "intake_rate", "intake_margin", "write_wait", "survivor_wrap": begin
+      "close_burst", "dropout_train", "intake_rate", "intake_margin", "write_wait", "survivor_wrap",
+      "join_order": begin
         run_started = 1'b1;
       end
       default: begin
@@ -472,6 +473,14 @@ module mds_top_tb;
     wait (run_started);
     if (test_name == "survivor_wrap") begin
       even_clock_case("survivor_wrap");
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "join_order") begin
+      even_clock_case("join_order");
       finish_run();
     end
   end
