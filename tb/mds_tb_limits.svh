@@ -444,3 +444,14 @@
       end
     end
   endtask
+
+  // The dropout_train and intake_margin cases, one after the other, at one of
+  // the bench's further sets of group clock phases
+  task automatic run_train_phases();
+    if (phase_set() < 0) begin
+      fail($sformatf("train_phases needs +phases=0 to +phases=%0d", PHASE_SETS - 1));
+      return;
+    end
+    even_clock_case("dropout_train", $sformatf("train_phases %0d, dropout_train", phase_set()));
+    even_clock_case("intake_margin", $sformatf("train_phases %0d, intake_margin", phase_set()));
+  endtask

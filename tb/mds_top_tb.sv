@@ -60,6 +60,22 @@ module mds_top_tb;
   localparam longint      GRP_PHASE_PS [GROUPS] = '{1100, 2300, 3700, 5900};
   localparam longint      GRP_OFFSET_PS [GROUPS] = '{0, 4, 12, 20};
 
+  // Further group clock phases, one set chosen by +phases=N. The chosen set
+  // runs every group clock at 7.0 ns from time 0, so that the phases hold
+  // through the power-up reset. core_clk runs at 7002 ps with +period_ns=7.0,
+  // so its phase to the group clocks moves by 2 ps a cycle.
+  localparam int          PHASE_SETS       = 8;
+  localparam longint      PHASE_SET_PS [PHASE_SETS][GROUPS] = '{
+    '{1000, 1000, 1000, 1000},
+    '{5900, 3700, 2300, 1100},
+    '{0, 1750, 3500, 5250},
+    '{5250, 3500, 1750, 0},
+    '{2000, 2000, 5500, 5500},
+    '{600, 4100, 600, 4100},
+    '{6900, 100, 3400, 3600},
+    '{4200, 4210, 4220, 4230}
+  };
+
   localparam int          MODE_IDLE        = 0;
   localparam int          MODE_VECTOR      = 1;
   localparam int          MODE_CLEAN       = 2;
@@ -138,9 +154,22 @@ module mds_top_tb;
     end
   end
 
+  function automatic int phase_set();
+    int set;
+    if ($value$plusargs("phases=%d", set) && set >= 0 && set < PHASE_SETS) begin
+      return set;
+    end
+    return -1;
+  endfunction
+
   for (genvar g = 0; g < GROUPS; g++) begin : group_clock
     initial begin
-      #(GRP_PHASE_PS[g] / 1000.0);
+      if (phase_set() >= 0) begin
+        grp_period_ps[g] = 7000;
+        #(PHASE_SET_PS[phase_set()][g] / 1000.0);
+      end else begin
+        #(GRP_PHASE_PS[g] / 1000.0);
+      end
       forever begin
         if (grp_hold[g] && !grp_clk[g]) begin
           wait (!grp_hold[g]);
@@ -253,6 +282,11 @@ module mds_top_tb;
     void'($value$plusargs("cases=%s", case_root));
     void'($urandom(seed));
     $display("run %s, seed %0d, core_clk %0d ps", test_name, seed, core_period_ps);
+    if (phase_set() >= 0) begin
+      $display("group clock phases, set %0d: %0d, %0d, %0d and %0d ps", phase_set(),
+               PHASE_SET_PS[phase_set()][0], PHASE_SET_PS[phase_set()][1], PHASE_SET_PS[phase_set()][2],
+               PHASE_SET_PS[phase_set()][3]);
+    end
 
     // Power-up reset. rst_n is inactive from time 0 and falls here once,
     // ahead of the first clock edge, so every clear must act on the
@@ -265,7 +299,7 @@ module mds_top_tb;
       "workload", "slow_clock", "resets", "reset_min", "backpressure", "log_race", "review", "stop_order", "wrap", "ring_release", "idle_end",
       "intake", "drain", "burst16", "gaps", "merge_wait", "stop_full", "clock_stop_full", "start_after_reset",
       "close_burst", "dropout_train", "intake_rate", "intake_margin", "write_wait", "survivor_wrap",
-      "join_order": begin
+      "join_order", "train_phases": begin
         run_started = 1'b1;
       end
       default: begin
@@ -481,6 +515,14 @@ module mds_top_tb;
     wait (run_started);
     if (test_name == "join_order") begin
       even_clock_case("join_order");
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "train_phases") begin
+      run_train_phases();
       finish_run();
     end
   end
