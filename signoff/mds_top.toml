@@ -34,7 +34,10 @@ files    = ["tb/mds_top_tb.sv"]
 inc      = ["tb"]
 plusargs = ["+test=drain", "+test=gaps", "+test=merge_wait", "+test=stop_full", "+test=clock_stop_full",
             "+test=start_after_reset", "+test=close_burst", "+test=dropout_train", "+test=intake_margin",
-            "+test=write_wait", "+test=survivor_wrap"]
+            "+test=write_wait", "+test=survivor_wrap", "+test=join_order",
+            "+test=train_phases +phases=0", "+test=train_phases +phases=1", "+test=train_phases +phases=2",
+            "+test=train_phases +phases=3", "+test=train_phases +phases=4", "+test=train_phases +phases=5",
+            "+test=train_phases +phases=6", "+test=train_phases +phases=7"]
 
 # ============================================================================
 # Mutants

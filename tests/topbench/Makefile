@@ -18,9 +18,14 @@ KIT      := $(CELLS)/sg13g2_udp.v \
 RTL      := $(addprefix $(ROOT)/,$(shell python3 -c \
               "import json; print(' '.join(json.load(open('$(ROOT)/designs/mds_top.json'))['files']))"))
 
-# wrap takes about ten minutes and is given by hand (TESTS=wrap)
+# A run is a test name, followed by further plusargs after commas
+# (train_phases,phases=2). wrap takes about ten minutes and is given by hand
+# (TESTS=wrap).
+comma    := ,
+PHASES   := 0 1 2 3 4 5 6 7
 TESTS    ?= idle_end intake drain burst16 gaps merge_wait stop_full clock_stop_full \
-            start_after_reset close_burst dropout_train intake_rate intake_margin write_wait survivor_wrap
+            start_after_reset close_burst dropout_train intake_rate intake_margin write_wait survivor_wrap \
+            join_order $(foreach set,$(PHASES),train_phases$(comma)phases=$(set))
 
 define KIT_WAIVER
 `verilator_config
@@ -31,13 +36,13 @@ endef
 
 # Every run must end with BENCH PASS
 topbench: $(BUILD)/sim/Vmds_top_tb
-	@status=0; for test in $(TESTS); do \
-	  log=$(BUILD)/$$test.log; \
-	  ( cd $(ROOT) && $(BUILD)/sim/Vmds_top_tb +test=$$test +period_ns=7.0 > $$log 2>&1 ); \
+	@status=0; for run in $(TESTS); do \
+	  log=$(BUILD)/$$(echo $$run | tr ',=' '__').log; \
+	  ( cd $(ROOT) && $(BUILD)/sim/Vmds_top_tb +test=$$(echo $$run | sed 's/,/ +/g') +period_ns=7.0 > $$log 2>&1 ); \
 	  if grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
-	    echo "topbench $$test: pass"; \
+	    echo "topbench $$run: pass"; \
 	  else \
-	    echo "topbench $$test: FAIL, $$(grep -m1 'error\|FAIL' $$log)"; status=1; \
+	    echo "topbench $$run: FAIL, $$(grep -m1 'error\|FAIL' $$log)"; status=1; \
 	  fi; \
 	done; exit $$status
 

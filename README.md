@@ -136,7 +136,7 @@ the sign-off runs (`tests/topbench`). It takes hours and runs outside CI.
 | `make -C tests/scan` | scan shift simulation through every chain (`LEVEL=mds_top` for the top with the partition's netlist) |
 | `make -C tests/clockphase` | clock high and low phases at every gate, mux and delay cell while groups stop and restart |
 | `make -C tests/fourstate` | four-state Icarus simulation of the top |
-| `make -C tests/topbench` | top testbench runs outside the sign-off command: `idle_end`, `intake`, `drain`, `gaps`, `merge_wait`, `stop_full`, `clock_stop_full`, `start_after_reset`, `close_burst`, `dropout_train`, `intake_rate`, `write_wait` and `survivor_wrap` (also sign-off runs: `idle_end`, `intake` and `intake_rate` in the design's bench, the others in the extra bench), `burst16` (design review L9), and `wrap` by hand (`TESTS=wrap`, about ten minutes); the runs from `stop_full` on are described in `tests/cases/README.rst` |
+| `make -C tests/topbench` | top testbench runs outside the sign-off command: `idle_end`, `intake`, `drain`, `gaps`, `merge_wait`, `stop_full`, `clock_stop_full`, `start_after_reset`, `close_burst`, `dropout_train`, `intake_rate`, `intake_margin`, `write_wait`, `survivor_wrap`, `join_order` and `train_phases` at eight sets of group clock phases (`+phases=0` to `+phases=7`) (also sign-off runs: `idle_end`, `intake` and `intake_rate` in the design's bench, the others in the extra bench), `burst16` (design review L9), and `wrap` by hand (`TESTS=wrap`, about ten minutes); the runs from `stop_full` on are described in `tests/cases/README.rst` |
 | `wire-capacitance` | the wire capacitance of each layer fitted to sign-off's extraction of a routed level (`WIRE_DB`, `WIRE_SPEF`), against the platform's table; the source of each level's `WIRE_CAPACITANCE` |
 
 Build results go to `build/`, which may be a link to a cache folder.
