@@ -348,15 +348,19 @@ column says, and the run named covers it.
        close pointer, and the head loads from it a cycle later, so that
        extend frees the merger at its write step (5d578cf). The merger
        takes an event every third cycle for an open, an extend or a merge
-       of two, and due closes no longer keep events out (509a619).
-     - Run ``intake_rate`` (all-track dropouts sustained every 48 positions,
-       one event every three cycles) misses: 26 of 2,048 events are dropped
-       (on 59ddf90: 496). The design sustains every 50 positions on
-       average (one event every 3.1 cycles) with no loss over 6,050
-       positions (run ``intake_margin``), because a lookup takes three
-       cycles and markers share the merge. Runs
-       ``dropout_train`` (every 57 positions, sustained) and ``close_burst``
-       pass. ``burst16`` rests between its four dropouts a segment and
+       of two, and due closes no longer keep events out (509a619). The
+       queue ahead of the lookup holds six entries, so that the markers
+       between two dropouts are queued before the next event is needed,
+       and the FIFO writer takes the oldest event, so that a group's
+       events reach the correlator in the order of their ends (607f074,
+       45d6209).
+     - Run ``intake_rate`` (all-track dropouts sustained every 48
+       positions, one event every three cycles) drops no event, and
+       ``train_phases`` streams ``dropout_train`` (every 57 positions)
+       and ``intake_margin`` (every 50 on average) at eight sets of group
+       clock phases with no drop and the model's records; on the RTL
+       before 45d6209 seven of the eight sets failed. ``close_burst``
+       passes. ``burst16`` rests between its four dropouts a segment and
        asks 0.25 events a cycle on average, so it does not show the rate.
    * - L10
      - In shift the ring node's port registers take ``scan_clk`` through

@@ -1491,8 +1491,7 @@ def build_survivor_wrap():
 # each dropout. The groups stay at one position, so the intake is asked for
 # 16 events every pitch core_clk cycles. dropout_train runs at a pitch of
 # 57; intake_rate at 48, one event every three cycles, the intake's
-# specified rate; intake_margin at 50, the closest pitch that the merge
-# takes without a drop.
+# specified rate; intake_margin at 50 on average, with pitches of 44 to 56.
 TRAIN_TRACKS = GROUPS * TRACKS_PER_GROUP
 TRAIN_FIRST = 256
 TRAIN_SHORTEST = 8

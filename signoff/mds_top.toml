@@ -27,7 +27,11 @@ lib  = { slow    = "build/mds_group/results/ihp-sg13g2/mds_group/base/mds_group_
 # ============================================================================
 
 # The design description holds twelve runs, the most that it may list, so
-# the top bench stands here once more for the runs after them.
+# the top bench stands here once more for the runs after them. Two of the
+# eight phase sets of train_phases stand here, one that dropped an event on
+# the RTL before the oldest-first writer and the six-entry queue and one
+# that joined two dropouts, to keep the mutant runs short; tests/topbench
+# runs all eight.
 [[extra_bench]]
 top      = "mds_top_tb"
 files    = ["tb/mds_top_tb.sv"]
@@ -35,9 +39,7 @@ inc      = ["tb"]
 plusargs = ["+test=drain", "+test=gaps", "+test=merge_wait", "+test=stop_full", "+test=clock_stop_full",
             "+test=start_after_reset", "+test=close_burst", "+test=dropout_train", "+test=intake_margin",
             "+test=write_wait", "+test=survivor_wrap", "+test=join_order",
-            "+test=train_phases +phases=0", "+test=train_phases +phases=1", "+test=train_phases +phases=2",
-            "+test=train_phases +phases=3", "+test=train_phases +phases=4", "+test=train_phases +phases=5",
-            "+test=train_phases +phases=6", "+test=train_phases +phases=7"]
+            "+test=train_phases +phases=0", "+test=train_phases +phases=1"]
 
 # ============================================================================
 # Mutants

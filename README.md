@@ -40,15 +40,18 @@ describe the RTL. Release 1.0 (see the end of this file) was made from
 r16 and the earlier top t7. Every miss stands in `signoff/pending` with
 its figure and cause, and in `runs/README.rst`.
 
-On the mended RTL, every run of the top's bench passes except
-`intake_rate`: all-track dropouts sustained every 48 positions, one event
-every three core cycles (specification 5.3), drop 26 of 2,048 events at
-the group FIFOs, and every 50 positions on average (one event every 3.1
-cycles, run `intake_margin`) none.
-That run fails the sign-off command's bench check and, since coverage and
-mutants need every run to pass, keeps those two checks from judging the
-top; a run of the command without it gives 99.4 % of lines, 99.0 % of
-branches, and 29 of 30 and 18 of 20 mutants. What is open besides:
+On the RTL of 607f074, every run of the top's bench passes, among them
+`intake_rate` (all-track dropouts sustained every 48 positions, one
+event every three core cycles, specification 5.3) and the runs
+`join_order` and `train_phases` for two defects of the intake that
+45d6209 and 607f074 mend: events of one group that reached the
+correlator out of the order of their ends, which joined separate
+defects into one record, and a merged queue too short to hold the
+markers between two dropouts, which dropped events. The command's
+function checks then judge the top too (99.4 % of lines, 99.0 % of
+branches, 29 of 30 and 18 of 20 mutants). The partition's RTL changed
+with the FIFO writer, so both levels are laid out again. What is open
+besides:
 
 * the top's layout on the mended RTL: t30's ECO stage
   (setup -1.528 ns at global route, the correlator's intake heads and the
@@ -136,7 +139,7 @@ the sign-off runs (`tests/topbench`). It takes hours and runs outside CI.
 | `make -C tests/scan` | scan shift simulation through every chain (`LEVEL=mds_top` for the top with the partition's netlist) |
 | `make -C tests/clockphase` | clock high and low phases at every gate, mux and delay cell while groups stop and restart |
 | `make -C tests/fourstate` | four-state Icarus simulation of the top |
-| `make -C tests/topbench` | top testbench runs outside the sign-off command: `idle_end`, `intake`, `drain`, `gaps`, `merge_wait`, `stop_full`, `clock_stop_full`, `start_after_reset`, `close_burst`, `dropout_train`, `intake_rate`, `intake_margin`, `write_wait`, `survivor_wrap`, `join_order` and `train_phases` at eight sets of group clock phases (`+phases=0` to `+phases=7`) (also sign-off runs: `idle_end`, `intake` and `intake_rate` in the design's bench, the others in the extra bench), `burst16` (design review L9), and `wrap` by hand (`TESTS=wrap`, about ten minutes); the runs from `stop_full` on are described in `tests/cases/README.rst` |
+| `make -C tests/topbench` | top testbench runs outside the sign-off command: `idle_end`, `intake`, `drain`, `gaps`, `merge_wait`, `stop_full`, `clock_stop_full`, `start_after_reset`, `close_burst`, `dropout_train`, `intake_rate`, `intake_margin`, `write_wait`, `survivor_wrap`, `join_order` and `train_phases` at eight sets of group clock phases (`+phases=0` to `+phases=7`) (also sign-off runs: `idle_end`, `intake` and `intake_rate` in the design's bench, the others in the extra bench, where `train_phases` stands with sets 0 and 1 only), `burst16` (design review L9), and `wrap` by hand (`TESTS=wrap`, about ten minutes); the runs from `stop_full` on are described in `tests/cases/README.rst` |
 | `wire-capacitance` | the wire capacitance of each layer fitted to sign-off's extraction of a routed level (`WIRE_DB`, `WIRE_SPEF`), against the platform's table; the source of each level's `WIRE_CAPACITANCE` |
 
 Build results go to `build/`, which may be a link to a cache folder.
@@ -229,9 +232,9 @@ before routing use placement parasitics and are estimates.
 | Group restart | 32 `grp_clk` cycles or less | 13 (11 at 50 and 43 MHz, the worse of both) | sign-off of r16 | met |
 | Position difference between groups that the FIFOs absorb | stated and tested | 342 samples, bench case `lag` (348 measured) | 6faabe4, CI | met |
 | Records when every group ends on idle markers of equal keys | every record | 2 of 2, run `idle_end` (6faabe4: 1 of 2) | ef0939d, sign-off bench of t10 | met |
-| Events at the intake, one every three core cycles (specification 5.3) | no event lost | run `intake_rate` (all-track dropouts sustained every 48 positions, one event every three cycles) drops 26 of 2,048 events (59ddf90: 496); run `intake_margin`, the same dropouts every 50 positions on average (44 to 56, one event every 3.1 cycles), drops none over 6,050 positions; runs `dropout_train` (every 57 positions, sustained; 59ddf90 dropped 287) and `close_burst` (events every 5 positions through 220 closes; 59ddf90 dropped 101) pass | 1474a67 and later, `make -C tests/topbench` and the sign-off bench | open |
-| Mutants, both levels | 26 of 30, 14 of 20 | partition: passed in r25's recorded run (survivors 12 and 20, each argued equivalent in `signoff/mds_group.toml`); top: not judged by the command while `intake_rate` fails (pending); a trial run of the command without it on 8d057cc gives 29 of 30 and 18 of 20 (survivors 9, 91 and 107, each argued in `signoff/mds_top.toml`) | 5326780, r25 recorded run; 8d057cc, trial | met (partition), open (top) |
-| Coverage, both levels (in CI) | 90 % lines and branches | partition 99.0 % and 98.7 % (r25 recorded run); top not judged by the command while `intake_rate` fails, 99.4 % and 99.0 % in a trial run without it | 5326780, r25; 8d057cc, trial | met (partition), open (top) |
+| Events at the intake, one every three core cycles (specification 5.3) | no event lost | run `intake_rate` (all-track dropouts sustained every 48 positions, one event every three cycles) drops none of 2,048 events (a8db479: 26; 59ddf90: 496); run `train_phases` streams `dropout_train` (every 57 positions) and `intake_margin` (every 50 on average) at eight sets of group clock phases with no drop and the model's records (a8db479 failed seven of the eight); `close_burst` (events every 5 positions through 220 closes) passes | 607f074 with the regenerated cases, `make -C tests/topbench` and a run of the command's function checks | met |
+| Mutants, both levels | 26 of 30, 14 of 20 | partition: passed in r25's recorded run (survivors 12 and 20, each argued equivalent in `signoff/mds_group.toml`); top: 29 of 30 and 18 of 20 (survivors 9, 91 and 107, each argued in `signoff/mds_top.toml`) | 5326780, r25 recorded run; 607f074 with the regenerated cases, function checks | met |
+| Coverage, both levels (in CI) | 90 % lines and branches | partition 99.0 % and 98.7 % (r25 recorded run); top 99.4 % and 99.0 % | 5326780, r25; 607f074 with the regenerated cases, function checks | met |
 | Gate simulation, one `rst_n` pulse from a random start | pass | partition pass (r25); top pass on t21e, not run on the mended RTL | 5326780, r25; t21e | met (partition), open (top) |
 | No clock phase shorter than half a period in stop and restart | none | none in 24.0 M phases on 344 nets (zero-delay simulation) | 6faabe4, `tests/clockphase` | met |
 | Scan shift through every chain | pass | 20 chains on t28's final netlist with r24's (t21e with r23, t26p with r24: pass; 4 partition chains alone on r16's) | `tests/scan`, t28 with r24 | met |
