@@ -17,46 +17,31 @@ ring node and the clock and reset controller. The core clock is 143 MHz
 
 ![mds_top of run t28 after routing: four partitions in a row under the top band, the SRAMs along the north edge with free pockets beside them, and the band's wires on Metal3 and Metal5](runs/pictures/t28_final.png)
 
-The design is **not signed off**, and its layouts trail its RTL. The RTL
-was changed for five defects seen at the ports (d30f6c9: the stop marker
-that follows a pending start marker, starts that come before a group
-leaves reset, and the STATUS stopped bit, which now waits for the
-partition's new output `stop_done`; 509a619 and 1c80d99: the region
-merger takes an event every third cycle for an open, an extend or a merge
-of two, and events no longer wait for due closes). Both levels are
-therefore laid out again. The partition r25, on the mended RTL, ends SIGNOFF PASS in its
-recorded run from a clean checkout of 5326780 (setup +0.0004 ns, hold
-+0.042 ns). The top t30 (c532c21, on r25's views) is routed on the
-mended RTL but not yet through its ECO stage or sign-off: with the new
-merger's closing test placed east of region A and Metal3's global-route
-adjustment at 0.10, its global route keeps 65 tracks of overflow after
-repair (t29, before that change: 1,590; t28: 12) at -1.528 ns of setup,
-and its route stage ends with no violation and 2 nets over the antenna
-rule, which the ECO stage's antenna passes take up; that stage had not
-ended when this stop landed (runs/README.rst 2.60 and 2.61). The
+The design is **not signed off**, and the top's layout trails its RTL.
+The partition r26 (45d6209, whose partition RTL is that of the current
+commit) passes every check of a quick sign-off run from a clean checkout
+of 4be2690 (setup +0.013 ns, hold +0.031 ns), whose DRC, gate simulation
+and recorded run were not run. The top t32 (607f074, placed on r25's
+views, whose abstract has r26's pins) is through its global route with
+no overflow and -0.764 ns of setup after repair (flow estimate); its
+route, ECO stage and sign-off were not run (runs/README.rst 2.62). The
 last routed top, t28, was built on the RTL of 56590a1 and r24; its
 figures below are kept as the record of that layout and no longer
 describe the RTL. Release 1.0 (see the end of this file) was made from
 r16 and the earlier top t7. Every miss stands in `signoff/pending` with
 its figure and cause, and in `runs/README.rst`.
 
-On the RTL of 607f074, every run of the top's bench passes, among them
-`intake_rate` (all-track dropouts sustained every 48 positions, one
-event every three core cycles, specification 5.3) and the runs
-`join_order` and `train_phases` for two defects of the intake that
-45d6209 and 607f074 mend: events of one group that reached the
-correlator out of the order of their ends, which joined separate
-defects into one record, and a merged queue too short to hold the
-markers between two dropouts, which dropped events. The command's
-function checks then judge the top too (99.4 % of lines, 99.0 % of
-branches, 29 of 30 and 18 of 20 mutants). The partition's RTL changed
-with the FIFO writer, so both levels are laid out again. What is open
-besides:
+On the RTL of 607f074 every run of the top's bench passes, `intake_rate`
+(all-track dropouts sustained every 48 positions, one event every three
+core cycles, specification 5.3), `join_order` and `train_phases` among
+them, and the command's function checks judge the top (99.4 % of lines,
+99.0 % of branches, 29 of 30 and 18 of 20 mutants; CI of 4be2690). What
+is open besides:
 
-* the top's layout on the mended RTL: t30's ECO stage
-  (setup -1.528 ns at global route, the correlator's intake heads and the
-  merger's next live slot), sign-off and the project's own scripts
-  (above);
+* the top's layout on the current RTL: t32's route and ECO stages, its
+  sign-off and the project's own scripts (flat timing, utilization,
+  reset timing, scan, clock phase, strict antennas), and the partition's
+  DRC and recorded run;
 * on t28 (old RTL): setup -0.329 ns at the slow corner on 58 endpoints,
   launched from gated branches of `core_clk` and captured on other trunk
   branches (2.59); utilization 52.15 % against 50 +- 2; flat `core_clk`
@@ -112,7 +97,9 @@ from one of 3fab228 (7 min 50 s), 13 minutes from one of e975a15 beside
 a 14-thread detailed route, 12 minutes from one of d464b43 beside a
 sign-off run (12 min 10 s), 13 minutes from one of 3ebbc22 beside the
 top's flow (12 min 42 s), and 15 minutes from one of d6cdde3 beside a
-14-thread detailed route (14 min 40 s).
+14-thread detailed route (14 min 40 s). Since the top's mutant and coverage checks
+run, it took 21 minutes from one of 4be2690 beside both levels' flows
+(20 min 49 s).
 
 `make signoff` builds both levels from the checkout to GDS, runs the
 sign-off command on each, and then the project's own checks: flat timing,
@@ -240,13 +227,13 @@ before routing use placement parasitics and are estimates.
 | Scan shift through every chain | pass | 20 chains on t28's final netlist with r24's (t21e with r23, t26p with r24: pass; 4 partition chains alone on r16's) | `tests/scan`, t28 with r24 | met |
 | No unknown control output after reset (four-state) | pass | pass | CI of 213b86e | met |
 | Partition cells (planned 15,000) | 30,000 or less | 19,365 at synthesis | 213b86e, r16 | met |
-| Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.0004 ns setup, +0.042 ns hold; shift met (r24: +0.005, +0.050; r23: +0.079, +0.048) | 5326780, r25 recorded run | met |
+| Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.013 ns setup, +0.031 ns hold, shift met (r25: +0.0004, +0.042; r24: +0.005, +0.050) | 4be2690, r26 quick sign-off run | met |
 | Partition `scan_clk` port skew in shift | 1.2 ns | within the bar (2.11 ns in r13) | r16 | met |
 | Partition slew, load, fanout | Liberty's limits | every pin met, with every SRAM signal pin behind a buffer of its own (r22: one SRAM input at 0.625 ns against 0.595; r21: one output at 70.5 fF against 64) | fb3ef90, r23 | met |
 | Partition recovery / removal, every reset tree | 0 or better | +0.215 ns (slow) / +0.225 ns (fast), shift held | r16, `make reset-timing` | met |
 | Partition utilization | 52 % +- 2 | 50.5 % after the tree | r15 | met |
-| Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean (DRC with the extra rules in 47 minutes beside the top's flow), IR drop 0.089 % (r24: 0.12 %) | 5326780, r25 recorded run | met |
-| Top global route overflow | 0 | on the mended RTL, 65 tracks after repair at t30's global route, all at region B's west end, and no net through a gcell without capacity (t29: 1,590 and 126 gcells); t30's route stage ended with no violation in 192 minutes (first route 14 passes in 92 minutes, then three antenna repairs of 265, 27 and 2 nets, 2 nets left for the ECO stage); on the RTL before, t28: 12 tracks, route and ECO clean (t27: 149 and 14 gcells; t26: 921 and 53; t4: 32,920) | c532c21, t30; a6495e1, t28 | met after detailed route (t30's first route) |
+| Partition DRC, LVS, antennas, IR drop | clean, 3 % | r26: LVS and antennas pass, IR drop 0.114 % (static), DRC not run; r25: clean (DRC with the extra rules in 47 minutes), IR drop 0.089 % | 4be2690, r26 quick run; 5326780, r25 recorded run | open (DRC of r26) |
+| Top global route overflow | 0 | 0 at t32's global route, before and after its repair (t30: 65; t31: 863) | 607f074, t32 | met |
 | Top setup, sign-off extraction | 0 or better | -0.329 ns, 58 endpoints, TNS -6.60 ns (t21e: -2.654, 207, TNS -59.6; t19e: -2.321; t7: -3.137); shift met (+3.454 ns) | d464b43, t28 recorded run | open |
 | Top hold, every mode | 0 or better | func met (+0.108 ns at fast); shift met, +0.039 ns at fast (t21e: +0.076) | t28 | met |
 | Top `scan_clk` and `ring_clk` port skew | 1.2 ns | `scan_clk` in shift 0.481 ns, `ring_clk` 0.943 ns, `core_clk` 0.107 ns against 0.5 (t19e: 0.530, 1.018 and 0.078 ns; t13: `scan_clk` 2.200 ns) | t21e | met |
