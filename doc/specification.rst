@@ -430,19 +430,22 @@ The FIFO holds 16 words in flops, with Gray-coded pointers crossing each way
 through two-stage synchronizers. The read side presents its head on
 ``evt_data`` with ``evt_valid`` from a head register and advances when
 ``evt_ready`` is high. A word that has just crossed shows on ``evt_valid``
-one ``core_clk`` cycle after its pointer is synchronized. The
-depth follows from the marker rate: the intake waits on a group for at most
-one marker interval, 32 steps plus about 10 cycles of crossing, in which the
-group can write at most one word a cycle, and the intake takes one word in
-every 4 ``core_clk`` cycles at worst, so 16 words hold the longest wait with
-room for a four-track dropout. The argument assumes that the four groups take samples
-at the same mean rate, as they do when they read one tape, so that their
-positions stay within 342 samples of each other: a word waits for the
-position difference, one marker interval and about 10 cycles of crossing,
-while the FIFO holds one marker every 32 samples and the four events of a
-four-track dropout, so (16 - 4) x 32 - 32 - 10 = 342. A group whose clock
-runs slower for long, by more than that, makes the merge wait on it until
-the faster groups' FIFOs fill and their events are dropped and counted.
+one ``core_clk`` cycle after its pointer is synchronized. The depth follows
+from the marker rate. While the merge waits on a group, the intake takes
+that group's words as fast as the merged queue frees entries (section 5.3).
+With ``rec_ready`` high this is one marker every 2 ``core_clk`` cycles and
+one event every 3 cycles, or 5 after a merge of three regions. Only a start
+marker or an early close at the head of the queue, which waits for the due
+closes, holds it longer. A word of a leading group waits for the position
+difference, one marker interval of 32 steps and about 10 cycles of crossing.
+In that time its FIFO holds one periodic marker every 32 samples and the
+four events of a four-track dropout, so the groups' positions may differ by
+(16 - 4) x 32 - 32 - 10 = 342 samples. The six words that the intake holds
+for each group are left as margin. The argument assumes that the four groups
+take samples at the same mean rate, as they do when they read one tape. A
+group whose clock runs slower for long, so that the positions differ by more
+than that, makes the merge wait on it until the faster groups' FIFOs fill
+and their events are dropped and counted.
 
 4.6 Read port
 -------------
@@ -560,7 +563,8 @@ come, the merge is faster than the lookup and runs up to five words ahead
 of it, so the markers that lie between two dropouts in key order are
 queued before the event after them is needed. A lookup takes three
 ``core_clk`` cycles and the merger takes an event in every third cycle,
-so the intake sustains one event every three ``core_clk`` cycles. Closes
+so the intake sustains one event every three ``core_clk`` cycles. After a
+merge of three regions the merger takes the next event five cycles later. Closes
 do not hold it up. With the markers of four groups in the same merge,
 all-track dropouts every 48 positions (one event every 3.0 cycles) are
 taken without loss.
