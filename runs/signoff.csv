@@ -7,19 +7,19 @@ mds_group,bench_samples_per_cycle,16
 mds_group,bench_slow_restart_cycles,11
 mds_group,bench_slow_stop_cycles,14
 mds_group,bench_stop_cycles,7
-mds_group,cell_area_um2,419776
+mds_group,cell_area_um2,416287
 mds_group,core_area_um2,998898
 mds_group,die_area_um2,1.02696e+06
-mds_group,excepted_endpoints,428
+mds_group,excepted_endpoints,422
 mds_group,exceptions,19
-mds_group,hold_slack_ns,0.042107
+mds_group,hold_slack_ns,0.031495
 mds_group,max_delays_ns,50.5
 mds_group,period_ns,7
-mds_group,power_mw,20.0517
-mds_group,setup_slack_ns,0.000394
-mds_group,synth_cells,19357
-mds_group,timed_endpoints,12501
-mds_group,wire_length_um,1.13928e+06
+mds_group,power_mw,19.1576
+mds_group,setup_slack_ns,0.012927
+mds_group,synth_cells,19353
+mds_group,timed_endpoints,12490
+mds_group,wire_length_um,1.11251e+06
 mds_top,bench_cycles,40522
 mds_top,bench_group_samples_per_cycle,4
 mds_top,bench_record_cycles,3
