@@ -26,7 +26,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[extra_bench]]
 top      = "mds_group_port_tb"
 files    = ["tb/mds_group_port_tb.sv"]
-plusargs = ["+test=ports", "+test=stop_full", "+test=reset_start"]
+plusargs = ["+test=ports", "+test=stop_full", "+test=reset_start", "+test=slot_refill"]
 
 # The run detector's fill counter needs no test of its count order. With
 # bit 1 of its adder input inverted it walks each aligned block of four as

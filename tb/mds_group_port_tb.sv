@@ -23,6 +23,7 @@ module mds_group_port_tb;
 
   localparam int         ITEM_PROCESSED = 'h000;
   localparam int         ITEM_POSITION  = 'h001;
+  localparam int         ITEM_DROPPED   = 'h002;
   localparam int         ITEM_WRITTEN   = 'h003;
   localparam int         ITEM_STATUS    = 'h004;
 
@@ -156,18 +157,52 @@ module mds_group_port_tb;
   int         drive_count = 0;
   longint     bus_count = 0;
 
+  // With fixed_bits set, the bits come from a xorshift register instead of
+  // $urandom, so that the event words of the weak runs on track 0 are known
+  // ahead. In a weak run the bits alternate in each interleave and the
+  // samples sit 5 inside their level of 16, which the detector flags on
+  // every sample but the last two, with reliability 6.
+  localparam int WEAK_SAMPLES = 12;
+  localparam int WEAK_RUNS    = 3;
+
+  bit          fixed_bits = 1'b0;
+  logic [31:0] bit_state = '0;
+  longint      weak_first [WEAK_RUNS] = '{0, 0, 0};
+
+  function automatic bit weak_position(input longint position);
+    for (int i = 0; i < WEAK_RUNS; i++) begin
+      if (position >= weak_first[i] && position < weak_first[i] + WEAK_SAMPLES) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic logic [23:0] clean_word();
     logic [23:0] word;
     int          bit_value;
     int          level;
+    bit          weak_sample;
     word = '0;
+    if (fixed_bits) begin
+      bit_state ^= bit_state << 13;
+      bit_state ^= bit_state >> 17;
+      bit_state ^= bit_state << 5;
+    end
     for (int t = 0; t < 4; t++) begin
       bit_value = $urandom_range(0, 1);
-      if (zero_run[t] >= 2) begin
+      weak_sample = fixed_bits && t == 0 && weak_position(bus_count);
+      if (fixed_bits) begin
+        bit_value = int'(bit_state[t]);
+      end
+      if (zero_run[t] >= 2 || weak_sample) begin
         bit_value = 1 - last_bits[t][1];
       end
       level = 16 * (bit_value - last_bits[t][1]);
       zero_run[t] = (level == 0) ? zero_run[t] + 1 : 0;
+      if (weak_sample) begin
+        level = (level > 0) ? level - 5 : level + 5;
+      end
       last_bits[t] = {last_bits[t][0], bit_value[0]};
       word[6*t +: 6] = level[5:0];
     end
@@ -560,6 +595,122 @@ module mds_group_port_tb;
     end
   endtask
 
+  // ----------------------------------------------------------------------------
+  // Slot refill behind a full FIFO
+  // ----------------------------------------------------------------------------
+
+  // The clean bits of this seed never flag two adjacent samples (reference
+  // model), so the weak runs give the only events.
+  localparam logic [31:0] BIT_SEED         = 32'h2545_f491;
+  localparam int          REFILL_FILL      = 960;
+  localparam int          REFILL_WAIT      = 100;
+  localparam int          REFILL_THIRD     = 60;
+  localparam int          WEAK_THRESHOLD   = 8;
+  localparam int          WEAK_RELIABILITY = 6;
+
+  function automatic logic [42:0] weak_event(input longint first);
+    return {1'b0, 2'd0, 24'(first), 9'(WEAK_SAMPLES - 3), 5'(WEAK_RELIABILITY), 1'b0, 1'b0};
+  endfunction
+
+  task automatic expect_written(input logic [31:0] expected_value, input string what);
+    logic [31:0] value;
+    group_read(ITEM_WRITTEN, value);
+    if (value !== expected_value) begin
+      fail($sformatf("slot_refill: %s, %0d words written, expected %0d", what, value, expected_value));
+    end
+  endtask
+
+  // Track 0 writes two events into its slot while the FIFO is full. Two
+  // words are then read, so the writer puts out the due marker and the
+  // first event, and the FIFO is full again. A third event is written into
+  // the freed entry while the second still waits. Every event must come out
+  // whole and in order, and every marker must hold for the events after it.
+  task automatic run_slot_refill();
+    logic [31:0] full_count;
+    logic [42:0] events [WEAK_RUNS];
+    int          event_count;
+    int          taken_before;
+    longint      key;
+    longint      watermark;
+    longint      start;
+
+    #1;
+    rst_n = 1'b0;
+    #100;
+    rst_n = 1'b1;
+    repeat (8) @(posedge grp_clk);
+    ready_wanted  = 1'b0;
+    cfg_threshold = 5'(WEAK_THRESHOLD);
+    fixed_bits    = 1'b1;
+    bit_state     = BIT_SEED;
+    last_bits     = '{2'b00, 2'b00, 2'b00, 2'b00};
+    zero_run      = '{0, 0, 0, 0};
+    weak_first    = '{REFILL_FILL + 20, REFILL_FILL + 50, REFILL_FILL + REFILL_WAIT + 20};
+    start_group();
+
+    // FIFO full of markers, then the first two events in the slot
+    drive(REFILL_FILL, 0);
+    group_read(ITEM_WRITTEN, full_count);
+    drive(REFILL_WAIT, 40);
+    expect_written(full_count, "FIFO not full while the first two events end");
+    expect_read(ITEM_DROPPED, 32'h0, "slot_refill: two events");
+
+    // two words out, the due marker and the first event in
+    @(posedge core_clk);
+    taken_before = word_count;
+    ready_wanted = 1'b1;
+    wait (word_count == taken_before + 2);
+    ready_wanted = 1'b0;
+    repeat (20) @(posedge core_clk);
+    expect_written(full_count + 2, "after two words were read");
+
+    // third event while the second waits
+    drive(REFILL_THIRD, 40);
+    expect_written(full_count + 2, "FIFO not full while the third event ends");
+    expect_read(ITEM_DROPPED, 32'h0, "slot_refill: three events");
+
+    ready_wanted = 1'b1;
+    repeat (200) @(posedge core_clk);
+
+    for (int i = 0; i < WEAK_RUNS; i++) begin
+      events[i] = weak_event(weak_first[i]);
+    end
+    event_count = 0;
+    for (int i = 0; i < word_count && i < WORD_DEPTH; i++) begin
+      if (words[i][42]) begin
+        continue;
+      end
+      if (event_count >= WEAK_RUNS) begin
+        fail($sformatf("slot_refill: word %0d, %s, is one event more than expected", i, word_text(words[i])));
+      end else if (words[i] !== events[event_count]) begin
+        fail($sformatf("slot_refill: word %0d is %s length %0d minimum %0d cont %0d trunc %0d, expected %s",
+                       i, word_text(words[i]), words[i][15:7], words[i][6:2], words[i][1], words[i][0],
+                       word_text(events[event_count])));
+      end
+      event_count++;
+    end
+    if (event_count < WEAK_RUNS) begin
+      fail($sformatf("slot_refill: %0d events came out, expected %0d", event_count, WEAK_RUNS));
+    end
+
+    // markers against the events after them
+    for (int i = 0; i < word_count && i < WORD_DEPTH; i++) begin
+      if (!words[i][42]) begin
+        continue;
+      end
+      key       = longint'(words[i][39:16]);
+      watermark = key + 1 - longint'(words[i][15:0]);
+      for (int j = i + 1; j < word_count && j < WORD_DEPTH; j++) begin
+        start = longint'(words[j][39:16]);
+        if (!words[j][42] && (start + longint'(words[j][15:7]) < key || start < watermark)) begin
+          fail($sformatf("slot_refill: word %0d, %s, comes after word %0d, %s", j, word_text(words[j]), i,
+                         word_text(words[i])));
+        end
+      end
+    end
+    $display("slot_refill: %0d words, %0d events", word_count, event_count);
+  endtask
+
   initial begin
     string test_name;
     test_name = "ports";
@@ -571,6 +722,8 @@ module mds_group_port_tb;
       run_stop_full();
     end else if (test_name == "reset_start") begin
       run_reset_start();
+    end else if (test_name == "slot_refill") begin
+      run_slot_refill();
     end else begin
       fail($sformatf("unknown test %s", test_name));
     end
