@@ -19,29 +19,36 @@ ring node and the clock and reset controller. The core clock is 143 MHz
 
 The design is **not signed off**, and the top's layout trails its RTL.
 The partition r26 (45d6209, whose partition RTL is that of the current
-commit) passes every check of a quick sign-off run from a clean checkout
-of 4be2690 (setup +0.013 ns, hold +0.031 ns), whose DRC, gate simulation
-and recorded run were not run. The top t32 (607f074, placed on r25's
-views, whose abstract has r26's pins) is through its global route with
-no overflow and -0.764 ns of setup after repair (flow estimate); its
-route, ECO stage and sign-off were not run (runs/README.rst 2.62). The
-last routed top, t28, was built on the RTL of 56590a1 and r24; its
-figures below are kept as the record of that layout and no longer
-describe the RTL. Release 1.0 (see the end of this file) was made from
-r16 and the earlier top t7. Every miss stands in `signoff/pending` with
-its figure and cause, and in `runs/README.rst`.
+commit) is signed off: its recorded run from a clean checkout of c1d44fb
+gives SIGNOFF PASS with 29 checks, DRC with the extra rules among them
+(setup +0.013 ns, hold +0.031 ns). The top t32 (607f074) is routed but
+has not been through its ECO stage: its route stage stalled after its
+antenna repair on 24 violations among the merger's densest pins and was
+stopped. t32a, the same route without that repair and without the ECO
+stage, was read by the sign-off command without DRC and mutants: 25
+checks pass, LVS, IR drop, gate simulation and levels among them; setup
+misses by 0.834 ns at slow on weakly driven merger nets, one shift hold
+path misses by 0.109 ns, 249 nets break the antenna rule and the
+partition's abstract in the top is r25's (runs/README.rst 2.63). The last top through its ECO stage, t28, was
+built on the RTL of 56590a1 and r24; its figures below are kept as the
+record of that layout and no longer describe the RTL. Release 1.0 (see
+the end of this file) was made from r16 and the earlier top t7. Every
+miss stands in `signoff/pending` with its figure and cause, and in
+`runs/README.rst`.
 
 On the RTL of 607f074 every run of the top's bench passes, `intake_rate`
 (all-track dropouts sustained every 48 positions, one event every three
 core cycles, specification 5.3), `join_order` and `train_phases` among
-them, and the command's function checks judge the top (99.4 % of lines,
-99.0 % of branches, 29 of 30 and 18 of 20 mutants; CI of 4be2690). What
-is open besides:
+them, and the command's function checks judge both levels (CI of
+d05adfb: partition 98.9 % of lines, 98.6 % of branches, 28 of 30 and 20
+of 20 mutants; top 99.4 %, 99.0 %, 29 of 30 and 18 of 20). What is open
+besides:
 
-* the top's layout on the current RTL: t32's route and ECO stages, its
-  sign-off and the project's own scripts (flat timing, utilization,
-  reset timing, scan, clock phase, strict antennas), and the partition's
-  DRC and recorded run;
+* the top's layout on the current RTL: a detailed route that converges
+  after antenna repair (fewer pins where the merger's and the intake's
+  registers crowd), t32's ECO stage, its full sign-off and the
+  project's scripts on it (reset timing, strict antennas, hand-off
+  views, `doc/reset_timing.rst`);
 * on t28 (old RTL): setup -0.329 ns at the slow corner on 58 endpoints,
   launched from gated branches of `core_clk` and captured on other trunk
   branches (2.59); utilization 52.15 % against 50 +- 2; flat `core_clk`
@@ -220,21 +227,21 @@ before routing use placement parasitics and are estimates.
 | Position difference between groups that the FIFOs absorb | stated and tested | 342 samples, bench case `lag` (348 measured) | 6faabe4, CI | met |
 | Records when every group ends on idle markers of equal keys | every record | 2 of 2, run `idle_end` (6faabe4: 1 of 2) | ef0939d, sign-off bench of t10 | met |
 | Events at the intake, one every three core cycles (specification 5.3) | no event lost | run `intake_rate` (all-track dropouts sustained every 48 positions, one event every three cycles) drops none of 2,048 events (a8db479: 26; 59ddf90: 496); run `train_phases` streams `dropout_train` (every 57 positions) and `intake_margin` (every 50 on average) at eight sets of group clock phases with no drop and the model's records (a8db479 failed seven of the eight); `close_burst` (events every 5 positions through 220 closes) passes | 607f074 with the regenerated cases, `make -C tests/topbench` and a run of the command's function checks | met |
-| Mutants, both levels | 26 of 30, 14 of 20 | partition: passed in r25's recorded run (survivors 12 and 20, each argued equivalent in `signoff/mds_group.toml`); top: 29 of 30 and 18 of 20 (survivors 9, 91 and 107, each argued in `signoff/mds_top.toml`) | 5326780, r25 recorded run; 607f074 with the regenerated cases, function checks | met |
-| Coverage, both levels (in CI) | 90 % lines and branches | partition 99.0 % and 98.7 % (r25 recorded run); top 99.4 % and 99.0 % | 5326780, r25; 607f074 with the regenerated cases, function checks | met |
-| Gate simulation, one `rst_n` pulse from a random start | pass | partition pass (r25); top pass on t21e, not run on the mended RTL | 5326780, r25; t21e | met (partition), open (top) |
-| No clock phase shorter than half a period in stop and restart | none | none in 24.0 M phases on 344 nets (zero-delay simulation) | 6faabe4, `tests/clockphase` | met |
-| Scan shift through every chain | pass | 20 chains on t28's final netlist with r24's (t21e with r23, t26p with r24: pass; 4 partition chains alone on r16's) | `tests/scan`, t28 with r24 | met |
+| Mutants, both levels | 26 of 30, 14 of 20 | partition: 28 of 30 and 20 of 20 (survivors 12 and 20, each argued equivalent in `signoff/mds_group.toml`; r26's recorded run from c1d44fb also left 5, an entry clock gate of the event FIFO held open, which run `slot_refill` of d05adfb catches); top: 29 of 30 and 18 of 20 (survivors 9, 91 and 107, each argued in `signoff/mds_top.toml`) | d05adfb, function checks in CI; c1d44fb, r26 recorded run; 607f074 with the regenerated cases | met |
+| Coverage, both levels (in CI) | 90 % lines and branches | partition 98.9 % and 98.6 % (r26 recorded run); top 99.4 % and 99.0 % | c1d44fb, r26; 607f074 with the regenerated cases, function checks | met |
+| Gate simulation, one `rst_n` pulse from a random start | pass | partition pass (r26); top pass on t21e, not run on the mended RTL | c1d44fb, r26; t21e | met (partition), open (top) |
+| No clock phase shorter than half a period in stop and restart | none | none in 24.3 M phases on 351 nets (zero-delay simulation) | RTL of 607f074 (c82a72f), `tests/clockphase` | met |
+| Scan shift through every chain | pass | 20 chains on t28's final netlist with r24's (t21e with r23, t26p with r24: pass); the 4 partition chains alone on r26's final netlist (1,601 bits, none wrong) | `tests/scan`, t28 with r24; r26 | met |
 | No unknown control output after reset (four-state) | pass | pass | CI of 213b86e | met |
 | Partition cells (planned 15,000) | 30,000 or less | 19,365 at synthesis | 213b86e, r16 | met |
-| Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.013 ns setup, +0.031 ns hold, shift met (r25: +0.0004, +0.042; r24: +0.005, +0.050) | 4be2690, r26 quick sign-off run | met |
+| Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.013 ns setup, +0.031 ns hold, shift met (r25: +0.0004, +0.042; r24: +0.005, +0.050) | c1d44fb, r26 recorded run | met |
 | Partition `scan_clk` port skew in shift | 1.2 ns | within the bar (2.11 ns in r13) | r16 | met |
 | Partition slew, load, fanout | Liberty's limits | every pin met, with every SRAM signal pin behind a buffer of its own (r22: one SRAM input at 0.625 ns against 0.595; r21: one output at 70.5 fF against 64) | fb3ef90, r23 | met |
 | Partition recovery / removal, every reset tree | 0 or better | +0.215 ns (slow) / +0.225 ns (fast), shift held | r16, `make reset-timing` | met |
 | Partition utilization | 52 % +- 2 | 50.5 % after the tree | r15 | met |
-| Partition DRC, LVS, antennas, IR drop | clean, 3 % | r26: LVS and antennas pass, IR drop 0.114 % (static), DRC not run; r25: clean (DRC with the extra rules in 47 minutes), IR drop 0.089 % | 4be2690, r26 quick run; 5326780, r25 recorded run | open (DRC of r26) |
+| Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean (DRC with the extra rules in 52 minutes), IR drop 0.114 % (static; r25: 0.089 %) | c1d44fb, r26 recorded run | met |
 | Top global route overflow | 0 | 0 at t32's global route, before and after its repair (t30: 65; t31: 863) | 607f074, t32 | met |
-| Top setup, sign-off extraction | 0 or better | -0.329 ns, 58 endpoints, TNS -6.60 ns (t21e: -2.654, 207, TNS -59.6; t19e: -2.321; t7: -3.137); shift met (+3.454 ns) | d464b43, t28 recorded run | open |
+| Top setup, sign-off extraction | 0 or better | current RTL: t32a, before any ECO, -0.834 ns on 29 endpoints (TNS -10.26 ns; d05adfb quick run); old RTL: -0.329 ns, 58 endpoints, TNS -6.60 ns (t21e: -2.654, 207, TNS -59.6; t19e: -2.321; t7: -3.137); shift met (+3.454 ns) | d464b43, t28 recorded run | open |
 | Top hold, every mode | 0 or better | func met (+0.108 ns at fast); shift met, +0.039 ns at fast (t21e: +0.076) | t28 | met |
 | Top `scan_clk` and `ring_clk` port skew | 1.2 ns | `scan_clk` in shift 0.481 ns, `ring_clk` 0.943 ns, `core_clk` 0.107 ns against 0.5 (t19e: 0.530, 1.018 and 0.078 ns; t13: `scan_clk` 2.200 ns) | t21e | met |
 | Top and flat recovery / removal, every reset tree | 0 or better | top +1.836 / +0.233 ns, flat and partition +1.532 / +0.223 ns (recovery at slow / removal at fast), shift held, no miss at any of the three corners (t21e: top +1.141 / +0.190 ns, flat the same) | t28 with r24, `make reset-timing` | met |
@@ -242,11 +249,11 @@ before routing use placement parasitics and are estimates.
 | Top clock slew | 150 ps at typical | 81 ps, with 4291855's buf_16 at each ring leaf (t21e: 81 ps; t26p before it: 275 ps on 23 ring pins) | t28 | met |
 | Top antennas | none | none by the sign-off command; the kit's deck read strictly (`make antenna-strict`): none (t21e: none; t26p, before the ECO's antenna passes: 12 gates over 220) | t28 | met |
 | Top DRC and LVS | clean | LVS passes; the kit's decks, its extra rules included: not ended on t28 after 114 minutes when this stop landed (t21e: nothing found, 94 minutes) | d464b43, t28 recorded run; 6241e51, t21e | open (not judged on t28) |
-| Top utilization | 50 % +- 2 | 52.15 % final, `make utilization` (722,129 um2 of cells; t21e: 53.5 %; t19e: 54.1 %; t15: 50.6 %): placement and route repair buffers, and the ECO's 590 diodes, 107 SRAM input buffers and 321 hold buffers | t28 | open |
+| Top utilization | 50 % +- 2 | t32a, before any ECO: 52.71 %; t28: 52.15 % final, `make utilization` (722,129 um2 of cells; t21e: 53.5 %; t19e: 54.1 %; t15: 50.6 %): placement and route repair buffers, and the ECO's 590 diodes, 107 SRAM input buffers and 321 hold buffers | t28 | open |
 | `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | at most 3.04 ns, skew 0.643 ns slow / 0.281 fast (t21e: 2.47 to 3.13 ns, 0.664 / 0.328; t26p: 0.777 / 0.389) | t28 with r24, `make flat-timing` | open (skew) |
 | `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 4.04 to 4.49 ns, skew 0.455 ns slow / 0.274 fast with r24's trimmed tree (r23: 4.13 to 4.92, 0.786 / 0.413) | t28 with r24, `make flat-timing` | met |
 | `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 0.401 / 0.118 ns (t21e: 1.613 / 0.728); scan in shift 2.305 / 0.998 ns (t21e: 3.475 / 1.652); flat shift hold -1.298 / -0.632 ns (t21e: -2.012) | t28 with r24, `make flat-timing` | open (scan) |
-| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS on the mended RTL (r25, recorded from 5326780; r24 from 7c52d74 on the RTL before); top not laid out on the mended RTL; on the old RTL t28's recorded run had not ended (26 checks passed and slack open) and t21e's gave SIGNOFF OPEN, slack | 5326780, r25; d464b43, t28 | open (top) |
+| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS, 29 checks (r26, recorded from c1d44fb; r25 from 5326780); top: t32 not through its ECO stage, and t32a (no ECO) gives SIGNOFF FAIL without DRC and mutants (25 passed; macros and antenna fail, slack open); on the old RTL t28's recorded run had not ended (26 checks passed and slack open) and t21e's gave SIGNOFF OPEN, slack | c1d44fb, r26; d05adfb, t32a quick run; d464b43, t28 | open (top) |
 
 ## Release 1.0
 
@@ -323,4 +330,8 @@ that RTL, is signed off, and t29, the top on it, reaches global route
 with 1,583 tracks of overflow (2.60). t30 places the new merger's closing
 test east of region A and gives Metal3 more of its tracks in the global
 route (c532c21): 65 tracks over after repair, and a first detailed route
-with no violation (2.61).
+with no violation (2.61). r26 and t32 carry the intake's order and rate
+(45d6209, 607f074; 2.62). r26 is signed off (recorded from c1d44fb), and
+t32's route stage stalled after its antenna repair; t32a, its route
+without that repair and without the ECO stage, was read by the sign-off
+command (2.63).
