@@ -237,14 +237,14 @@ before routing use placement parasitics and are estimates.
 | Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.013 ns setup, +0.031 ns hold, shift met (r25: +0.0004, +0.042; r24: +0.005, +0.050) | c1d44fb, r26 recorded run | met |
 | Partition `scan_clk` port skew in shift | 1.2 ns | within the bar (2.11 ns in r13) | r16 | met |
 | Partition slew, load, fanout | Liberty's limits | every pin met, with every SRAM signal pin behind a buffer of its own (r22: one SRAM input at 0.625 ns against 0.595; r21: one output at 70.5 fF against 64) | fb3ef90, r23 | met |
-| Partition recovery / removal, every reset tree | 0 or better | +0.215 ns (slow) / +0.225 ns (fast), shift held | r16, `make reset-timing` | met |
+| Partition recovery / removal, every reset tree | 0 or better | +1.642 ns (slow) / +0.256 ns (fast), shift held (r16: +0.215 / +0.225) | r26, `make reset-timing` | met |
 | Partition utilization | 52 % +- 2 | 50.5 % after the tree | r15 | met |
 | Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean (DRC with the extra rules in 52 minutes), IR drop 0.114 % (static; r25: 0.089 %) | c1d44fb, r26 recorded run | met |
 | Top global route overflow | 0 | 0 at t32's global route, before and after its repair (t30: 65; t31: 863) | 607f074, t32 | met |
 | Top setup, sign-off extraction | 0 or better | current RTL: t32a, before any ECO, -0.834 ns on 29 endpoints (TNS -10.26 ns; d05adfb quick run); old RTL: -0.329 ns, 58 endpoints, TNS -6.60 ns (t21e: -2.654, 207, TNS -59.6; t19e: -2.321; t7: -3.137); shift met (+3.454 ns) | d464b43, t28 recorded run | open |
 | Top hold, every mode | 0 or better | func met (+0.108 ns at fast); shift met, +0.039 ns at fast (t21e: +0.076) | t28 | met |
 | Top `scan_clk` and `ring_clk` port skew | 1.2 ns | `scan_clk` in shift 0.481 ns, `ring_clk` 0.943 ns, `core_clk` 0.107 ns against 0.5 (t19e: 0.530, 1.018 and 0.078 ns; t13: `scan_clk` 2.200 ns) | t21e | met |
-| Top and flat recovery / removal, every reset tree | 0 or better | top +1.836 / +0.233 ns, flat and partition +1.532 / +0.223 ns (recovery at slow / removal at fast), shift held, no miss at any of the three corners (t21e: top +1.141 / +0.190 ns, flat the same) | t28 with r24, `make reset-timing` | met |
+| Top and flat recovery / removal, every reset tree | 0 or better | t32a with r26: top and flat +1.499 / +0.243 ns, partition +1.642 / +0.256 ns, shift held, no miss at any corner; t28: top +1.836 / +0.233 ns, flat and partition +1.532 / +0.223 ns (recovery at slow / removal at fast), shift held, no miss at any of the three corners (t21e: top +1.141 / +0.190 ns, flat the same) | t32a with r26 and t28 with r24, `make reset-timing` | met |
 | Top slew, load, fanout | Liberty's limits | every pin met at every corner, and every port meets a buffer (t21e the same) | t28 | met |
 | Top clock slew | 150 ps at typical | 81 ps, with 4291855's buf_16 at each ring leaf (t21e: 81 ps; t26p before it: 275 ps on 23 ring pins) | t28 | met |
 | Top antennas | none | none by the sign-off command; the kit's deck read strictly (`make antenna-strict`): none (t21e: none; t26p, before the ECO's antenna passes: 12 gates over 220) | t28 | met |
