@@ -566,8 +566,10 @@ queued before the event after them is needed. A lookup takes three
 so the intake sustains one event every three ``core_clk`` cycles. After a
 merge of three regions the merger takes the next event five cycles later. Closes
 do not hold it up. With the markers of four groups in the same merge,
-all-track dropouts every 48 positions (one event every 3.0 cycles) are
-taken without loss.
+all-track dropouts every 48 positions whose runs end within their segment
+(16 events every 48 cycles, one every 3.0) are taken without loss. A run
+across a segment end writes two events (section 4.3), so a dropout that
+crosses one adds an event for each track whose run crosses it.
 
 The merge never waits on a group that can send nothing: a member's next
 marker follows within 32 steps, and a stopped group leaves the merge with its
