@@ -80,7 +80,12 @@ export TOP_REGION_MARGIN     = 100
 export TOP_REGION_HEIGHT     = 40
 export TOP_CENTRE_SPAN       = 300
 export TOP_HEAD_SPAN         = 600
-export TOP_CLOSING_SPAN      = 300
+export TOP_CLOSING_SPAN      = 400
+# The intake heads and the closing test keep a register's width free beside
+# each register (top_regions.tcl). The heads' rows grow from 60 um to
+# 100 um and the closing test's span from 300 um to 400 um to hold them.
+export TOP_REGISTER_PITCH    = 2
+export TOP_HEAD_HEIGHT       = 100
 export POST_MACRO_PLACE_TCL  = $(FLOW_SCRIPTS)/top_regions.tcl
 # The rows beside each top SRAM, over its height, hold no cells
 # (top_pockets.tcl): cells there drew the global route over the SRAM's

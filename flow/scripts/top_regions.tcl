@@ -92,13 +92,18 @@ proc nearest_free {row x width x0 x1} {
   return $best
 }
 
-proc place_near {what entries rows x0 x1} {
+# A pitch above 1 keeps that share of each register's width free beside it
+# (rounded up to whole sites), for the gates and diodes that the later
+# stages put next to it.
+proc place_near {what entries rows x0 x1 {pitch 1}} {
   foreach entry [lsort -real -index 0 $entries] {
     lassign $entry x inst
+    set site  [[[lindex $rows 0] getSite] getWidth]
     set width [[$inst getMaster] getWidth]
+    set kept  [expr {int(ceil($width * $pitch / double($site))) * $site}]
     set best ""
     foreach row $rows {
-      set start [nearest_free $row $x $width $x0 $x1]
+      set start [nearest_free $row $x $kept $x0 $x1]
       if {$start eq ""} continue
       if {$best eq "" || abs($start - $x) < abs([lindex $best 1] - $x) - [[$row getSite] getWidth]} {
         set best [list $row $start]
@@ -112,7 +117,7 @@ proc place_near {what entries rows x0 x1} {
     $inst setLocation $start [[$row getBBox] yMin]
     $inst setPlacementStatus FIRM
     set used [expr {[dict exists $::taken $row] ? [dict get $::taken $row] : {}}]
-    dict set ::taken $row [lsort -integer -index 0 [lappend used [list $start [expr {$start + $width}]]]]
+    dict set ::taken $row [lsort -integer -index 0 [lappend used [list $start [expr {$start + $kept}]]]]
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   utl::info FLW 954 [format "%d %s placed, x %.1f to %.1f" [llength $entries] $what \
@@ -238,7 +243,11 @@ place_near "record output registers" [lmap inst $record { list $middle $inst }] 
 # Each group's head register feeds the merge at the centre, and its buffer
 # entries load it, so the heads are placed at the centre and draw the
 # entries there. Otherwise the placer stretched group 0's entries and head
-# 3.2 mm apart in one cycle (run f2).
+# 3.2 mm apart in one cycle (run f2). Packed solid, the heads and the
+# closing test below (364 and 220 registers) left the densest pins of the
+# top at their edges, up to 156 signal pins in a 20 x 20 um bin, where the
+# detailed route after the antenna repair did not converge (run t32), so
+# both keep a gap beside each register (TOP_REGISTER_PITCH).
 set heads {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM"} continue
@@ -246,10 +255,11 @@ foreach inst [$block getInsts] {
           [string map {\\ {}} [$inst getName]]]} continue
   lappend heads [list $middle $inst]
 }
-set rows [rows_between [expr {$band_bottom + $::env(TOP_REGION_HEIGHT)}] \
-            [expr {$band_bottom + $::env(TOP_REGION_HEIGHT) + 60}] 1]
+set head_top [expr {$band_bottom + $::env(TOP_REGION_HEIGHT) + $::env(TOP_HEAD_HEIGHT)}]
+set rows [rows_between [expr {$band_bottom + $::env(TOP_REGION_HEIGHT)}] $head_top 1]
 set half [expr {int($::env(TOP_HEAD_SPAN) * $dbu / 2)}]
-place_near "intake head registers" $heads $rows [expr {$middle - $half}] [expr {$middle + $half}]
+place_near "intake head registers" $heads $rows [expr {$middle - $half}] [expr {$middle + $half}] \
+  $::env(TOP_REGISTER_PITCH)
 
 # ============================================================================
 # Closing test east of region A
@@ -283,7 +293,7 @@ foreach inst [$block getInsts] {
 set x0 [expr {[[$region_a getBBox] xMax] + \
               int(($::env(MACRO_KEEPOUT) + $::env(TOP_SRAM_POCKET)) * $dbu)}]
 set x1 [expr {$x0 + int($::env(TOP_CLOSING_SPAN) * $dbu)}]
-set rows [rows_between [expr {$band_bottom + $::env(TOP_REGION_HEIGHT) + 60}] \
-            [expr {[$core yMax] / double($dbu) - 60}] 1]
+set rows [rows_between $head_top [expr {[$core yMax] / double($dbu) - 60}] 1]
 set middle [expr {($x0 + $x1) / 2}]
-place_near "closing test registers" [lmap inst $closing { list $middle $inst }] $rows $x0 $x1
+place_near "closing test registers" [lmap inst $closing { list $middle $inst }] $rows $x0 $x1 \
+  $::env(TOP_REGISTER_PITCH)
