@@ -823,8 +823,14 @@ global placement, and are then released to the placer's legalization:
 * under each top SRAM's pin edge: the registers that its outputs load and
   those that drive its inputs;
 * at the north centre under the record pins: the record output registers;
-* at the centre, 600 um wide: the four intake head registers, which draw
-  the head buffers and the merge logic there.
+* at the centre, 600 um wide in 100 um of rows: the four intake head
+  registers, which draw the head buffers and the merge logic there;
+* east of region A, 400 um wide, above the heads: the merger's closing
+  test registers.
+
+The head and closing test registers each keep a register's width free
+beside them, so that the gates and diodes placed later are not crowded
+at the edges of a solid block.
 
 The rest of the band's logic is placed by the placer at a density of 0.60,
 which keeps the correlator and the merger between the region SRAMs and

@@ -21,10 +21,17 @@ The design is **not signed off**, and the top's layout trails its RTL.
 The partition r26 (45d6209, whose partition RTL is that of the current
 commit) is signed off: its recorded run from a clean checkout of c1d44fb
 gives SIGNOFF PASS with 29 checks, DRC with the extra rules among them
-(setup +0.013 ns, hold +0.031 ns). The top t32 (607f074) is routed but
-has not been through its ECO stage: its route stage stalled after its
-antenna repair on 24 violations among the merger's densest pins and was
-stopped. t32a, the same route without that repair and without the ECO
+(setup +0.013 ns, hold +0.031 ns). r26b, the partition built again from
+the committed files (e74b720) in an empty build, repeats r26's figures,
+and its recorded run gives SIGNOFF PASS as well (runs/README.rst 2.64).
+The top on the current RTL has not finished its flow. t32 (607f074) is
+routed but has not been through its ECO stage: its route stage stalled
+after its antenna repair on 24 violations and was stopped. t33
+(e74b720), placed again on r26b's views with the intake heads and the
+closing test spread out, stalled in its first detailed route on 87
+violations in the same places and was stopped: the violations of both
+lie beside the core grid's VSS TopMetal1 stripes, whose via stacks
+reach every Metal1 rail (2.64). t32a, t32's route without that repair and without the ECO
 stage, was read by the sign-off command without DRC and mutants: 25
 checks pass, LVS, IR drop, gate simulation and levels among them; setup
 misses by 0.834 ns at slow on weakly driven merger nets, one shift hold
@@ -45,10 +52,10 @@ of 20 mutants; top 99.4 %, 99.0 %, 29 of 30 and 18 of 20). What is open
 besides:
 
 * the top's layout on the current RTL: a detailed route that converges
-  after antenna repair (fewer pins where the merger's and the intake's
-  registers crowd), t32's ECO stage, its full sign-off and the
-  project's scripts on it (reset timing, strict antennas, hand-off
-  views, `doc/reset_timing.rst`);
+  (t32 and t33 stall beside the VSS TopMetal1 stripes where the
+  correlator's intake and the merger's closing test stand), its ECO
+  stage, its full sign-off and the project's scripts on it (reset
+  timing, strict antennas, hand-off views, `doc/reset_timing.rst`);
 * on t28 (old RTL): setup -0.329 ns at the slow corner on 58 endpoints,
   launched from gated branches of `core_clk` and captured on other trunk
   branches (2.59); utilization 52.15 % against 50 +- 2; flat `core_clk`
@@ -234,13 +241,13 @@ before routing use placement parasitics and are estimates.
 | Scan shift through every chain | pass | 20 chains on t28's final netlist with r24's (t21e with r23, t26p with r24: pass); the 4 partition chains alone on r26's final netlist (1,601 bits, none wrong) | `tests/scan`, t28 with r24; r26 | met |
 | No unknown control output after reset (four-state) | pass | pass | CI of 213b86e | met |
 | Partition cells (planned 15,000) | 30,000 or less | 19,365 at synthesis | 213b86e, r16 | met |
-| Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.013 ns setup, +0.031 ns hold, shift met (r25: +0.0004, +0.042; r24: +0.005, +0.050) | c1d44fb, r26 recorded run | met |
+| Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.013 ns setup, +0.031 ns hold, shift met (r25: +0.0004, +0.042; r24: +0.005, +0.050) | c1d44fb, r26 recorded run; e74b720, r26b recorded run (the same figures) | met |
 | Partition `scan_clk` port skew in shift | 1.2 ns | within the bar (2.11 ns in r13) | r16 | met |
 | Partition slew, load, fanout | Liberty's limits | every pin met, with every SRAM signal pin behind a buffer of its own (r22: one SRAM input at 0.625 ns against 0.595; r21: one output at 70.5 fF against 64) | fb3ef90, r23 | met |
 | Partition recovery / removal, every reset tree | 0 or better | +1.642 ns (slow) / +0.256 ns (fast), shift held (r16: +0.215 / +0.225) | r26, `make reset-timing` | met |
 | Partition utilization | 52 % +- 2 | 50.5 % after the tree | r15 | met |
 | Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean (DRC with the extra rules in 52 minutes), IR drop 0.114 % (static; r25: 0.089 %) | c1d44fb, r26 recorded run | met |
-| Top global route overflow | 0 | 0 at t32's global route, before and after its repair (t30: 65; t31: 863) | 607f074, t32 | met |
+| Top global route overflow | 0 | t33, the current flow on r26b's views: 20 tracks first, 26 after repair (t33b, the same placed without the clusters' spread: 430); t32 on r25's views: 0 before and after its repair (t30: 65; t31: 863) | e74b720, t33; 607f074, t32 | open |
 | Top setup, sign-off extraction | 0 or better | current RTL: t32a, before any ECO, -0.834 ns on 29 endpoints (TNS -10.26 ns; d05adfb quick run); old RTL: -0.329 ns, 58 endpoints, TNS -6.60 ns (t21e: -2.654, 207, TNS -59.6; t19e: -2.321; t7: -3.137); shift met (+3.454 ns) | d464b43, t28 recorded run | open |
 | Top hold, every mode | 0 or better | func met (+0.108 ns at fast); shift met, +0.039 ns at fast (t21e: +0.076) | t28 | met |
 | Top `scan_clk` and `ring_clk` port skew | 1.2 ns | `scan_clk` in shift 0.481 ns, `ring_clk` 0.943 ns, `core_clk` 0.107 ns against 0.5 (t19e: 0.530, 1.018 and 0.078 ns; t13: `scan_clk` 2.200 ns) | t21e | met |
@@ -253,7 +260,7 @@ before routing use placement parasitics and are estimates.
 | `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | at most 3.04 ns, skew 0.643 ns slow / 0.281 fast (t21e: 2.47 to 3.13 ns, 0.664 / 0.328; t26p: 0.777 / 0.389) | t28 with r24, `make flat-timing` | open (skew) |
 | `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 4.04 to 4.49 ns, skew 0.455 ns slow / 0.274 fast with r24's trimmed tree (r23: 4.13 to 4.92, 0.786 / 0.413) | t28 with r24, `make flat-timing` | met |
 | `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 0.401 / 0.118 ns (t21e: 1.613 / 0.728); scan in shift 2.305 / 0.998 ns (t21e: 3.475 / 1.652); flat shift hold -1.298 / -0.632 ns (t21e: -2.012) | t28 with r24, `make flat-timing` | open (scan) |
-| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS, 29 checks (r26, recorded from c1d44fb; r25 from 5326780); top: t32 not through its ECO stage, and t32a (no ECO) gives SIGNOFF FAIL without DRC and mutants (25 passed; macros and antenna fail, slack open); on the old RTL t28's recorded run had not ended (26 checks passed and slack open) and t21e's gave SIGNOFF OPEN, slack | c1d44fb, r26; d05adfb, t32a quick run; d464b43, t28 | open (top) |
+| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS, 29 checks (r26, recorded from c1d44fb; r25 from 5326780), and r26b, r26 built again, recorded from e74b720 with the same figures (28 checks, lock alone from a checkout that has it); top: t32 not through its ECO stage, and t32a (no ECO) gives SIGNOFF FAIL without DRC and mutants (25 passed; macros and antenna fail, slack open); on the old RTL t28's recorded run had not ended (26 checks passed and slack open) and t21e's gave SIGNOFF OPEN, slack | c1d44fb, r26; d05adfb, t32a quick run; d464b43, t28 | open (top) |
 
 ## Release 1.0
 
@@ -334,4 +341,9 @@ with no violation (2.61). r26 and t32 carry the intake's order and rate
 (45d6209, 607f074; 2.62). r26 is signed off (recorded from c1d44fb), and
 t32's route stage stalled after its antenna repair; t32a, its route
 without that repair and without the ECO stage, was read by the sign-off
-command (2.63).
+command (2.63). r26b, r26 built again from the committed files in an
+empty build, repeats its figures and is recorded from e74b720. t33, the
+top on r26b's views with the intake heads and the closing test spread
+out (e74b720), stalled in its first detailed route beside the core
+grid's VSS TopMetal1 stripes, as t32's route had, and was stopped
+(2.64).
