@@ -29,9 +29,10 @@ routed but has not been through its ECO stage: its route stage stalled
 after its antenna repair on 24 violations and was stopped. t33
 (e74b720), placed again on r26b's views with the intake heads and the
 closing test spread out, stalled in its first detailed route on 87
-violations in the same places and was stopped: the violations of both
-lie beside the core grid's VSS TopMetal1 stripes, whose via stacks
-reach every Metal1 rail (2.64). t32a, t32's route without that repair and without the ECO
+violations, most of them among the intake's and the closing test's
+registers, and was stopped: the violations of both lie beside the core
+grid's VSS TopMetal1 stripes, whose via stacks reach every Metal1 rail
+(2.64). t32a, t32's route without that repair and without the ECO
 stage, was read by the sign-off command without DRC and mutants: 25
 checks pass, LVS, IR drop, gate simulation and levels among them; setup
 misses by 0.834 ns at slow on weakly driven merger nets, one shift hold
@@ -113,7 +114,8 @@ sign-off run (12 min 10 s), 13 minutes from one of 3ebbc22 beside the
 top's flow (12 min 42 s), and 15 minutes from one of d6cdde3 beside a
 14-thread detailed route (14 min 40 s). Since the top's mutant and coverage checks
 run, it took 21 minutes from one of 4be2690 beside both levels' flows
-(20 min 49 s).
+(20 min 49 s), and 11 minutes from one of 4b97903 on an idle machine
+(10 min 38 s).
 
 `make signoff` builds both levels from the checkout to GDS, runs the
 sign-off command on each, and then the project's own checks: flat timing,
