@@ -133,6 +133,8 @@ $(call stamps,$(1))/eco.done: $(call stamps,$(1))/finish.hash $(call stamps,$(1)
 	done
 	$(call finish,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/finish/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(call finish,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/finish/eco_clean.tcl RUN_LOG_NAME_STEM=5_5_clean
+	$(if $(filter $(TOP),$(1)),$(call finish,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/finish/eco_electrical_top.tcl \
+	  RUN_LOG_NAME_STEM=5_6_electrical)
 	cp $$< $$@
 
 $(call stamps,$(1))/final.done: $(call stamps,$(1))/eco.done

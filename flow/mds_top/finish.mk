@@ -65,6 +65,10 @@ export ECO_REPEAT_DISTANCE = 700
 # overflow (eco_repair.tcl), since without that the detailed route after
 # it stopped with DRT-0352 (runs t7e and t16e).
 export ECO_ANTENNA_PASSES = 2
+# A driver that the last step of the ECO stage finds over its load or slew
+# limit (eco_electrical_top.tcl) gets a drive that covers the excess and this
+# many percent more, since its net is routed again after the reading
+export ECO_ELECTRICAL_MARGIN = 25
 
 # ============================================================================
 # Final database
