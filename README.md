@@ -32,7 +32,9 @@ closing test spread out, stalled in its first detailed route on 87
 violations, most of them among the intake's and the closing test's
 registers, and was stopped: the violations of both lie beside the core
 grid's VSS TopMetal1 stripes, whose via stacks reach every Metal1 rail
-(2.64). t32a, t32's route without that repair and without the ECO
+(2.64). t34, the top of `make signoff` (8 threads) on dd0ba0a in an
+empty build, repeats t33 to its first detailed route and had not ended
+its route stage when this commit was made (2.65). t32a, t32's route without that repair and without the ECO
 stage, was read by the sign-off command without DRC and mutants: 25
 checks pass, LVS, IR drop, gate simulation and levels among them; setup
 misses by 0.834 ns at slow on weakly driven merger nets, one shift hold
@@ -57,6 +59,14 @@ besides:
   correlator's intake and the merger's closing test stand), its ECO
   stage, its full sign-off and the project's scripts on it (reset
   timing, strict antennas, hand-off views, `doc/reset_timing.rst`);
+* the top's record: runs/signoff.csv holds t21e's figures, and `make
+  signoff` from a clean checkout of dd0ba0a, run on two other machines,
+  read 760,480 um2 of cells, 2,084 excepted endpoints and 102.35 mW
+  against its 740,214 um2, 2,422 and 98.44 mW (a pending row, until a top
+  on the current RTL ends its flow and is recorded); that run's
+  electrical check also found one repair `buf_1` on 372.1 fF against its
+  300 fF limit at slow, which the ECO stage's last step (2c2652f) now
+  mends, a step not yet run on a top through its ECO stage (2.65);
 * on t28 (old RTL): setup -0.329 ns at the slow corner on 58 endpoints,
   launched from gated branches of `core_clk` and captured on other trunk
   branches (2.59); utilization 52.15 % against 50 +- 2; flat `core_clk`
@@ -254,7 +264,7 @@ before routing use placement parasitics and are estimates.
 | Top hold, every mode | 0 or better | func met (+0.108 ns at fast); shift met, +0.039 ns at fast (t21e: +0.076) | t28 | met |
 | Top `scan_clk` and `ring_clk` port skew | 1.2 ns | `scan_clk` in shift 0.481 ns, `ring_clk` 0.943 ns, `core_clk` 0.107 ns against 0.5 (t19e: 0.530, 1.018 and 0.078 ns; t13: `scan_clk` 2.200 ns) | t21e | met |
 | Top and flat recovery / removal, every reset tree | 0 or better | t32a with r26: top and flat +1.499 / +0.243 ns, partition +1.642 / +0.256 ns, shift held, no miss at any corner; t28: top +1.836 / +0.233 ns, flat and partition +1.532 / +0.223 ns (recovery at slow / removal at fast), shift held, no miss at any of the three corners (t21e: top +1.141 / +0.190 ns, flat the same) | t32a with r26 and t28 with r24, `make reset-timing` | met |
-| Top slew, load, fanout | Liberty's limits | every pin met at every corner, and every port meets a buffer (t21e the same) | t28 | met |
+| Top slew, load, fanout | Liberty's limits | t28: every pin met at every corner, and every port meets a buffer (t21e the same); current RTL, `make signoff` of dd0ba0a elsewhere: one repair `buf_1` on 372.1 fF against 300 at slow, which the ECO stage's last step of 2c2652f mends, not yet run on a top (2.65) | t28; dd0ba0a | met (t28), open (current RTL) |
 | Top clock slew | 150 ps at typical | 81 ps, with 4291855's buf_16 at each ring leaf (t21e: 81 ps; t26p before it: 275 ps on 23 ring pins) | t28 | met |
 | Top antennas | none | none by the sign-off command; the kit's deck read strictly (`make antenna-strict`): none (t21e: none; t26p, before the ECO's antenna passes: 12 gates over 220) | t28 | met |
 | Top DRC and LVS | clean | LVS passes; the kit's decks, its extra rules included: not ended on t28 after 114 minutes when this stop landed (t21e: nothing found, 94 minutes) | d464b43, t28 recorded run; 6241e51, t21e | open (not judged on t28) |
@@ -262,7 +272,7 @@ before routing use placement parasitics and are estimates.
 | `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | at most 3.04 ns, skew 0.643 ns slow / 0.281 fast (t21e: 2.47 to 3.13 ns, 0.664 / 0.328; t26p: 0.777 / 0.389) | t28 with r24, `make flat-timing` | open (skew) |
 | `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 4.04 to 4.49 ns, skew 0.455 ns slow / 0.274 fast with r24's trimmed tree (r23: 4.13 to 4.92, 0.786 / 0.413) | t28 with r24, `make flat-timing` | met |
 | `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 0.401 / 0.118 ns (t21e: 1.613 / 0.728); scan in shift 2.305 / 0.998 ns (t21e: 3.475 / 1.652); flat shift hold -1.298 / -0.632 ns (t21e: -2.012) | t28 with r24, `make flat-timing` | open (scan) |
-| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS, 29 checks (r26, recorded from c1d44fb; r25 from 5326780), and r26b, r26 built again, recorded from e74b720 with the same figures (28 checks, lock alone from a checkout that has it); top: t32 not through its ECO stage, and t32a (no ECO) gives SIGNOFF FAIL without DRC and mutants (25 passed; macros and antenna fail, slack open); on the old RTL t28's recorded run had not ended (26 checks passed and slack open) and t21e's gave SIGNOFF OPEN, slack | c1d44fb, r26; d05adfb, t32a quick run; d464b43, t28 | open (top) |
+| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS, 29 checks (r26, recorded from c1d44fb; r25 from 5326780), and r26b, r26 built again, recorded from e74b720 with the same figures (28 checks, lock alone from a checkout that has it); top: t32 not through its ECO stage, and t32a (no ECO) gives SIGNOFF FAIL without DRC and mutants (25 passed; macros and antenna fail, slack open); on the old RTL t28's recorded run had not ended (26 checks passed and slack open) and t21e's gave SIGNOFF OPEN, slack; r26c, the partition of `make signoff` on dd0ba0a built here, SIGNOFF PASS with 30 checks; `make signoff` of dd0ba0a elsewhere: the top's electrical (one pin, 372.1 fF against 300) and record (t21e's row) failed beside the pending items | c1d44fb, r26; d05adfb, t32a quick run; d464b43, t28; dd0ba0a, r26c | open (top) |
 
 ## Release 1.0
 
