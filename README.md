@@ -124,8 +124,9 @@ sign-off run (12 min 10 s), 13 minutes from one of 3ebbc22 beside the
 top's flow (12 min 42 s), and 15 minutes from one of d6cdde3 beside a
 14-thread detailed route (14 min 40 s). Since the top's mutant and coverage checks
 run, it took 21 minutes from one of 4be2690 beside both levels' flows
-(20 min 49 s), and 11 minutes from one of 4b97903 on an idle machine
-(10 min 38 s).
+(20 min 49 s), 11 minutes from one of 4b97903 on an idle machine
+(10 min 38 s), and 15 minutes from one of e918ea1 beside a top route
+(14 min 39 s).
 
 `make signoff` builds both levels from the checkout to GDS, runs the
 sign-off command on each, and then the project's own checks: flat timing,
