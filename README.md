@@ -33,8 +33,10 @@ violations, most of them among the intake's and the closing test's
 registers, and was stopped: the violations of both lie beside the core
 grid's VSS TopMetal1 stripes, whose via stacks reach every Metal1 rail
 (2.64). t34, the top of `make signoff` (8 threads) on dd0ba0a in an
-empty build, repeats t33 to its first detailed route and had not ended
-its route stage when this commit was made (2.65). t32a, t32's route without that repair and without the ECO
+empty build, repeats t33 to its global route; its route stage, left to
+run, ended with no violation and no antenna net after 2 h 27 min (its
+first detailed route reached 0 at pass 9), and its ECO stage was still
+in its route when this commit was made (2.65). t32a, t32's route without that repair and without the ECO
 stage, was read by the sign-off command without DRC and mutants: 25
 checks pass, LVS, IR drop, gate simulation and levels among them; setup
 misses by 0.834 ns at slow on weakly driven merger nets, one shift hold
@@ -54,10 +56,10 @@ d05adfb: partition 98.9 % of lines, 98.6 % of branches, 28 of 30 and 20
 of 20 mutants; top 99.4 %, 99.0 %, 29 of 30 and 18 of 20). What is open
 besides:
 
-* the top's layout on the current RTL: a detailed route that converges
-  (t32 and t33 stall beside the VSS TopMetal1 stripes where the
-  correlator's intake and the merger's closing test stand), its ECO
-  stage, its full sign-off and the project's scripts on it (reset
+* the top's layout on the current RTL: its ECO stage (t32 and t33 were
+  stopped in routes slowed beside the VSS TopMetal1 stripes where the
+  correlator's intake and the merger's closing test stand; t34, t33's
+  flow left to run, ended its route stage clean in 2 h 27 min, 2.65), its full sign-off and the project's scripts on it (reset
   timing, strict antennas, hand-off views, `doc/reset_timing.rst`);
 * the top's record: runs/signoff.csv holds t21e's figures, and `make
   signoff` from a clean checkout of dd0ba0a, run on two other machines,
