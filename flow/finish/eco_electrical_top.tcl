@@ -4,8 +4,10 @@
 
 # The last step of the top's ECO stage, after eco_clean.tcl. The ECO's
 # measuring round repairs nothing, and eco_clean.tcl routes nets again and
-# adds diodes after it, so a net can leave the ECO over its load or slew
-# limit, which sign-off reads from its own extraction.
+# adds diodes after it, so a net can leave the ECO over its load, slew or
+# fanout limit, which sign-off reads from its own extraction and netlist.
+# A diode's pin is a load, so the antenna passes of the ECO's routes can
+# take a driver over its fanout limit of 8.
 #
 # This step extracts the routed top in a session of its own
 # (eco_extract.tcl), scales the extraction for each corner as sign-off does
@@ -13,7 +15,10 @@
 # standard-cell driver over a limit becomes the smallest stronger cell of
 # its family whose drive covers the excess with a margin of
 # ECO_ELECTRICAL_MARGIN; a driver with no stronger twin gets a buf_4 beside
-# it that drives the net. Only those cells move when the placement is
+# it that drives the net. A driver over its fanout limit keeps its clock
+# loads and its most critical loads, and a buf_4 among the others takes
+# them over, each gate with the diodes nearest to it, the loads with the
+# most setup slack first. Only those cells move when the placement is
 # legalized, their nets lose their wires, and the top is routed again
 # around the kept wires, with the antenna passes of eco_clean.tcl. With no
 # pin over a limit, the database is left as it is.
@@ -105,6 +110,45 @@ proc electrical_misses {} {
   return $misses
 }
 
+# Drivers over their fanout limit, in either mode: functional mode holds
+# scan_mode low, which makes the shift-only selects constant (see
+# eco_repair.tcl). Each is kept with its limit, by its database pin.
+proc fanout_misses {} {
+  unset_case_analysis [get_ports scan_mode]
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set report [sta::redirect_string_end]
+  set_case_analysis 0 [get_ports scan_mode]
+  set misses [dict create]
+  foreach line [split $report "\n"] {
+    if {![string match "*(VIOLATED)" $line]} continue
+    lassign $line name limit fanout
+    if {![string is integer -strict $limit] || ![string is integer -strict $fanout]} {
+      utl::error FLW 970 "unread line of the fanout report: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      if {[get_ports -quiet $name] ne ""} {
+        utl::warn FLW 961 "port $name is over a limit, left as it is"
+        continue
+      }
+      utl::error FLW 966 "pin $name of the fanout report not found"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      utl::warn FLW 962 "$name is on a clock or supply net, left as it is"
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      utl::warn FLW 963 "$name is driven by a macro or a port, left as it is"
+      continue
+    }
+    dict set misses $name [list $pin $limit $fanout]
+  }
+  return $misses
+}
+
 # The stronger cells of a driver's family, weakest first: sg13g2_buf_1 has
 # sg13g2_buf_2, _4, _8 and _16, and each has the load limit of its drive
 proc stronger_twins {master} {
@@ -128,10 +172,12 @@ proc stronger_twins {master} {
 }
 
 set misses [electrical_misses]
+set fanouts [fanout_misses]
 puts $report_file "pins over a load or slew limit, by driver: [dict size $misses]"
-if {[dict size $misses] == 0} {
+puts $report_file "drivers over their fanout limit: [dict size $fanouts]"
+if {[dict size $misses] == 0 && [dict size $fanouts] == 0} {
   close $report_file
-  utl::info FLW 964 "no driver over a load or slew limit; the routed top is kept"
+  utl::info FLW 964 "no driver over a load, slew or fanout limit; the routed top is kept"
   exit
 }
 
@@ -174,8 +220,97 @@ dict for {name found} $misses {
     puts $report_file [format "%-60s %-22s given %s %.3f of its limit" $name $master $buffer $ratio]
   }
 }
+
+# ============================================================================
+# Drivers over their fanout limit
+# ============================================================================
+
+# Each load that is not a diode forms a group with the diodes nearest to
+# it, which guard its gate. The groups with the most setup slack move to a
+# new buf_4 at their centre, until the driver's net holds no more than its
+# limit, the new buffer's input included; clock pins stay.
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+set fanout_buffers 0
+dict for {name found} $fanouts {
+  lassign $found pin limit fanout
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set gates {}
+  set diodes {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    if {[string match sg13g2_antennanp* [[[$term getInst] getMaster] getName]]} {
+      lappend diodes $term
+    } else {
+      lappend gates $term
+    }
+  }
+  set groups [dict create]
+  foreach gate $gates { dict set groups [$gate getName] [list $gate] }
+  foreach diode $diodes {
+    lassign [pin_location $diode] dx dy
+    set nearest ""
+    set best 0
+    foreach gate $gates {
+      lassign [pin_location $gate] gx gy
+      set distance [expr {abs($gx - $dx) + abs($gy - $dy)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest [$gate getName]
+        set best $distance
+      }
+    }
+    if {$nearest ne ""} { dict lappend groups $nearest $diode }
+  }
+  # Movable groups, the most setup slack first
+  set movable {}
+  foreach gate $gates {
+    if {[[$gate getMTerm] getSigType] eq "CLOCK"} continue
+    set slack [get_property [get_pins [$gate getName]] slack_max]
+    if {![string is double -strict $slack]} { set slack 1e9 }
+    lappend movable [list $slack [$gate getName]]
+  }
+  set count [expr {[llength $gates] + [llength $diodes] + 1}]
+  set moved {}
+  set moved_count 0
+  set worst_moved ""
+  foreach entry [lsort -real -decreasing -index 0 $movable] {
+    if {$count <= $limit} break
+    lassign $entry slack gate
+    set group [dict get $groups $gate]
+    if {$moved_count + [llength $group] > $limit} continue
+    lappend moved {*}$group
+    incr moved_count [llength $group]
+    incr count -[llength $group]
+    set worst_moved $slack
+  }
+  if {$count > $limit || [llength $moved] == 0} {
+    utl::warn FLW 968 "$name drives $fanout against $limit, and its loads do not split; left as it is"
+    puts $report_file [format "%-60s fanout %d of %d, left: its loads do not split" $name $fanout $limit]
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach term $moved {
+    lassign [pin_location $term] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set location [list [expr {$sum_x / double([llength $moved]) / $dbu}] \
+                     [expr {$sum_y / double([llength $moved]) / $dbu}]]
+  set buffer fanout_buffer_top_$fanout_buffers
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap term $moved { get_pins [$term getName] }] \
+    -location $location -buffer_name $buffer -net_name ${buffer}_net
+  incr fanout_buffers
+  puts $report_file [format "%-60s fanout %d of %d: %s takes %d loads (least setup slack %.3f ns), %d stay" \
+    $name $fanout $limit $buffer $moved_count $worst_moved $count]
+}
+utl::info FLW 971 "[dict size $fanouts] drivers over their fanout limit: $fanout_buffers buffers"
+
 foreach inst [$block getInsts] {
-  if {[string match *electrical_buffer_top_* [$inst getName]]} {
+  if {[string match *electrical_buffer_top_* [$inst getName]] || \
+        [string match *fanout_buffer_top_* [$inst getName]]} {
     lappend changed [$inst getName]
   }
 }
@@ -210,7 +345,7 @@ foreach name $changed {
 }
 puts $report_file "cells changed or added: [llength $changed], nets routed again: [llength $rerouted]"
 close $report_file
-utl::info FLW 965 "[dict size $misses] drivers over a limit: [llength $changed] cells changed or added, $buffered buffers, [llength $rerouted] nets routed again"
+utl::info FLW 965 "[dict size $misses] drivers over a load or slew limit and [dict size $fanouts] over fanout: [llength $changed] cells changed or added, $buffered + $fanout_buffers buffers, [llength $rerouted] nets routed again"
 
 # ============================================================================
 # Route
@@ -241,9 +376,14 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 # sign-off judges the limits
 read_extraction 5_2_route.odb $::env(RESULTS_DIR)/5_6_electrical_after
 set left [electrical_misses]
+set left_fanouts [fanout_misses]
 set report_file [open $::env(REPORTS_DIR)/5_6_electrical.txt a]
 puts $report_file "drivers over a load or slew limit after the new route: [dict size $left]"
 dict for {name found} $left {
   puts $report_file [format "%-60s %.3f of its limit" $name [lindex $found 1]]
+}
+puts $report_file "drivers over their fanout limit after the new route: [dict size $left_fanouts]"
+dict for {name found} $left_fanouts {
+  puts $report_file [format "%-60s fanout %d of %d" $name [lindex $found 2] [lindex $found 1]]
 }
 close $report_file

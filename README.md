@@ -144,7 +144,7 @@ the sign-off runs (`tests/topbench`). It takes hours and runs outside CI.
 | `synth-group`, `floorplan-group`, `gp-group`, `place-group` | partition stages, each rebuilt only when its inputs' content changes |
 | `cts-group`, `grt-group`, `route-group` | partition clock tree, global route and detailed route |
 | `eco-group`, `final-group`, `final-views-group` | routing ECO, fill, final report and GDS, and the hand-off views (LEF, Liberty of three corners, SPEF, netlist) of the routed partition |
-| `synth-top` ... `route-top`, `eco-top`, `final-top` | the same stages of the top on the partition's views; the top's ECO stage is one round that times the shift mode on the routed top, puts diodes at the partitions' edges, buffers far-driven SRAM inputs beside their pins, strengthens weak drivers on long wires and routes the top again; a next step routes again the nets that the route left in violation and repairs the antennas still open, and a last one extracts the routed top, gives each driver over its load or slew limit a stronger cell of its family (or a `buf_4` beside it where it has none), and routes their nets again (`5_6_electrical.txt` lists them and what is left) |
+| `synth-top` ... `route-top`, `eco-top`, `final-top` | the same stages of the top on the partition's views; the top's ECO stage is one round that times the shift mode on the routed top, puts diodes at the partitions' edges, buffers far-driven SRAM inputs beside their pins, strengthens weak drivers on long wires and routes the top again; a next step routes again the nets that the route left in violation and repairs the antennas still open, and a last one extracts the routed top, gives each driver over its load or slew limit a stronger cell of its family (or a `buf_4` beside it where it has none), moves loads of each driver over its fanout limit (the antenna passes' diodes count) to a `buf_4`, the loads with the most setup slack first and each with the diodes nearest to it, and routes their nets again (`5_6_electrical.txt` lists them and what is left) |
 | `check-group`, `check-top` | floorplan and scan check of the placed database |
 | `ci`, `ci-flow` | the CI steps above, and their flow part alone |
 | `signoff` | the full run described above |
