@@ -100,8 +100,9 @@ says whether that test or run exists and passes today.
        flat-timing`` on t6 with r16) and sign-off's clocks check: the
        partition's ``scan_clk`` port skew is within the bar in r16 and the
        top's in t6 (runs records 2.24 and 2.26). Flat shift skew is still
-       over: 2.305 ns slow and 0.998 ns fast on t28 with r24 (runs records
-       2.59; t26p: 2.301 and 0.974), against 3.475 and 1.652 on t21e.
+       over: 2.056 ns slow and 0.866 ns fast on t34e with r26c (runs
+       records 2.66; t28 with r24: 2.305 and 0.998), against 3.475 and
+       1.652 on t21e.
    * - R10
      - A 210 um top band gives 37 % utilization; a 165 um band leaves too
        little room under the log SRAMs.
@@ -128,7 +129,7 @@ says whether that test or run exists and passes today.
      - low
      - Top grid on Metal1, Metal5 and TopMetal1 as well, joined by TopMetal2.
      - Sign-off grid check at the top, passed in t6 and in every top since,
-       t28 last (IR drop 0.25 %, runs records 2.59); IR drop of t6 in the
+       t34e last (IR drop 0.152 %, runs records 2.66); IR drop of t6 in the
        run records (2.26).
 
 2. Later findings
@@ -249,7 +250,9 @@ column says, and the run named covers it.
        global-route adjustment at 0.10 (c532c21), t30's global route kept
        65 overflowing tracks at region B's west end and none of those
        gcells, and its route stage ended with no violation (runs records
-       2.61).
+       2.61). t34 kept 26 overflowing tracks after repair and its route
+       stage ended clean, and t34e misses setup by 0.857 ns in the
+       correlator's intake (runs records 2.65 and 2.66).
    * - L2
      - In shift the partition's read side was clocked 3.3 ns ahead of its
        group side (``scan_clk`` port skew 3.33 ns, event output hold
@@ -260,8 +263,8 @@ column says, and the run named covers it.
      - Sign-off clocks and slack in ``shift`` at the partition: port skew
        2.09 ns and output hold -1.50 ns in r12, both within their bars in
        r15 and r16, and in r24's recorded run. Flat shift hold across the
-       levels still misses on t28 with r24 (-1.298 ns slow, runs records
-       2.59; t26p: -1.340).
+       levels still misses on t34e with r26c (-1.136 ns slow, runs records
+       2.66; t28 with r24: -1.298).
    * - L3
      - The flow timed routed blocks 1.5 to 1.7 ns better than sign-off
        (runs r10 and r12). With both corners loaded, the ECO's extraction
@@ -281,8 +284,8 @@ column says, and the run named covers it.
      - Two hand-built trunks with eight leaves (``top_clock_trunk.tcl``,
        specification 2.3).
      - Flat timing of t6 with r16 (``make flat-timing``, run records 2.26),
-       and of t28 with r24: insertion at most 3.04 ns (limit 4.6), skew
-       0.643 ns slow against 0.6 (runs records 2.59; t26p: 0.777).
+       and of t34e with r26c: insertion at most 3.15 ns (limit 4.6), skew
+       0.491 ns slow (runs records 2.66; t28 with r24: 0.643).
    * - L5
      - After the last sample every group writes an idle marker, and all
        four carry one key. The merge breaks ties towards the lower group
@@ -400,8 +403,9 @@ column says, and the run named covers it.
        ``make antenna-strict`` is part of ``make signoff``.
      - t16e (run record 2.44): 32 gates over 220 fell to 2, both inside
        the log SRAM, which f10e21f covers; t19e (2.47), with both, passes
-       the strict deck with no item, and so does t21e (2.50), with the
-       buffers at far SRAM inputs, which meets every slew limit.
+       the strict deck with no item, and so do t21e (2.50), with the
+       buffers at far SRAM inputs, which meets every slew limit, t28 and
+       t34e (2.59, 2.66).
    * - L12
      - The top's timing repair leaves out rebuffering (L7) and sizes a
        cell only within its footprint, so a weak gate with no larger twin
@@ -423,7 +427,10 @@ column says, and the run named covers it.
        -2.746 to -2.654 ns (TNS -197.5 to -59.6), every hold met, shift
        hold +0.076 ns at fast; its last step routes again the nets that
        the ECO's route left in violation (three shorts) and repairs the
-       last antenna net (57b7e91).
+       last antenna net (57b7e91). t34e (2.66): setup -2.323 to
+       -0.856 ns (TNS -20.3 to -10.0), every hold met; its last step
+       (2c2652f, ef4ffc1) strengthens drivers over their load or slew
+       limit and splits drivers over their fanout limit.
 
 4. Review of the data-flow floorplan
 ====================================

@@ -28,16 +28,16 @@ mds_top,bench_samples_per_cycle,16
 mds_top,bench_slow_restart_cycles,11
 mds_top,bench_slow_stop_cycles,14
 mds_top,bench_stop_cycles,7
-mds_top,cell_area_um2,740214
+mds_top,cell_area_um2,760731
 mds_top,core_area_um2,5.96418e+06
 mds_top,die_area_um2,6.01767e+06
-mds_top,excepted_endpoints,2422
+mds_top,excepted_endpoints,2084
 mds_top,exceptions,30
-mds_top,hold_slack_ns,0.07625
+mds_top,hold_slack_ns,0.126529
 mds_top,max_delays_ns,64.5
 mds_top,period_ns,7
-mds_top,power_mw,98.4407
-mds_top,setup_slack_ns,-2.65428
-mds_top,synth_cells,30312
-mds_top,timed_endpoints,20749
-mds_top,wire_length_um,4.3702e+06
+mds_top,power_mw,102.352
+mds_top,setup_slack_ns,-0.856631
+mds_top,synth_cells,30531
+mds_top,timed_endpoints,23260
+mds_top,wire_length_um,4.40934e+06

@@ -15,66 +15,47 @@ SRAMs, the record output, the defect log in two 256x32 two-port SRAMs, the
 ring node and the clock and reset controller. The core clock is 143 MHz
 (7.0 ns); each group clock stops and restarts on its own.
 
-![mds_top of run t28 after routing: four partitions in a row under the top band, the SRAMs along the north edge with free pockets beside them, and the band's wires on Metal3 and Metal5](runs/pictures/t28_final.png)
+![mds_top of run t34e after routing: four partitions in a row under the top band, the SRAMs along the north edge, and the band's wires on Metal3 and Metal5](runs/pictures/t34e_final.png)
 
-The design is **not signed off**, and the top's layout trails its RTL.
-The partition r26 (45d6209, whose partition RTL is that of the current
-commit) is signed off: its recorded run from a clean checkout of c1d44fb
-gives SIGNOFF PASS with 29 checks, DRC with the extra rules among them
-(setup +0.013 ns, hold +0.031 ns). r26b, the partition built again from
-the committed files (e74b720) in an empty build, repeats r26's figures,
-and its recorded run gives SIGNOFF PASS as well (runs/README.rst 2.64).
-The top on the current RTL has not finished its flow. t32 (607f074) is
-routed but has not been through its ECO stage: its route stage stalled
-after its antenna repair on 24 violations and was stopped. t33
-(e74b720), placed again on r26b's views with the intake heads and the
-closing test spread out, stalled in its first detailed route on 87
-violations, most of them among the intake's and the closing test's
-registers, and was stopped: the violations of both lie beside the core
-grid's VSS TopMetal1 stripes, whose via stacks reach every Metal1 rail
-(2.64). t34, the top of `make signoff` (8 threads) on dd0ba0a in an
-empty build, repeats t33 to its global route; its route stage, left to
-run, ended with no violation and no antenna net after 2 h 27 min (its
-first detailed route reached 0 at pass 9), and its ECO stage was still
-in its route when this commit was made (2.65). t32a, t32's route without that repair and without the ECO
-stage, was read by the sign-off command without DRC and mutants: 25
-checks pass, LVS, IR drop, gate simulation and levels among them; setup
-misses by 0.834 ns at slow on weakly driven merger nets, one shift hold
-path misses by 0.109 ns, 249 nets break the antenna rule and the
-partition's abstract in the top is r25's (runs/README.rst 2.63). The last top through its ECO stage, t28, was
-built on the RTL of 56590a1 and r24; its figures below are kept as the
-record of that layout and no longer describe the RTL. Release 1.0 (see
-the end of this file) was made from r16 and the earlier top t7. Every
-miss stands in `signoff/pending` with its figure and cause, and in
-`runs/README.rst`.
+The design is **not signed off**. The partition r26 (45d6209, whose
+partition RTL is that of the current commit) is signed off: its recorded
+run from a clean checkout of c1d44fb gives SIGNOFF PASS with 29 checks,
+DRC with the extra rules among them (setup +0.013 ns, hold +0.031 ns).
+r26b (e74b720) and r26c (dd0ba0a, the partition of `make signoff`), each
+built again from the committed files in an empty build, repeat r26's
+figures and give SIGNOFF PASS (runs/README.rst 2.64, 2.65). The top of
+record is t34e: t34, the top of `make signoff` on dd0ba0a (the RTL of
+607f074 on r26c's views), through its route stage and its ECO stage with
+the last step of ef4ffc1 (runs/README.rst 2.66). Its recorded run, from
+0da8b96, gives SIGNOFF OPEN: 29 checks pass, DRC with the extra rules,
+LVS, mutants and the electrical, antenna and clock checks among them,
+and slack alone is open. Setup misses by 0.857 ns at the slow corner on 32
+endpoints, all in the correlator's intake, where each head's key is
+picked from its head buffer and summed from the word's start and length
+in one `core_clk` cycle; the ECO stage's sizing does not shorten that
+logic, and a mend is an RTL change with a new layout of the top, which
+has not been made. Release 1.0 (see the end of this file) was made from
+r16 and the earlier top t7. Every miss stands in `signoff/pending` with
+its figure and cause, and in `runs/README.rst`.
 
 On the RTL of 607f074 every run of the top's bench passes, `intake_rate`
 (all-track dropouts sustained every 48 positions, one event every three
 core cycles, specification 5.3), `join_order` and `train_phases` among
-them, and the command's function checks judge both levels (CI of
-d05adfb: partition 98.9 % of lines, 98.6 % of branches, 28 of 30 and 20
-of 20 mutants; top 99.4 %, 99.0 %, 29 of 30 and 18 of 20). What is open
-besides:
+them, at both levels in the sign-off runs of r26c and t34e and in
+`make -C tests/topbench` (24 of 24 runs). What is open besides:
 
-* the top's layout on the current RTL: its ECO stage (t32 and t33 were
-  stopped in routes slowed beside the VSS TopMetal1 stripes where the
-  correlator's intake and the merger's closing test stand; t34, t33's
-  flow left to run, ended its route stage clean in 2 h 27 min, 2.65), its full sign-off and the project's scripts on it (reset
-  timing, strict antennas, hand-off views, `doc/reset_timing.rst`);
-* the top's record: runs/signoff.csv holds t21e's figures, and `make
-  signoff` from a clean checkout of dd0ba0a, run on two other machines,
-  read 760,480 um2 of cells, 2,084 excepted endpoints and 102.35 mW
-  against its 740,214 um2, 2,422 and 98.44 mW (a pending row, until a top
-  on the current RTL ends its flow and is recorded); that run's
-  electrical check also found one repair `buf_1` on 372.1 fF against its
-  300 fF limit at slow, which the ECO stage's last step (2c2652f) now
-  mends, a step not yet run on a top through its ECO stage (2.65);
-* on t28 (old RTL): setup -0.329 ns at the slow corner on 58 endpoints,
-  launched from gated branches of `core_clk` and captured on other trunk
-  branches (2.59); utilization 52.15 % against 50 +- 2; flat `core_clk`
-  skew 0.643 ns at slow against 0.6, and in shift 2.305 ns of `scan_clk`
-  skew with flat shift hold missing by 1.298 ns between the ring and the
-  rest.
+* the top's setup, -0.857 ns (TNS -9.24 ns) at slow, above;
+* flat `scan_clk` skew in shift, 2.056 ns at slow and 0.866 ns at fast
+  against 0.6, with flat shift hold missing by 1.136 ns (slow) and 0.518
+  ns (fast) from the correlator's intake into the partitions' event FIFO
+  read side, which takes `scan_clk` through a delay line of its own in
+  shift (`make flat-timing` on t34e with r26c; t28: 2.305 and -1.298
+  ns);
+* the top's utilization, 54.93 % against 50 +- 2 (`make utilization`
+  on t34e; t28: 52.15 %), with 1,298 diodes, 35 SRAM input buffers and
+  512 ring clock pads of the ECO stage;
+* the top's global route overflow, 26 tracks after repair on t34 (0 on
+  t32), which its detailed route cleared.
 
 ## Documents
 
@@ -102,7 +83,7 @@ no antenna values, so it does not see a net across the partition's edge
 that breaks the antenna rule in the GDS. `make antenna-strict` stands in
 for that item: it runs the kit's antenna deck, copied at run time with
 diodes counted only above 0.16 um2, on the top's GDS, and fails on any
-ratio over 220 (t16's GDS fails it on 16 nets; t19e's, t21e's and t28's pass). `scripts/unit_equiv.sh
+ratio over 220 (t16's GDS fails it on 16 nets; t19e's, t21e's, t28's and t34e's pass). `scripts/unit_equiv.sh
 MODULE REVISION` proves a unit's RTL equivalent to the same unit at an
 earlier commit, register by register, for restructures that keep every
 register; it fails on a unit whose behaviour differs (the correlator
@@ -127,8 +108,9 @@ top's flow (12 min 42 s), and 15 minutes from one of d6cdde3 beside a
 14-thread detailed route (14 min 40 s). Since the top's mutant and coverage checks
 run, it took 21 minutes from one of 4be2690 beside both levels' flows
 (20 min 49 s), 11 minutes from one of 4b97903 on an idle machine
-(10 min 38 s), and 15 minutes from one of e918ea1 beside a top route
-(14 min 39 s).
+(10 min 38 s), 15 minutes from one of e918ea1 beside a top route
+(14 min 39 s), and 9 minutes from one of 0da8b96 beside the top's
+sign-off run (9 min 0 s).
 
 `make signoff` builds both levels from the checkout to GDS, runs the
 sign-off command on each, and then the project's own checks: flat timing,
@@ -207,8 +189,8 @@ for a failing check, test or report:
   track in registers (37e4545, t19e missed 1.08 ns from `gap_q` into
   the row limits). Both keep their unit's ports cycle-exact with the
   previous unit in side-by-side simulation of every top testbench run
-  and of long-region runs. No routed top carries them yet (runs/README.rst
-  2.51).
+  and of long-region runs. t28 and t34e carry them (runs/README.rst
+  2.51, 2.59, 2.66).
 * the event FIFO keeps a stop that meets a pending start marker apart and
   writes it after that marker, the group's request synchronizers clear to
   the levels that the top drives from `rst_n`, and a new partition output
@@ -219,7 +201,13 @@ for a failing check, test or report:
   every third cycle for an open, an extend or a merge of two and every
   fifth after a merge of three, and events no longer wait for due closes
   (509a619 and 1c80d99; runs `close_burst` and `dropout_train` dropped
-  101 and 287 events).
+  101 and 287 events);
+* the event FIFO's writer takes the head written first, so that each
+  group's events leave it in the order of their ends, and the correlator's
+  queue ahead of its lookup holds six entries, with its merge order
+  compare formed by the grouped borrow (45d6209 and 607f074; run
+  `join_order` joined two defects, and `intake_rate` dropped events).
+  t34e carries them.
 
 An RTL change needs a reason from a report, a review or a failing test.
 
@@ -230,7 +218,7 @@ area less macros, and at the top less partitions and channels).
 | Level | Basis | Outline | Die area | Utilization measured |
 |---|---|---|---|---|
 | `mds_group` (52 %) | 422,314 um2, run r10 | 1,325.28 x 774.90 um | 1,026,959 um2 | 51.0 % (run r16, final) |
-| `mds_top` (50 %, sized for 48.5 %) | 661,231 um2, run e3 after the tree | 5,430.72 x 1,108.08 um | 6,017,700 um2 | 53.5 % (run t21e, final; t19e: 54.1 %; t15: 50.6 %), outside 50 +- 2 |
+| `mds_top` (50 %, sized for 48.5 %) | 661,231 um2, run e3 after the tree | 5,430.72 x 1,108.08 um | 6,017,700 um2 | 54.9 % (run t34e, final; t28: 52.2 %; t21e: 53.5 %; t15: 50.6 %), outside 50 +- 2 |
 
 ## Targets and results
 
@@ -241,19 +229,19 @@ before routing use placement parasitics and are estimates.
 
 | Target | Required | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Samples per core cycle, all groups | 16 | 16.0 | sign-off of r16 (RTL of 213b86e) | met |
-| Samples per `grp_clk` cycle, one group | 4 | 4.0 | sign-off of r16 | met |
-| Record burst | 1 per 4 `core_clk` cycles | 1 per 3 | sign-off of r16 | met |
-| Group stop, from the ring request | 24 core cycles or less, to the gated clock | 7 (14 at 43 MHz), to the first `grp_clk` edge that takes no sample, about two `grp_clk` cycles before the gate closes | sign-off of r16 | met |
-| Group restart | 32 `grp_clk` cycles or less | 13 (11 at 50 and 43 MHz, the worse of both) | sign-off of r16 | met |
+| Samples per core cycle, all groups | 16 | 16.0 | sign-off of t34e (RTL of 607f074; r16, RTL of 213b86e, the same) | met |
+| Samples per `grp_clk` cycle, one group | 4 | 4.0 | sign-off of t34e (r16 the same) | met |
+| Record burst | 1 per 4 `core_clk` cycles | 1 per 3 | sign-off of t34e (r16 the same) | met |
+| Group stop, from the ring request | 24 core cycles or less, to the gated clock | 7 (14 at 43 MHz), to the first `grp_clk` edge that takes no sample, about two `grp_clk` cycles before the gate closes | sign-off of t34e (r16 the same) | met |
+| Group restart | 32 `grp_clk` cycles or less | 13 (11 at 50 and 43 MHz, the worse of both) | sign-off of t34e (r16 the same) | met |
 | Position difference between groups that the FIFOs absorb | stated and tested | 342 samples, bench case `lag` (348 measured) | 6faabe4, CI | met |
 | Records when every group ends on idle markers of equal keys | every record | 2 of 2, run `idle_end` (6faabe4: 1 of 2) | ef0939d, sign-off bench of t10 | met |
 | Events at the intake, one every three core cycles (specification 5.3) | no event lost | run `intake_rate` (all-track dropouts sustained every 48 positions, one event every three cycles) drops none of 2,048 events (a8db479: 26; 59ddf90: 496); run `train_phases` streams `dropout_train` (every 57 positions) and `intake_margin` (every 50 on average) at eight sets of group clock phases with no drop and the model's records (a8db479 failed seven of the eight); `close_burst` (events every 5 positions through 220 closes) passes | 607f074 with the regenerated cases, `make -C tests/topbench` and a run of the command's function checks | met |
 | Mutants, both levels | 26 of 30, 14 of 20 | partition: 28 of 30 and 20 of 20 (survivors 12 and 20, each argued equivalent in `signoff/mds_group.toml`; r26's recorded run from c1d44fb also left 5, an entry clock gate of the event FIFO held open, which run `slot_refill` of d05adfb catches); top: 29 of 30 and 18 of 20 (survivors 9, 91 and 107, each argued in `signoff/mds_top.toml`) | d05adfb, function checks in CI; c1d44fb, r26 recorded run; 607f074 with the regenerated cases | met |
 | Coverage, both levels (in CI) | 90 % lines and branches | partition 98.9 % and 98.6 % (r26 recorded run); top 99.4 % and 99.0 % | c1d44fb, r26; 607f074 with the regenerated cases, function checks | met |
-| Gate simulation, one `rst_n` pulse from a random start | pass | partition pass (r26); top pass on t21e, not run on the mended RTL | c1d44fb, r26; t21e | met (partition), open (top) |
+| Gate simulation, one `rst_n` pulse from a random start | pass | partition pass (r26, r26c); top pass on t34e | c1d44fb, r26; 0da8b96, t34e recorded run | met |
 | No clock phase shorter than half a period in stop and restart | none | none in 24.3 M phases on 351 nets (zero-delay simulation) | RTL of 607f074 (c82a72f), `tests/clockphase` | met |
-| Scan shift through every chain | pass | 20 chains on t28's final netlist with r24's (t21e with r23, t26p with r24: pass); the 4 partition chains alone on r26's final netlist (1,601 bits, none wrong) | `tests/scan`, t28 with r24; r26 | met |
+| Scan shift through every chain | pass | 20 chains on t34e's final netlist with r26c's (18,129 flops, no wrong bit; t28 with r24: pass); the 4 partition chains alone on r26c's final netlist | `tests/scan`, t34e with r26c; r26c | met |
 | No unknown control output after reset (four-state) | pass | pass | CI of 213b86e | met |
 | Partition cells (planned 15,000) | 30,000 or less | 19,365 at synthesis | 213b86e, r16 | met |
 | Partition setup and hold, every mode, sign-off extraction | 0 or better | +0.013 ns setup, +0.031 ns hold, shift met (r25: +0.0004, +0.042; r24: +0.005, +0.050) | c1d44fb, r26 recorded run; e74b720, r26b recorded run (the same figures) | met |
@@ -262,20 +250,20 @@ before routing use placement parasitics and are estimates.
 | Partition recovery / removal, every reset tree | 0 or better | +1.642 ns (slow) / +0.256 ns (fast), shift held (r16: +0.215 / +0.225) | r26, `make reset-timing` | met |
 | Partition utilization | 52 % +- 2 | 50.5 % after the tree | r15 | met |
 | Partition DRC, LVS, antennas, IR drop | clean, 3 % | clean (DRC with the extra rules in 52 minutes), IR drop 0.114 % (static; r25: 0.089 %) | c1d44fb, r26 recorded run | met |
-| Top global route overflow | 0 | t33, the current flow on r26b's views: 20 tracks first, 26 after repair (t33b, the same placed without the clusters' spread: 430); t32 on r25's views: 0 before and after its repair (t30: 65; t31: 863) | e74b720, t33; 607f074, t32 | open |
-| Top setup, sign-off extraction | 0 or better | current RTL: t32a, before any ECO, -0.834 ns on 29 endpoints (TNS -10.26 ns; d05adfb quick run); old RTL: -0.329 ns, 58 endpoints, TNS -6.60 ns (t21e: -2.654, 207, TNS -59.6; t19e: -2.321; t7: -3.137); shift met (+3.454 ns) | d464b43, t28 recorded run | open |
-| Top hold, every mode | 0 or better | func met (+0.108 ns at fast); shift met, +0.039 ns at fast (t21e: +0.076) | t28 | met |
-| Top `scan_clk` and `ring_clk` port skew | 1.2 ns | `scan_clk` in shift 0.481 ns, `ring_clk` 0.943 ns, `core_clk` 0.107 ns against 0.5 (t19e: 0.530, 1.018 and 0.078 ns; t13: `scan_clk` 2.200 ns) | t21e | met |
-| Top and flat recovery / removal, every reset tree | 0 or better | t32a with r26: top and flat +1.499 / +0.243 ns, partition +1.642 / +0.256 ns, shift held, no miss at any corner; t28: top +1.836 / +0.233 ns, flat and partition +1.532 / +0.223 ns (recovery at slow / removal at fast), shift held, no miss at any of the three corners (t21e: top +1.141 / +0.190 ns, flat the same) | t32a with r26 and t28 with r24, `make reset-timing` | met |
-| Top slew, load, fanout | Liberty's limits | t28: every pin met at every corner, and every port meets a buffer (t21e the same); current RTL, `make signoff` of dd0ba0a elsewhere: one repair `buf_1` on 372.1 fF against 300 at slow, which the ECO stage's last step of 2c2652f mends, not yet run on a top (2.65) | t28; dd0ba0a | met (t28), open (current RTL) |
-| Top clock slew | 150 ps at typical | 81 ps, with 4291855's buf_16 at each ring leaf (t21e: 81 ps; t26p before it: 275 ps on 23 ring pins) | t28 | met |
-| Top antennas | none | none by the sign-off command; the kit's deck read strictly (`make antenna-strict`): none (t21e: none; t26p, before the ECO's antenna passes: 12 gates over 220) | t28 | met |
-| Top DRC and LVS | clean | LVS passes; the kit's decks, its extra rules included: not ended on t28 after 114 minutes when this stop landed (t21e: nothing found, 94 minutes) | d464b43, t28 recorded run; 6241e51, t21e | open (not judged on t28) |
-| Top utilization | 50 % +- 2 | t32a, before any ECO: 52.71 %; t28: 52.15 % final, `make utilization` (722,129 um2 of cells; t21e: 53.5 %; t19e: 54.1 %; t15: 50.6 %): placement and route repair buffers, and the ECO's 590 diodes, 107 SRAM input buffers and 321 hold buffers | t28 | open |
-| `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | at most 3.04 ns, skew 0.643 ns slow / 0.281 fast (t21e: 2.47 to 3.13 ns, 0.664 / 0.328; t26p: 0.777 / 0.389) | t28 with r24, `make flat-timing` | open (skew) |
-| `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 4.04 to 4.49 ns, skew 0.455 ns slow / 0.274 fast with r24's trimmed tree (r23: 4.13 to 4.92, 0.786 / 0.413) | t28 with r24, `make flat-timing` | met |
-| `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 0.401 / 0.118 ns (t21e: 1.613 / 0.728); scan in shift 2.305 / 0.998 ns (t21e: 3.475 / 1.652); flat shift hold -1.298 / -0.632 ns (t21e: -2.012) | t28 with r24, `make flat-timing` | open (scan) |
-| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS, 29 checks (r26, recorded from c1d44fb; r25 from 5326780), and r26b, r26 built again, recorded from e74b720 with the same figures (28 checks, lock alone from a checkout that has it); top: t32 not through its ECO stage, and t32a (no ECO) gives SIGNOFF FAIL without DRC and mutants (25 passed; macros and antenna fail, slack open); on the old RTL t28's recorded run had not ended (26 checks passed and slack open) and t21e's gave SIGNOFF OPEN, slack; r26c, the partition of `make signoff` on dd0ba0a built here, SIGNOFF PASS with 30 checks; `make signoff` of dd0ba0a elsewhere: the top's electrical (one pin, 372.1 fF against 300) and record (t21e's row) failed beside the pending items | c1d44fb, r26; d05adfb, t32a quick run; d464b43, t28; dd0ba0a, r26c | open (top) |
+| Top global route overflow | 0 | t34, the top of t34e: 20 tracks first, 26 after repair, cleared by its detailed route (t33 the same; t32 on r25's views: 0 before and after its repair) | dd0ba0a, t34; 607f074, t32 | open |
+| Top setup, sign-off extraction | 0 or better | -0.857 ns at slow on 32 endpoints (TNS -9.24 ns), all in the correlator's intake key load (t28, old RTL: -0.329 ns; t21e: -2.654; t32a, no ECO: -0.834); shift met (+3.181 ns) | 0da8b96, t34e recorded run | open |
+| Top hold, every mode | 0 or better | func met (+0.127 ns at fast); shift met, +0.128 ns at fast (t28: +0.039) | t34e | met |
+| Top `scan_clk` and `ring_clk` port skew | 1.2 ns | `scan_clk` in shift 0.435 ns, `ring_clk` 0.273 ns, `core_clk` 0.113 ns against 0.5 (t21e: 0.481, 0.943 and 0.107 ns) | t34e | met |
+| Top and flat recovery / removal, every reset tree | 0 or better | t34e with r26c: top +1.225 / +0.310 ns, flat +1.225 / +0.256 ns, partition +1.642 / +0.256 ns (recovery at slow / removal at fast), shift held, no miss at any of the three corners (t28: top +1.836 / +0.233 ns) | t34e with r26c, `make reset-timing` | met |
+| Top slew, load, fanout | Liberty's limits | t34e: every pin met at every corner by the sign-off command, which counts a diode as capacitance and not as fanout, and every port meets a buffer; by OpenSTA's count, in which each diode is a load, one driver has 9 loads against 8 (`u_region_merger/place24964/X`, a diode of the last antenna pass among them) | t34e | met |
+| Top clock slew | 150 ps at typical | 85 ps (t28: 81 ps) | t34e | met |
+| Top antennas | none | none by the sign-off command; the kit's deck read strictly (`make antenna-strict`): none (t28: none) | t34e | met |
+| Top DRC and LVS | clean | clean: the kit's decks with the extra rules found nothing in 97 minutes, and LVS passes | 0da8b96, t34e recorded run | met |
+| Top utilization | 50 % +- 2 | 54.93 % final, `make utilization` (760,731 um2 of cells; t28: 52.15 %; t21e: 53.5 %): placement and route repair buffers, and the ECO stage's 539 diodes, the antenna passes' diodes (1,298 in all), 35 SRAM input buffers and 512 ring clock pads | t34e | open |
+| `core_clk` insertion and skew (flat) | 4.6 ns or less, 0.6 ns | 2.66 to 3.15 ns, skew 0.491 ns slow / 0.219 fast (t28: 0.643 / 0.281) | t34e with r26c, `make flat-timing` | met |
+| `grp_clk` insertion and skew (flat) | 3.5 to 4.6 ns, 0.6 ns | 4.03 to 4.44 ns, skew 0.412 ns slow / 0.227 fast (t28 with r24: 4.04 to 4.49, 0.455 / 0.274) | t34e with r26c, `make flat-timing` | met |
+| `ring_clk` and `scan_clk` skew (flat) | 0.6 ns | ring 0.439 / 0.143 ns; scan in shift 2.056 / 0.866 ns (t28: 2.305 / 0.998); flat shift hold -1.136 / -0.518 ns, from the correlator's intake into the partitions' event FIFO read side, which takes `scan_clk` through its own delay line (t28: -1.298 / -0.632) | t34e with r26c, `make flat-timing` | open (scan) |
+| Full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS, 29 checks (r26, recorded from c1d44fb), and r26b and r26c, r26 built again, with the same figures (r26c: 30 checks, dd0ba0a); top: t34e's recorded run from 0da8b96 gives SIGNOFF OPEN, 29 checks passed with DRC and mutants, slack open (setup -0.857 ns) | c1d44fb, r26; dd0ba0a, r26c; 0da8b96, t34e | open (top) |
 
 ## Release 1.0
 
@@ -345,8 +333,7 @@ RTL (56590a1) on r24 with no cells beside the top SRAMs (a6495e1), is
 the first top since t21e to go through the whole flow and replaces it
 as the top of record; it is **not signed off** (setup -0.329 ns). The
 views of `make handoff`, `doc/reset_timing.rst` and the run-dependent
-tables of `doc/integration.rst` still come from r23 and t21e; they were
-not written again from r24 and t28. The RTL was then mended for five
+tables of `doc/integration.rst` were not written from r24 and t28. The RTL was then mended for five
 defects at the ports (d30f6c9, 509a619, 1c80d99); r25, the partition on
 that RTL, is signed off, and t29, the top on it, reaches global route
 with 1,583 tracks of overflow (2.60). t30 places the new merger's closing
@@ -361,4 +348,11 @@ empty build, repeats its figures and is recorded from e74b720. t33, the
 top on r26b's views with the intake heads and the closing test spread
 out (e74b720), stalled in its first detailed route beside the core
 grid's VSS TopMetal1 stripes, as t32's route had, and was stopped
-(2.64).
+(2.64) t34, the same top built by `make signoff` on dd0ba0a with r26c, ended
+its route stage clean after 2 h 27 min (2.65), and its ECO stage, with a
+last step that strengthens drivers over their load or slew limit
+(2c2652f) and splits drivers over their fanout limit (ef4ffc1), made
+t34e (2.66), the top of record, recorded from 0da8b96. The views of
+`make handoff` (runs/excerpts/handoff_r26c_t34e.txt),
+`doc/reset_timing.rst` and the run-dependent tables of
+`doc/integration.rst` are written from r26c and t34e.
