@@ -109,8 +109,9 @@ top's flow (12 min 42 s), and 15 minutes from one of d6cdde3 beside a
 run, it took 21 minutes from one of 4be2690 beside both levels' flows
 (20 min 49 s), 11 minutes from one of 4b97903 on an idle machine
 (10 min 38 s), 15 minutes from one of e918ea1 beside a top route
-(14 min 39 s), and 9 minutes from one of 0da8b96 beside the top's
-sign-off run (9 min 0 s).
+(14 min 39 s), 9 minutes from one of 0da8b96 beside the top's
+sign-off run (9 min 0 s), and 9 minutes from one of 5ab5d6c beside `make
+handoff` (8 min 44 s).
 
 `make signoff` builds both levels from the checkout to GDS, runs the
 sign-off command on each, and then the project's own checks: flat timing,
