@@ -26,7 +26,9 @@ built again from the committed files in an empty build, repeat r26's
 figures and give SIGNOFF PASS (runs/README.rst 2.64, 2.65). The top of
 record is t34e: t34, the top of `make signoff` on dd0ba0a (the RTL of
 607f074 on r26c's views), through its route stage and its ECO stage with
-the last step of ef4ffc1 (runs/README.rst 2.66). Its recorded run, from
+the last step of ef4ffc1 (runs/README.rst 2.66). Its ECO stage ran at
+12 threads, and `make signoff`, which runs it at 8, was not run again on
+this commit. Its recorded run, from
 0da8b96, gives SIGNOFF OPEN: 29 checks pass, DRC with the extra rules,
 LVS, mutants and the electrical, antenna and clock checks among them,
 and slack alone is open. Setup misses by 0.857 ns at the slow corner on 32
